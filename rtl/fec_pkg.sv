@@ -1,0 +1,40 @@
+package fec_pkg;
+
+  // sizing
+  localparam int DECODERS_PER_PARTITION = 2;
+  localparam int PARTITIONS = 4;
+  localparam int PORTS = PARTITIONS * DECODERS_PER_PARTITION;
+
+  // soft values and words
+  localparam int LLR_BITS = 4;
+  localparam int WORD_VALUES = 16;
+  localparam int WORD_BITS = WORD_VALUES * LLR_BITS;
+  localparam int BEAT_VALUES = 32;
+  localparam int BEAT_BITS = BEAT_VALUES * LLR_BITS;
+  localparam int SCALE_BITS = 4;
+
+  // window geometry
+  localparam int BANKS = 16;
+  localparam int SLOTS = 8;
+  localparam int BANK_WORDS = 64;
+  localparam int BANK_ADDR_BITS = 6;
+  localparam int BLOCK_BEATS = 64;
+  localparam int BLOCK_WORDS = 128;
+  localparam int ROWS = 16;
+  localparam int CODEWORD_WORDS = 16;
+  localparam int PASS_BEATS = 8;
+
+  // passes per codeword that the sizing supports
+  localparam int MAX_PASSES = (DECODERS_PER_PARTITION == 2) ? 3 : 2;
+
+  // decoder occupancy in passes, first sv_rd_ beat to last accepted sv_wb_ beat
+  localparam int DECODER_CREDITS = 4;
+
+  // scan chains per level
+  localparam int DECODER_CHAINS = 16;
+  localparam int WINDOW_CHAINS = 12;
+  localparam int TOP_CLK_CHAINS = 4;
+  localparam int TOP_SENSOR_CHAINS = 1;
+  localparam int POOL_CHAINS = PARTITIONS * DECODER_CHAINS + WINDOW_CHAINS + TOP_CLK_CHAINS + TOP_SENSOR_CHAINS;
+
+endpackage
