@@ -1,0 +1,148 @@
+// Word-conflict check and issue stage of the dispatcher.
+// Candidates arrive in schedule order with the codeword that shares each of
+// their 16 words, and the mask stage turns these into a 128-bit mask over the
+// window's codewords.
+// The head stage holds one candidate with a registered conflict flag, computed
+// from the busy bits a cycle ahead (with the pass issued in that cycle folded
+// in), and issues it to the chosen port when the flag is clear and the port has
+// room. Busy bits are set at issue and cleared by the tracker's clear mask,
+// which already counts in the cycle it arrives.
+module top_pass_check #(
+  parameter int TAG_BITS = 8
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // candidates in schedule order
+  input  logic                candidate_valid,
+  input  logic [6:0]          candidate_codeword,
+  input  logic [15:0][6:0]    candidate_neighbours,
+  input  logic [TAG_BITS-1:0] candidate_tag,
+  output logic                candidate_ready,
+
+  // head and its outcome
+  output logic [6:0]          head_codeword,
+  output logic [TAG_BITS-1:0] head_tag,
+  input  logic                head_expired,
+  input  logic                port_available,
+  output logic                issue,
+  output logic                skip,
+
+  // busy bits released by completions in this cycle
+  input  logic [127:0]        clear_mask
+);
+
+  // mask stage
+  logic                mask_valid;
+  logic [6:0]          mask_codeword;
+  logic [TAG_BITS-1:0] mask_tag;
+  logic [127:0]        mask;
+  logic                mask_advance;
+  logic [127:0]        mask_next;
+
+  // head stage
+  logic                head_valid;
+  logic [127:0]        head_mask;
+  logic                head_conflict;
+  logic                head_advance;
+
+  always_comb begin
+    mask_next = '0;
+    mask_next[candidate_codeword] = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      mask_next[candidate_neighbours[k]] = 1'b1;
+    end
+  end
+
+  assign head_advance    = issue | skip | ~head_valid;
+  assign mask_advance    = head_advance | ~mask_valid;
+  assign candidate_ready = mask_advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_valid <= 1'b0;
+    end else if (mask_advance) begin
+      mask_valid <= candidate_valid;
+    end
+  end
+
+  logic mask_load;
+  logic mask_clk;
+
+  assign mask_load = mask_advance & candidate_valid;
+
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_load),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mask_codeword <= candidate_codeword;
+    mask_tag      <= candidate_tag;
+    mask          <= mask_next;
+  end
+
+  // conflict of the candidate entering the head, and of a waiting head
+  logic mask_busy;
+  logic mask_hits_head;
+  logic head_busy;
+
+  // cleared bits count at once, set bits a cycle later through mask_hits_head
+  assign mask_busy      = |(busy & ~clear_mask & mask);
+  assign mask_hits_head = mask[head_codeword];
+  assign head_busy      = |(busy & ~clear_mask & head_mask);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid    <= 1'b0;
+      head_conflict <= 1'b0;
+    end else if (head_advance) begin
+      head_valid    <= mask_valid;
+      head_conflict <= mask_busy | (issue & mask_hits_head);
+    end else begin
+      head_conflict <= head_busy;
+    end
+  end
+
+  logic head_load;
+  logic head_clk;
+
+  assign head_load = head_advance & mask_valid;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_codeword <= mask_codeword;
+    head_tag      <= mask_tag;
+    head_mask     <= mask;
+  end
+
+  // issue or give up
+  assign issue = head_valid & ~head_expired & ~head_conflict & port_available;
+  assign skip  = head_valid & head_expired;
+
+  logic [127:0] busy;
+  logic [127:0] set_mask;
+
+  always_comb begin
+    set_mask = '0;
+    set_mask[head_codeword] = issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      busy <= (busy | set_mask) & ~clear_mask;
+    end
+  end
+
+endmodule
