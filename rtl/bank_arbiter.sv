@@ -1,0 +1,148 @@
+// Read and write arbiters of one bank. Each port holds at most one read and one
+// write request, for one bank pair, in its own request registers. The egress reader
+// always wins the read port and the ingress writer the write port, then beats 1 to 7
+// win over beat 0, and one round-robin pointer per port shares the rest. Both banks of
+// a pair see the same requests and so grant alike. The grant is registered: a read
+// grant drives the bank's enable and address, a write grant the write crossbar
+// register, which writes the bank in the cycle after.
+module bank_arbiter #(
+  parameter int BANK = 0
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // requests
+  input  logic [fec_pkg::PORTS-1:0][7:0]       read_pairs,
+  input  logic [fec_pkg::PORTS-1:0]            read_continuing,
+  input  logic [fec_pkg::PORTS-1:0][1:0][5:0]  read_addr,
+  input  logic [fec_pkg::PORTS-1:0][7:0]       write_pairs,
+  input  logic [fec_pkg::PORTS-1:0]            write_continuing,
+  input  logic [fec_pkg::PORTS-1:0][1:0][5:0]  write_addr,
+  input  logic [fec_pkg::PORTS-1:0]            write_generation,
+  input  logic [7:0]                           egress_pair,
+  input  logic [5:0]                           egress_addr,
+  input  logic [7:0]                           ingress_pair,
+  input  logic [5:0]                           ingress_addr,
+  input  logic [7:0]                           slot_valid,
+  input  logic [7:0]                           slot_generation,
+
+  // winners of this cycle
+  output logic [fec_pkg::PORTS-1:0]            read_pick,
+  output logic [fec_pkg::PORTS-1:0]            write_pick,
+
+  // bank read, and the bank register load in the cycle after it
+  output logic                                 ram_read_enable,
+  output logic [5:0]                           ram_read_addr,
+  output logic                                 read_loaded,
+  output logic                                 read_zero,
+
+  // write crossbar selects, then the bank write
+  output logic [fec_pkg::PORTS-1:0]            write_port_grant,
+  output logic                                 write_ingress_grant,
+  output logic                                 ram_write_enable,
+  output logic [5:0]                           ram_write_addr,
+  output logic                                 write_late
+);
+
+  localparam int PORTS = fec_pkg::PORTS;
+  localparam int PAIR = BANK / 2;
+  localparam int HALF = BANK % 2;
+
+  logic [PORTS-1:0] read_request;
+  logic [PORTS-1:0] read_later;
+  logic [PORTS-1:0] read_candidates;
+  logic [PORTS-1:0] write_request;
+  logic [PORTS-1:0] write_later;
+  logic [PORTS-1:0] write_candidates;
+  logic             egress_hit;
+  logic             ingress_hit;
+  logic [5:0]       read_pick_addr;
+  logic [5:0]       write_pick_addr;
+  logic             write_pick_generation;
+  logic             read_port;
+  logic [5:0]       write_grant_addr;
+  logic             write_grant_generation;
+  logic             write_keep;
+  logic             write_port_any;
+
+  // requests for this pair
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      read_request[p] = read_pairs[p][PAIR];
+      write_request[p] = write_pairs[p][PAIR];
+    end
+  end
+
+  assign egress_hit = egress_pair[PAIR];
+  assign ingress_hit = ingress_pair[PAIR];
+
+  // beats 1 to 7 first, then one pointer over the ports
+  assign read_later = read_request & read_continuing;
+  assign write_later = write_request & write_continuing;
+  assign read_candidates = (|read_later) ? read_later : read_request;
+  assign write_candidates = (|write_later) ? write_later : write_request;
+
+  bank_round_robin u_read_round_robin (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (read_candidates),
+    .blocked (egress_hit),
+    .grant   (read_pick)
+  );
+
+  bank_round_robin u_write_round_robin (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (write_candidates),
+    .blocked (ingress_hit),
+    .grant   (write_pick)
+  );
+
+  // address of the winner
+  always_comb begin
+    read_pick_addr = 6'd0;
+    write_pick_addr = 6'd0;
+    write_pick_generation = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      read_pick_addr = read_pick_addr | (read_addr[p][HALF] & {6{read_pick[p]}});
+      write_pick_addr = write_pick_addr | (write_addr[p][HALF] & {6{write_pick[p]}});
+      write_pick_generation = write_pick_generation | (write_generation[p] & write_pick[p]);
+    end
+  end
+
+  // grant registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_read_enable <= 1'b0;
+      read_port <= 1'b0;
+      read_loaded <= 1'b0;
+      write_port_grant <= '0;
+      write_ingress_grant <= 1'b0;
+      ram_write_enable <= 1'b0;
+      write_late <= 1'b0;
+    end else begin
+      ram_read_enable <= egress_hit | (|read_pick);
+      read_port <= |read_pick;
+      read_loaded <= read_port;
+      write_port_grant <= write_pick;
+      write_ingress_grant <= ingress_hit;
+      ram_write_enable <= (write_ingress_grant | write_port_any) & write_keep;
+      write_late <= write_port_any & slot_valid[write_grant_addr[5:3]] & !write_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_read_addr <= egress_hit ? egress_addr : read_pick_addr;
+    read_zero <= !slot_valid[ram_read_addr[5:3]];
+    write_grant_addr <= ingress_hit ? ingress_addr : write_pick_addr;
+    write_grant_generation <= write_pick_generation;
+    ram_write_addr <= write_grant_addr;
+  end
+
+  // A write-back is kept only while its slot holds a block of the generation that
+  // the pass read, so a late one never lands in a reused slot and one into a slot
+  // without a block is dropped.
+  assign write_port_any = |write_port_grant;
+  assign write_keep = write_ingress_grant | (slot_valid[write_grant_addr[5:3]] & (write_grant_generation == slot_generation[write_grant_addr[5:3]]));
+
+endmodule

@@ -1,0 +1,429 @@
+// Port sequencer. A pass command waits in a one-deep queue and is taken once the
+// previous pass has requested all its reads and a decoder credit is expected. The
+// port then requests one bank pair a cycle in codeword order, repeating a beat that
+// loses, and each read word goes straight through the crossbar to the decoder.
+// Write-back beats wait in the port's buffer and are requested in order, one pair a
+// cycle, seven cycles after they arrive when nothing contends.
+module window_sequencer #(
+  parameter int PORT = 0
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // commands
+  input  logic [7:0]            slot_generation,
+  input  logic [7:0]            cycle_count,
+  input  logic                  pass_valid,
+  input  logic [2:0]            pass_port,
+  input  logic [2:0]            pass_slot,
+  input  logic [3:0]            pass_row,
+  input  logic                  pass_mode,
+  input  logic [3:0]            pass_scale,
+  output logic                  pass_start,
+  output logic                  pass_done,
+
+  // reads
+  output logic [7:0]            read_pairs,
+  output logic                  read_continuing,
+  output logic [1:0][5:0]       read_addr,
+  input  logic                  read_granted,
+  output logic [7:0]            read_select,
+  output logic                  read_emit,
+  output logic                  sv_rd_valid,
+  output logic                  sv_rd_last,
+  output logic [3:0]            sv_rd_scale,
+
+  // write-back
+  input  logic                  sv_wb_valid,
+  output logic                  sv_wb_ready,
+  output logic [5:0]            write_capture,
+  output logic [5:0]            write_head,
+  output logic [7:0]            write_pairs,
+  output logic                  write_continuing,
+  output logic [1:0][5:0]       write_addr,
+  output logic                  write_generation,
+  input  logic                  write_granted,
+
+  // figures
+  output logic                  turnaround_valid,
+  output logic [7:0]            turnaround
+);
+
+  localparam int RECORDS = 6;
+  localparam int ENTRIES = 6;
+
+  // bank address of word index of a codeword, as {slot, offset}
+  function automatic logic [5:0] word_address(
+    input logic [2:0] slot,
+    input logic [3:0] row,
+    input logic       mode,
+    input logic [3:0] index
+  );
+    logic [6:0] word;
+    logic [2:0] age;
+    word = fec_map_pkg::codeword_block_word(mode, row, index);
+    age = {1'b0, fec_map_pkg::codeword_age(mode, row, index)};
+    return {slot - age, fec_map_pkg::word_offset(word)};
+  endfunction
+
+  // bank pair of beat 0, one-hot
+  function automatic logic [7:0] first_pair(input logic odd_row);
+    return 8'd1 << {!odd_row, 2'b00};
+  endfunction
+
+  function automatic logic [2:0] next_record(input logic [2:0] index);
+    return (index == 3'(RECORDS - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  // command queue
+  logic            command_valid;
+  logic [2:0]      command_slot;
+  logic [3:0]      command_row;
+  logic            command_mode;
+  logic [3:0]      command_scale;
+  logic            command_load;
+  logic [2:0]      command_old_slot;
+  logic            take;
+  logic            credit;
+
+  // pass requesting its reads
+  logic            reading;
+  logic            replay_wait;
+  logic [2:0]      read_beat;
+  logic [7:0]      read_pair;
+  logic [2:0]      read_slot;
+  logic [3:0]      read_row;
+  logic            read_mode;
+  logic [3:0]      read_scale;
+  logic [2:0]      read_record;
+  logic            advance;
+  logic            finishing;
+  logic            abort;
+
+  // granted reads on their way to the decoder
+  logic            bank_valid;
+  logic            bank_first;
+  logic            bank_last;
+  logic [7:0]      bank_pair;
+  logic [3:0]      bank_scale;
+  logic            data_valid;
+  logic            data_first;
+  logic            data_last;
+  logic [7:0]      data_pair;
+  logic [3:0]      data_scale;
+  logic            cross_valid;
+  logic            cross_first;
+  logic            cross_last;
+  logic [7:0]      cross_pair;
+  logic [3:0]      cross_scale;
+
+  // decoder credits
+  logic [2:0]      taken_count;
+  logic [2:0]      inside_count;
+  logic [2:0]      returned_beats;
+  logic            accept;
+  logic            accepted;
+  logic            leave;
+  logic            leaving_soon;
+
+  // passes taken and not yet written back
+  logic [RECORDS-1:0][2:0] record_slot;
+  logic [RECORDS-1:0][3:0] record_row;
+  logic [RECORDS-1:0]      record_mode;
+  logic [RECORDS-1:0]      record_generation_own;
+  logic [RECORDS-1:0]      record_generation_old;
+  logic [RECORDS-1:0][7:0] record_stamp;
+  logic [RECORDS-1:0]      record_long;
+  logic [2:0]              record_tail;
+  logic [2:0]              load_record;
+  logic [2:0]              done_record;
+
+  // write-back buffer and requests
+  logic [5:0]      capture_pointer;
+  logic [5:0]      head_pointer;
+  logic [2:0]      occupancy;
+  logic [2:0]      occupancy_next;
+  logic            free;
+  logic            head_free;
+  logic [2:0]      arrival;
+  logic [2:0]      pending;
+  logic            load;
+  logic [2:0]      load_beat;
+  logic [2:0]      load_slot;
+  logic [3:0]      load_row;
+  logic            load_mode;
+  logic            write_valid;
+  logic [2:0]      write_beat;
+  logic [7:0]      write_pair;
+  logic [1:0][5:0] write_words;
+  logic            write_word_generation;
+  logic            done;
+  logic [8:0]      elapsed;
+
+  // command queue
+  assign command_load = pass_valid & (pass_port == PORT[2:0]);
+  assign command_old_slot = command_slot - {1'b0, fec_map_pkg::oldest_age(command_mode)};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      command_valid <= 1'b0;
+    else
+      command_valid <= (command_valid & !take) | command_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_load) begin
+      command_slot <= pass_slot;
+      command_row <= pass_row;
+      command_mode <= pass_mode;
+      command_scale <= pass_scale;
+    end
+  end
+
+  // The next pass is taken while fewer than four passes are expected inside the
+  // decoder when its beat 0 arrives, five cycles later. A pass whose fourth
+  // write-back beat was accepted two cycles ago or earlier counts as gone, since its
+  // last beat follows within four cycles unless the buffer stalls it. Beat 0 is
+  // checked again below, against the passes known to be inside.
+  assign leaving_soon = returned_beats[2];
+  assign credit = (taken_count - {2'd0, leaving_soon}) < 3'd4;
+  assign advance = reading & !replay_wait & read_granted;
+  assign finishing = advance & (read_beat == 3'd7);
+  assign take = command_valid & (!reading | finishing) & credit;
+
+  // read requests, one beat a cycle in codeword order
+  assign read_pairs = (reading & !replay_wait) ? read_pair : 8'd0;
+  assign read_continuing = read_beat != 3'd0;
+  assign read_addr[0] = word_address(read_slot, read_row, read_mode, {read_beat, 1'b0});
+  assign read_addr[1] = word_address(read_slot, read_row, read_mode, {read_beat, 1'b1});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      replay_wait <= 1'b0;
+      read_beat <= 3'd0;
+    end else if (abort) begin
+      replay_wait <= 1'b1;
+      read_beat <= 3'd0;
+    end else if (take) begin
+      reading <= 1'b1;
+      read_beat <= 3'd0;
+    end else if (advance) begin
+      reading <= read_beat != 3'd7;
+      read_beat <= read_beat + 3'd1;
+    end else if (inside_count != 3'd4) begin
+      replay_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort)
+      read_pair <= first_pair(read_row[0]);
+    else if (take)
+      read_pair <= first_pair(command_row[0]);
+    else if (advance)
+      read_pair <= {read_pair[6:0], read_pair[7]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      read_slot <= command_slot;
+      read_row <= command_row;
+      read_mode <= command_mode;
+      read_scale <= command_scale;
+      read_record <= record_tail;
+    end
+  end
+
+  // Granted reads: bank read, bank register, crossbar into the output register.
+  // A beat 0 that would make five passes inside the decoder is dropped with the
+  // beats behind it, and the pass reads again from beat 0 once a pass has left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_valid <= 1'b0;
+      data_valid <= 1'b0;
+      cross_valid <= 1'b0;
+    end else begin
+      bank_valid <= advance & !abort;
+      data_valid <= bank_valid & !abort;
+      cross_valid <= data_valid & !abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_first <= read_beat == 3'd0;
+    bank_last <= read_beat == 3'd7;
+    bank_pair <= read_pair;
+    bank_scale <= read_scale;
+    data_first <= bank_first;
+    data_last <= bank_last;
+    data_pair <= bank_pair;
+    data_scale <= bank_scale;
+    cross_first <= data_first;
+    cross_last <= data_last;
+    cross_pair <= data_pair;
+    cross_scale <= data_scale;
+  end
+
+  assign abort = cross_valid & cross_first & (inside_count == 3'd4);
+  assign read_emit = cross_valid & !abort;
+  assign read_select = cross_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sv_rd_valid <= 1'b0;
+      sv_rd_last <= 1'b0;
+      sv_rd_scale <= 4'd0;
+    end else begin
+      sv_rd_valid <= read_emit;
+      sv_rd_last <= read_emit & cross_last;
+      if (read_emit)
+        sv_rd_scale <= cross_scale;
+    end
+  end
+
+  // Credits: passes taken, passes inside the decoder, beats back of the oldest.
+  // They count accepted beats a cycle late, so that the write-back port only
+  // reaches flops and clock gate enables.
+  assign accept = sv_wb_valid & sv_wb_ready;
+  assign leave = accepted & (returned_beats == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted <= 1'b0;
+      taken_count <= 3'd0;
+      inside_count <= 3'd0;
+      returned_beats <= 3'd0;
+    end else begin
+      accepted <= accept;
+      taken_count <= taken_count + {2'd0, take} - {2'd0, leave};
+      inside_count <= inside_count + {2'd0, read_emit & cross_first} - {2'd0, leave};
+      if (accepted)
+        returned_beats <= returned_beats + 3'd1;
+    end
+  end
+
+  // pass records, from the command until the last write-back grant
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_tail <= 3'd0;
+    else if (take)
+      record_tail <= next_record(record_tail);
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      record_slot[record_tail] <= command_slot;
+      record_row[record_tail] <= command_row;
+      record_mode[record_tail] <= command_mode;
+      record_generation_own[record_tail] <= slot_generation[command_slot];
+      record_generation_old[record_tail] <= slot_generation[command_old_slot];
+    end
+  end
+
+  // Start of each pass, for the turnaround. The stamp wraps at 256 cycles, and a
+  // pass still in flight when the count comes round to its stamp again is marked
+  // long and reported as 255.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RECORDS; r++) begin
+      if (advance & (read_beat == 3'd0) & (read_record == 3'(r))) begin
+        record_stamp[r] <= cycle_count;
+        record_long[r] <= 1'b0;
+      end else if (cycle_count == record_stamp[r]) begin
+        record_long[r] <= 1'b1;
+      end
+    end
+  end
+
+  // Write-back buffer. The occupancy leaves out the beat accepted in the last
+  // cycle. Ready is registered, so it stays high only while an entry is sure to be
+  // free at the next edge, taking a beat as accepted whenever ready is high and
+  // counting the entry that a grant of this cycle empties then.
+  assign free = write_valid & write_granted;
+  assign occupancy_next = occupancy + {2'd0, accepted} - {2'd0, head_free};
+  assign write_capture = accept ? capture_pointer : 6'd0;
+  assign write_head = head_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_pointer <= 6'd1;
+      head_pointer <= 6'd1;
+      occupancy <= 3'd0;
+      head_free <= 1'b0;
+      sv_wb_ready <= 1'b0;
+    end else begin
+      if (accept)
+        capture_pointer <= {capture_pointer[ENTRIES-2:0], capture_pointer[ENTRIES-1]};
+      if (head_free)
+        head_pointer <= {head_pointer[ENTRIES-2:0], head_pointer[ENTRIES-1]};
+      occupancy <= occupancy_next;
+      head_free <= free;
+      sv_wb_ready <= (occupancy_next + {2'd0, sv_wb_ready} < 3'(ENTRIES)) | free;
+    end
+  end
+
+  // A beat may ask for its write four cycles after it arrives, which puts the
+  // request, grant, crossbar register and bank write at the seventh cycle.
+  assign load = (!write_valid | free) & ((pending != 3'd0) | arrival[2]);
+  assign load_slot = record_slot[load_record];
+  assign load_row = record_row[load_record];
+  assign load_mode = record_mode[load_record];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival <= 3'd0;
+      pending <= 3'd0;
+      write_valid <= 1'b0;
+      load_beat <= 3'd0;
+      load_record <= 3'd0;
+    end else begin
+      arrival <= {arrival[1:0], accepted};
+      pending <= pending + {2'd0, arrival[2]} - {2'd0, load};
+      write_valid <= load | (write_valid & !free);
+      if (load) begin
+        load_beat <= load_beat + 3'd1;
+        if (load_beat == 3'd7)
+          load_record <= next_record(load_record);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      write_beat <= load_beat;
+      write_pair <= 8'd1 << (load_beat ^ {!load_row[0], 2'b00});
+      write_words[0] <= word_address(load_slot, load_row, load_mode, {load_beat, 1'b0});
+      write_words[1] <= word_address(load_slot, load_row, load_mode, {load_beat, 1'b1});
+      write_word_generation <= load_beat[2] ? record_generation_own[load_record] : record_generation_old[load_record];
+    end
+  end
+
+  assign write_pairs = write_valid ? write_pair : 8'd0;
+  assign write_continuing = write_beat != 3'd0;
+  assign write_addr = write_words;
+  assign write_generation = write_word_generation;
+
+  // completion in pass order, with the turnaround from the first bank read to
+  // the last bank write (the write lands two cycles after its grant)
+  assign done = free & (write_beat == 3'd7);
+  assign elapsed = {1'b0, cycle_count - record_stamp[done_record]} + 9'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_record <= 3'd0;
+      pass_start <= 1'b0;
+      pass_done <= 1'b0;
+      turnaround_valid <= 1'b0;
+      turnaround <= 8'd0;
+    end else begin
+      pass_start <= take;
+      pass_done <= done;
+      turnaround_valid <= done;
+      if (done) begin
+        done_record <= next_record(done_record);
+        turnaround <= (record_long[done_record] | elapsed[8]) ? 8'hff : elapsed[7:0];
+      end
+    end
+  end
+
+endmodule
