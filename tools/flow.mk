@@ -1,0 +1,120 @@
+# Synthesis (gatesyn) and layout stages (laypnr running the scripts of flow/)
+# for each level: make synth-fec_decoder, floorplan-fec_decoder, place-fec_decoder,
+# abstract-fec_decoder, and the same for fec_window and fec_pool.
+
+THREADS ?= 8
+FLOW_BUILD ?= build/flow
+GATESYN ?= gatesyn
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+TIMED = /usr/bin/time -f '%e s, %M kB'
+
+FLOW_LEVELS := fec_decoder fec_window fec_pool
+FLOW_PARTITIONS := fec_decoder fec_window
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+BANK_LIB := build/views/fakeregfile_64x64.lib
+
+# Slow corner of the three threshold flavours, the banks' view last
+SS_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Flops without a scan twin, latches, scan flops and clock gates (the flow and
+# the RTL place those), and the drive strengths that crowd the router
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# RTL of a level: RTL_FILES_level where given, else the file list of its design
+# description, else every file of rtl/ with packages first; never the macro
+# models, whose Liberty views stand in
+flow_rtl = $(or $(RTL_FILES_$(1)),$(filter-out rtl/macro/%,$(if $(wildcard designs/$(1).json),\
+  $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),\
+  $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))))
+
+synth_libs_fec_decoder := $(SS_LIBS) $(BANK_LIB)
+synth_libs_fec_window := $(SS_LIBS) $(BANK_LIB)
+synth_libs_fec_pool = $(SS_LIBS) views/thermal_sensor_ss.lib \
+  $(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p)_ss.lib)
+synth_lefs_fec_decoder := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+synth_lefs_fec_window := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+synth_lefs_fec_pool := $(CELL_LEFS) views/thermal_sensor.lef
+synth_blackboxes_fec_pool := $(FLOW_PARTITIONS)
+synth_resets_fec_decoder := rst_n
+synth_resets_fec_window := rst_n
+synth_resets_fec_pool := rst_n sensor_rst_n
+
+FLOW_ENV = LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) BANK_LIB=$(BANK_LIB)
+
+$(BANK_LIB): scripts/strip_liberty_power.py
+	python3 scripts/strip_liberty_power.py --cell fakeregfile_64x64 $(LIB_DIR)/fakeregfile_64x64.lib $@
+
+define flow_level
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1): $(FLOW_BUILD)/$(1)/synth/netlist.v
+floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb
+place-$(1): $(FLOW_BUILD)/$(1)/place/place.odb
+
+$(FLOW_BUILD)/$(1)/synth/netlist.v: $(BANK_LIB) tools/synth.tcl $(wildcard $(call flow_rtl,$(1))) \
+    $(wildcard constraints/*.sdc constraints/$(1)/*.sdc) \
+    $(if $(filter fec_pool,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
+	@mkdir -p $$(@D)
+	@echo "synthesis of $(1), log in $$(@D)/synth.log"
+	@$(call FLOW_ENV,$(1)) SYNTH_DIR=$$(@D) SYNTH_LIBS="$$(synth_libs_$(1))" SYNTH_LEFS="$$(synth_lefs_$(1))" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(synth_blackboxes_$(1))" \
+	  SYNTH_RESETS="$(synth_resets_$(1))" SYNTH_FILES="$(call flow_rtl,$(1))" \
+	  SYNTH_SDC=constraints/$(1)/func.sdc SDC_DIR=$(CURDIR)/constraints \
+	  $(TIMED) -o $$(@D)/time.txt $(GATESYN) tools/synth.tcl > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $$(@D)/synth.log; cat $$(@D)/time.txt
+
+$(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/synth/netlist.v \
+    $(wildcard flow/*.tcl flow/$(1)/*.tcl) views/thermal_sensor.lef \
+    $(if $(filter fec_pool,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
+	@mkdir -p $$(@D)
+	@echo "floorplan of $(1), log in $$(@D)/floorplan.log"
+	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
+	  -log $$(@D)/floorplan.log flow/floorplan.tcl > /dev/null \
+	  || { grep -B2 -A2 -i error $$(@D)/floorplan.log | tail -20; exit 1; }
+	@cat $$(@D)/time.txt
+
+$(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl
+	@mkdir -p $$(@D)
+	@echo "placement of $(1), log in $$(@D)/place.log"
+	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
+	  -log $$(@D)/place.log flow/place.tcl > /dev/null \
+	  || { grep -B2 -A2 -i error $$(@D)/place.log | tail -20; exit 1; }
+	@cat $$(@D)/time.txt $$(@D)/timing.txt
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Placed abstracts of the partitions for the top: the LEF with the slow view,
+# then the typical and fast views, each corner in a session of its own
+define flow_abstract
+.PHONY: abstract-$(1)
+abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1).lef
+$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/place/place.odb flow/abstract.tcl
+	@mkdir -p $$(@D)
+	@echo "abstract of $(1), log in $$(@D)/abstract_*.log"
+	@for corner in SS TT FF; do \
+	  $(call FLOW_ENV,$(1)) CORNER=$$$$corner $(TIMED) -o $$(@D)/time_$$$$corner.txt $(OPENROAD_EXE) -exit -no_init \
+	    -threads $(THREADS) -log $$(@D)/abstract_$$$$corner.log flow/abstract.tcl > /dev/null \
+	  || { grep -B2 -A2 -i error $$(@D)/abstract_$$$$corner.log | tail -20; exit 1; }; \
+	done
+endef
+$(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_abstract,$(partition))))
+
+# Floorplan and scan targets on a placed level, and the check's own self-test
+# on damaged copies of that placement
+.PHONY: check-floorplan-% check-floorplan-selftest-%
+check-floorplan-%: $(FLOW_BUILD)/%/place/place.odb
+	@mkdir -p $(FLOW_BUILD)/$*/check
+	@$(call FLOW_ENV,$*) DEF=$(FLOW_BUILD)/$*/place/place.def openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/$*/check/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|NOTE|Error|[0-9]+ passed)' $(FLOW_BUILD)/$*/check/check_floorplan.log; exit $$status
+check-floorplan-selftest-%: $(FLOW_BUILD)/%/place/place.odb
+	$(call FLOW_ENV,$*) python3 scripts/test_check_floorplan.py $* $(FLOW_BUILD)/$*/place/place.def $(FLOW_BUILD)/$*/check
