@@ -1,0 +1,53 @@
+# Placement stage: global placement, port buffers, design repair, legal placement
+source flow/common.tcl
+set out_dir $build_dir/$level/place
+file mkdir $out_dir
+
+read_db $build_dir/$level/floorplan/floorplan.odb
+set_dont_use $dont_use_cells
+read_sdc constraints/$level/func.sdc
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+
+# Target density a little above the utilization of each level
+set density [dict get {fec_decoder 0.70 fec_window 0.62 fec_pool 0.60} $level]
+
+global_placement -timing_driven -density $density
+source flow/scan_stitch.tcl
+estimate_parasitics -placement
+
+buffer_ports
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Timing at the slow corner with ideal clocks
+set slack [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set failing [sta::endpoint_violation_count max]
+set summary [open $out_dir/timing.txt w]
+puts $summary [format "%s place: setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $level $slack $tns $failing]
+close $summary
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/paths.txt
+
+# Worst paths by kind, for the RTL: inside, from inputs, to outputs
+set registers [all_registers]
+set kinds [list \
+  inside [list -from $registers -to $registers] \
+  from_inputs [list -from [all_inputs] -to $registers] \
+  to_outputs [list -from $registers -to [all_outputs]]]
+set summary [open $out_dir/timing.txt a]
+foreach {kind selection} $kinds {
+  set paths [find_timing_paths {*}$selection -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $paths]} {
+    puts $summary [format "  worst %s: %.1f ps at %s" $kind [sta::time_sta_ui [[lindex $paths 0] slack]] \
+      [get_full_name [[lindex $paths 0] pin]]]
+  }
+  report_checks {*}$selection -path_delay max -group_path_count 5 -fields {fanout} -digits 1 > $out_dir/paths_$kind.txt
+}
+close $summary
+report_design_area
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def

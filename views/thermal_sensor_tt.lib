@@ -1,0 +1,191 @@
+/* Thermal sensor macro at the ASAP7 TT corner, with the timing figures of the sensor requirements */
+library (thermal_sensor_tt) {
+  delay_model : table_lookup;
+  capacitive_load_unit (1,ff);
+  current_unit : "1mA";
+  leakage_power_unit : "1pW";
+  pulling_resistance_unit : "1kohm";
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  voltage_map (VDD_SENSOR, 0.7);
+  voltage_map (VSS, 0);
+  default_cell_leakage_power : 0;
+  default_fanout_load : 1;
+  default_max_transition : 320;
+  default_output_pin_cap : 0;
+  input_threshold_pct_fall : 50;
+  input_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  slew_derate_from_library : 1;
+  slew_lower_threshold_pct_fall : 10;
+  slew_lower_threshold_pct_rise : 10;
+  slew_upper_threshold_pct_fall : 90;
+  slew_upper_threshold_pct_rise : 90;
+  nom_process : 1;
+  nom_temperature : 25;
+  nom_voltage : 0.7;
+  operating_conditions (PVT_0P7V_25C) {
+    process : 1;
+    temperature : 25;
+    voltage : 0.7;
+  }
+  default_operating_conditions : PVT_0P7V_25C;
+
+  lu_table_template (sensor_delay_2x2) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("5, 320");
+    index_2 ("0.72, 46.08");
+  }
+  lu_table_template (sensor_constraint_2x2) {
+    variable_1 : constrained_pin_transition;
+    variable_2 : related_pin_transition;
+    index_1 ("5, 320");
+    index_2 ("5, 320");
+  }
+  type (sensor_code) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 10;
+    bit_from : 9;
+    bit_to : 0;
+    downto : true;
+  }
+  type (sensor_select) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 2;
+    bit_from : 1;
+    bit_to : 0;
+    downto : true;
+  }
+
+  cell (thermal_sensor) {
+    area : 576;
+    is_macro_cell : true;
+    dont_touch : true;
+    interface_timing : true;
+
+    pg_pin (VDD_SENSOR) {
+      voltage_name : VDD_SENSOR;
+      pg_type : primary_power;
+    }
+    pg_pin (VSS) {
+      voltage_name : VSS;
+      pg_type : primary_ground;
+    }
+
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 1.5;
+      related_power_pin : VDD_SENSOR;
+      related_ground_pin : VSS;
+    }
+
+    pin (enable) {
+      direction : input;
+      capacitance : 1.0;
+      related_power_pin : VDD_SENSOR;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (sensor_constraint_2x2) {
+          values ("2000, 2000", "2000, 2000");
+        }
+        fall_constraint (sensor_constraint_2x2) {
+          values ("2000, 2000", "2000, 2000");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (sensor_constraint_2x2) {
+          values ("20, 20", "20, 20");
+        }
+        fall_constraint (sensor_constraint_2x2) {
+          values ("20, 20", "20, 20");
+        }
+      }
+    }
+
+    bus (select) {
+      bus_type : sensor_select;
+      direction : input;
+      capacitance : 1.0;
+      related_power_pin : VDD_SENSOR;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (sensor_constraint_2x2) {
+          values ("2000, 2000", "2000, 2000");
+        }
+        fall_constraint (sensor_constraint_2x2) {
+          values ("2000, 2000", "2000, 2000");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (sensor_constraint_2x2) {
+          values ("20, 20", "20, 20");
+        }
+        fall_constraint (sensor_constraint_2x2) {
+          values ("20, 20", "20, 20");
+        }
+      }
+    }
+
+    pin (valid) {
+      direction : output;
+      max_capacitance : 46.08;
+      related_power_pin : VDD_SENSOR;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (sensor_delay_2x2) {
+          values ("1200, 1200", "1200, 1200");
+        }
+        cell_fall (sensor_delay_2x2) {
+          values ("1200, 1200", "1200, 1200");
+        }
+        rise_transition (sensor_delay_2x2) {
+          values ("12, 60", "12, 60");
+        }
+        fall_transition (sensor_delay_2x2) {
+          values ("12, 60", "12, 60");
+        }
+      }
+    }
+
+    bus (code) {
+      bus_type : sensor_code;
+      direction : output;
+      max_capacitance : 46.08;
+      related_power_pin : VDD_SENSOR;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (sensor_delay_2x2) {
+          values ("1200, 1200", "1200, 1200");
+        }
+        cell_fall (sensor_delay_2x2) {
+          values ("1200, 1200", "1200, 1200");
+        }
+        rise_transition (sensor_delay_2x2) {
+          values ("12, 60", "12, 60");
+        }
+        fall_transition (sensor_delay_2x2) {
+          values ("12, 60", "12, 60");
+        }
+      }
+    }
+  }
+}
