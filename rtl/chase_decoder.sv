@@ -58,6 +58,8 @@ module chase_decoder (
   logic [3:0][7:0]      least_position;
   logic [3:0][2:0]      least_magnitude;
   logic [3:0][7:0]      least_element;
+  logic [3:0][7:0]      least_cube;
+  logic [3:0]           least_parity;
   logic [1:0][7:0]      settled_element;
   logic [255:0][2:0]    element_magnitude;
 
@@ -82,20 +84,22 @@ module chase_decoder (
     .least_position    (least_position),
     .least_magnitude   (least_magnitude),
     .least_element     (least_element),
+    .least_cube        (least_cube),
+    .least_parity      (least_parity),
     .settled_element   (settled_element),
     .element_magnitude (element_magnitude)
   );
 
-  // test patterns
-  logic                 rank_done;
+  // test patterns and their sorted list
+  logic                 list_done;
   logic [15:0][7:0]     pattern_error1;
   logic [15:0][7:0]     pattern_error2;
   logic [15:0]          pattern_valid1;
   logic [15:0]          pattern_valid2;
-  logic [15:0]          pattern_fail;
-  logic [15:0][5:0]     pattern_metric;
   logic [15:0][4:0]     pattern_special;
-  logic [15:0][3:0]     pattern_rank;
+  logic [15:0][3:0]     order_pattern;
+  logic [15:0]          order_fail;
+  logic [15:0][5:0]     order_metric;
   logic [3:0][7:0]      late_position;
   logic [3:0]           late_scale;
 
@@ -113,17 +117,19 @@ module chase_decoder (
     .least_position    (least_position),
     .least_magnitude   (least_magnitude),
     .least_element     (least_element),
+    .least_cube        (least_cube),
+    .least_parity      (least_parity),
     .settled_element   (settled_element),
     .element_magnitude (element_magnitude),
-    .rank_done         (rank_done),
+    .list_done         (list_done),
     .pattern_error1    (pattern_error1),
     .pattern_error2    (pattern_error2),
     .pattern_valid1    (pattern_valid1),
     .pattern_valid2    (pattern_valid2),
-    .pattern_fail      (pattern_fail),
-    .pattern_metric    (pattern_metric),
     .pattern_special   (pattern_special),
-    .pattern_rank      (pattern_rank),
+    .order_pattern     (order_pattern),
+    .order_fail        (order_fail),
+    .order_metric      (order_metric),
     .late_position     (late_position),
     .late_scale        (late_scale)
   );
@@ -131,35 +137,32 @@ module chase_decoder (
   // selection
   logic                 record_valid;
   logic                 record_none;
-  logic [4:0]           record_default;
+  logic [3:0]           record_scale;
   logic [15:1][4:0]     record_weight;
   logic [15:1]          record_candidate;
   logic [15:0][7:0]     record_error1;
   logic [15:0][7:0]     record_error2;
   logic [15:0]          record_valid1;
   logic [15:0]          record_valid2;
-  logic [4:0][4:0]      record_special_weight;
+  logic [4:0][3:0]      record_special_weight;
   logic [4:0]           record_special_flip;
   logic [3:0][7:0]      record_special_position;
 
   chase_select u_select (
-    .clk                     (clk),
-    .rst_n                   (rst_n),
-    .scan_en                 (scan_en),
-    .rank_done               (rank_done),
+    .list_done               (list_done),
     .pattern_error1          (pattern_error1),
     .pattern_error2          (pattern_error2),
     .pattern_valid1          (pattern_valid1),
     .pattern_valid2          (pattern_valid2),
-    .pattern_fail            (pattern_fail),
-    .pattern_metric          (pattern_metric),
     .pattern_special         (pattern_special),
-    .pattern_rank            (pattern_rank),
+    .order_pattern           (order_pattern),
+    .order_fail              (order_fail),
+    .order_metric            (order_metric),
     .late_position           (late_position),
     .late_scale              (late_scale),
     .record_valid            (record_valid),
     .record_none             (record_none),
-    .record_default          (record_default),
+    .record_scale            (record_scale),
     .record_weight           (record_weight),
     .record_candidate        (record_candidate),
     .record_error1           (record_error1),
@@ -178,7 +181,7 @@ module chase_decoder (
     .scan_en                 (scan_en),
     .record_valid            (record_valid),
     .record_none             (record_none),
-    .record_default          (record_default),
+    .record_scale            (record_scale),
     .record_weight           (record_weight),
     .record_candidate        (record_candidate),
     .record_error1           (record_error1),

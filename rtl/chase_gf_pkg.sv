@@ -19,10 +19,6 @@ package chase_gf_pkg;
     return product[7:0];
   endfunction
 
-  function automatic element_t gf_cube(element_t a);
-    return gf_mul(gf_mul(a, a), a);
-  endfunction
-
   // alpha^power for 0 <= power
   function automatic element_t gf_exp(int power);
     element_t value;
@@ -41,20 +37,6 @@ package chase_gf_pkg;
     value = 8'd1;
     for (int k = 0; k < 32; k++) begin
       table_out[k] = value;
-      value = gf_mul(value, factor);
-    end
-    return table_out;
-  endfunction
-
-  // alpha^(step * b) for b = 0..7
-  function automatic logic [7:0][7:0] beat_table(int step);
-    logic [7:0][7:0] table_out;
-    element_t value;
-    element_t factor;
-    factor = gf_exp(step);
-    value = 8'd1;
-    for (int b = 0; b < 8; b++) begin
-      table_out[b] = value;
       value = gf_mul(value, factor);
     end
     return table_out;
@@ -139,9 +121,19 @@ package chase_gf_pkg;
     return logs;
   endfunction
 
+  // alpha^(step * p) for every position p of a codeword, with 0 at the overall parity position
+  function automatic logic [255:0][7:0] position_table(int step);
+    logic [255:0][7:0] table_out;
+    for (int p = 0; p < 255; p++)
+      table_out[p] = gf_exp(step * p);
+    table_out[255] = 8'd0;
+    return table_out;
+  endfunction
+
   localparam logic [31:0][7:0] LANE_POWER = lane_table(1);
   localparam logic [31:0][7:0] LANE_POWER3 = lane_table(3);
-  localparam logic [7:0][7:0] BEAT_POWER = beat_table(32);
+  localparam logic [255:0][7:0] POSITION_POWER = position_table(1);
+  localparam logic [255:0][7:0] POSITION_CUBE = position_table(3);
   localparam logic [255:0][7:0] INVERSE_CUBE = inverse_cube_table();
   localparam logic [255:0][7:0] LOG = log_table();
   localparam element_t TRACE_MASK = trace_mask();
@@ -157,15 +149,5 @@ package chase_gf_pkg;
 
   // one beat back in position, alpha^-32
   localparam element_t ALPHA_BACK = gf_exp(223);
-
-  function automatic element_t solve_quadratic(element_t k);
-    element_t y;
-    y = '0;
-    for (int j = 0; j < 8; j++) begin
-      if (k[j])
-        y = y ^ HALF_TRACE[j];
-    end
-    return y;
-  endfunction
 
 endpackage

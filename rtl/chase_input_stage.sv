@@ -28,13 +28,16 @@ module chase_input_stage (
   output logic [3:0][7:0]                        least_position,
   output logic [3:0][2:0]                        least_magnitude,
   output logic [3:0][7:0]                        least_element,
+  output logic [3:0][7:0]                        least_cube,
+  output logic [3:0]                             least_parity,
   output logic [1:0][7:0]                        settled_element,
   output logic [255:0][2:0]                      element_magnitude
 );
 
   import chase_gf_pkg::*;
 
-  // input register
+  // Input register. The beat and slot numbers count the registered beats, so that the input
+  // pins drive only the input register and its clock gate.
   logic         in_valid;
   logic         in_last;
   logic         in_first;
@@ -42,8 +45,6 @@ module chase_input_stage (
   logic [2:0]   in_slot;
   logic [3:0]   in_scale;
   logic [127:0] in_data;
-  logic [2:0]   beat_count;
-  logic [2:0]   slot_count;
   logic         in_clk;
 
   clock_gate u_gate_in (
@@ -56,23 +57,22 @@ module chase_input_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      beat_count <= '0;
-      slot_count <= '0;
+      in_beat <= '0;
+      in_slot <= '0;
     end else begin
       in_valid <= rd_valid;
-      if (rd_valid) begin
-        beat_count <= rd_last ? 3'd0 : beat_count + 3'd1;
-        if (rd_last)
-          slot_count <= slot_count + 3'd1;
+      if (in_valid) begin
+        in_beat <= in_last ? 3'd0 : in_beat + 3'd1;
+        if (in_last)
+          in_slot <= in_slot + 3'd1;
       end
     end
   end
 
+  assign in_first = in_beat == 3'd0;
+
   always_ff @(posedge in_clk) begin
     in_last <= rd_last;
-    in_first <= beat_count == 3'd0;
-    in_beat <= beat_count;
-    in_slot <= slot_count;
     in_scale <= rd_scale;
     in_data <= rd_data;
   end
@@ -227,6 +227,7 @@ module chase_input_stage (
   logic             sort1_last;
   logic [2:0]       sort1_beat;
   logic [7:0][3:0][2:0] sort1_key;
+  logic [7:0][3:0][2:0] sort1_own_key;
   logic [7:0][3:0][1:0] sort1_lane;
   logic [7:0][3:0][4:0] sort1_full_lane;
   logic [7:0][3:0][2:0] group_key;
@@ -245,10 +246,11 @@ module chase_input_stage (
     end
 
     chase_merge_lists #(.LISTS(4), .ITEMS(1), .KEY_BITS(3), .DATA_BITS(2)) u_group (
-      .in_key   (lane_key),
-      .in_data  (lane_index),
-      .out_key  (group_key[g]),
-      .out_data (group_lane[g])
+      .in_key     (lane_key),
+      .in_own_key (lane_key),
+      .in_data    (lane_index),
+      .out_key    (group_key[g]),
+      .out_data   (group_lane[g])
     );
   end
 
@@ -271,10 +273,12 @@ module chase_input_stage (
     sort1_last <= in_last;
     sort1_beat <= in_beat;
     sort1_key <= group_key;
+    sort1_own_key <= group_key;
     sort1_lane <= group_lane;
   end
 
-  // stage 2: eight lists down to two, lanes within a group get the group number back
+  // Stage 2: eight lists down to two, lanes within a group get the group number back. Each key
+  // register has a copy for the comparisons on its own side, which halves its load.
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       for (int i = 0; i < 4; i++)
@@ -289,14 +293,18 @@ module chase_input_stage (
   logic                 sort2_last;
   logic [2:0]           sort2_beat;
   logic [1:0][3:0][2:0] sort2_key;
+  logic [1:0][3:0][2:0] sort2_own_key;
   logic [1:0][3:0][3:0] sort2_lane;
+  logic [1:0][2:0]      sort2_table_beat;
+  logic [1:0][3:0][3:0] sort2_table_lane;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     chase_merge_lists #(.LISTS(4), .ITEMS(4), .KEY_BITS(3), .DATA_BITS(5)) u_half (
-      .in_key   (sort1_key[4 * h +: 4]),
-      .in_data  (sort1_full_lane[4 * h +: 4]),
-      .out_key  (half_key[h]),
-      .out_data (half_lane[h])
+      .in_key     (sort1_key[4 * h +: 4]),
+      .in_own_key (sort1_own_key[4 * h +: 4]),
+      .in_data    (sort1_full_lane[4 * h +: 4]),
+      .out_key    (half_key[h]),
+      .out_data   (half_lane[h])
     );
   end
 
@@ -321,38 +329,56 @@ module chase_input_stage (
     sort2_last <= sort1_last;
     sort2_beat <= sort1_beat;
     sort2_key <= half_key;
+    sort2_own_key <= half_key;
     for (int h = 0; h < 2; h++) begin
-      for (int i = 0; i < 4; i++)
+      sort2_table_beat[h] <= sort1_beat;
+      for (int i = 0; i < 4; i++) begin
         sort2_lane[h][i] <= half_lane[h][i][3:0];
+        sort2_table_lane[h][i] <= half_lane[h][i][3:0];
+      end
     end
   end
 
-  // stage 3: merge into the running list, with each candidate's element alpha^position
-  logic [1:0][3:0][15:0] candidate;
+  // Stage 3: merge into the running list. Each candidate carries its position, its element
+  // alpha^position and the cube of that element, with zeros for position 255, so that the pattern
+  // unit reads the flips of S1 and S3 straight from registers. The tables read their own copies
+  // of the beat and lane registers.
+  logic [1:0][3:0][24:0] candidate;
   logic [3:0][2:0]       running_key;
-  logic [3:0][15:0]      running_item;
+  logic [3:0][2:0]       running_own_key;
+  logic [3:0][24:0]      running_item;
   logic [3:0][3:0]       merged_key;
-  logic [3:0][15:0]      merged_item;
+  logic [3:0][24:0]      merged_item;
   logic [3:0][3:0]       carried_key;
+  logic [3:0][3:0]       carried_own_key;
   logic [1:0][3:0][3:0]  beat_key;
+  logic [1:0][3:0][3:0]  beat_own_key;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int i = 0; i < 4; i++) begin
+        logic [7:0] position;
+        logic [7:0] table_position;
+        position = {sort2_beat, 1'(h), sort2_lane[h][i]};
+        table_position = {sort2_table_beat[h], 1'(h), sort2_table_lane[h][i]};
         beat_key[h][i] = {1'b0, sort2_key[h][i]};
-        candidate[h][i][15:8] = {sort2_beat, 1'(h), sort2_lane[h][i]};
-        candidate[h][i][7:0] = gf_mul(LANE_POWER[{1'(h), sort2_lane[h][i]}], BEAT_POWER[sort2_beat]);
+        beat_own_key[h][i] = {1'b0, sort2_own_key[h][i]};
+        candidate[h][i] = {position == 8'd255, position,
+                           POSITION_POWER[table_position], POSITION_CUBE[table_position]};
       end
     end
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
       carried_key[i] = sort2_first ? 4'hF : {1'b0, running_key[i]};
+      carried_own_key[i] = sort2_first ? 4'hF : {1'b0, running_own_key[i]};
+    end
   end
 
-  chase_merge_lists #(.LISTS(3), .ITEMS(4), .KEY_BITS(4), .DATA_BITS(16)) u_running (
-    .in_key   ({beat_key[1], beat_key[0], carried_key}),
-    .in_data  ({candidate[1], candidate[0], running_item}),
-    .out_key  (merged_key),
-    .out_data (merged_item)
+  chase_merge_lists #(.LISTS(3), .ITEMS(4), .KEY_BITS(4), .DATA_BITS(25)) u_running (
+    .in_key     ({beat_key[1], beat_key[0], carried_key}),
+    .in_own_key ({beat_own_key[1], beat_own_key[0], carried_own_key}),
+    .in_data    ({candidate[1], candidate[0], running_item}),
+    .out_key    (merged_key),
+    .out_data   (merged_item)
   );
 
   logic running_clk;
@@ -365,8 +391,10 @@ module chase_input_stage (
   );
 
   always_ff @(posedge running_clk) begin
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
       running_key[i] <= merged_key[i][2:0];
+      running_own_key[i] <= merged_key[i][2:0];
+    end
     running_item <= merged_item;
   end
 
@@ -389,20 +417,18 @@ module chase_input_stage (
       pass_start <= context_write;
   end
 
-  logic [3:0][7:0] merged_element;
-
   always_comb begin
-    for (int i = 0; i < 4; i++)
-      merged_element[i] = (merged_item[i][15:8] == 8'd255) ? 8'd0 : merged_item[i][7:0];
+    for (int i = 0; i < 2; i++)
+      settled_element[i] = merged_item[i][15:8];
   end
-
-  assign settled_element = merged_element[1:0];
 
   always_ff @(posedge context_clk) begin
     for (int i = 0; i < 4; i++) begin
-      least_position[i] <= merged_item[i][15:8];
+      least_parity[i] <= merged_item[i][24];
+      least_position[i] <= merged_item[i][23:16];
       least_magnitude[i] <= merged_key[i][2:0];
-      least_element[i] <= merged_element[i];
+      least_element[i] <= merged_item[i][15:8];
+      least_cube[i] <= merged_item[i][7:0];
     end
     parity <= first_parity;
     parity_magnitude <= first_parity_magnitude;

@@ -1,8 +1,9 @@
-// Output stage. Each finished pass leaves a record (ranked error elements, scaled weights, the
-// special positions) in a queue, and the stage reads the pass back from the buffer one beat a
-// cycle. The error elements of the current record step by alpha^-32 every beat, so lane k
-// matches an error when the element equals alpha^k. Only this stage stalls on wb_ready, and the
-// buffer holds its read data while no new read is made.
+// Output stage. Each finished pass leaves a record (ranked error elements, weights, the special
+// positions) in a queue, and the stage reads the pass back from the buffer one beat a cycle,
+// scaling the special positions' weights when a pass starts. When a beat is issued, its error
+// elements are matched against the 32 lane elements alpha^k into a register and step by
+// alpha^-32 for the next beat. A skid register behind the output register takes the beat that is
+// on its way when wb_ready falls, so the earlier stages and the buffer read stall on registers.
 module chase_output_stage (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -10,14 +11,14 @@ module chase_output_stage (
 
   input  logic                  record_valid,
   input  logic                  record_none,
-  input  logic [4:0]            record_default,
+  input  logic [3:0]            record_scale,
   input  logic [15:1][4:0]      record_weight,
   input  logic [15:1]           record_candidate,
   input  logic [15:0][7:0]      record_error1,
   input  logic [15:0][7:0]      record_error2,
   input  logic [15:0]           record_valid1,
   input  logic [15:0]           record_valid2,
-  input  logic [4:0][4:0]       record_special_weight,
+  input  logic [4:0][3:0]       record_special_weight,
   input  logic [4:0]            record_special_flip,
   input  logic [3:0][7:0]       record_special_position,
 
@@ -35,6 +36,20 @@ module chase_output_stage (
 
   typedef struct packed {
     logic                  none;
+    logic [3:0]            scale;
+    logic [15:1][4:0]      weight;
+    logic [15:1]           candidate;
+    logic [15:0][7:0]      error1;
+    logic [15:0][7:0]      error2;
+    logic [15:0]           valid1;
+    logic [15:0]           valid2;
+    logic [4:0][3:0]       special_weight;
+    logic [4:0]            special_flip;
+    logic [3:0][7:0]       special_position;
+  } record_t;
+
+  typedef struct packed {
+    logic                  none;
     logic [4:0]            default_weight;
     logic [15:1][4:0]      weight;
     logic [15:1]           candidate;
@@ -45,12 +60,12 @@ module chase_output_stage (
     logic [4:0][4:0]       special_weight;
     logic [4:0]            special_flip;
     logic [3:0][7:0]       special_position;
-  } record_t;
+  } working_t;
 
   record_t record_in;
 
   assign record_in.none = record_none;
-  assign record_in.default_weight = record_default;
+  assign record_in.scale = record_scale;
   assign record_in.weight = record_weight;
   assign record_in.candidate = record_candidate;
   assign record_in.error1 = record_error1;
@@ -93,21 +108,38 @@ module chase_output_stage (
   end
 
   // beat issue
+  logic       skid_valid;
   logic       advance;
   logic       active;
+  logic [4:0] active_copy;
   logic [2:0] next_beat;
   logic [2:0] read_slot;
   logic [1:0] pending;
-  logic       available;
+  logic       can_issue;
+  logic       can_start;
   logic       issue;
   logic       issue_start;
   logic [2:0] issue_beat;
+  logic [1:0] pending_hold;
+  logic [1:0] pending_taken;
 
-  assign advance = !(wb_valid && !wb_ready);
-  assign available = pending != 2'd0 || record_valid;
-  assign issue = advance && (active || available);
-  assign issue_start = issue && !active;
+  assign advance = !skid_valid;
+  assign can_start = !active && pending != 2'd0;
+  assign can_issue = active || pending != 2'd0;
+  assign issue = advance && can_issue;
+  assign issue_start = advance && can_start;
   assign issue_beat = active ? next_beat : 3'd0;
+  assign pending_hold = pending + 2'(record_valid);
+  assign pending_taken = pending_hold - 2'd1;
+
+  // Copies of active select the working copy's next value, four for the ranks' error elements
+  // and one for the rest, which spreads a load of some 450 bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      active_copy <= '0;
+    else if (issue)
+      active_copy <= {5{issue_beat != 3'd7}};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,37 +149,60 @@ module chase_output_stage (
       read_slot <= '0;
       pending <= '0;
     end else begin
-      pending <= pending + 2'(record_valid) - 2'(issue_start);
+      pending <= issue_start ? pending_taken : pending_hold;
       if (issue) begin
         active <= issue_beat != 3'd7;
         next_beat <= issue_beat + 3'd1;
-        if (issue_start)
-          read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
-        if (issue_beat == 3'd7)
-          read_slot <= read_slot + 3'd1;
+        read_slot <= (issue_beat == 3'd7) ? read_slot + 3'd1 : read_slot;
       end
+      if (issue_start)
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
     end
   end
 
   assign buffer_read = issue;
   assign buffer_address = {read_slot, issue_beat};
 
-  // Working copy of the current record. The error elements step back one beat (times
-  // alpha^-32) on every issue, and the first beat takes the record being written if the
-  // queue is empty.
-  record_t next_record;
-  record_t current;
-  logic    current_clk;
+  // Working copy of the current record, whose error elements step back one beat (times
+  // alpha^-32) on every issue, and the lane matches of the beat being issued.
+  record_t             next_record;
+  working_t            started;
+  working_t            current;
+  logic [15:0][7:0]    next_error1;
+  logic [15:0][7:0]    next_error2;
+  logic [15:0]         next_valid1;
+  logic [15:0]         next_valid2;
+  logic [15:0][31:0]   next_hit;
+  logic [15:0][31:0]   hit;
+  logic                current_clk;
 
   always_comb begin
-    if (pending == 2'd0)
-      next_record = record_in;
-    else if (read_pointer == 2'd2)
+    if (read_pointer == 2'd2)
       next_record = queue[2];
     else if (read_pointer == 2'd1)
       next_record = queue[1];
     else
       next_record = queue[0];
+  end
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      if (active_copy[r / 4]) begin
+        next_error1[r] = gf_mul(current.error1[r], ALPHA_BACK);
+        next_error2[r] = gf_mul(current.error2[r], ALPHA_BACK);
+        next_valid1[r] = current.valid1[r];
+        next_valid2[r] = current.valid2[r];
+      end else begin
+        next_error1[r] = next_record.error1[r];
+        next_error2[r] = next_record.error2[r];
+        next_valid1[r] = next_record.valid1[r];
+        next_valid2[r] = next_record.valid2[r];
+      end
+      for (int k = 0; k < 32; k++) begin
+        next_hit[r][k] = (next_valid1[r] && next_error1[r] == LANE_POWER[k])
+                      || (next_valid2[r] && next_error2[r] == LANE_POWER[k]);
+      end
+    end
   end
 
   clock_gate u_gate_current (
@@ -157,15 +212,31 @@ module chase_output_stage (
     .gated_clk   (current_clk)
   );
 
+  function automatic logic [4:0] scaled(logic [3:0] weight, logic [3:0] factor);
+    return 5'((8'(weight) * 8'(factor)) >> 3);
+  endfunction
+
+  always_comb begin
+    started.none = next_record.none;
+    started.default_weight = scaled(4'd15, next_record.scale);
+    started.weight = next_record.weight;
+    started.candidate = next_record.candidate;
+    started.error1 = next_record.error1;
+    started.error2 = next_record.error2;
+    started.valid1 = next_record.valid1;
+    started.valid2 = next_record.valid2;
+    for (int s = 0; s < 5; s++)
+      started.special_weight[s] = scaled(next_record.special_weight[s], next_record.scale);
+    started.special_flip = next_record.special_flip;
+    started.special_position = next_record.special_position;
+  end
+
   always_ff @(posedge current_clk) begin
-    if (active) begin
-      for (int r = 0; r < 16; r++) begin
-        current.error1[r] <= gf_mul(current.error1[r], ALPHA_BACK);
-        current.error2[r] <= gf_mul(current.error2[r], ALPHA_BACK);
-      end
-    end else begin
-      current <= next_record;
-    end
+    if (!active_copy[4])
+      current <= started;
+    current.error1 <= next_error1;
+    current.error2 <= next_error2;
+    hit <= next_hit;
   end
 
   // weight stage
@@ -177,7 +248,7 @@ module chase_output_stage (
     if (!rst_n)
       weigh_valid <= 1'b0;
     else if (advance)
-      weigh_valid <= issue;
+      weigh_valid <= can_issue;
   end
 
   always_ff @(posedge clk) begin
@@ -186,9 +257,6 @@ module chase_output_stage (
       weigh_beat <= issue_beat;
     end
   end
-
-  logic [31:0][4:0]  lane_weight;
-  logic [31:0]       lane_flip;
 
   // weight of the first later rank that differs, as a tree of pairs with the fallback last
   function automatic logic [4:0] first_weight(logic [15:1] differs, logic [15:1][4:0] weight,
@@ -212,25 +280,29 @@ module chase_output_stage (
     return value[4][0];
   endfunction
 
+  // Lane weights and flips, and from them the signed offset that the sum stage adds to the
+  // weight. The special positions are settled from registers alone and override the lane at the
+  // last gate. A pass without a candidate gets no flip and no weight, so its values pass unchanged.
+  logic [31:0][4:0]  lane_weight;
+  logic [31:0]       lane_flip;
+  logic [31:0]       lane_sign;
+  logic [31:0][3:0]  lane_offset;
+
   always_comb begin
     for (int k = 0; k < 32; k++) begin
       logic [7:0]  position;
-      logic [15:0] hit;
       logic [15:1] differs;
       logic        special_found;
+      logic [4:0]  special_weight;
+      logic        special_flip;
+      logic [4:0]  found_weight;
+      logic [2:0]  magnitude;
       position = {weigh_beat, 5'(k)};
-      for (int r = 0; r < 16; r++) begin
-        hit[r] = (current.valid1[r] && current.error1[r] == LANE_POWER[k])
-              || (current.valid2[r] && current.error2[r] == LANE_POWER[k]);
-      end
-      for (int r = 1; r < 16; r++)
-        differs[r] = current.candidate[r] && (hit[r] ^ hit[0]);
 
-      lane_weight[k] = first_weight(differs, current.weight, current.default_weight);
-      lane_flip[k] = hit[0];
-
-      // special positions override
+      // special positions, the first match wins
       special_found = 1'b0;
+      special_weight = '0;
+      special_flip = 1'b0;
       for (int s = 0; s < 5; s++) begin
         logic match;
         if (s < 4)
@@ -239,20 +311,34 @@ module chase_output_stage (
           match = position == 8'd255;
         if (!special_found && match) begin
           special_found = 1'b1;
-          lane_weight[k] = current.special_weight[s];
-          lane_flip[k] = current.special_flip[s];
+          special_weight = current.special_weight[s];
+          special_flip = current.special_flip[s];
         end
       end
+
+      for (int r = 1; r < 16; r++)
+        differs[r] = current.candidate[r] && (hit[r][k] ^ hit[0][k]);
+      found_weight = first_weight(differs, current.weight, current.default_weight);
+
+      lane_weight[k] = special_found ? special_weight : found_weight;
+      lane_flip[k] = special_found ? special_flip : hit[0][k];
+      if (current.none) begin
+        lane_weight[k] = '0;
+        lane_flip[k] = 1'b0;
+      end
+
+      magnitude = buffer_data[4 * k +: 3];
+      lane_sign[k] = buffer_data[4 * k + 3] ^ lane_flip[k];
+      lane_offset[k] = lane_flip[k] ? -{1'b0, magnitude} : {1'b0, magnitude};
     end
   end
 
   // sum stage
   logic              sum_valid;
   logic              sum_last;
-  logic              sum_none;
   logic [31:0][4:0]  sum_weight;
-  logic [31:0]       sum_flip;
-  logic [127:0]      sum_data;
+  logic [31:0]       sum_sign;
+  logic [31:0][3:0]  sum_offset;
   logic              sum_clk;
 
   clock_gate u_gate_sum (
@@ -271,58 +357,77 @@ module chase_output_stage (
 
   always_ff @(posedge sum_clk) begin
     sum_last <= weigh_last;
-    sum_none <= current.none;
     sum_weight <= lane_weight;
-    sum_flip <= lane_flip;
-    sum_data <= buffer_data;
+    sum_sign <= lane_sign;
+    sum_offset <= lane_offset;
   end
 
-  // extrinsic update with saturation
+  // Extrinsic update with saturation, in the frame of the decision: the weight plus the
+  // channel magnitude, signed negative where the decision flips the hard decision. A negative
+  // sum flips the output sign back.
   logic [127:0] updated;
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      logic       sign;
-      logic [2:0] magnitude;
-      logic       decision;
-      logic signed [6:0] value;
       logic signed [6:0] sum;
-      sign = sum_data[4 * k + 3];
-      magnitude = sum_data[4 * k +: 3];
-      decision = sign ^ sum_flip[k];
-      value = sign ? -7'(magnitude) : 7'(magnitude);
-      sum = decision ? value - 7'(sum_weight[k]) : value + 7'(sum_weight[k]);
-      if (sum > 7'sd7)
-        sum = 7'sd7;
-      if (sum < -7'sd7)
-        sum = -7'sd7;
-      updated[4 * k + 3] = (sum < 7'sd0) || (sum == 7'sd0 && decision);
-      updated[4 * k +: 3] = (sum < 7'sd0) ? 3'(-sum) : 3'(sum);
-      if (sum_none)
-        updated[4 * k +: 4] = sum_data[4 * k +: 4];
+      logic              negative;
+      sum = signed'(7'(sum_weight[k])) + 7'(signed'(sum_offset[k]));
+      negative = sum < 7'sd0;
+      updated[4 * k + 3] = sum_sign[k] ^ negative;
+      if (negative)
+        updated[4 * k +: 3] = 3'(-sum);
+      else if (sum > 7'sd7)
+        updated[4 * k +: 3] = 3'd7;
+      else
+        updated[4 * k +: 3] = 3'(sum);
     end
   end
 
-  // output register
-  logic out_clk;
+  // Output and skid registers. A beat that leaves the sum stage while the output register is
+  // held goes to the skid register, which stops the stages before it from the next cycle on.
+  logic         output_load;
+  logic         arrival;
+  logic         skid_last;
+  logic [127:0] skid_data;
+  logic         out_clk;
+  logic         skid_clk;
+
+  assign output_load = !wb_valid || wb_ready;
+  assign arrival = advance && sum_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_load)
+        wb_valid <= skid_valid || arrival;
+      skid_valid <= skid_valid ? !output_load : arrival && !output_load;
+    end
+  end
 
   clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (advance && sum_valid),
+    .enable      (output_load && (skid_valid || arrival)),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      wb_valid <= 1'b0;
-    else if (advance)
-      wb_valid <= sum_valid;
+  always_ff @(posedge out_clk) begin
+    wb_last <= skid_valid ? skid_last : sum_last;
+    wb_data <= skid_valid ? skid_data : updated;
   end
 
-  always_ff @(posedge out_clk) begin
-    wb_last <= sum_last;
-    wb_data <= updated;
+  clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (arrival && !output_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_last <= sum_last;
+    skid_data <= updated;
   end
 
 endmodule

@@ -1,8 +1,9 @@
 // Test-pattern unit. Four engines take the 16 patterns in four groups on consecutive cycles and
-// decode each in the element domain: s1^-3 from a table, k = s3 s1^-3 + 1, y from a linear map,
-// then the error elements X1 = s1 y and X2 = X1 + s1. The metric sums the magnitudes of the
-// difference set, where an error element picks its magnitude from the input stage's copy indexed
-// by element. Once the last group is stored, every pattern gets its rank by (metric, pattern).
+// decode each in the element domain: s1^-3 from a table, k = s3 s1^-3 + 1, a root y of
+// y^2 + y = k from a linear map, then the error elements X1 = s1 y and X2 = X1 + s1. The metric
+// sums the magnitudes of the difference set, where an error element picks its magnitude from the
+// input stage's copy indexed by element. Each stored group is merged into a list sorted by
+// (failed, metric, pattern), which is complete one cycle after the last group is stored.
 module chase_patterns (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,18 +19,20 @@ module chase_patterns (
   input  logic [3:0][7:0]       least_position,
   input  logic [3:0][2:0]       least_magnitude,
   input  logic [3:0][7:0]       least_element,
+  input  logic [3:0][7:0]       least_cube,
+  input  logic [3:0]            least_parity,
   input  logic [1:0][7:0]       settled_element,
   input  logic [255:0][2:0]     element_magnitude,
 
-  output logic                  rank_done,
+  output logic                  list_done,
   output logic [15:0][7:0]      pattern_error1,
   output logic [15:0][7:0]      pattern_error2,
   output logic [15:0]           pattern_valid1,
   output logic [15:0]           pattern_valid2,
-  output logic [15:0]           pattern_fail,
-  output logic [15:0][5:0]      pattern_metric,
   output logic [15:0][4:0]      pattern_special,
-  output logic [15:0][3:0]      pattern_rank,
+  output logic [15:0][3:0]      order_pattern,
+  output logic [15:0]           order_fail,
+  output logic [15:0][5:0]      order_metric,
   output logic [3:0][7:0]       late_position,
   output logic [3:0]            late_scale
 );
@@ -51,32 +54,34 @@ module chase_patterns (
       issue_count <= issue_count + 2'd1;
   end
 
-  // flips of the least reliable positions
-  logic [3:0][7:0] least_cube;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      least_cube[i] = gf_cube(least_element[i]);
-  end
-
   // S1 of each engine's pattern in the group issued next, so that the table in stage 1 reads a
   // register. Group 0 takes the least reliable elements as the input stage settles them.
+  // The table's two halves read their own copies of the register, which halves the load on each.
   logic [3:0][7:0] group_s1;
+  logic [3:0][7:0] group_s1_copy;
+  logic [3:0][7:0] next_s1;
   logic [1:0]      next_group;
 
   assign next_group = issue_group + 2'd1;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < 4; e++) begin
       if (context_write) begin
-        group_s1[e] <= syndrome1 ^ (e[0] ? settled_element[0] : 8'd0)
-                                 ^ (e[1] ? settled_element[1] : 8'd0);
-      end else if (issue) begin
-        group_s1[e] <= syndrome1 ^ (e[0] ? least_element[0] : 8'd0)
-                                 ^ (e[1] ? least_element[1] : 8'd0)
-                                 ^ (next_group[0] ? least_element[2] : 8'd0)
-                                 ^ (next_group[1] ? least_element[3] : 8'd0);
+        next_s1[e] = syndrome1 ^ (e[0] ? settled_element[0] : 8'd0)
+                               ^ (e[1] ? settled_element[1] : 8'd0);
+      end else begin
+        next_s1[e] = syndrome1 ^ (e[0] ? least_element[0] : 8'd0)
+                               ^ (e[1] ? least_element[1] : 8'd0)
+                               ^ (next_group[0] ? least_element[2] : 8'd0)
+                               ^ (next_group[1] ? least_element[3] : 8'd0);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_write || issue) begin
+      group_s1 <= next_s1;
+      group_s1_copy <= next_s1;
     end
   end
 
@@ -121,16 +126,18 @@ module chase_patterns (
     for (int e = 0; e < 4; e++) begin
       stage1_s1[e] <= group_s1[e];
       stage1_s3[e] <= issue_s3[e];
-      stage1_inverse[e] <= INVERSE_CUBE[group_s1[e]];
+      stage1_inverse[e] <= {INVERSE_CUBE[group_s1_copy[e]][7:4], INVERSE_CUBE[group_s1[e]][3:0]};
     end
   end
 
-  // stage 2: k and one root y of y^2 + y = k
-  logic             stage2_valid;
-  logic [1:0]       stage2_group;
-  logic [3:0][7:0]  stage2_s1;
-  logic [3:0][7:0]  stage2_root;
-  logic [3:0]       stage2_fail;
+  // Stage 2: k, and the linear map k -> s1 y as a matrix. Its columns are s1 times the columns
+  // of the root map, so stage 3 needs one matrix product and no full multiplication.
+  logic                 stage2_valid;
+  logic [1:0]           stage2_group;
+  logic [3:0][7:0]      stage2_s1;
+  logic [3:0][7:0]      stage2_k;
+  logic [3:0][7:0][7:0] stage2_matrix;
+  logic [3:0]           stage2_fail;
   logic stage2_clk;
 
   clock_gate u_gate_stage2 (
@@ -153,7 +160,9 @@ module chase_patterns (
       logic [7:0] k;
       k = gf_mul(stage1_s3[e], stage1_inverse[e]) ^ 8'd1;
       stage2_s1[e] <= stage1_s1[e];
-      stage2_root[e] <= solve_quadratic(k);
+      stage2_k[e] <= k;
+      for (int j = 0; j < 8; j++)
+        stage2_matrix[e][j] <= gf_mul(stage1_s1[e], HALF_TRACE[j]);
       if (stage1_s1[e] == 8'd0)
         stage2_fail[e] <= stage1_s3[e] != 8'd0;
       else
@@ -161,17 +170,25 @@ module chase_patterns (
     end
   end
 
-  // stage 3: error elements and their match with the flipped positions
-  logic                 stage3_valid;
-  logic [1:0]           stage3_group;
-  logic [3:0][7:0]      stage3_error1;
-  logic [3:0][7:0]      stage3_error2;
-  logic [3:0]           stage3_valid1;
-  logic [3:0]           stage3_valid2;
-  logic [3:0]           stage3_fail;
-  logic [3:0][3:0]      stage3_match1;
-  logic [3:0][3:0]      stage3_match2;
-  logic stage3_clk;
+  // Stage 3: error elements and their match with the flipped positions. X2 meets a flip
+  // exactly where X1 meets the flip plus s1, which keeps X2 itself off the match path, and an
+  // element that meets a nonzero flip is nonzero itself. For the magnitude lookups of stage 4
+  // the low half of each error element is registered one-hot, so the lookup starts from decoded
+  // selects, in two copies that serve eight columns each.
+  logic                  stage3_valid;
+  logic [1:0]            stage3_group;
+  logic [3:0][7:0]       stage3_error1;
+  logic [3:0][7:0]       stage3_error2;
+  logic [3:0][1:0][15:0] stage3_low1;
+  logic [3:0][1:0][15:0] stage3_low2;
+  logic [3:0][3:0]       stage3_high1;
+  logic [3:0][3:0]       stage3_high2;
+  logic [3:0]            stage3_valid1;
+  logic [3:0]            stage3_valid2;
+  logic [3:0]            stage3_fail;
+  logic [3:0][3:0]       stage3_match1;
+  logic [3:0][3:0]       stage3_match2;
+  logic                  stage3_clk;
 
   clock_gate u_gate_stage3 (
     .clk         (clk),
@@ -192,34 +209,47 @@ module chase_patterns (
     for (int e = 0; e < 4; e++) begin
       logic [7:0] error1;
       logic [7:0] error2;
-      logic       valid1;
-      logic       valid2;
-      error1 = gf_mul(stage2_s1[e], stage2_root[e]);
+      error1 = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (stage2_k[e][j])
+          error1 = error1 ^ stage2_matrix[e][j];
+      end
       error2 = error1 ^ stage2_s1[e];
-      valid1 = error1 != 8'd0 && !stage2_fail[e];
-      valid2 = error2 != 8'd0 && !stage2_fail[e];
       stage3_error1[e] <= error1;
       stage3_error2[e] <= error2;
-      stage3_valid1[e] <= valid1;
-      stage3_valid2[e] <= valid2;
+      stage3_low1[e] <= {2{16'd1 << error1[3:0]}};
+      stage3_low2[e] <= {2{16'd1 << error2[3:0]}};
+      stage3_high1[e] <= error1[7:4];
+      stage3_high2[e] <= error2[7:4];
+      stage3_valid1[e] <= error1 != 8'd0 && !stage2_fail[e];
+      stage3_valid2[e] <= error2 != 8'd0 && !stage2_fail[e];
       stage3_fail[e] <= stage2_fail[e];
       for (int i = 0; i < 4; i++) begin
-        stage3_match1[e][i] <= valid1 && error1 == least_element[i];
-        stage3_match2[e][i] <= valid2 && error2 == least_element[i];
+        stage3_match1[e][i] <= !stage2_fail[e] && !least_parity[i]
+                               && error1 == least_element[i];
+        stage3_match2[e][i] <= !stage2_fail[e] && !least_parity[i]
+                               && error1 == (least_element[i] ^ stage2_s1[e]);
       end
     end
   end
 
-  // stage 4: metric, stored by pattern
-  logic [3:0] least_is_parity;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      least_is_parity[i] = least_position[i] == 8'd255;
-  end
-
+  // Stage 4: metric. The flipped positions and the parity position are summed first, since
+  // they wait only for the matches, and the two looked-up error magnitudes are added last.
   logic [3:0][5:0] stage4_metric;
   logic [3:0][4:0] stage4_special;
+
+  function automatic logic [2:0] lookup(logic [1:0][15:0] low, logic [3:0] high,
+                                        logic [255:0][2:0] magnitude);
+    logic [15:0][2:0] column;
+    for (int h = 0; h < 16; h++) begin
+      column[h] = '0;
+      for (int l = 0; l < 16; l++) begin
+        if (low[h / 8][l])
+          column[h] = column[h] | magnitude[16 * h + l];
+      end
+    end
+    return column[high];
+  endfunction
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -229,6 +259,7 @@ module chase_patterns (
       logic       keep2;
       logic       odd;
       logic       parity_flip;
+      logic [5:0] flipped;
       logic [2:0] magnitude1;
       logic [2:0] magnitude2;
       pattern = {stage3_group, 2'(e)};
@@ -236,22 +267,17 @@ module chase_patterns (
       keep1 = stage3_valid1[e] && (stage3_match1[e] & pattern) == 4'd0;
       keep2 = stage3_valid2[e] && (stage3_match2[e] & pattern) == 4'd0;
       odd = parity ^ (^pattern) ^ stage3_valid1[e] ^ stage3_valid2[e];
-      parity_flip = ((pattern & least_is_parity) != 4'd0) ^ odd;
-      magnitude1 = element_magnitude[stage3_error1[e]];
-      magnitude2 = element_magnitude[stage3_error2[e]];
-      stage4_metric[e] = '0;
+      parity_flip = ((pattern & least_parity) != 4'd0) ^ odd;
+      flipped = parity_flip ? 6'(parity_magnitude) : 6'd0;
       for (int i = 0; i < 4; i++) begin
-        if (pattern[i] && !in_errors[i] && !least_is_parity[i])
-          stage4_metric[e] = stage4_metric[e] + 6'(least_magnitude[i]);
-        stage4_special[e][i] = pattern[i] ^ in_errors[i] ^ (least_is_parity[i] & odd);
+        if (pattern[i] && !in_errors[i] && !least_parity[i])
+          flipped = flipped + 6'(least_magnitude[i]);
+        stage4_special[e][i] = pattern[i] ^ in_errors[i] ^ (least_parity[i] & odd);
       end
       stage4_special[e][4] = parity_flip;
-      if (parity_flip)
-        stage4_metric[e] = stage4_metric[e] + 6'(parity_magnitude);
-      if (keep1)
-        stage4_metric[e] = stage4_metric[e] + 6'(magnitude1);
-      if (keep2)
-        stage4_metric[e] = stage4_metric[e] + 6'(magnitude2);
+      magnitude1 = keep1 ? lookup(stage3_low1[e], stage3_high1[e], element_magnitude) : 3'd0;
+      magnitude2 = keep2 ? lookup(stage3_low2[e], stage3_high2[e], element_magnitude) : 3'd0;
+      stage4_metric[e] = flipped + 6'(magnitude1) + 6'(magnitude2);
     end
   end
 
@@ -261,8 +287,6 @@ module chase_patterns (
     logic [3:0][7:0] error2;
     logic [3:0]      valid1;
     logic [3:0]      valid2;
-    logic [3:0]      fail;
-    logic [3:0][5:0] metric;
     logic [3:0][4:0] special;
 
     clock_gate u_gate_slot (
@@ -277,8 +301,6 @@ module chase_patterns (
       error2 <= stage3_error2;
       valid1 <= stage3_valid1;
       valid2 <= stage3_valid2;
-      fail <= stage3_fail;
-      metric <= stage4_metric;
       special <= stage4_special;
     end
 
@@ -286,54 +308,156 @@ module chase_patterns (
     assign pattern_error2[4 * g +: 4] = error2;
     assign pattern_valid1[4 * g +: 4] = valid1;
     assign pattern_valid2[4 * g +: 4] = valid2;
-    assign pattern_fail[4 * g +: 4] = fail;
-    assign pattern_metric[4 * g +: 4] = metric;
     assign pattern_special[4 * g +: 4] = special;
   end
 
-  // ranks by (failed, metric, pattern)
-  logic rank_start;
+  // keys of the group stored last, {failed, metric}
+  logic            merge_valid;
+  logic [1:0]      merge_group;
+  logic [3:0][6:0] group_key;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rank_start <= 1'b0;
-      rank_done <= 1'b0;
-    end else begin
-      rank_start <= stage3_valid && stage3_group == 2'd3;
-      rank_done <= rank_start;
-    end
+    if (!rst_n)
+      merge_valid <= 1'b0;
+    else
+      merge_valid <= stage3_valid;
   end
 
-  logic [15:0][6:0] rank_key;
-  logic [15:0][3:0] rank_next;
+  logic group_clk;
+
+  clock_gate u_gate_group (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    merge_group <= stage3_group;
+    for (int e = 0; e < 4; e++)
+      group_key[e] <= {stage3_fail[e], stage4_metric[e]};
+  end
+
+  // Merge of the new group into the sorted list. The held entries are the first twelve of
+  // the list, empty ones marked by the top key bit, so all of them are sorted and a new item's
+  // place among them reads off a thermometer. Held items come first on equal keys, since
+  // they have the lower pattern numbers. Before group 0 every held entry counts as empty.
+  logic [15:0][7:0]  list_key;
+  logic [15:0][3:0]  list_pattern;
+  logic [11:0][7:0]  held_key;
+  logic [15:0][7:0]  merged_key;
+  logic [15:0][3:0]  merged_pattern;
 
   always_comb begin
-    for (int t = 0; t < 16; t++)
-      rank_key[t] = {pattern_fail[t], pattern_metric[t]};
-    for (int t = 0; t < 16; t++) begin
-      rank_next[t] = '0;
-      for (int u = 0; u < 16; u++) begin
-        if (u < t && rank_key[u] <= rank_key[t])
-          rank_next[t] = rank_next[t] + 4'd1;
-        if (u > t && rank_key[u] < rank_key[t])
-          rank_next[t] = rank_next[t] + 4'd1;
+    logic [11:0][3:0]  held_first;
+    logic [11:0][4:0]  held_place;
+    logic [13:0]       held_ahead;
+    logic [3:0][12:0]  new_after;
+    logic [3:0][3:0]   new_rank;
+    logic [3:0][15:0]  new_place;
+
+    for (int i = 0; i < 12; i++)
+      held_key[i] = (merge_group == 2'd0) ? 8'hFF : list_key[i];
+
+    // held item i ahead of new item j
+    for (int i = 0; i < 12; i++) begin
+      for (int j = 0; j < 4; j++)
+        held_first[i][j] = held_key[i] <= {1'b0, group_key[j]};
+    end
+
+    // places of the held items: index plus the new items ahead, one-hot
+    for (int i = 0; i < 12; i++) begin
+      held_place[i] = 5'b00001;
+      for (int j = 0; j < 4; j++) begin
+        if (!held_first[i][j])
+          held_place[i] = held_place[i] << 1;
+      end
+    end
+
+    // places of the new items: held items ahead plus new items ahead
+    for (int j = 0; j < 4; j++) begin
+      held_ahead[0] = 1'b1;
+      for (int i = 0; i < 12; i++)
+        held_ahead[i + 1] = held_first[i][j];
+      held_ahead[13] = 1'b0;
+      for (int a = 0; a <= 12; a++)
+        new_after[j][a] = held_ahead[a] && !held_ahead[a + 1];
+      new_rank[j] = 4'b0001;
+      for (int k = 0; k < 4; k++) begin
+        if ((k < j && group_key[k] <= group_key[j]) || (k > j && group_key[k] < group_key[j]))
+          new_rank[j] = new_rank[j] << 1;
+      end
+      new_place[j] = '0;
+      for (int a = 0; a <= 12; a++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (new_after[j][a] && new_rank[j][b])
+            new_place[j][a + b] = 1'b1;
+        end
+      end
+    end
+
+    // gather
+    for (int p = 0; p < 16; p++) begin
+      merged_key[p] = '0;
+      merged_pattern[p] = '0;
+      for (int i = 0; i < 12; i++) begin
+        for (int c = 0; c <= 4; c++) begin
+          if (i + c == p && held_place[i][c]) begin
+            merged_key[p] = merged_key[p] | held_key[i];
+            merged_pattern[p] = merged_pattern[p] | list_pattern[i];
+          end
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (new_place[j][p]) begin
+          merged_key[p] = merged_key[p] | {1'b0, group_key[j]};
+          merged_pattern[p] = merged_pattern[p] | {merge_group, 2'(j)};
+        end
       end
     end
   end
 
-  logic rank_clk;
+  logic list_clk;
 
-  clock_gate u_gate_rank (
+  clock_gate u_gate_list (
     .clk         (clk),
-    .enable      (rank_start),
+    .enable      (merge_valid),
     .test_enable (scan_en),
-    .gated_clk   (rank_clk)
+    .gated_clk   (list_clk)
   );
 
-  // The input stage may load the next pass's context at the end of this cycle, so the
+  always_ff @(posedge list_clk) begin
+    list_key <= merged_key;
+    list_pattern <= merged_pattern;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      list_done <= 1'b0;
+    else
+      list_done <= merge_valid && merge_group == 2'd3;
+  end
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      order_pattern[r] = list_pattern[r];
+      order_fail[r] = list_key[r][6];
+      order_metric[r] = list_key[r][5:0];
+    end
+  end
+
+  // The input stage may load the next pass's context at the end of the last merge, so the
   // selection stage gets its own copy of what it still needs.
-  always_ff @(posedge rank_clk) begin
-    pattern_rank <= rank_next;
+  logic late_clk;
+
+  clock_gate u_gate_late (
+    .clk         (clk),
+    .enable      (merge_valid && merge_group == 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
     late_position <= least_position;
     late_scale <= scale;
   end
