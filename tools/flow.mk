@@ -31,10 +31,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # RTL of a level: RTL_FILES_level where given, else the file list of its design
 # description, else every file of rtl/ with packages first; never the macro
-# models, whose Liberty views stand in
-flow_rtl = $(or $(RTL_FILES_$(1)),$(filter-out rtl/macro/%,$(if $(wildcard designs/$(1).json),\
+# models, whose Liberty views stand in. RTL_ROOT names a folder that holds a
+# copy of rtl/ (a snapshot that a run was made on), with a trailing slash.
+RTL_ROOT ?=
+flow_rtl = $(or $(RTL_FILES_$(1)),$(addprefix $(RTL_ROOT),$(filter-out rtl/macro/%,$(if $(wildcard designs/$(1).json),\
   $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),\
-  $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))))
+  $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))))))
 
 synth_libs_fec_decoder := $(SS_LIBS) $(BANK_LIB)
 synth_libs_fec_window := $(SS_LIBS) $(BANK_LIB)
@@ -48,10 +50,14 @@ synth_resets_fec_decoder := rst_n
 synth_resets_fec_window := rst_n
 synth_resets_fec_pool := rst_n sensor_rst_n
 
-FLOW_ENV = LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) BANK_LIB=$(BANK_LIB)
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+FLOW_ENV = LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) BANK_LIB=$(BANK_LIB) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 $(BANK_LIB): scripts/strip_liberty_power.py
 	python3 scripts/strip_liberty_power.py --cell fakeregfile_64x64 $(LIB_DIR)/fakeregfile_64x64.lib $@
+
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/common.tcl flow/settings.tcl flow/lefs.tcl flow/pins.tcl \
+  flow/tracks.tcl flow/scan_replace.tcl flow/pdn_partition.tcl flow/pdn_top.tcl flow/fec_pool/outline.tcl
 
 define flow_level
 .PHONY: synth-$(1) floorplan-$(1) place-$(1)
@@ -73,7 +79,7 @@ $(FLOW_BUILD)/$(1)/synth/netlist.v: $(BANK_LIB) tools/synth.tcl $(wildcard $(cal
 	@grep -h "FLOW-040\|PROOF-001" $$(@D)/synth.log; cat $$(@D)/time.txt
 
 $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/synth/netlist.v \
-    $(wildcard flow/*.tcl flow/$(1)/*.tcl) views/thermal_sensor.lef \
+    $(FLOORPLAN_SCRIPTS) flow/$(1)/floorplan.tcl views/thermal_sensor.lef \
     $(if $(filter fec_pool,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
 	@mkdir -p $$(@D)
 	@echo "floorplan of $(1), log in $$(@D)/floorplan.log"
@@ -82,7 +88,7 @@ $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/synth/netlist.v \
 	  || { grep -B2 -A2 -i error $$(@D)/floorplan.log | tail -20; exit 1; }
 	@cat $$(@D)/time.txt
 
-$(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl
+$(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 	@mkdir -p $$(@D)
 	@echo "placement of $(1), log in $$(@D)/place.log"
 	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
@@ -92,12 +98,64 @@ $(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb f
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# Placed abstracts of the partitions for the top: the LEF with the slow view,
+# Later stages, each from the database of the one before: clock tree,
+# global route, detailed route (fillers first), final (DEF, netlist,
+# parasitics)
+FLOW_STAGES := cts:place groute:cts route:groute final:route
+define flow_stage
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(2).odb
+$(FLOW_BUILD)/$(1)/$(2)/$(2).odb: $(FLOW_BUILD)/$(1)/$(3)/$(3).odb flow/$(2).tcl flow/common.tcl flow/report.tcl \
+    $(wildcard flow/bank_clocks.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS)
+	@mkdir -p $$(@D)
+	@echo "$(2) of $(1), log in $$(@D)/$(2).log"
+	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
+	  -log $$(@D)/$(2).log flow/$(2).tcl > /dev/null \
+	  || { grep -B2 -A2 -i error $$(@D)/$(2).log | tail -20; exit 1; }
+	@cat $$(@D)/time.txt; head -1 $$(@D)/timing.txt
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),\
+  $(eval $(call flow_stage,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage)))))))
+
+# The final stage's own checks and outputs: timing in shift at the slow and
+# fast corners and in func at the typical one (clock slew), each a session of
+# its own, and the GDS, streamed with the cells' layouts. The banks and the
+# sensor have no layout and stay empty.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_lefs_fec_decoder := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+gds_lefs_fec_window := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+gds_lefs_fec_pool = $(CELL_LEFS) views/thermal_sensor.lef \
+  $(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef)
+gds_cells_fec_pool = $(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/final/final.gds)
+GDS_BLACK_BOXES := fakeregfile_64x64|thermal_sensor
+
+define flow_final
+.PHONY: timing-$(1) gds-$(1)
+final-$(1): timing-$(1) gds-$(1)
+timing-$(1): $(FLOW_BUILD)/$(1)/final/timing_shift_ss_ff/timing.txt $(FLOW_BUILD)/$(1)/final/timing_func_tt/timing.txt
+gds-$(1): $(FLOW_BUILD)/$(1)/final/final.gds
+$(FLOW_BUILD)/$(1)/final/timing_%/timing.txt: $(FLOW_BUILD)/$(1)/final/final.odb flow/timing.tcl
+	@mkdir -p $$(@D)
+	@mode=$$$$(echo $$* | cut -d_ -f1); corners=$$$$(echo $$* | cut -d_ -f2- | tr a-z_ 'A-Z '); \
+	  $(call FLOW_ENV,$(1)) MODE=$$$$mode CORNERS="$$$$corners" $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init \
+	  -threads $(THREADS) -log $$(@D)/timing.log flow/timing.tcl > /dev/null \
+	  || { grep -B2 -A2 -i error $$(@D)/timing.log | tail -20; exit 1; }
+	@head -1 $$@; tail -1 $$@
+$(FLOW_BUILD)/$(1)/final/final.gds: $(FLOW_BUILD)/$(1)/final/final.odb scripts/stream_gds.py $$(gds_cells_$(1))
+	@echo "GDS of $(1), log in $$(@D)/gds.log"
+	@$(TIMED) -o $$(@D)/time_gds.txt python3 scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $$(@D)/final.def --top $(1) --lef $$(gds_lefs_$(1)) --gds $(CELL_GDS) $$(gds_cells_$(1)) \
+	  --allow-empty '$(GDS_BLACK_BOXES)' --out $$@ > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
+	@tail -1 $$(@D)/gds.log; cat $$(@D)/time_gds.txt
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_final,$(level))))
+
+# Abstracts of the routed partitions for the top: the LEF with the slow view,
 # then the typical and fast views, each corner in a session of its own
 define flow_abstract
 .PHONY: abstract-$(1)
 abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1).lef
-$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/place/place.odb flow/abstract.tcl
+$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/final/final.odb flow/abstract.tcl
 	@mkdir -p $$(@D)
 	@echo "abstract of $(1), log in $$(@D)/abstract_*.log"
 	@for corner in SS TT FF; do \
