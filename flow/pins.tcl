@@ -2,13 +2,16 @@
 
 # Decoder partition pins in order from the east end of its south edge: clock,
 # reset and scan next to the corner, then each Chase decoder's stream pins
-# with read and write-back bits of one lane side by side.
+# with read and write-back bits of one lane side by side. The last decoder,
+# whose logic lies under the field, comes first, so that the nets of the
+# west decoders leave the field westward without crossing the pins of the
+# others.
 proc decoder_pin_order {decoder_count scan_bits} {
   set order {clk rst_n scan_en test_mode}
   for {set bit 0} {$bit < $scan_bits} {incr bit} {
     lappend order "scan_in\[$bit\]" "scan_out\[$bit\]"
   }
-  for {set decoder 0} {$decoder < $decoder_count} {incr decoder} {
+  for {set decoder [expr {$decoder_count - 1}]} {$decoder >= 0} {incr decoder -1} {
     foreach name {sv_rd_valid sv_rd_last sv_wb_valid sv_wb_last sv_wb_ready} {
       lappend order "$name\[$decoder\]"
     }

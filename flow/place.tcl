@@ -15,8 +15,10 @@ global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
+# Port buffers, and a buffer tree for the scan enable and test mode, which
+# reach every scan flop and clock gate but are held by case analysis
 buffer_ports
-repair_design
+repair_design {*}[tool_options repair_design_ports]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -33,6 +33,8 @@ set_input_delay {*}$sensor_outside -min 0 [get_ports {scan_in[80]}]
 set_output_delay {*}$sensor_outside -max $sensor_scan_budget [get_ports {scan_out[80]}]
 set_output_delay {*}$sensor_outside -min 0 [get_ports {scan_out[80]}]
 
-# Pin resets, asynchronous to both clocks (see crossings.sdc)
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$sensor_outside 0 [get_ports sensor_rst_n]
+# Pin resets, asynchronous to both clocks (see crossings.sdc). Their paths
+# are bounded from the pin itself, so the delay takes no reference pin: the
+# mean tree latency would otherwise come off the bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock sensor_clk 0 [get_ports sensor_rst_n]
