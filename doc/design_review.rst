@@ -30,18 +30,24 @@ First review
      - Counting four passes a port from command to last write-back gives 0.64 to 0.84
        passes a cycle against 0.75.
      - high
-     - Credits count only the decoder's occupancy (31 cycles a pass). The port reads ahead
-       and holds beat 0 until a credit frees. Word conflicts are tracked by the dispatcher
-       without a limit.
-     - Throughput study (0.75 at full rate, 0.72 with the credit checked at take);
-       ``test=workload`` (no skipped pass, occupancy per decoder).
+     - Credits count only the decoder's occupancy (31 cycles a pass). The port takes a
+       command when a credit is forecast to be free as beat 0 arrives, and drops and
+       rereads beat 0 if four passes are still inside. Word conflicts are tracked by the
+       dispatcher without a limit.
+     - Throughput study (0.75 at full rate, for the earlier read-ahead port); window unit
+       bench schedule run (0.750); ``test=workload`` (no skipped pass, 75% occupancy on
+       every decoder).
    * - 3
      - After reset the first blocks read slots never written, so results are unknown in
        simulation and depend on old contents in silicon.
      - high
-     - A valid bit per slot: reads of an invalid slot return magnitude zero, write-backs
-       to it are dropped, and it gives no egress.
-     - ``test=reset_core``, ``test=reset_min``; gate-level runs from random starts.
+     - A valid bit per slot, and no pass for a codeword that touches an invalid slot,
+       because 128 values of magnitude zero let the decoder pick a wrong codeword at no
+       cost and spoil the blocks after it. An invalid slot gives no egress, and as a guard
+       its reads return magnitude zero and its write-backs are dropped.
+     - Model test of a noisy stream that runs on through a core reset and leaves clean
+       (it fails with the passes allowed); ``test=reset_core``, ``test=reset_min``;
+       gate-level runs from random starts.
    * - 4
      - A mode, scaling or pass count change reaches passes in flight at points set by
        contention, so results depend on timing; too many passes overload the pool.
@@ -60,8 +66,11 @@ First review
        unrequested select load.
      - high
      - Both ends of each handshake cleared by either reset; each reading carries the select
-       of its own conversion; one request held until acknowledged, later ones collapse.
-     - ``test=sensor``, ``test=reset_sensor``, ``test=reset_transfer``.
+       of its own conversion; one request held until acknowledged, later ones collapse. The
+       first reading comes within 29 ``sensor_clk`` cycles of the enable or the reset, so a
+       lost reading can be told from a late one.
+     - ``test=sensor``, ``test=reset_sensor``, ``test=reset_transfer``; the sensor unit
+       bench (first-reading latency at several phases).
    * - 7
      - Banks two to a column in a 78 um window overload the crossbar cut.
      - high
@@ -162,5 +171,8 @@ Changes not yet reviewed
 Writing the specification changed the architecture in four places, and these changes
 have not been through a review yet: the OFEC mapping takes all older words from block
 ``n-2``, the decoder's 16 cycles are counted at its ports with two pipeline registers added
-to the window's write path, the decoder credit is checked at beat 0 instead of at the
-command, and the floorplan moved the sensor to a top band and grew the die to 494 x 305 um.
+to the window's write path, the decoder credit is forecast when the port takes a command
+and checked again at beat 0, and the floorplan moved the sensor to a top band and grew the
+die to 494 x 305 um. Later work added two more: a codeword that touches a block not in the
+window gets no pass, and the ingress and egress port registers are cleared by the reset
+synchronizer's output at the first edge of a core reset.

@@ -31,8 +31,8 @@ Port                   Dir    Width  Clock       Function
 =====================  =====  =====  ==========  ==========================================
 
 There is no backpressure in either direction. ``in_first`` and ``in_config`` are ignored
-while ``in_valid`` is low. ``out_first`` and ``out_status`` are low whenever ``out_valid``
-is low.
+while ``in_valid`` is low. Whenever ``out_valid`` is low, ``out_first``, ``out_status`` and
+``out_data`` are all zero.
 
 Soft values, words and codewords
 --------------------------------
@@ -102,10 +102,11 @@ and the skip and late counts after it are then not predicted exactly.
 Reset and the ingress port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress port accepts no beat while the logic behind it is in reset. Counting edge 1 as
-the first rising edge of ``clk`` at which ``rst_n`` is sampled high, beats present at edges 1
-to 4 are ignored and not counted, and the beat present at edge 5 is the first that can be
-accepted. A reset that starts in the middle of a block discards that block.
+The ingress port accepts no beat while the logic behind it is in reset. A beat present at
+an edge at which ``rst_n`` is sampled low is ignored. Counting edge 1 as the first rising
+edge of ``clk`` at which ``rst_n`` is sampled high, beats present at edges 1 to 4 are ignored
+and not counted, and the beat present at edge 5 is the first that can be accepted. A reset
+that starts in the middle of a block discards that block.
 
 Configuration packet
 --------------------
@@ -179,9 +180,13 @@ Status words
 ~~~~~~~~~~~~
 
 All fields of the 8 status words of a block are sampled in one cycle, the cycle in which
-the first beat of the arriving block that drives this egress block is accepted. An event
-counts if it happened at the pins in an earlier cycle. Counts saturate at their largest
-value unless marked "wraps". Bits ``[31:29]`` hold the word number.
+the first beat of the arriving block that drives this egress block is accepted, and every
+status beat of the leaving block carries that sample, also when the arriving block is
+closed short. An event counts if it happened at the pins in an earlier cycle. A withheld
+pass is an event of the cycle that accepts beat ``4s`` of its step, and the skipped passes
+of the steps that a short block never reached are events of the cycle that accepts the
+``in_first`` closing it. Counts saturate at their largest value unless marked "wraps". Bits
+``[31:29]`` hold the word number.
 
 ====  =============  =========================================================================
 Word  Bits           Field
@@ -211,7 +216,9 @@ Word  Bits           Field
       ``[13:7]``,
       ``[6:0]``
 6     as word 5      passes sent to ports 4, 5, 6 and 7
-7     ``[28:0]``     cycles since the core reset at the sampling cycle, wraps at 2^29
+7     ``[28:0]``     ``E - 5`` for a sampling cycle at edge ``E``, edges counted as in `Reset
+                     and the ingress port`_ (0 at the first edge that can accept a beat),
+                     wraps at 2^29
 ====  =============  =========================================================================
 
 Word 0, word 2, the skipped and withheld counts and word 7 follow from the inputs alone and
@@ -277,9 +284,11 @@ Slot valid bits
 ~~~~~~~~~~~~~~~
 
 Each slot has a valid bit, cleared by the core reset and set when the first beat of a block
-is written to the slot. A read of a word in an invalid slot returns 16 values of magnitude
-zero and sign 0, a write-back to it is dropped (and not counted), and an invalid slot gives
-no egress. A block never becomes invalid again except by reset.
+is written to the slot. A block never becomes invalid again except by reset, and an invalid
+slot gives no egress. A codeword that touches an invalid slot gets no pass (see `Pass
+schedules`_), so no pass reads one. As a guard, the window still returns 16 values of
+magnitude zero and sign 0 for a read of a word in an invalid slot, and drops a write-back
+to it without counting it.
 
 Window timing
 ~~~~~~~~~~~~~
@@ -377,13 +386,17 @@ port p's one-deep queue is empty, and ``pass_start[p]`` empties it. At most one 
 sent a cycle. ``pass_done[p]`` reports that port p's oldest pass has had its last write-back
 granted.
 
-A port takes its queued command (``pass_start``) as soon as the previous pass has issued all
-its read requests, and requests beat 0 of the new pass in the next cycle. It reads the words
-into its read entries ahead of the decoder, and sends ``sv_rd_`` beat 0 of a pass only while
-fewer than 4 passes are inside its decoder (first ``sv_rd_`` beat to last accepted ``sv_wb_``
-beat). Checking the credit when the command is taken instead, 6 cycles before beat 0 can
-reach the decoder, lowers the pool to about 0.72 passes a cycle with skipped passes at full
-rate (see the specification, section Throughput study).
+A pass is inside its decoder from its first ``sv_rd_`` beat to its last accepted ``sv_wb_``
+beat, and a decoder never holds more than 4. A port takes its queued command
+(``pass_start``) once the previous pass has requested its last read and fewer than 4 passes
+are expected inside when beat 0 of the new pass reaches the decoder, 5 cycles later. For
+this forecast a pass counts as gone once its 4th write-back beat was accepted 2 or more
+cycles earlier, because its last 4 beats follow within 4 cycles unless the window stalls
+them. The port then requests one bank pair a cycle in codeword order and repeats a beat
+that loses. In the cycle before beat 0 would leave, the port counts the passes that are
+still inside. If there are 4, it drops beat 0 and the beats behind it and reads the pass
+again from beat 0 once a pass has left, so ``sv_rd_`` beat 0 is never sent with 4 passes
+inside.
 
 The dispatcher sends each pass to the next port after the last one used, in round-robin
 order, whose queue is empty. Port choice never changes a result.
@@ -409,15 +422,22 @@ In the staircase, codeword (n, r) gets its passes at step r of intervals ``n+1``
 the dispatcher goes through staircase entry 1, OFEC entry 1, staircase entry 2, OFEC entry
 2, staircase entry 3 and OFEC entry 3, in that order. An entry is a pass when:
 
-- the named block's latched mode is the entry's mode,
-- the pass number is at most the block's latched pass count, and
-- every valid block that the codeword touches has the same mode.
+- the named block is in the window (it arrived after the core reset),
+- its latched mode is the entry's mode,
+- the pass number is at most its latched pass count,
+- the older block that the codeword touches (block ``n-1`` in the staircase, ``n-2`` in
+  OFEC) is in the window, and
+- that block has the same mode.
 
 An entry that fails only the last test is a withheld pass and is counted in status word 4.
-The other failing entries are simply not passes. In steady traffic of one mode exactly
-three entries a step are passes. The passes are issued in this order, each when it is
-eligible, its port queue is free and the conflict rule allows it. A pass that waits holds
-up those after it.
+The other failing entries are not passes and are counted nowhere. The fourth test keeps the
+first blocks after a reset from being decoded against 128 values of magnitude zero: the four
+least reliable positions would all fall there, candidates that flip only those cost nothing,
+and a wrong decision would write strong wrong values into the row and spoil the codewords
+after it. Their words are decoded through the codewords of the next blocks instead. In
+steady traffic of one mode exactly three entries a step are passes. The passes are issued in
+this order, each when it is eligible, its port queue is free and the conflict rule allows
+it. A pass that waits holds up those after it.
 
 Conflict rule
 ~~~~~~~~~~~~~
@@ -439,11 +459,15 @@ Skip cutoff and late write-backs
 Every pass must finish before the egress reader reaches the first word that it touches in
 its oldest block. From its step, a pass has at least 116 beats until then in the staircase
 and at least 100 in OFEC. The dispatcher skips, and counts in status word 3, any pass that
-has not been issued 32 beats after its step began, and it skips every entry of a step that
-a short block never reached. A pass issued within the cutoff finishes in time if its
-command-to-last-write time is at most 68 cycles, since a beat never takes less than a
-cycle. The throughput study measured at most 49 cycles at full rate, and at most 84 cycles
-from its step (so at most 100 beats) with 10% gaps.
+has not been issued 32 beats after its step began, and it skips every entry of a step that a
+short block never reached. Of those entries, only the ones that pass all five tests of `Pass
+schedules`_ count as skipped, and they are judged in the 16 cycles after the closing
+``in_first`` against the window as it is then. The dispatcher holds the passes of at most 16
+steps, and a step that finds them full has its passes skipped and counted, which cannot
+happen while the cutoff holds (at most 9 steps wait). A pass issued within the cutoff
+finishes in time if its command-to-last-write time is at most 68 cycles, since a beat never
+takes less than a cycle. The throughput study measured at most 49 cycles at full rate, and
+at most 84 cycles from its step (so at most 100 beats) with 10% gaps.
 
 The window backs this up without relying on timing. Each port records, at the start of a
 pass, a generation bit of each slot that the pass touches (it flips when a new block
@@ -534,10 +558,9 @@ Reset               Minimum length                            Reason
 Event                                  Effect on traffic in flight
 =====================================  =========================================================
 ``rst_n`` alone                        Everything in the core is lost: blocks in the window,
-                                       passes, egress (``out_valid`` falls at the first
-                                       ``clk`` edge), counts and settings, which return to
-                                       their reset values. The sensor side is reset too and
-                                       the macro stops. After the reset the core re-sends its
+                                       passes, egress, counts and settings, which return
+                                       to their reset values. The sensor side is reset too
+                                       and the macro stops. After the reset the core re-sends its
                                        settings (enable 0), so the sensor stays off until a
                                        packet enables it. A reading in transfer is dropped
                                        or delivered whole, never twice or altered.
@@ -550,6 +573,43 @@ Event                                  Effect on traffic in flight
 Both together                          As ``rst_n`` alone.
 =====================================  =========================================================
 
-No port accepts a transfer while the logic behind it is in reset: the ingress port as given
-in `Reset and the ingress port`_, the macro pins (``enable`` is low), the request port of
-the sensor domain and the reading port of the core (their synchronizers are held clear).
+No port accepts or shows a transfer while the logic behind it is in reset. The egress
+outputs are all zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low
+until the first block leaves after the reset, so a beat that is out at the edge before it
+is the last. The ingress port ignores beats as given in `Reset and the ingress port`_. The
+macro pins hold ``enable`` low, and the request port of the sensor domain and the reading
+port of the core keep their synchronizers clear.
+
+Latency
+~~~~~~~
+
+The table gives each step of the crossings. Edges are counted from the event before them,
+the first edge after it being edge 1, and clk edges after a reset are counted as in `Reset
+and the ingress port`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Step
+     - Edge
+   * - Request sent for an accepted packet
+     - clk edge 3 after the edge that accepts it, or, while a request is outstanding, clk
+       edge 2 after the edge that first samples its acknowledge
+   * - Settings re-sent after a reset
+     - clk edge 7 after ``rst_n`` rises (with a packet accepted on edge 5 collapsed into
+       it), clk edge 5 after ``sensor_rst_n`` rises
+   * - Request taken (macro settings loaded, acknowledge flipped)
+     - ``sensor_clk`` edge 3 after the request is sent, and no earlier than edge 7 after
+       ``rst_n`` rises or edge 8 after ``sensor_rst_n`` rises
+   * - First reading captured
+     - ``sensor_clk`` edge 17 after the take, then every 16
+   * - Reading taken by the core
+     - clk edge 3 after the capture
+
+So the core takes the first reading after the sensor is enabled more than 19 and at most
+29 ``sensor_clk`` cycles after the later of two events: the clk edge that accepts the packet
+that enables it, and the rising edge of the last ``rst_n`` or ``sensor_rst_n``. The longest
+case, about 28.3 cycles, is a sensor reset with the sensor enabled, whose re-sent request is
+still waiting for its acknowledge when packets disable and enable the sensor again. A
+first reading that comes later is an error, not a late reading.

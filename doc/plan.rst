@@ -122,11 +122,20 @@ Decoder credits
 ~~~~~~~~~~~~~~~
 
 A decoder holds at most four passes, from its first input beat to its last accepted output
-beat, which is 31 cycles for one pass without stalls. A port may therefore run passes back
-to back. The port takes its next command as soon as the previous pass has requested its
-last read, reads ahead into its 16 read entries, and holds beat 0 at the decoder's input
-until fewer than four passes are inside. Checking the credit when the command is taken costs
-6 cycles a pass and drops the pool to 0.72 passes a cycle.
+beat, which is 31 cycles for one pass without stalls, so a port can run passes back to
+back. The port keeps no read-ahead store: read data goes from the bank register through the
+crossbar straight into the ``sv_rd_`` register. So the port decides when it takes a command,
+5 cycles before beat 0 reaches the decoder, whether a credit will be free by then. It counts
+a pass as gone 2 cycles after its fourth write-back beat is accepted, because the other four
+follow within 4 cycles unless the window stalls them. If the forecast fails, the port drops
+beat 0 in the cycle before it would leave and reads the pass again, so the decoder never
+sees a fifth pass. The rule is given in the interface document (section Pass commands).
+
+The throughput study below still models the earlier port, which read ahead and checked the
+credit at beat 0. For the forecast we have the window's own unit bench, whose schedule run
+gives 0.750 passes a cycle in both modes with no skipped pass (and 0.701 with skipped passes
+when three credits are counted), and the top-level workload run, which shows 75% occupancy
+on every decoder and no skipped pass.
 
 Conflicts, cutoff and late write-backs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +204,10 @@ Clocks and resets
 released by a ``reset_sync`` after two edges of its own clock. The core reset reaches the
 partitions through two registered stages, so every core register acts from the fifth
 rising ``clk`` edge after ``rst_n`` rises, and the ingress port accepts its first beat
-there.
+there. The stages delay the reset's start as well, by two edges. So that no beat moves
+through a port whose logic is on its way into reset, the ingress pin registers and the
+egress output registers take the reset straight from the synchronizer, whose output falls
+with the pin, and are cleared at the first edge.
 
 Each domain takes the other's reset through a ``reset_sync`` and a ``sync_cell``, which
 asserts it two edges of the receiving clock after the pin falls and clears the handshake
@@ -399,8 +411,9 @@ Run                       What it shows
 ``test=reset_both``       Both resets together in mid-traffic.
 ``test=reset_min``        Each reset alone and both together at the minimum lengths, from a random
                           start state.
-``test=reset_transfer``   Each reset asserted in each cycle of a request and of a reading crossing
-                          between the clocks: no lost, repeated, altered or stale reading.
+``test=reset_transfer``   Each reset in each cycle of a request and of a reading crossing between
+                          the clocks, each core reset position a short epoch: no lost, repeated,
+                          altered or stale reading, and no hung handshake afterwards.
 ========================  ========================================================================
 
 What was run
@@ -411,5 +424,11 @@ two codewords, pairs a beat, 8 words a bank and block) and printed the schedule 
 (13 steps, 116 and 100 beats). The SystemVerilog package was compiled with the simulator
 and its 800 function values matched ``model/mapping.py``, and the comparison failed on a
 dump with one changed value. ``python3 -m model.schedule_study`` gave the table above.
-No synthesis, placement or routing has been run for this document, so every area, track
-and cell count on this page is an estimate.
+The testbench's 11 runs pass in the simulator on the cases that ``python3 -m
+model.make_cases`` writes, in 9.8 s together. The workload run gives ``coded_gbps`` 43.202
+with 75% occupancy on every decoder, and the uncontended run a turnaround of 40 cycles. The
+unit bench of the sensor crossing took the first reading 460 to 551 ns (23 to 27.5
+``sensor_clk`` cycles) after the enable or the end of the reset, over 120 cases at each of
+8 phases of ``sensor_clk``, against the bound of 29 cycles, and it fails when the bound is
+set to 25. No synthesis, placement or routing has been run for this document, so every
+area, track and cell count on this page is an estimate.

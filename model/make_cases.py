@@ -1,6 +1,7 @@
 """Writes the testbench's cases into tests/cases/ (python3 -m model.make_cases)."""
 
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -35,7 +36,6 @@ class Case:
         self.sensor_pending = 0
         self.actions: list[tuple[int, int, object]] = []
         self.transmitter = Transmitter()
-        self.transmitter_epoch = None
         self.sent: dict = {}
         self.blocks_sent = 0
         self.channel_errors = 0
@@ -118,10 +118,6 @@ class Case:
         """Send one block. gap(beat) gives idle cycles before a beat, inside maps a beat to
         configuration words sent before it, events maps a beat to a call made before it,
         and inject maps a value index of the block to the magnitude of a sign error there."""
-        if self.transmitter_epoch != self.pool.epoch:
-            self.transmitter = Transmitter()
-            self.transmitter_epoch = self.pool.epoch
-
         information = random_information(self.rng)
         mode = self.pool.settings.mode
         coded = self.transmitter.encode(information, mode)
@@ -144,8 +140,11 @@ class Case:
             self.send_due()
             self.emit(Line(valid=True, first=beat == 0, data=beat_words[beat]))
             if beat == 0 and self.pool.next_number != before and self.pool.epoch == epoch:
-                self.transmitter.commit(coded)
                 self.sent[(epoch, before)] = information
+
+        # the stream goes on through a core reset, so a block counts as sent even if its
+        # first beat was lost
+        self.transmitter.commit(coded)
         self.blocks_sent += 1
 
     def blocks(self, count, **options):
@@ -448,30 +447,143 @@ def run_reset_min():
 def run_reset_transfer():
     case = Case("reset_transfer", 111)
     case.start()
-    case.packet(passes=1, mode=mapping.STAIRCASE, scale=8, enable=1, select=0)
-    case.blocks(2)
+    clock = BenchClock()
+    schedule = Schedule(case)
 
-    # Each reset at growing offsets after a packet, across its request crossing (the
-    # core's toggle to the returned acknowledge, about four sensor cycles). The next
-    # packet comes in the first cycle that takes it after the reset.
-    for kind, step in (("sensor", SENSOR_SWEEP_STEP), ("core", CORE_SWEEP_STEP)):
-        sweep_request(case, kind, step)
+    # The start released both resets, and the core's re-send of its settings is the first
+    # request. Each sweep chains its trials: a trial begins where the last reset ends.
+    release = len(case.lines) - 4
+    last_kind = "both"
 
-    # Each reset around the predicted toggle of a reading crossing.
-    for kind in ("sensor", "core"):
-        for offset in READING_SWEEP_OFFSETS:
-            if case.pool.sensor_enable == 0:
-                case.packet(passes=1, mode=mapping.STAIRCASE, scale=8, enable=1, select=offset & 3)
-            case.blocks(1)
-            toggle = case.next_reading_toggle()
-            case.after(toggle + offset - len(case.lines), lambda kind=kind: reset_by_kind(case, kind))
-            while case.pending_actions() or case.core_pending or case.sensor_pending:
-                case.block()
-            case.wait_reset()
+    # core reset in each cycle of a request crossing, each position a short epoch
+    for offset in clock.request_offsets():
+        packet = clock.aligned_packet(clock.free_line(release, last_kind))
+        schedule.packet(packet, enable=1, select=len(schedule.items) % 4)
+        release = schedule.reset("core", packet + offset)
+        last_kind = "core"
 
-    case.packet(passes=1, mode=mapping.STAIRCASE, scale=8, enable=1, select=2)
-    case.blocks(17)
+    # core reset in each cycle of a reading crossing, with a packet on the first edge that
+    # takes one, so that each epoch shows a few status blocks
+    for position in READING_POSITIONS:
+        packet = release + 4
+        schedule.packet(packet, enable=1, select=len(schedule.items) % 4)
+        reading = clock.reading(clock.resend_take(release, "core"))
+        release = schedule.reset("core", clock.place(position, reading, packet))
+
+    # sensor reset in each cycle of a request crossing, in one long epoch
+    for offset in clock.request_offsets():
+        packet = clock.aligned_packet(clock.free_line(release, last_kind))
+        schedule.packet(packet, enable=1, select=len(schedule.items) % 4)
+        release = schedule.reset("sensor", packet + offset)
+        last_kind = "sensor"
+
+    # sensor reset in each cycle of a reading crossing, the reading of the re-sent settings
+    samples = []
+    for position in READING_POSITIONS:
+        reading = clock.reading(clock.resend_take(release, "sensor"))
+        line = clock.place(position, reading, release)
+        samples.append(line + SAMPLE_DELAY)
+        release = schedule.reset("sensor", line)
+
+    # Blocks run at full rate in the short epochs and sparse in the long one, which would
+    # otherwise hold more egress than the testbench takes. A block starts during each reset
+    # of the last sweep, so that status word 1 shows a reading taken at the reset before
+    # the reset ends.
+    long_epoch = schedule.items[2 * (len(clock.request_offsets()) + len(READING_POSITIONS))][0]
+    while case.pending_actions() or case.core_pending or case.sensor_pending:
+        now = len(case.lines)
+        gap = 0
+        if now >= long_epoch:
+            ahead = [line - now for line in samples if line >= now]
+            gap = SPARSE_GAP
+            if ahead and ahead[0] < SPARSE_GAP + mapping.BLOCK_BEATS:
+                gap = ahead[0]
+        case.block(gap=lambda beat, gap=gap: gap if beat == 0 else 0)
+    case.blocks(TAIL_BLOCKS)
     return case
+
+
+class BenchClock:
+    """Edges of both clocks as the testbench runs them, in core cycles: line c is driven at
+    c and sampled by clk edge c at c + 0.5, and sensor_clk rises at SENSOR_EDGE + k P. The
+    sweeps use these only to aim their resets, and the expected results hold at any phase."""
+
+    def sensor_edge_after(self, time):
+        k = math.floor((time - SENSOR_EDGE) / sensor.P) + 1
+        return SENSOR_EDGE + k * sensor.P
+
+    def core_edge_after(self, time):
+        return math.floor(time - 0.5) + 1
+
+    def request(self, packet):
+        """Crossing of a request sent for a packet on line packet: the sensor edge that first
+        samples it, the edge that takes it, and the clk edge that first samples the
+        acknowledge."""
+        first = self.sensor_edge_after(packet + sensor.SEND_AFTER_PACKET + 0.5)
+        take = first + 2 * sensor.P
+        return {"first": first, "take": take, "core": self.core_edge_after(take)}
+
+    def aligned_packet(self, earliest):
+        """First packet line from earliest whose request is sent REQUEST_PHASE before a
+        sensor_clk edge, so that every trial of a sweep sees the same crossing."""
+        line = earliest
+        while True:
+            send = line + sensor.SEND_AFTER_PACKET + 0.5
+            if abs(self.sensor_edge_after(send) - send - REQUEST_PHASE) <= 0.5:
+                return line
+            line += 1
+
+    def request_offsets(self):
+        """Reset lines after the packet that cover its crossing: the request sent, sampled
+        and taken, and the acknowledge sampled by two clk edges, with 3 lines to spare."""
+        packet = self.aligned_packet(1000)
+        return list(range(1, self.request(packet)["core"] - packet + 5))
+
+    def resend_take(self, release, kind):
+        """Sensor edge that takes the request waiting when a reset ends on line release."""
+        edges = 6 if kind == "core" else 7
+        return self.sensor_edge_after(release) + edges * sensor.P
+
+    def reading(self, take):
+        """Crossing of the first reading after the macro's settings load at take: the sensor
+        edge that captures it and the clk edge that first samples its toggle."""
+        capture = take + sensor.FIRST_TOGGLE
+        return {"first": capture - 2 * sensor.P, "take": capture, "core": self.core_edge_after(capture)}
+
+    def free_line(self, release, kind):
+        """First packet line whose request leaves at once, the re-send after the reset being
+        acknowledged."""
+        take = self.resend_take(release, kind)
+        return self.core_edge_after(take) + 2
+
+    def place(self, position, transfer, earliest):
+        """Line on which a reset starts for one position of a crossing: ("clk", k) is clk edge
+        k after the edge that first samples the crossing's last toggle, and ("sensor", m) the
+        middle of the sensor_clk cycle that ends m edges after the first sampling edge, at
+        least 7 lines after earliest."""
+        kind, offset = position
+        if kind == "clk":
+            return transfer["core"] + offset
+        end = transfer["first"] + offset * sensor.P
+        return max(math.floor(end - sensor.P / 2), earliest + 7)
+
+
+class Schedule:
+    """Packets and resets at fixed lines of a case, sent while its blocks run."""
+
+    def __init__(self, case):
+        self.case = case
+        self.items = []
+
+    def packet(self, line, enable, select):
+        word = config(1, mapping.STAIRCASE, 8, enable=enable, select=select)
+        self.items.append((line, "packet"))
+        self.case.after(line - len(self.case.lines), lambda: self.case.raw_config(word))
+
+    def reset(self, kind, line):
+        self.items.append((line, kind))
+        self.case.after(line - len(self.case.lines), lambda: reset_by_kind(self.case, kind))
+        return line + RESET_LENGTH[kind]
 
 
 def reset_by_kind(case, kind):
@@ -481,29 +593,15 @@ def reset_by_kind(case, kind):
         case.core_reset(CORE_RESET_MIN)
 
 
-def sweep_request(case, kind, step):
-    state = {"offset": 0, "select": 1}
-    restart = 1 if kind == "sensor" else 5
-
-    def next_packet():
-        offset = state["offset"]
-        if offset > REQUEST_SWEEP_CYCLES:
-            return
-        case.later(0, config(1, mapping.STAIRCASE, 8, enable=1, select=state["select"]))
-        state["select"] = (state["select"] + 1) % 4
-        case.after(offset + 1, lambda: reset_by_kind(case, kind))
-        state["offset"] += step
-        case.after(offset + 1 + RESET_LENGTH[kind] + restart - 1, next_packet)
-
-    case.after(0, next_packet)
-    while state["offset"] <= REQUEST_SWEEP_CYCLES or case.pending_actions():
-        case.block()
-
-
-REQUEST_SWEEP_CYCLES = 112
-SENSOR_SWEEP_STEP = 8
-CORE_SWEEP_STEP = 8
-READING_SWEEP_OFFSETS = (-6, 6)
+# Positions of a reset in a reading crossing, which is captured on a sensor_clk edge and taken
+# by the third clk edge after it: one place in each of the sensor_clk cycles before the
+# capture, and every clk edge around the take. A request crossing gets a reset on every line.
+REQUEST_PHASE = 1.0
+READING_POSITIONS = [("sensor", m) for m in range(3)] + [("clk", k) for k in range(-5, 4)]
+SENSOR_EDGE = (3.3 + 10.0) / sensor.CORE_PERIOD_NS
+SPARSE_GAP = 128
+SAMPLE_DELAY = 8
+TAIL_BLOCKS = 16
 
 
 # minimum reset lengths in core cycles (80 ns, 4 sensor_clk cycles, at 0.7407 ns)

@@ -223,7 +223,7 @@ class Pool:
         block.beats += 1
 
         if beat % 4 == 0:
-            self.run_step(block.number, beat // 4, self.cycle + 1)
+            self.run_step(block.number, beat // 4, self.cycle)
 
     def start_block(self):
         if self.current is not None and self.current.beats < BLOCK_BEATS:
@@ -259,7 +259,9 @@ class Pool:
                 if own is None or own.mode != mode or number_of_pass > own.passes:
                     continue
                 older = self.block(number - mapping.oldest_age(mode))
-                if older is not None and older.mode != mode:
+                if older is None:
+                    continue
+                if older.mode != mode:
                     if not skip:
                         self.counters.add("withheld", cycle)
                     continue
@@ -273,10 +275,6 @@ class Pool:
         values = []
         for number, word in mapping.codeword_words(mode, own.number, row):
             holder = self.block(number)
-            if holder is None:
-                places.append(None)
-                values += [0] * WORD_VALUES
-                continue
             content = self.memory[holder.slot][word]
             if content is None:
                 raise ValueError(f"codeword ({own.number}, {row}) reads word {word} of block {number}, "
@@ -285,10 +283,8 @@ class Pool:
             values += content
 
         result = chase_pass(values, own.scale)
-        for k, place in enumerate(places):
-            if place is not None:
-                slot, word = place
-                self.memory[slot][word] = result[WORD_VALUES * k:WORD_VALUES * (k + 1)]
+        for k, (slot, word) in enumerate(places):
+            self.memory[slot][word] = result[WORD_VALUES * k:WORD_VALUES * (k + 1)]
         self.counters.add("passes", self.cycle)
         self.pass_log.append((self.epoch, own.number, row, number_of_pass))
 

@@ -6,19 +6,22 @@ CORE_PERIOD_NS = 0.7407
 SENSOR_PERIOD_NS = 20.0
 P = SENSOR_PERIOD_NS / CORE_PERIOD_NS
 
-# The sensor clock runs at any phase and every crossing adds a synchronizer, so each event
-# is a window of core cycles, generous by a few sensor cycles. A reading whose window meets
-# a reset becomes optional, and one whose conversion start meets a select change loses its
-# select from the compare mask.
-REQUEST_LOAD = (2 * P, 3 * P + 16)
-RESEND_LOAD = (2 * P, 5 * P + 16)
-ACKNOWLEDGE = P + 8
+# Every event is a window of core cycles, because the sensor clock may have any phase. The
+# figures follow the specification (interface, section Thermal sensor interface, Latency). A
+# reading whose window meets a reset becomes optional, and one whose conversion start meets a
+# select change loses its select from the compare mask.
+SEND_AFTER_PACKET = 3
+SEND_AFTER_CORE_RESET = 6
+SEND_AFTER_SENSOR_RESET = 4
+LIVE_AFTER_CORE_RESET = (4 * P, 5 * P)
+LIVE_AFTER_SENSOR_RESET = (5 * P, 6 * P)
+ACKNOWLEDGE = (2, 3)
 FIRST_TOGGLE = 17 * P
 CONVERSION_START = 1 * P
 READING_PERIOD = 16 * P
-TOGGLE_MARGIN = 4
-DELIVER = 8
-STOP = (-8, P + 4)
+TOGGLE_MARGIN = 2
+DELIVER = 4
+STOP = (-3, 2 * P + 2)
 EGRESS_LAG_MAX = 24
 
 WORD_ONE = 1 << 29
@@ -55,27 +58,52 @@ def expected_readings(pool, end_cycle) -> list[Reading]:
     return readings
 
 
-def epoch_readings(pool, epoch, start, stop, horizon=None) -> list[Reading]:
-    # requests that reach the sensor domain, in order
-    loads: list[Load] = []
+def take_window(send, live):
+    """Sensor edge that takes a request sent in the window send: the third after it, and no
+    earlier than the third after the sensor side leaves reset."""
+    return (max(send[0] + 2 * P, live[0] + 2 * P), max(send[1] + 3 * P, live[1] + 2 * P))
+
+
+def request_loads(pool, epoch, start, stop):
+    """Requests of one epoch as loads of the macro's settings, and the cuts of sensor resets."""
+    packets = [(p.cycle, 0, p) for p in pool.packets if p.epoch == epoch]
+    resets = [(s, 1, e) for s, e in pool.sensor_resets if start <= s < stop]
+
+    # the core sends its settings again when the reset ends, and a packet on the first edge
+    # that takes one goes with them
+    live = (start + LIVE_AFTER_CORE_RESET[0], start + LIVE_AFTER_CORE_RESET[1])
+    send = start + SEND_AFTER_CORE_RESET
+    loads = [Load(*take_window((send, send), live), 0, 0)]
+    sends = [(send, send)]
     cuts = []
     enable, select = 0, 0
-    busy_until = start
-    events = [(p.cycle, "packet", p) for p in pool.packets if p.epoch == epoch]
-    events += [(s, "sensor_reset", e) for s, e in pool.sensor_resets if start <= s < stop]
-    for cycle, kind, item in sorted(events, key=lambda event: event[0]):
-        if kind == "packet":
-            enable, select = item.enable, item.select
-            low = cycle + REQUEST_LOAD[0]
-            high = cycle + REQUEST_LOAD[1]
-            if busy_until > cycle:
-                high = max(high, busy_until + REQUEST_LOAD[1])
-        else:
+    for cycle, is_reset, item in sorted(packets + resets, key=lambda event: event[:2]):
+        if is_reset:
+            # requests that the reset may have caught never load
+            kept = [index for index, load in enumerate(loads) if load.low < cycle]
+            loads = [loads[index] for index in kept]
+            sends = [sends[index] for index in kept]
             cuts.append((cycle + STOP[0], cycle + STOP[1]))
-            low = item + RESEND_LOAD[0]
-            high = item + RESEND_LOAD[1]
-        loads.append(Load(low, high, enable, select))
-        busy_until = high + ACKNOWLEDGE
+            live = (item + LIVE_AFTER_SENSOR_RESET[0], item + LIVE_AFTER_SENSOR_RESET[1])
+            send = item + SEND_AFTER_SENSOR_RESET
+            loads.append(Load(*take_window((send, send), live), enable, select))
+            sends.append((send, send))
+            continue
+
+        enable, select = item.enable, item.select
+        if sends and sends[-1][0] >= cycle + 2:
+            loads[-1].enable, loads[-1].select = enable, select
+            continue
+        wanted = cycle + SEND_AFTER_PACKET
+        free = (loads[-1].low + ACKNOWLEDGE[0], loads[-1].high + ACKNOWLEDGE[1] + 1) if loads else (0, 0)
+        window = (max(wanted, free[0]), max(wanted, free[1]))
+        loads.append(Load(*take_window(window, live), enable, select))
+        sends.append(window)
+    return loads, cuts
+
+
+def epoch_readings(pool, epoch, start, stop, horizon=None) -> list[Reading]:
+    loads, cuts = request_loads(pool, epoch, start, stop)
     cuts.append((stop + STOP[0], stop + STOP[1]))
 
     # enabled intervals of the macro

@@ -12,11 +12,11 @@ module bank_arbiter #(
   input  logic                                 rst_n,
 
   // requests
-  input  logic [fec_pkg::PORTS-1:0][7:0]       read_pairs,
-  input  logic [fec_pkg::PORTS-1:0]            read_continuing,
+  input  logic [fec_pkg::PORTS-1:0][7:0]       read_later_pairs,
+  input  logic [fec_pkg::PORTS-1:0][7:0]       read_first_pairs,
   input  logic [fec_pkg::PORTS-1:0][1:0][5:0]  read_addr,
-  input  logic [fec_pkg::PORTS-1:0][7:0]       write_pairs,
-  input  logic [fec_pkg::PORTS-1:0]            write_continuing,
+  input  logic [fec_pkg::PORTS-1:0][7:0]       write_later_pairs,
+  input  logic [fec_pkg::PORTS-1:0][7:0]       write_first_pairs,
   input  logic [fec_pkg::PORTS-1:0][1:0][5:0]  write_addr,
   input  logic [fec_pkg::PORTS-1:0]            write_generation,
   input  logic [7:0]                           egress_pair,
@@ -48,11 +48,11 @@ module bank_arbiter #(
   localparam int PAIR = BANK / 2;
   localparam int HALF = BANK % 2;
 
-  logic [PORTS-1:0] read_request;
   logic [PORTS-1:0] read_later;
-  logic [PORTS-1:0] read_candidates;
-  logic [PORTS-1:0] write_request;
+  logic [PORTS-1:0] read_first;
   logic [PORTS-1:0] write_later;
+  logic [PORTS-1:0] write_first;
+  logic [PORTS-1:0] read_candidates;
   logic [PORTS-1:0] write_candidates;
   logic             egress_hit;
   logic             ingress_hit;
@@ -63,13 +63,17 @@ module bank_arbiter #(
   logic [5:0]       write_grant_addr;
   logic             write_grant_generation;
   logic             write_keep;
+  logic             write_stale;
   logic             write_port_any;
 
-  // requests for this pair
+  // Requests for this pair. The ports register beat 0 and the continuing beats
+  // apart, so the class test needs no gate ahead of it.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      read_request[p] = read_pairs[p][PAIR];
-      write_request[p] = write_pairs[p][PAIR];
+      read_later[p] = read_later_pairs[p][PAIR];
+      read_first[p] = read_first_pairs[p][PAIR];
+      write_later[p] = write_later_pairs[p][PAIR];
+      write_first[p] = write_first_pairs[p][PAIR];
     end
   end
 
@@ -77,10 +81,8 @@ module bank_arbiter #(
   assign ingress_hit = ingress_pair[PAIR];
 
   // beats 1 to 7 first, then one pointer over the ports
-  assign read_later = read_request & read_continuing;
-  assign write_later = write_request & write_continuing;
-  assign read_candidates = (|read_later) ? read_later : read_request;
-  assign write_candidates = (|write_later) ? write_later : write_request;
+  assign read_candidates = (|read_later) ? read_later : read_first;
+  assign write_candidates = (|write_later) ? write_later : write_first;
 
   bank_round_robin u_read_round_robin (
     .clk     (clk),
@@ -127,7 +129,7 @@ module bank_arbiter #(
       write_port_grant <= write_pick;
       write_ingress_grant <= ingress_hit;
       ram_write_enable <= (write_ingress_grant | write_port_any) & write_keep;
-      write_late <= write_port_any & slot_valid[write_grant_addr[5:3]] & !write_keep;
+      write_late <= write_port_any & write_stale;
     end
   end
 
@@ -141,8 +143,11 @@ module bank_arbiter #(
 
   // A write-back is kept only while its slot holds a block of the generation that
   // the pass read, so a late one never lands in a reused slot and one into a slot
-  // without a block is dropped.
+  // without a block is dropped. The ingress writer and the ports never hold the
+  // write grant together, so a port's grant is late exactly when its slot is valid
+  // and of another generation.
   assign write_port_any = |write_port_grant;
-  assign write_keep = write_ingress_grant | (slot_valid[write_grant_addr[5:3]] & (write_grant_generation == slot_generation[write_grant_addr[5:3]]));
+  assign write_stale = slot_valid[write_grant_addr[5:3]] & (write_grant_generation != slot_generation[write_grant_addr[5:3]]);
+  assign write_keep = write_ingress_grant | (slot_valid[write_grant_addr[5:3]] & !write_stale);
 
 endmodule

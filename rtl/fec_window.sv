@@ -58,15 +58,15 @@ module fec_window (
   logic [7:0]                   slot_generation;
 
   // port requests
-  logic [PORTS-1:0][7:0]        read_pairs;
-  logic [PORTS-1:0]             read_continuing;
+  logic [PORTS-1:0][7:0]        read_later_pairs;
+  logic [PORTS-1:0][7:0]        read_first_pairs;
   logic [PORTS-1:0][1:0][5:0]   read_addr;
   logic [PORTS-1:0]             read_granted;
   logic [PORTS-1:0][7:0]        read_select;
   logic [PORTS-1:0]             read_emit;
   logic [PORTS-1:0][127:0]      read_beat_data;
-  logic [PORTS-1:0][7:0]        write_pairs;
-  logic [PORTS-1:0]             write_continuing;
+  logic [PORTS-1:0][7:0]        write_later_pairs;
+  logic [PORTS-1:0][7:0]        write_first_pairs;
   logic [PORTS-1:0][1:0][5:0]   write_addr;
   logic [PORTS-1:0]             write_generation;
   logic [PORTS-1:0]             write_granted;
@@ -93,8 +93,6 @@ module fec_window (
   logic [7:0]                   late_beat;
 
   // figures
-  logic [7:0]                   cycle_count;
-  logic [PORTS-1:0]             turnaround_valid;
   logic [PORTS-1:0][7:0]        turnaround;
 
   logic [12:0]                  unused_scan;
@@ -148,11 +146,11 @@ module fec_window (
     ) u_arbiter (
       .clk                 (clk),
       .rst_n               (rst_n),
-      .read_pairs          (read_pairs),
-      .read_continuing     (read_continuing),
+      .read_later_pairs    (read_later_pairs),
+      .read_first_pairs    (read_first_pairs),
       .read_addr           (read_addr),
-      .write_pairs         (write_pairs),
-      .write_continuing    (write_continuing),
+      .write_later_pairs   (write_later_pairs),
+      .write_first_pairs   (write_first_pairs),
       .write_addr          (write_addr),
       .write_generation    (write_generation),
       .egress_pair         (egress_pair),
@@ -226,38 +224,36 @@ module fec_window (
     window_sequencer #(
       .PORT (p)
     ) u_sequencer (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .slot_generation  (slot_generation),
-      .cycle_count      (cycle_count),
-      .pass_valid       (pass_valid),
-      .pass_port        (pass_port),
-      .pass_slot        (pass_slot),
-      .pass_row         (pass_row),
-      .pass_mode        (pass_mode),
-      .pass_scale       (pass_scale),
-      .pass_start       (pass_start[p]),
-      .pass_done        (pass_done[p]),
-      .read_pairs       (read_pairs[p]),
-      .read_continuing  (read_continuing[p]),
-      .read_addr        (read_addr[p]),
-      .read_granted     (read_granted[p]),
-      .read_select      (read_select[p]),
-      .read_emit        (read_emit[p]),
-      .sv_rd_valid      (sv_rd_valid[p]),
-      .sv_rd_last       (sv_rd_last[p]),
-      .sv_rd_scale      (sv_rd_scale[4*p +: 4]),
-      .sv_wb_valid      (sv_wb_valid[p]),
-      .sv_wb_ready      (sv_wb_ready[p]),
-      .write_capture    (write_capture[p]),
-      .write_head       (write_head[p]),
-      .write_pairs      (write_pairs[p]),
-      .write_continuing (write_continuing[p]),
-      .write_addr       (write_addr[p]),
-      .write_generation (write_generation[p]),
-      .write_granted    (write_granted[p]),
-      .turnaround_valid (turnaround_valid[p]),
-      .turnaround       (turnaround[p])
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .slot_generation   (slot_generation),
+      .pass_valid        (pass_valid),
+      .pass_port         (pass_port),
+      .pass_slot         (pass_slot),
+      .pass_row          (pass_row),
+      .pass_mode         (pass_mode),
+      .pass_scale        (pass_scale),
+      .pass_start        (pass_start[p]),
+      .pass_done         (pass_done[p]),
+      .read_later_pairs  (read_later_pairs[p]),
+      .read_first_pairs  (read_first_pairs[p]),
+      .read_addr         (read_addr[p]),
+      .read_granted      (read_granted[p]),
+      .read_select       (read_select[p]),
+      .read_emit         (read_emit[p]),
+      .sv_rd_valid       (sv_rd_valid[p]),
+      .sv_rd_last        (sv_rd_last[p]),
+      .sv_rd_scale       (sv_rd_scale[4*p +: 4]),
+      .sv_wb_valid       (sv_wb_valid[p]),
+      .sv_wb_ready       (sv_wb_ready[p]),
+      .write_capture     (write_capture[p]),
+      .write_head        (write_head[p]),
+      .write_later_pairs (write_later_pairs[p]),
+      .write_first_pairs (write_first_pairs[p]),
+      .write_addr        (write_addr[p]),
+      .write_generation  (write_generation[p]),
+      .write_granted     (write_granted[p]),
+      .turnaround        (turnaround[p])
     );
 
     window_write_buffer u_write_buffer (
@@ -280,10 +276,8 @@ module fec_window (
   window_status u_status (
     .clk                (clk),
     .rst_n              (rst_n),
-    .turnaround_valid   (turnaround_valid),
     .turnaround         (turnaround),
     .late_beat          (late_beat),
-    .cycle_count        (cycle_count),
     .status_turnaround  (status_turnaround),
     .status_late_writes (status_late_writes)
   );

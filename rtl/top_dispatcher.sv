@@ -2,7 +2,9 @@
 // Each block interval has 16 steps, one every four accepted beats, and each step
 // has three staircase and three OFEC schedule entries. All six are judged when
 // the step begins, against the settings that each block latched at its first
-// beat, and the step's passes are queued as one record. A walker takes the
+// beat, and the step's passes are queued as one record. A codeword whose older
+// block has not arrived since the reset gets no pass, because its decoder would
+// read 128 values of magnitude zero and could spoil its own row. A walker takes the
 // passes from the records in schedule order into the conflict stage, which
 // issues each to the next free window port. A pass not issued 32 beats after its
 // step began is skipped and counted, as are the passes of steps that a short
@@ -128,7 +130,7 @@ module top_dispatcher (
       named = slot_valid[slot] && (slot_mode[slot] == mode)
            && ({1'b0, fec_map_pkg::schedule_pass(mode, judge_step, entry)} <= slot_passes[slot]);
       entry_withheld[index] = named & slot_valid[older] & (slot_mode[older] != mode);
-      entry_pass[index]     = named & ~entry_withheld[index];
+      entry_pass[index]     = named & slot_valid[older] & (slot_mode[older] == mode);
     end
   end
 

@@ -2,13 +2,14 @@
 // Every beat of the leaving block that the window sends gives one egress beat,
 // a fixed number of cycles later. Beats at the specification's status positions
 // carry the eight status words, captured when the first beat of the arriving
-// block was accepted. The other 56 carry the block's 1,776 information bits,
-// packed from bit 0 with the 17 parity bits of each row left out. Status
-// positions lie where fewer than 32 new bits are ready, so the packing register
-// never runs dry.
+// block was accepted and copied for the leaving block as its beat 0 passes. The
+// other 56 carry the block's 1,776 information bits, packed from bit 0 with the
+// 17 parity bits of each row left out. Status positions lie where fewer than 32
+// new bits are ready, so the packing register never runs dry.
 module top_egress (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
 
   // sign bits of the leaving block
@@ -88,6 +89,23 @@ module top_egress (
 
   always_ff @(posedge status_clk) begin
     status_words <= status_next;
+  end
+
+  // An arriving block closed short just after a status beat takes the next sample
+  // before that beat is out, so the leaving block reads a copy taken at its own
+  // beat 0.
+  logic [7:0][28:0] leaving_words;
+  logic             leaving_clk;
+
+  clock_gate u_leaving_gate (
+    .clk         (clk),
+    .enable      (egress_valid & egress_first),
+    .test_enable (scan_en),
+    .gated_clk   (leaving_clk)
+  );
+
+  always_ff @(posedge leaving_clk) begin
+    leaving_words <= status_words;
   end
 
   // beat position in the leaving block
@@ -194,11 +212,12 @@ module top_egress (
     held <= chunk_status ? joined[31:0] : joined[63:32];
   end
 
-  // output register
+  // output registers, all zero between beats and from the first edge of a reset
   logic out_clk;
+  logic out_load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       out_valid  <= 1'b0;
       out_first  <= 1'b0;
       out_status <= 1'b0;
@@ -209,15 +228,21 @@ module top_egress (
     end
   end
 
+  assign out_load = chunk_valid | out_valid | ~port_rst_n;
+
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (chunk_valid),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= chunk_status ? {chunk_word, status_words[chunk_word]} : joined[31:0];
+    if (!port_rst_n || !chunk_valid) begin
+      out_data <= '0;
+    end else begin
+      out_data <= chunk_status ? {chunk_word, leaving_words[chunk_word]} : joined[31:0];
+    end
   end
 
 endmodule

@@ -44,7 +44,6 @@ module window_ingress (
   logic                  beat_first_q;
   logic                  beat_leaving_q;
   logic [127:0]          beat_data_q;
-  logic                  data_gated_clk;
   logic                  word_gated_clk;
 
   // Everything that a first beat changes is prepared from registers, so that
@@ -98,14 +97,9 @@ module window_ingress (
       ingress_addr <= {beat_slot, fec_map_pkg::word_offset(beat_word)};
   end
 
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (data_gated_clk)
-  );
-
-  always_ff @(posedge data_gated_clk) begin
+  // The data pins are taken in every cycle and only accepted beats are used.
+  // A clock gate here would need its enable from the pins early in the cycle.
+  always_ff @(posedge clk) begin
     beat_data_q <= ing_data;
   end
 

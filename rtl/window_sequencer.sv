@@ -12,7 +12,6 @@ module window_sequencer #(
 
   // commands
   input  logic [7:0]            slot_generation,
-  input  logic [7:0]            cycle_count,
   input  logic                  pass_valid,
   input  logic [2:0]            pass_port,
   input  logic [2:0]            pass_slot,
@@ -23,8 +22,8 @@ module window_sequencer #(
   output logic                  pass_done,
 
   // reads
-  output logic [7:0]            read_pairs,
-  output logic                  read_continuing,
+  output logic [7:0]            read_later_pairs,
+  output logic [7:0]            read_first_pairs,
   output logic [1:0][5:0]       read_addr,
   input  logic                  read_granted,
   output logic [7:0]            read_select,
@@ -38,14 +37,13 @@ module window_sequencer #(
   output logic                  sv_wb_ready,
   output logic [5:0]            write_capture,
   output logic [5:0]            write_head,
-  output logic [7:0]            write_pairs,
-  output logic                  write_continuing,
+  output logic [7:0]            write_later_pairs,
+  output logic [7:0]            write_first_pairs,
   output logic [1:0][5:0]       write_addr,
   output logic                  write_generation,
   input  logic                  write_granted,
 
-  // figures
-  output logic                  turnaround_valid,
+  // largest turnaround of this port
   output logic [7:0]            turnaround
 );
 
@@ -91,6 +89,11 @@ module window_sequencer #(
   logic            replay_wait;
   logic [2:0]      read_beat;
   logic [7:0]      read_pair;
+  logic            reading_next;
+  logic            replay_wait_next;
+  logic [2:0]      read_beat_next;
+  logic [7:0]      read_pair_next;
+  logic            read_request_next;
   logic [2:0]      read_slot;
   logic [3:0]      read_row;
   logic            read_mode;
@@ -119,6 +122,8 @@ module window_sequencer #(
 
   // decoder credits
   logic [2:0]      taken_count;
+  logic [2:0]      taken_more;
+  logic [2:0]      taken_less;
   logic [2:0]      inside_count;
   logic [2:0]      returned_beats;
   logic            accept;
@@ -132,8 +137,7 @@ module window_sequencer #(
   logic [RECORDS-1:0]      record_mode;
   logic [RECORDS-1:0]      record_generation_own;
   logic [RECORDS-1:0]      record_generation_old;
-  logic [RECORDS-1:0][7:0] record_stamp;
-  logic [RECORDS-1:0]      record_long;
+  logic [RECORDS-1:0][7:0] record_age;
   logic [2:0]              record_tail;
   logic [2:0]              load_record;
   logic [2:0]              done_record;
@@ -147,18 +151,21 @@ module window_sequencer #(
   logic            head_free;
   logic [2:0]      arrival;
   logic [2:0]      pending;
+  logic [2:0]      pending_more;
+  logic [2:0]      pending_less;
   logic            load;
   logic [2:0]      load_beat;
+  logic [7:0]      load_pair;
   logic [2:0]      load_slot;
   logic [3:0]      load_row;
   logic            load_mode;
   logic            write_valid;
   logic [2:0]      write_beat;
-  logic [7:0]      write_pair;
   logic [1:0][5:0] write_words;
   logic            write_word_generation;
   logic            done;
-  logic [8:0]      elapsed;
+  logic            done_last;
+  logic [7:0]      done_age;
 
   // command queue
   assign command_load = pass_valid & (pass_port == PORT[2:0]);
@@ -187,42 +194,60 @@ module window_sequencer #(
   // checked again below, against the passes known to be inside.
   assign leaving_soon = returned_beats[2];
   assign credit = (taken_count - {2'd0, leaving_soon}) < 3'd4;
-  assign advance = reading & !replay_wait & read_granted;
+  // A grant comes only for a pair that this port requests, so it stands for
+  // the whole advance condition.
+  assign advance = read_granted;
   assign finishing = advance & (read_beat == 3'd7);
   assign take = command_valid & (!reading | finishing) & credit;
 
-  // read requests, one beat a cycle in codeword order
-  assign read_pairs = (reading & !replay_wait) ? read_pair : 8'd0;
-  assign read_continuing = read_beat != 3'd0;
+  // Read requests, one beat a cycle in codeword order. The requested pair is
+  // registered apart for beat 0 and for the continuing beats, so that the
+  // arbiters see both classes straight from flops.
   assign read_addr[0] = word_address(read_slot, read_row, read_mode, {read_beat, 1'b0});
   assign read_addr[1] = word_address(read_slot, read_row, read_mode, {read_beat, 1'b1});
+
+  always_comb begin
+    reading_next = reading;
+    replay_wait_next = replay_wait;
+    read_beat_next = read_beat;
+    read_pair_next = read_pair;
+    if (abort) begin
+      replay_wait_next = 1'b1;
+      read_beat_next = 3'd0;
+      read_pair_next = first_pair(read_row[0]);
+    end else if (take) begin
+      reading_next = 1'b1;
+      read_beat_next = 3'd0;
+      read_pair_next = first_pair(command_row[0]);
+    end else if (advance) begin
+      reading_next = read_beat != 3'd7;
+      read_beat_next = read_beat + 3'd1;
+      read_pair_next = {read_pair[6:0], read_pair[7]};
+    end else if (inside_count != 3'd4) begin
+      replay_wait_next = 1'b0;
+    end
+  end
+
+  assign read_request_next = reading_next & !replay_wait_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       replay_wait <= 1'b0;
       read_beat <= 3'd0;
-    end else if (abort) begin
-      replay_wait <= 1'b1;
-      read_beat <= 3'd0;
-    end else if (take) begin
-      reading <= 1'b1;
-      read_beat <= 3'd0;
-    end else if (advance) begin
-      reading <= read_beat != 3'd7;
-      read_beat <= read_beat + 3'd1;
-    end else if (inside_count != 3'd4) begin
-      replay_wait <= 1'b0;
+      read_later_pairs <= 8'd0;
+      read_first_pairs <= 8'd0;
+    end else begin
+      reading <= reading_next;
+      replay_wait <= replay_wait_next;
+      read_beat <= read_beat_next;
+      read_later_pairs <= (read_request_next & (read_beat_next != 3'd0)) ? read_pair_next : 8'd0;
+      read_first_pairs <= (read_request_next & (read_beat_next == 3'd0)) ? read_pair_next : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (abort)
-      read_pair <= first_pair(read_row[0]);
-    else if (take)
-      read_pair <= first_pair(command_row[0]);
-    else if (advance)
-      read_pair <= {read_pair[6:0], read_pair[7]};
+    read_pair <= read_pair_next;
   end
 
   always_ff @(posedge clk) begin
@@ -288,6 +313,10 @@ module window_sequencer #(
   assign accept = sv_wb_valid & sv_wb_ready;
   assign leave = accepted & (returned_beats == 3'd7);
 
+  // take depends on this cycle's grant, so both outcomes are ready before it
+  assign taken_more = leave ? taken_count : taken_count + 3'd1;
+  assign taken_less = leave ? taken_count - 3'd1 : taken_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted <= 1'b0;
@@ -296,7 +325,7 @@ module window_sequencer #(
       returned_beats <= 3'd0;
     end else begin
       accepted <= accept;
-      taken_count <= taken_count + {2'd0, take} - {2'd0, leave};
+      taken_count <= take ? taken_more : taken_less;
       inside_count <= inside_count + {2'd0, read_emit & cross_first} - {2'd0, leave};
       if (accepted)
         returned_beats <= returned_beats + 3'd1;
@@ -321,17 +350,15 @@ module window_sequencer #(
     end
   end
 
-  // Start of each pass, for the turnaround. The stamp wraps at 256 cycles, and a
-  // pass still in flight when the count comes round to its stamp again is marked
-  // long and reported as 255.
+  // Age of each pass from the grant of its beat 0 read, for the turnaround. It
+  // starts at 2 so that it reads the turnaround directly in the cycle of the last
+  // write grant, and stops at 255, which a pass that never ends also reports.
   always_ff @(posedge clk) begin
     for (int r = 0; r < RECORDS; r++) begin
-      if (advance & (read_beat == 3'd0) & (read_record == 3'(r))) begin
-        record_stamp[r] <= cycle_count;
-        record_long[r] <= 1'b0;
-      end else if (cycle_count == record_stamp[r]) begin
-        record_long[r] <= 1'b1;
-      end
+      if (advance & (read_beat == 3'd0) & (read_record == 3'(r)))
+        record_age[r] <= 8'd2;
+      else if (record_age[r] != 8'hff)
+        record_age[r] <= record_age[r] + 8'd1;
     end
   end
 
@@ -339,9 +366,13 @@ module window_sequencer #(
   // cycle. Ready is registered, so it stays high only while an entry is sure to be
   // free at the next edge, taking a beat as accepted whenever ready is high and
   // counting the entry that a grant of this cycle empties then.
-  assign free = write_valid & write_granted;
+  assign free = write_granted;
   assign occupancy_next = occupancy + {2'd0, accepted} - {2'd0, head_free};
-  assign write_capture = accept ? capture_pointer : 6'd0;
+
+  // The next entry takes the data pins in every cycle in which ready is high,
+  // whether a beat comes or not. That entry is free then, so nothing is lost,
+  // and the entry clock gates are enabled from flops alone.
+  assign write_capture = sv_wb_ready ? capture_pointer : 6'd0;
   assign write_head = head_pointer;
 
   always_ff @(posedge clk) begin
@@ -368,18 +399,32 @@ module window_sequencer #(
   assign load_slot = record_slot[load_record];
   assign load_row = record_row[load_record];
   assign load_mode = record_mode[load_record];
+  assign load_pair = 8'd1 << (load_beat ^ {!load_row[0], 2'b00});
+
+  // load depends on this cycle's grant, so both outcomes are ready before it
+  assign pending_more = arrival[2] ? pending + 3'd1 : pending;
+  assign pending_less = arrival[2] ? pending : pending - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival <= 3'd0;
       pending <= 3'd0;
       write_valid <= 1'b0;
+      write_later_pairs <= 8'd0;
+      write_first_pairs <= 8'd0;
       load_beat <= 3'd0;
       load_record <= 3'd0;
     end else begin
       arrival <= {arrival[1:0], accepted};
-      pending <= pending + {2'd0, arrival[2]} - {2'd0, load};
+      pending <= load ? pending_less : pending_more;
       write_valid <= load | (write_valid & !free);
+      if (load) begin
+        write_later_pairs <= (load_beat != 3'd0) ? load_pair : 8'd0;
+        write_first_pairs <= (load_beat == 3'd0) ? load_pair : 8'd0;
+      end else if (free) begin
+        write_later_pairs <= 8'd0;
+        write_first_pairs <= 8'd0;
+      end
       if (load) begin
         load_beat <= load_beat + 3'd1;
         if (load_beat == 3'd7)
@@ -391,38 +436,40 @@ module window_sequencer #(
   always_ff @(posedge clk) begin
     if (load) begin
       write_beat <= load_beat;
-      write_pair <= 8'd1 << (load_beat ^ {!load_row[0], 2'b00});
       write_words[0] <= word_address(load_slot, load_row, load_mode, {load_beat, 1'b0});
       write_words[1] <= word_address(load_slot, load_row, load_mode, {load_beat, 1'b1});
       write_word_generation <= load_beat[2] ? record_generation_own[load_record] : record_generation_old[load_record];
     end
   end
 
-  assign write_pairs = write_valid ? write_pair : 8'd0;
-  assign write_continuing = write_beat != 3'd0;
   assign write_addr = write_words;
   assign write_generation = write_word_generation;
 
-  // completion in pass order, with the turnaround from the first bank read to
-  // the last bank write (the write lands two cycles after its grant)
+  // Completion in pass order, and the largest turnaround of the port, from the
+  // first bank read to the last bank write (the write lands two cycles after its
+  // grant). The turnaround of a finished pass is compared a cycle later, which
+  // keeps the grant off that path.
   assign done = free & (write_beat == 3'd7);
-  assign elapsed = {1'b0, cycle_count - record_stamp[done_record]} + 9'd1;
+
+  always_ff @(posedge clk) begin
+    done_age <= record_age[done_record];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_record <= 3'd0;
+      done_last <= 1'b0;
       pass_start <= 1'b0;
       pass_done <= 1'b0;
-      turnaround_valid <= 1'b0;
       turnaround <= 8'd0;
     end else begin
       pass_start <= take;
       pass_done <= done;
-      turnaround_valid <= done;
-      if (done) begin
+      done_last <= done;
+      if (done)
         done_record <= next_record(done_record);
-        turnaround <= (record_long[done_record] | elapsed[8]) ? 8'hff : elapsed[7:0];
-      end
+      if (done_last & (done_age > turnaround))
+        turnaround <= done_age;
     end
   end
 

@@ -29,6 +29,7 @@ from model.code import (
 )
 from model.make_cases import RUNS, Case, main as make_cases_main
 from model.pool import Line, Pool, config_word
+from model.channel import transmit
 from model.stream import Transmitter, beats_of_block, random_information
 
 
@@ -450,27 +451,62 @@ def test_framing_errors():
     assert case.pool.counters.total("skipped") > 0
 
 
-def test_invalid_slot_reads_zero():
+def test_no_pass_without_older_block():
     rng = random.Random(45)
     pool = started_pool()
     pool.step(Line(valid=True, config=True, data=config_word(1, 0, 8)))
     values = [rng.randrange(16) for _ in range(2048)]
-    send_block(pool, values)
-    send_block(pool, [0] * 2048)
+    for block_values in (values, [0] * 2048, [0] * 2048):
+        send_block(pool, block_values)
 
-    # pass 1 of each row of block 0 read the invalid slot 7 as zeros and left it unwritten
-    for row in range(16):
-        expected = chase_pass([0] * 128 + values[128 * row:128 * (row + 1)], 8)[128:]
-        got = [value for word in pool.memory[0][8 * row:8 * row + 8] for value in word]
-        assert got == expected, row
+    # block 0 has no older block, so its codewords get no pass and its words change only
+    # through the codewords of block 1
+    passed = {(number, row) for _, number, row, _ in pool.pass_log}
+    assert passed == {(1, row) for row in range(16)}
     assert all(word is None for word in pool.memory[7])
+
+
+@pytest.mark.parametrize("mode", [mapping.STAIRCASE, mapping.OFEC])
+def test_stream_after_a_core_reset_leaves_clean(mode):
+    rng = random.Random(50 + mode)
+    pool = started_pool()
+    configure = Line(valid=True, config=True, data=config_word(3, mode, 8))
+    pool.step(configure)
+    transmitter = Transmitter()
+    sent = []
+
+    def next_block():
+        information = random_information(rng)
+        coded = transmitter.encode(information, mode)
+        transmitter.commit(coded)
+        sent.append(information)
+        return transmit(coded, rng)
+
+    for _ in range(10):
+        send_block(pool, next_block())
+
+    # The stream goes on through a core reset, so the first blocks after it take their
+    # older words from blocks that the pool has lost.
+    for _ in range(108):
+        pool.step(Line(core_reset=True))
+    for _ in range(4):
+        pool.step(Line())
+    pool.step(configure)
+    first = len(sent)
+    for _ in range(16):
+        send_block(pool, next_block())
+
+    after = [(number, bits) for epoch, number, bits in pool.left if epoch == pool.epoch]
+    assert len(after) == 8
+    for number, bits in after:
+        assert bits == sent[first + number], number
 
 
 def test_sensor_readings_follow_the_enable():
     case = Case("test", 46)
     case.start()
     case.packet(passes=1, enable=1, select=2)
-    case.blocks(24)
+    case.blocks(28)
     readings = sensor.expected_readings(case.pool, len(case.lines))
     assert len(readings) >= 3
     for k, reading in enumerate(readings):

@@ -1,0 +1,40 @@
+include = "signoff/fec_window.limits.toml"
+design = "designs/fec_window.json"
+
+[files]
+synth = "build/flow/fec_window/synth/netlist.v"
+def = "build/flow/fec_window/final/final.def"
+gds = "build/flow/fec_window/final/final.gds"
+
+# Boundary budgets of the partition ports (doc/plan.rst, Timing budgets at the partition boundaries)
+[[timing.port]]
+name = "*"
+input_pct = [0, 43.2]
+output_pct = [0, 59.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "build/views/fakeregfile_64x64.lib"
+model = ["rtl/macro/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_window/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_window/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout; the RTL declares the scan ports only"
+
+# The bench runs the whole pool around this partition, so the sensor's model is needed there
+[[macro]]
+name = "thermal_sensor"
+model = ["rtl/macro/thermal_sensor.v"]
