@@ -57,7 +57,10 @@ $(BANK_LIB): scripts/strip_liberty_power.py
 	python3 scripts/strip_liberty_power.py --cell fakeregfile_64x64 $(LIB_DIR)/fakeregfile_64x64.lib $@
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/common.tcl flow/settings.tcl flow/lefs.tcl flow/pins.tcl \
-  flow/tracks.tcl flow/scan_replace.tcl flow/pdn_partition.tcl flow/pdn_top.tcl flow/fec_pool/outline.tcl
+  flow/tracks.tcl flow/scan_replace.tcl flow/fec_pool/outline.tcl
+floorplan_grid_fec_decoder := flow/pdn_partition.tcl
+floorplan_grid_fec_window := flow/pdn_partition.tcl
+floorplan_grid_fec_pool := flow/pdn_top.tcl flow/sensor_supply.tcl
 
 define flow_level
 .PHONY: synth-$(1) floorplan-$(1) place-$(1)
@@ -79,7 +82,7 @@ $(FLOW_BUILD)/$(1)/synth/netlist.v: $(BANK_LIB) tools/synth.tcl $(wildcard $(cal
 	@grep -h "FLOW-040\|PROOF-001" $$(@D)/synth.log; cat $$(@D)/time.txt
 
 $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/synth/netlist.v \
-    $(FLOORPLAN_SCRIPTS) flow/$(1)/floorplan.tcl views/thermal_sensor.lef \
+    $(FLOORPLAN_SCRIPTS) $(floorplan_grid_$(1)) flow/$(1)/floorplan.tcl views/thermal_sensor.lef \
     $(if $(filter fec_pool,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
 	@mkdir -p $$(@D)
 	@echo "floorplan of $(1), log in $$(@D)/floorplan.log"
@@ -106,7 +109,7 @@ define flow_stage
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(2).odb
 $(FLOW_BUILD)/$(1)/$(2)/$(2).odb: $(FLOW_BUILD)/$(1)/$(3)/$(3).odb flow/$(2).tcl flow/common.tcl flow/report.tcl \
-    $(wildcard flow/bank_clocks.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS)
+    $(wildcard flow/bank_clocks.tcl flow/bumps.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS)
 	@mkdir -p $$(@D)
 	@echo "$(2) of $(1), log in $$(@D)/$(2).log"
 	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
@@ -176,3 +179,18 @@ check-floorplan-%: $(FLOW_BUILD)/%/place/place.odb
 	  grep -E '^(PASS|FAIL|NOTE|Error|[0-9]+ passed)' $(FLOW_BUILD)/$*/check/check_floorplan.log; exit $$status
 check-floorplan-selftest-%: $(FLOW_BUILD)/%/place/place.odb
 	$(call FLOW_ENV,$*) python3 scripts/test_check_floorplan.py $* $(FLOW_BUILD)/$*/place/place.def $(FLOW_BUILD)/$*/check
+
+# Flat timing of the top with the partitions' netlists and parasitics, at the
+# slow and fast corners in both modes, each a session of its own
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+.PHONY: flat-timing
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLOW_BUILD)/flat/$(run)/summary.txt)
+	@cat $^
+$(FLOW_BUILD)/flat/%/summary.txt: scripts/flat_timing.tcl $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/final.odb)
+	@mkdir -p $(@D)
+	@FLOW_BUILD=$(FLOW_BUILD) BANK_LIB=$(BANK_LIB) THREADS=$(THREADS) OUT=$(@D) \
+	  MODE=$$(echo $* | cut -d_ -f1) CORNER=$$(echo $* | cut -d_ -f2 | tr a-z A-Z) \
+	  $(TIMED) -o $(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) -log $(@D)/flat.log \
+	  scripts/flat_timing.tcl > /dev/null 2>&1; status=$$?; \
+	  test -s $@ || { grep -B2 -A2 -i error $(@D)/flat.log | tail -20; exit 1; }; \
+	  if [ $$status -ne 0 ]; then cat $@; echo "flat timing $* fails"; mv $@ $@.failed; exit 1; fi
