@@ -21,6 +21,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells [lsort -unique $physical_only] $out_dir/final.v
 
+if {$level eq "fec_pool"} {
+  source flow/bumps.tcl
+  write_bumps $out_dir/power_sources.toml
+}
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef

@@ -10,13 +10,70 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SENSOR
 
 # The core grid is built first, while M6 and M7 are blocked over the sensor's
-# keep-out, so that no VDD strap crosses the sensor's pins. The blockages go
-# again before the sensor's own grid is built.
+# keep-out, so that no VDD strap crosses the sensor's pins, and M8 and M9
+# over the sensor itself, where its own bump and straps go. The mesh is laid
+# so that a VSS strap of M8 passes just north of the sensor, clear of that
+# blockage. The blockages go again before the sensor's own grid is built.
+set sensor_box [[$block findInst u_sensor] getBBox]
+set mesh_margin [ord::microns_to_dbu 1.0]
+
+# Mesh straps stand every 40 um from 10 um inside the core, VDD first and
+# VSS 20 um on, so that the bumps at the crossings of each rail's straps form
+# a checkerboard. The sensor's bump sits where the VDD straps that the
+# blockage cuts would have crossed over the macro.
+set core [$block getCoreArea]
+set mesh_x0 [expr {[ord::dbu_to_microns [$core xMin]] + 10.0}]
+set mesh_y0 [expr {[ord::dbu_to_microns [$core yMin]] + 10.0}]
+set sensor_center_x [ord::dbu_to_microns [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2}]]
+set sensor_center_y [ord::dbu_to_microns [expr {([$sensor_box yMin] + [$sensor_box yMax]) / 2}]]
+set sensor_bump_x [expr {$mesh_x0 + 40.0 * round(($sensor_center_x - $mesh_x0) / 40.0)}]
+set sensor_bump_y [expr {$mesh_y0 + 40.0 * round(($sensor_center_y - $mesh_y0) / 40.0)}]
+set sensor_top [ord::dbu_to_microns [$sensor_box yMax]]
+set vss_north [expr {$mesh_y0 + 20.0 + 40.0 * ceil(($sensor_top - $mesh_y0 - 20.0) / 40.0)}]
+if {abs($sensor_bump_x - $sensor_center_x) > 10.0 || abs($sensor_bump_y - $sensor_center_y) > 10.0
+    || $vss_north - 0.8 < $sensor_top + 1.0 || $vss_north + 0.8 > $sensor_top + 4.0} {
+  error "pdn: the mesh does not meet the sensor as planned (bump $sensor_bump_x $sensor_bump_y, VSS strap at $vss_north)"
+}
 set grid_blockages {}
 foreach layer {M6 M7} {
   lappend grid_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [ord::microns_to_dbu $keep_x0] [ord::microns_to_dbu $keep_y0] \
     [ord::microns_to_dbu $keep_x1] [ord::microns_to_dbu $keep_y1]]
+}
+foreach layer {M8 M9} {
+  lappend grid_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {[$sensor_box xMin] - $mesh_margin}] [expr {[$sensor_box yMin] - $mesh_margin}] \
+    [expr {[$sensor_box xMax] + $mesh_margin}] [expr {[$sensor_box yMax] + $mesh_margin}]]
+}
+
+# The decoder and window stream nets cross their channel and the top band
+# straight on M5 (and M3), beside the pins on the partitions' edges. A core
+# M5 strap that ends at such an edge breaks the end-of-line spacing to the
+# stream wire on the next track, so no M5 strap is laid over the stretch of
+# each decoder's pin field between it and the window. The rails there reach
+# the straps on either side of the field.
+set window_box [[$block findInst u_window] getBBox]
+foreach decoder {0 1 2 3} {
+  set inst [$block findInst u_decoder_$decoder]
+  set box [$inst getBBox]
+  set field_x0 [$box xMax]
+  set field_x1 [$box xMin]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set field_x0 [expr {min($field_x0, [$pin xMin])}]
+    set field_x1 [expr {max($field_x1, [$pin xMax])}]
+  }
+  if {[$box yMin] > [$window_box yMax]} {
+    set gap_y0 [$window_box yMax]
+    set gap_y1 [$box yMin]
+  } else {
+    set gap_y0 [$box yMax]
+    set gap_y1 [$window_box yMin]
+  }
+  set margin [ord::microns_to_dbu 1.0]
+  lappend grid_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [expr {$field_x0 - $margin}] $gap_y0 [expr {$field_x1 + $margin}] $gap_y1]
 }
 
 # Core grid
@@ -47,8 +104,8 @@ foreach blockage $grid_blockages {
   odb::dbObstruction_destroy $blockage
 }
 
-# Sensor: its own M7 straps on its M6 pins, VSS joined to the M8 mesh above.
-# The wires built so far stay as an existing grid.
+# Sensor: its own M7 straps on its M6 pins. The wires built so far stay as
+# an existing grid.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SENSOR
 define_pdn_grid -existing
@@ -56,6 +113,7 @@ define_pdn_grid -name sensor -voltage_domains CORE -macro -instances {^u_sensor$
 add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 1.0 \
   -nets {VDD_SENSOR VSS}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid sensor -layers {M7 M8}
-
 pdngen
+
+# Above M7 the sensor's supplies are drawn by hand (flow/sensor_supply.tcl)
+source flow/sensor_supply.tcl

@@ -74,9 +74,15 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getGeometry] {
-      if {[[$shape getTechLayer] getRoutingLevel] > [layer_level $limit]} {
+    # The wire's layers, read by its decoder: each path, via and short
+    # segment names the layer it lies on
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    for {set opcode [$decoder next]} {$opcode ne "END_DECODE"} {set opcode [$decoder next]} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_level $limit]} {
         lappend high_wires [$net getName]
+        break
       }
     }
   }
