@@ -124,8 +124,14 @@ package chase_gf_pkg;
   // alpha^(step * p) for every position p of a codeword, with 0 at the overall parity position
   function automatic logic [255:0][7:0] position_table(int step);
     logic [255:0][7:0] table_out;
-    for (int p = 0; p < 255; p++)
-      table_out[p] = gf_exp(step * p);
+    element_t value;
+    element_t factor;
+    factor = gf_exp(step);
+    value = 8'd1;
+    for (int p = 0; p < 255; p++) begin
+      table_out[p] = value;
+      value = gf_mul(value, factor);
+    end
     table_out[255] = 8'd0;
     return table_out;
   endfunction

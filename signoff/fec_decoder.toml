@@ -37,4 +37,12 @@ reason = "scan flops and chains are added in layout; the RTL declares the scan p
 # The bench runs the whole pool around this partition, so the sensor's model is needed there
 [[macro]]
 name = "thermal_sensor"
+lef = "views/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["rtl/macro/thermal_sensor.v"]
+
+# The decoder's clock gates take scan_en alone; test_mode is declared for the common scan port set
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no decoder logic depends on test mode: its clock gates are enabled in shift by scan_en"
