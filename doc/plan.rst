@@ -366,16 +366,26 @@ That gives the 81 scan ports of the top.
 First synthesis
 ---------------
 
-This section takes the cell counts of the first synthesis of every level and the choice of
-``DECODERS_PER_PARTITION`` that follows from them. No synthesis has been run for it yet.
+Every level was synthesized at the slow corner with the clock of 740.7 ps, scan flops not
+yet swapped in, and the partitions as black boxes at the top (``make synth-LEVEL``). The
+counts below are the synthesis log's own, from the tree of this document's commit. The top's
+area includes the five partitions and the sensor as macros.
 
-=================  ========  ==========  ==========
-Level              Cells     Flip-flops  Area (um2)
-=================  ========  ==========  ==========
-``fec_decoder``    not run   not run     not run
-``fec_window``     not run   not run     not run
-``fec_pool``       not run   not run     not run
-=================  ========  ==========  ==========
+=================  ==============  ========  ==========  ==========
+Level              Decoders each   Cells     Flip-flops  Area (um2)
+=================  ==============  ========  ==========  ==========
+``fec_decoder``    2               77,521    13,568      11,762
+``fec_window``     (8 ports)       39,955    12,934      10,343
+``fec_pool``       (top only)      12,297    2,982       70,020
+``fec_decoder``    1               38,583    6,784       5,871
+``fec_window``     (4 ports)       21,649    7,590       7,374
+=================  ==============  ========  ==========  ==========
+
+With two decoders a partition the pool has 4 x 77,521 + 39,955 + 12,297 = 362,336 cells,
+6.6% over the 340,000 of the requirements. With one it would have about 187,000 (the
+top's own logic was not synthesized for that case and is taken at about 11,000 cells),
+45% under. We therefore keep ``DECODERS_PER_PARTITION`` at 2, which also gives the three
+passes of the throughput study.
 
 Test plan
 ---------
@@ -430,5 +440,6 @@ with 75% occupancy on every decoder, and the uncontended run a turnaround of 40 
 unit bench of the sensor crossing took the first reading 460 to 551 ns (23 to 27.5
 ``sensor_clk`` cycles) after the enable or the end of the reset, over 120 cases at each of
 8 phases of ``sensor_clk``, against the bound of 29 cycles, and it fails when the bound is
-set to 25. No synthesis, placement or routing has been run for this document, so every
-area, track and cell count on this page is an estimate.
+set to 25. Apart from the section on the first synthesis, the areas, tracks and cell
+counts on this page are the estimates that the outline was planned from; the layout runs
+are recorded in the run records.

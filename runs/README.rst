@@ -1,0 +1,47 @@
+Run records
+===========
+
+Each deciding run has a record here: what failed, why, what changed and the figures before
+and after. The table of layout stages below is written by ``scripts/run_table.py`` from a
+flow build folder, and its first line names the build and the commit.
+
+First synthesis
+---------------
+
+=================  ==============  ========  ==========  ==========
+Level              Decoders each   Cells     Flip-flops  Area (um2)
+=================  ==============  ========  ==========  ==========
+``fec_decoder``    2               77,521    13,568      11,762
+``fec_window``     (8 ports)       39,955    12,934      10,343
+``fec_pool``       (top only)      12,297    2,982       70,020
+``fec_decoder``    1               38,583    6,784       5,871
+``fec_window``     (4 ports)       21,649    7,590       7,374
+=================  ==============  ========  ==========  ==========
+
+These are the synthesis logs' counts (``make synth-LEVEL``; the one-decoder case from a copy
+of the RTL with ``DECODERS_PER_PARTITION`` set to 1, through ``RTL_ROOT``). Two decoders a
+partition give 362,336 cells in the pool, the nearest to 340,000, and are kept (see the
+specification, section First synthesis).
+
+Layout stages
+-------------
+
+Setup and hold are the flow's own timing at the slow and fast corners together (placement:
+setup at the slow corner with ideal clocks), not sign-off's. Overflow is the global
+router's last count of tracks over capacity, and Router DRC the detailed router's count of
+violations.
+
+.. include:: table.rst
+
+Records
+-------
+
+=====================================  ==========================================================
+Record                                 Subject
+=====================================  ==========================================================
+``flow-decoder-placement.rst``         decoder partition, first floorplan and placement
+``decoder-timing.rst``                 decoder long paths restructured inside their stages
+``flow-window-placement.rst``          window partition placement and its height
+``window-timing.rst``                  window sequencer timing
+``flow-pool-placement.rst``            top level placement on the partitions' abstracts
+=====================================  ==========================================================
