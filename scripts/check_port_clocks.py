@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""Clock insertion and port budgets at the partition boundaries, judged across the levels.
+
+Reads the tables that check_port_clocks.tcl writes, one a corner.
+"""
+
+import argparse
+import math
+import statistics
+import sys
+from collections import defaultdict
+
+PATH_FIELDS = 15
+
+
+class CheckError(Exception):
+    pass
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise CheckError(f"{where}: not a number: {text}")
+    if math.isnan(value):
+        raise CheckError(f"{where}: no value")
+    return value
+
+
+def read_table(file_name):
+    table = {"corner": None, "period": None, "clock_pins": {}, "paths": [], "untimed": []}
+    with open(file_name) as text:
+        for line_number, line in enumerate(text, 1):
+            where = f"{file_name}:{line_number}"
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            if kind == "corner" and len(fields) == 2:
+                table["corner"] = fields[1]
+            elif kind == "period_ps" and len(fields) == 2:
+                table["period"] = number(fields[1], where)
+            elif kind == "clock" and len(fields) == 4:
+                table["clock_pins"][fields[1]] = number(fields[2], where)
+            elif kind == "nopath" and len(fields) == 5:
+                table["untimed"].append(f"{fields[1]}/{fields[2]}")
+            elif kind == "path" and len(fields) == PATH_FIELDS:
+                (_, instance, port, direction, check, arrival, slack, launch_clock, capture_clock,
+                 inside, inside_late, inside_early, outside, outside_late, outside_early) = fields
+                if direction not in ("input", "output") or check not in ("max", "min"):
+                    raise CheckError(f"{where}: unknown direction or check: {direction} {check}")
+                table["paths"].append({
+                    "instance": instance, "port": port, "direction": direction, "check": check,
+                    "arrival": number(arrival, where), "slack": number(slack, where),
+                    "clocks": (launch_clock, capture_clock),
+                    "inside": (inside, number(inside_late, where), number(inside_early, where)),
+                    "outside": (outside, number(outside_late, where), number(outside_early, where)),
+                })
+            else:
+                raise CheckError(f"{where}: unparsed line: {line.strip()[:80]}")
+    if table["corner"] is None or table["period"] is None or not table["paths"]:
+        raise CheckError(f"{file_name}: no corner, period or paths")
+    for path in table["paths"]:
+        if path["instance"] not in table["clock_pins"]:
+            raise CheckError(f"{file_name}: no clock pin arrival for {path['instance']}")
+    return table
+
+
+def judge_corner(table, limits):
+    """Rows of figures for every partition instance, and the misses."""
+    period = table["period"]
+    by_instance = defaultdict(list)
+    for path in table["paths"]:
+        by_instance[path["instance"]].append(path)
+
+    rows = []
+    misses = []
+    for instance, paths in sorted(by_instance.items()):
+        inside = {path["inside"][0]: path["inside"][1:] for path in paths}
+        outside = {path["outside"][0]: path["outside"][1:] for path in paths}
+        inside_late = statistics.mean(late for late, _ in inside.values())
+        inside_early = statistics.mean(early for _, early in inside.values())
+        outside_late = statistics.mean(late for late, _ in outside.values())
+        pin_latency = table["clock_pins"][instance]
+
+        # Clock pin against its budget: the latency that puts the partition's
+        # port registers at the mean arrival of the registers that they face
+        insertion = inside_late - pin_latency
+        budget = outside_late - insertion
+        offset = pin_latency - budget
+        skew_limit = limits.skew_pct / 100.0 * period
+        if abs(offset) > skew_limit:
+            misses.append(f"{instance} {table['corner']}: clock pin at {pin_latency:.1f} ps, budget {budget:.1f} ps")
+
+        # Budgets of the partition's own constraints, measured from its port
+        # registers' mean arrival in the flat design
+        worst = {"input_max": -math.inf, "input_min": math.inf, "output_max": -math.inf, "output_min": -math.inf}
+        crossings = 0
+        for path in paths:
+            if path["clocks"] != ("clk", "clk"):
+                crossings += 1
+                misses.append(f"{instance}/{path['port']}: launched by {path['clocks'][0]}, captured by {path['clocks'][1]}")
+                continue
+            key = f"{path['direction']}_{path['check']}"
+            if key == "input_max":
+                used = path["arrival"] - inside_late
+                worst[key] = max(worst[key], used)
+                if used > limits.input_budget:
+                    misses.append(f"{instance}/{path['port']} {table['corner']}: outside takes {used:.1f} ps of {limits.input_budget:g}")
+            elif key == "input_min":
+                used = path["arrival"] - inside_early
+                worst[key] = min(worst[key], used)
+                if used < 0:
+                    misses.append(f"{instance}/{path['port']} {table['corner']}: data arrives {-used:.1f} ps before the clock")
+            elif key == "output_max":
+                required = path["arrival"] + path["slack"]
+                used = inside_early + period - limits.setup_uncertainty - required
+                worst[key] = max(worst[key], used)
+                if used > limits.output_budget:
+                    misses.append(f"{instance}/{path['port']} {table['corner']}: outside needs {used:.1f} ps of {limits.output_budget:g}")
+            else:
+                required = path["arrival"] - path["slack"]
+                demand = required - inside_late - limits.hold_uncertainty
+                worst[key] = max(worst[key], demand)
+                if demand > 0:
+                    misses.append(f"{instance}/{path['port']} {table['corner']}: outside holds {demand:.1f} ps past the clock")
+        rows.append({
+            "instance": instance, "corner": table["corner"], "pin_latency": pin_latency, "pin_budget": budget,
+            "insertion": insertion, "offset": offset, "inside_registers": len(inside),
+            "outside_registers": len(outside), "crossings": crossings, **worst,
+        })
+    return rows, misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tables", nargs="+", help="tables written by check_port_clocks.tcl")
+    parser.add_argument("--input-budget", type=float, default=320.0, help="partition input delay, ps")
+    parser.add_argument("--output-budget", type=float, default=440.0, help="partition output delay, ps")
+    parser.add_argument("--setup-uncertainty", type=float, default=22.0, help="ps")
+    parser.add_argument("--hold-uncertainty", type=float, default=8.0, help="ps")
+    parser.add_argument("--skew-pct", type=float, default=5.0, help="largest clock offset, percent of the period")
+    parser.add_argument("--report", help="table of every partition instance and corner")
+    limits = parser.parse_args()
+
+    rows = []
+    misses = []
+    untimed = set()
+    try:
+        for file_name in limits.tables:
+            table = read_table(file_name)
+            corner_rows, corner_misses = judge_corner(table, limits)
+            rows += corner_rows
+            misses += corner_misses
+            untimed.update(table["untimed"])
+            period = table["period"]
+    except OSError as error:
+        print(f"FAIL port_clocks: cannot read {error.filename} ({error.strerror})")
+        return 1
+    except CheckError as error:
+        print(f"FAIL port_clocks: {error}")
+        return 1
+
+    if limits.report:
+        columns = ["instance", "corner", "pin_latency", "pin_budget", "insertion", "offset", "inside_registers",
+                   "outside_registers", "crossings", "input_max", "input_min", "output_max", "output_min"]
+        with open(limits.report, "w") as report:
+            report.write("\t".join(columns) + "\n")
+            for row in rows:
+                report.write("\t".join(f"{row[column]:.1f}" if isinstance(row[column], float) else str(row[column])
+                                       for column in columns) + "\n")
+            for miss in misses:
+                report.write(f"miss\t{miss}\n")
+            for pin in sorted(untimed):
+                report.write(f"untimed\t{pin}\n")
+
+    def largest(key):
+        values = [row[key] for row in rows if math.isfinite(row[key])]
+        return f"{max(values):.1f}" if values else "none"
+
+    worst = max(rows, key=lambda row: abs(row["offset"]))
+    verdict = f"FAIL port_clocks: {len(misses)} misses, first {misses[0]};" if misses else "PASS port_clocks:"
+    print(f"{verdict} clock pins within {abs(worst['offset']):.1f} ps of their budgets "
+          f"(limit {limits.skew_pct / 100.0 * period:.1f}, worst {worst['instance']} {worst['corner']}); "
+          f"port budgets used up to {largest('input_max')} of {limits.input_budget:g} ps in and "
+          f"{largest('output_max')} of {limits.output_budget:g} ps out; "
+          f"{sum(row['crossings'] for row in rows)} paths from another clock; {len(untimed)} ports untimed")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
