@@ -222,8 +222,15 @@ def run_workload():
     case = Case("workload", 101)
     case.start()
     case.packet(passes=3, mode=mapping.STAIRCASE, scale=8, enable=1, select=1)
-    case.blocks(26)
+    case.blocks(13)
+
+    # Several errors a codeword, where the test patterns and their metrics decide
+    case.blocks(13, sigma=HEAVY_SIGMA)
     return case
+
+
+# About six sign errors a codeword (raw error rate near 2.3%)
+HEAVY_SIGMA = 0.5
 
 
 def run_uncontended():
