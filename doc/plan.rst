@@ -331,8 +331,10 @@ Top-level route (channel or top band)        120
 Input pin to the destination flip-flop       398.7
 ===========================================  =======
 
-So a partition's inputs get an input delay of 320 ps and its outputs an output delay of
-440 ps. The clock arrives at the partitions' port registers with matched insertion delay,
+So a partition's inputs get an input delay of 320 ps (source and route) and its outputs an
+output delay of 518.7 ps (route and destination), 43.2% and 70.0% of the period. The two
+delays of one path add up to the period less the uncertainty plus the route, so neither
+side can spend the other's share. The clock arrives at the partitions' port registers with matched insertion delay,
 and the flat timing run across both levels checks the whole path. The ``in_*`` and
 ``out_*`` budgets of the top (333 ps and 296 ps) are the requirements'.
 
@@ -345,6 +347,13 @@ VDD gets 1% in each partition and 2% at the top (3% in all). ``VDD_SENSOR`` has 
 and straps and gets 2% at the top. Each bank counts 1.1 mW and the sensor 1.05 mW. At the
 top each partition counts with the power of its own sign-off run on the workload's
 activity, spread over its M6 supply pins.
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and repair may use RVT, LVT and SLVT cells. SLVT cells must be at most 32% of the
+cells of every level and of the whole pool, counted as instances (fill, decap and tap cells
+and macros left out), with the four decoder copies counted in the pool's share.
 
 Scan
 ~~~~
