@@ -258,7 +258,7 @@ def run_modes():
     case = Case("modes", 103)
     case.start()
     case.packet(passes=3, mode=mapping.STAIRCASE, scale=8)
-    case.blocks(6)
+    case.blocks(6, sigma=NOISY_SIGMA)
 
     # three errors in one shared word, unreliable and then reliable, in quiet blocks
     case.block(inject=shared_word_errors(1), sigma=QUIET_SIGMA)
@@ -270,21 +270,24 @@ def run_modes():
     case.block(inside={20: [config(2, mapping.STAIRCASE, 12)]})
     case.block(inside={40: [config(0, mapping.STAIRCASE, 12)]})
     case.block(inside={40: [config(1, mapping.OFEC, 5)]})
-    case.blocks(3)
+    case.blocks(3, sigma=NOISY_SIGMA)
     case.packet(passes=3, scale=8)
     case.blocks(2)
     case.block(inject=shared_word_errors(7), sigma=QUIET_SIGMA)
     case.blocks(2, sigma=QUIET_SIGMA)
     case.packet(passes=2, mode=mapping.STAIRCASE, scale=15)
-    case.blocks(3)
+    case.blocks(3, sigma=NOISY_SIGMA)
     case.packet(passes=3, mode=mapping.OFEC, scale=0)
-    case.blocks(3)
+    case.blocks(3, sigma=NOISY_SIGMA)
     case.packet(scale=8)
-    case.blocks(3)
+    case.blocks(3, sigma=NOISY_SIGMA)
     return case
 
 
 QUIET_SIGMA = 0.2
+
+# Three to four sign errors a codeword, near the edge of what the decoder corrects
+NOISY_SIGMA = 0.45
 
 
 def shared_word_errors(magnitude):
@@ -309,7 +312,7 @@ def run_contention():
         gaps = {beat: rng.randint(1, 3) for beat in range(64) if rng.random() < 0.1}
         mode = case.pool.settings.mode
         bursts = {rng.randrange(64): [config(3, mode, 8)] * rng.randint(1, 4) for _ in range(2)}
-        case.block(gap=lambda beat: gaps.get(beat, 0), inside=bursts)
+        case.block(gap=lambda beat: gaps.get(beat, 0), inside=bursts, sigma=NOISY_SIGMA)
     return case
 
 
