@@ -1,14 +1,22 @@
-# Tevelar-FEC build: model cases, checks, layout stages and sign-off of every level.
-# `make ci` is the test command of the README.
+# Tevelar-FEC build: model cases, checks, layout stages, equivalence, sign-off
+# and hand-off of every level. `make ci` is the test command of the README.
 
 SHELL := /bin/bash
 LEVELS := fec_decoder fec_window fec_pool
 PARTITIONS := fec_decoder fec_window
 JOBS ?= 4
+SIGNOFF_JOBS ?= 4
+HANDOFF := build/handoff
 
 include tools/flow.mk
+include tools/equiv.mk
+-include scripts/checks.mk
 
-.PHONY: all ci model-test cases lock quick-signoff partitions-placed early floorplan-checks place-all signoff clean
+# The top's own abstract, for the hand-off
+$(eval $(call flow_abstract,fec_pool))
+
+.PHONY: all ci model-test cases lock script-tests quick-signoff partitions-placed partitions-routed \
+  top-routed early floorplan-checks route-check equivalence place-all signoff handoff clean
 
 all: place-all
 
@@ -22,6 +30,12 @@ cases:
 lock:
 	signoff lock
 
+# Tests of the project's own checks on made-up inputs
+SCRIPT_TESTS = $(filter-out tests/test_model.py tests/test_own_checks.py,$(wildcard tests/test_*.py))
+script-tests:
+	python3 -m pytest -q $(SCRIPT_TESTS)
+	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks-selftest)
+
 # Bench and design checks of every level, each in its own folder
 quick-signoff: $(foreach l,$(LEVELS),quick-signoff-$(l))
 quick-signoff-%:
@@ -32,6 +46,10 @@ partitions-placed: $(foreach p,$(PARTITIONS),place-$(p) abstract-$(p))
 place-all: partitions-placed
 	$(MAKE) place-fec_pool
 
+# Routed and final databases with the final timing sessions, without GDS
+partitions-routed: $(foreach p,$(PARTITIONS),timing-$(p) abstract-$(p))
+top-routed: timing-fec_pool
+
 # Constraints and taps of every placed level
 early: $(foreach l,$(LEVELS),early-$(l))
 early-%: $(FLOW_BUILD)/%/place/place.odb
@@ -40,17 +58,57 @@ early-%: $(FLOW_BUILD)/%/place/place.odb
 # Floorplan and scan targets of every placed level, and the check's own self-test
 floorplan-checks: $(foreach l,$(LEVELS),check-floorplan-$(l) check-floorplan-selftest-$(l))
 
-# The test command: partitions are placed while the benches run, the top after them
-ci:
-	$(MAKE) lock model-test
-	$(MAKE) -j 5 JOBS=2 THREADS=4 quick-signoff partitions-placed
-	$(MAKE) THREADS=8 place-fec_pool
-	$(MAKE) -j 3 JOBS=4 early
-	$(MAKE) THREADS=4 floorplan-checks
+# Router violations, the flow's slack and unrouted nets of every routed level
+route-check:
+	python3 scripts/check_route.py --build $(FLOW_BUILD) --final $(LEVELS)
 
-# Whole sign-off, partitions before the top
-signoff: place-all
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) || exit 1; done
+# Final netlists of every level against the RTL
+equivalence: $(foreach l,$(LEVELS),equiv-$(l))
+
+# The test command, one timed step a line: the partitions are routed while
+# the benches run, and their proofs run beside the top's layout
+ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(2) || exit 1; \
+  echo "CI step $(1): $$(( $$(date +%s) - start )) s"
+ci:
+	@$(call ci_step,tests,lock model-test script-tests)
+	@$(call ci_step,benches and partitions,-j 5 JOBS=2 THREADS=4 quick-signoff partitions-routed)
+	@$(call ci_step,top and partition equivalence,-j 3 THREADS=8 EQUIV_THREADS=3 top-routed equiv-fec_decoder equiv-fec_window)
+	@$(call ci_step,early sign-off and top equivalence,-j 5 JOBS=4 EQUIV_THREADS=3 early equiv-fec_pool equiv-selftest)
+	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
+	@$(call ci_step,route checks,route-check)
+
+# Whole sign-off of every level from its GDS, partitions before the top and
+# one at a time, then the project's own checks. Everything runs, and any
+# failure fails the target. The loop stands in a target of its own because
+# make runs a line that names $(MAKE) even under -n.
+signoff:
+	$(MAKE) $(foreach p,$(PARTITIONS),final-$(p) abstract-$(p))
+	$(MAKE) final-fec_pool
+	$(MAKE) -k signoff-levels flat-timing own-checks
+
+.PHONY: signoff-levels
+signoff-levels:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level.full || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
+# parasitics and constraints (with the files they source)
+handoff:
+	$(MAKE) $(foreach p,$(PARTITIONS),final-$(p) abstract-$(p))
+	$(MAKE) final-fec_pool abstract-fec_pool
+	@for level in $(LEVELS); do \
+	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out/sdc/$$level; \
+	  cp $(FLOW_BUILD)/$$level/final/final.gds $$out/$$level.gds; \
+	  cp $(FLOW_BUILD)/$$level/abstract/$$level.lef $$out/; \
+	  for corner in ss tt ff; do cp $(FLOW_BUILD)/$$level/abstract/$${level}_$$corner.lib $$out/; done; \
+	  cp $(FLOW_BUILD)/$$level/final/final.v $$out/$$level.v; \
+	  cp $(FLOW_BUILD)/$$level/final/final.spef $$out/$$level.spef; \
+	  cp constraints/*.sdc $$out/sdc/; cp constraints/$$level/*.sdc $$out/sdc/$$level/; \
+	  echo "$$out: $$(ls $$out | tr '\n' ' ')"; \
+	done
 
 clean:
-	rm -rf build/flow build/signoff build/views
+	rm -rf build/flow build/signoff build/views $(HANDOFF)
