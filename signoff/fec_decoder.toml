@@ -46,3 +46,10 @@ model = ["rtl/macro/thermal_sensor.v"]
 what = "unread_input"
 names = ["test_mode"]
 reason = "no decoder logic depends on test mode: its clock gates are enabled in shift by scan_en"
+
+# The pool's bench sees only the signs at egress, so a unit bench compares every
+# soft value that the decoder writes back with the model's
+[[extra_bench]]
+top = "decoder_tb"
+files = ["tests/unit/decoder/decoder_tb.sv"]
+plusargs = ["+vectors=tests/cases/decoder/full_rate", "+vectors=tests/cases/decoder/stalls +gap=10 +pass_gap=30 +ready=70 +seed=3"]
