@@ -15,12 +15,12 @@ PORT_OUTPUT_BUDGET := 440
 PORT_CLOCK_SKEW_PCT := 5
 VDD_DROP_LIMIT := 3.0
 
-.PHONY: own-checks own-checks-selftest check-slvt check-port-clocks check-ir-split
+.PHONY: own-checks own-checks-selftest check-slvt check-port-clocks check-ir-split check-scan-shift check-four-state
 
 # Every check runs, and any failure fails the target
 own-checks:
 	@status=0; \
-	for check in slvt port-clocks ir-split; do \
+	for check in slvt port-clocks ir-split scan-shift four-state; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
 	done; \
 	exit $$status
@@ -60,3 +60,27 @@ check-ir-split:
 	  --partition fec_decoder $(call signoff_report,fec_decoder) \
 	  --partition fec_window $(call signoff_report,fec_window) \
 	  --whole VDD $(VDD_DROP_LIMIT)
+
+# Scan shift through every chain of each level's final netlist, the top with
+# its partitions' netlists
+scan_netlists_fec_decoder = $(FLOW_BUILD)/fec_decoder/final/final.v
+scan_netlists_fec_window = $(FLOW_BUILD)/fec_window/final/final.v
+scan_netlists_fec_pool = $(FLOW_BUILD)/fec_pool/final/final.v $(scan_netlists_fec_decoder) $(scan_netlists_fec_window)
+check-scan-shift:
+	@status=0; \
+	for level in fec_decoder fec_window fec_pool; do \
+	  case $$level in \
+	    fec_decoder) netlists="$(scan_netlists_fec_decoder)";; \
+	    fec_window) netlists="$(scan_netlists_fec_window)";; \
+	    fec_pool) netlists="$(scan_netlists_fec_pool)";; \
+	  esac; \
+	  python3 scripts/scan_shift.py $$netlists --top $$level --out $(CHECKS_BUILD)/scan/$$level \
+	    --stitch-report $(FLOW_BUILD)/$$level/place/chains.txt || status=1; \
+	done; \
+	exit $$status
+
+# No control output unknown after reset, on the RTL and on the final netlists
+check-four-state:
+	@python3 scripts/four_state.py --out $(CHECKS_BUILD)/four_state/rtl
+	@python3 scripts/four_state.py --out $(CHECKS_BUILD)/four_state/final \
+	  $(foreach level,fec_decoder fec_window fec_pool,--netlist $(level)=$(FLOW_BUILD)/$(level)/final/final.v)
