@@ -91,7 +91,7 @@ $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/synth/netlist.v \
 	  || { grep -B2 -A2 -i error $$(@D)/floorplan.log | tail -20; exit 1; }
 	@cat $$(@D)/time.txt
 
-$(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+$(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/held_nets.tcl
 	@mkdir -p $$(@D)
 	@echo "placement of $(1), log in $$(@D)/place.log"
 	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
@@ -109,7 +109,7 @@ define flow_stage
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(2).odb
 $(FLOW_BUILD)/$(1)/$(2)/$(2).odb: $(FLOW_BUILD)/$(1)/$(3)/$(3).odb flow/$(2).tcl flow/common.tcl flow/report.tcl \
-    $(wildcard flow/bank_clocks.tcl flow/bumps.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS)
+    $(wildcard flow/bank_clocks.tcl flow/bumps.tcl flow/held_nets.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS)
 	@mkdir -p $$(@D)
 	@echo "$(2) of $(1), log in $$(@D)/$(2).log"
 	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
@@ -137,13 +137,13 @@ define flow_final
 final-$(1): timing-$(1) gds-$(1)
 timing-$(1): $(FLOW_BUILD)/$(1)/final/timing_shift_ss_ff/timing.txt $(FLOW_BUILD)/$(1)/final/timing_func_tt/timing.txt
 gds-$(1): $(FLOW_BUILD)/$(1)/final/final.gds
-$(FLOW_BUILD)/$(1)/final/timing_%/timing.txt: $(FLOW_BUILD)/$(1)/final/final.odb flow/timing.tcl
+$(FLOW_BUILD)/$(1)/final/timing_%/timing.txt: $(FLOW_BUILD)/$(1)/final/final.odb flow/timing.tcl flow/held_nets.tcl
 	@mkdir -p $$(@D)
 	@mode=$$$$(echo $$* | cut -d_ -f1); corners=$$$$(echo $$* | cut -d_ -f2- | tr a-z_ 'A-Z '); \
 	  $(call FLOW_ENV,$(1)) MODE=$$$$mode CORNERS="$$$$corners" $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init \
 	  -threads $(THREADS) -log $$(@D)/timing.log flow/timing.tcl > /dev/null \
 	  || { grep -B2 -A2 -i error $$(@D)/timing.log | tail -20; exit 1; }
-	@head -1 $$@; tail -1 $$@
+	@head -1 $$@; tail -2 $$@
 $(FLOW_BUILD)/$(1)/final/final.gds: $(FLOW_BUILD)/$(1)/final/final.odb scripts/stream_gds.py $$(gds_cells_$(1))
 	@echo "GDS of $(1), log in $$(@D)/gds.log"
 	@$(TIMED) -o $$(@D)/time_gds.txt python3 scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

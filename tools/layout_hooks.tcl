@@ -4,11 +4,6 @@
 
 proc tool_options {step} {
   switch $step {
-    repair_design_ports {
-      # Ports under case analysis (scan_en, test_mode) are buffered too,
-      # which repair_design leaves alone otherwise (RSZ-9702)
-      return {-case_ports}
-    }
     clock_tree {
       # Skew stays bounded, because the builder spends it on timing
       # otherwise and the port registers must stay near the mean arrival.
