@@ -82,6 +82,18 @@ proc attach_bank_clocks {detached buffer_master} {
     lassign $entry inst_name pin root
     dict lappend banks [list $inst_name $root] $pin
   }
+  # Centers of the VDD straps of M5, and the halo that keeps rows off the banks
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5"} {
+        lappend straps [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      }
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+  set halo [ord::microns_to_dbu 2.16]
+
   set report {}
   dict for {key pins} $banks {
     lassign $key inst_name root
@@ -104,24 +116,39 @@ proc attach_bank_clocks {detached buffer_master} {
       error "bank clocks: no ungated leaf of $root's tree for $inst_name"
     }
 
-    # The buffer goes just outside the pin edge (the bank's west edge in R0
-    # and MX, the east edge in MY and R180); detailed placement legalizes it
     set index [llength $report]
     set buffer [odb::dbInst_create $block $master bank_clock_buffer_$index]
     set net [odb::dbNet_create $block bank_clock_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
     foreach pin $pins {
       [$inst findITerm $pin] connect $net
     }
+
+    # The buffer goes on the first VDD strap of M5 past the halo on the pin
+    # side (the bank's west edge in R0 and MX, the east edge in MY and
+    # R180); detailed placement legalizes it. A row that ends at the halo is
+    # fed from one side only, and a buffer at its very end sat 3 um of M1
+    # rail from the nearest strap, which cost 1.7% of static drop there.
     set bank_box [$inst getBBox]
     set width [$master getWidth]
-    if {$pin_x <= [$bank_box xMin] + 1} {
-      set x [expr {[$bank_box xMin] - 2 * $width}]
+    set edge_tolerance [ord::microns_to_dbu 1.0]
+    if {$pin_x <= [$bank_box xMin] + $edge_tolerance} {
+      set candidates [lsort -integer -decreasing [lmap strap $straps {
+        expr {$strap < [$bank_box xMin] - $halo ? $strap : [continue]}
+      }]]
     } else {
-      set x [expr {[$bank_box xMax] + $width}]
+      set candidates [lsort -integer -increasing [lmap strap $straps {
+        expr {$strap > [$bank_box xMax] + $halo ? $strap : [continue]}
+      }]]
     }
+    if {[llength $candidates] == 0} {
+      error "bank clocks: no VDD strap of M5 beside $inst_name"
+    }
+    set x [expr {[lindex $candidates 0] - $width / 2}]
     $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     lappend report [format "%s %s from %s, leaf buffer %.1f um away" $inst_name [$buffer getName] [$best getName] \

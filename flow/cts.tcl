@@ -4,6 +4,7 @@ set corners {SS FF}
 source flow/common.tcl
 source flow/report.tcl
 source flow/bank_clocks.tcl
+source flow/held_nets.tcl
 set out_dir $build_dir/$level/cts
 file mkdir $out_dir
 
@@ -43,6 +44,7 @@ file rename -force $out_dir/timing.txt $out_dir/timing_tree.txt
 # Setup at the slow corner, hold at both, to the level's margin
 source flow/$level/stages.tcl
 repair_design
+repair_held_nets -placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

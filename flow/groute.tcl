@@ -3,6 +3,7 @@
 set corners {SS FF}
 source flow/common.tcl
 source flow/report.tcl
+source flow/held_nets.tcl
 set out_dir $build_dir/$level/groute
 file mkdir $out_dir
 
@@ -29,6 +30,7 @@ file rename -force $out_dir/timing.txt $out_dir/timing_routed.txt
 # Repair on the routed wires. The changed nets are routed again at the end.
 global_route -start_incremental
 repair_design
+repair_held_nets -global_routing
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -15,10 +15,26 @@ global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
-# Port buffers, and a buffer tree for the scan enable and test mode, which
-# reach every scan flop and clock gate but are held by case analysis
+# Port buffers and design repair with scan_en and test_mode free, so that
+# they get their buffers and trees like any other net
+source flow/held_nets.tcl
+set held [get_ports $held_ports]
+unset_case_analysis $held
+estimate_parasitics -placement
 buffer_ports
-repair_design {*}[tool_options repair_design_ports]
+repair_design
+set_case_analysis 0 $held
+
+# Repair must never take a port buffer out again or hang logic on a port
+# net, so the nets between the ports and their buffers are left alone from
+# here on. The clock ports are not, since the tree starts there, and nor
+# are the supplies, which later cells must still join.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

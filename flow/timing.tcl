@@ -4,6 +4,7 @@ set corners $::env(CORNERS)
 set mode $::env(MODE)
 source flow/common.tcl
 source flow/report.tcl
+source flow/held_nets.tcl
 set out_dir $build_dir/$level/final/timing_${mode}_[string tolower [join $corners _]]
 file mkdir $out_dir
 
@@ -27,4 +28,10 @@ foreach pin [all_registers -clock_pins] {
 }
 set summary [open $out_dir/timing.txt a]
 puts $summary [format "largest clock pin slew: %.1f ps at %s" $worst $worst_pin]
+close $summary
+
+# Slew and load with scan_en and test_mode free, as sign-off reads them
+set over [report_free_limits $out_dir/limits_free.txt [expr {$mode eq "shift"}]]
+set summary [open $out_dir/timing.txt a]
+puts $summary "pins over their slew or load limit with the held ports free: $over"
 close $summary

@@ -6,13 +6,46 @@ synth = "build/flow/fec_window/synth/netlist.v"
 def = "build/flow/fec_window/final/final.def"
 gds = "build/flow/fec_window/final/final.gds"
 
-# Boundary budgets of the partition ports (doc/plan.rst, Timing budgets at the partition boundaries)
+# Boundary budgets of the partition ports (doc/plan.rst, Timing budgets at the partition boundaries).
+# The reset's source is the top's last reset stage beside the pin, so it takes the source segment alone
+# (200 ps, 27% of the period); every other port keeps the full budget of 320 ps in and 440 ps out.
 [[timing.port]]
 name = "*"
-input_pct = [0, 43.2]
+input_pct = [0, 27.0]
 output_pct = [0, 59.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "ing_*"
+input_pct = [0, 43.2]
+
+[[timing.port]]
+name = "egr_*"
+output_pct = [0, 59.4]
+
+[[timing.port]]
+name = "pass_*"
+input_pct = [0, 43.2]
+output_pct = [0, 59.4]
+
+[[timing.port]]
+name = "sv_*"
+input_pct = [0, 43.2]
+output_pct = [0, 59.4]
+
+[[timing.port]]
+name = "status_*"
+output_pct = [0, 59.4]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 43.2]
+output_pct = [0, 59.4]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 43.2]
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -46,3 +79,8 @@ model = ["rtl/macro/thermal_sensor.v"]
 what = "unread_input"
 names = ["test_mode"]
 reason = "no window logic depends on test mode: its clock gates are enabled in shift by scan_en"
+
+[[allow]]
+what = "unread_input"
+names = ["sv_wb_last"]
+reason = "the write-back beats of a pass are counted in the sequencer, so the decoders' last flag is redundant here"

@@ -47,8 +47,15 @@ set_output_delay {*}$outside -min 0 [get_ports sv_wb_ready*]
 set_output_delay {*}$outside -max $output_budget [get_ports status_*]
 set_output_delay {*}$outside -min 0 [get_ports status_*]
 
-# Reset from the top's registered stages
-set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+# Reset from the top's last reset stage. Here rst_n is a synchronous reset
+# that reaches about 1,400 flops across the whole partition, so it is the one
+# input that is not registered next to its pin. Its source at the top is a
+# flop with no other load, placed beside the pin, so the path outside is the
+# source segment alone (200 ps) with no route across a channel, and the pin
+# to the farthest flop gets 518.7 ps. The top's timing on this partition's
+# views and the flat timing check the path as a whole.
+set reset_budget [expr {$clk_period * 200.0 / 740.7}]
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
