@@ -148,7 +148,8 @@ $(FLOW_BUILD)/$(1)/final/final.gds: $(FLOW_BUILD)/$(1)/final/final.odb scripts/s
 	@echo "GDS of $(1), log in $$(@D)/gds.log"
 	@$(TIMED) -o $$(@D)/time_gds.txt python3 scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --def $$(@D)/final.def --top $(1) --lef $$(gds_lefs_$(1)) --gds $(CELL_GDS) $$(gds_cells_$(1)) \
-	  --allow-empty '$(GDS_BLACK_BOXES)' --out $$@ > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
+	  --allow-empty '$(GDS_BLACK_BOXES)' $(if $(filter fec_pool,$(1)),--blocks $(FLOW_PARTITIONS)) \
+	  --out $$@ > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
 	@tail -1 $$(@D)/gds.log; cat $$(@D)/time_gds.txt
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_final,$(level))))
