@@ -119,7 +119,10 @@ def main():
     if errors:
         sys.exit(f"stream_gds: {errors} errors, nothing written")
 
-    result.write(args.out)
+    # No time stamps, so that the same database always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(args.out, save)
     print(f"stream_gds: wrote {args.out} ({sum(1 for _ in result.each_cell())} cells)")
 
 
