@@ -252,6 +252,33 @@ The origins are snapped so that partition pins fall on the top's tracks on every
 snapping. The outline is an estimate from the cell estimates and is frozen only at RTL
 freeze, from the areas that synthesis measures.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline was frozen from the first full layout of every level. Each partition's size
+comes from the area that synthesis measures, scan flops swapped in, at the planned
+utilization: the decoder partition holds 11,834 um2 of cells and 936 um2 of banks, which at
+64% on a core 244.9 um wide gives 83.7 um of height; the window holds 7,633 um2 of cells and
+3,745 um2 of banks, which at 56% on a core 92.9 um high gives 221.2 um of width. The die
+follows from two decoder columns, the window's row, the top band and the 12 um channels.
+
+================  ======  ======================  ===================
+Instance          Orient  Lower left (um)         Size (um)
+================  ======  ======================  ===================
+die                       (0, 0)                  516.240 x 325.350
+``u_decoder_0``   R0      (5.040, 236.520)        247.104 x 83.700
+``u_decoder_1``   MY      (264.078, 236.520)      247.104 x 83.700
+``u_decoder_2``   MX      (5.040, 5.040)          247.104 x 83.700
+``u_decoder_3``   R180    (264.078, 5.040)        247.104 x 83.700
+``u_window``      R0      (147.456, 100.608)      221.184 x 95.040
+``u_sensor``      R0      (160.128, 204.096)      24 x 24
+================  ======  ======================  ===================
+
+The die is 1.59:1. The channels are 11.93 um between the decoder columns and 11.87 um
+between the window and the south decoders, the nearest steps of the pin grid to 12 um.
+From here the RTL is frozen: a later change needs a reason from a report, a review or a
+failing test.
+
 Why the sensor left the middle row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
