@@ -361,14 +361,19 @@ Input pin to the destination flip-flop       398.7
 So a partition's inputs get an input delay of 320 ps (source and route) and its outputs an
 output delay of 518.7 ps (route and destination), 43.2% and 70.0% of the period. The two
 delays of one path add up to the period less the uncertainty plus the route, so neither
-side can spend the other's share. The clock arrives at the partitions' port registers with matched insertion delay,
+side can spend the other's share. The window's ``rst_n`` is the one exception: the top's
+last reset stage drives that pin alone and stands beside it, so the outside gets the source
+segment alone (200 ps) and the synchronous reset of about 1,400 flops inside gets 518.7 ps.
+The constraints of this commit still give partition outputs 440 ps; moving them to 518.7 ps
+is open. The clock arrives at the partitions' port registers with matched insertion delay,
 and the flat timing run across both levels checks the whole path. The ``in_*`` and
 ``out_*`` budgets of the top (333 ps and 296 ps) are the requirements'.
 
 Power
 ~~~~~
 
-Partitions build their grid on M1 to M6 with pins on M6. The top adds M7 straps and an M8
+Partitions build their grid on M1 to M6 with pins on M6, with M5 straps every 5.4 um in
+the decoder and every 2.7 um in the window, whose banks draw more current a square. The top adds M7 straps and an M8
 and M9 mesh fed from bumps on a 40 um pitch. The static drops add across the levels, so
 VDD gets 1% in each partition and 2% at the top (3% in all). ``VDD_SENSOR`` has its own bump
 and straps and gets 2% at the top. Each bank counts 1.1 mW and the sensor 1.05 mW. At the
