@@ -139,17 +139,19 @@ Second review
      - Held.
      - Banks stand upright (R0 and MY only) in four groups of two columns, each pair of
        columns facing its own channel, around a central hub under the pin fields. The
-       window is 215 x 78 um, and the sensor moved to a top band between the north
-       decoders and the window (die 494 x 305 um).
+       window is 221 x 95 um, and the sensor moved to a top band between the north
+       decoders and the window (die 516 x 325 um).
      - Floorplan check of macro orientation; window global route.
    * - 4
      - The top-level drop analysis draws no current for the five hardened partitions, so
        the 3% total is never checked.
      - Held.
-     - Each partition counts at the top with the power of its own sign-off run on the
-       workload's activity, spread over its M6 supply pins, and the run fails if a
-       partition has none.
-     - Top-level static drop run.
+     - Each partition counts at the top with the power of its own whole sign-off run on
+       the same GDS, drawn at its M6 supply pins, and the top's supplies are its bumps.
+       With the partitions' 153.8 mW the top drops 5.7% on VDD against its 2%, so the top
+       mesh is still open.
+     - Top-level static drop run (sign-off's ir check on the top), and the IR split
+       check across the levels (``scripts/check_ir_split.py``).
    * - 5
      - A foreign reset asserted asynchronously reaches running registers of the other
        domain inside their setup window.
