@@ -1,0 +1,45 @@
+name,figure,value
+fec_decoder,bench_coded_gbps,43.202
+fec_decoder,bench_decoder_occupancy_pct_0,75
+fec_decoder,bench_decoder_occupancy_pct_1,75
+fec_decoder,bench_decoder_occupancy_pct_2,75
+fec_decoder,bench_decoder_occupancy_pct_3,75
+fec_decoder,bench_decoder_occupancy_pct_4,75
+fec_decoder,bench_decoder_occupancy_pct_5,75
+fec_decoder,bench_decoder_occupancy_pct_6,75
+fec_decoder,bench_decoder_occupancy_pct_7,75
+fec_decoder,bench_turnaround_cycles,40
+fec_decoder,cell_area_um2,12736.2
+fec_decoder,core_area_um2,19972.7
+fec_decoder,die_area_um2,20682.6
+fec_decoder,excepted_endpoints,32
+fec_decoder,exceptions,6
+fec_decoder,hold_slack_ns,0.010836
+fec_decoder,period_ns,0.7407
+fec_decoder,power_mw,23.1578
+fec_decoder,setup_slack_ns,0.036755
+fec_decoder,synth_cells,77517
+fec_decoder,timed_endpoints,55400
+fec_decoder,wire_length_um,604382
+fec_window,bench_coded_gbps,43.202
+fec_window,bench_decoder_occupancy_pct_0,75
+fec_window,bench_decoder_occupancy_pct_1,75
+fec_window,bench_decoder_occupancy_pct_2,75
+fec_window,bench_decoder_occupancy_pct_3,75
+fec_window,bench_decoder_occupancy_pct_4,75
+fec_window,bench_decoder_occupancy_pct_5,75
+fec_window,bench_decoder_occupancy_pct_6,75
+fec_window,bench_decoder_occupancy_pct_7,75
+fec_window,bench_turnaround_cycles,40
+fec_window,cell_area_um2,9219.43
+fec_window,core_area_um2,20342.9
+fec_window,die_area_um2,21021.3
+fec_window,excepted_endpoints,24
+fec_window,exceptions,6
+fec_window,hold_slack_ns,0.008733
+fec_window,period_ns,0.7407
+fec_window,power_mw,52.6226
+fec_window,setup_slack_ns,0.016619
+fec_window,synth_cells,40156
+fec_window,timed_endpoints,56714
+fec_window,wire_length_um,749944

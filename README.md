@@ -8,36 +8,42 @@ deframer. It is built in ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C) as a top level (`
 with four decoder partitions (`fec_decoder`), one window partition (`fec_window`), 32 SRAMs
 and the analog team's thermal sensor.
 
-![Placed top level: four decoder partitions in the corners, the window in the middle row, the sensor in the top band](doc/images/fec_pool_placed.png)
+![Routed top level: four decoder partitions in the corners, the window in the middle row, the sensor in the top band](doc/images/fec_pool_routed.png)
 
-*The top level after placement (flow run of 09:37 on the partitions' placed abstracts, made by scripts/layout_picture.tcl).*
+*The top level's GDS after routing (flow build of commit 7aefe48 with the corrected GDS merge, drawn by scripts/gds_picture.py).*
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst);
 the design review is [doc/design_review.rst](doc/design_review.rst), and every deciding run has
-a record in [runs/](runs/).
+a record in [runs/](runs/), with the table of every layout stage in runs/table.rst.
 
 ## Status
 
-Nothing is signed off yet: no level has had a whole `signoff run`. Figures are from the runs
-named in runs/ on commit 036237d or just before it.
+Whole `signoff run` of the partitions on the layout of commit 7aefe48 (flow build with the
+committed scripts, configurations identical to signoff/ but for the build folder):
+
+| Level | Verdict | Failing checks |
+|---|---|---|
+| fec_decoder | SIGNOFF PASS (27 checks passed) | none |
+| fec_window | SIGNOFF FAIL, open in signoff/pending | mutants: 22 of 30 caught (85% needed) |
+| fec_pool | no whole run on this layout | an earlier whole run (on the layout before the window and IR fixes) was stopped in DRC after its LVS found three decoder copies misplaced in the GDS merge, since fixed; its ir failed (5.58% VDD, 2% allowed) and mutants caught 23 of 30; bench, gatesim, coverage, crossings, slack, clocks, electrical, routing, equiv and rtl passed |
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Coded throughput (bench) | at least 43.2 Gb/s | 43.202 Gb/s | `signoff --only bench`, test=workload |
-| Turnaround, uncontended (bench) | at most 44 cycles | 40 | test=uncontended |
-| Decoder occupancy | 75% at three passes | 75% on all 8 ports | test=workload |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff run signoff/fec_pool.toml --only lock,design,bench` |
-| Cells | about 340,000 | 4 x 77,521 + 39,955 + 11,947 = 361,986 at synthesis | runs/decoder-timing.rst, runs/window-timing.rst, runs/flow-pool-placement.rst |
-| fec_decoder setup / hold | >= 0 | +5.5 ps / +11.5 ps after routing (flow's own timing, not sign-off) | runs/flow-decoder-placement.rst |
-| fec_window setup / hold | >= 0 | +24.7 ps / +10.1 ps after routing, 0 router violations (flow's own timing) | runs/window-timing.rst |
-| fec_pool setup | >= 0 | -21.4 ps at placement, -45.3 ps after the clock tree | runs/flow-pool-placement.rst |
-| SLVT share | at most 32% | 5% to 18% by level | runs/flow-*.rst |
-| Scan chains | at most 1,500 flops | 16 x 814, 12 x 1,058, 4 x 679 + 1 x 28 | runs/flow-*.rst |
+| Coded throughput | at least 43.2 Gb/s | 43.202 Gb/s | sign-off bench, test=workload |
+| Turnaround, uncontended | at most 44 cycles | 40 | test=uncontended |
+| Cells | about 340,000 | 4 x 77,521 + 39,955 + 12,297 = 362,336 at synthesis | runs/README.rst |
+| fec_decoder setup / hold | >= 0 | +36.8 / +10.8 ps (sign-off) | whole run, commit 7aefe48 |
+| fec_window setup / hold | >= 0 | +16.6 / +8.7 ps (sign-off) | whole run, commit 7aefe48 |
+| fec_pool setup / hold | >= 0 | +21.7 / +12.3 ps (flow's timing) | runs/table.rst |
+| Flat timing, both levels | >= 0 | func SS setup +7.5 ps, func FF hold +10.1 ps | make flat-timing |
+| Placed setup, top | about -37 ps or better | -53.1 ps (missed; closes after the tree) | runs/table.rst |
+| SLVT share | at most 32% | 6.6%, 7.4%, 11.4% by level | make own-checks |
+| Scan shift, four-state | every chain, no unknown control output | pass at every level | make own-checks |
 
-Open: the top level is not routed; no whole sign-off run, coverage, mutants, gate-level
-simulation, equivalence, flat timing, IR drop, DRC or LVS has been run; the partitions'
-power at the top is not built. `DECODERS_PER_PARTITION` is 2, the value nearest 340,000 cells
-(1 gives about 210,000).
+Open: the top's static drop with the partitions' power (5.7%, 2% allowed), the top's
+whole run and DRC on the landed layout, the window's and top's mutants, the partitions'
+output budget (constraints at 440 ps, the specification's 518.7 ps), and two uncounted
+M2 rail ends at the sensor keep-out (signoff/pending lists each).
 
 ## Layout of the repository
 
@@ -67,7 +73,10 @@ signed off.
 make ci
 ```
 
-This checks the lock, runs the model's tests, runs `signoff run --only lock,design,bench` at
-every level, takes every level through synthesis, floorplan and placement at full size,
-runs `signoff run --early` on each placed DEF, and holds each placed level to the
-floorplan and scan targets. `.ci/run` installs what it needs and calls it.
+This checks the lock, runs the model's and scripts' tests, runs `signoff run --only
+lock,design,bench` at every level, takes every level through detailed routing at full size,
+proves each final netlist equal to the RTL, runs `signoff run --early` on each placed DEF,
+holds each placed level to the floorplan and scan targets, and fails on router violations,
+negative slack or unrouted nets that signoff/pending doesn't list. `.ci/run` installs what it
+needs and calls it (about 14 minutes on a clean clone). `make signoff` runs the whole
+sign-off of every level; `make handoff` collects the hand-off views.
