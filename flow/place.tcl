@@ -36,8 +36,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   $net setDoNotTouch 1
 }
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+
+# Setup repair at placement, on the top only. Its egress pin registers sit
+# about 190 um from their pins and its reset comes in on the far edge, so the
+# placed figure without it is that of an unsized netlist, and the tree makes
+# those paths later still. The partitions keep the flow of their sign-off.
+set place_setup_repair [dict get {fec_decoder 0 fec_window 0 fec_pool 1} $level]
+if {$place_setup_repair} {
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  estimate_parasitics -placement
+}
+check_placement -verbose
 
 # Timing at the slow corner with ideal clocks
 set slack [sta::worst_slack -max]
