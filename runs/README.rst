@@ -44,4 +44,9 @@ Record                                 Subject
 ``flow-window-placement.rst``          window partition placement and its height
 ``window-timing.rst``                  window sequencer timing
 ``flow-pool-placement.rst``            top level placement on the partitions' abstracts
+``flow-window-reset.rst``              window reset budget
+``flow-window-electrical.rst``         window slew on the scan enable nets
+``flow-partition-ir.rst``              partitions' static drop beside the banks
+``flow-pool-clocks-power.rst``         top clock skew, scan enable and the partitions' power
+``flow-pool-placed-timing.rst``        top setup timing at placement and its repair
 =====================================  ==========================================================
