@@ -2,7 +2,8 @@
 # M7 straps on one M8 and one M9 strap over the macro, in the gap that the
 # VDD mesh leaves there, to its own bump at their crossing; the sensor's VSS
 # straps run on north to the VSS strap of M8 that passes beside the macro.
-# Needs sensor_box, sensor_bump_x, sensor_bump_y and vss_north (pdn_top.tcl).
+# Needs sensor_box, sensor_bump_x, sensor_bump_y, vss_north and mesh_width
+# (pdn_top.tcl).
 
 set tech [ord::get_db_tech]
 set layer_m7 [$tech findLayer M7]
@@ -10,7 +11,7 @@ set layer_m8 [$tech findLayer M8]
 set layer_m9 [$tech findLayer M9]
 set via_78 [$tech findVia VIA78]
 set via_89 [$tech findVia VIA89]
-set half_mesh [ord::microns_to_dbu 0.8]
+set half_mesh [ord::microns_to_dbu [expr {$mesh_width / 2}]]
 
 # Cut arrays at the pitches that the deck accepts (V7 0.078 um, V8 0.114 um)
 proc via_array {swire via x0 y0 x1 y1 pitch} {
@@ -62,8 +63,8 @@ foreach strap [m7_straps $sensor_net $sensor_box] {
 }
 
 # VSS: each strap of the macro runs on to the mesh strap north of it
-set vss_y0 [ord::microns_to_dbu [expr {$vss_north - 0.8}]]
-set vss_y1 [ord::microns_to_dbu [expr {$vss_north + 0.8}]]
+set vss_y0 [expr {[ord::microns_to_dbu $vss_north] - $half_mesh}]
+set vss_y1 [expr {[ord::microns_to_dbu $vss_north] + $half_mesh}]
 set extended 0
 foreach strap [m7_straps $ground_net $sensor_box] {
   odb::dbSBox_create $ground_wire $layer_m7 [$strap xMin] [$strap yMax] [$strap xMax] $vss_y1 STRIPE
