@@ -54,97 +54,103 @@ reason = "scan flops and chains are added in layout; the RTL declares the scan p
 
 [power]
 # Feed points of the bumps on M9 (um), as the final stage writes them from the grid
-# (flow/bumps.tcl): one bump at each crossing of a rail's M8 and M9 straps, on a 40 um
-# pitch with VDD and VSS in a checkerboard, and five points along each 16 um pad. The
-# sensor's own bump feeds VDD_SENSOR. They follow the floorplan and are written again
-# here whenever the outline or the mesh moves.
+# (flow/bumps.tcl): bumps on a 40 um pitch with VDD and VSS in a checkerboard, each on a
+# crossing of its rail's M8 and M9 straps, and five points on the M9 strap along each
+# 16 um pad. The sensor's own bump feeds VDD_SENSOR. They follow the floorplan and are
+# written again here whenever the outline or the mesh moves.
 sources.VDD = [
   ["M9", 491.080, 203.080], ["M9", 491.080, 207.080], ["M9", 491.080, 211.080], ["M9", 491.080, 215.080], ["M9", 491.080, 219.080],
-  ["M9", 491.080, 283.080], ["M9", 491.080, 287.080], ["M9", 491.080, 291.080], ["M9", 491.080, 243.080], ["M9", 491.080, 247.080],
-  ["M9", 491.080, 251.080], ["M9", 491.080, 255.080], ["M9", 491.080, 259.080], ["M9", 491.080, 163.080], ["M9", 491.080, 167.080],
-  ["M9", 491.080, 171.080], ["M9", 491.080, 175.080], ["M9", 491.080, 179.080], ["M9", 491.080, 123.080], ["M9", 491.080, 127.080],
-  ["M9", 491.080, 131.080], ["M9", 491.080, 135.080], ["M9", 491.080, 139.080], ["M9", 491.080, 83.080], ["M9", 491.080, 87.080],
-  ["M9", 491.080, 91.080], ["M9", 491.080, 95.080], ["M9", 491.080, 99.080], ["M9", 491.080, 43.080], ["M9", 491.080, 47.080],
-  ["M9", 491.080, 51.080], ["M9", 491.080, 55.080], ["M9", 491.080, 59.080], ["M9", 491.080, 11.080], ["M9", 491.080, 15.080],
-  ["M9", 491.080, 19.080], ["M9", 451.080, 203.080], ["M9", 451.080, 207.080], ["M9", 451.080, 211.080], ["M9", 451.080, 215.080],
-  ["M9", 451.080, 219.080], ["M9", 451.080, 283.080], ["M9", 451.080, 287.080], ["M9", 451.080, 291.080], ["M9", 451.080, 243.080],
-  ["M9", 451.080, 247.080], ["M9", 451.080, 251.080], ["M9", 451.080, 255.080], ["M9", 451.080, 259.080], ["M9", 451.080, 163.080],
-  ["M9", 451.080, 167.080], ["M9", 451.080, 171.080], ["M9", 451.080, 175.080], ["M9", 451.080, 179.080], ["M9", 451.080, 123.080],
-  ["M9", 451.080, 127.080], ["M9", 451.080, 131.080], ["M9", 451.080, 135.080], ["M9", 451.080, 139.080], ["M9", 451.080, 83.080],
-  ["M9", 451.080, 87.080], ["M9", 451.080, 91.080], ["M9", 451.080, 95.080], ["M9", 451.080, 99.080], ["M9", 451.080, 43.080],
-  ["M9", 451.080, 47.080], ["M9", 451.080, 51.080], ["M9", 451.080, 55.080], ["M9", 451.080, 59.080], ["M9", 451.080, 11.080],
-  ["M9", 451.080, 15.080], ["M9", 451.080, 19.080], ["M9", 411.080, 203.080], ["M9", 411.080, 207.080], ["M9", 411.080, 211.080],
-  ["M9", 411.080, 215.080], ["M9", 411.080, 219.080], ["M9", 411.080, 283.080], ["M9", 411.080, 287.080], ["M9", 411.080, 291.080],
-  ["M9", 411.080, 243.080], ["M9", 411.080, 247.080], ["M9", 411.080, 251.080], ["M9", 411.080, 255.080], ["M9", 411.080, 259.080],
-  ["M9", 411.080, 163.080], ["M9", 411.080, 167.080], ["M9", 411.080, 171.080], ["M9", 411.080, 175.080], ["M9", 411.080, 179.080],
-  ["M9", 411.080, 123.080], ["M9", 411.080, 127.080], ["M9", 411.080, 131.080], ["M9", 411.080, 135.080], ["M9", 411.080, 139.080],
-  ["M9", 411.080, 83.080], ["M9", 411.080, 87.080], ["M9", 411.080, 91.080], ["M9", 411.080, 95.080], ["M9", 411.080, 99.080],
-  ["M9", 411.080, 43.080], ["M9", 411.080, 47.080], ["M9", 411.080, 51.080], ["M9", 411.080, 55.080], ["M9", 411.080, 59.080],
-  ["M9", 411.080, 11.080], ["M9", 411.080, 15.080], ["M9", 411.080, 19.080], ["M9", 371.080, 203.080], ["M9", 371.080, 207.080],
-  ["M9", 371.080, 211.080], ["M9", 371.080, 215.080], ["M9", 371.080, 219.080], ["M9", 371.080, 283.080], ["M9", 371.080, 287.080],
-  ["M9", 371.080, 291.080], ["M9", 371.080, 243.080], ["M9", 371.080, 247.080], ["M9", 371.080, 251.080], ["M9", 371.080, 255.080],
-  ["M9", 371.080, 259.080], ["M9", 371.080, 163.080], ["M9", 371.080, 167.080], ["M9", 371.080, 171.080], ["M9", 371.080, 175.080],
-  ["M9", 371.080, 179.080], ["M9", 371.080, 123.080], ["M9", 371.080, 127.080], ["M9", 371.080, 131.080], ["M9", 371.080, 135.080],
-  ["M9", 371.080, 139.080], ["M9", 371.080, 83.080], ["M9", 371.080, 87.080], ["M9", 371.080, 91.080], ["M9", 371.080, 95.080],
-  ["M9", 371.080, 99.080], ["M9", 371.080, 43.080], ["M9", 371.080, 47.080], ["M9", 371.080, 51.080], ["M9", 371.080, 55.080],
-  ["M9", 371.080, 59.080], ["M9", 371.080, 11.080], ["M9", 371.080, 15.080], ["M9", 371.080, 19.080], ["M9", 331.080, 203.080],
-  ["M9", 331.080, 207.080], ["M9", 331.080, 211.080], ["M9", 331.080, 215.080], ["M9", 331.080, 219.080], ["M9", 331.080, 283.080],
-  ["M9", 331.080, 287.080], ["M9", 331.080, 291.080], ["M9", 331.080, 243.080], ["M9", 331.080, 247.080], ["M9", 331.080, 251.080],
+  ["M9", 491.080, 283.080], ["M9", 491.080, 287.080], ["M9", 491.080, 291.080], ["M9", 491.080, 295.080], ["M9", 491.080, 299.080],
+  ["M9", 491.080, 243.080], ["M9", 491.080, 247.080], ["M9", 491.080, 251.080], ["M9", 491.080, 255.080], ["M9", 491.080, 259.080],
+  ["M9", 491.080, 163.080], ["M9", 491.080, 167.080], ["M9", 491.080, 171.080], ["M9", 491.080, 175.080], ["M9", 491.080, 179.080],
+  ["M9", 491.080, 123.080], ["M9", 491.080, 127.080], ["M9", 491.080, 131.080], ["M9", 491.080, 135.080], ["M9", 491.080, 139.080],
+  ["M9", 491.080, 83.080], ["M9", 491.080, 87.080], ["M9", 491.080, 91.080], ["M9", 491.080, 95.080], ["M9", 491.080, 99.080],
+  ["M9", 491.080, 43.080], ["M9", 491.080, 47.080], ["M9", 491.080, 51.080], ["M9", 491.080, 55.080], ["M9", 491.080, 59.080],
+  ["M9", 491.080, 11.080], ["M9", 491.080, 15.080], ["M9", 491.080, 19.080], ["M9", 451.080, 203.080], ["M9", 451.080, 207.080],
+  ["M9", 451.080, 211.080], ["M9", 451.080, 215.080], ["M9", 451.080, 219.080], ["M9", 451.080, 283.080], ["M9", 451.080, 287.080],
+  ["M9", 451.080, 291.080], ["M9", 451.080, 295.080], ["M9", 451.080, 299.080], ["M9", 451.080, 243.080], ["M9", 451.080, 247.080],
+  ["M9", 451.080, 251.080], ["M9", 451.080, 255.080], ["M9", 451.080, 259.080], ["M9", 451.080, 163.080], ["M9", 451.080, 167.080],
+  ["M9", 451.080, 171.080], ["M9", 451.080, 175.080], ["M9", 451.080, 179.080], ["M9", 451.080, 123.080], ["M9", 451.080, 127.080],
+  ["M9", 451.080, 131.080], ["M9", 451.080, 135.080], ["M9", 451.080, 139.080], ["M9", 451.080, 83.080], ["M9", 451.080, 87.080],
+  ["M9", 451.080, 91.080], ["M9", 451.080, 95.080], ["M9", 451.080, 99.080], ["M9", 451.080, 43.080], ["M9", 451.080, 47.080],
+  ["M9", 451.080, 51.080], ["M9", 451.080, 55.080], ["M9", 451.080, 59.080], ["M9", 451.080, 11.080], ["M9", 451.080, 15.080],
+  ["M9", 451.080, 19.080], ["M9", 411.080, 203.080], ["M9", 411.080, 207.080], ["M9", 411.080, 211.080], ["M9", 411.080, 215.080],
+  ["M9", 411.080, 219.080], ["M9", 411.080, 283.080], ["M9", 411.080, 287.080], ["M9", 411.080, 291.080], ["M9", 411.080, 295.080],
+  ["M9", 411.080, 299.080], ["M9", 411.080, 243.080], ["M9", 411.080, 247.080], ["M9", 411.080, 251.080], ["M9", 411.080, 255.080],
+  ["M9", 411.080, 259.080], ["M9", 411.080, 163.080], ["M9", 411.080, 167.080], ["M9", 411.080, 171.080], ["M9", 411.080, 175.080],
+  ["M9", 411.080, 179.080], ["M9", 411.080, 123.080], ["M9", 411.080, 127.080], ["M9", 411.080, 131.080], ["M9", 411.080, 135.080],
+  ["M9", 411.080, 139.080], ["M9", 411.080, 83.080], ["M9", 411.080, 87.080], ["M9", 411.080, 91.080], ["M9", 411.080, 95.080],
+  ["M9", 411.080, 99.080], ["M9", 411.080, 43.080], ["M9", 411.080, 47.080], ["M9", 411.080, 51.080], ["M9", 411.080, 55.080],
+  ["M9", 411.080, 59.080], ["M9", 411.080, 11.080], ["M9", 411.080, 15.080], ["M9", 411.080, 19.080], ["M9", 371.080, 203.080],
+  ["M9", 371.080, 207.080], ["M9", 371.080, 211.080], ["M9", 371.080, 215.080], ["M9", 371.080, 219.080], ["M9", 371.080, 283.080],
+  ["M9", 371.080, 287.080], ["M9", 371.080, 291.080], ["M9", 371.080, 295.080], ["M9", 371.080, 299.080], ["M9", 371.080, 243.080],
+  ["M9", 371.080, 247.080], ["M9", 371.080, 251.080], ["M9", 371.080, 255.080], ["M9", 371.080, 259.080], ["M9", 371.080, 163.080],
+  ["M9", 371.080, 167.080], ["M9", 371.080, 171.080], ["M9", 371.080, 175.080], ["M9", 371.080, 179.080], ["M9", 371.080, 123.080],
+  ["M9", 371.080, 127.080], ["M9", 371.080, 131.080], ["M9", 371.080, 135.080], ["M9", 371.080, 139.080], ["M9", 371.080, 83.080],
+  ["M9", 371.080, 87.080], ["M9", 371.080, 91.080], ["M9", 371.080, 95.080], ["M9", 371.080, 99.080], ["M9", 371.080, 43.080],
+  ["M9", 371.080, 47.080], ["M9", 371.080, 51.080], ["M9", 371.080, 55.080], ["M9", 371.080, 59.080], ["M9", 371.080, 11.080],
+  ["M9", 371.080, 15.080], ["M9", 371.080, 19.080], ["M9", 331.080, 203.080], ["M9", 331.080, 207.080], ["M9", 331.080, 211.080],
+  ["M9", 331.080, 215.080], ["M9", 331.080, 219.080], ["M9", 331.080, 283.080], ["M9", 331.080, 287.080], ["M9", 331.080, 291.080],
+  ["M9", 331.080, 295.080], ["M9", 331.080, 299.080], ["M9", 331.080, 243.080], ["M9", 331.080, 247.080], ["M9", 331.080, 251.080],
   ["M9", 331.080, 255.080], ["M9", 331.080, 259.080], ["M9", 331.080, 163.080], ["M9", 331.080, 167.080], ["M9", 331.080, 171.080],
   ["M9", 331.080, 175.080], ["M9", 331.080, 179.080], ["M9", 331.080, 123.080], ["M9", 331.080, 127.080], ["M9", 331.080, 131.080],
   ["M9", 331.080, 135.080], ["M9", 331.080, 139.080], ["M9", 331.080, 83.080], ["M9", 331.080, 87.080], ["M9", 331.080, 91.080],
   ["M9", 331.080, 95.080], ["M9", 331.080, 99.080], ["M9", 331.080, 43.080], ["M9", 331.080, 47.080], ["M9", 331.080, 51.080],
   ["M9", 331.080, 55.080], ["M9", 331.080, 59.080], ["M9", 331.080, 11.080], ["M9", 331.080, 15.080], ["M9", 331.080, 19.080],
   ["M9", 291.080, 203.080], ["M9", 291.080, 207.080], ["M9", 291.080, 211.080], ["M9", 291.080, 215.080], ["M9", 291.080, 219.080],
-  ["M9", 291.080, 283.080], ["M9", 291.080, 287.080], ["M9", 291.080, 291.080], ["M9", 291.080, 243.080], ["M9", 291.080, 247.080],
-  ["M9", 291.080, 251.080], ["M9", 291.080, 255.080], ["M9", 291.080, 259.080], ["M9", 291.080, 163.080], ["M9", 291.080, 167.080],
-  ["M9", 291.080, 171.080], ["M9", 291.080, 175.080], ["M9", 291.080, 179.080], ["M9", 291.080, 123.080], ["M9", 291.080, 127.080],
-  ["M9", 291.080, 131.080], ["M9", 291.080, 135.080], ["M9", 291.080, 139.080], ["M9", 291.080, 83.080], ["M9", 291.080, 87.080],
-  ["M9", 291.080, 91.080], ["M9", 291.080, 95.080], ["M9", 291.080, 99.080], ["M9", 291.080, 43.080], ["M9", 291.080, 47.080],
-  ["M9", 291.080, 51.080], ["M9", 291.080, 55.080], ["M9", 291.080, 59.080], ["M9", 291.080, 11.080], ["M9", 291.080, 15.080],
-  ["M9", 291.080, 19.080], ["M9", 251.080, 203.080], ["M9", 251.080, 207.080], ["M9", 251.080, 211.080], ["M9", 251.080, 215.080],
-  ["M9", 251.080, 219.080], ["M9", 251.080, 283.080], ["M9", 251.080, 287.080], ["M9", 251.080, 291.080], ["M9", 251.080, 243.080],
-  ["M9", 251.080, 247.080], ["M9", 251.080, 251.080], ["M9", 251.080, 255.080], ["M9", 251.080, 259.080], ["M9", 251.080, 163.080],
-  ["M9", 251.080, 167.080], ["M9", 251.080, 171.080], ["M9", 251.080, 175.080], ["M9", 251.080, 179.080], ["M9", 251.080, 123.080],
-  ["M9", 251.080, 127.080], ["M9", 251.080, 131.080], ["M9", 251.080, 135.080], ["M9", 251.080, 139.080], ["M9", 251.080, 83.080],
-  ["M9", 251.080, 87.080], ["M9", 251.080, 91.080], ["M9", 251.080, 95.080], ["M9", 251.080, 99.080], ["M9", 251.080, 43.080],
-  ["M9", 251.080, 47.080], ["M9", 251.080, 51.080], ["M9", 251.080, 55.080], ["M9", 251.080, 59.080], ["M9", 251.080, 11.080],
-  ["M9", 251.080, 15.080], ["M9", 251.080, 19.080], ["M9", 211.080, 203.080], ["M9", 211.080, 207.080], ["M9", 211.080, 211.080],
-  ["M9", 211.080, 215.080], ["M9", 211.080, 219.080], ["M9", 211.080, 283.080], ["M9", 211.080, 287.080], ["M9", 211.080, 291.080],
-  ["M9", 211.080, 243.080], ["M9", 211.080, 247.080], ["M9", 211.080, 251.080], ["M9", 211.080, 255.080], ["M9", 211.080, 259.080],
-  ["M9", 211.080, 163.080], ["M9", 211.080, 167.080], ["M9", 211.080, 171.080], ["M9", 211.080, 175.080], ["M9", 211.080, 179.080],
-  ["M9", 211.080, 123.080], ["M9", 211.080, 127.080], ["M9", 211.080, 131.080], ["M9", 211.080, 135.080], ["M9", 211.080, 139.080],
-  ["M9", 211.080, 83.080], ["M9", 211.080, 87.080], ["M9", 211.080, 91.080], ["M9", 211.080, 95.080], ["M9", 211.080, 99.080],
-  ["M9", 211.080, 43.080], ["M9", 211.080, 47.080], ["M9", 211.080, 51.080], ["M9", 211.080, 55.080], ["M9", 211.080, 59.080],
-  ["M9", 211.080, 11.080], ["M9", 211.080, 15.080], ["M9", 211.080, 19.080], ["M9", 171.080, 283.080], ["M9", 171.080, 287.080],
-  ["M9", 171.080, 291.080], ["M9", 171.080, 251.080], ["M9", 171.080, 255.080], ["M9", 171.080, 259.080], ["M9", 171.080, 163.080],
-  ["M9", 171.080, 167.080], ["M9", 171.080, 171.080], ["M9", 171.080, 123.080], ["M9", 171.080, 127.080], ["M9", 171.080, 131.080],
-  ["M9", 171.080, 135.080], ["M9", 171.080, 139.080], ["M9", 171.080, 83.080], ["M9", 171.080, 87.080], ["M9", 171.080, 91.080],
-  ["M9", 171.080, 95.080], ["M9", 171.080, 99.080], ["M9", 171.080, 43.080], ["M9", 171.080, 47.080], ["M9", 171.080, 51.080],
-  ["M9", 171.080, 55.080], ["M9", 171.080, 59.080], ["M9", 171.080, 11.080], ["M9", 171.080, 15.080], ["M9", 171.080, 19.080],
-  ["M9", 131.080, 283.080], ["M9", 131.080, 287.080], ["M9", 131.080, 291.080], ["M9", 131.080, 243.080], ["M9", 131.080, 247.080],
-  ["M9", 131.080, 251.080], ["M9", 131.080, 255.080], ["M9", 131.080, 259.080], ["M9", 131.080, 203.080], ["M9", 131.080, 207.080],
-  ["M9", 131.080, 211.080], ["M9", 131.080, 215.080], ["M9", 131.080, 219.080], ["M9", 131.080, 163.080], ["M9", 131.080, 167.080],
-  ["M9", 131.080, 171.080], ["M9", 131.080, 175.080], ["M9", 131.080, 179.080], ["M9", 131.080, 123.080], ["M9", 131.080, 127.080],
-  ["M9", 131.080, 131.080], ["M9", 131.080, 135.080], ["M9", 131.080, 139.080], ["M9", 131.080, 83.080], ["M9", 131.080, 87.080],
-  ["M9", 131.080, 91.080], ["M9", 131.080, 95.080], ["M9", 131.080, 99.080], ["M9", 131.080, 43.080], ["M9", 131.080, 47.080],
-  ["M9", 131.080, 51.080], ["M9", 131.080, 55.080], ["M9", 131.080, 59.080], ["M9", 131.080, 11.080], ["M9", 131.080, 15.080],
-  ["M9", 131.080, 19.080], ["M9", 91.080, 283.080], ["M9", 91.080, 287.080], ["M9", 91.080, 291.080], ["M9", 91.080, 243.080],
-  ["M9", 91.080, 247.080], ["M9", 91.080, 251.080], ["M9", 91.080, 255.080], ["M9", 91.080, 259.080], ["M9", 91.080, 203.080],
-  ["M9", 91.080, 207.080], ["M9", 91.080, 211.080], ["M9", 91.080, 215.080], ["M9", 91.080, 219.080], ["M9", 91.080, 163.080],
-  ["M9", 91.080, 167.080], ["M9", 91.080, 171.080], ["M9", 91.080, 175.080], ["M9", 91.080, 179.080], ["M9", 91.080, 123.080],
-  ["M9", 91.080, 127.080], ["M9", 91.080, 131.080], ["M9", 91.080, 135.080], ["M9", 91.080, 139.080], ["M9", 91.080, 83.080],
-  ["M9", 91.080, 87.080], ["M9", 91.080, 91.080], ["M9", 91.080, 95.080], ["M9", 91.080, 99.080], ["M9", 91.080, 43.080],
-  ["M9", 91.080, 47.080], ["M9", 91.080, 51.080], ["M9", 91.080, 55.080], ["M9", 91.080, 59.080], ["M9", 91.080, 11.080],
-  ["M9", 91.080, 15.080], ["M9", 91.080, 19.080], ["M9", 51.080, 283.080], ["M9", 51.080, 287.080], ["M9", 51.080, 291.080],
-  ["M9", 51.080, 243.080], ["M9", 51.080, 247.080], ["M9", 51.080, 251.080], ["M9", 51.080, 255.080], ["M9", 51.080, 259.080],
-  ["M9", 51.080, 203.080], ["M9", 51.080, 207.080], ["M9", 51.080, 211.080], ["M9", 51.080, 215.080], ["M9", 51.080, 219.080],
-  ["M9", 51.080, 163.080], ["M9", 51.080, 167.080], ["M9", 51.080, 171.080], ["M9", 51.080, 175.080], ["M9", 51.080, 179.080],
-  ["M9", 51.080, 123.080], ["M9", 51.080, 127.080], ["M9", 51.080, 131.080], ["M9", 51.080, 135.080], ["M9", 51.080, 139.080],
-  ["M9", 51.080, 83.080], ["M9", 51.080, 87.080], ["M9", 51.080, 91.080], ["M9", 51.080, 95.080], ["M9", 51.080, 99.080],
-  ["M9", 51.080, 43.080], ["M9", 51.080, 47.080], ["M9", 51.080, 51.080], ["M9", 51.080, 55.080], ["M9", 51.080, 59.080],
-  ["M9", 51.080, 11.080], ["M9", 51.080, 15.080], ["M9", 51.080, 19.080], ["M9", 11.080, 283.080], ["M9", 11.080, 287.080],
-  ["M9", 11.080, 291.080], ["M9", 11.080, 243.080], ["M9", 11.080, 247.080], ["M9", 11.080, 251.080], ["M9", 11.080, 255.080],
+  ["M9", 291.080, 283.080], ["M9", 291.080, 287.080], ["M9", 291.080, 291.080], ["M9", 291.080, 295.080], ["M9", 291.080, 299.080],
+  ["M9", 291.080, 243.080], ["M9", 291.080, 247.080], ["M9", 291.080, 251.080], ["M9", 291.080, 255.080], ["M9", 291.080, 259.080],
+  ["M9", 291.080, 163.080], ["M9", 291.080, 167.080], ["M9", 291.080, 171.080], ["M9", 291.080, 175.080], ["M9", 291.080, 179.080],
+  ["M9", 291.080, 123.080], ["M9", 291.080, 127.080], ["M9", 291.080, 131.080], ["M9", 291.080, 135.080], ["M9", 291.080, 139.080],
+  ["M9", 291.080, 83.080], ["M9", 291.080, 87.080], ["M9", 291.080, 91.080], ["M9", 291.080, 95.080], ["M9", 291.080, 99.080],
+  ["M9", 291.080, 43.080], ["M9", 291.080, 47.080], ["M9", 291.080, 51.080], ["M9", 291.080, 55.080], ["M9", 291.080, 59.080],
+  ["M9", 291.080, 11.080], ["M9", 291.080, 15.080], ["M9", 291.080, 19.080], ["M9", 251.080, 203.080], ["M9", 251.080, 207.080],
+  ["M9", 251.080, 211.080], ["M9", 251.080, 215.080], ["M9", 251.080, 219.080], ["M9", 251.080, 283.080], ["M9", 251.080, 287.080],
+  ["M9", 251.080, 291.080], ["M9", 251.080, 295.080], ["M9", 251.080, 299.080], ["M9", 251.080, 243.080], ["M9", 251.080, 247.080],
+  ["M9", 251.080, 251.080], ["M9", 251.080, 255.080], ["M9", 251.080, 259.080], ["M9", 251.080, 163.080], ["M9", 251.080, 167.080],
+  ["M9", 251.080, 171.080], ["M9", 251.080, 175.080], ["M9", 251.080, 179.080], ["M9", 251.080, 123.080], ["M9", 251.080, 127.080],
+  ["M9", 251.080, 131.080], ["M9", 251.080, 135.080], ["M9", 251.080, 139.080], ["M9", 251.080, 83.080], ["M9", 251.080, 87.080],
+  ["M9", 251.080, 91.080], ["M9", 251.080, 95.080], ["M9", 251.080, 99.080], ["M9", 251.080, 43.080], ["M9", 251.080, 47.080],
+  ["M9", 251.080, 51.080], ["M9", 251.080, 55.080], ["M9", 251.080, 59.080], ["M9", 251.080, 11.080], ["M9", 251.080, 15.080],
+  ["M9", 251.080, 19.080], ["M9", 211.080, 203.080], ["M9", 211.080, 207.080], ["M9", 211.080, 211.080], ["M9", 211.080, 215.080],
+  ["M9", 211.080, 219.080], ["M9", 211.080, 283.080], ["M9", 211.080, 287.080], ["M9", 211.080, 291.080], ["M9", 211.080, 295.080],
+  ["M9", 211.080, 299.080], ["M9", 211.080, 243.080], ["M9", 211.080, 247.080], ["M9", 211.080, 251.080], ["M9", 211.080, 255.080],
+  ["M9", 211.080, 259.080], ["M9", 211.080, 163.080], ["M9", 211.080, 167.080], ["M9", 211.080, 171.080], ["M9", 211.080, 175.080],
+  ["M9", 211.080, 179.080], ["M9", 211.080, 123.080], ["M9", 211.080, 127.080], ["M9", 211.080, 131.080], ["M9", 211.080, 135.080],
+  ["M9", 211.080, 139.080], ["M9", 211.080, 83.080], ["M9", 211.080, 87.080], ["M9", 211.080, 91.080], ["M9", 211.080, 95.080],
+  ["M9", 211.080, 99.080], ["M9", 211.080, 43.080], ["M9", 211.080, 47.080], ["M9", 211.080, 51.080], ["M9", 211.080, 55.080],
+  ["M9", 211.080, 59.080], ["M9", 211.080, 11.080], ["M9", 211.080, 15.080], ["M9", 211.080, 19.080], ["M9", 171.080, 283.080],
+  ["M9", 171.080, 287.080], ["M9", 171.080, 291.080], ["M9", 171.080, 295.080], ["M9", 171.080, 299.080], ["M9", 171.080, 243.080],
+  ["M9", 171.080, 247.080], ["M9", 171.080, 251.080], ["M9", 171.080, 255.080], ["M9", 171.080, 259.080], ["M9", 171.080, 163.080],
+  ["M9", 171.080, 167.080], ["M9", 171.080, 171.080], ["M9", 171.080, 175.080], ["M9", 171.080, 179.080], ["M9", 171.080, 123.080],
+  ["M9", 171.080, 127.080], ["M9", 171.080, 131.080], ["M9", 171.080, 135.080], ["M9", 171.080, 139.080], ["M9", 171.080, 83.080],
+  ["M9", 171.080, 87.080], ["M9", 171.080, 91.080], ["M9", 171.080, 95.080], ["M9", 171.080, 99.080], ["M9", 171.080, 43.080],
+  ["M9", 171.080, 47.080], ["M9", 171.080, 51.080], ["M9", 171.080, 55.080], ["M9", 171.080, 59.080], ["M9", 171.080, 11.080],
+  ["M9", 171.080, 15.080], ["M9", 171.080, 19.080], ["M9", 131.080, 283.080], ["M9", 131.080, 287.080], ["M9", 131.080, 291.080],
+  ["M9", 131.080, 295.080], ["M9", 131.080, 299.080], ["M9", 131.080, 243.080], ["M9", 131.080, 247.080], ["M9", 131.080, 251.080],
+  ["M9", 131.080, 255.080], ["M9", 131.080, 259.080], ["M9", 131.080, 203.080], ["M9", 131.080, 207.080], ["M9", 131.080, 211.080],
+  ["M9", 131.080, 215.080], ["M9", 131.080, 219.080], ["M9", 131.080, 163.080], ["M9", 131.080, 167.080], ["M9", 131.080, 171.080],
+  ["M9", 131.080, 175.080], ["M9", 131.080, 179.080], ["M9", 131.080, 123.080], ["M9", 131.080, 127.080], ["M9", 131.080, 131.080],
+  ["M9", 131.080, 135.080], ["M9", 131.080, 139.080], ["M9", 131.080, 83.080], ["M9", 131.080, 87.080], ["M9", 131.080, 91.080],
+  ["M9", 131.080, 95.080], ["M9", 131.080, 99.080], ["M9", 131.080, 43.080], ["M9", 131.080, 47.080], ["M9", 131.080, 51.080],
+  ["M9", 131.080, 55.080], ["M9", 131.080, 59.080], ["M9", 131.080, 11.080], ["M9", 131.080, 15.080], ["M9", 131.080, 19.080],
+  ["M9", 91.080, 283.080], ["M9", 91.080, 287.080], ["M9", 91.080, 291.080], ["M9", 91.080, 295.080], ["M9", 91.080, 299.080],
+  ["M9", 91.080, 243.080], ["M9", 91.080, 247.080], ["M9", 91.080, 251.080], ["M9", 91.080, 255.080], ["M9", 91.080, 259.080],
+  ["M9", 91.080, 203.080], ["M9", 91.080, 207.080], ["M9", 91.080, 211.080], ["M9", 91.080, 215.080], ["M9", 91.080, 219.080],
+  ["M9", 91.080, 163.080], ["M9", 91.080, 167.080], ["M9", 91.080, 171.080], ["M9", 91.080, 175.080], ["M9", 91.080, 179.080],
+  ["M9", 91.080, 123.080], ["M9", 91.080, 127.080], ["M9", 91.080, 131.080], ["M9", 91.080, 135.080], ["M9", 91.080, 139.080],
+  ["M9", 91.080, 83.080], ["M9", 91.080, 87.080], ["M9", 91.080, 91.080], ["M9", 91.080, 95.080], ["M9", 91.080, 99.080],
+  ["M9", 91.080, 43.080], ["M9", 91.080, 47.080], ["M9", 91.080, 51.080], ["M9", 91.080, 55.080], ["M9", 91.080, 59.080],
+  ["M9", 91.080, 11.080], ["M9", 91.080, 15.080], ["M9", 91.080, 19.080], ["M9", 51.080, 283.080], ["M9", 51.080, 287.080],
+  ["M9", 51.080, 291.080], ["M9", 51.080, 295.080], ["M9", 51.080, 299.080], ["M9", 51.080, 243.080], ["M9", 51.080, 247.080],
+  ["M9", 51.080, 251.080], ["M9", 51.080, 255.080], ["M9", 51.080, 259.080], ["M9", 51.080, 203.080], ["M9", 51.080, 207.080],
+  ["M9", 51.080, 211.080], ["M9", 51.080, 215.080], ["M9", 51.080, 219.080], ["M9", 51.080, 163.080], ["M9", 51.080, 167.080],
+  ["M9", 51.080, 171.080], ["M9", 51.080, 175.080], ["M9", 51.080, 179.080], ["M9", 51.080, 123.080], ["M9", 51.080, 127.080],
+  ["M9", 51.080, 131.080], ["M9", 51.080, 135.080], ["M9", 51.080, 139.080], ["M9", 51.080, 83.080], ["M9", 51.080, 87.080],
+  ["M9", 51.080, 91.080], ["M9", 51.080, 95.080], ["M9", 51.080, 99.080], ["M9", 51.080, 43.080], ["M9", 51.080, 47.080],
+  ["M9", 51.080, 51.080], ["M9", 51.080, 55.080], ["M9", 51.080, 59.080], ["M9", 51.080, 11.080], ["M9", 51.080, 15.080],
+  ["M9", 51.080, 19.080], ["M9", 11.080, 283.080], ["M9", 11.080, 287.080], ["M9", 11.080, 291.080], ["M9", 11.080, 295.080],
+  ["M9", 11.080, 299.080], ["M9", 11.080, 243.080], ["M9", 11.080, 247.080], ["M9", 11.080, 251.080], ["M9", 11.080, 255.080],
   ["M9", 11.080, 259.080], ["M9", 11.080, 203.080], ["M9", 11.080, 207.080], ["M9", 11.080, 211.080], ["M9", 11.080, 215.080],
   ["M9", 11.080, 219.080], ["M9", 11.080, 163.080], ["M9", 11.080, 167.080], ["M9", 11.080, 171.080], ["M9", 11.080, 175.080],
   ["M9", 11.080, 179.080], ["M9", 11.080, 123.080], ["M9", 11.080, 127.080], ["M9", 11.080, 131.080], ["M9", 11.080, 135.080],
@@ -153,100 +159,110 @@ sources.VDD = [
   ["M9", 11.080, 59.080], ["M9", 11.080, 11.080], ["M9", 11.080, 15.080], ["M9", 11.080, 19.080],
 ]
 sources.VSS = [
-  ["M9", 511.080, 303.080], ["M9", 511.080, 307.080], ["M9", 511.080, 311.080], ["M9", 511.080, 263.080], ["M9", 511.080, 267.080],
-  ["M9", 511.080, 271.080], ["M9", 511.080, 275.080], ["M9", 511.080, 279.080], ["M9", 511.080, 223.080], ["M9", 511.080, 227.080],
-  ["M9", 511.080, 231.080], ["M9", 511.080, 235.080], ["M9", 511.080, 239.080], ["M9", 511.080, 183.080], ["M9", 511.080, 187.080],
-  ["M9", 511.080, 191.080], ["M9", 511.080, 195.080], ["M9", 511.080, 199.080], ["M9", 511.080, 143.080], ["M9", 511.080, 147.080],
-  ["M9", 511.080, 151.080], ["M9", 511.080, 155.080], ["M9", 511.080, 159.080], ["M9", 511.080, 103.080], ["M9", 511.080, 107.080],
-  ["M9", 511.080, 111.080], ["M9", 511.080, 115.080], ["M9", 511.080, 119.080], ["M9", 511.080, 63.080], ["M9", 511.080, 67.080],
-  ["M9", 511.080, 71.080], ["M9", 511.080, 75.080], ["M9", 511.080, 79.080], ["M9", 511.080, 31.080], ["M9", 511.080, 35.080],
-  ["M9", 511.080, 39.080], ["M9", 471.080, 303.080], ["M9", 471.080, 307.080], ["M9", 471.080, 311.080], ["M9", 471.080, 263.080],
-  ["M9", 471.080, 267.080], ["M9", 471.080, 271.080], ["M9", 471.080, 275.080], ["M9", 471.080, 279.080], ["M9", 471.080, 223.080],
-  ["M9", 471.080, 227.080], ["M9", 471.080, 231.080], ["M9", 471.080, 235.080], ["M9", 471.080, 239.080], ["M9", 471.080, 183.080],
-  ["M9", 471.080, 187.080], ["M9", 471.080, 191.080], ["M9", 471.080, 195.080], ["M9", 471.080, 199.080], ["M9", 471.080, 143.080],
-  ["M9", 471.080, 147.080], ["M9", 471.080, 151.080], ["M9", 471.080, 155.080], ["M9", 471.080, 159.080], ["M9", 471.080, 103.080],
-  ["M9", 471.080, 107.080], ["M9", 471.080, 111.080], ["M9", 471.080, 115.080], ["M9", 471.080, 119.080], ["M9", 471.080, 63.080],
-  ["M9", 471.080, 67.080], ["M9", 471.080, 71.080], ["M9", 471.080, 75.080], ["M9", 471.080, 79.080], ["M9", 471.080, 31.080],
-  ["M9", 471.080, 35.080], ["M9", 471.080, 39.080], ["M9", 431.080, 303.080], ["M9", 431.080, 307.080], ["M9", 431.080, 311.080],
+  ["M9", 511.080, 303.080], ["M9", 511.080, 307.080], ["M9", 511.080, 311.080], ["M9", 511.080, 315.080], ["M9", 511.080, 319.080],
+  ["M9", 511.080, 263.080], ["M9", 511.080, 267.080], ["M9", 511.080, 271.080], ["M9", 511.080, 275.080], ["M9", 511.080, 279.080],
+  ["M9", 511.080, 223.080], ["M9", 511.080, 227.080], ["M9", 511.080, 231.080], ["M9", 511.080, 235.080], ["M9", 511.080, 239.080],
+  ["M9", 511.080, 183.080], ["M9", 511.080, 187.080], ["M9", 511.080, 191.080], ["M9", 511.080, 195.080], ["M9", 511.080, 199.080],
+  ["M9", 511.080, 143.080], ["M9", 511.080, 147.080], ["M9", 511.080, 151.080], ["M9", 511.080, 155.080], ["M9", 511.080, 159.080],
+  ["M9", 511.080, 103.080], ["M9", 511.080, 107.080], ["M9", 511.080, 111.080], ["M9", 511.080, 115.080], ["M9", 511.080, 119.080],
+  ["M9", 511.080, 63.080], ["M9", 511.080, 67.080], ["M9", 511.080, 71.080], ["M9", 511.080, 75.080], ["M9", 511.080, 79.080],
+  ["M9", 511.080, 23.080], ["M9", 511.080, 27.080], ["M9", 511.080, 31.080], ["M9", 511.080, 35.080], ["M9", 511.080, 39.080],
+  ["M9", 471.080, 303.080], ["M9", 471.080, 307.080], ["M9", 471.080, 311.080], ["M9", 471.080, 315.080], ["M9", 471.080, 319.080],
+  ["M9", 471.080, 263.080], ["M9", 471.080, 267.080], ["M9", 471.080, 271.080], ["M9", 471.080, 275.080], ["M9", 471.080, 279.080],
+  ["M9", 471.080, 223.080], ["M9", 471.080, 227.080], ["M9", 471.080, 231.080], ["M9", 471.080, 235.080], ["M9", 471.080, 239.080],
+  ["M9", 471.080, 183.080], ["M9", 471.080, 187.080], ["M9", 471.080, 191.080], ["M9", 471.080, 195.080], ["M9", 471.080, 199.080],
+  ["M9", 471.080, 143.080], ["M9", 471.080, 147.080], ["M9", 471.080, 151.080], ["M9", 471.080, 155.080], ["M9", 471.080, 159.080],
+  ["M9", 471.080, 103.080], ["M9", 471.080, 107.080], ["M9", 471.080, 111.080], ["M9", 471.080, 115.080], ["M9", 471.080, 119.080],
+  ["M9", 471.080, 63.080], ["M9", 471.080, 67.080], ["M9", 471.080, 71.080], ["M9", 471.080, 75.080], ["M9", 471.080, 79.080],
+  ["M9", 471.080, 23.080], ["M9", 471.080, 27.080], ["M9", 471.080, 31.080], ["M9", 471.080, 35.080], ["M9", 471.080, 39.080],
+  ["M9", 431.080, 303.080], ["M9", 431.080, 307.080], ["M9", 431.080, 311.080], ["M9", 431.080, 315.080], ["M9", 431.080, 319.080],
   ["M9", 431.080, 263.080], ["M9", 431.080, 267.080], ["M9", 431.080, 271.080], ["M9", 431.080, 275.080], ["M9", 431.080, 279.080],
   ["M9", 431.080, 223.080], ["M9", 431.080, 227.080], ["M9", 431.080, 231.080], ["M9", 431.080, 235.080], ["M9", 431.080, 239.080],
   ["M9", 431.080, 183.080], ["M9", 431.080, 187.080], ["M9", 431.080, 191.080], ["M9", 431.080, 195.080], ["M9", 431.080, 199.080],
   ["M9", 431.080, 143.080], ["M9", 431.080, 147.080], ["M9", 431.080, 151.080], ["M9", 431.080, 155.080], ["M9", 431.080, 159.080],
   ["M9", 431.080, 103.080], ["M9", 431.080, 107.080], ["M9", 431.080, 111.080], ["M9", 431.080, 115.080], ["M9", 431.080, 119.080],
   ["M9", 431.080, 63.080], ["M9", 431.080, 67.080], ["M9", 431.080, 71.080], ["M9", 431.080, 75.080], ["M9", 431.080, 79.080],
-  ["M9", 431.080, 31.080], ["M9", 431.080, 35.080], ["M9", 431.080, 39.080], ["M9", 391.080, 303.080], ["M9", 391.080, 307.080],
-  ["M9", 391.080, 311.080], ["M9", 391.080, 263.080], ["M9", 391.080, 267.080], ["M9", 391.080, 271.080], ["M9", 391.080, 275.080],
-  ["M9", 391.080, 279.080], ["M9", 391.080, 223.080], ["M9", 391.080, 227.080], ["M9", 391.080, 231.080], ["M9", 391.080, 235.080],
-  ["M9", 391.080, 239.080], ["M9", 391.080, 183.080], ["M9", 391.080, 187.080], ["M9", 391.080, 191.080], ["M9", 391.080, 195.080],
-  ["M9", 391.080, 199.080], ["M9", 391.080, 143.080], ["M9", 391.080, 147.080], ["M9", 391.080, 151.080], ["M9", 391.080, 155.080],
-  ["M9", 391.080, 159.080], ["M9", 391.080, 103.080], ["M9", 391.080, 107.080], ["M9", 391.080, 111.080], ["M9", 391.080, 115.080],
-  ["M9", 391.080, 119.080], ["M9", 391.080, 63.080], ["M9", 391.080, 67.080], ["M9", 391.080, 71.080], ["M9", 391.080, 75.080],
-  ["M9", 391.080, 79.080], ["M9", 391.080, 31.080], ["M9", 391.080, 35.080], ["M9", 391.080, 39.080], ["M9", 351.080, 303.080],
-  ["M9", 351.080, 307.080], ["M9", 351.080, 311.080], ["M9", 351.080, 263.080], ["M9", 351.080, 267.080], ["M9", 351.080, 271.080],
-  ["M9", 351.080, 275.080], ["M9", 351.080, 279.080], ["M9", 351.080, 223.080], ["M9", 351.080, 227.080], ["M9", 351.080, 231.080],
-  ["M9", 351.080, 235.080], ["M9", 351.080, 239.080], ["M9", 351.080, 183.080], ["M9", 351.080, 187.080], ["M9", 351.080, 191.080],
-  ["M9", 351.080, 195.080], ["M9", 351.080, 199.080], ["M9", 351.080, 143.080], ["M9", 351.080, 147.080], ["M9", 351.080, 151.080],
-  ["M9", 351.080, 155.080], ["M9", 351.080, 159.080], ["M9", 351.080, 103.080], ["M9", 351.080, 107.080], ["M9", 351.080, 111.080],
-  ["M9", 351.080, 115.080], ["M9", 351.080, 119.080], ["M9", 351.080, 63.080], ["M9", 351.080, 67.080], ["M9", 351.080, 71.080],
-  ["M9", 351.080, 75.080], ["M9", 351.080, 79.080], ["M9", 351.080, 31.080], ["M9", 351.080, 35.080], ["M9", 351.080, 39.080],
-  ["M9", 311.080, 303.080], ["M9", 311.080, 307.080], ["M9", 311.080, 311.080], ["M9", 311.080, 263.080], ["M9", 311.080, 267.080],
-  ["M9", 311.080, 271.080], ["M9", 311.080, 275.080], ["M9", 311.080, 279.080], ["M9", 311.080, 223.080], ["M9", 311.080, 227.080],
-  ["M9", 311.080, 231.080], ["M9", 311.080, 235.080], ["M9", 311.080, 239.080], ["M9", 311.080, 183.080], ["M9", 311.080, 187.080],
-  ["M9", 311.080, 191.080], ["M9", 311.080, 195.080], ["M9", 311.080, 199.080], ["M9", 311.080, 143.080], ["M9", 311.080, 147.080],
-  ["M9", 311.080, 151.080], ["M9", 311.080, 155.080], ["M9", 311.080, 159.080], ["M9", 311.080, 103.080], ["M9", 311.080, 107.080],
-  ["M9", 311.080, 111.080], ["M9", 311.080, 115.080], ["M9", 311.080, 119.080], ["M9", 311.080, 63.080], ["M9", 311.080, 67.080],
-  ["M9", 311.080, 71.080], ["M9", 311.080, 75.080], ["M9", 311.080, 79.080], ["M9", 311.080, 31.080], ["M9", 311.080, 35.080],
-  ["M9", 311.080, 39.080], ["M9", 271.080, 303.080], ["M9", 271.080, 307.080], ["M9", 271.080, 311.080], ["M9", 271.080, 263.080],
-  ["M9", 271.080, 267.080], ["M9", 271.080, 271.080], ["M9", 271.080, 275.080], ["M9", 271.080, 279.080], ["M9", 271.080, 223.080],
-  ["M9", 271.080, 227.080], ["M9", 271.080, 231.080], ["M9", 271.080, 235.080], ["M9", 271.080, 239.080], ["M9", 271.080, 183.080],
-  ["M9", 271.080, 187.080], ["M9", 271.080, 191.080], ["M9", 271.080, 195.080], ["M9", 271.080, 199.080], ["M9", 271.080, 143.080],
-  ["M9", 271.080, 147.080], ["M9", 271.080, 151.080], ["M9", 271.080, 155.080], ["M9", 271.080, 159.080], ["M9", 271.080, 103.080],
-  ["M9", 271.080, 107.080], ["M9", 271.080, 111.080], ["M9", 271.080, 115.080], ["M9", 271.080, 119.080], ["M9", 271.080, 63.080],
-  ["M9", 271.080, 67.080], ["M9", 271.080, 71.080], ["M9", 271.080, 75.080], ["M9", 271.080, 79.080], ["M9", 271.080, 31.080],
-  ["M9", 271.080, 35.080], ["M9", 271.080, 39.080], ["M9", 231.080, 303.080], ["M9", 231.080, 307.080], ["M9", 231.080, 311.080],
+  ["M9", 431.080, 23.080], ["M9", 431.080, 27.080], ["M9", 431.080, 31.080], ["M9", 431.080, 35.080], ["M9", 431.080, 39.080],
+  ["M9", 391.080, 303.080], ["M9", 391.080, 307.080], ["M9", 391.080, 311.080], ["M9", 391.080, 315.080], ["M9", 391.080, 319.080],
+  ["M9", 391.080, 263.080], ["M9", 391.080, 267.080], ["M9", 391.080, 271.080], ["M9", 391.080, 275.080], ["M9", 391.080, 279.080],
+  ["M9", 391.080, 223.080], ["M9", 391.080, 227.080], ["M9", 391.080, 231.080], ["M9", 391.080, 235.080], ["M9", 391.080, 239.080],
+  ["M9", 391.080, 183.080], ["M9", 391.080, 187.080], ["M9", 391.080, 191.080], ["M9", 391.080, 195.080], ["M9", 391.080, 199.080],
+  ["M9", 391.080, 143.080], ["M9", 391.080, 147.080], ["M9", 391.080, 151.080], ["M9", 391.080, 155.080], ["M9", 391.080, 159.080],
+  ["M9", 391.080, 103.080], ["M9", 391.080, 107.080], ["M9", 391.080, 111.080], ["M9", 391.080, 115.080], ["M9", 391.080, 119.080],
+  ["M9", 391.080, 63.080], ["M9", 391.080, 67.080], ["M9", 391.080, 71.080], ["M9", 391.080, 75.080], ["M9", 391.080, 79.080],
+  ["M9", 391.080, 23.080], ["M9", 391.080, 27.080], ["M9", 391.080, 31.080], ["M9", 391.080, 35.080], ["M9", 391.080, 39.080],
+  ["M9", 351.080, 303.080], ["M9", 351.080, 307.080], ["M9", 351.080, 311.080], ["M9", 351.080, 315.080], ["M9", 351.080, 319.080],
+  ["M9", 351.080, 263.080], ["M9", 351.080, 267.080], ["M9", 351.080, 271.080], ["M9", 351.080, 275.080], ["M9", 351.080, 279.080],
+  ["M9", 351.080, 223.080], ["M9", 351.080, 227.080], ["M9", 351.080, 231.080], ["M9", 351.080, 235.080], ["M9", 351.080, 239.080],
+  ["M9", 351.080, 183.080], ["M9", 351.080, 187.080], ["M9", 351.080, 191.080], ["M9", 351.080, 195.080], ["M9", 351.080, 199.080],
+  ["M9", 351.080, 143.080], ["M9", 351.080, 147.080], ["M9", 351.080, 151.080], ["M9", 351.080, 155.080], ["M9", 351.080, 159.080],
+  ["M9", 351.080, 103.080], ["M9", 351.080, 107.080], ["M9", 351.080, 111.080], ["M9", 351.080, 115.080], ["M9", 351.080, 119.080],
+  ["M9", 351.080, 63.080], ["M9", 351.080, 67.080], ["M9", 351.080, 71.080], ["M9", 351.080, 75.080], ["M9", 351.080, 79.080],
+  ["M9", 351.080, 23.080], ["M9", 351.080, 27.080], ["M9", 351.080, 31.080], ["M9", 351.080, 35.080], ["M9", 351.080, 39.080],
+  ["M9", 311.080, 303.080], ["M9", 311.080, 307.080], ["M9", 311.080, 311.080], ["M9", 311.080, 315.080], ["M9", 311.080, 319.080],
+  ["M9", 311.080, 263.080], ["M9", 311.080, 267.080], ["M9", 311.080, 271.080], ["M9", 311.080, 275.080], ["M9", 311.080, 279.080],
+  ["M9", 311.080, 223.080], ["M9", 311.080, 227.080], ["M9", 311.080, 231.080], ["M9", 311.080, 235.080], ["M9", 311.080, 239.080],
+  ["M9", 311.080, 183.080], ["M9", 311.080, 187.080], ["M9", 311.080, 191.080], ["M9", 311.080, 195.080], ["M9", 311.080, 199.080],
+  ["M9", 311.080, 143.080], ["M9", 311.080, 147.080], ["M9", 311.080, 151.080], ["M9", 311.080, 155.080], ["M9", 311.080, 159.080],
+  ["M9", 311.080, 103.080], ["M9", 311.080, 107.080], ["M9", 311.080, 111.080], ["M9", 311.080, 115.080], ["M9", 311.080, 119.080],
+  ["M9", 311.080, 63.080], ["M9", 311.080, 67.080], ["M9", 311.080, 71.080], ["M9", 311.080, 75.080], ["M9", 311.080, 79.080],
+  ["M9", 311.080, 23.080], ["M9", 311.080, 27.080], ["M9", 311.080, 31.080], ["M9", 311.080, 35.080], ["M9", 311.080, 39.080],
+  ["M9", 271.080, 303.080], ["M9", 271.080, 307.080], ["M9", 271.080, 311.080], ["M9", 271.080, 315.080], ["M9", 271.080, 319.080],
+  ["M9", 271.080, 263.080], ["M9", 271.080, 267.080], ["M9", 271.080, 271.080], ["M9", 271.080, 275.080], ["M9", 271.080, 279.080],
+  ["M9", 271.080, 223.080], ["M9", 271.080, 227.080], ["M9", 271.080, 231.080], ["M9", 271.080, 235.080], ["M9", 271.080, 239.080],
+  ["M9", 271.080, 183.080], ["M9", 271.080, 187.080], ["M9", 271.080, 191.080], ["M9", 271.080, 195.080], ["M9", 271.080, 199.080],
+  ["M9", 271.080, 143.080], ["M9", 271.080, 147.080], ["M9", 271.080, 151.080], ["M9", 271.080, 155.080], ["M9", 271.080, 159.080],
+  ["M9", 271.080, 103.080], ["M9", 271.080, 107.080], ["M9", 271.080, 111.080], ["M9", 271.080, 115.080], ["M9", 271.080, 119.080],
+  ["M9", 271.080, 63.080], ["M9", 271.080, 67.080], ["M9", 271.080, 71.080], ["M9", 271.080, 75.080], ["M9", 271.080, 79.080],
+  ["M9", 271.080, 23.080], ["M9", 271.080, 27.080], ["M9", 271.080, 31.080], ["M9", 271.080, 35.080], ["M9", 271.080, 39.080],
+  ["M9", 231.080, 303.080], ["M9", 231.080, 307.080], ["M9", 231.080, 311.080], ["M9", 231.080, 315.080], ["M9", 231.080, 319.080],
   ["M9", 231.080, 263.080], ["M9", 231.080, 267.080], ["M9", 231.080, 271.080], ["M9", 231.080, 275.080], ["M9", 231.080, 279.080],
   ["M9", 231.080, 223.080], ["M9", 231.080, 227.080], ["M9", 231.080, 231.080], ["M9", 231.080, 235.080], ["M9", 231.080, 239.080],
   ["M9", 231.080, 183.080], ["M9", 231.080, 187.080], ["M9", 231.080, 191.080], ["M9", 231.080, 195.080], ["M9", 231.080, 199.080],
   ["M9", 231.080, 143.080], ["M9", 231.080, 147.080], ["M9", 231.080, 151.080], ["M9", 231.080, 155.080], ["M9", 231.080, 159.080],
   ["M9", 231.080, 103.080], ["M9", 231.080, 107.080], ["M9", 231.080, 111.080], ["M9", 231.080, 115.080], ["M9", 231.080, 119.080],
   ["M9", 231.080, 63.080], ["M9", 231.080, 67.080], ["M9", 231.080, 71.080], ["M9", 231.080, 75.080], ["M9", 231.080, 79.080],
-  ["M9", 231.080, 31.080], ["M9", 231.080, 35.080], ["M9", 231.080, 39.080], ["M9", 191.080, 303.080], ["M9", 191.080, 307.080],
-  ["M9", 191.080, 311.080], ["M9", 191.080, 263.080], ["M9", 191.080, 267.080], ["M9", 191.080, 271.080], ["M9", 191.080, 275.080],
-  ["M9", 191.080, 279.080], ["M9", 191.080, 223.080], ["M9", 191.080, 227.080], ["M9", 191.080, 231.080], ["M9", 191.080, 235.080],
-  ["M9", 191.080, 239.080], ["M9", 191.080, 183.080], ["M9", 191.080, 187.080], ["M9", 191.080, 191.080], ["M9", 191.080, 195.080],
-  ["M9", 191.080, 199.080], ["M9", 191.080, 143.080], ["M9", 191.080, 147.080], ["M9", 191.080, 151.080], ["M9", 191.080, 155.080],
-  ["M9", 191.080, 159.080], ["M9", 191.080, 103.080], ["M9", 191.080, 107.080], ["M9", 191.080, 111.080], ["M9", 191.080, 115.080],
-  ["M9", 191.080, 119.080], ["M9", 191.080, 63.080], ["M9", 191.080, 67.080], ["M9", 191.080, 71.080], ["M9", 191.080, 75.080],
-  ["M9", 191.080, 79.080], ["M9", 191.080, 31.080], ["M9", 191.080, 35.080], ["M9", 191.080, 39.080], ["M9", 151.080, 303.080],
-  ["M9", 151.080, 307.080], ["M9", 151.080, 311.080], ["M9", 151.080, 263.080], ["M9", 151.080, 267.080], ["M9", 151.080, 271.080],
-  ["M9", 151.080, 275.080], ["M9", 151.080, 279.080], ["M9", 151.080, 223.080], ["M9", 151.080, 227.080], ["M9", 151.080, 231.080],
-  ["M9", 151.080, 235.080], ["M9", 151.080, 239.080], ["M9", 151.080, 183.080], ["M9", 151.080, 187.080], ["M9", 151.080, 191.080],
-  ["M9", 151.080, 195.080], ["M9", 151.080, 199.080], ["M9", 151.080, 143.080], ["M9", 151.080, 147.080], ["M9", 151.080, 151.080],
-  ["M9", 151.080, 155.080], ["M9", 151.080, 159.080], ["M9", 151.080, 103.080], ["M9", 151.080, 107.080], ["M9", 151.080, 111.080],
-  ["M9", 151.080, 115.080], ["M9", 151.080, 119.080], ["M9", 151.080, 63.080], ["M9", 151.080, 67.080], ["M9", 151.080, 71.080],
-  ["M9", 151.080, 75.080], ["M9", 151.080, 79.080], ["M9", 151.080, 31.080], ["M9", 151.080, 35.080], ["M9", 151.080, 39.080],
-  ["M9", 111.080, 303.080], ["M9", 111.080, 307.080], ["M9", 111.080, 311.080], ["M9", 111.080, 263.080], ["M9", 111.080, 267.080],
-  ["M9", 111.080, 271.080], ["M9", 111.080, 275.080], ["M9", 111.080, 279.080], ["M9", 111.080, 223.080], ["M9", 111.080, 227.080],
-  ["M9", 111.080, 231.080], ["M9", 111.080, 235.080], ["M9", 111.080, 239.080], ["M9", 111.080, 183.080], ["M9", 111.080, 187.080],
-  ["M9", 111.080, 191.080], ["M9", 111.080, 195.080], ["M9", 111.080, 199.080], ["M9", 111.080, 143.080], ["M9", 111.080, 147.080],
-  ["M9", 111.080, 151.080], ["M9", 111.080, 155.080], ["M9", 111.080, 159.080], ["M9", 111.080, 103.080], ["M9", 111.080, 107.080],
-  ["M9", 111.080, 111.080], ["M9", 111.080, 115.080], ["M9", 111.080, 119.080], ["M9", 111.080, 63.080], ["M9", 111.080, 67.080],
-  ["M9", 111.080, 71.080], ["M9", 111.080, 75.080], ["M9", 111.080, 79.080], ["M9", 111.080, 31.080], ["M9", 111.080, 35.080],
-  ["M9", 111.080, 39.080], ["M9", 71.080, 303.080], ["M9", 71.080, 307.080], ["M9", 71.080, 311.080], ["M9", 71.080, 263.080],
-  ["M9", 71.080, 267.080], ["M9", 71.080, 271.080], ["M9", 71.080, 275.080], ["M9", 71.080, 279.080], ["M9", 71.080, 223.080],
-  ["M9", 71.080, 227.080], ["M9", 71.080, 231.080], ["M9", 71.080, 235.080], ["M9", 71.080, 239.080], ["M9", 71.080, 183.080],
-  ["M9", 71.080, 187.080], ["M9", 71.080, 191.080], ["M9", 71.080, 195.080], ["M9", 71.080, 199.080], ["M9", 71.080, 143.080],
-  ["M9", 71.080, 147.080], ["M9", 71.080, 151.080], ["M9", 71.080, 155.080], ["M9", 71.080, 159.080], ["M9", 71.080, 103.080],
-  ["M9", 71.080, 107.080], ["M9", 71.080, 111.080], ["M9", 71.080, 115.080], ["M9", 71.080, 119.080], ["M9", 71.080, 63.080],
-  ["M9", 71.080, 67.080], ["M9", 71.080, 71.080], ["M9", 71.080, 75.080], ["M9", 71.080, 79.080], ["M9", 71.080, 31.080],
-  ["M9", 71.080, 35.080], ["M9", 71.080, 39.080], ["M9", 31.080, 303.080], ["M9", 31.080, 307.080], ["M9", 31.080, 311.080],
+  ["M9", 231.080, 23.080], ["M9", 231.080, 27.080], ["M9", 231.080, 31.080], ["M9", 231.080, 35.080], ["M9", 231.080, 39.080],
+  ["M9", 191.080, 303.080], ["M9", 191.080, 307.080], ["M9", 191.080, 311.080], ["M9", 191.080, 315.080], ["M9", 191.080, 319.080],
+  ["M9", 191.080, 263.080], ["M9", 191.080, 267.080], ["M9", 191.080, 271.080], ["M9", 191.080, 275.080], ["M9", 191.080, 279.080],
+  ["M9", 191.080, 223.080], ["M9", 191.080, 227.080], ["M9", 191.080, 231.080], ["M9", 191.080, 235.080], ["M9", 191.080, 239.080],
+  ["M9", 191.080, 183.080], ["M9", 191.080, 187.080], ["M9", 191.080, 191.080], ["M9", 191.080, 195.080], ["M9", 191.080, 199.080],
+  ["M9", 191.080, 143.080], ["M9", 191.080, 147.080], ["M9", 191.080, 151.080], ["M9", 191.080, 155.080], ["M9", 191.080, 159.080],
+  ["M9", 191.080, 103.080], ["M9", 191.080, 107.080], ["M9", 191.080, 111.080], ["M9", 191.080, 115.080], ["M9", 191.080, 119.080],
+  ["M9", 191.080, 63.080], ["M9", 191.080, 67.080], ["M9", 191.080, 71.080], ["M9", 191.080, 75.080], ["M9", 191.080, 79.080],
+  ["M9", 191.080, 23.080], ["M9", 191.080, 27.080], ["M9", 191.080, 31.080], ["M9", 191.080, 35.080], ["M9", 191.080, 39.080],
+  ["M9", 151.080, 303.080], ["M9", 151.080, 307.080], ["M9", 151.080, 311.080], ["M9", 151.080, 315.080], ["M9", 151.080, 319.080],
+  ["M9", 151.080, 263.080], ["M9", 151.080, 267.080], ["M9", 151.080, 271.080], ["M9", 151.080, 275.080], ["M9", 151.080, 279.080],
+  ["M9", 151.080, 223.080], ["M9", 151.080, 227.080], ["M9", 151.080, 231.080], ["M9", 151.080, 235.080], ["M9", 151.080, 239.080],
+  ["M9", 151.080, 183.080], ["M9", 151.080, 187.080], ["M9", 151.080, 191.080], ["M9", 151.080, 195.080], ["M9", 151.080, 199.080],
+  ["M9", 151.080, 143.080], ["M9", 151.080, 147.080], ["M9", 151.080, 151.080], ["M9", 151.080, 155.080], ["M9", 151.080, 159.080],
+  ["M9", 151.080, 103.080], ["M9", 151.080, 107.080], ["M9", 151.080, 111.080], ["M9", 151.080, 115.080], ["M9", 151.080, 119.080],
+  ["M9", 151.080, 63.080], ["M9", 151.080, 67.080], ["M9", 151.080, 71.080], ["M9", 151.080, 75.080], ["M9", 151.080, 79.080],
+  ["M9", 151.080, 23.080], ["M9", 151.080, 27.080], ["M9", 151.080, 31.080], ["M9", 151.080, 35.080], ["M9", 151.080, 39.080],
+  ["M9", 111.080, 303.080], ["M9", 111.080, 307.080], ["M9", 111.080, 311.080], ["M9", 111.080, 315.080], ["M9", 111.080, 319.080],
+  ["M9", 111.080, 263.080], ["M9", 111.080, 267.080], ["M9", 111.080, 271.080], ["M9", 111.080, 275.080], ["M9", 111.080, 279.080],
+  ["M9", 111.080, 223.080], ["M9", 111.080, 227.080], ["M9", 111.080, 231.080], ["M9", 111.080, 235.080], ["M9", 111.080, 239.080],
+  ["M9", 111.080, 183.080], ["M9", 111.080, 187.080], ["M9", 111.080, 191.080], ["M9", 111.080, 195.080], ["M9", 111.080, 199.080],
+  ["M9", 111.080, 143.080], ["M9", 111.080, 147.080], ["M9", 111.080, 151.080], ["M9", 111.080, 155.080], ["M9", 111.080, 159.080],
+  ["M9", 111.080, 103.080], ["M9", 111.080, 107.080], ["M9", 111.080, 111.080], ["M9", 111.080, 115.080], ["M9", 111.080, 119.080],
+  ["M9", 111.080, 63.080], ["M9", 111.080, 67.080], ["M9", 111.080, 71.080], ["M9", 111.080, 75.080], ["M9", 111.080, 79.080],
+  ["M9", 111.080, 23.080], ["M9", 111.080, 27.080], ["M9", 111.080, 31.080], ["M9", 111.080, 35.080], ["M9", 111.080, 39.080],
+  ["M9", 71.080, 303.080], ["M9", 71.080, 307.080], ["M9", 71.080, 311.080], ["M9", 71.080, 315.080], ["M9", 71.080, 319.080],
+  ["M9", 71.080, 263.080], ["M9", 71.080, 267.080], ["M9", 71.080, 271.080], ["M9", 71.080, 275.080], ["M9", 71.080, 279.080],
+  ["M9", 71.080, 223.080], ["M9", 71.080, 227.080], ["M9", 71.080, 231.080], ["M9", 71.080, 235.080], ["M9", 71.080, 239.080],
+  ["M9", 71.080, 183.080], ["M9", 71.080, 187.080], ["M9", 71.080, 191.080], ["M9", 71.080, 195.080], ["M9", 71.080, 199.080],
+  ["M9", 71.080, 143.080], ["M9", 71.080, 147.080], ["M9", 71.080, 151.080], ["M9", 71.080, 155.080], ["M9", 71.080, 159.080],
+  ["M9", 71.080, 103.080], ["M9", 71.080, 107.080], ["M9", 71.080, 111.080], ["M9", 71.080, 115.080], ["M9", 71.080, 119.080],
+  ["M9", 71.080, 63.080], ["M9", 71.080, 67.080], ["M9", 71.080, 71.080], ["M9", 71.080, 75.080], ["M9", 71.080, 79.080],
+  ["M9", 71.080, 23.080], ["M9", 71.080, 27.080], ["M9", 71.080, 31.080], ["M9", 71.080, 35.080], ["M9", 71.080, 39.080],
+  ["M9", 31.080, 303.080], ["M9", 31.080, 307.080], ["M9", 31.080, 311.080], ["M9", 31.080, 315.080], ["M9", 31.080, 319.080],
   ["M9", 31.080, 263.080], ["M9", 31.080, 267.080], ["M9", 31.080, 271.080], ["M9", 31.080, 275.080], ["M9", 31.080, 279.080],
   ["M9", 31.080, 223.080], ["M9", 31.080, 227.080], ["M9", 31.080, 231.080], ["M9", 31.080, 235.080], ["M9", 31.080, 239.080],
   ["M9", 31.080, 183.080], ["M9", 31.080, 187.080], ["M9", 31.080, 191.080], ["M9", 31.080, 195.080], ["M9", 31.080, 199.080],
   ["M9", 31.080, 143.080], ["M9", 31.080, 147.080], ["M9", 31.080, 151.080], ["M9", 31.080, 155.080], ["M9", 31.080, 159.080],
   ["M9", 31.080, 103.080], ["M9", 31.080, 107.080], ["M9", 31.080, 111.080], ["M9", 31.080, 115.080], ["M9", 31.080, 119.080],
   ["M9", 31.080, 63.080], ["M9", 31.080, 67.080], ["M9", 31.080, 71.080], ["M9", 31.080, 75.080], ["M9", 31.080, 79.080],
-  ["M9", 31.080, 31.080], ["M9", 31.080, 35.080], ["M9", 31.080, 39.080],
+  ["M9", 31.080, 23.080], ["M9", 31.080, 27.080], ["M9", 31.080, 31.080], ["M9", 31.080, 35.080], ["M9", 31.080, 39.080],
 ]
 sources.VDD_SENSOR = [
   ["M9", 171.080, 207.080], ["M9", 171.080, 211.080], ["M9", 171.080, 215.080], ["M9", 171.080, 219.080],
