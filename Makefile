@@ -36,10 +36,10 @@ script-tests:
 	python3 -m pytest -q $(SCRIPT_TESTS)
 	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks-selftest)
 
-# Bench and design checks of every level, each in its own folder
+# Bench, design and mutant checks of every level, each in its own folder
 quick-signoff: $(foreach l,$(LEVELS),quick-signoff-$(l))
 quick-signoff-%:
-	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench --out build/signoff/$*.quick
+	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$*.quick
 
 # Placement of every level: the partitions first, then the top on their abstracts
 partitions-placed: $(foreach p,$(PARTITIONS),place-$(p) abstract-$(p))
@@ -66,12 +66,12 @@ route-check:
 equivalence: $(foreach l,$(LEVELS),equiv-$(l))
 
 # The test command, one timed step a line: the partitions are routed while
-# the benches run, and their proofs run beside the top's layout
+# the benches and mutants run, and their proofs run beside the top's layout
 ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(2) || exit 1; \
   echo "CI step $(1): $$(( $$(date +%s) - start )) s"
 ci:
 	@$(call ci_step,tests,lock model-test script-tests)
-	@$(call ci_step,benches and partitions,-j 5 JOBS=2 THREADS=4 quick-signoff partitions-routed)
+	@$(call ci_step,benches and partitions,-j 5 JOBS=3 THREADS=4 quick-signoff partitions-routed)
 	@$(call ci_step,top and partition equivalence,-j 3 THREADS=8 EQUIV_THREADS=3 top-routed equiv-fec_decoder equiv-fec_window)
 	@$(call ci_step,early sign-off and top equivalence,-j 5 JOBS=4 EQUIV_THREADS=3 early equiv-fec_pool equiv-selftest)
 	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
