@@ -380,6 +380,29 @@ and straps and gets 2% at the top. Each bank counts 1.1 mW and the sensor 1.05 m
 top each partition counts with the power of its own sign-off run on the workload's
 activity, spread over its M6 supply pins.
 
+The top's mesh is sized for the window, which draws 52.6 mW (75 mA at 0.7 V) in 221 x 95 um.
+The drop check takes a partition's current at the middle of each of its M6 pins, about
+4.2 mA a pin for the window, and the top's 2% is 14 mV. A 0.288 um M6 pin has 1.3 ohm a
+micron, so the M7 straps must meet the pins right at that middle, and a 0.544 um M7 strap
+has 0.74 ohm a micron, so the run up to M8 must stay short.
+
+=========  ===============================================  ==========================================
+Layer      Straps                                           Reason
+=========  ===============================================  ==========================================
+M7         VDD and VSS pairs of 0.544 um every 2.7 um       a pair on the window's middle, and within
+                                                            0.15 um of each decoder's
+M8, M9     2 um (the layers' widest), VDD and VSS           at most 4 um of M7 to an M8 strap of the
+           alternating, 8 um pitch for each rail            same rail
+Bumps      16 um pads on a 40 um checkerboard               every pad on a crossing of its own rail
+=========  ===============================================  ==========================================
+
+The 8 um pitch is the densest that keeps every bump on a crossing of its own rail. The VSS
+sites stand 20 um from the VDD sites, so 40 um must be an odd number of pitches (five at
+8 um, which puts the VSS sites two and a half pitches on, on VSS straps), and 2 um straps at
+their 1 um spacing need a pitch of at least 6 um. M8 and M9 are blocked 0.5 um round the sensor, since the grid
+keeps 1 um off a blockage with wide metal, and the VSS strap at 231.08 um still passes north
+of the macro within its keep-out for the sensor's VSS straps.
+
 Threshold flavours
 ~~~~~~~~~~~~~~~~~~
 
