@@ -20,9 +20,9 @@ VDD pin for the window, and ``ir/VDD.current.csv`` shows where it goes. On the w
 at y = 129.585 um the segment from the middle (x = 258.048 um) east to the M7 strap at
 261.28 um carries 3.86 mA, and that to the strap at 250.48 um carries 3.35 mA. The M6-M7
 vias of those two straps take 3.3 mA each, and the other eighteen on that pin at most
-0.41 mA. So the whole window hung on two M7 straps. The 3.2 um of
-0.288 um M6 alone is about 16 mV, and each M7 strap then ran up to 20 um to an M8 strap of
-its rail, since M8 had one strap a rail every 40 um. M9 carried nothing (at most 1.3 nA a
+0.41 mA. So the whole window hung on two M7 straps. The 3.2 um of 0.288 um M6 alone is
+about 16 mV, and each M7 strap then ran up to 20 um to an M8 strap of its rail, since M8
+had one strap a rail every 40 um. M9 carried nothing (at most 1.3 nA a
 segment), because every crossing of a rail's M8 and M9 straps was a bump.
 
 Fix
@@ -38,8 +38,8 @@ M9 blockage round the sensor is 0.5 um instead of 1 um, because the grid keeps 1
 blockage with wide metal and otherwise cut the VSS strap that the sensor's VSS straps run
 to. The specification derives the mesh (section Power).
 
-The first build of the new M7 pitch left 31 router violations, all M6 spacing at the west
-edge of ``u_decoder_3``::
+The first build with the new mesh (M7 pairs then every 5.4 um) left 31 router violations,
+all M6 spacing at the west edge of ``u_decoder_3``::
 
   violation type: Metal Spacing
         srcs: net:VSS inst:u_decoder_3
@@ -47,13 +47,16 @@ edge of ``u_decoder_3``::
 
 A core M6 strap in the channel ended on the V6 array of an M7 strap whose edge stood 38 nm
 from the partition. The core grid now keeps 0.3 um off the west and east edges of every
-partition on M6, and the route is clean again.
+partition on M6, and the route is clean again. The drop of that first build was not
+measured, since its check was stopped for the next build.
 
 Result
 ------
 
-``make FLOW_BUILD=build/try final-fec_pool`` on the integrator's routed partitions
-(``build/signoff/fec_pool.ir.base`` before, ``build/signoff/fec_pool.ir.m3`` after):
+``make final-fec_pool`` on the integrator's routed partitions, before in ``build/flow`` and
+after in ``build/try`` (which synthesized the top again from the same RTL), measured in
+``build/signoff/fec_pool.ir.base`` and ``build/signoff/fec_pool.ir.m3`` (about 16 and
+19 minutes each, most of it the drop solver):
 
 ==============================  ===========================  ===========================
 Item                            Before                       After
