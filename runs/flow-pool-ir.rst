@@ -78,8 +78,9 @@ more to an M5 strap. The band's M5 tracks are full there (1,182 of the 1,250 tra
 x = 200 and 260 um carry a route), so the mesh cannot help. That spot needs fewer or weaker
 cells in the stretch, or rails fed some other way, which is a floorplan matter.
 
-Not run: DRC, which takes hours at the top, so the new V7 and V8 arrays and the 2 um straps
-(M8's widest) are checked only by the router's rules. The sign-off run with ``--only
-grid,lvs,routing`` on this layout (``build/signoff/fec_pool.grid.m3``) was still running
-when this record was written. The whole sign-off of the top waits for the partitions'
-whole runs.
+Sign-off with ``--only grid,lvs,routing`` on this layout (``build/signoff/fec_pool.grid.m3``,
+39 minutes) passed all three: grid 9 of 9 (every net fed, nothing cut off, ``VDD_SENSOR``
+too), LVS 7 of 7 (``gds/wires`` included, so the GDS has every via of the new arrays) and
+routing 6 of 6 with 0 violations. DRC was not run, since it takes hours at the top, so the
+new V7 and V8 arrays and the 2 um straps (M8's widest) are checked only by the router's
+rules. The whole sign-off of the top waits for the partitions' whole runs.
