@@ -109,7 +109,8 @@ define flow_stage
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(2).odb
 $(FLOW_BUILD)/$(1)/$(2)/$(2).odb: $(FLOW_BUILD)/$(1)/$(3)/$(3).odb flow/$(2).tcl flow/common.tcl flow/report.tcl \
-    $(wildcard flow/bank_clocks.tcl flow/bumps.tcl flow/held_nets.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS)
+    $(wildcard flow/bank_clocks.tcl flow/held_nets.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS) \
+    $(if $(filter fec_pool:final,$(1):$(2)),flow/bumps.tcl)
 	@mkdir -p $$(@D)
 	@echo "$(2) of $(1), log in $$(@D)/$(2).log"
 	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
