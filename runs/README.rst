@@ -49,4 +49,5 @@ Record                                 Subject
 ``flow-partition-ir.rst``              partitions' static drop beside the banks
 ``flow-pool-clocks-power.rst``         top clock skew, scan enable and the partitions' power
 ``flow-pool-placed-timing.rst``        top setup timing at placement and its repair
+``flow-pool-ir.rst``                   top static drop and its mesh
 =====================================  ==========================================================
