@@ -1,6 +1,7 @@
 """Writes the testbench's cases into tests/cases/ (python3 -m model.make_cases)."""
 
 import argparse
+import functools
 import math
 import random
 import sys
@@ -11,7 +12,7 @@ if __package__ in (None, ""):
 
 from model import mapping, sensor
 from model.channel import transmit
-from model.chase import make_value
+from model.chase import chase_decode, make_value, value_sign
 from model.pool import Line, Pool, config_word
 from model.stream import BLOCK_INFO_BITS, Transmitter, beats_of_block, random_information
 
@@ -147,6 +148,31 @@ class Case:
         self.transmitter.commit(coded)
         self.blocks_sent += 1
 
+    def crafted_pair(self, designs, scale):
+        """Two blocks that carry the 16 given codewords of the second block's rows. The first
+        block gets no pass and the second one pass, so that every word is decoded exactly once
+        and egress shows the signs of that one pass."""
+        number = self.pool.next_number + 1
+        older = [0] * (16 * mapping.BLOCK_WORDS)
+        own = [0] * (16 * mapping.BLOCK_WORDS)
+        for row, values in enumerate(designs):
+            for k, (block, word) in enumerate(mapping.codeword_words(mapping.STAIRCASE, number, row)):
+                target = own if block == number else older
+                target[16 * word:16 * word + 16] = values[16 * k:16 * k + 16]
+        for passes, values in ((0, older), (1, own)):
+            self.packet(passes=passes, mode=mapping.STAIRCASE, scale=scale)
+            before = self.pool.next_number
+            epoch = self.pool.epoch
+            beat_words = beats_of_block(values)
+            for beat in range(mapping.BLOCK_BEATS):
+                self.send_due()
+                self.emit(Line(valid=True, first=beat == 0, data=beat_words[beat]))
+            # the codewords are built around the all-zero codeword
+            self.sent[(epoch, before)] = [0] * BLOCK_INFO_BITS
+            self.channel_errors += sum(value_sign(v) for v in values)
+            self.transmitter.commit([value_sign(v) for v in values])
+            self.blocks_sent += 1
+
     def blocks(self, count, **options):
         for _ in range(count):
             self.block(**options)
@@ -281,10 +307,137 @@ def run_modes():
     case.blocks(3, sigma=NOISY_SIGMA)
     case.packet(scale=8)
     case.blocks(3, sigma=NOISY_SIGMA)
+
+    # single passes over crafted codewords
+    designs = edge_codewords(203, 8)
+    for start in range(0, len(designs) - 15, 16):
+        case.crafted_pair(designs[start:start + 16], 8)
+
+    # Magnitudes from three levels, so that many positions tie for the least reliable and
+    # the sort's order among equals decides the test patterns
+    rng = random.Random(303)
+    for _ in range(TIED_PAIRS):
+        tied = []
+        for _ in range(mapping.ROWS):
+            values = [make_value(0, rng.choice(TIED_LEVELS)) for _ in range(256)]
+            for position in rng.sample(range(256), rng.randrange(4)):
+                values[position] ^= 8
+            tied.append(values)
+        case.crafted_pair(tied, 8)
+
+    # back to the encoded stream, after a block whose older words the crafted ones are not
+    case.packet(passes=0, mode=mapping.STAIRCASE, scale=8)
+    case.block()
+
+    # one pass a codeword at the decoding threshold, where every soft detail of the first
+    # pass decides signs in the second
+    case.packet(passes=1, scale=8)
+    for index in range(THRESHOLD_BLOCKS):
+        case.block(sigma=THRESHOLD_SIGMAS[index % 2])
+    case.packet(passes=3, scale=8)
+    case.blocks(9)
     return case
 
 
+TIED_PAIRS = 32
+TIED_LEVELS = (1, 2, 7)
+THRESHOLD_BLOCKS = 200
+THRESHOLD_SIGMAS = (0.42, 0.45)
+
+
 QUIET_SIGMA = 0.2
+
+
+# Crafted codewords for single passes. Egress shows a pass's output sign only, which at a
+# position that the decision flips is the decision when the scaled weight reaches the
+# magnitude and the hard decision otherwise. Each codeword puts that comparison on its
+# edge, so that a metric one or two off in the best test pattern turns a sign. The metric
+# looks the magnitudes of algebraic errors up by field element, and a random draw reaches
+# a given element rarely, so most codewords locate an error at one of the listed positions
+# (with a second random error where the entry says two). These are the positions whose
+# lookups the mutation analysis showed to be reached by no other case.
+EXPOSED = [(73, 2), (223, 2), (247, 2), (2, 2), (68, 2), (6, 1)]
+EXPOSED_EACH = 48
+EXPOSED_RANDOM = 512
+
+# codeword positions that egress shows (information bits of both blocks)
+VISIBLE = [p for p in range(256) if not (111 <= p <= 127 or 239 <= p <= 255)]
+VISIBLE_SET = set(VISIBLE)
+
+
+def edge_count(values, scale, result):
+    """How many of the shifts +1, -1, +2 and -2 of the best metric turn a visible sign."""
+    if result.best is None:
+        return 0
+    best_metric = result.metrics[result.best]
+    best_changed = set(result.differences[result.best])
+    flipped = [j for j in best_changed if j in VISIBLE_SET]
+    competitor = {j: None for j in flipped}
+    for t in range(16):
+        if result.metrics[t] is None or t == result.best:
+            continue
+        for j in set(result.differences[t]) ^ best_changed:
+            if j in competitor and (competitor[j] is None or result.metrics[t] < competitor[j]):
+                competitor[j] = result.metrics[t]
+    count = 0
+    for shift in (1, -1, 2, -2):
+        for j in flipped:
+            magnitude = values[j] & 7
+            c = competitor[j]
+            before = 15 if c is None else min(c - best_metric, 15)
+            after = 15 if c is None else max(0, min(c - best_metric - shift, 15))
+            if (((before * scale) >> 3) >= magnitude) != (((after * scale) >> 3) >= magnitude):
+                count += 1
+                break
+    return count
+
+
+def edge_codeword(rng, position, pattern, errors, scale):
+    """A codeword around the all-zero word whose best test pattern is the given one and
+    locates an error at position, on the edge of as many metric shifts as we find."""
+    best = None
+    for _ in range(40):
+        magnitudes = [rng.randint(3, 7) for _ in range(256)]
+        signs = [0] * 256
+        other = rng.choice([p for p in range(256) if p != position])
+        for p in rng.sample([p for p in range(255) if p not in (position, other)], 4):
+            magnitudes[p] = rng.randint(0, 2)
+        least = chase_decode([make_value(0, m) for m in magnitudes], scale).least_reliable
+        for i in range(4):
+            if (pattern >> i) & 1:
+                signs[least[i]] = 1
+        signs[position] = 1
+        if errors == 2:
+            signs[other] = 1
+        pairs = [(a, b) for a in range(8) for b in range(8)]
+        rng.shuffle(pairs)
+        for first, second in pairs[:24]:
+            magnitudes[position] = first
+            magnitudes[other] = second
+            values = [make_value(s, m) for s, m in zip(signs, magnitudes)]
+            result = chase_decode(values, scale)
+            if result.best != pattern or position not in result.differences[result.best]:
+                continue
+            count = edge_count(values, scale, result)
+            if best is None or count > best[0]:
+                best = (count, values)
+            if count == 4:
+                return values
+    return best[1] if best and best[0] else None
+
+
+@functools.lru_cache(maxsize=None)
+def edge_codewords(seed, scale):
+    rng = random.Random(seed)
+    wanted = [(position, errors) for position, errors in EXPOSED for _ in range(EXPOSED_EACH)]
+    wanted += [(rng.randrange(255), 2) for _ in range(EXPOSED_RANDOM)]
+    designs = []
+    for index, (position, errors) in enumerate(wanted):
+        values = edge_codeword(rng, position, index % 4, errors, scale)
+        if values is not None:
+            designs.append(values)
+    rng.shuffle(designs)
+    return tuple(designs)
 
 # Three to four sign errors a codeword, near the edge of what the decoder corrects
 NOISY_SIGMA = 0.45
