@@ -13,6 +13,7 @@ if __package__ in (None, ""):
 from model import mapping, sensor
 from model.channel import transmit
 from model.chase import chase_decode, make_value, value_sign
+from model.code import EXP
 from model.pool import Line, Pool, config_word
 from model.stream import BLOCK_INFO_BITS, Transmitter, beats_of_block, random_information
 
@@ -159,19 +160,22 @@ class Case:
             for k, (block, word) in enumerate(mapping.codeword_words(mapping.STAIRCASE, number, row)):
                 target = own if block == number else older
                 target[16 * word:16 * word + 16] = values[16 * k:16 * k + 16]
-        for passes, values in ((0, older), (1, own)):
-            self.packet(passes=passes, mode=mapping.STAIRCASE, scale=scale)
-            before = self.pool.next_number
-            epoch = self.pool.epoch
-            beat_words = beats_of_block(values)
-            for beat in range(mapping.BLOCK_BEATS):
-                self.send_due()
-                self.emit(Line(valid=True, first=beat == 0, data=beat_words[beat]))
-            # the codewords are built around the all-zero codeword
-            self.sent[(epoch, before)] = [0] * BLOCK_INFO_BITS
-            self.channel_errors += sum(value_sign(v) for v in values)
-            self.transmitter.commit([value_sign(v) for v in values])
-            self.blocks_sent += 1
+        self.crafted_block(older, 0, scale)
+        self.crafted_block(own, 1, scale)
+
+    def crafted_block(self, values, passes, scale):
+        """One staircase block of the given soft values, built around the all-zero codeword."""
+        self.packet(passes=passes, mode=mapping.STAIRCASE, scale=scale)
+        before = self.pool.next_number
+        epoch = self.pool.epoch
+        beat_words = beats_of_block(values)
+        for beat in range(mapping.BLOCK_BEATS):
+            self.send_due()
+            self.emit(Line(valid=True, first=beat == 0, data=beat_words[beat]))
+        self.sent[(epoch, before)] = [0] * BLOCK_INFO_BITS
+        self.channel_errors += sum(value_sign(v) for v in values)
+        self.transmitter.commit([value_sign(v) for v in values])
+        self.blocks_sent += 1
 
     def blocks(self, count, **options):
         for _ in range(count):
@@ -325,6 +329,11 @@ def run_modes():
             tied.append(values)
         case.crafted_pair(tied, 8)
 
+    # a first pass whose magnitudes a second pass turns into signs
+    for first, second in probe_groups(404):
+        case.crafted_pair(first, 8)
+        case.crafted_block(second, 1, 8)
+
     # back to the encoded stream, after a block whose older words the crafted ones are not
     case.packet(passes=0, mode=mapping.STAIRCASE, scale=8)
     case.block()
@@ -438,6 +447,135 @@ def edge_codewords(seed, scale):
             designs.append(values)
     rng.shuffle(designs)
     return tuple(designs)
+
+# Magnitude probes. A position that the decision does not flip leaves a pass with its sign
+# and a magnitude that grows by the weight of the first later rank that differs there, so
+# egress sees such a weight only through a second pass. The first codeword of a probe is
+# chosen so that one rank decides the magnitude at a position p of its own half, and the
+# second codeword (the next block's, which reads p) is searched until its decision changes
+# with that magnitude. Each group of a probe takes one rank: the last of 16 candidates at
+# lane 18, rank 11, or rank 10 holding pattern 9 with two algebraic errors, the places
+# where the mutation analysis found no case in which a rank's match reaches a sign.
+PROBE_KINDS = ("last", "eleventh", "tenth") * 6
+
+
+def ranked(result):
+    return sorted([t for t in range(16) if result.metrics[t] is not None],
+                  key=lambda t: (result.metrics[t], t))
+
+
+def first_weight(result, order, position, toggled=None):
+    """Weight at position from the first later rank that differs there, with the given rank
+    counted the other way."""
+    decision = set(result.differences[order[0]])
+    for rank, pattern in enumerate(order[1:], 1):
+        differs = position in (set(result.differences[pattern]) ^ decision)
+        if rank == toggled:
+            differs = not differs
+        if differs:
+            return min(result.metrics[pattern] - result.metrics[order[0]], 15)
+    return 15
+
+
+def probe_source(rng, kind):
+    """First codeword of a probe, its output, the position p and p's output magnitude with the
+    rank as it is and counted the other way. The last and tenth ranks come seldom in a draw,
+    so rank 11 stands in when the tries run out."""
+    for _ in range(5000 if kind == "tenth" else 1500):
+        if kind == "tenth":
+            magnitudes = [rng.choice((0, 1, 1, 2, 2, 3, 7)) for _ in range(256)]
+            values = [make_value(0, m) for m in magnitudes]
+            for position in rng.sample(range(256), rng.randrange(3)):
+                values[position] ^= 8
+        else:
+            magnitudes = [rng.randint(1, 4) for _ in range(256)]
+            for position in rng.sample(range(255), 4):
+                magnitudes[position] = 0
+            values = [make_value(0, m) for m in magnitudes]
+        result = chase_decode(values, 8)
+        order = ranked(result)
+        decision = set(result.differences[order[0]]) if order else set()
+        if kind == "last":
+            if len(order) < 16:
+                continue
+            rank = 15
+            places = [p for p in (146, 178, 210, 242) if p not in result.least_reliable
+                      and not any(p in (set(result.differences[t]) ^ decision) for t in order[1:15])]
+        else:
+            rank = 11 if kind == "eleventh" else 10
+            if len(order) <= rank or (kind == "tenth" and order[rank] != 9):
+                continue
+            places = [p for p in result.differences[order[rank]]
+                      if 128 <= p < 255 and p not in result.least_reliable and p not in decision
+                      and not values[p] & 8]
+            if kind == "eleventh":
+                places = [p for p in places if EXP[p] & 4]
+        if not places:
+            continue
+        position = rng.choice(places)
+        as_is = min(magnitudes[position] + first_weight(result, order, position), 7)
+        toggled = min(magnitudes[position] + first_weight(result, order, position, rank), 7)
+        if as_is != toggled:
+            return values, result.output, position, as_is, toggled
+    if kind != "eleventh":
+        return probe_source(rng, "eleventh")
+    raise ValueError("no probe source")
+
+
+def probe_reader(rng, older, position, magnitudes):
+    """Own half of the second codeword, whose visible decision differs between the two
+    magnitudes at position of its older half."""
+    def whole(own, magnitude):
+        values = list(older)
+        values[position] = (values[position] & 8) | magnitude
+        return values + own
+
+    for _ in range(30):
+        zeros = rng.randint(0, 3)
+        level = rng.randint(min(magnitudes), 7)
+        own = [make_value(0, 7) for _ in range(128)]
+        places = rng.sample(range(111), zeros + 3)
+        for place in places[:zeros]:
+            own[place] = make_value(0, 0)
+        own[places[zeros]] = make_value(1, level)
+        for place in places[zeros + 1:]:
+            own[place] = make_value(1, min(level + 1, 7))
+        outputs = [chase_decode(whole(own, m), 8).output for m in magnitudes]
+        if any(value_sign(outputs[0][i]) != value_sign(outputs[1][i]) for i in range(128, 239)):
+            return own
+    return None
+
+
+@functools.lru_cache(maxsize=None)
+def probe_groups(seed):
+    """Pairs of (16 first codewords, values of the block after them) for the probes."""
+    rng = random.Random(seed)
+    groups = []
+    for kind in PROBE_KINDS:
+        sources = []
+        targets = {}
+        for row in range(mapping.ROWS):
+            values, output, position, as_is, toggled = probe_source(rng, kind)
+            sources.append((values, output))
+            column = (position - 128) // 16
+            reader = row ^ 1 if column % 2 == 0 else row ^ 3
+            targets.setdefault(reader, (16 * column + position % 16, (as_is, toggled)))
+        second = [make_value(0, 7)] * (16 * mapping.BLOCK_WORDS)
+        for row in range(mapping.ROWS):
+            older = []
+            for k in range(8):
+                source = mapping.older_row(mapping.STAIRCASE, row, k)
+                older += sources[source][1][128 + 16 * k:144 + 16 * k]
+            own = None
+            if row in targets:
+                own = probe_reader(rng, older, *targets[row])
+            if own is not None:
+                for k in range(8):
+                    word = 8 * row + k
+                    second[16 * word:16 * word + 16] = own[16 * k:16 * k + 16]
+        groups.append((tuple(values for values, _ in sources), tuple(second)))
+    return tuple(groups)
+
 
 # Three to four sign errors a codeword, near the edge of what the decoder corrects
 NOISY_SIGMA = 0.45
