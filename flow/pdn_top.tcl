@@ -61,30 +61,11 @@ foreach layer {M8 M9} {
 # straight on M5 (and M3), beside the pins on the partitions' edges. A core
 # M5 strap that ends at such an edge breaks the end-of-line spacing to the
 # stream wire on the next track, so no M5 strap is laid over the stretch of
-# each decoder's pin field between it and the window. The rails there reach
-# the straps on either side of the field.
-set window_box [[$block findInst u_window] getBBox]
-foreach decoder {0 1 2 3} {
-  set inst [$block findInst u_decoder_$decoder]
-  set box [$inst getBBox]
-  set field_x0 [$box xMax]
-  set field_x1 [$box xMin]
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set pin [$iterm getBBox]
-    set field_x0 [expr {min($field_x0, [$pin xMin])}]
-    set field_x1 [expr {max($field_x1, [$pin xMax])}]
-  }
-  if {[$box yMin] > [$window_box yMax]} {
-    set gap_y0 [$window_box yMax]
-    set gap_y1 [$box yMin]
-  } else {
-    set gap_y0 [$box yMax]
-    set gap_y1 [$window_box yMin]
-  }
-  set margin [ord::microns_to_dbu 1.0]
-  lappend grid_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
-    [expr {$field_x0 - $margin}] $gap_y0 [expr {$field_x1 + $margin}] $gap_y1]
+# each decoder's pin field between it and the window (the fields come from
+# the floorplan, which keeps the top's cells off them).
+foreach field $pin_fields {
+  lassign $field x0 y0 x1 y1
+  lappend grid_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] $x0 $y0 $x1 $y1]
 }
 
 # The drop check draws each partition's current at the middle of its M6

@@ -71,30 +71,69 @@ foreach layer {M1 M2 M3 M4 M5} {
     [ord::microns_to_dbu $keep_x1] [ord::microns_to_dbu $keep_y1]
 }
 
-# Rows through the keep-out are split round it, before the taps go in
+# Pin fields. Each decoder's buses cross to the window straight on M3 and M5
+# over its pin field, where the grid lays no M5 strap, so the rails there run
+# over 40 um between straps. The stretch gets no rows, so that no top cells
+# are placed there, because a cluster of them drew 17 mV of drop on those
+# rails alone.
+set window_box [[$block findInst u_window] getBBox]
+set pin_fields {}
+foreach decoder {0 1 2 3} {
+  set inst [$block findInst u_decoder_$decoder]
+  set box [$inst getBBox]
+  set field_x0 [$box xMax]
+  set field_x1 [$box xMin]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set field_x0 [expr {min($field_x0, [$pin xMin])}]
+    set field_x1 [expr {max($field_x1, [$pin xMax])}]
+  }
+  if {[$box yMin] > [$window_box yMax]} {
+    set gap_y0 [$window_box yMax]
+    set gap_y1 [$box yMin]
+  } else {
+    set gap_y0 [$box yMax]
+    set gap_y1 [$window_box yMin]
+  }
+  set margin [ord::microns_to_dbu 1.0]
+  set field [list [expr {$field_x0 - $margin}] $gap_y0 [expr {$field_x1 + $margin}] $gap_y1]
+  lappend pin_fields $field
+}
+
+# Rows through the keep-out and the pin fields are split round them, before
+# the taps go in
 set site_width 0.054
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_y0 [ord::dbu_to_microns [$box yMin]]
-  set row_y1 [ord::dbu_to_microns [$box yMax]]
-  if {$row_y1 <= $keep_y0 || $row_y0 >= $keep_y1} continue
-  set row_x0 [ord::dbu_to_microns [$box xMin]]
-  set row_x1 [ord::dbu_to_microns [$box xMax]]
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  odb::dbRow_destroy $row
-  set west_sites [expr {int(floor(($keep_x0 - $row_x0) / $site_width))}]
-  set east_x [expr {$row_x0 + $site_width * ceil(($keep_x1 - $row_x0) / $site_width)}]
-  set east_sites [expr {int(floor(($row_x1 - $east_x) / $site_width))}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site [ord::microns_to_dbu $row_x0] [ord::microns_to_dbu $row_y0] \
-      $orient HORIZONTAL $west_sites [ord::microns_to_dbu $site_width]
+proc split_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set site_width $::site_width
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_x0 [ord::dbu_to_microns [$box xMin]]
+    set row_y0 [ord::dbu_to_microns [$box yMin]]
+    set row_x1 [ord::dbu_to_microns [$box xMax]]
+    set row_y1 [ord::dbu_to_microns [$box yMax]]
+    if {$row_y1 <= $y0 || $row_y0 >= $y1 || $row_x1 <= $x0 || $row_x0 >= $x1} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set west_sites [expr {int(floor(($x0 - $row_x0) / $site_width))}]
+    set east_x [expr {$row_x0 + $site_width * ceil(($x1 - $row_x0) / $site_width)}]
+    set east_sites [expr {int(floor(($row_x1 - $east_x) / $site_width))}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site [ord::microns_to_dbu $row_x0] [ord::microns_to_dbu $row_y0] \
+        $orient HORIZONTAL $west_sites [ord::microns_to_dbu $site_width]
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $row_y0] \
+        $orient HORIZONTAL $east_sites [ord::microns_to_dbu $site_width]
+    }
   }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $row_y0] \
-      $orient HORIZONTAL $east_sites [ord::microns_to_dbu $site_width]
-  }
+}
+split_rows $keep_x0 $keep_y0 $keep_x1 $keep_y1
+foreach field $pin_fields {
+  split_rows {*}[lmap coordinate $field {ord::dbu_to_microns $coordinate}]
 }
 
 # Pins. Ingress enters on the west edge of the middle row and egress leaves
