@@ -403,6 +403,11 @@ their 1 um spacing need a pitch of at least 6 um. M8 and M9 are blocked 0.5 um r
 keeps 1 um off a blockage with wide metal, and the VSS strap at 231.08 um still passes north
 of the macro within its keep-out for the sensor's VSS straps.
 
+The decoders' buses cross to the window on M3 and M5 over their pin fields, so the top lays
+no M5 strap over each field between its decoder and the window. The M1 and M2 rails there
+would run 43 um between straps, which drew 17 mV with the top's cells on them, so the
+floorplan has no rows over those fields and the top's cells are placed beside them.
+
 Threshold flavours
 ~~~~~~~~~~~~~~~~~~
 
