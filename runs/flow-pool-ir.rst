@@ -159,7 +159,7 @@ was dropped without a drop check.
 Sign-off with ``--only grid,lvs,routing`` on this layout (``build/signoff/fec_pool.ir2-grid``,
 41 minutes) passed all three: grid 9 of 9, LVS 7 of 7 (0 of 24,026 nets open, no shorts, the
 GDS holds every wire and via) and routing 6 of 6 with 0 violations. The floorplan check
-(``make check-floorplan-fec_pool``) passes 14 of 14 with every one of the 1,877
+(``scripts/check_floorplan.tcl`` on the placed top) passes 14 of 14 with every one of the 1,877
 decoder-window nets still straight, and its self-test passes. DRC was not run, and the drop
 figures again rest on the ``macro_mw`` stand-ins for the partitions' power, so the whole
 sign-off of the top is still to come. The congestion over the sensor and the cells that the
