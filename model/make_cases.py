@@ -5,6 +5,7 @@ import functools
 import math
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 if __package__ in (None, ""):
@@ -199,7 +200,8 @@ class Case:
     def files(self):
         end = len(self.lines)
         readings = sensor.expected_readings(self.pool, end)
-        data = [e for e in self.pool.egress if not e.status]
+        unsure = self.pool.unsure_passes()
+        data = [replace(e, mask=self.pool.data_mask(e, unsure)) for e in self.pool.egress if not e.status]
         status = [e for e in self.pool.egress if e.status]
 
         ingress = []

@@ -15,6 +15,13 @@ DATA_BEATS = 56
 INFO_BITS = 1776
 FULL_MASK = 0xFFFFFFFF
 
+# A block closed short after fewer beats than this shortens the span from a pass's step
+# to the reuse of its oldest slot (116 beats in the staircase) below the cutoff plus the
+# longest pass (32 + 68 beats). In OFEC the span is 100 beats, so every short block counts.
+SHORT_SAFE_BEATS = 48
+UNSURE_INTERVALS_BEFORE = 2
+UNSURE_INTERVALS_AFTER = 2
+
 # status word fields as (low bit, width)
 WORD_NUMBER = (29, 3)
 BLOCK_NUMBER = (21, 8)
@@ -76,6 +83,7 @@ class Egress:
     epoch: int
     sampled: int = 0
     cycle: int = 0
+    sources: tuple = ()
 
 
 @dataclass
@@ -125,6 +133,13 @@ class Pool:
 
         # bank contents survive a reset, and None marks a word never written
         self.memory = [[None] * mapping.BLOCK_WORDS for _ in range(mapping.SLOTS)]
+
+        # the pass that last wrote each word (None after an ingress write), the words
+        # that each pass read, and the blocks closed short
+        self.writer = [[None] * mapping.BLOCK_WORDS for _ in range(mapping.SLOTS)]
+        self.pass_inputs: list[frozenset] = []
+        self.pass_interval: list[tuple[int, int]] = []
+        self.short_blocks: list[tuple[int, int, bool]] = []
         self.cycle = 0
         self.epoch = 0
         self.in_reset = False
@@ -220,6 +235,7 @@ class Pool:
         for half in range(2):
             value = (line.data >> (64 * half)) & ((1 << 64) - 1)
             words[mapping.ingress_word(beat, half)] = [(value >> (4 * i)) & 15 for i in range(WORD_VALUES)]
+            self.writer[block.slot][mapping.ingress_word(beat, half)] = None
         block.beats += 1
 
         if beat % 4 == 0:
@@ -229,6 +245,9 @@ class Pool:
         if self.current is not None and self.current.beats < BLOCK_BEATS:
             self.counters.add("framing", self.cycle)
             self.framing_seen = True
+            staircase = all(b.mode == mapping.STAIRCASE for b in self.blocks if b is not None)
+            safe = staircase and self.current.beats >= SHORT_SAFE_BEATS
+            self.short_blocks.append((self.epoch, self.current.number, safe))
             for step in range(mapping.SCHEDULE_STEPS):
                 if 4 * step >= self.current.beats:
                     self.run_step(self.current.number, step, self.cycle, skip=True)
@@ -268,9 +287,9 @@ class Pool:
                 if skip:
                     self.counters.add("skipped", cycle)
                     continue
-                self.decode(own, row, mode, number_of_pass)
+                self.decode(own, row, mode, number_of_pass, interval)
 
-    def decode(self, own: Block, row, mode, number_of_pass):
+    def decode(self, own: Block, row, mode, number_of_pass, interval):
         places = []
         values = []
         for number, word in mapping.codeword_words(mode, own.number, row):
@@ -283,8 +302,12 @@ class Pool:
             values += content
 
         result = chase_pass(values, own.scale)
+        index = len(self.pass_log)
+        self.pass_inputs.append(frozenset(self.writer[slot][word] for slot, word in places) - {None})
+        self.pass_interval.append((self.epoch, interval))
         for k, (slot, word) in enumerate(places):
             self.memory[slot][word] = result[WORD_VALUES * k:WORD_VALUES * (k + 1)]
+            self.writer[slot][word] = index
         self.counters.add("passes", self.cycle)
         self.pass_log.append((self.epoch, own.number, row, number_of_pass))
 
@@ -293,12 +316,14 @@ class Pool:
     def leave(self, block: Block) -> list[Egress]:
         words = self.memory[block.slot]
         bits = []
+        writers = []
         for row in range(mapping.ROWS):
             for x in range(ROW_INFO_VALUES):
                 content = words[8 * row + x // WORD_VALUES]
                 if content is None:
                     raise ValueError(f"block {block.number} leaves with a word from before the reset")
                 bits.append((content[x % WORD_VALUES] >> 3) & 1)
+                writers.append(self.writer[block.slot][8 * row + x // WORD_VALUES])
         self.left.append((self.epoch, block.number, list(bits)))
         bits += [0] * (32 * DATA_BEATS - INFO_BITS)
 
@@ -311,11 +336,40 @@ class Pool:
                 beats.append(Egress(value, mask, False, True, self.epoch, self.cycle))
             else:
                 word = 0
+                sources = {}
                 for k in range(32):
                     word |= bits[32 * data_beat + k] << k
-                beats.append(Egress(word, FULL_MASK, beat == 0, False, self.epoch, self.cycle))
+                    if 32 * data_beat + k < INFO_BITS and writers[32 * data_beat + k] is not None:
+                        writer = writers[32 * data_beat + k]
+                        sources[writer] = sources.get(writer, 0) | (1 << k)
+                beats.append(Egress(word, FULL_MASK, beat == 0, False, self.epoch, self.cycle,
+                                    sources=tuple(sources.items())))
                 data_beat += 1
         return beats
+
+    # passes that the interface leaves open around short blocks
+
+    def unsure_passes(self) -> set[int]:
+        """Passes that may have been skipped, or may have read or written words late: every
+        pass of the intervals around a block closed short, and every pass that read a word
+        written by one of them."""
+        intervals = set()
+        for epoch, number, safe in self.short_blocks:
+            if not safe:
+                for interval in range(number - UNSURE_INTERVALS_BEFORE, number + UNSURE_INTERVALS_AFTER + 1):
+                    intervals.add((epoch, interval))
+        unsure = set()
+        for index, inputs in enumerate(self.pass_inputs):
+            if self.pass_interval[index] in intervals or inputs & unsure:
+                unsure.add(index)
+        return unsure
+
+    def data_mask(self, beat: Egress, unsure: set[int]) -> int:
+        mask = beat.mask
+        for writer, bits in beat.sources:
+            if writer in unsure:
+                mask &= ~bits
+        return mask
 
     def status_words(self, block: Block):
         now = self.cycle

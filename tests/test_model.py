@@ -28,7 +28,7 @@ from model.code import (
     syndromes,
 )
 from model.make_cases import RUNS, Case, main as make_cases_main
-from model.pool import Line, Pool, config_word
+from model.pool import FULL_MASK, Line, Pool, config_word
 from model.channel import transmit
 from model.stream import Transmitter, beats_of_block, random_information
 
@@ -577,6 +577,40 @@ def test_short_block_skips_unreached_steps(beats, skipped):
     case.block(beats=beats)
     case.blocks(1)
     assert case.pool.counters.total("skipped") == skipped
+
+
+def test_short_run_leaves_passes_around_it_unpredicted():
+    case = Case("test", 50)
+    case.start()
+    case.blocks(10)
+    case.packet(passes=0)
+    case.block(beats=13)
+    case.block(beats=21)
+    case.blocks(9)
+    pool = case.pool
+    unsure = pool.unsure_passes()
+
+    # blocks 10 and 11 are closed short, so intervals 8 to 13 are open, and so is every
+    # pass that reads what one of their passes wrote
+    for index, (_, interval) in enumerate(pool.pass_interval):
+        assert (index in unsure) == (interval >= 8)
+
+    # the words that the short blocks wrote get no pass and leave predicted, while words of
+    # the older blocks are masked
+    masks = [[pool.data_mask(record, unsure) for record in block if not record.status]
+             for block in egress_blocks(pool)]
+    assert masks[10][0] == masks[11][0] == FULL_MASK
+    assert any(mask != FULL_MASK for mask in masks[9])
+
+
+def test_block_missing_at_most_16_beats_keeps_everything_predicted():
+    case = Case("test", 51)
+    case.start()
+    case.blocks(9)
+    case.block(beats=48)
+    case.blocks(9)
+    assert case.pool.counters.total("skipped") == 12
+    assert case.pool.unsure_passes() == set()
 
 
 def test_shared_word_outcome_in_modes_run():
