@@ -638,7 +638,20 @@ def run_config():
     case.block(gap=lambda beat: 3 if beat in (0, 31, 63) else 0)
     case.packet(passes=3, scale=8)
     case.blocks(9)
+
+    # A run of short blocks at full rate. Passes of the blocks before it meet the cutoff
+    # and come back late, while the run and the blocks after it get no pass, so the words
+    # that the run writes leave as they came.
+    case.packet(passes=0)
+    for beats in SHORT_RUN:
+        case.block(beats=beats)
+    case.blocks(9)
+    case.packet(passes=3)
+    case.blocks(4)
     return case
+
+
+SHORT_RUN = (6, 13, 21, 29, 37, 9, 17, 25, 33, 6, 7)
 
 
 def run_sensor():
