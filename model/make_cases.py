@@ -606,6 +606,13 @@ def run_contention():
         mode = case.pool.settings.mode
         bursts = {rng.randrange(64): [config(3, mode, 8)] * rng.randint(1, 4) for _ in range(2)}
         case.block(gap=lambda beat: gaps.get(beat, 0), inside=bursts, sigma=NOISY_SIGMA)
+
+    # Gaps before a quarter of the beats at about six errors a codeword. Write-backs then
+    # wait behind the ingress writer and meet on a bank pair, and most passes change signs.
+    rng = random.Random(217)
+    for index in range(40):
+        gaps = {beat: rng.randint(1, 3) for beat in range(64) if rng.random() < 0.25}
+        case.block(gap=lambda beat: gaps.get(beat, 0), sigma=HEAVY_SIGMA)
     return case
 
 
