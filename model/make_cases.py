@@ -646,7 +646,7 @@ def run_config():
     case.packet(passes=3, scale=8)
     case.blocks(9)
 
-    # A run of short blocks at full rate. Passes of the blocks before it meet the cutoff
+    # A run of short blocks at full rate. Passes of the blocks before it miss the cutoff
     # and come back late, while the run and the blocks after it get no pass, so the words
     # that the run writes leave as they came.
     case.packet(passes=0)
