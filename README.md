@@ -10,40 +10,61 @@ and the analog team's thermal sensor.
 
 ![Routed top level: four decoder partitions in the corners, the window in the middle row, the sensor in the top band](doc/images/fec_pool_routed.png)
 
-*The top level's GDS after routing (flow build of commit 7aefe48 with the corrected GDS merge, drawn by scripts/gds_picture.py).*
+*The top level's GDS after routing (flow build of commit 808a683, drawn by scripts/gds_picture.py).
+The blue fields in the band between the north decoders and the window are the decoders' pin
+fields, which carry no top cells.*
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst);
 the design review is [doc/design_review.rst](doc/design_review.rst), and every deciding run has
-a record in [runs/](runs/), with the table of every layout stage in runs/table.rst.
+a record in [runs/](runs/), with the table of every layout stage in runs/table.rst and the
+whole sign-off runs in runs/signoff.rst.
 
 ## Status
 
-Whole `signoff run` of the partitions on the layout of commit 7aefe48 (flow build with the
-committed scripts, configurations identical to signoff/ but for the build folder):
+Whole `signoff run` of every level (runs/signoff.rst has each run's open items and figures).
+The RTL and the partitions' layout have not changed since commit 7aefe48, and the top's
+layout is that of commit e2f2ec8 (cells off the decoders' pin fields). The window's and the
+top's runs used the bench cases of commit c2fdb4b, the decoder's those of commit 1359e59.
 
-| Level | Verdict | Failing checks |
+| Level | Verdict | Open |
 |---|---|---|
-| fec_decoder | SIGNOFF PASS (27 checks passed) | none |
-| fec_window | SIGNOFF FAIL, open in signoff/pending | mutants: 22 of 30 caught (85% needed) |
-| fec_pool | no whole run on this layout | an earlier whole run (on the layout before the window and IR fixes) was stopped in DRC after its LVS found three decoder copies misplaced in the GDS merge, since fixed; its ir failed (5.58% VDD, 2% allowed) and mutants caught 23 of 30; bench, gatesim, coverage, crossings, slack, clocks, electrical, routing, equiv and rtl passed |
+| fec_decoder | SIGNOFF PASS (28 checks) | none |
+| fec_window | SIGNOFF PASS (28 checks) | none |
+| fec_pool | TOP_VERDICT | TOP_OPEN |
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Coded throughput | at least 43.2 Gb/s | 43.202 Gb/s | sign-off bench, test=workload |
 | Turnaround, uncontended | at most 44 cycles | 40 | test=uncontended |
 | Cells | about 340,000 | 4 x 77,521 + 39,955 + 12,297 = 362,336 at synthesis | runs/README.rst |
-| fec_decoder setup / hold | >= 0 | +36.8 / +10.8 ps (sign-off) | whole run, commit 7aefe48 |
-| fec_window setup / hold | >= 0 | +16.6 / +8.7 ps (sign-off) | whole run, commit 7aefe48 |
-| fec_pool setup / hold | >= 0 | +21.7 / +12.3 ps (flow's timing) | runs/table.rst |
-| Flat timing, both levels | >= 0 | func SS setup +7.5 ps, func FF hold +10.1 ps | make flat-timing |
-| Placed setup, top | about -37 ps or better | -53.1 ps (missed; closes after the tree) | runs/table.rst |
-| SLVT share | at most 32% | 6.6%, 7.4%, 11.4% by level | make own-checks |
+| fec_decoder setup / hold | >= 0 | +36.8 / +10.8 ps | whole run |
+| fec_window setup / hold | >= 0 | +16.6 / +8.7 ps | whole run |
+| fec_pool setup / hold | >= 0 | TOP_SLACK | whole run |
+| Flat timing, both levels | >= 0 | func SS setup +7.5 ps, func FF hold +10.1 ps | make flat-timing, build of 808a683 |
+| Placed setup | about -37 ps or better | -7.5, -18.6 and +24.2 ps (decoder, window, top) | runs/table.rst |
+| Static drop | 1% a partition, 2% at the top, 3% in all | 0.47%, 0.39%, TOP_IR | whole runs |
+| Power at the workload | | 23.2 mW a decoder, 52.6 mW the window, TOP_POWER in all | whole runs |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 25 / 17 | whole runs |
+| SLVT share | at most 32% | 6.2%, 6.1%, 18.2% by level, 6.8% in all | make own-checks |
 | Scan shift, four-state | every chain, no unknown control output | pass at every level | make own-checks |
 
-Open: the top's static drop with the partitions' power (5.7%, 2% allowed), the top's
-whole run and DRC on the landed layout, the window's and top's mutants, the partitions'
-output budget (constraints at 440 ps, the specification's 518.7 ps), and two uncounted
-M2 rail ends at the sensor keep-out (signoff/pending lists each).
+Open items, each listed in signoff/pending:
+
+- The top's mutants reach 25 of 30 where 26 are needed. The survivors change no output, or
+  show only in arbitration timing that the interface specification leaves free
+  (tb/README.rst, section Mutants).
+- The partitions' outputs are constrained at 440 ps outside, where the specification's
+  budget is 518.7 ps. At the top, 116 window-to-decoder read ports take more than their
+  320 ps share outside (worst 380.6 ps); flat timing across both levels is met.
+- Two M2 rail ends at the corners of the sensor keep-out that the router reports as
+  uncounted end-of-line keep-out markers (sign-off's routing and DRC checks pass).
+IR_SPLIT_ITEM
+Known disagreements between the specification and the RTL, found by probing the bench and
+not yet in a run: a block closed after exactly 5 beats makes the status word at beat 3 of
+the block leaving during it carry the next block's sample (blocks of 6 beats or more agree);
+and `contention` shows a largest turnaround of 58 cycles, where the interface
+specification's window timing table gives at most 44 (the requirement bounds only the
+uncontended case). tb/README.rst, section Limits, describes both.
 
 ## Layout of the repository
 
@@ -78,5 +99,5 @@ lock,design,bench,mutants` at every level, takes every level through detailed ro
 proves each final netlist equal to the RTL, runs `signoff run --early` on each placed DEF,
 holds each placed level to the floorplan and scan targets, and fails on router violations,
 negative slack or unrouted nets that signoff/pending doesn't list. `.ci/run` installs what it
-needs and calls it (about 14 minutes on a clean clone). `make signoff` runs the whole
+needs and calls it (about 32 minutes on a clean clone). `make signoff` runs the whole
 sign-off of every level; `make handoff` collects the hand-off views.
