@@ -148,8 +148,10 @@ Second review
      - Held.
      - Each partition counts at the top with the power of its own whole sign-off run on
        the same GDS, drawn at its M6 supply pins, and the top's supplies are its bumps.
-       With the partitions' 153.8 mW the top drops 5.7% on VDD against its 2%, so the top
-       mesh is still open.
+       The top's mesh was reworked for the window's current (M7 pairs every 2.7 um, M8 and
+       M9 straps every 8 um), and the top's cells were kept off the decoders' pin fields,
+       where no M5 strap can stand. The top now drops 1.01% on VDD and 1.28% on VSS against
+       its 2%.
      - Top-level static drop run (sign-off's ir check on the top), and the IR split
        check across the levels (``scripts/check_ir_split.py``).
    * - 5

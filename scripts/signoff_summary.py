@@ -21,7 +21,7 @@ def table(rows, widths):
     return lines
 
 
-def summary(level, folder):
+def summary(level, folder, commit):
     path = folder / "report.json"
     if not path.is_file():
         sys.exit(f"signoff_summary: {path} is missing")
@@ -29,7 +29,8 @@ def summary(level, folder):
     for key in ("verdict", "checks", "figures"):
         if key not in report:
             sys.exit(f"signoff_summary: {path} has no {key}")
-    lines = [level, "-" * len(level), "", f"Verdict: {report['verdict']}, from ``{folder}``.", ""]
+    lines = [level, "-" * len(level), "",
+             f"Verdict: {report['verdict']}, from ``{folder}``, a run on the sources of commit {commit}.", ""]
     rows = [("Check", "Item", "Status", "Text")]
     for name, check in report["checks"].items():
         if check["status"] in ("pass", "n/a"):
@@ -56,18 +57,17 @@ def summary(level, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--runs", nargs="+", required=True, metavar="LEVEL=FOLDER")
-    parser.add_argument("--commit", required=True)
+    parser.add_argument("--runs", nargs="+", required=True, metavar="LEVEL=FOLDER:COMMIT")
     args = parser.parse_args()
     title = "Whole sign-off runs"
     lines = [title, "=" * len(title), "",
-             f"Written by ``scripts/signoff_summary.py`` from each run's report.json. The runs "
-             f"were made on the layout and sources of commit {args.commit}.", ""]
+             "Written by ``scripts/signoff_summary.py`` from each run's report.json.", ""]
     for entry in args.runs:
-        level, _, folder = entry.partition("=")
-        if not folder:
-            sys.exit(f"signoff_summary: {entry} is not LEVEL=FOLDER")
-        lines += summary(level, Path(folder))
+        level, _, rest = entry.partition("=")
+        folder, _, commit = rest.rpartition(":")
+        if not folder or not commit:
+            sys.exit(f"signoff_summary: {entry} is not LEVEL=FOLDER:COMMIT")
+        lines += summary(level, Path(folder), commit)
     print("\n".join(lines).rstrip())
 
 

@@ -30,7 +30,7 @@ top's runs used the bench cases of commit c2fdb4b, the decoder's those of commit
 |---|---|---|
 | fec_decoder | SIGNOFF PASS (28 checks) | none |
 | fec_window | SIGNOFF PASS (28 checks) | none |
-| fec_pool | TOP_VERDICT | TOP_OPEN |
+| fec_pool | SIGNOFF OPEN (27 checks passed) | mutants 25 of 30 (26 needed); levels, because the run took the window's earlier run (open on mutants), whose passing rerun ended after the top's run began |
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -39,11 +39,11 @@ top's runs used the bench cases of commit c2fdb4b, the decoder's those of commit
 | Cells | about 340,000 | 4 x 77,521 + 39,955 + 12,297 = 362,336 at synthesis | runs/README.rst |
 | fec_decoder setup / hold | >= 0 | +36.8 / +10.8 ps | whole run |
 | fec_window setup / hold | >= 0 | +16.6 / +8.7 ps | whole run |
-| fec_pool setup / hold | >= 0 | TOP_SLACK | whole run |
+| fec_pool setup / hold | >= 0 | +16.1 / +9.7 ps | whole run |
 | Flat timing, both levels | >= 0 | func SS setup +7.5 ps, func FF hold +10.1 ps | make flat-timing, build of 808a683 |
 | Placed setup | about -37 ps or better | -7.5, -18.6 and +24.2 ps (decoder, window, top) | runs/table.rst |
-| Static drop | 1% a partition, 2% at the top, 3% in all | 0.47%, 0.39%, TOP_IR | whole runs |
-| Power at the workload | | 23.2 mW a decoder, 52.6 mW the window, TOP_POWER in all | whole runs |
+| Static drop | 1% a partition, 2% at the top, 3% in all | 0.47%, 0.39%, top 1.01% VDD and 1.28% VSS; VDD 1.49% across the levels (make own-checks) | whole runs |
+| Power at the workload | | 23.2 mW a decoder, 52.6 mW the window, 154.8 mW in all | whole runs |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 25 / 17 | whole runs |
 | SLVT share | at most 32% | 6.2%, 6.1%, 18.2% by level, 6.8% in all | make own-checks |
 | Scan shift, four-state | every chain, no unknown control output | pass at every level | make own-checks |
@@ -58,7 +58,7 @@ Open items, each listed in signoff/pending:
   320 ps share outside (worst 380.6 ps); flat timing across both levels is met.
 - Two M2 rail ends at the corners of the sensor keep-out that the router reports as
   uncounted end-of-line keep-out markers (sign-off's routing and DRC checks pass).
-IR_SPLIT_ITEM
+
 Known disagreements between the specification and the RTL, found by probing the bench and
 not yet in a run: a block closed after exactly 5 beats makes the status word at beat 3 of
 the block leaving during it carry the next block's sample (blocks of 6 beats or more agree);
@@ -99,5 +99,5 @@ lock,design,bench,mutants` at every level, takes every level through detailed ro
 proves each final netlist equal to the RTL, runs `signoff run --early` on each placed DEF,
 holds each placed level to the floorplan and scan targets, and fails on router violations,
 negative slack or unrouted nets that signoff/pending doesn't list. `.ci/run` installs what it
-needs and calls it (about 32 minutes on a clean clone). `make signoff` runs the whole
+needs and calls it (28 minutes on a clean clone of commit f83545f). `make signoff` runs the whole
 sign-off of every level; `make handoff` collects the hand-off views.
