@@ -661,6 +661,27 @@ def run_config():
 SHORT_RUN = (6, 13, 21, 29, 37, 9, 17, 25, 33, 6, 7)
 
 
+def run_short5(short_run=None):
+    """The short run of config with one block closed after exactly 5 beats. The pool
+    disagrees with the model there, so the run stays out of the design's bench."""
+    case = Case("short5", 112)
+    case.start()
+    case.packet(passes=3, mode=mapping.STAIRCASE, scale=8)
+    case.blocks(9)
+
+    case.packet(passes=0)
+    for beats in short_run or SHORT5_RUN:
+        case.block(beats=beats)
+    case.blocks(9)
+    case.packet(passes=3)
+    case.blocks(4)
+    return case
+
+
+# one 5-beat block between longer ones, so exactly one egress block stops at beat 5
+SHORT5_RUN = (6, 13, 5, 21, 29)
+
+
 def run_sensor():
     case = Case("sensor", 106)
     case.start()
@@ -945,6 +966,7 @@ RUNS = {
     "reset_both": run_reset_both,
     "reset_min": run_reset_min,
     "reset_transfer": run_reset_transfer,
+    "short5": run_short5,
 }
 
 
