@@ -15,7 +15,7 @@ include tools/equiv.mk
 # The top's own abstract, for the hand-off
 $(eval $(call flow_abstract,fec_pool))
 
-.PHONY: all ci model-test cases lock script-tests quick-signoff partitions-placed partitions-routed \
+.PHONY: all ci model-test cases lock script-tests known-misses known-misses-selftest quick-signoff partitions-placed partitions-routed \
   top-routed early floorplan-checks route-check equivalence place-all signoff handoff clean
 
 all: place-all
@@ -31,10 +31,19 @@ lock:
 	signoff lock
 
 # Tests of the project's own checks on made-up inputs
-SCRIPT_TESTS = $(filter-out tests/test_model.py tests/test_own_checks.py,$(wildcard tests/test_*.py))
+SCRIPT_TESTS = $(filter-out tests/test_model.py tests/test_own_checks.py tests/test_known_misses.py,$(wildcard tests/test_*.py))
 script-tests:
 	python3 -m pytest -q $(SCRIPT_TESTS)
 	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks-selftest)
+
+# Runs where the RTL and the specification disagree. Each must fail in the
+# bench at its listed word and nowhere else, and the runner's test feeds it a
+# case without the disagreement, which must fail the runner.
+known-misses:
+	python3 scripts/known_misses.py --out build/known_misses
+
+known-misses-selftest:
+	python3 -m pytest -q tests/test_known_misses.py
 
 # Bench, design and mutant checks of every level, each in its own folder
 quick-signoff: $(foreach l,$(LEVELS),quick-signoff-$(l))
