@@ -15,8 +15,8 @@ include tools/equiv.mk
 # The top's own abstract, for the hand-off
 $(eval $(call flow_abstract,fec_pool))
 
-.PHONY: all ci model-test cases lock script-tests known-misses known-misses-selftest quick-signoff partitions-placed partitions-routed \
-  top-routed early floorplan-checks route-check equivalence place-all signoff handoff clean
+.PHONY: all ci model-test cases lock script-tests known-misses known-misses-selftest quick-signoff \
+  partitions-placed partitions-routed top-routed early floorplan-checks route-check equivalence place-all signoff handoff clean
 
 all: place-all
 
