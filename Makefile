@@ -79,7 +79,7 @@ equivalence: $(foreach l,$(LEVELS),equiv-$(l))
 ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(2) || exit 1; \
   echo "CI step $(1): $$(( $$(date +%s) - start )) s"
 ci:
-	@$(call ci_step,tests,lock model-test script-tests)
+	@$(call ci_step,tests,lock model-test script-tests known-misses known-misses-selftest)
 	@$(call ci_step,benches and partitions,-j 5 JOBS=3 THREADS=4 quick-signoff partitions-routed)
 	@$(call ci_step,top and partition equivalence,-j 3 THREADS=8 EQUIV_THREADS=3 top-routed equiv-fec_decoder equiv-fec_window)
 	@$(call ci_step,early sign-off and top equivalence,-j 5 JOBS=4 EQUIV_THREADS=3 early equiv-fec_pool equiv-selftest)

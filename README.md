@@ -59,10 +59,12 @@ Open items, each listed in signoff/pending:
 - Two M2 rail ends at the corners of the sensor keep-out that the router reports as
   uncounted end-of-line keep-out markers (sign-off's routing and DRC checks pass).
 
-Known disagreements between the specification and the RTL, found by probing the bench and
-not yet in a run: a block closed after exactly 5 beats makes the status word at beat 3 of
-the block leaving during it carry the next block's sample (blocks of 6 beats or more agree);
-and `contention` shows a largest turnaround of 58 cycles, where the interface
+Known disagreements between the specification and the RTL: a block closed after exactly 5
+beats makes the status word at beat 3 of the block leaving during it carry the next block's
+sample (blocks of 6 beats or more agree). The case `short5` shows it, outside the design's
+twelve runs, and `make known-misses` (part of `make ci`) passes only while the bench fails
+there and nowhere else. Also,
+`contention` shows a largest turnaround of 58 cycles, where the interface
 specification's window timing table gives at most 44 (the requirement bounds only the
 uncontended case). tb/README.rst, section Limits, describes both.
 
@@ -94,7 +96,7 @@ signed off.
 make ci
 ```
 
-This checks the lock, runs the model's and scripts' tests, runs `signoff run --only
+This checks the lock, runs the model's and scripts' tests and the known misses, runs `signoff run --only
 lock,design,bench,mutants` at every level, takes every level through detailed routing at full size,
 proves each final netlist equal to the RTL, runs `signoff run --early` on each placed DEF,
 holds each placed level to the floorplan and scan targets, and fails on router violations,
