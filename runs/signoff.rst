@@ -56,14 +56,13 @@ all_levels_cells         40143
 fec_pool
 --------
 
-Verdict: OPEN, from ``build/signoff/fec_pool.full``, a run on the sources of commit c2fdb4b.
+Verdict: OPEN, from ``build/signoff/fec_pool.full``, a run on the sources of commit 4e00fc3.
 
-=======  ==========  ======  ====================================================================
-Check    Item        Status  Text
-=======  ==========  ======  ====================================================================
-mutants  all         open    83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-levels   fec_window  open    build/signoff/fec_window.run1/report.json says OPEN
-=======  ==========  ======  ====================================================================
+=======  ====  ======  ====================================================================
+Check    Item  Status  Text
+=======  ====  ======  ====================================================================
+mutants  all   open    83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+=======  ====  ======  ====================================================================
 
 =======================  ========
 Figure                   Value

@@ -24,13 +24,14 @@ whole sign-off runs in runs/signoff.rst.
 Whole `signoff run` of every level (runs/signoff.rst has each run's open items and figures).
 The RTL and the partitions' layout have not changed since commit 7aefe48, and the top's
 layout is that of commit e2f2ec8 (cells off the decoders' pin fields). The window's and the
-top's runs used the bench cases of commit c2fdb4b, the decoder's those of commit 1359e59.
+top's runs used the bench cases of commit c2fdb4b (the top's run the sources of 4e00fc3, the
+same RTL, layout and cases), the decoder's those of commit 1359e59.
 
 | Level | Verdict | Open |
 |---|---|---|
 | fec_decoder | SIGNOFF PASS (28 checks) | none |
 | fec_window | SIGNOFF PASS (28 checks) | none |
-| fec_pool | SIGNOFF OPEN (27 checks passed) | mutants 25 of 30 (26 needed); levels, because the run took the window's earlier run (open on mutants), whose passing rerun ended after the top's run began |
+| fec_pool | SIGNOFF OPEN (29 checks passed) | mutants 25 of 30 (26 needed) |
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
