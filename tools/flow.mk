@@ -196,3 +196,16 @@ $(FLOW_BUILD)/flat/%/summary.txt: scripts/flat_timing.tcl $(foreach level,$(FLOW
 	  scripts/flat_timing.tcl > /dev/null 2>&1; status=$$?; \
 	  test -s $@ || { grep -B2 -A2 -i error $(@D)/flat.log | tail -20; exit 1; }; \
 	  if [ $$status -ne 0 ]; then cat $@; echo "flat timing $* fails"; mv $@ $@.failed; exit 1; fi
+
+# Parasitics of the final database at each corner for the hand-off, each
+# corner in a session of its own
+define flow_parasitics
+.PHONY: parasitics-$(1)
+parasitics-$(1): $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(1)/parasitics/$(1)_$(corner).spef)
+$(FLOW_BUILD)/$(1)/parasitics/$(1)_%.spef: $(FLOW_BUILD)/$(1)/final/final.odb flow/extract.tcl
+	@mkdir -p $$(@D)
+	@$(call FLOW_ENV,$(1)) CORNER=$$$$(echo $$* | tr a-z A-Z) $(TIMED) -o $$(@D)/time_$$*.txt $(OPENROAD_EXE) -exit -no_init \
+	  -threads $(THREADS) -log $$(@D)/extract_$$*.log flow/extract.tcl > /dev/null \
+	  || { grep -B2 -A2 -i error $$(@D)/extract_$$*.log | tail -20; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_parasitics,$(level))))
