@@ -2,8 +2,9 @@
 # each partition's routed netlist and parasitics placed by instance, in one
 # mode at one corner a session, as sign-off times each level.
 # Run from the project's root by `make flat-timing`, which sets MODE, CORNER,
-# FLOW_BUILD, BANK_LIB and OUT. It writes OUT/summary.txt and the worst paths, and exits 1 on a failing
-# setup or hold check.
+# FLOW_BUILD, BANK_LIB and OUT. It writes OUT/summary.txt, the worst paths
+# and the slack at every partition pin, and exits 1 on a failing setup or
+# hold check.
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -83,6 +84,24 @@ foreach {kind side} {setup max hold min} {
   }
 }
 close $summary
+# Worst setup and hold slack through every partition pin, for the hand-off's
+# port table. A pin that no constrained path crosses gets "none".
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    return none
+  }
+  format %.1f $slack
+}
+set ports [open $out_dir/ports.tsv w]
+puts $ports "instance\tport\tdirection\tsetup_ps\thold_ps"
+foreach pin $boundary {
+  set instance [get_name [get_property $pin instance]]
+  puts $ports [join [list $instance [string range [get_full_name $pin] [string length $instance/] end] \
+    [get_property $pin direction] [pin_slack $pin max] [pin_slack $pin min]] \t]
+}
+close $ports
+
 report_checks -path_delay max -group_path_count 10 -format end > $out_dir/setup_endpoints.txt
 report_checks -path_delay min -group_path_count 10 -format end > $out_dir/hold_endpoints.txt
 report_checks -path_delay max -through $boundary -group_path_count 3 -format full_clock_expanded > $out_dir/setup_boundary.txt
