@@ -12,9 +12,6 @@ include tools/flow.mk
 include tools/equiv.mk
 -include scripts/checks.mk
 
-# The top's own abstract, for the hand-off
-$(eval $(call flow_abstract,fec_pool))
-
 .PHONY: all ci model-test cases lock script-tests known-misses known-misses-selftest quick-signoff \
   partitions-placed partitions-routed top-routed early floorplan-checks route-check equivalence place-all signoff handoff clean
 
@@ -103,21 +100,14 @@ signoff-levels:
 	done; \
 	exit $$status
 
-# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
-# parasitics and constraints (with the files they source)
+# Hand-off views of every level, the partitions' port budgets and the
+# manifest, in $(HANDOFF)
 handoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),final-$(p) abstract-$(p))
-	$(MAKE) final-fec_pool abstract-fec_pool
-	@for level in $(LEVELS); do \
-	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out/sdc/$$level; \
-	  cp $(FLOW_BUILD)/$$level/final/final.gds $$out/$$level.gds; \
-	  cp $(FLOW_BUILD)/$$level/abstract/$$level.lef $$out/; \
-	  for corner in ss tt ff; do cp $(FLOW_BUILD)/$$level/abstract/$${level}_$$corner.lib $$out/; done; \
-	  cp $(FLOW_BUILD)/$$level/final/final.v $$out/$$level.v; \
-	  cp $(FLOW_BUILD)/$$level/final/final.spef $$out/$$level.spef; \
-	  cp constraints/*.sdc $$out/sdc/; cp constraints/$$level/*.sdc $$out/sdc/$$level/; \
-	  echo "$$out: $$(ls $$out | tr '\n' ' ')"; \
-	done
+	$(MAKE) final-fec_pool $(foreach l,$(LEVELS),parasitics-$(l)) flat-timing \
+	  $(CHECKS_BUILD)/port_clocks_ss.tsv $(CHECKS_BUILD)/port_clocks_ff.tsv
+	python3 scripts/handoff.py --flow $(FLOW_BUILD) --checks $(CHECKS_BUILD) --out $(HANDOFF) \
+	  --partitions $(PARTITIONS) --top fec_pool --macros thermal_sensor
 
 clean:
 	rm -rf build/flow build/signoff build/views $(HANDOFF)

@@ -104,3 +104,32 @@ holds each placed level to the floorplan and scan targets, and fails on router v
 negative slack or unrouted nets that signoff/pending doesn't list. `.ci/run` installs what it
 needs and calls it (28 minutes on a clean clone of commit f83545f). `make signoff` runs the whole
 sign-off of every level; `make handoff` collects the hand-off views.
+
+## Hand-off
+
+`make handoff` brings the final databases up to date and collects the views of every level
+in build/handoff/, a folder each:
+
+| Folder | Content |
+|---|---|
+| fec_decoder/, fec_window/ | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, SDC of the func and shift modes with the files they source, port budget table (CSV and RST) |
+| fec_pool/ | GDS, netlist, SPEF at SS, TT and FF, SDC of both modes with the files they source |
+| thermal_sensor/ | LEF, Liberty at SS, TT and FF, behavioural model |
+
+build/handoff/MANIFEST.csv lists every file with the make target that made it, its source,
+its SHA-256 and the commit it was built from, marked `dirty` when the working tree differs
+from that commit. `scripts/handoff.py` writes the folder, and a missing view, a port that no
+timing run reports or a missing commit fails the target.
+
+The port table gives each partition port its clock, the budgets inside and outside the
+partition from its func.sdc, the sign-off bar on the outside share, and the worst setup and
+hold slack through the port at the top (the port clock check, func at SS and FF) and in
+flat timing (`make flat-timing`, both modes at SS and FF). Both time the pool with the
+partitions' routed netlists, so in func mode they agree, and the flat runs add shift.
+
+`flow/extract.tcl` extracts the SPEF once a corner. The kit's extraction rules describe a
+single process corner, so the three files carry the same parasitics (apart from coupling
+values that differ in the last digits between runs), and the corners differ in the cells'
+Liberty alone. Note that every level's ports.sdc sources the sign-off command's SDC helper
+(`at_mean_arrival`) from its installation. The hand-off does not hold that file, so a flow
+that reads these constraints elsewhere must provide it.
