@@ -6,7 +6,7 @@ source flow/report.tcl
 set out_dir $build_dir/$level/final
 file mkdir $out_dir
 
-read_db $build_dir/$level/route/route.odb
+read_db $build_dir/$level/eco/eco.odb
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 
