@@ -102,9 +102,9 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # Later stages, each from the database of the one before: clock tree,
-# global route, detailed route (fillers first), final (DEF, netlist,
-# parasitics)
-FLOW_STAGES := cts:place groute:cts route:groute final:route
+# global route, detailed route (fillers first), ECO repair of what routing
+# left, final (DEF, netlist, parasitics)
+FLOW_STAGES := cts:place groute:cts route:groute eco:route final:eco
 define flow_stage
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(2).odb
