@@ -50,5 +50,6 @@ Record                                 Subject
 ``flow-pool-clocks-power.rst``         top clock skew, scan enable and the partitions' power
 ``flow-pool-placed-timing.rst``        top setup timing at placement and its repair
 ``flow-pool-ir.rst``                   top static drop and its mesh
+``flow-eco.rst``                       ECO stage after routing, unchanged and injected runs
 ``signoff.rst``                        whole sign-off runs of every level, open items and figures
 =====================================  ==========================================================
