@@ -104,7 +104,7 @@ foreach decoder {0 1 2 3} {
 # Rows through the keep-out and the pin fields are split round them, before
 # the taps go in
 set site_width 0.054
-proc split_rows {x0 y0 x1 y1} {
+proc split_rows {x0 y0 x1 y1 {end_gap 0.0}} {
   set block [ord::get_db_block]
   set site_width $::site_width
   foreach row [$block getRows] {
@@ -118,8 +118,8 @@ proc split_rows {x0 y0 x1 y1} {
     set site [$row getSite]
     set orient [$row getOrient]
     odb::dbRow_destroy $row
-    set west_sites [expr {int(floor(($x0 - $row_x0) / $site_width))}]
-    set east_x [expr {$row_x0 + $site_width * ceil(($x1 - $row_x0) / $site_width)}]
+    set west_sites [expr {int(floor(($x0 - $end_gap - $row_x0) / $site_width))}]
+    set east_x [expr {$row_x0 + $site_width * ceil(($x1 + $end_gap - $row_x0) / $site_width)}]
     set east_sites [expr {int(floor(($row_x1 - $east_x) / $site_width))}]
     if {$west_sites > 0} {
       odb::dbRow_create $block ${name}_west $site [ord::microns_to_dbu $row_x0] [ord::microns_to_dbu $row_y0] \
@@ -131,7 +131,11 @@ proc split_rows {x0 y0 x1 y1} {
     }
   }
 }
-split_rows $keep_x0 $keep_y0 $keep_x1 $keep_y1
+# The router takes the keep-out's M1 and M2 blockage for metal. The top edge
+# falls 6 nm above a row edge, so the rail there runs along the blockage's
+# corner, and a rail end at the blockage breaks the M2 end-of-line keep-out
+# (0.031 um ahead of the end). The rows therefore stop that far short of it.
+split_rows $keep_x0 $keep_y0 $keep_x1 $keep_y1 0.031
 foreach field $pin_fields {
   split_rows {*}[lmap coordinate $field {ord::dbu_to_microns $coordinate}]
 }

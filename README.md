@@ -57,8 +57,6 @@ Open items, each listed in signoff/pending:
 - The partitions' outputs are constrained at 440 ps outside, where the specification's
   budget is 518.7 ps. At the top, 116 window-to-decoder read ports take more than their
   320 ps share outside (worst 380.6 ps); flat timing across both levels is met.
-- Two M2 rail ends at the corners of the sensor keep-out that the router reports as
-  uncounted end-of-line keep-out markers (sign-off's routing and DRC checks pass).
 
 Known disagreements between the specification and the RTL: a block closed after exactly 5
 beats makes the status word at beat 3 of the block leaving during it carry the next block's
