@@ -51,5 +51,6 @@ Record                                 Subject
 ``flow-pool-placed-timing.rst``        top setup timing at placement and its repair
 ``flow-pool-ir.rst``                   top static drop and its mesh
 ``flow-eco.rst``                       ECO stage after routing, unchanged and injected runs
+``flow-pool-congestion.rst``           top global route overflow round the sensor's keep-out
 ``signoff.rst``                        whole sign-off runs of every level, open items and figures
 =====================================  ==========================================================

@@ -3,10 +3,12 @@
 
 Each guide segment that spans several gcells on a layer counts one track on
 every gcell edge that it crosses. An edge's capacity is its layer's tracks
-across it, less the routing obstructions of the macros (M1 to M4 over the
-banks) and the capacity cut of the global route. The picture shows, for each
-gcell, the fuller of its horizontal and vertical edges: blue under half,
-green to yellow to red at 100% and over, white where a macro stands.
+across it, less the routing obstructions of the macros (the layers of each
+macro's OBS, M1 to M4 over the banks), the DEF's routing blockages (the
+sensor's keep-out at the top) and the capacity cut of the global route. The
+picture shows, for each gcell, the fuller of its horizontal and vertical
+edges: blue under half, green to yellow to red at 100% and over, white where
+a macro stands.
 """
 
 import argparse
@@ -38,19 +40,33 @@ def macro_boxes(path, units, sizes):
     for name, master, x, y, orient in re.findall(
             r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", section):
         if master in sizes:
-            w, h = sizes[master]
+            w, h, obstructed = sizes[master]
             if orient in ("E", "W", "FE", "FW"):
                 w, h = h, w
             x0, y0 = int(x) / units, int(y) / units
-            boxes.append((master, x0, y0, x0 + w, y0 + h))
+            boxes.append((obstructed, x0, y0, x0 + w, y0 + h))
     return boxes
 
 
+def layer_blockages(path, units):
+    """Routing blockages of the DEF as (layer, x0, y0, x1, y1) in um."""
+    section = re.search(r"\nBLOCKAGES \d+ ;(.*?)END BLOCKAGES", open(path).read(), re.S)
+    if not section:
+        return []
+    return [(layer, int(x0) / units, int(y0) / units, int(x1) / units, int(y1) / units)
+            for layer, x0, y0, x1, y1 in re.findall(
+                r"- LAYER (\S+)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1))]
+
+
 def lef_sizes(paths):
+    """Size and obstructed layers of each macro; a macro without OBS blocks M1 to M4."""
     sizes = {}
     for path in paths:
-        for name, w, h in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S):
-            sizes[name] = (float(w), float(h))
+        for name, body in re.findall(r"\nMACRO (\S+)(.*?)\nEND \1\b", open(path).read(), re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            obs = re.search(r"\n\s*OBS\b(.*?)\n\s*END\b", body, re.S)
+            layers = set(re.findall(r"LAYER (M\d+)", obs.group(1))) if obs else set()
+            sizes[name] = (float(size.group(1)), float(size.group(2)), layers or {"M1", "M2", "M3", "M4"})
     return sizes
 
 
@@ -119,19 +135,28 @@ def main():
     layers = [layer for layer in TRACKS if int(layer[1:]) <= int(args.top_layer[1:])]
     boxes = macro_boxes(args.def_file, units, lef_sizes(args.lef))
 
-    # Gcells under a macro that blocks M1 to M4
-    under = np.zeros((rows, columns), dtype=bool)
-    for master, x0, y0, x1, y1 in boxes:
+    def cells(x0, y0, x1, y1):
         c0, c1 = int(x0 * units // gcell), int(np.ceil(x1 * units / gcell))
         r0, r1 = int(y0 * units // gcell), int(np.ceil(y1 * units / gcell))
-        under[r0:r1, c0:c1] = True
+        return slice(r0, r1), slice(c0, c1)
+
+    # Gcells under a macro, and those closed on a layer by a macro or a blockage
+    under = np.zeros((rows, columns), dtype=bool)
+    blocked = {layer: np.zeros((rows, columns), dtype=bool) for layer in layers}
+    for obstructed, x0, y0, x1, y1 in boxes:
+        under[cells(x0, y0, x1, y1)] = True
+        for layer in obstructed & set(layers):
+            blocked[layer][cells(x0, y0, x1, y1)] = True
+    for layer, x0, y0, x1, y1 in layer_blockages(args.def_file, units):
+        if layer in blocked:
+            blocked[layer][cells(x0, y0, x1, y1)] = True
 
     usage = {"H": np.zeros((rows, columns)), "V": np.zeros((rows, columns))}
     capacity = {"H": np.zeros((rows, columns)), "V": np.zeros((rows, columns))}
     for layer in layers:
         direction, pitch = TRACKS[layer]
         tracks = gcell / units / pitch * (1.0 - adjust.get(layer, 0.0))
-        open_here = np.ones((rows, columns)) if int(layer[1:]) > 4 else (~under).astype(float)
+        open_here = (~blocked[layer]).astype(float)
         capacity[direction] += tracks * open_here
         for x0, y0, x1, y1 in segments[layer]:
             c0, c1 = x0 // gcell, (x1 - 1) // gcell
