@@ -580,6 +580,21 @@ is the last. The ingress port ignores beats as given in `Reset and the ingress p
 macro pins hold ``enable`` low, and the request port of the sensor domain and the reading
 port of the core keep their synchronizers clear.
 
+Egress is zero whenever ``out_valid`` is low, in every cycle and not only in reset:
+``out_first``, ``out_status`` and ``out_data`` load zero in the cycle after the last beat and
+hold it until the next beat. With ``test_mode`` high and ``scan_en`` low the pool works as in
+``func`` and egress follows the same rules. ``scan_out`` is zero in the RTL, because the
+chains are stitched in layout. In the netlist it shows the last flop of each chain, so it
+carries no functional value and is not checked by the testbench.
+
+With ``test_mode`` high the four ``reset_sync`` cells pass their pin straight through, so scan
+controls the resets. A pin reset then acts at the next rising edge of each clock that samples
+it and ends at the first edge after the pin rises, and a pulse of either pin that holds no
+rising edge of ``clk`` or ``sensor_clk`` resets nothing. The pulse still clears the
+synchronizer flops, which refill after two edges of their own clock. ``test_mode`` must
+therefore stay high for three ``sensor_clk`` edges after the last such pulse, or its fall
+starts a functional reset.
+
 Latency
 ~~~~~~~
 
