@@ -8,6 +8,7 @@ JOBS ?= 4
 SIGNOFF_JOBS ?= 4
 HANDOFF := build/handoff
 
+include scripts/stamps.mk
 include tools/flow.mk
 include tools/equiv.mk
 -include scripts/checks.mk

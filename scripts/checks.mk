@@ -42,7 +42,9 @@ check-slvt:
 
 # Clocks and budgets at the partition ports, flat, at the slow and fast corners
 FLAT_INPUTS = $(foreach level,fec_decoder fec_window fec_pool,$(FLOW_BUILD)/$(level)/final/final.v $(FLOW_BUILD)/$(level)/final/final.spef)
-$(CHECKS_BUILD)/port_clocks_%.tsv: scripts/check_port_clocks.tcl $(FLAT_INPUTS) $(wildcard constraints/fec_pool/*.sdc)
+$(foreach corner,ss ff,$(CHECKS_BUILD)/port_clocks_$(corner).inputs.sha256): \
+    scripts/check_port_clocks.tcl $(FLAT_INPUTS) $(wildcard constraints/fec_pool/*.sdc)
+$(CHECKS_BUILD)/port_clocks_%.tsv: $(CHECKS_BUILD)/port_clocks_%.inputs.sha256
 	@mkdir -p $(@D)
 	@rm -f $@.part
 	@CORNER=$$(echo $* | tr a-z A-Z) FLOW_BUILD=$(FLOW_BUILD) BANK_LIB=$(BANK_LIB) THREADS=$(CHECK_THREADS) OUT=$@.part \
