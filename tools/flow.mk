@@ -53,8 +53,9 @@ synth_resets_fec_pool := rst_n sensor_rst_n
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 FLOW_ENV = LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) BANK_LIB=$(BANK_LIB) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-$(BANK_LIB): scripts/strip_liberty_power.py
+$(BANK_LIB): $(BANK_LIB:.lib=.inputs.sha256)
 	python3 scripts/strip_liberty_power.py --cell fakeregfile_64x64 $(LIB_DIR)/fakeregfile_64x64.lib $@
+$(BANK_LIB:.lib=.inputs.sha256): scripts/strip_liberty_power.py
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/common.tcl flow/settings.tcl flow/lefs.tcl flow/pins.tcl \
   flow/tracks.tcl flow/scan_replace.tcl flow/fec_pool/outline.tcl
@@ -68,9 +69,10 @@ synth-$(1): $(FLOW_BUILD)/$(1)/synth/netlist.v
 floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb
 place-$(1): $(FLOW_BUILD)/$(1)/place/place.odb
 
-$(FLOW_BUILD)/$(1)/synth/netlist.v: $(BANK_LIB) tools/synth.tcl $(wildcard $(call flow_rtl,$(1))) \
+$(FLOW_BUILD)/$(1)/synth/synth.inputs.sha256: $(BANK_LIB) tools/synth.tcl $(wildcard $(call flow_rtl,$(1))) \
     $(wildcard constraints/*.sdc constraints/$(1)/*.sdc) \
     $(if $(filter fec_pool,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
+$(FLOW_BUILD)/$(1)/synth/netlist.v: $(FLOW_BUILD)/$(1)/synth/synth.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "synthesis of $(1), log in $$(@D)/synth.log"
 	@$(call FLOW_ENV,$(1)) SYNTH_DIR=$$(@D) SYNTH_LIBS="$$(synth_libs_$(1))" SYNTH_LEFS="$$(synth_lefs_$(1))" \
@@ -81,9 +83,10 @@ $(FLOW_BUILD)/$(1)/synth/netlist.v: $(BANK_LIB) tools/synth.tcl $(wildcard $(cal
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $$(@D)/synth.log; cat $$(@D)/time.txt
 
-$(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/synth/netlist.v \
+$(FLOW_BUILD)/$(1)/floorplan/floorplan.inputs.sha256: $(FLOW_BUILD)/$(1)/synth/netlist.v \
     $(FLOORPLAN_SCRIPTS) $(floorplan_grid_$(1)) flow/$(1)/floorplan.tcl views/thermal_sensor.lef \
     $(if $(filter fec_pool,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
+$(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan/floorplan.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "floorplan of $(1), log in $$(@D)/floorplan.log"
 	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
@@ -91,7 +94,8 @@ $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/synth/netlist.v \
 	  || { grep -B2 -A2 -i error $$(@D)/floorplan.log | tail -20; exit 1; }
 	@cat $$(@D)/time.txt
 
-$(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/held_nets.tcl
+$(FLOW_BUILD)/$(1)/place/place.inputs.sha256: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/held_nets.tcl
+$(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/place/place.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "placement of $(1), log in $$(@D)/place.log"
 	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
@@ -108,9 +112,10 @@ FLOW_STAGES := cts:place groute:cts route:groute eco:route final:eco
 define flow_stage
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(2).odb
-$(FLOW_BUILD)/$(1)/$(2)/$(2).odb: $(FLOW_BUILD)/$(1)/$(3)/$(3).odb flow/$(2).tcl flow/common.tcl flow/report.tcl \
+$(FLOW_BUILD)/$(1)/$(2)/$(2).inputs.sha256: $(FLOW_BUILD)/$(1)/$(3)/$(3).odb flow/$(2).tcl flow/common.tcl flow/report.tcl \
     $(wildcard flow/bank_clocks.tcl flow/held_nets.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS) \
     $(if $(filter fec_pool:final,$(1):$(2)),flow/bumps.tcl)
+$(FLOW_BUILD)/$(1)/$(2)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2)/$(2).inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "$(2) of $(1), log in $$(@D)/$(2).log"
 	@$(call FLOW_ENV,$(1)) $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
@@ -133,19 +138,24 @@ gds_lefs_fec_pool = $(CELL_LEFS) views/thermal_sensor.lef \
 gds_cells_fec_pool = $(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/final/final.gds)
 GDS_BLACK_BOXES := fakeregfile_64x64|thermal_sensor
 
+TIMING_RUNS := shift_ss_ff func_tt
+
 define flow_final
 .PHONY: timing-$(1) gds-$(1)
 final-$(1): timing-$(1) gds-$(1)
-timing-$(1): $(FLOW_BUILD)/$(1)/final/timing_shift_ss_ff/timing.txt $(FLOW_BUILD)/$(1)/final/timing_func_tt/timing.txt
+timing-$(1): $(foreach run,$(TIMING_RUNS),$(FLOW_BUILD)/$(1)/final/timing_$(run)/timing.txt)
 gds-$(1): $(FLOW_BUILD)/$(1)/final/final.gds
-$(FLOW_BUILD)/$(1)/final/timing_%/timing.txt: $(FLOW_BUILD)/$(1)/final/final.odb flow/timing.tcl flow/held_nets.tcl
+$(foreach run,$(TIMING_RUNS),$(FLOW_BUILD)/$(1)/final/timing_$(run)/timing.inputs.sha256): \
+    $(FLOW_BUILD)/$(1)/final/final.odb flow/timing.tcl flow/held_nets.tcl
+$(FLOW_BUILD)/$(1)/final/timing_%/timing.txt: $(FLOW_BUILD)/$(1)/final/timing_%/timing.inputs.sha256
 	@mkdir -p $$(@D)
 	@mode=$$$$(echo $$* | cut -d_ -f1); corners=$$$$(echo $$* | cut -d_ -f2- | tr a-z_ 'A-Z '); \
 	  $(call FLOW_ENV,$(1)) MODE=$$$$mode CORNERS="$$$$corners" $(TIMED) -o $$(@D)/time.txt $(OPENROAD_EXE) -exit -no_init \
 	  -threads $(THREADS) -log $$(@D)/timing.log flow/timing.tcl > /dev/null \
 	  || { grep -B2 -A2 -i error $$(@D)/timing.log | tail -20; exit 1; }
 	@head -1 $$@; tail -2 $$@
-$(FLOW_BUILD)/$(1)/final/final.gds: $(FLOW_BUILD)/$(1)/final/final.odb scripts/stream_gds.py $$(gds_cells_$(1))
+$(FLOW_BUILD)/$(1)/final/gds.inputs.sha256: $(FLOW_BUILD)/$(1)/final/final.odb scripts/stream_gds.py $$(gds_cells_$(1))
+$(FLOW_BUILD)/$(1)/final/final.gds: $(FLOW_BUILD)/$(1)/final/gds.inputs.sha256
 	@echo "GDS of $(1), log in $$(@D)/gds.log"
 	@$(TIMED) -o $$(@D)/time_gds.txt python3 scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --def $$(@D)/final.def --top $(1) --lef $$(gds_lefs_$(1)) --gds $(CELL_GDS) $$(gds_cells_$(1)) \
@@ -160,7 +170,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_final,$(level))))
 define flow_abstract
 .PHONY: abstract-$(1)
 abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1).lef
-$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/final/final.odb flow/abstract.tcl
+$(FLOW_BUILD)/$(1)/abstract/abstract.inputs.sha256: $(FLOW_BUILD)/$(1)/final/final.odb flow/abstract.tcl
+$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/abstract/abstract.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "abstract of $(1), log in $$(@D)/abstract_*.log"
 	@for corner in SS TT FF; do \
@@ -188,7 +199,9 @@ FLAT_RUNS := func_ss func_ff shift_ss shift_ff
 .PHONY: flat-timing
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLOW_BUILD)/flat/$(run)/summary.txt)
 	@cat $^
-$(FLOW_BUILD)/flat/%/summary.txt: scripts/flat_timing.tcl $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/final.odb)
+$(foreach run,$(FLAT_RUNS),$(FLOW_BUILD)/flat/$(run)/flat.inputs.sha256): \
+    scripts/flat_timing.tcl $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/final.odb)
+$(FLOW_BUILD)/flat/%/summary.txt: $(FLOW_BUILD)/flat/%/flat.inputs.sha256
 	@mkdir -p $(@D)
 	@FLOW_BUILD=$(FLOW_BUILD) BANK_LIB=$(BANK_LIB) THREADS=$(THREADS) OUT=$(@D) \
 	  MODE=$$(echo $* | cut -d_ -f1) CORNER=$$(echo $* | cut -d_ -f2 | tr a-z A-Z) \
