@@ -24,7 +24,8 @@ equiv_env = LEVEL=$(1) EQUIV_NETLIST=$(2) EQUIV_OUT=$(3) \
 define equiv_level
 .PHONY: equiv-$(1)
 equiv-$(1): $(FLOW_BUILD)/$(1)/equiv/verdict.txt
-$(FLOW_BUILD)/$(1)/equiv/verdict.txt: $(FLOW_BUILD)/$(1)/final/final.odb $(EQUIV_SCRIPTS) $(wildcard $(call flow_rtl,$(1)))
+$(FLOW_BUILD)/$(1)/equiv/equiv.inputs.sha256: $(FLOW_BUILD)/$(1)/final/final.odb $(EQUIV_SCRIPTS) $(wildcard $(call flow_rtl,$(1)))
+$(FLOW_BUILD)/$(1)/equiv/verdict.txt: $(FLOW_BUILD)/$(1)/equiv/equiv.inputs.sha256
 	@echo "equivalence of $(1), log in $$(@D)/run.log"
 	@$(call equiv_env,$(1),$(FLOW_BUILD)/$(1)/final/final.v,$$(@D)) bash tools/eqcheck/prove.sh
 endef
