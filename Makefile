@@ -43,10 +43,10 @@ known-misses:
 known-misses-selftest:
 	python3 -m pytest -q tests/test_known_misses.py
 
-# Bench, design and mutant checks of every level, each in its own folder
+# Bench, design, mutant and coverage checks of every level, each in its own folder
 quick-signoff: $(foreach l,$(LEVELS),quick-signoff-$(l))
 quick-signoff-%:
-	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$*.quick
+	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.quick
 
 # Placement of every level: the partitions first, then the top on their abstracts
 partitions-placed: $(foreach p,$(PARTITIONS),place-$(p) abstract-$(p))

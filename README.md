@@ -96,7 +96,7 @@ make ci
 ```
 
 This checks the lock, runs the model's and scripts' tests and the known misses, runs `signoff run --only
-lock,design,bench,mutants` at every level, takes every level through detailed routing at full size,
+lock,design,bench,mutants,coverage` at every level, takes every level through detailed routing at full size,
 proves each final netlist equal to the RTL, runs `signoff run --early` on each placed DEF,
 holds each placed level to the floorplan and scan targets, and fails on router violations,
 negative slack or unrouted nets that signoff/pending doesn't list. `.ci/run` installs what it
