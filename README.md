@@ -103,6 +103,10 @@ negative slack or unrouted nets that signoff/pending doesn't list. `.ci/run` ins
 needs and calls it (28 minutes on a clean clone of commit f83545f). `make signoff` runs the whole
 sign-off of every level; `make handoff` collects the hand-off views.
 
+Each layout stage, proof and flat-timing run keeps the hashes of its inputs beside its outputs
+(`STAGE.inputs.sha256`) and reruns only when one of them changes, so a fresh checkout over a
+kept build/ reruns only what changed. tests/test_stamps.py checks this on a copy of the flow.
+
 ## Hand-off
 
 `make handoff` brings the final databases up to date and collects the views of every level
