@@ -194,7 +194,8 @@ Total                                                                           
 
 The limit is 44, which leaves 4 cycles for a register stage on a detour. The window
 measures every pass (first bank read to last bank write) and reports the largest figure in
-status word 4, which the testbench prints from its uncontended run.
+status word 4, which the testbench prints from its uncontended run. Every whole sign-off
+run measures 40 cycles there, against the sign-off goal of at most 44.
 
 Clocks and resets
 -----------------
@@ -231,53 +232,50 @@ Resets).
 Floorplan
 ---------
 
-The die is 494 x 305 um (1.62:1), with the data flowing west to east through the middle.
-The four decoder partitions fill the corners, the window sits in the middle row between
-them, and a top band of 41 um between the north decoders and the window holds the thermal
-sensor at one third of the width. Every plain channel between partitions is 12 um.
+The die is 516.24 x 325.35 um (1.59:1), with the data flowing west to east through the
+middle. The four decoder partitions fill the corners, the window sits in the middle row
+between the south decoders and a top band of 40.9 um, and the band holds the thermal
+sensor at one third of the width and part of the top's logic. The outline was frozen from
+the first full layout of every level and has not moved since. From here the RTL is frozen:
+a later change needs a reason from a report, a review or a failing test.
 
-================  ======  ===================  ===============  ===================================
-Instance          Orient  Lower left (um)      Size (um)        Notes
-================  ======  ===================  ===============  ===================================
-``u_decoder_2``   MX      (5, 5)               236 x 82         pin field at its east end, north edge
-``u_decoder_3``   R180    (253, 5)             236 x 82         pin field at its west end, north edge
-``u_window``      R0      (139.5, 99)          215 x 78         hub 95 um wide under the pin fields
-``u_sensor``      R0      center (164.7, 197)  24 x 24          keep-out 36 x 36, in the top band
-``u_decoder_0``   R0      (5, 218)             236 x 82         pin field at its east end, south edge
-``u_decoder_1``   MY      (253, 218)           236 x 82         pin field at its west end, south edge
-================  ======  ===================  ===============  ===================================
+================  ======  ======================  ===================  ===============================
+Instance          Orient  Lower left (um)         Size (um)            Notes
+================  ======  ======================  ===================  ===============================
+die                       (0, 0)                  516.240 x 325.350    core inset 1.08 um
+``u_decoder_0``   R0      (5.040, 236.520)        247.104 x 83.700     pin field at its east end,
+                                                                       south edge
+``u_decoder_1``   MY      (264.078, 236.520)      247.104 x 83.700     pin field at its west end,
+                                                                       south edge
+``u_decoder_2``   MX      (5.040, 5.040)          247.104 x 83.700     pin field at its east end,
+                                                                       north edge
+``u_decoder_3``   R180    (264.078, 5.040)        247.104 x 83.700     pin field at its west end,
+                                                                       north edge
+``u_window``      R0      (147.456, 100.608)      221.184 x 95.040     hub under the pin fields
+``u_sensor``      R0      (160.128, 204.096)      24 x 24              keep-out 36 x 36, top band
+================  ======  ======================  ===================  ===============================
+
+Each partition's size comes from the area that synthesis measures, scan flops swapped in,
+at the planned utilization, as the floorplan log of each partition prints it. The decoder
+partition holds 11,834 um2 of cells and 936 um2 of banks, which at 64% on a core 244.9 um
+wide gives 83.7 um of height. The window holds 7,633 um2 of cells and 3,745 um2 of banks,
+which at 56% on a core 92.9 um high gives 221.2 um of width. The die follows from two
+decoder columns, the window's row, the top band and the 12 um channels.
 
 The origins are snapped so that partition pins fall on the top's tracks on every pin layer
-(x on a multiple of 0.144 um, y on a multiple of 0.192 um), and the table gives them before
-snapping. The outline is an estimate from the cell estimates and is frozen only at RTL
-freeze, from the areas that synthesis measures.
+(x on a multiple of 0.144 um, y on a multiple of 0.192 um). So the channels are 11.93 um
+between the decoder columns and 11.87 um between the window and the south decoders, the
+nearest steps of the pin grid to 12 um. The floorplan check of the placed top (CI run of
+commit f83545f) reads::
 
-Frozen outline
-~~~~~~~~~~~~~~
+  PASS channels: 5 partitions, channels u_decoder_0-u_decoder_1 11.93, u_decoder_2-u_decoder_3 11.93, u_decoder_2-u_window 11.87, u_decoder_3-u_window 11.87, over 12.0 um: 0
+  PASS straight_crossings: 1877 decoder-window nets cross straight, 0 do not
 
-The outline was frozen from the first full layout of every level. Each partition's size
-comes from the area that synthesis measures, scan flops swapped in, at the planned
-utilization: the decoder partition holds 11,834 um2 of cells and 936 um2 of banks, which at
-64% on a core 244.9 um wide gives 83.7 um of height; the window holds 7,633 um2 of cells and
-3,745 um2 of banks, which at 56% on a core 92.9 um high gives 221.2 um of width. The die
-follows from two decoder columns, the window's row, the top band and the 12 um channels.
-
-================  ======  ======================  ===================
-Instance          Orient  Lower left (um)         Size (um)
-================  ======  ======================  ===================
-die                       (0, 0)                  516.240 x 325.350
-``u_decoder_0``   R0      (5.040, 236.520)        247.104 x 83.700
-``u_decoder_1``   MY      (264.078, 236.520)      247.104 x 83.700
-``u_decoder_2``   MX      (5.040, 5.040)          247.104 x 83.700
-``u_decoder_3``   R180    (264.078, 5.040)        247.104 x 83.700
-``u_window``      R0      (147.456, 100.608)      221.184 x 95.040
-``u_sensor``      R0      (160.128, 204.096)      24 x 24
-================  ======  ======================  ===================
-
-The die is 1.59:1. The channels are 11.93 um between the decoder columns and 11.87 um
-between the window and the south decoders, the nearest steps of the pin grid to 12 um.
-From here the RTL is frozen: a later change needs a reason from a report, a review or a
-failing test.
+The plan's first outline was 494 x 305 um with a window of 215 x 78 um. The window's first
+global route, at 77.76 um, found about 2,000 nets against 1,540 tracks beside the bank
+columns (as commit ef6fa2f, which raised the row, records), so its row became 95.04 um
+high, and the decoder columns became wider and lower to keep the outline near 1.6:1. The
+congestion maps of both heights are kept with the run records.
 
 Why the sensor left the middle row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,63 +283,78 @@ Why the sensor left the middle row
 The banks are ``fakeregfile_64x64``, 8.36 um wide and 28 um high, with all pins on the
 west long edge on M4 and an obstruction on M1 to M4. A FinFET kit allows only R0, MX, MY
 and R180, so a bank always stands upright and its pin edge always faces west (R0, MX) or
-east (MY, R180). In a 78 um window two banks stack in a column, which leaves 18 um of
-bank-free rows. A vertical cut through such a column crosses 875 M6 tracks over the banks
-and 1,156 tracks on M2, M4 and M6 in the free rows, 2,031 in all. Each bank needs 142
-nets (two 64-bit data buses, two 6-bit addresses and two enables).
+east (MY, R180). Two banks therefore stack in a column of the window, and the rows between
+them are the only place where bank nets can run across the column on M2 and M4. Each bank
+needs 142 nets (two 64-bit data buses, two 6-bit addresses and two enables).
 
-If all 16 banks lay on one side of the crossbar hub, one cut would carry 2,272 bank nets,
-more than the tracks. With 8 banks on each side it carries 1,136 (56%). The hub must sit
-under the decoders' pin fields, which lie on both sides of the center channel, so the window
-spans about 107 um each side of the die's center and covers one third of the width. The
-sensor therefore moved from the middle row to the top band, which also holds top logic.
-The north decoders' buses cross the band straight, beside the sensor's keep-out, on M3
-and M5 (and M7 at the top level).
+If all 16 banks lay on one side of the crossbar hub, one cut would carry 2,272 bank nets.
+With 8 banks on each side it carries 1,136. The hub must sit under the decoders' pin
+fields, which lie on both sides of the center channel, so the window spans about 110 um
+each side of the die's center and covers more than a third of the width. The sensor
+therefore moved from the middle row to the top band, which also holds top logic. The north
+decoders' buses cross the band straight, beside the sensor's keep-out, on M3 and M5.
 
 Window
 ~~~~~~
 
-The window is 215 x 78 um. From west to east it holds two bank groups, the hub and two
-more bank groups. A group is two columns of two banks with an 11 um channel between them.
-The west column is mirrored (MY) so that both pin edges face the channel, and a group is
-30 um wide with its 1 um halos. The hub (95 um, x = 199.5 to 294.5 um on the die) holds the
-crossbars, arbiters, port sequencers, ingress writer and egress reader, and lies under the
-four pin fields (201 to 241 um and 253 to 293 um).
+The window is 221.184 x 95.04 um. From west to east it holds two bank groups, the hub and
+two more bank groups. A group is two columns with an 11 um channel between them, each
+column with one bank against the north edge and one against the south edge, which leaves
+36.9 um of bank-free rows between them. The west column is mirrored (MY) so that both pin
+edges face the channel, and a group is 29.72 um wide with its 1 um halos. The hub (100.1 um,
+x = 208.0 to 308.1 um on the die) holds the crossbars, arbiters, port sequencers, ingress
+writer and egress reader, and lies under the four pin fields (209.3 to 250.0 um and 266.2
+to 306.9 um).
+
+The cuts below were counted from the floorplan and are estimates. Tracks are those of M2,
+M4 and M6 in the free rows and of M6 over the banks, or of M3 and M5 for vertical cuts.
 
 ================================================================  ==========  =======  ====
 Cut                                                               Nets        Tracks   Use
 ================================================================  ==========  =======  ====
-Hub edge, across the inner column of the inner group (8 banks)    1,136       2,031    56%
-Across the outer column of the inner group (4 banks)              568         2,031    28%
+Hub edge, across the inner column of the inner group (8 banks)    1,136       3,244    35%
+Across the outer column of the inner group (4 banks)              568         3,244    18%
 Vertically in a group channel (nets that reach the free rows)     about 320   534      60%
-North or south edge pins (two fields, 80 um)                      1,060       3,888    27%
+North edge pins (two fields of 40.7 um)                           1,061       3,957    27%
+South edge pins (two fields of 40.7 um)                           1,086       3,957    27%
 ================================================================  ==========  =======  ====
 
 M6 also carries the partition's power straps, so the hub edge is the cut to watch. The
-window's first global route must confirm it, with its congestion map kept in the run
-record. The arbiters sit in the hub next to the crossbars. Each grant register is built
-twice: one copy in the group channel drives the bank's enable and address, and one in the
-hub drives the crossbar selects, so neither copy fans out across the window.
+window's global route ends with 213 tracks over capacity and detailed routing with no
+violation (run table, flow build of commit 808a683). The arbiters sit in the hub next to
+the crossbars. Each grant register is built twice: one copy in the group channel drives
+the bank's enable and address, and one in the hub drives the crossbar selects, so neither
+copy fans out across the window.
 
 Partitions and pin fields
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The areas follow from the cell estimates at an average of 0.165 um2 a cell (about 29%
-scan flip-flops at 0.36 um2 and logic at 0.08 um2 in ASAP7), with 1 um halos around the
-banks.
+Utilization is the area of every instance (cells, taps and macros) over the core area, as
+the floorplan check counts it. The outline is sized at the target from the synthesized
+area. Placement adds repair buffers, for which the check allows 1 point below to 5 above
+the target, and routing adds hold and slew repair.
 
-=================  =========  ==========  =========  ==============  ===========  ===========
-Partition          Cells      Cell area   Macros     Macro and halo  Outline      Utilization
-                              (um2)                  (um2)           (um2)
-=================  =========  ==========  =========  ==============  ===========  ===========
-``fec_decoder``    70,000     11,550      4          1,243           236 x 82     64% (est.)
-``fec_window``     40,000     6,600       16         4,973           215 x 78     56% (est.)
-=================  =========  ==========  =========  ==============  ===========  ===========
+=================  =========  ======  =========  ==========  =============  ==========  ==========
+Partition          Cells      Banks   Cells and  Outline     At outline     Placed      Routed
+                   (synth.)           banks      (um)        (target)
+                                      (um2)
+=================  =========  ======  =========  ==========  =============  ==========  ==========
+``fec_decoder``    77,517     4       12,770     247.104 x   64% (64%)      66.4%       69%
+                                                 83.7
+``fec_window``     40,156     16      11,378     221.184 x   56% (56%)      59.7%       64%
+                                                 95.04
+=================  =========  ======  =========  ==========  =============  ==========  ==========
 
-A decoder partition has 530 stream pins (two ports of ``sv_rd_`` and ``sv_wb_``). They lie on
-its window-facing edge in the 40 um next to the center channel, on M3 and M5 (1,944
-tracks, 27%). The window's pins sit at the same x, so the buses cross the channel, or the
-top band, straight.
+The cell counts are those of each partition's whole run, the areas those of the floorplan
+logs, the placed figures those of the floorplan check (CI run of commit f83545f) and the
+routed ones those of the run table (flow build of commit 808a683).
+
+A decoder partition has 566 signal pins, 530 of them stream pins (two ports of ``sv_rd_``
+and ``sv_wb_``) and the rest clock, reset and scan. All lie on its window-facing edge in the
+40.7 um next to the center channel, on M3 and M5. The window's pins sit at the same x, so
+the buses cross the channel, or the top band, straight. The window has 2,365 signal pins:
+1,061 on its north edge, 1,086 on its south edge, 163 on its west edge (ingress, pass
+commands and reset) and 55 on its east edge (egress and status).
 
 Timing budgets at the partition boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,27 +377,47 @@ delays of one path add up to the period less the uncertainty plus the route, so 
 side can spend the other's share. The window's ``rst_n`` is the one exception: the top's
 last reset stage drives that pin alone and stands beside it, so the outside gets the source
 segment alone (200 ps) and the synchronous reset of about 1,400 flops inside gets 518.7 ps.
-The constraints of this commit still give partition outputs 440 ps; moving them to 518.7 ps
-is open. The clock arrives at the partitions' port registers with matched insertion delay,
-and the flat timing run across both levels checks the whole path. The ``in_*`` and
-``out_*`` budgets of the top (333 ps and 296 ps) are the requirements'.
+The clock arrives at the partitions' port registers with matched insertion delay, and the
+flat timing run across both levels checks the whole path. The ``in_*`` and ``out_*``
+budgets of the top (333 ps and 296 ps) are the requirements'.
+
+The constraints still give partition outputs 440 ps (59.4%), and both partitions pass
+sign-off with it. Moving them to 518.7 ps is open. The project's port check on the flat top
+(``make check-port-clocks``, flow build of commit 808a683) finds 116 partition inputs whose
+outside path takes more than 320 ps at SS: 58 decoder read ports and 58 window write-back
+ports, worst 420.5 ps at ``u_window/sv_wb_data[2]``. Flat timing meets every one of those
+paths (func at SS, setup 7.5 ps), so the miss is in how the budget is shared, not in
+timing.
+
+=======  ======  ================  ===============
+Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
+=======  ======  ================  ===============
+func     SS      7.5               20.5
+func     FF      147.0             10.1
+shift    SS      3,093.6           20.5
+shift    FF      3,510.9           10.1
+=======  ======  ================  ===============
+
+The table is ``make flat-timing`` on the flow build whose GDS the whole runs signed (built
+at commit 808a683). Paths through the banks rest on their typical-only model, derated by
+10% both ways, and are estimates.
 
 Power
 ~~~~~
 
-Partitions build their grid on M1 to M6 with pins on M6, with M5 straps every 5.4 um in
-the decoder and every 2.7 um in the window, whose banks draw more current a square. The top adds M7 straps and an M8
-and M9 mesh fed from bumps on a 40 um pitch. The static drops add across the levels, so
-VDD gets 1% in each partition and 2% at the top (3% in all). ``VDD_SENSOR`` has its own bump
-and straps and gets 2% at the top. Each bank counts 1.1 mW and the sensor 1.05 mW. At the
-top each partition counts with the power of its own sign-off run on the workload's
-activity, spread over its M6 supply pins.
+Partitions build their grid on M1 to M6 with pins on M6, with M5 straps every 5.4 um in the
+decoder and every 2.7 um in the window, whose banks draw more current a square. The top
+adds M7 straps and an M8 and M9 mesh fed from bumps on a 40 um pitch. The static drops add
+across the levels, so VDD gets 1% in each partition and 2% at the top (3% in all).
+``VDD_SENSOR`` has its own bump and straps and gets 2% at the top. Each bank counts 1.1 mW
+and the sensor 1.05 mW. At the top each partition counts with the power of its own sign-off
+run on the workload's activity, spread over its M6 supply pins.
 
-The top's mesh is sized for the window, which draws 52.6 mW (75 mA at 0.7 V) in 221 x 95 um.
-The drop check takes a partition's current at the middle of each of its M6 pins, about
-4.2 mA a pin for the window, and the top's 2% is 14 mV. A 0.288 um M6 pin has 1.3 ohm a
-micron, so the M7 straps must meet the pins right at that middle, and a 0.544 um M7 strap
-has 0.74 ohm a micron, so the run up to M8 must stay short.
+The top's mesh is sized for the window, which draws 52.6 mW (75 mA at 0.7 V, its whole run)
+in 221 x 95 um. The drop check takes a partition's current at the middle of each of its M6
+pins, about 4.2 mA a pin for the window, and the top's 2% is 14 mV. A 0.288 um M6 pin has
+1.3 ohm a micron, so the M7 straps must meet the pins right at that middle, and a 0.544 um
+M7 strap has 0.74 ohm a micron, so the run up to M8 must stay short.
 
 =========  ===============================================  ==========================================
 Layer      Straps                                           Reason
@@ -399,38 +432,139 @@ Bumps      16 um pads on a 40 um checkerboard               every pad on a cross
 The 8 um pitch is the densest that keeps every bump on a crossing of its own rail. The VSS
 sites stand 20 um from the VDD sites, so 40 um must be an odd number of pitches (five at
 8 um, which puts the VSS sites two and a half pitches on, on VSS straps), and 2 um straps at
-their 1 um spacing need a pitch of at least 6 um. M8 and M9 are blocked 0.5 um round the sensor, since the grid
-keeps 1 um off a blockage with wide metal, and the VSS strap at 231.08 um still passes north
-of the macro within its keep-out for the sensor's VSS straps.
+their 1 um spacing need a pitch of at least 6 um. M8 and M9 are blocked 0.5 um round the
+sensor, since the grid keeps 1 um off a blockage with wide metal, and the VSS strap at
+231.08 um still passes north of the macro within its keep-out for the sensor's VSS straps.
+The final stage places 103 VDD bumps, 104 VSS bumps and the sensor's own bump at (171.08,
+211.08) um.
 
 The decoders' buses cross to the window on M3 and M5 over their pin fields, so the top lays
 no M5 strap over each field between its decoder and the window. The M1 and M2 rails there
-would run 43 um between straps, which drew 17 mV with the top's cells on them, so the
-floorplan has no rows over those fields and the top's cells are placed beside them.
+would run 43 um between straps, which drew 17 mV with the top's cells on them (run record
+Top level: static drop at the window's supply pins), so the floorplan has no rows over
+those fields and the top's cells are placed beside them.
+The whole runs measure the static drop with ideal supplies at the bumps, at the workload's
+activity. The bank and sensor powers are the stated figures, so these drops are estimates.
+
+=================  ==================  ==================  ==================
+Level              ``VDD``             ``VSS``             ``VDD_SENSOR``
+=================  ==================  ==================  ==================
+``fec_decoder``    0.475% (limit 1%)   under 0.48%
+``fec_window``     0.391% (limit 1%)   under 0.40%
+``fec_pool``       1.012% (limit 2%)   1.279% (limit 2%)   0.275% (limit 2%)
+=================  ==================  ==================  ==================
+
+Summed over the top and its worse partition, ``VDD`` drops 1.49% of the 3% (the project's
+drop split check, ``make own-checks``). Both worst points of the top lie at the window's
+supply pins::
+
+  drop/VDD: 1.0124 % (at most 2), 7.09 mV at u_window (258.048, 148.485)
+  drop/VSS: 1.2793 % (at most 2), 8.96 mV at u_window (258.066, 148.101)
+  drop/VDD_SENSOR: 0.275 % (at most 2), 1.92 mV at u_sensor (172.128, 216.096)
+
+The partitions' run summaries record only the worse of their two nets, which the table
+gives for ``VSS`` as a bound.
 
 Threshold flavours
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis and repair may use RVT, LVT and SLVT cells. SLVT cells must be at most 32% of the
 cells of every level and of the whole pool, counted as instances (fill, decap and tap cells
-and macros left out), with the four decoder copies counted in the pool's share.
+and macros left out), with the four decoder copies counted in the pool's share. The SLVT
+check (``make own-checks``, on the layouts of the whole runs) reads::
+
+  PASS slvt: SLVT share of cells fec_decoder 6.2%, fec_window 6.1%, fec_pool 18.2%, whole 6.8% (limit 32%, worst fec_pool); by area whole 5.0%
 
 Scan
 ~~~~
 
 Scan is full at every level, with at most 1,500 flip-flops a chain and no chain across a
-clock domain or partition boundary.
+clock domain or partition boundary. The plan counted about 20,000 flops in a decoder
+partition and 12,000 in the window and gave them 16 and 12 chains. The chains of the final
+netlists, as the scan shift simulation (``make own-checks``) traces them:
 
-============================  ======================  ======  ==================
-Level                         Flip-flops (estimate)   Chains  Flip-flops a chain
-============================  ======================  ======  ==================
-``fec_decoder``               20,000                  16      1,250
-``fec_window``                12,000                  12      1,000
-``fec_pool``, ``clk``         about 5,000             4       about 1,250
-``fec_pool``, ``sensor_clk``  under 100               1       under 100
-============================  ======================  ======  ==================
+============================  ==========  ======  ==================  ===========
+Level                         Flip-flops  Chains  Flip-flops a chain  Scan ports
+============================  ==========  ======  ==================  ===========
+``fec_decoder``               13,568      16      848                 16
+``fec_window``                12,934      12      1,077 or 1,078      12
+``fec_pool``, ``clk``         2,946       4       736 or 737          4
+``fec_pool``, ``sensor_clk``  28          1       28                  1
+============================  ==========  ======  ==================  ===========
 
-That gives the 81 scan ports of the top.
+That gives the 81 scan ports of the top (4 x 16 + 12 + 4 + 1) and 70,180 scan flops in
+all. The simulation passes every chain with no wrong or unknown bit. The integration notes
+(Tevelar-FEC integration notes, section Scan) give the port order and the chains that
+invert.
+
+Sensor results
+~~~~~~~~~~~~~~
+
+The requirements ask for three results at the sensor. All three are met. The figures come
+from the top's whole run (on the sources of commit 4e00fc3) and the floorplan check of the
+placed top (CI run of commit f83545f), both on the layout of the signed-off partitions.
+
+**Keep-out held in placement.** No cell lies within 6 um of the macro, and M1 to M5 are
+blocked over the macro and its halo. The floorplan check reads::
+
+  PASS keep_out_cells: 0 cells within 6 um of the sensor
+  PASS keep_out_placement: a placement blockage covers the sensor and its halo
+  PASS keep_out_routing: routing blockages over the sensor and its halo, missing on:
+
+Its self-test moves one cell into the keep-out and the check fails
+(``FAIL keep_out_cells: 1 cells within 6 um of the sensor _14443_``). After routing the only
+item at the keep-out is two M2 rail ends at its north corners, which the router reports as
+uncounted end-of-line items and which stay on the open list.
+
+**Sensor timing closed against our views.** The sensor's Liberty views, written from its
+stated figures, give 2 ns setup (and 20 ps hold) on ``enable`` and ``select`` and 1.2 ns
+clock-to-out on ``code`` and ``valid``. They give the same figures at every corner, so the
+constraints derate the macro's arcs by 10% both ways, as for a typical-only view, and the
+1.2 ns becomes 1.32 ns at SS. Sign-off times ``sensor_clk`` at 20 ns.
+
+======================================  ======  ============================================  ===========
+Check                                   Corner  Worst path                                    Slack (ns)
+======================================  ======  ============================================  ===========
+Setup into the macro (2 ns)             SS      ``u_sensor_side.select_q[1]`` to              17.346
+                                                ``u_sensor/select[1]``
+Setup into the macro (2 ns)             FF      the same                                      17.665
+Setup from the macro (1.32 ns out)      SS      ``u_sensor/valid`` to                         18.205
+                                                ``u_sensor_side.reading_data[5]``
+Setup from the macro (1.32 ns out)      FF      the same                                      18.428
+Hold, ``sensor_clk``                    SS      ``u_reset.u_core_in_sensor.stage1`` to        0.055
+                                                ``stage2``
+Hold, ``sensor_clk``                    FF      ``u_sensor_side.reading_data[10]`` to         0.019
+                                                ``reading_data[8]`` (scan input)
+======================================  ======  ============================================  ===========
+
+The lines of the SS setup report that carry the macro's figures::
+
+  0.7814 v u_sensor/select[1] (thermal_sensor)
+  -2.0000   18.1272   library setup time
+  1.3200    1.4732 v u_sensor/valid (thermal_sensor)
+
+The slack is large because the sensor's 20 ns period is far longer than its arcs. Sign-off
+marks every path through the macro as an estimate, because its views are typical only.
+
+**Every crossing through synchronizers.** Sign-off's crossing check on the top passes with
+150 crossings and none unlisted::
+
+  PASS unlisted/func: 0 crossings with no [[crossing]] entry
+  PASS synchroniser/u_sensor_core.request_toggle: 3 crossings
+  PASS qualified/u_sensor_core.request_enable: 3 crossings
+  PASS qualified/u_sensor_side.reading_data: 12 crossings
+  PASS reset/rst_n: 4 crossings
+  PASS reset/sensor_rst_n: 4 crossings
+
+The three toggles of the handshake (request, acknowledge and reading) each enter a
+two-stage ``sync_cell`` of the receiving clock. The enable, select and the 12 reading bits
+are qualified data, held steady from their toggle's change until the other side has taken
+them. Each pin reset reaches the other domain through that domain's ``reset_sync``. Two
+groups are listed with a written reason, which the check does not verify: the asynchronous
+assertion of both resets (48 crossings), and the scan inputs, which reach only scan flops
+that ``scan_en`` deselects in ``func`` (76 crossings). The check is structural only. The
+bench's ``reset_transfer`` run covers each reset in each cycle of a transfer between the
+clocks.
 
 First synthesis
 ---------------
@@ -509,6 +643,13 @@ with 75% occupancy on every decoder, and the uncontended run a turnaround of 40 
 unit bench of the sensor crossing took the first reading 460 to 551 ns (23 to 27.5
 ``sensor_clk`` cycles) after the enable or the end of the reset, over 120 cases at each of
 8 phases of ``sensor_clk``, against the bound of 29 cycles, and it fails when the bound is
-set to 25. Apart from the section on the first synthesis, the areas, tracks and cell
-counts on this page are the estimates that the outline was planned from; the layout runs
-are recorded in the run records.
+set to 25.
+
+The layout figures on this page name their runs. Most come from the whole sign-off runs
+of every level (the decoder's on the sources of commit 1359e59, the window's on those of
+c2fdb4b and the top's on those of 4e00fc3), the floorplan check of the CI run of commit
+f83545f, and ``make flat-timing`` and the run table on the flow build of commit 808a683, all
+on the same layouts. The cell counts of section Rates and sizing and the cuts of section
+Window are estimates from the plan and the floorplan. Drops and power rest on the stated
+bank and sensor powers, and paths through the banks and the sensor on views with typical
+figures only, so these are estimates as well.
