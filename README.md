@@ -14,18 +14,20 @@ and the analog team's thermal sensor.
 The blue fields in the band between the north decoders and the window are the decoders' pin
 fields, which carry no top cells.*
 
-The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst);
-the design review is [doc/design_review.rst](doc/design_review.rst), and every deciding run has
-a record in [runs/](runs/), with the table of every layout stage in runs/table.rst and the
-whole sign-off runs in runs/signoff.rst.
+The specification is the [Tevelar-FEC specification](doc/plan.rst) with the
+[Tevelar-FEC interface](doc/interface.rst), and the chip integrator's page is the
+[Tevelar-FEC integration notes](doc/integration.rst). The [Design review](doc/design_review.rst)
+keeps the review's findings, and the [Run records](runs/README.rst) hold a record of every
+deciding run, the table of the layout stages and the summaries of the whole sign-off runs.
 
 ## Status
 
-Whole `signoff run` of every level (runs/signoff.rst has each run's open items and figures).
-The RTL and the partitions' layout have not changed since commit 7aefe48, and the top's
-layout is that of commit e2f2ec8 (cells off the decoders' pin fields). The window's and the
-top's runs used the bench cases of commit c2fdb4b (the top's run the sources of 4e00fc3, the
-same RTL, layout and cases), the decoder's those of commit 1359e59.
+The design is not signed off yet. The whole `signoff run` of each partition gives SIGNOFF
+PASS, and the top's gives SIGNOFF OPEN on its mutants alone. The run summaries (Whole
+sign-off runs) hold each run's open items and figures. The decoder's run is on the sources
+of commit 1359e59, the window's on those of c2fdb4b and the top's on those of 4e00fc3. The
+RTL and the partitions' layout have not changed since commit 7aefe48, and the top's layout
+is that of commit e2f2ec8, so the top's run reads the same partition layouts that passed.
 
 | Level | Verdict | Open |
 |---|---|---|
@@ -33,30 +35,69 @@ same RTL, layout and cases), the decoder's those of commit 1359e59.
 | fec_window | SIGNOFF PASS (28 checks) | none |
 | fec_pool | SIGNOFF OPEN (29 checks passed) | mutants 25 of 30 (26 needed) |
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Coded throughput | at least 43.2 Gb/s | 43.202 Gb/s | sign-off bench, test=workload |
-| Turnaround, uncontended | at most 44 cycles | 40 | test=uncontended |
-| Cells | about 340,000 | 4 x 77,521 + 39,955 + 12,297 = 362,336 at synthesis | runs/README.rst |
-| fec_decoder setup / hold | >= 0 | +36.8 / +10.8 ps | whole run |
-| fec_window setup / hold | >= 0 | +16.6 / +8.7 ps | whole run |
-| fec_pool setup / hold | >= 0 | +16.1 / +9.7 ps | whole run |
-| Flat timing, both levels | >= 0 | func SS setup +7.5 ps, func FF hold +10.1 ps | make flat-timing, build of 808a683 |
-| Placed setup | about -37 ps or better | -7.5, -18.6 and +24.2 ps (decoder, window, top) | runs/table.rst |
-| Static drop | 1% a partition, 2% at the top, 3% in all | 0.47%, 0.39%, top 1.01% VDD and 1.28% VSS; VDD 1.49% across the levels (make own-checks) | whole runs |
-| Power at the workload | | 23.2 mW a decoder, 52.6 mW the window, 154.8 mW in all | whole runs |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 25 / 17 | whole runs |
-| SLVT share | at most 32% | 6.2%, 6.1%, 18.2% by level, 6.8% in all | make own-checks |
-| Scan shift, four-state | every chain, no unknown control output | pass at every level | make own-checks |
+The table gives every target of the requirements with its measured figure, the run that
+measured it and the commit of that run. "Whole run" is the level's whole sign-off run named above. Figures
+marked (est.) rest on the banks' typical-only model or stated power, or on the sensor's
+views, which repeat its stated figures at every corner.
 
-Open items, each listed in signoff/pending:
+| Target | Required | Measured | Run and commit | State |
+|---|---|---|---|---|
+| Outline | rectangle about 1.6:1, long west to east, frozen at RTL freeze | 516.24 x 325.35 um, 1.59:1 | top's whole run, 4e00fc3 | closed |
+| Die area | at most the frozen outline | 167,959 um2 top, 20,683 um2 decoder, 21,021 um2 window | whole runs | closed |
+| Utilization, every instance over the core | 64% decoder, 56% window | sized at 64% and 56%, placed 66.4% and 59.7%, routed 69% and 64% | floorplan logs; floorplan check, CI run of f83545f; run table, flow build of 808a683 | met at floorplan and placement, routing adds repair cells |
+| Channels | at most 12 um | 11.93 um (decoder columns), 11.87 um (window to south decoders) | floorplan check, CI run of f83545f | closed |
+| Pin edges | ingress west, egress east, scan south, clock north center | 334 pins, 0 off their side, `clk` 0.0 um from the center | floorplan check, CI run of f83545f | closed |
+| Ingress input delay | 333 ps | constrained in func, every input path met at SS, TT and FF | top's whole run, 4e00fc3 | closed |
+| Egress output delay | 296 ps | constrained in func, 129.6 ps slack at SS (`out_data[11]`) | top's whole run, 4e00fc3 | closed |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 signal nets above M7 and 0 supply nets above M9 at the top, 0 wires above M6 in the partitions | top's whole run; floorplan check, CI run of f83545f | closed |
+| SLVT share | at most 32% of cells | 6.2% decoder, 6.1% window, 18.2% top, 6.8% in all | `make own-checks` on the layouts of the whole runs | closed |
+| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.475% decoder, 0.391% window, 1.012% top, 1.49% across the levels (est.) | whole runs; drop split check of `make own-checks` | closed |
+| Drop, VSS | 1% a partition, 2% the top | under 0.48% in each partition, 1.279% top (est.) | whole runs | closed |
+| Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% (est.), fed from its own bump, with no short to another net in the LVS check | top's whole run, 4e00fc3 | closed |
+| Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every whole run | closed |
+| Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every whole run | closed |
+| Port budgets of each partition | the specification's boundary budgets | Both partitions pass sign-off at 320 ps in and 440 ps out (window `rst_n` 200 ps in). The specification's 518.7 ps out is not yet constrained. At the top 116 partition inputs take more than 320 ps outside (worst 420.5 ps). | whole runs; `make check-port-clocks`, flow build of 808a683 | open |
+| Flat timing, func | no negative slack across both levels | setup +7.5 ps (SS), hold +10.1 ps (FF) (est. on bank paths) | `make flat-timing`, flow build of 808a683 | closed |
+| Flat timing, shift | no negative slack across both levels | setup +3,093.6 ps (SS), hold +10.1 ps (FF) | `make flat-timing`, flow build of 808a683 | closed |
+| Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check, CI run of f83545f | closed |
+| Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.346 ns (SS) and +17.665 ns (FF) into the macro, +18.205 ns (SS) from it, hold +18.9 ps (FF) (est.) | top's whole run, 4e00fc3 | closed |
+| Sensor crossings | every crossing through synchronizers | 150 crossings, 0 unlisted. Toggles pass a `sync_cell`, data is qualified, resets pass a `reset_sync`. | top's whole run, 4e00fc3 | closed |
+| Cells | about 340,000 | 362,126 across the levels | top's whole run, 4e00fc3 | 6.5% over, accepted at first synthesis |
+| Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check, CI run of f83545f | closed |
+| Setup / hold of each level | no negative slack at SS and FF | decoder +36.8 / +10.8 ps, window +16.6 / +8.7 ps, top +16.1 / +9.7 ps | whole runs | closed |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 25 / 17 | whole runs | open at the top |
+| Scan shift, four-state | every chain, no unknown control output | pass at every level, 81 chains at the top | `make own-checks` on the layouts of the whole runs | closed |
+
+The pool draws 154.8 mW at the workload (top's whole run), 23.2 mW in each decoder
+partition and 52.6 mW in the window (est.).
+
+The three sensor results, from the reports:
+
+```
+PASS keep_out_cells: 0 cells within 6 um of the sensor
+PASS keep_out_routing: routing blockages over the sensor and its halo, missing on:
+0.7814 v u_sensor/select[1] (thermal_sensor)
+-2.0000   18.1272   library setup time
+17.3458   slack (MET)
+1.3200    1.4732 v u_sensor/valid (thermal_sensor)
+PASS unlisted/func: 0 crossings with no [[crossing]] entry
+PASS synchroniser/u_sensor_core.request_toggle: 3 crossings
+PASS qualified/u_sensor_side.reading_data: 12 crossings
+```
+
+The specification (Tevelar-FEC specification, section Sensor results) explains them, with
+the 10% derate that turns the 1.2 ns clock-to-out into 1.32 ns at SS and the 124 crossings
+of reset assertion and scan inputs that are listed with a written reason.
+
+Open items, each listed in the pending list of the sign-off configuration:
 
 - The top's mutants reach 25 of 30 where 26 are needed. The survivors change no output, or
-  show only in arbitration timing that the interface specification leaves free
-  (tb/README.rst, section Mutants).
+  show only in arbitration timing that the interface specification leaves free (Top-level
+  testbench, section Mutants).
 - The partitions' outputs are constrained at 440 ps outside, where the specification's
-  budget is 518.7 ps. At the top, 116 window-to-decoder read ports take more than their
-  320 ps share outside (worst 380.6 ps); flat timing across both levels is met.
+  budget is 518.7 ps. At the top, 116 partition inputs take more than their 320 ps share
+  outside at SS (58 decoder read ports and 58 window write-back ports, worst 420.5 ps at
+  `u_window/sv_wb_data[2]`). Flat timing across both levels is met.
 
 Known disagreements between the specification and the RTL: a block closed after exactly 5
 beats makes the status word at beat 3 of the block leaving during it carry the next block's
@@ -65,7 +106,8 @@ twelve runs, and `make known-misses` (part of `make ci`) passes only while the b
 there and nowhere else. Also,
 `contention` shows a largest turnaround of 58 cycles, where the interface
 specification's window timing table gives at most 44 (the requirement bounds only the
-uncontended case). tb/README.rst, section Limits, describes both.
+uncontended case). The testbench's page (Top-level testbench, section Limits) describes
+both.
 
 ## Layout of the repository
 
