@@ -53,4 +53,7 @@ Record                                 Subject
 ``flow-eco.rst``                       ECO stage after routing, unchanged and injected runs
 ``flow-pool-congestion.rst``           top global route overflow round the sensor's keep-out
 ``signoff.rst``                        whole sign-off runs of every level, open items and figures
+``signoff-paths.rst``                  worst setup and hold path of every level, and what is next
+``flow-window-congestion-78um.png``    window congestion map at 77.76 um, before the row grew
+``flow-window-congestion-95um.png``    window congestion map at 95.04 um
 =====================================  ==========================================================
