@@ -35,10 +35,10 @@ for name in outputs.get(stage, [f"{stage}.odb", "timing.txt"]):
 """
 
 ALL_STAGES = {f"fec_decoder/{stage}" for stage in
-              ["synth", "floorplan", "place", "cts", "groute", "route", "final",
+              ["synth", "floorplan", "place", "cts", "groute", "route", "eco", "final",
                "timing_shift_ss_ff", "timing_func_tt", "abstract"]}
 AFTER_CTS = {f"fec_decoder/{stage}" for stage in
-             ["cts", "groute", "route", "final", "timing_shift_ss_ff", "timing_func_tt", "abstract"]}
+             ["cts", "groute", "route", "eco", "final", "timing_shift_ss_ff", "timing_func_tt", "abstract"]}
 
 
 class Tree:
