@@ -225,7 +225,7 @@ Word 0, word 2, the skipped and withheld counts and word 7 follow from the input
 are predicted exactly. Word 1 depends on when readings cross from the sensor clock, so only
 its sequence, codes and selects are predicted, not the block that first shows a reading.
 Words 5 and 6, the largest turnaround and the late write-back count depend on arbitration
-timing and are order free. The testbench derives each decoder's occupancy from words 5, 6
+timing, which the reference model does not follow, so the model leaves them open. The testbench derives each decoder's occupancy from words 5, 6
 and 7 (8 cycles of bank reads per pass), and expects the late write-back count to stay 0.
 
 Window
@@ -315,10 +315,24 @@ exactly, and the lane design of `Arbitration`_ depends on them.
    * - Bank read of pass beat b to its write-back, no stall
      - 33
    * - First bank read to last bank write (turnaround)
-     - 40 without contention, at most 44
+     - 40 without contention, at most 65 with it
 
 A read and a write of one address in one cycle return the old word, so the egress read one
 cycle ahead of the ingress write always sees the leaving block.
+
+The 40 cycles are 7 read beats after the first, 3 to the port, 16 in the decoder, 7
+write-back beats after the first and 7 from the port to the bank. Contention adds every
+cycle in which an access of the pass loses. A read or write-back of beats 1 to 7 waits at
+most 8 cycles: the egress reader or ingress writer takes its pair at most once in 8 cycles,
+and at most 7 ports stand ahead of it in the round robin. Beat 0 of a write-back has no
+such bound, because it loses to every write-back of beats 1 to 7 on its pair, and while it
+waits the port's buffer fills and holds up the decoder's next pass. The passes of one step
+all begin on the same bank pair, so their beats 0 queue there behind each other and behind
+the passes of the neighbouring steps. The arbitration therefore sets no worst case of its
+own, and the bound comes from the skip cutoff instead. A pass must reach its last bank
+write within 68 cycles of its command (see `Skip cutoff and late write-backs`_), and its
+first bank read comes at least 3 cycles after the command reaches the window, so no
+turnaround may exceed 65 cycles. The requirement's 44 cycles apply to the uncontended case.
 
 Arbitration
 ~~~~~~~~~~~
@@ -340,6 +354,15 @@ Among ports of one class the first port at or after the arbiter's round-robin po
 wins, and after every port grant the pointer moves to the port after the winner. Both
 banks of a pair always see the same requests and hold the same pointer, so they grant
 the same requester and a port always gets both words of a beat in one cycle.
+
+The grant order is fixed, not free. Each bank port has its own pointer, which points at
+port 0 after the core reset, moves after a grant of either class and stays where it is in
+a cycle that the egress reader or ingress writer takes. For example, if ports 2, 5 and 6
+ask for beats 1 to 7 of one pair in the same cycle and port 1 for beat 0, with the pointer
+at port 3, port 5 wins, then port 6, then port 2 (the pointer has wrapped past 7), and
+port 1 only in the cycle after, if no other request has come. A port asks for its next beat in the cycle after a grant.
+Together with the dispatcher's round robin of ports (`Pass commands`_), this makes the
+turnaround of every pass, and so status word 4, a function of the inputs alone.
 
 At full rate this gives fixed lanes. A port reading a pass visits bank pairs in cyclic
 order, one a cycle, so it holds one lane (pair minus cycle, modulo 8) for 8 cycles. The
@@ -370,7 +393,8 @@ Requests that meet on one address or bank port:
      - Priority and round robin as above. The loser waits. Results do not change (order
        free).
    * - Port choice and grant order
-     - Order free. Results never depend on them.
+     - Fixed by the rules above. Data results never depend on them, but the turnaround of
+       status word 4 and the pass counts of words 5 and 6 do.
 
 Dispatcher
 ----------
@@ -399,7 +423,8 @@ again from beat 0 once a pass has left, so ``sv_rd_`` beat 0 is never sent with 
 inside.
 
 The dispatcher sends each pass to the next port after the last one used, in round-robin
-order, whose queue is empty. Port choice never changes a result.
+order, whose queue is empty. After the core reset the first pass goes to port 0. Port
+choice never changes a data result.
 
 Pass schedules
 ~~~~~~~~~~~~~~

@@ -613,7 +613,45 @@ def run_contention():
     for index in range(40):
         gaps = {beat: rng.randint(1, 3) for beat in range(64) if rng.random() < 0.25}
         case.block(gap=lambda beat: gaps.get(beat, 0), sigma=HEAVY_SIGMA)
+
+    turnaround_probe(case)
     return case
+
+
+# Offset of the probe's first trio from beat 4s of its step, and the spacing of the steps.
+# The sweep runs from PROBE_OFFSET to PROBE_OFFSET + 7.
+PROBE_OFFSET = 40
+PROBE_STEP = 72
+
+
+def turnaround_probe(case):
+    """After a core reset, the 16 passes of one block run one at a time on ports 0 to 7
+    and again 0 to 7. On ports 0 to 3 beats 4s+1 to 4s+3 of the step follow beat 4s at
+    once, long before the write-back. On ports 4 to 7 they come as a trio whose writes
+    fall on the lane of write-back beats 5 to 7, at eight consecutive offsets, so exactly
+    one of those passes loses one write to the ingress writer."""
+    case.core_reset(RESET_CYCLES)
+    case.wait_reset()
+    case.packet(passes=0, mode=mapping.STAIRCASE, scale=8)
+    case.block()
+    case.packet(passes=1)
+    case.block()
+    case.packet(passes=0)
+    probes = iter(range(8))
+
+    def gap(beat):
+        step, place = divmod(beat, 4)
+        if place == 0:
+            return 0 if step == 0 else PROBE_STEP - spent[step - 1]
+        if step % 8 < 4 or place > 1:
+            return 0
+        offset = PROBE_OFFSET + next(probes)
+        spent[step] = offset + 2
+        return offset - 1
+
+    spent = [3] * 16
+    case.block(gap=gap)
+    case.blocks(8)
 
 
 def run_config():

@@ -103,11 +103,7 @@ Known disagreements between the specification and the RTL: a block closed after 
 beats makes the status word at beat 3 of the block leaving during it carry the next block's
 sample (blocks of 6 beats or more agree). The case `short5` shows it, outside the design's
 twelve runs, and `make known-misses` (part of `make ci`) passes only while the bench fails
-there and nowhere else. Also,
-`contention` shows a largest turnaround of 58 cycles, where the interface
-specification's window timing table gives at most 44 (the requirement bounds only the
-uncontended case). The testbench's page (Top-level testbench, section Limits) describes
-both.
+there and nowhere else. The testbench's page (Top-level testbench, section Limits) describes it.
 
 ## Layout of the repository
 
