@@ -320,19 +320,20 @@ exactly, and the lane design of `Arbitration`_ depends on them.
 A read and a write of one address in one cycle return the old word, so the egress read one
 cycle ahead of the ingress write always sees the leaving block.
 
-The 40 cycles are 7 read beats after the first, 3 to the port, 16 in the decoder, 7
-write-back beats after the first and 7 from the port to the bank. Contention adds every
-cycle in which an access of the pass loses. A read or write-back of beats 1 to 7 waits at
-most 8 cycles: the egress reader or ingress writer takes its pair at most once in 8 cycles,
-and at most 7 ports stand ahead of it in the round robin. Beat 0 of a write-back has no
-such bound, because it loses to every write-back of beats 1 to 7 on its pair, and while it
-waits the port's buffer fills and holds up the decoder's next pass. The passes of one step
-all begin on the same bank pair, so their beats 0 queue there behind each other and behind
-the passes of the neighbouring steps. The arbitration therefore sets no worst case of its
-own, and the bound comes from the skip cutoff instead. A pass must reach its last bank
-write within 68 cycles of its command (see `Skip cutoff and late write-backs`_), and its
-first bank read comes at least 3 cycles after the command reaches the window, so no
-turnaround may exceed 65 cycles. The requirement's 44 cycles apply to the uncontended case.
+The 40 cycles are 7 read beats after the first, 3 to the port, 16 in the decoder, 7 write-
+back beats after the first and 7 from the port to the bank. Contention adds every cycle in
+which an access of the pass loses. A read or write-back of beats 1 to 7 waits at most 9
+cycles: at most 7 ports stand ahead of it in the round robin, and the egress reader or
+ingress writer, which takes a pair at most once in 8 cycles, can take it twice in that
+time. Beat 0 of a write-back has no such bound, because it loses to every write-back of
+beats 1 to 7 on its pair, and while it waits the port's buffer fills and holds up the
+decoder's next pass. The passes of one step all begin on the same bank pair, so their beats
+0 queue there behind each other and behind the passes of the neighbouring steps. The
+arbitration therefore sets no worst case of its own, and the bound comes from the skip
+cutoff instead. A pass must reach its last bank write within 68 cycles of its command (see
+`Skip cutoff and late write-backs`_), and its first bank read comes at least 3 cycles after
+the command reaches the window, so no turnaround may exceed 65 cycles. The requirement's 44
+cycles apply to the uncontended case.
 
 Arbitration
 ~~~~~~~~~~~
