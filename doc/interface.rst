@@ -225,8 +225,9 @@ Word 0, word 2, the skipped and withheld counts and word 7 follow from the input
 are predicted exactly. Word 1 depends on when readings cross from the sensor clock, so only
 its sequence, codes and selects are predicted, not the block that first shows a reading.
 Words 5 and 6, the largest turnaround and the late write-back count depend on arbitration
-timing, which the reference model does not follow, so the model leaves them open. The testbench derives each decoder's occupancy from words 5, 6
-and 7 (8 cycles of bank reads per pass), and expects the late write-back count to stay 0.
+timing, which the reference model does not follow, so the model leaves them open. The
+testbench derives each decoder's occupancy from words 5, 6 and 7 (8 cycles of bank reads
+per pass), and expects the late write-back count to stay 0.
 
 Window
 ------
@@ -357,13 +358,14 @@ banks of a pair always see the same requests and hold the same pointer, so they 
 the same requester and a port always gets both words of a beat in one cycle.
 
 The grant order is fixed, not free. Each bank port has its own pointer, which points at
-port 0 after the core reset, moves after a grant of either class and stays where it is in
-a cycle that the egress reader or ingress writer takes. For example, if ports 2, 5 and 6
-ask for beats 1 to 7 of one pair in the same cycle and port 1 for beat 0, with the pointer
-at port 3, port 5 wins, then port 6, then port 2 (the pointer has wrapped past 7), and
-port 1 only in the cycle after, if no other request has come. A port asks for its next beat in the cycle after a grant.
-Together with the dispatcher's round robin of ports (`Pass commands`_), this makes the
-turnaround of every pass, and so status word 4, a function of the inputs alone.
+port 0 after the core reset, moves after a grant of either class and stays where it is in a
+cycle that the egress reader or ingress writer takes. For example, if ports 2, 5 and 6 ask
+for beats 1 to 7 of one pair in the same cycle and port 1 for beat 0, with the pointer at
+port 3, port 5 wins, then port 6, then port 2 (the pointer has wrapped past 7), and port 1
+only in the cycle after, if no other request has come. A port asks for its next beat in the
+cycle after a grant. Together with the dispatcher's round robin of ports (`Pass
+commands`_), this makes the turnaround of every pass, and so status word 4, a function of
+the inputs alone.
 
 At full rate this gives fixed lanes. A port reading a pass visits bank pairs in cyclic
 order, one a cycle, so it holds one lane (pair minus cycle, modulo 8) for 8 cycles. The
