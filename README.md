@@ -22,18 +22,23 @@ deciding run, the table of the layout stages and the summaries of the whole sign
 
 ## Status
 
-The design is not signed off yet. The whole `signoff run` of each partition gives SIGNOFF
-PASS, and the top's gives SIGNOFF OPEN on its mutants alone. The run summaries (Whole
-sign-off runs) hold each run's open items and figures. The decoder's run is on the sources
-of commit 1359e59, the window's on those of c2fdb4b and the top's on those of 4e00fc3. The
-RTL and the partitions' layout have not changed since commit 7aefe48, and the top's layout
-is that of commit e2f2ec8, so the top's run reads the same partition layouts that passed.
+The partitions are signed off. `signoff run --release` of `fec_decoder` (sources of commit
+1f0d8c6) and of `fec_window` (sources of commit f3d5ca8) both end in SIGNOFF PASS, 29 checks
+each, with nothing open. Their layouts are byte for byte those of the current flow (same
+GDS after the ECO stage and the content stamps joined the flow). The bench has gained
+checks since (test-mode reset pulses, the contended turnaround bound and the arbitration
+probe), so the partitions' bench, mutants, coverage and gate-level checks are being run again
+on the current sources. The top's whole run on its new layout (rows clear of the sensor
+keep-out's corners) and the current bench is in progress; until it ends, the top's last
+whole run is that of the previous layout (sources of 4e00fc3, SIGNOFF OPEN on mutants
+alone, 25 of 30). Its bench now catches 27 of 30 mutants (`--only mutants`, sources of
+commit b58a3e8).
 
 | Level | Verdict | Open |
 |---|---|---|
-| fec_decoder | SIGNOFF PASS (28 checks) | none |
-| fec_window | SIGNOFF PASS (28 checks) | none |
-| fec_pool | SIGNOFF OPEN (29 checks passed) | mutants 25 of 30 (26 needed) |
+| fec_decoder | SIGNOFF PASS, release bars (29 checks) | none |
+| fec_window | SIGNOFF PASS, release bars (29 checks) | none |
+| fec_pool | previous layout: SIGNOFF OPEN (29 checks passed); current layout: run in progress | previous layout: mutants 25 of 30 (now 27 of 30 by `--only mutants`) |
 
 The table gives every target of the requirements with its measured figure, the run that
 measured it and the commit of that run. "Whole run" is the level's whole sign-off run named above. Figures
@@ -91,13 +96,18 @@ of reset assertion and scan inputs that are listed with a written reason.
 
 Open items, each listed in the pending list of the sign-off configuration:
 
-- The top's mutants reach 25 of 30 where 26 are needed. The survivors change no output, or
-  show only in arbitration timing that the interface specification leaves free (Top-level
-  testbench, section Mutants).
 - The partitions' outputs are constrained at 440 ps outside, where the specification's
-  budget is 518.7 ps. At the top, 116 partition inputs take more than their 320 ps share
-  outside at SS (58 decoder read ports and 58 window write-back ports, worst 420.5 ps at
-  `u_window/sv_wb_data[2]`). Flat timing across both levels is met.
+  budget is 518.7 ps, and their port registers are not placed at the pins. At the top, 127
+  partition inputs take more than their 320 ps share outside at SS (80 decoder inputs of
+  the read port and write-back handshake, 47 window write-back data inputs, worst 418.4 ps
+  at `u_window/sv_wb_data[308]`, `make check-port-clocks` on the current layouts). Flat
+  timing across both levels is met (func SS setup +7.5 ps, FF hold +10.1 ps).
+
+Also open, without a pending row: the top's global route ends with about 3,600 tracks of
+overflow, all of it in the band across the sensor's keep-out (Run records, top level global
+route overflow around the sensor); detailed routing is clean. Moving the sensor west of the
+window took it to 1 track in a trial layout that has not been signed off, and is not taken.
+There are no spare cells yet.
 
 Known disagreements between the specification and the RTL: a block closed after exactly 5
 beats makes the status word at beat 3 of the block leaving during it carry the next block's
