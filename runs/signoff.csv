@@ -31,19 +31,19 @@ fec_pool,bench_decoder_occupancy_pct_5,75
 fec_pool,bench_decoder_occupancy_pct_6,75
 fec_pool,bench_decoder_occupancy_pct_7,75
 fec_pool,bench_turnaround_cycles,40
-fec_pool,cell_area_um2,2840.67
+fec_pool,cell_area_um2,2809.89
 fec_pool,core_area_um2,166146
 fec_pool,die_area_um2,167959
 fec_pool,excepted_endpoints,490
 fec_pool,exceptions,12
-fec_pool,hold_slack_ns,0.009667
+fec_pool,hold_slack_ns,0.010063
 fec_pool,max_delays_ns,10.7407
 fec_pool,period_ns,0.7407
-fec_pool,power_mw,154.83
-fec_pool,setup_slack_ns,0.016098
+fec_pool,power_mw,154.655
+fec_pool,setup_slack_ns,0.021874
 fec_pool,synth_cells,12258
 fec_pool,timed_endpoints,16572
-fec_pool,wire_length_um,289194
+fec_pool,wire_length_um,286534
 fec_window,bench_coded_gbps,43.202
 fec_window,bench_decoder_occupancy_pct_0,75
 fec_window,bench_decoder_occupancy_pct_1,75
