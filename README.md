@@ -49,26 +49,26 @@ views, which repeat its stated figures at every corner.
 |---|---|---|---|---|
 | Outline | rectangle about 1.6:1, long west to east, frozen at RTL freeze | 516.24 x 325.35 um, 1.59:1 | top's whole run, 4e00fc3 | closed |
 | Die area | at most the frozen outline | 167,959 um2 top, 20,683 um2 decoder, 21,021 um2 window | whole runs | closed |
-| Utilization, every instance over the core | 64% decoder, 56% window | sized at 64% and 56%, placed 66.4% and 59.7%, routed 69% and 64% | floorplan logs; floorplan check, CI run of f83545f; run table, flow build of 808a683 | met at floorplan and placement, routing adds repair cells |
-| Channels | at most 12 um | 11.93 um (decoder columns), 11.87 um (window to south decoders) | floorplan check, CI run of f83545f | closed |
-| Pin edges | ingress west, egress east, scan south, clock north center | 334 pins, 0 off their side, `clk` 0.0 um from the center | floorplan check, CI run of f83545f | closed |
+| Utilization, every instance over the core | 64% decoder, 56% window | sized at 64% and 56%, placed 66.4% and 59.7%, routed 69% and 64% | floorplan logs; floorplan check (`make floorplan-checks`), flow build of f49fcb8; run table, flow build of f49fcb8 | met at floorplan and placement, routing adds repair cells |
+| Channels | at most 12 um | 11.93 um (decoder columns), 11.87 um (window to south decoders) | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
+| Pin edges | ingress west, egress east, scan south, clock north center | 334 pins, 0 off their side, `clk` 0.0 um from the center | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
 | Ingress input delay | 333 ps | constrained in func, every input path met at SS, TT and FF | top's whole run, 4e00fc3 | closed |
 | Egress output delay | 296 ps | constrained in func, 129.6 ps slack at SS (`out_data[11]`) | top's whole run, 4e00fc3 | closed |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 signal nets above M7 and 0 supply nets above M9 at the top, 0 wires above M6 in the partitions | top's whole run; floorplan check, CI run of f83545f | closed |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 signal nets above M7 and 0 supply nets above M9 at the top, 0 wires above M6 in the partitions | top's whole run; floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
 | SLVT share | at most 32% of cells | 6.2% decoder, 6.1% window, 18.2% top, 6.8% in all | `make own-checks` on the layouts of the whole runs | closed |
 | Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.475% decoder, 0.391% window, 1.012% top, 1.49% across the levels (est.) | whole runs; drop split check of `make own-checks` | closed |
 | Drop, VSS | 1% a partition, 2% the top | under 0.48% in each partition, 1.279% top (est.) | whole runs | closed |
 | Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% (est.), fed from its own bump, with no short to another net in the LVS check | top's whole run, 4e00fc3 | closed |
 | Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every whole run | closed |
 | Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every whole run | closed |
-| Port budgets of each partition | the specification's boundary budgets | Both partitions pass sign-off at 320 ps in and 440 ps out (window `rst_n` 200 ps in). The specification's 518.7 ps out is not yet constrained. At the top 116 partition inputs take more than 320 ps outside (worst 420.5 ps). | whole runs; `make check-port-clocks`, flow build of 808a683 | open |
-| Flat timing, func | no negative slack across both levels | setup +7.5 ps (SS), hold +10.1 ps (FF) (est. on bank paths) | `make flat-timing`, flow build of 808a683 | closed |
-| Flat timing, shift | no negative slack across both levels | setup +3,093.6 ps (SS), hold +10.1 ps (FF) | `make flat-timing`, flow build of 808a683 | closed |
-| Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check, CI run of f83545f | closed |
+| Port budgets of each partition | the specification's boundary budgets | Both partitions pass sign-off at 320 ps in and 440 ps out (window `rst_n` 200 ps in). The specification's 518.7 ps out is not yet constrained. At the top 127 partition inputs take more than 320 ps outside (worst 418.4 ps at `u_window/sv_wb_data[308]`). | whole runs; `make check-port-clocks`, flow build of f49fcb8 | open |
+| Flat timing, func | no negative slack across both levels | setup +7.5 ps (SS), hold +10.1 ps (FF) (est. on bank paths) | `make flat-timing`, flow build of f49fcb8 | closed |
+| Flat timing, shift | no negative slack across both levels | setup +3,093.6 ps (SS), hold +10.1 ps (FF) | `make flat-timing`, flow build of f49fcb8 | closed |
+| Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
 | Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.346 ns (SS) and +17.665 ns (FF) into the macro, +18.205 ns (SS) from it, hold +18.9 ps (FF) (est.) | top's whole run, 4e00fc3 | closed |
 | Sensor crossings | every crossing through synchronizers | 150 crossings, 0 unlisted. Toggles pass a `sync_cell`, data is qualified, resets pass a `reset_sync`. | top's whole run, 4e00fc3 | closed |
 | Cells | about 340,000 | 362,126 across the levels | top's whole run, 4e00fc3 | 6.5% over, accepted at first synthesis |
-| Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check, CI run of f83545f | closed |
+| Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
 | Setup / hold of each level | no negative slack at SS and FF | decoder +36.8 / +10.8 ps, window +16.6 / +8.7 ps, top +16.1 / +9.7 ps | whole runs | closed |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 25 / 17 | whole runs | open at the top |
 | Scan shift, four-state | every chain, no unknown control output | pass at every level, 81 chains at the top | `make own-checks` on the layouts of the whole runs | closed |
