@@ -10,7 +10,7 @@ and the analog team's thermal sensor.
 
 ![Routed top level: four decoder partitions in the corners, the window in the middle row, the sensor in the top band](doc/images/fec_pool_routed.png)
 
-*The top level's GDS after routing (flow build of commit 808a683, drawn by scripts/gds_picture.py).
+*The top level's GDS after routing (flow build of commit f49fcb8, with the rows cut clear of the sensor keep-out, drawn by scripts/gds_picture.py).
 The blue fields in the band between the north decoders and the window are the decoders' pin
 fields, which carry no top cells.*
 
