@@ -9,11 +9,13 @@ needs to place, power, clock, reset and test it. The behaviour at the ports is s
 the interface document (Tevelar-FEC interface), and the derivation of the floorplan and
 budgets in the specification (Tevelar-FEC specification).
 
-Every figure below names its run. "Whole run" means the whole ``signoff run`` of a level,
-summarized in the run records (Whole sign-off runs): the decoder's on the sources of commit
-1359e59, the window's on those of c2fdb4b and the top's on those of 4e00fc3, all three on
-the same partition layouts. The floorplan check lines come from the CI run of commit
-f83545f, whose layout is that of the whole runs.
+Every figure below names its run. "Whole run" means the whole ``signoff run`` of a level
+under the release bars (``--release``), summarized in the run records (Whole sign-off
+runs): the decoder's on the sources of commit 1f0d8c6, the window's on those of f3d5ca8 and
+the top's on those of 6a6b07b, all three on the layouts of the flow build of commit
+f49fcb8. The partitions' layouts are byte for byte those of the previous whole runs, so
+their figures did not move. The floorplan check lines come from ``make floorplan-checks``
+on that build.
 
 Outline and placement
 ---------------------
@@ -259,13 +261,13 @@ across the boundaries:
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
-func     SS      7.5               20.5
-func     FF      147.0             10.1
-shift    SS      3,093.6           20.5
-shift    FF      3,510.9           10.1
+func     SS      7.4               20.5
+func     FF      147.1             10.0
+shift    SS      2,901.4           20.5
+shift    FF      3,451.4           10.0
 =======  ======  ================  ===============
 
-These figures come from the flow build whose GDS the whole runs signed. Paths into and out
+These figures come from the flow build of commit f49fcb8, whose GDS the release runs signed. Paths into and out
 of the banks rest on the kit's typical-only bank model, derated by 10% both ways, and are
 estimates.
 
@@ -278,7 +280,8 @@ both modes with the files they read. The target also writes a manifest of the fi
 table of each partition's port budgets. The partitions' Liberty views are abstracts of
 their routed layouts, so timing of the top against them is an estimate, and flat timing is
 the figure that counts. The sensor's LEF and Liberty are the project's own views, written
-from its stated figures. ``make handoff`` was not run for this page.
+from its stated figures. ``make handoff`` on the build of commit 1222823 wrote 50 files
+and the manifest.
 
 Open items
 ----------
@@ -297,8 +300,9 @@ sign-off configuration:
   234.096) and (190.128, 234.096) um, as uncounted end-of-line items. Sign-off's routing and
   DRC checks pass.
 
-The hand-off target does not yet write a manifest of its files or a table of the
-partitions' port budgets, and the chain reports are not among its views.
+The chain reports are not among the hand-off views. Every level's ``ports.sdc`` sources
+the sign-off command's SDC helper (``at_mean_arrival``) from its installation, which the
+hand-off does not hold, so a flow that reads these constraints elsewhere must provide it.
 
 The sensor's timing views repeat its stated figures at every corner, so every path through
 the macro is an estimate until the analog team's views replace them.

@@ -265,8 +265,8 @@ decoder columns, the window's row, the top band and the 12 um channels.
 The origins are snapped so that partition pins fall on the top's tracks on every pin layer
 (x on a multiple of 0.144 um, y on a multiple of 0.192 um). So the channels are 11.93 um
 between the decoder columns and 11.87 um between the window and the south decoders, the
-nearest steps of the pin grid to 12 um. The floorplan check of the placed top (CI run of
-commit f83545f) reads::
+nearest steps of the pin grid to 12 um. The floorplan check of the placed top (``make
+floorplan-checks`` on the flow build of commit f49fcb8) reads::
 
   PASS channels: 5 partitions, channels u_decoder_0-u_decoder_1 11.93, u_decoder_2-u_decoder_3 11.93, u_decoder_2-u_window 11.87, u_decoder_3-u_window 11.87, over 12.0 um: 0
   PASS straight_crossings: 1877 decoder-window nets cross straight, 0 do not
@@ -321,7 +321,7 @@ South edge pins (two fields of 40.7 um)                           1,086       3,
 
 M6 also carries the partition's power straps, so the hub edge is the cut to watch. The
 window's global route ends with 213 tracks over capacity and detailed routing with no
-violation (run table, flow build of commit 808a683). The arbiters sit in the hub next to
+violation (run table, flow build of commit f49fcb8). The arbiters sit in the hub next to
 the crossbars. Each grant register is built twice: one copy in the group channel drives
 the bank's enable and address, and one in the hub drives the crossbar selects, so neither
 copy fans out across the window.
@@ -346,8 +346,8 @@ Partition          Cells      Banks   Cells and  Outline     At outline     Plac
 =================  =========  ======  =========  ==========  =============  ==========  ==========
 
 The cell counts are those of each partition's whole run, the areas those of the floorplan
-logs, the placed figures those of the floorplan check (CI run of commit f83545f) and the
-routed ones those of the run table (flow build of commit 808a683).
+logs, the placed figures those of the floorplan check and the routed ones those of the run table
+(both on the flow build of commit f49fcb8).
 
 A decoder partition has 566 signal pins, 530 of them stream pins (two ports of ``sv_rd_``
 and ``sv_wb_``) and the rest clock, reset and scan. All lie on its window-facing edge in the
@@ -383,23 +383,24 @@ budgets of the top (333 ps and 296 ps) are the requirements'.
 
 The constraints still give partition outputs 440 ps (59.4%), and both partitions pass
 sign-off with it. Moving them to 518.7 ps is open. The project's port check on the flat top
-(``make check-port-clocks``, flow build of commit 808a683) finds 116 partition inputs whose
-outside path takes more than 320 ps at SS: 58 decoder read ports and 58 window write-back
-ports, worst 420.5 ps at ``u_window/sv_wb_data[2]``. Flat timing meets every one of those
-paths (func at SS, setup 7.5 ps), so the miss is in how the budget is shared, not in
+(``make check-port-clocks``, flow build of commit f49fcb8) finds 127 partition inputs whose
+outside path takes more than 320 ps at SS: 80 decoder inputs of the read port and
+write-back handshake and 47 window write-back data inputs, worst 418.4 ps at
+``u_window/sv_wb_data[308]``. Flat timing meets every one of those
+paths (func at SS, setup 7.4 ps), so the miss is in how the budget is shared, not in
 timing.
 
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
-func     SS      7.5               20.5
-func     FF      147.0             10.1
-shift    SS      3,093.6           20.5
-shift    FF      3,510.9           10.1
+func     SS      7.4               20.5
+func     FF      147.1             10.0
+shift    SS      2,901.4           20.5
+shift    FF      3,451.4           10.0
 =======  ======  ================  ===============
 
-The table is ``make flat-timing`` on the flow build whose GDS the whole runs signed (built
-at commit 808a683). Paths through the banks rest on their typical-only model, derated by
+The table is ``make flat-timing`` on the flow build whose GDS the release runs signed (built
+at commit f49fcb8). Paths through the banks rest on their typical-only model, derated by
 10% both ways, and are estimates.
 
 Power
@@ -501,8 +502,8 @@ Sensor results
 ~~~~~~~~~~~~~~
 
 The requirements ask for three results at the sensor. All three are met. The figures come
-from the top's whole run (on the sources of commit 4e00fc3) and the floorplan check of the
-placed top (CI run of commit f83545f), both on the layout of the signed-off partitions.
+from the top's whole run under the release bars (on the sources of commit 6a6b07b) and the
+floorplan check of the placed top, both on the flow build of commit f49fcb8.
 
 **Keep-out held in placement.** No cell lies within 6 um of the macro, and M1 to M5 are
 blocked over the macro and its halo. The floorplan check reads::
@@ -512,9 +513,9 @@ blocked over the macro and its halo. The floorplan check reads::
   PASS keep_out_routing: routing blockages over the sensor and its halo, missing on:
 
 Its self-test moves one cell into the keep-out and the check fails
-(``FAIL keep_out_cells: 1 cells within 6 um of the sensor _14443_``). After routing the only
-item at the keep-out is two M2 rail ends at its north corners, which the router reports as
-uncounted end-of-line items and which stay on the open list.
+(``FAIL keep_out_cells: 1 cells within 6 um of the sensor _14443_``). The rows round
+the keep-out stop 0.031 um short of it, so no rail ends inside the M2 end-of-line keep-out
+at its corners, and the router reports no item there.
 
 **Sensor timing closed against our views.** The sensor's Liberty views, written from its
 stated figures, give 2 ns setup (and 20 ps hold) on ``enable`` and ``select`` and 1.2 ns
@@ -646,10 +647,10 @@ unit bench of the sensor crossing took the first reading 460 to 551 ns (23 to 27
 set to 25.
 
 The layout figures on this page name their runs. Most come from the whole sign-off runs
-of every level (the decoder's on the sources of commit 1359e59, the window's on those of
-c2fdb4b and the top's on those of 4e00fc3), the floorplan check of the CI run of commit
-f83545f, and ``make flat-timing`` and the run table on the flow build of commit 808a683, all
-on the same layouts. The cell counts of section Rates and sizing and the cuts of section
+of every level under the release bars (the decoder's on the sources of commit 1f0d8c6, the
+window's on those of f3d5ca8 and the top's on those of 6a6b07b), the floorplan check,
+``make flat-timing`` and the run table, all on the layouts of the flow build of commit
+f49fcb8. The cell counts of section Rates and sizing and the cuts of section
 Window are estimates from the plan and the floorplan. Drops and power rest on the stated
 bank and sensor powers, and paths through the banks and the sensor on views with typical
 figures only, so these are estimates as well.

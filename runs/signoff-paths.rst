@@ -6,8 +6,10 @@ This record names the worst setup and hold path of each level in the whole sign-
 TT and FF, so nothing here is a failure. The paths are where the next picoseconds would
 come from if the clock or the corners moved.
 
-The top's paths are read from the timing reports of its whole run (``fec_pool.full``, on
-the sources of commit 4e00fc3). The partitions' first whole runs (decoder on 1359e59,
+The top's paths are read from the timing reports of its run on the layout with the rows cut
+clear of the sensor keep-out (``fec_pool.rec``, size, placement, power and timing with
+``--record``, on the sources of commit b58a3e8; the release run ``fec_pool.full`` on
+6a6b07b reads the same layout). The partitions' first whole runs (decoder on 1359e59,
 window on c2fdb4b) had their report folders replaced by a repeat of the same runs on the
 same GDS, so their paths are read from the repeat's timing step. Its worst slacks equal the
 recorded ones (36.8 and 10.8 ps for the decoder, 16.6 and 8.7 ps for the window), so the
@@ -24,10 +26,10 @@ fec_window     setup  SS      ``g_port[6].u_sequencer.write_later_pairs[6]`` to 
                               ``g_port[0].u_sequencer.write_words[3]``
 fec_window     hold   FF      ``g_port[6].u_write_buffer.g_entry[2].beat_q[3]`` to      8.7
                               ``g_entry[3].beat_q[79]`` (scan input)
-fec_pool       setup  SS      ``u_dispatcher.u_tracker.in_flight[7][3]`` to             16.1
-                              ``u_dispatcher.u_tracker.oldest[4][6]``
-fec_pool       hold   FF      ``u_dispatcher.u_check.mask[94]`` to                      9.7
-                              ``u_dispatcher.u_check.busy[102]`` (scan input)
+fec_pool       setup  SS      ``u_dispatcher.beat_count[2]`` to                         21.9
+                              ``u_dispatcher.u_tracker.in_flight[2][3]``
+fec_pool       hold   FF      ``u_egress.held[27]`` to ``u_egress.chunk[11]``           10.1
+                              (scan input)
 =============  =====  ======  ========================================================  ==========
 
 The shift mode adds nothing new. Its setup slack is over 3 ns at every level, and its hold
@@ -53,10 +55,11 @@ another port's choice of write words, 16 cells deep. It carries two wide nets (f
 an ``AO21x2`` and 21 on a rebuffered inverter), which cost about 87 ps together. This is the
 lane logic shared across the eight ports, so the path crosses the hub.
 
-**Top.** The path is the dispatcher's search for the oldest pass of a port, 20 cells with a
-full adder and three repair buffers. The capture clock again arrives
-early, 36 ps before the launch clock, with 21 ps given back by reconvergence, because the
-two flops hang on different leaves of the top's tree.
+**Top.** The path runs from the dispatcher's beat counter into the tracker's in-flight
+record of a port, the same search for the oldest pass that limited the previous layout
+(``in_flight[7][3]`` to ``oldest[4][6]``, 16.1 ps). Its cells were not broken down for
+this layout. With the rows cut clear of the sensor keep-out, placement gave the top's
+logic slightly different spots, and the worst setup slack rose to 21.9 ps.
 
 Hold paths
 ----------
@@ -89,5 +92,5 @@ Every level, hold       Raise the hold margin of the flow's repair by a few pico
 None of these was tried. The paths into and out of the banks are estimates (typical-only
 bank model derated by 10%), and none of the six paths above touches a bank or the sensor.
 The top's paths are timed against the partitions' abstracts. Flat timing across both levels
-(func setup 7.5 ps at SS, hold 10.1 ps at FF, flow build of commit 808a683) was not broken
+(func setup 7.4 ps at SS, hold 10.0 ps at FF, flow build of commit f49fcb8) was not broken
 down path by path here.

@@ -62,8 +62,8 @@ views, which repeat its stated figures at every corner.
 | Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every whole run | closed |
 | Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every whole run | closed |
 | Port budgets of each partition | the specification's boundary budgets | Both partitions pass sign-off at 320 ps in and 440 ps out (window `rst_n` 200 ps in). The specification's 518.7 ps out is not yet constrained. At the top 127 partition inputs take more than 320 ps outside (worst 418.4 ps at `u_window/sv_wb_data[308]`). | whole runs; `make check-port-clocks`, flow build of f49fcb8 | open |
-| Flat timing, func | no negative slack across both levels | setup +7.5 ps (SS), hold +10.1 ps (FF) (est. on bank paths) | `make flat-timing`, flow build of f49fcb8 | closed |
-| Flat timing, shift | no negative slack across both levels | setup +3,093.6 ps (SS), hold +10.1 ps (FF) | `make flat-timing`, flow build of f49fcb8 | closed |
+| Flat timing, func | no negative slack across both levels | setup +7.4 ps (SS), hold +10.0 ps (FF) (est. on bank paths) | `make flat-timing`, flow build of f49fcb8 | closed |
+| Flat timing, shift | no negative slack across both levels | setup +2,901.4 ps (SS), hold +10.0 ps (FF) | `make flat-timing`, flow build of f49fcb8 | closed |
 | Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
 | Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.346 ns (SS) and +17.665 ns (FF) into the macro, +18.205 ns (SS) from it, hold +18.9 ps (FF) (est.) | top's whole run, 4e00fc3 | closed |
 | Sensor crossings | every crossing through synchronizers | 150 crossings, 0 unlisted. Toggles pass a `sync_cell`, data is qualified, resets pass a `reset_sync`. | top's whole run, 4e00fc3 | closed |
@@ -101,7 +101,7 @@ Open items, each listed in the pending list of the sign-off configuration:
   partition inputs take more than their 320 ps share outside at SS (80 decoder inputs of
   the read port and write-back handshake, 47 window write-back data inputs, worst 418.4 ps
   at `u_window/sv_wb_data[308]`, `make check-port-clocks` on the current layouts). Flat
-  timing across both levels is met (func SS setup +7.5 ps, FF hold +10.1 ps).
+  timing across both levels is met (func SS setup +7.4 ps, FF hold +10.0 ps).
 
 Also open, without a pending row: the top's global route ends with about 3,600 tracks of
 overflow, all of it in the band across the sensor's keep-out (Run records, top level global
