@@ -474,7 +474,7 @@ cells of every level and of the whole pool, counted as instances (fill, decap an
 and macros left out), with the four decoder copies counted in the pool's share. The SLVT
 check (``make own-checks``, on the layouts of the whole runs) reads::
 
-  PASS slvt: SLVT share of cells fec_decoder 6.2%, fec_window 6.1%, fec_pool 18.2%, whole 6.8% (limit 32%, worst fec_pool); by area whole 5.0%
+  PASS slvt: SLVT share of cells fec_decoder 6.2%, fec_window 6.1%, fec_pool 18.3%, whole 6.8% (limit 32%, worst fec_pool); by area whole 5.0%
 
 Scan
 ~~~~

@@ -84,7 +84,7 @@ Decoder, setup          Let repair upsize or swap the launching flop to LVT, or 
 Window, setup           Duplicate the fanout-21 term once for each group of ports, so that each
                         copy stays near its sequencers, before touching the RTL.
 Top, setup              Balance the two leaves of the dispatcher's tree, or let repair use SLVT on
-                        the tracker's compare chain (the top's SLVT share is 18.2% of 32%).
+                        the tracker's compare chain (the top's SLVT share is 18.3% of 32%).
 Every level, hold       Raise the hold margin of the flow's repair by a few picoseconds, which puts
                         a delay cell on the shortest scan hops only.
 ======================  ===========================================================================

@@ -55,7 +55,7 @@ views, which repeat its stated figures at every corner.
 | Ingress input delay | 333 ps | constrained in func, every input path met at SS, TT and FF | top's whole run, 4e00fc3 | closed |
 | Egress output delay | 296 ps | constrained in func, 129.6 ps slack at SS (`out_data[11]`) | top's whole run, 4e00fc3 | closed |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 signal nets above M7 and 0 supply nets above M9 at the top, 0 wires above M6 in the partitions | top's whole run; floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
-| SLVT share | at most 32% of cells | 6.2% decoder, 6.1% window, 18.2% top, 6.8% in all | `make own-checks` on the layouts of the whole runs | closed |
+| SLVT share | at most 32% of cells | 6.2% decoder, 6.1% window, 18.3% top, 6.8% in all | `make check-slvt` on the flow build of f49fcb8 | closed |
 | Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.475% decoder, 0.391% window, 1.012% top, 1.49% across the levels (est.) | whole runs; drop split check of `make own-checks` | closed |
 | Drop, VSS | 1% a partition, 2% the top | under 0.48% in each partition, 1.279% top (est.) | whole runs | closed |
 | Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% (est.), fed from its own bump, with no short to another net in the LVS check | top's whole run, 4e00fc3 | closed |
