@@ -148,7 +148,7 @@ lock,design,bench,mutants,coverage` at every level, takes every level through de
 proves each final netlist equal to the RTL, runs `signoff run --early` on each placed DEF,
 holds each placed level to the floorplan and scan targets, and fails on router violations,
 negative slack or unrouted nets that signoff/pending doesn't list. `.ci/run` installs what it
-needs and calls it (34 minutes on a clean clone of commit b58a3e8, with whole sign-off runs beside it). `make signoff` runs the whole
+needs and calls it (39 minutes on a clean clone of commit 6298d6e, with the top's whole sign-off run beside it). `make signoff` runs the whole
 sign-off of every level; `make handoff` collects the hand-off views.
 
 Each layout stage, proof and flat-timing run keeps the hashes of its inputs beside its outputs
