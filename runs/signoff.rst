@@ -6,7 +6,7 @@ Written by ``scripts/signoff_summary.py`` from each run's report.json.
 fec_decoder
 -----------
 
-Verdict: PASS, from ``build/signoff/fec_decoder.full``, a run on the sources of commit 1359e59.
+Verdict: PASS, from ``build/signoff/fec_decoder.full``, a run on the sources of commit 1f0d8c6.
 
 No check failed or stayed open.
 
@@ -31,7 +31,7 @@ all_levels_cells         77433
 fec_window
 ----------
 
-Verdict: PASS, from ``build/signoff/fec_window.full``, a run on the sources of commit c2fdb4b.
+Verdict: PASS, from ``build/signoff/fec_window.full``, a run on the sources of commit f3d5ca8.
 
 No check failed or stayed open.
 
@@ -56,27 +56,23 @@ all_levels_cells         40143
 fec_pool
 --------
 
-Verdict: OPEN, from ``build/signoff/fec_pool.full``, a run on the sources of commit 4e00fc3.
+Verdict: PASS, from ``build/signoff/fec_pool.full``, a run on the sources of commit 6a6b07b.
 
-=======  ====  ======  ====================================================================
-Check    Item  Status  Text
-=======  ====  ======  ====================================================================
-mutants  all   open    83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-=======  ====  ======  ====================================================================
+No check failed or stayed open.
 
 =======================  ========
 Figure                   Value
 =======================  ========
-setup_slack_ns           0.016098
-hold_slack_ns            0.009667
-power_mw                 154.83
-ir_drop_pct              1.27929
-mutants_percent          83.3333
+setup_slack_ns           0.021874
+hold_slack_ns            0.010063
+power_mw                 154.655
+ir_drop_pct              1.28
+mutants_percent          90
 control_mutants_percent  85
 synth_cells              12258
-cell_area_um2            2840.67
+cell_area_um2            2809.89
 die_area_um2             167959
-wire_length_um           289194
+wire_length_um           286534
 bench_coded_gbps         43.202
 bench_turnaround_cycles  40
 all_levels_cells         362126

@@ -22,26 +22,30 @@ deciding run, the table of the layout stages and the summaries of the whole sign
 
 ## Status
 
-The partitions are signed off. `signoff run --release` of `fec_decoder` (sources of commit
-1f0d8c6) and of `fec_window` (sources of commit f3d5ca8) both end in SIGNOFF PASS, 29 checks
-each, with nothing open. Their layouts are byte for byte those of the current flow (same
-GDS after the ECO stage and the content stamps joined the flow). The bench has gained
-checks since (test-mode reset pulses, the contended turnaround bound and the arbitration
-probe), so the partitions' bench, mutants, coverage and gate-level checks are being run again
-on the current sources. The top's whole run on its new layout (rows clear of the sensor
-keep-out's corners) and the current bench is in progress; until it ends, the top's last
-whole run is that of the previous layout (sources of 4e00fc3, SIGNOFF OPEN on mutants
-alone, 25 of 30). Its bench now catches 27 of 30 mutants (`--only mutants`, sources of
-commit b58a3e8).
+Every level is signed off. `signoff run --release` ends in SIGNOFF PASS with nothing open
+for `fec_decoder` (sources of commit 1f0d8c6), `fec_window` (sources of commit f3d5ca8) and
+`fec_pool` (sources of commit 6a6b07b), all on the layouts of the flow build of commit
+f49fcb8. The partitions' GDS are byte for byte those of their earlier whole runs, and their
+bench, mutants, coverage and gate-level checks were run again on the bench of commit
+b58a3e8 (which added the test-mode reset pulses, the contended turnaround bound and the
+arbitration probe) and pass. Flat timing closes in both modes at SS and FF. The project's
+own port budget check is the one item still open (below). The run summaries (Whole
+sign-off runs) hold each run's figures.
+
+Release 1.0 is the commit tagged `v1.0` (6a6b07b), the sources of the top's release run; the
+figures of this README come from the runs named here.
 
 | Level | Verdict | Open |
 |---|---|---|
-| fec_decoder | SIGNOFF PASS, release bars (29 checks) | none |
-| fec_window | SIGNOFF PASS, release bars (29 checks) | none |
-| fec_pool | previous layout: SIGNOFF OPEN (29 checks passed); current layout: run in progress | previous layout: mutants 25 of 30 (now 27 of 30 by `--only mutants`) |
+| fec_decoder | SIGNOFF PASS under the release bars (29 checks) | none |
+| fec_window | SIGNOFF PASS under the release bars (29 checks) | none |
+| fec_pool | SIGNOFF PASS under the release bars (30 checks) | none |
 
 The table gives every target of the requirements with its measured figure, the run that
-measured it and the commit of that run. "Whole run" is the level's whole sign-off run named above. Figures
+measured it and the commit of that run. Rows that cite the top's whole run of 4e00fc3 come
+from the layout before the rows were cut clear of the sensor keep-out; the release run on
+6a6b07b passes the same checks (for example `sensor_clk` setup into the macro +17.408 ns at
+SS, 150 crossings with none unlisted, `VDD_SENSOR` drop 0.275%). "Whole run" is the level's whole sign-off run named above. Figures
 marked (est.) rest on the banks' typical-only model or stated power, or on the sensor's
 views, which repeat its stated figures at every corner.
 
@@ -56,8 +60,8 @@ views, which repeat its stated figures at every corner.
 | Egress output delay | 296 ps | constrained in func, 129.6 ps slack at SS (`out_data[11]`) | top's whole run, 4e00fc3 | closed |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 signal nets above M7 and 0 supply nets above M9 at the top, 0 wires above M6 in the partitions | top's whole run; floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
 | SLVT share | at most 32% of cells | 6.2% decoder, 6.1% window, 18.3% top, 6.8% in all | `make check-slvt` on the flow build of f49fcb8 | closed |
-| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.475% decoder, 0.391% window, 1.012% top, 1.49% across the levels (est.) | whole runs; drop split check of `make own-checks` | closed |
-| Drop, VSS | 1% a partition, 2% the top | under 0.48% in each partition, 1.279% top (est.) | whole runs | closed |
+| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.475% decoder, 0.391% window, 1.013% top (release run, 6a6b07b), 1.49% across the levels (est.) | whole runs; drop split check of `make own-checks` | closed |
+| Drop, VSS | 1% a partition, 2% the top | under 0.48% in each partition, 1.28% top (est.) | whole runs, top's release run on 6a6b07b | closed |
 | Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% (est.), fed from its own bump, with no short to another net in the LVS check | top's whole run, 4e00fc3 | closed |
 | Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every whole run | closed |
 | Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every whole run | closed |
@@ -70,7 +74,7 @@ views, which repeat its stated figures at every corner.
 | Cells | about 340,000 | 362,126 across the levels | top's whole run, 4e00fc3 | 6.5% over, accepted at first synthesis |
 | Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
 | Setup / hold of each level | no negative slack at SS and FF | decoder +36.8 / +10.8 ps, window +16.6 / +8.7 ps, top +16.1 / +9.7 ps | whole runs | closed |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 25 / 17 | whole runs | open at the top |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19 (whole runs), top 27 / 17 (release run, 6a6b07b) | whole runs | closed |
 | Scan shift, four-state | every chain, no unknown control output | pass at every level, 81 chains at the top | `make own-checks` on the layouts of the whole runs | closed |
 
 The pool draws 154.8 mW at the workload (top's whole run), 23.2 mW in each decoder
