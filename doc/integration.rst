@@ -286,19 +286,15 @@ and the manifest.
 Open items
 ----------
 
-The design is not signed off. The decoder and the window give SIGNOFF PASS, and the top
-gives SIGNOFF OPEN on one check. The open items, each listed in the pending list of the
+Every level gives SIGNOFF PASS under the release bars (release 1.0, tag ``v1.0``). The one
+open item is the project's own port budget check, listed in the pending list of the
 sign-off configuration:
 
-- The top's mutants reach 25 of 30 where 26 are needed. The five survivors change no output
-  or only arbitration timing that the interface document leaves free.
 - The partitions' outputs are constrained at 440 ps outside, where the specification gives
-  518.7 ps. At the top, 116 partition inputs take more than their 320 ps share outside at
-  SS (58 decoder read ports and 58 window write-back ports, worst 420.5 ps at
-  ``u_window/sv_wb_data[2]``), although flat timing across both levels is met.
-- The router reports two M2 rail ends at the corners of the sensor keep-out, at (154.110,
-  234.096) and (190.128, 234.096) um, as uncounted end-of-line items. Sign-off's routing and
-  DRC checks pass.
+  518.7 ps. At the top, 127 partition inputs take more than their 320 ps share outside at
+  SS (80 decoder inputs of the read port and write-back handshake and 47 window write-back
+  data inputs, worst 418.4 ps at ``u_window/sv_wb_data[308]``, ``make check-port-clocks``
+  on the flow build of commit f49fcb8), although flat timing across both levels is met.
 
 The chain reports are not among the hand-off views. Every level's ``ports.sdc`` sources
 the sign-off command's SDC helper (``at_mean_arrival``) from its installation, which the
