@@ -11,6 +11,11 @@ set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 # Target density a little above the utilization of each level
 set density [dict get {fec_decoder 0.70 fec_window 0.62 fec_pool 0.60} $level]
 
+# Port registers at their pins, in the partitions
+if {$level in {fec_decoder fec_window}} {
+  source flow/port_registers.tcl
+}
+
 global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
 estimate_parasitics -placement

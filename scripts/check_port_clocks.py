@@ -90,6 +90,15 @@ def judge_corner(table, limits):
         if abs(offset) > skew_limit:
             misses.append(f"{instance} {table['corner']}: clock pin at {pin_latency:.1f} ps, budget {budget:.1f} ps")
 
+        # Skew at the port registers: the spread of their late arrivals, and
+        # the farthest from their mean
+        lates = [late for late, _ in inside.values()]
+        register_skew = max(lates) - min(lates)
+        register_offset = max(abs(late - inside_late) for late in lates)
+        if register_offset > skew_limit:
+            misses.append(f"{instance} {table['corner']}: a port register is clocked {register_offset:.1f} ps "
+                          f"from the mean of the port registers")
+
         # Budgets of the partition's own constraints, measured from its port
         # registers' mean arrival in the flat design
         worst = {"input_max": -math.inf, "input_min": math.inf, "output_max": -math.inf, "output_min": -math.inf}
@@ -125,6 +134,7 @@ def judge_corner(table, limits):
         rows.append({
             "instance": instance, "corner": table["corner"], "pin_latency": pin_latency, "pin_budget": budget,
             "insertion": insertion, "offset": offset, "inside_registers": len(inside),
+            "register_skew": register_skew, "register_offset": register_offset,
             "outside_registers": len(outside), "crossings": crossings, **worst,
         })
     return rows, misses
@@ -134,7 +144,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tables", nargs="+", help="tables written by check_port_clocks.tcl")
     parser.add_argument("--input-budget", type=float, default=320.0, help="partition input delay, ps")
-    parser.add_argument("--output-budget", type=float, default=440.0, help="partition output delay, ps")
+    parser.add_argument("--output-budget", type=float, default=518.7, help="partition output delay, ps")
     parser.add_argument("--setup-uncertainty", type=float, default=22.0, help="ps")
     parser.add_argument("--hold-uncertainty", type=float, default=8.0, help="ps")
     parser.add_argument("--skew-pct", type=float, default=5.0, help="largest clock offset, percent of the period")
@@ -161,6 +171,7 @@ def main():
 
     if limits.report:
         columns = ["instance", "corner", "pin_latency", "pin_budget", "insertion", "offset", "inside_registers",
+                   "register_skew", "register_offset",
                    "outside_registers", "crossings", "input_max", "input_min", "output_max", "output_min"]
         with open(limits.report, "w") as report:
             report.write("\t".join(columns) + "\n")
@@ -177,9 +188,12 @@ def main():
         return f"{max(values):.1f}" if values else "none"
 
     worst = max(rows, key=lambda row: abs(row["offset"]))
+    skewed = max(rows, key=lambda row: row["register_skew"])
     verdict = f"FAIL port_clocks: {len(misses)} misses, first {misses[0]};" if misses else "PASS port_clocks:"
     print(f"{verdict} clock pins within {abs(worst['offset']):.1f} ps of their budgets "
           f"(limit {limits.skew_pct / 100.0 * period:.1f}, worst {worst['instance']} {worst['corner']}); "
+          f"skew at the port registers up to {skewed['register_skew']:.1f} ps ({skewed['instance']} {skewed['corner']}), "
+          f"none farther than {max(row['register_offset'] for row in rows):.1f} ps from their mean; "
           f"port budgets used up to {largest('input_max')} of {limits.input_budget:g} ps in and "
           f"{largest('output_max')} of {limits.output_budget:g} ps out; "
           f"{sum(row['crossings'] for row in rows)} paths from another clock; {len(untimed)} ports untimed")

@@ -11,7 +11,7 @@ signoff_report = build/signoff/$(1)$(SIGNOFF_SUFFIX)/report.json
 # Limits of the specification
 SLVT_LIMIT := 32
 PORT_INPUT_BUDGET := 320
-PORT_OUTPUT_BUDGET := 440
+PORT_OUTPUT_BUDGET := 518.7
 PORT_CLOCK_SKEW_PCT := 5
 VDD_DROP_LIMIT := 3.0
 

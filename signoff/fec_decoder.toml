@@ -6,11 +6,11 @@ synth = "build/flow/fec_decoder/synth/netlist.v"
 def = "build/flow/fec_decoder/final/final.def"
 gds = "build/flow/fec_decoder/final/final.gds"
 
-# Boundary budgets of the partition ports (doc/plan.rst, Timing budgets at the partition boundaries)
+# Boundary budgets of the partition ports (Tevelar-FEC specification, section Timing budgets at the partition boundaries)
 [[timing.port]]
 name = "*"
 input_pct = [0, 43.2]
-output_pct = [0, 59.4]
+output_pct = [0, 70.02]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -6,13 +6,14 @@ synth = "build/flow/fec_window/synth/netlist.v"
 def = "build/flow/fec_window/final/final.def"
 gds = "build/flow/fec_window/final/final.gds"
 
-# Boundary budgets of the partition ports (doc/plan.rst, Timing budgets at the partition boundaries).
+# Boundary budgets of the partition ports (Tevelar-FEC specification, section Timing budgets at the partition boundaries).
 # The reset's source is the top's last reset stage beside the pin, so it takes the source segment alone
-# (200 ps, 27% of the period); every other port keeps the full budget of 320 ps in and 440 ps out.
+# (200 ps, 27% of the period); every other port keeps the full budget of 320 ps in and 518.7 ps out
+# (70.03% of the period, written 70.02 so that the SDC's 518.7 ps meets "at least").
 [[timing.port]]
 name = "*"
 input_pct = [0, 27.0]
-output_pct = [0, 59.4]
+output_pct = [0, 70.02]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -22,26 +23,26 @@ input_pct = [0, 43.2]
 
 [[timing.port]]
 name = "egr_*"
-output_pct = [0, 59.4]
+output_pct = [0, 70.02]
 
 [[timing.port]]
 name = "pass_*"
 input_pct = [0, 43.2]
-output_pct = [0, 59.4]
+output_pct = [0, 70.02]
 
 [[timing.port]]
 name = "sv_*"
 input_pct = [0, 43.2]
-output_pct = [0, 59.4]
+output_pct = [0, 70.02]
 
 [[timing.port]]
 name = "status_*"
-output_pct = [0, 59.4]
+output_pct = [0, 70.02]
 
 [[timing.port]]
 name = "scan_*"
 input_pct = [0, 43.2]
-output_pct = [0, 59.4]
+output_pct = [0, 70.02]
 
 [[timing.port]]
 name = "test_mode"

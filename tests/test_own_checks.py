@@ -120,7 +120,7 @@ def path_line(port, direction, check, arrival, slack, inside_late=400.0, outside
 
 
 def port_table(tmp_path, changes=None, extra_lines=(), name="ss.tsv"):
-    """A corner where every budget holds: inputs use 300 of 320 ps, outputs 368.7 of 440."""
+    """A corner where every budget holds: inputs use 300 of 320 ps, outputs 368.7 of 518.7."""
     lines = {
         "in_max": path_line("in[0]", "input", "max", 700.0, 20.0),
         "in_min": path_line("in[0]", "input", "min", 500.0, 100.0),
@@ -143,6 +143,12 @@ def test_port_clocks_pass(tmp_path):
     assert status == 0 and line.startswith("PASS port_clocks"), line
 
 
+def test_port_clocks_reports_register_skew(tmp_path):
+    changes = {"in_skew": path_line("in[1]", "input", "max", 700.0, 20.0, inside_late=430.0)}
+    status, line = port_clocks(port_table(tmp_path, changes))
+    assert status == 0 and "skew at the port registers up to 30.0 ps" in line, line
+
+
 def test_port_clocks_untimed_port_is_listed(tmp_path):
     status, line = port_clocks(port_table(tmp_path, extra_lines=["nopath\tu_part\tlast[0]\toutput\tmax"]))
     assert status == 0 and "1 ports untimed" in line
@@ -158,8 +164,11 @@ def test_port_clocks_untimed_port_is_listed(tmp_path):
     {"in_max": path_line("in[0]", "input", "max", 730.0, 20.0)},
     # data arrives before the partition's clock
     {"in_min": path_line("in[0]", "input", "min", 340.0, 100.0)},
-    # the outside needs 450 ps of the 440-ps output budget
-    {"out_max": path_line("out[0]", "output", "max", 600.0, 18.7)},
+    # the outside needs 530 ps of the 518.7-ps output budget
+    {"out_max": path_line("out[0]", "output", "max", 500.0, 38.7)},
+    # two port registers clocked 40 ps either side of the port registers' mean
+    {"in_skew_late": path_line("in[1]", "input", "max", 700.0, 20.0, inside_late=440.0),
+     "in_skew_early": path_line("in[2]", "input", "max", 700.0, 20.0, inside_late=360.0)},
     # the outside holds the data 12 ps past the clock
     {"out_min": path_line("out[0]", "output", "min", 500.0, 80.0)},
     # a path from the sensor clock across the boundary

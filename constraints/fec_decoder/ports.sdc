@@ -9,10 +9,10 @@ set outside [at_mean_arrival clk]
 # Every partition port is registered next to its pin. Of the period less the
 # setup uncertainty, the source flop to its pin gets 200 ps, the route between
 # the partitions 120 ps and the input pin to its flop 398.7 ps, which gives
-# inputs 320 ps and outputs 440 ps outside at 740.7 ps. Shift scales them
+# inputs 320 ps and outputs 518.7 ps outside at 740.7 ps. Shift scales them
 # with its period.
 set input_budget [expr {$clk_period * 320.0 / 740.7}]
-set output_budget [expr {$clk_period * 440.0 / 740.7}]
+set output_budget [expr {$clk_period * 518.7 / 740.7}]
 
 # Soft values from the window
 set read_ports [get_ports {sv_rd_valid* sv_rd_last* sv_rd_scale* sv_rd_data*}]
