@@ -14,7 +14,8 @@ include tools/equiv.mk
 -include scripts/checks.mk
 
 .PHONY: all ci model-test cases lock script-tests known-misses known-misses-selftest quick-signoff \
-  partitions-placed partitions-routed top-routed early floorplan-checks route-check equivalence place-all signoff handoff clean
+  partitions-placed partitions-routed top-routed early floorplan-checks route-check equivalence place-all signoff handoff \
+  picture clean
 
 all: place-all
 
@@ -109,6 +110,15 @@ handoff:
 	  $(CHECKS_BUILD)/port_clocks_ss.tsv $(CHECKS_BUILD)/port_clocks_ff.tsv
 	python3 scripts/handoff.py --flow $(FLOW_BUILD) --checks $(CHECKS_BUILD) --out $(HANDOFF) \
 	  --partitions $(PARTITIONS) --top fec_pool --macros thermal_sensor
+
+# Layout picture of the top for the README. It is drawn from the final GDS
+# and DEF as they stand in the build, which it does not bring up to date
+# (make final-fec_pool does), and fails when one of them is missing.
+picture:
+	python3 scripts/gds_picture.py --gds $(FLOW_BUILD)/fec_pool/final/final.gds \
+	  --def $(FLOW_BUILD)/fec_pool/final/final.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef views/thermal_sensor.lef \
+	  --out doc/images/fec_pool_routed.png
 
 clean:
 	rm -rf build/flow build/signoff build/views $(HANDOFF)
