@@ -10,7 +10,7 @@ import statistics
 import sys
 from collections import defaultdict
 
-PATH_FIELDS = 15
+PATH_FIELDS = 16
 
 
 class CheckError(Exception):
@@ -44,7 +44,9 @@ def read_table(file_name):
                 table["untimed"].append(f"{fields[1]}/{fields[2]}")
             elif kind == "path" and len(fields) == PATH_FIELDS:
                 (_, instance, port, direction, check, arrival, slack, launch_clock, capture_clock,
-                 inside, inside_late, inside_early, outside, outside_late, outside_early) = fields
+                 inside, inside_late, inside_early, outside, outside_late, outside_early, inside_kind) = fields
+                if inside_kind not in ("register", "clock_gate", "other"):
+                    raise CheckError(f"{where}: unknown kind of the partition's cell: {inside_kind}")
                 if direction not in ("input", "output") or check not in ("max", "min"):
                     raise CheckError(f"{where}: unknown direction or check: {direction} {check}")
                 table["paths"].append({
@@ -52,6 +54,7 @@ def read_table(file_name):
                     "arrival": number(arrival, where), "slack": number(slack, where),
                     "clocks": (launch_clock, capture_clock),
                     "inside": (inside, number(inside_late, where), number(inside_early, where)),
+                    "inside_kind": inside_kind,
                     "outside": (outside, number(outside_late, where), number(outside_early, where)),
                 })
             else:
@@ -74,7 +77,12 @@ def judge_corner(table, limits):
     rows = []
     misses = []
     for instance, paths in sorted(by_instance.items()):
-        inside = {path["inside"][0]: path["inside"][1:] for path in paths}
+        # Port registers are the flops at the partition's end of each path;
+        # a clock gate's enable or a bank's pin also ends some, but their
+        # clocks come earlier in the tree and set no mean
+        inside = {path["inside"][0]: path["inside"][1:] for path in paths if path["inside_kind"] == "register"}
+        if not inside:
+            raise CheckError(f"{instance} {table['corner']}: no port registers")
         outside = {path["outside"][0]: path["outside"][1:] for path in paths}
         inside_late = statistics.mean(late for late, _ in inside.values())
         inside_early = statistics.mean(early for _, early in inside.values())

@@ -89,6 +89,23 @@ proc boundary_arrival {path_end instance direction} {
   return $arrival
 }
 
+# Clock gates and banks end some port paths, but only flops count as the
+# partition's port registers
+proc cell_kind {name} {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    return unknown
+  }
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master]} {
+    return clock_gate
+  }
+  if {[string match *DFF* $master] || [string match SDF* $master]} {
+    return register
+  }
+  return other
+}
+
 set out [open $out_file w]
 puts $out "corner\t$corner"
 puts $out [format "period_ps\t%.1f" [get_property [get_clocks clk] period]]
@@ -125,7 +142,7 @@ foreach {instance partition} $instances {
       }
       puts $out [join [list path $instance $port $direction $check \
         [boundary_arrival $path_end $instance $direction] [ps [$path_end slack]] \
-        $launch_clock $capture_clock {*}$inside {*}$outside] \t]
+        $launch_clock $capture_clock {*}$inside {*}$outside [cell_kind [lindex $inside 0]]] \t]
     }
   }
 }

@@ -112,11 +112,11 @@ PERIOD = 740.7
 
 
 def path_line(port, direction, check, arrival, slack, inside_late=400.0, outside_late=400.0,
-              launch="clk", capture="clk", instance="u_part"):
+              launch="clk", capture="clk", instance="u_part", kind="register"):
     inside = [f"{instance}/reg_{port}", f"{inside_late:.1f}", f"{inside_late - 50:.1f}"]
     outside = [f"outside_{port}", f"{outside_late:.1f}", f"{outside_late - 50:.1f}"]
     return "\t".join(["path", instance, port, direction, check, f"{arrival:.1f}", f"{slack:.1f}",
-                      launch, capture, *inside, *outside])
+                      launch, capture, *inside, *outside, kind])
 
 
 def port_table(tmp_path, changes=None, extra_lines=(), name="ss.tsv"):
@@ -147,6 +147,18 @@ def test_port_clocks_reports_register_skew(tmp_path):
     changes = {"in_skew": path_line("in[1]", "input", "max", 700.0, 20.0, inside_late=430.0)}
     status, line = port_clocks(port_table(tmp_path, changes))
     assert status == 0 and "skew at the port registers up to 30.0 ps" in line, line
+
+
+def test_port_clocks_clock_gate_sets_no_mean(tmp_path):
+    changes = {"gate": path_line("en[0]", "input", "max", 600.0, 20.0, inside_late=300.0, kind="clock_gate")}
+    status, line = port_clocks(port_table(tmp_path, changes))
+    assert status == 0 and "skew at the port registers up to 0.0 ps" in line, line
+
+
+def test_port_clocks_unknown_kind_fails(tmp_path):
+    changes = {"gate": path_line("en[0]", "input", "max", 600.0, 20.0, kind="latch?")}
+    status, line = port_clocks(port_table(tmp_path, changes))
+    assert status == 1 and line.startswith("FAIL port_clocks"), line
 
 
 def test_port_clocks_untimed_port_is_listed(tmp_path):
