@@ -83,5 +83,6 @@ foreach {kind selection} $kinds {
 close $summary
 report_design_area
 
+foreach region [[ord::get_db_block] getRegions] { foreach group [$region getGroups] { odb::dbGroup_destroy $group }; odb::dbRegion_destroy $region }
 write_db $out_dir/place.odb
 write_def $out_dir/place.def

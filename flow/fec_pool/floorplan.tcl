@@ -101,6 +101,94 @@ foreach decoder {0 1 2 3} {
   lappend pin_fields $field
 }
 
+# Top logic by its data flow. Ingress, configuration, reset and the sensor
+# interface take the ports on the west edge and feed the window's ingress
+# pins, so they are fenced west of the window, with the band west of the
+# keep-out. The dispatcher and the egress stage stay free: the dispatcher
+# settles east of the keep-out by the hub, between the window's pass pins
+# and the egress stage, and the egress stage east of the window. Without the
+# fence the placer split the dispatcher round the keep-out, and about 580
+# nets crossed the band there, over 400 of them on M6 over the sensor.
+set sides [dict create \
+  west {^(u_ingress|u_config|u_reset|u_sensor_core|u_sensor_side)\.|^g_ingress_stage} \
+  dispatcher {^u_dispatcher\.|^pass_(start|done)_q} \
+  egress {^(u_egress|u_egress_stage)\.|^(late_writes|turnaround)_q}]
+set logic_y0 [expr {$south_row_y + $decoder_height}]
+set west_boxes [list \
+  [list 1.08 $logic_y0 $window_x $north_row_y] \
+  [list $window_x [expr {$window_y + $window_height}] $keep_x0 $north_row_y]]
+
+# The netlist is flat, so only registers, clock gates and synchronizers
+# keep their module's name. Each gate joins the side that reaches it first,
+# breadth first from all sides at once, so that the fence takes the west
+# logic whole. Clock, reset and scan enable nets join everything and are
+# not followed.
+proc logic_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst && ![[$other_inst getMaster] isBlock]} {
+        lappend found $other_inst
+      }
+    }
+  }
+  return $found
+}
+array unset logic_side
+set frontiers {}
+dict for {side pattern} $sides {
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      set logic_side([$inst getName]) $side
+      lappend frontier $inst
+    }
+  }
+  dict set frontiers $side $frontier
+}
+while {[llength [concat {*}[dict values $frontiers]]]} {
+  foreach side [dict keys $frontiers] {
+    set next {}
+    foreach inst [dict get $frontiers $side] {
+      foreach other [logic_neighbours $inst] {
+        if {![info exists logic_side([$other getName])]} {
+          set logic_side([$other getName]) $side
+          lappend next $other
+        }
+      }
+    }
+    dict set frontiers $side $next
+  }
+}
+
+# Fence. The placer keeps every other cell out of it as well, so the cells
+# that it adds for timing would stay outside, and the fence must hold the
+# west logic whole. The tree builder keeps its buffers out of it too, which
+# left the leaf buffers of the west registers outside and their clock pins
+# at up to 81 ps of slew, so the placement stage removes the fence once the
+# cells are legal.
+set region [odb::dbRegion_create $block west_logic]
+$region setRegionType INCLUSIVE
+foreach box $west_boxes {
+  odb::dbBox_create $region {*}[lmap coordinate $box {ord::microns_to_dbu $coordinate}]
+}
+set group [odb::dbGroup_create $region west_logic]
+foreach {name side} [array get logic_side] {
+  if {$side eq "west"} {
+    $group addInst [$block findInst $name]
+  }
+}
+set counts [lmap side [dict keys $sides] {
+  format "%s %d" $side [llength [lsearch -exact -all [array get logic_side] $side]]
+}]
+puts "floorplan: fence west_logic holds [llength [$group getInsts]] cells; cells by side: [join $counts {, }]"
+if {[llength [$group getInsts]] == 0} {
+  error "floorplan: no cell of the west logic found for its fence"
+}
+
 # Rows through the keep-out and the pin fields are split round them, before
 # the taps go in
 set site_width 0.054
