@@ -40,6 +40,29 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
   $net setDoNotTouch 1
 }
+
+# At the top, a net that joins partition pins alone runs straight between
+# pins that face each other across the band or the channel. Repair could
+# only put its buffers beside the pin fields, which hold no rows, and the
+# detour cost up to 270 ps of the 120 ps route budget, so these nets are
+# left to the router.
+if {$level eq "fec_pool"} {
+  set pin_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} continue
+    set blocks_only 1
+    foreach iterm $iterms {
+      if {![[[$iterm getInst] getMaster] isBlock]} { set blocks_only 0; break }
+    }
+    if {$blocks_only} {
+      $net setDoNotTouch 1
+      incr pin_nets
+    }
+  }
+  puts "place: $pin_nets nets between partition pins left to the router"
+}
 detailed_placement
 estimate_parasitics -placement
 
