@@ -18,6 +18,7 @@ if {$level in {fec_decoder fec_window}} {
 
 global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # Port buffers and design repair with scan_en and test_mode free, so that
