@@ -21,27 +21,6 @@ source flow/scan_stitch.tcl
 source flow/spares.tcl
 estimate_parasitics -placement
 
-# Port buffers and design repair with scan_en and test_mode free, so that
-# they get their buffers and trees like any other net
-source flow/held_nets.tcl
-set held [get_ports $held_ports]
-unset_case_analysis $held
-estimate_parasitics -placement
-buffer_ports
-repair_design
-set_case_analysis 0 $held
-
-# Repair must never take a port buffer out again or hang logic on a port
-# net, so the nets between the ports and their buffers are left alone from
-# here on. The clock ports are not, since the tree starts there, and nor
-# are the supplies, which later cells must still join.
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
-  $net setDoNotTouch 1
-}
-
 # At the top, a net that joins partition pins alone runs straight between
 # pins that face each other across the band or the channel. Repair could
 # only put its buffers beside the pin fields, which hold no rows, and the
@@ -64,6 +43,28 @@ if {$level eq "fec_pool"} {
   }
   puts "place: $pin_nets nets between partition pins left to the router"
 }
+
+# Port buffers and design repair with scan_en and test_mode free, so that
+# they get their buffers and trees like any other net
+source flow/held_nets.tcl
+set held [get_ports $held_ports]
+unset_case_analysis $held
+estimate_parasitics -placement
+buffer_ports
+repair_design
+set_case_analysis 0 $held
+
+# Repair must never take a port buffer out again or hang logic on a port
+# net, so the nets between the ports and their buffers are left alone from
+# here on. The clock ports are not, since the tree starts there, and nor
+# are the supplies, which later cells must still join.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
+}
+
 detailed_placement
 estimate_parasitics -placement
 
