@@ -18,6 +18,62 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $out_dir/routed.spef
 read_spef $out_dir/routed.spef
 set ::clock_tree_built 1
+
+# Placement of every logic cell, to count what the repairs change
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
+    dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Fillers make way for new cells, and come back after routing. The places
+# and nets of the cells are kept first, to find what the repairs change.
+set started 0
+proc start_repair {} {
+  global started original original_nets
+  if {$started} {
+    return
+  }
+  set started 1
+  remove_fillers
+  set original [cell_places]
+  set original_nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set original_nets [$inst getName] $nets
+  }
+  global_route -start_incremental
+}
+
+# Shift pass: hold alone, since shift has microseconds of setup slack. It
+# comes first because a mode cannot be taken up again once the session has
+# moved on to the next, and the functional pass then sees its buffers.
+read_sdc constraints/$level/shift.sdc
+set_propagated_clock [all_clocks]
+report_stage shift_routed $out_dir
+file rename -force $out_dir/timing.txt $out_dir/timing_shift_routed.txt
+set shift_before [sta::endpoint_violation_count min]
+puts "eco shift hold misses before: $shift_before"
+if {$shift_before > 0} {
+  start_repair
+  repair_timing -hold -hold_margin 2
+  puts "eco shift hold misses after repair: [sta::endpoint_violation_count min]"
+}
+
+# Functional pass. Setting the mode drops the shift constraints.
+set_mode func
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 report_stage routed $out_dir
@@ -41,38 +97,11 @@ proc count_misses {} {
 set before [count_misses]
 puts "eco misses before: $before"
 
-# Placement of every logic cell, to count what the repairs change
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller]} {
-      continue
-    }
-    dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
 set changed {}
 set added {}
 set removed {}
-if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
-  # Fillers make way for new cells, and come back after routing
-  remove_fillers
-  set original [cell_places]
-  set original_nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets [$net getName]
-      }
-    }
-    dict set original_nets [$inst getName] $nets
-  }
-  global_route -start_incremental
+if {[tcl::mathop::+ {*}[dict values $before]] > 0 || $started} {
+  start_repair
 
   # Margins are small, so that the repair stays close to the misses
   if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
@@ -111,10 +140,14 @@ puts "eco changes: $change_count ([llength $added] added, [llength $changed] res
 if {$change_count == 0} {
   # Nothing changed: the routed database goes on as it is. A copy keeps the
   # time of its source, and make would then run this stage every time.
+  set route_dir $build_dir/$level/route
   file copy -force $routed $out_dir/eco.odb
-  file copy -force $build_dir/$level/route/route.def $out_dir/eco.def
+  file copy -force $route_dir/route.def $out_dir/eco.def
   file copy -force $out_dir/timing_routed.txt $out_dir/timing.txt
-  foreach copy {eco.odb eco.def timing.txt} {
+  file copy -force $route_dir/drc.rpt $out_dir/drc.rpt
+  file copy -force $route_dir/drc_final.rpt $out_dir/drc_final.rpt
+  file copy -force $route_dir/route.log $out_dir/routed.log
+  foreach copy {eco.odb eco.def timing.txt drc.rpt drc_final.rpt routed.log} {
     file mtime $out_dir/$copy [clock seconds]
   }
 } else {
@@ -183,5 +216,5 @@ if {$change_count == 0} {
   puts "eco misses after: [count_misses]"
 }
 set summary [open $out_dir/timing.txt a]
-puts $summary "eco changes: $change_count; misses before: $before"
+puts $summary "eco changes: $change_count; misses before: $before; shift hold $shift_before"
 close $summary
