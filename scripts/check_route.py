@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed levels against router DRC, the flow's own slack and unrouted nets."""
+"""Levels after the ECO stage against router DRC, the flow's own slack and unrouted nets."""
 
 import argparse
 import pathlib
@@ -15,6 +15,7 @@ TIMING_LINE = re.compile(
 VIOLATION_COUNT = re.compile(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)\.")
 UNCOUNTED = re.compile(r"\[WARNING DRT-9916\] (\d+) violation\(s\) among cells.*\(first: (\S+) on (\S+)\)")
 ROUTE_DONE = "[INFO DRT-0198] Complete detail routing."
+ECO_CHANGES = re.compile(r"^eco changes: (\d+);")
 WIRING = re.compile(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -67,19 +68,32 @@ def route_log(path):
     return count, uncounted
 
 
-def check_drc(route_dir):
-    items = drc_items(route_dir / "drc_final.rpt")
-    drc_items(route_dir / "drc.rpt")
-    count, uncounted = route_log(route_dir / "route.log")
+# The ECO stage's database: the reports of its own routing where it changed
+# cells, else the copies of the routed stage's that it passed on
+def eco_changes(eco_dir):
+    lines = read(eco_dir / "timing.txt").splitlines()
+    match = ECO_CHANGES.match(lines[-1]) if lines else None
+    if not match:
+        raise Unreadable(f"{eco_dir / 'timing.txt'}: no line of ECO changes at its end")
+    return int(match.group(1))
+
+
+def check_drc(eco_dir):
+    changes = eco_changes(eco_dir)
+    items = drc_items(eco_dir / "drc_final.rpt")
+    drc_items(eco_dir / "drc.rpt")
+    log = eco_dir / ("eco.log" if changes else "routed.log")
+    count, uncounted = route_log(log)
     reported = sum(items.values())
     if count and not reported or reported > count:
-        raise Unreadable(f"{route_dir}: the log counts {count} violations and drc_final.rpt holds {reported}")
+        raise Unreadable(f"{eco_dir}: {log.name} counts {count} violations and drc_final.rpt holds {reported}")
     items.update(uncounted)
-    return items, f"{count} violations, {sum(uncounted.values())} uncounted by the router"
+    source = f"routed again after {changes} ECO changes" if changes else "no ECO changes, the routed reports"
+    return items, f"{count} violations, {sum(uncounted.values())} uncounted by the router ({source})"
 
 
 def check_slack(level_dir, level, final):
-    reports = {"route": level_dir / "route/timing.txt"}
+    reports = {"eco": level_dir / "eco/timing.txt"}
     if final:
         reports["final"] = level_dir / "final/timing.txt"
         for name in ("shift_ss_ff", "func_tt"):
@@ -102,7 +116,7 @@ def check_slack(level_dir, level, final):
     return items, f"setup {worst['setup']:.1f} ps, hold {worst['hold']:.1f} ps over {', '.join(reports)}"
 
 
-# A net of two or more connections with no wire in the routed DEF
+# A net of two or more connections with no wire in the DEF
 def check_unrouted(path):
     items = {}
     nets = 0
@@ -179,9 +193,9 @@ def main():
     for level in args.levels:
         level_dir = args.build / level
         runs = {
-            "drc": lambda: check_drc(level_dir / "route"),
+            "drc": lambda: check_drc(level_dir / "eco"),
             "slack": lambda: check_slack(level_dir, level, args.final),
-            "unrouted": lambda: check_unrouted(level_dir / "route/route.def"),
+            "unrouted": lambda: check_unrouted(level_dir / "eco/eco.def"),
         }
         for check, run in runs.items():
             try:

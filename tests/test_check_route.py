@@ -1,4 +1,4 @@
-"""scripts/check_route.py on made-up route reports, good and bad."""
+"""scripts/check_route.py on made-up reports of the ECO stage, good and bad."""
 
 import pathlib
 import subprocess
@@ -36,15 +36,22 @@ END DESIGN
 """
 
 
+ECO_LINE = "eco changes: {changes}; misses before: setup 0 hold {changes} slew 0 capacitance 0 fanout 0 held 0\n"
+
+
+# The ECO stage's folder: the routed reports passed on unchanged, or those of
+# its own routing after `changes` repairs
 def make_level(root, setup=5.5, hold=10.1, violations=0, uncounted="", wiring="\n      + ROUTED M2 ( 1 2 ) ( 3 * )",
-               net="_0100_", final=True):
-    route = root / LEVEL / "route"
-    route.mkdir(parents=True)
-    (route / "drc.rpt").write_text(VIOLATION * violations)
-    (route / "drc_final.rpt").write_text(VIOLATION * violations)
-    (route / "route.log").write_text(ROUTE_LOG.format(count=violations, uncounted=uncounted))
-    (route / "timing.txt").write_text(SUMMARY.format(level=LEVEL, stage="route", corners="SS,FF", setup=setup, hold=hold))
-    (route / "route.def").write_text(DEF.format(name=net, wiring=wiring))
+               net="_0100_", final=True, changes=0):
+    eco = root / LEVEL / "eco"
+    eco.mkdir(parents=True)
+    (eco / "drc.rpt").write_text(VIOLATION * violations)
+    (eco / "drc_final.rpt").write_text(VIOLATION * violations)
+    (eco / ("eco.log" if changes else "routed.log")).write_text(ROUTE_LOG.format(count=violations, uncounted=uncounted))
+    stage = "eco" if changes else "routed"
+    (eco / "timing.txt").write_text(SUMMARY.format(level=LEVEL, stage=stage, corners="SS,FF", setup=setup, hold=hold)
+                                    + ECO_LINE.format(changes=changes))
+    (eco / "eco.def").write_text(DEF.format(name=net, wiring=wiring))
     if final:
         (root / LEVEL / "final").mkdir()
         (root / LEVEL / "final/timing.txt").write_text(
@@ -54,7 +61,7 @@ def make_level(root, setup=5.5, hold=10.1, violations=0, uncounted="", wiring="\
             folder.mkdir()
             (folder / "timing.txt").write_text(
                 SUMMARY.format(level=LEVEL, stage=stage, corners=corners, setup=100.0, hold=15.0))
-    return route
+    return eco
 
 
 def run(root, pending="", final=True):
@@ -116,7 +123,7 @@ def test_negative_setup_fails(tmp_path):
     make_level(tmp_path, setup=-3.2)
     status, output = run(tmp_path)
     assert status == 1
-    assert "setup/route (-3.2)" in output and "setup/final (-3.2)" in output
+    assert "setup/eco (-3.2)" in output and "setup/final (-3.2)" in output
 
 
 def test_negative_hold_in_a_final_session_fails(tmp_path):
@@ -135,10 +142,10 @@ def test_unrouted_net_fails(tmp_path):
     assert "FAIL fec_window unrouted" in output and "u_seq/load_beat" in output
 
 
-@pytest.mark.parametrize("name", ["drc_final.rpt", "drc.rpt", "route.log", "timing.txt", "route.def"])
+@pytest.mark.parametrize("name", ["drc_final.rpt", "drc.rpt", "routed.log", "timing.txt", "eco.def"])
 def test_missing_report_fails(tmp_path, name):
-    route = make_level(tmp_path)
-    (route / name).unlink()
+    eco = make_level(tmp_path)
+    (eco / name).unlink()
     status, output = run(tmp_path)
     assert status == 1
     assert "can't be judged" in output
@@ -153,34 +160,71 @@ def test_missing_final_timing_fails(tmp_path):
 
 
 def test_unparsable_reports_fail(tmp_path):
-    route = make_level(tmp_path, violations=1)
-    (route / "drc_final.rpt").write_text(VIOLATION.replace("bbox =", "box:"))
-    (route / "timing.txt").write_text("fec_window route: setup met\n")
-    (route / "route.def").write_text("VERSION 5.8 ;\nEND DESIGN\n")
+    eco = make_level(tmp_path, violations=1)
+    (eco / "drc_final.rpt").write_text(VIOLATION.replace("bbox =", "box:"))
+    (eco / "timing.txt").write_text("fec_window route: setup met\n" + ECO_LINE.format(changes=0))
+    (eco / "eco.def").write_text("VERSION 5.8 ;\nEND DESIGN\n")
     status, output = run(tmp_path)
     assert status == 1
     assert output.count("can't be judged") == 3
 
 
 def test_unfinished_route_fails(tmp_path):
-    route = make_level(tmp_path)
-    (route / "route.log").write_text("[INFO DRT-0194] Start detail routing.\n")
+    eco = make_level(tmp_path)
+    (eco / "routed.log").write_text("[INFO DRT-0194] Start detail routing.\n")
     status, output = run(tmp_path)
     assert status == 1
     assert "did not complete" in output
 
 
 def test_count_beyond_report_fails(tmp_path):
-    route = make_level(tmp_path)
-    (route / "route.log").write_text(ROUTE_LOG.format(count=4, uncounted=""))
+    eco = make_level(tmp_path)
+    (eco / "routed.log").write_text(ROUTE_LOG.format(count=4, uncounted=""))
     status, output = run(tmp_path)
     assert status == 1
-    assert "the log counts 4" in output
+    assert "routed.log counts 4" in output
 
 
 def test_summary_of_another_level_fails(tmp_path):
-    route = make_level(tmp_path)
-    (route / "timing.txt").write_text(SUMMARY.format(level="fec_pool", stage="route", corners="SS,FF", setup=1, hold=1))
+    eco = make_level(tmp_path)
+    (eco / "timing.txt").write_text(SUMMARY.format(level="fec_pool", stage="routed", corners="SS,FF", setup=1, hold=1)
+                                    + ECO_LINE.format(changes=0))
     status, output = run(tmp_path)
     assert status == 1
     assert "not fec_window" in output
+
+
+def test_rerouted_eco_is_judged_on_its_own_reports(tmp_path):
+    eco = make_level(tmp_path, changes=40)
+    assert run(tmp_path)[0] == 0
+    (eco / "drc_final.rpt").write_text(VIOLATION)
+    (eco / "eco.log").write_text(ROUTE_LOG.format(count=1, uncounted=""))
+    status, output = run(tmp_path)
+    assert status == 1
+    assert "FAIL fec_window drc" in output and "routed again after 40 ECO changes" in output
+
+
+def test_routed_stage_is_not_read(tmp_path):
+    make_level(tmp_path)
+    route = tmp_path / LEVEL / "route"
+    route.mkdir()
+    (route / "drc_final.rpt").write_text(VIOLATION * 3)
+    (route / "route.def").write_text(DEF.format(name="u_seq/load_beat", wiring=""))
+    status, output = run(tmp_path)
+    assert status == 0, output
+
+
+def test_rerouted_eco_without_its_log_fails(tmp_path):
+    eco = make_level(tmp_path, changes=3)
+    (eco / "eco.log").rename(eco / "routed.log")
+    status, output = run(tmp_path)
+    assert status == 1
+    assert "eco.log" in output and "can't be judged" in output
+
+
+def test_eco_summary_without_changes_line_fails(tmp_path):
+    eco = make_level(tmp_path)
+    (eco / "timing.txt").write_text(SUMMARY.format(level=LEVEL, stage="routed", corners="SS,FF", setup=5.5, hold=10.1))
+    status, output = run(tmp_path)
+    assert status == 1
+    assert "no line of ECO changes" in output
