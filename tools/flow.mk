@@ -222,3 +222,27 @@ $(FLOW_BUILD)/$(1)/parasitics/$(1)_%.spef: $(FLOW_BUILD)/$(1)/final/final.odb fl
 	  || { grep -B2 -A2 -i error $$(@D)/extract_$$*.log | tail -20; exit 1; }
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_parasitics,$(level))))
+
+# Constraints of each mode written by the timer on the final database, then
+# read back in a fresh session that must find the same worst slack
+SDC_MODES := func shift
+define flow_sdc
+.PHONY: sdc-$(1)
+sdc-$(1): $(foreach mode,$(SDC_MODES),$(FLOW_BUILD)/$(1)/sdc/$(mode).sdc $(FLOW_BUILD)/$(1)/sdc/$(mode).checked)
+$(foreach mode,$(SDC_MODES),$(FLOW_BUILD)/$(1)/sdc/$(mode).inputs.sha256): $(FLOW_BUILD)/$(1)/final/final.odb \
+    flow/sdc.tcl flow/common.tcl $(wildcard constraints/*.sdc constraints/$(1)/*.sdc)
+$(FLOW_BUILD)/$(1)/sdc/%.sdc: $(FLOW_BUILD)/$(1)/sdc/%.inputs.sha256
+	@mkdir -p $$(@D)
+	@$(call FLOW_ENV,$(1)) MODE=$$* $(TIMED) -o $$(@D)/time_$$*_written.txt $(OPENROAD_EXE) -exit -no_init \
+	  -threads $(THREADS) -log $$(@D)/$$*_written.log flow/sdc.tcl > /dev/null \
+	  || { grep -B2 -A2 -i error $$(@D)/$$*_written.log | tail -20; exit 1; }
+$(FLOW_BUILD)/$(1)/sdc/%.checked: $(FLOW_BUILD)/$(1)/sdc/%.sdc scripts/check_sdc.py
+	@rm -f $$@ $$(@D)/$$*_read.txt
+	@$(call FLOW_ENV,$(1)) MODE=$$* SDC_READ=$$< $(TIMED) -o $$(@D)/time_$$*_read.txt $(OPENROAD_EXE) -exit -no_init \
+	  -threads $(THREADS) -log $$(@D)/$$*_read.log flow/sdc.tcl > /dev/null \
+	  || { grep -B2 -A2 -i error $$(@D)/$$*_read.log | tail -20; exit 1; }
+	@python3 scripts/check_sdc.py --sdc $$< --written $$(@D)/$$*_written.txt --readback $$(@D)/$$*_read.txt > $$@.part \
+	  || { cat $$@.part; rm -f $$@.part; exit 1; }
+	@mv $$@.part $$@; cat $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_sdc,$(level))))
