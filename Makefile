@@ -14,8 +14,8 @@ include tools/equiv.mk
 -include scripts/checks.mk
 
 .PHONY: all ci model-test cases lock script-tests known-misses known-misses-selftest quick-signoff \
-  partitions-placed partitions-routed top-routed early floorplan-checks route-check equivalence place-all signoff handoff \
-  picture clean
+  partitions-placed partitions-routed top-routed early floorplan-checks route-check written-constraints equivalence \
+  place-all signoff handoff picture clean
 
 all: place-all
 
@@ -66,9 +66,14 @@ early-%: $(FLOW_BUILD)/%/place/place.odb
 # Floorplan and scan targets of every placed level, and the check's own self-test
 floorplan-checks: $(foreach l,$(LEVELS),check-floorplan-$(l) check-floorplan-selftest-$(l))
 
-# Router violations, the flow's slack and unrouted nets of every routed level
+# Router violations, the flow's slack and unrouted nets of every level as the
+# ECO stage leaves it
 route-check:
 	python3 scripts/check_route.py --build $(FLOW_BUILD) --final $(LEVELS)
+
+# Constraints of both modes of every level as the timer writes them for the
+# hand-off, each read back in a fresh session
+written-constraints: $(foreach l,$(LEVELS),sdc-$(l))
 
 # Final netlists of every level against the RTL
 equivalence: $(foreach l,$(LEVELS),equiv-$(l))
@@ -81,7 +86,8 @@ ci:
 	@$(call ci_step,tests,lock model-test script-tests known-misses known-misses-selftest)
 	@$(call ci_step,benches and partitions,-j 5 JOBS=3 THREADS=4 quick-signoff partitions-routed)
 	@$(call ci_step,top and partition equivalence,-j 3 THREADS=8 EQUIV_THREADS=3 top-routed equiv-fec_decoder equiv-fec_window)
-	@$(call ci_step,early sign-off and top equivalence,-j 5 JOBS=4 EQUIV_THREADS=3 early equiv-fec_pool equiv-selftest)
+	@$(call ci_step,early sign-off and top equivalence,-j 5 JOBS=4 THREADS=4 EQUIV_THREADS=3 early equiv-fec_pool equiv-selftest \
+	  written-constraints)
 	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
 	@$(call ci_step,route checks,route-check)
 
@@ -102,11 +108,11 @@ signoff-levels:
 	done; \
 	exit $$status
 
-# Hand-off views of every level, the partitions' port budgets and the
-# manifest, in $(HANDOFF)
+# Hand-off views of every level with the constraints as the timer wrote
+# them, the partitions' port budgets and the manifest, in $(HANDOFF)
 handoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),final-$(p) abstract-$(p))
-	$(MAKE) final-fec_pool $(foreach l,$(LEVELS),parasitics-$(l)) flat-timing \
+	$(MAKE) final-fec_pool $(foreach l,$(LEVELS),parasitics-$(l) sdc-$(l)) flat-timing \
 	  $(CHECKS_BUILD)/port_clocks_ss.tsv $(CHECKS_BUILD)/port_clocks_ff.tsv
 	python3 scripts/handoff.py --flow $(FLOW_BUILD) --checks $(CHECKS_BUILD) --out $(HANDOFF) \
 	  --partitions $(PARTITIONS) --top fec_pool --macros thermal_sensor

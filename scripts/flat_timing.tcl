@@ -85,7 +85,8 @@ foreach {kind side} {setup max hold min} {
 }
 close $summary
 # Worst setup and hold slack through every partition pin, for the hand-off's
-# port table. A pin that no constrained path crosses gets "none".
+# port table. A pin that no constrained path crosses gets "none", and a note
+# says whether it holds a constant or leads to no endpoint.
 proc pin_slack {pin side} {
   set slack [get_property $pin slack_$side]
   if {![string is double -strict $slack] || abs($slack) > 1e20} {
@@ -93,12 +94,38 @@ proc pin_slack {pin side} {
   }
   format %.1f $slack
 }
+# The timer keeps no logic value on a hierarchical pin, so a constant is read
+# on the cell pins next to it. An endpoint counts where a check can lie: a
+# cell input or a port, not the output of a buffer that drives nothing.
+proc pin_note {pin} {
+  foreach next [concat [get_fanin -to $pin -pin_levels 1] [get_fanout -from $pin -pin_levels 1]] {
+    if {![catch {sta::pin_sim_logic_value $next} value] && $value in {0 1}} {
+      return "constant $value"
+    }
+  }
+  set checked 0
+  foreach end [get_fanout -from $pin -endpoints_only] {
+    if {[get_property $end direction] eq "input" || [string first / [get_full_name $end]] < 0} {
+      incr checked
+    }
+  }
+  if {!$checked} {
+    return "no endpoint"
+  }
+  if {![llength [get_fanin -to $pin -startpoints_only]]} {
+    return "no startpoint"
+  }
+  return "unconstrained"
+}
 set ports [open $out_dir/ports.tsv w]
-puts $ports "instance\tport\tdirection\tsetup_ps\thold_ps"
+puts $ports "instance\tport\tdirection\tsetup_ps\thold_ps\tnote"
 foreach pin $boundary {
   set instance [get_name [get_property $pin instance]]
+  set setup [pin_slack $pin max]
+  set hold [pin_slack $pin min]
+  set note [expr {"none" in [list $setup $hold] ? [pin_note $pin] : ""}]
   puts $ports [join [list $instance [string range [get_full_name $pin] [string length $instance/] end] \
-    [get_property $pin direction] [pin_slack $pin max] [pin_slack $pin min]] \t]
+    [get_property $pin direction] $setup $hold $note] \t]
 }
 close $ports
 

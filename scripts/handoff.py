@@ -11,7 +11,6 @@ import shutil
 import subprocess
 import sys
 import textwrap
-import tkinter
 import tomllib
 from pathlib import Path
 
@@ -19,6 +18,7 @@ CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 FLAT_RUNS = ("func_ss", "func_ff", "shift_ss", "shift_ff")
 PORT_CLOCK_CORNERS = ("ss", "ff")
+SLACK_COLUMNS = ("top_setup_ps", "top_hold_ps", "flat_setup_ps", "flat_hold_ps")
 
 
 class HandoffError(Exception):
@@ -68,113 +68,62 @@ def macro_views(name, root):
     return views
 
 
-SOURCE_LINE = re.compile(r"^\s*source\s+(.+?)\s*$")
-SCRIPT_RELATIVE = re.compile(r"^\[file join \[file dirname \[info script\]\]\s+(.+)\]$")
-
-
-def sdc_files(top, constraints):
-    """The mode's file and every file it sources, inside constraints/ or not."""
-    inside = []
-    outside = []
-    pending = [top]
-    while pending:
-        path = pending.pop(0)
-        if not path.is_file():
-            raise HandoffError(f"constraints file missing: {path}")
-        if path in inside:
-            continue
-        inside.append(path)
-        for line in path.read_text().splitlines():
-            match = SOURCE_LINE.match(line)
-            if not match:
-                continue
-            argument = match.group(1)
-            relative = SCRIPT_RELATIVE.match(argument)
-            if relative:
-                pending.append(path.parent.joinpath(*relative.group(1).split()).resolve())
-            elif argument.startswith("/"):
-                outside.append(Path(argument))
-            else:
-                raise HandoffError(f"{path}: cannot follow '{line.strip()}'")
-    for path in inside:
-        if constraints.resolve() not in path.parents:
-            raise HandoffError(f"{path} lies outside {constraints}")
-    return inside, outside
-
-
-def constraint_views(level, constraints):
+# Constraints of each mode as the timer wrote them, once read back and checked
+def sdc_views(level, flow):
     views = []
-    external = set()
     for mode in MODES:
-        inside, outside = sdc_files((constraints / level / f"{mode}.sdc").resolve(), constraints)
-        for path in inside:
-            name = "sdc/" + path.relative_to(constraints.resolve()).as_posix()
-            if name not in (view[0] for view in views):
-                views.append((name, path, "handoff"))
-        external.update(outside)
-    return views, sorted(external)
+        written = flow / level / "sdc" / f"{mode}.sdc"
+        checked = flow / level / "sdc" / f"{mode}.checked"
+        if not written.is_file():
+            raise HandoffError(f"written constraints missing: {written}")
+        if not checked.is_file() or not checked.read_text().startswith("PASS"):
+            raise HandoffError(f"{written}: no passing read-back check in {checked}")
+        if checked.stat().st_mtime < written.stat().st_mtime:
+            raise HandoffError(f"{checked} is older than {written}")
+        views.append((f"sdc/{mode}.sdc", written, f"sdc-{level}"))
+    return views
 
 
-# Ports, budgets and clocks from the constraints, read by Tcl with the
-# timer's commands reduced to what the table needs
-SDC_READER = r"""
-set ::delays {}
-set ::clock_ports {}
-set ::setup_uncertainty 0
-rename source tcl_source
-proc source {file} {
-  if {[string match /* $file] && ![string match $::constraints/* [file normalize $file]]} {
-    return
-  }
-  uplevel 1 [list tcl_source $file]
-}
-proc unknown {args} { return "" }
-proc get_ports {patterns} {
-  set found {}
-  foreach pattern $patterns {
-    foreach port [dict keys $::ports] {
-      if {[string match $pattern $port]} { lappend found $port }
-    }
-  }
-  return $found
-}
-proc all_inputs {} { dict keys [dict filter $::ports value input] }
-proc all_outputs {} { dict keys [dict filter $::ports value output] }
-proc get_clocks {names} { return $names }
-proc all_clocks {} { return {} }
-proc at_mean_arrival {clock} { list -clock $clock }
-proc create_clock {args} {
-  set name [lindex $args [expr {[lsearch $args -name] + 1}]]
-  set period [lindex $args [expr {[lsearch $args -period] + 1}]]
-  set ::period $period
-  foreach port [lindex $args end] { dict set ::clock_ports $port $name }
-}
-proc set_clock_uncertainty {args} {
-  if {[lsearch $args -setup] >= 0} { set ::setup_uncertainty [lindex $args [expr {[lsearch $args -setup] + 1}]] }
-}
-proc record_delay {kind args} {
-  set clock ""
-  set side both
-  set values {}
-  for {set index 0} {$index < [llength $args]} {incr index} {
-    set word [lindex $args $index]
-    switch -- $word {
-      -clock { incr index; set clock [lindex $args $index] }
-      -reference_pin { incr index }
-      -max { set side max }
-      -min { set side min }
-      default {
-        if {![string match -* $word]} { lappend values $word }
-      }
-    }
-  }
-  foreach port [lindex $values end] {
-    lappend ::delays [list $port $kind $side $clock [lindex $values 0]]
-  }
-}
-proc set_input_delay {args} { record_delay input {*}$args }
-proc set_output_delay {args} { record_delay output {*}$args }
-"""
+# The timer writes one command a line, with a backslash before each line
+# break inside a command, and names every object in braces
+PORTS = re.compile(r"\[get_ports (?:\{([^{}]*)\}|([^\s\]]+))\]")
+CLOCK = re.compile(r"-clock \[get_clocks (?:\{([^{}]*)\}|([^\s\]]+))\]")
+NUMBER = re.compile(r"^-?\d+(\.\d*)?$")
+
+
+def read_constraints(path):
+    """Clocks, delays, constants and setup false paths of the ports, from a written SDC."""
+    found = {"period": {}, "setup_uncertainty": {}, "clock_ports": {}, "delays": [], "constants": {},
+             "setup_false": set()}
+    text = path.read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        command = words[0]
+        ports = [port for braced, bare in PORTS.findall(line) for port in (braced or bare).split()]
+        numbers = [float(word) for word in words[1:] if NUMBER.match(word)]
+        if command == "create_clock":
+            name = words[words.index("-name") + 1]
+            found["period"][name] = float(words[words.index("-period") + 1])
+            for port in ports:
+                found["clock_ports"][port] = name
+        elif command == "set_clock_uncertainty" and "-setup" in words:
+            found["setup_uncertainty"][words[-1].strip("{}")] = numbers[0]
+        elif command in ("set_input_delay", "set_output_delay"):
+            clock = CLOCK.search(line)
+            if not clock or len(numbers) != 1 or len(ports) != 1:
+                raise HandoffError(f"{path}: not a delay of one clock, value and port: {line[:100]}")
+            side = "min" if "-min" in words and "-max" not in words else "max"
+            found["delays"].append((ports[0], command.split("_")[1], side, clock.group(1) or clock.group(2), numbers[0]))
+        elif command == "set_case_analysis":
+            for port in ports:
+                found["constants"][port] = words[1]
+        elif command == "set_false_path" and "-setup" in words and "-hold" not in words:
+            found["setup_false"].update(ports)
+    if not found["period"]:
+        raise HandoffError(f"{path}: no clock")
+    return found
 
 
 def lef_ports(lef_file, macro):
@@ -200,22 +149,6 @@ def lef_ports(lef_file, macro):
     if not ports:
         raise HandoffError(f"{lef_file}: no signal pins of {macro}")
     return ports
-
-
-def read_constraints(sdc_file, ports, constraints):
-    interpreter = tkinter.Tcl()
-    interpreter.eval(SDC_READER)
-    interpreter.eval(f"set ::constraints {{{constraints.resolve()}}}")
-    interpreter.eval("set ::ports {" + " ".join(f"{{{port}}} {direction}" for port, direction in ports.items()) + "}")
-    try:
-        interpreter.eval(f"cd {{{constraints.resolve().parent}}}; source {{{sdc_file}}}")
-    except tkinter.TclError as error:
-        raise HandoffError(f"{sdc_file}: {error}")
-    delays = [interpreter.splitlist(entry) for entry in interpreter.splitlist(interpreter.eval("set ::delays"))]
-    clock_ports = dict(zip(*[iter(interpreter.splitlist(interpreter.eval("set ::clock_ports")))] * 2))
-    period = float(interpreter.eval("set ::period"))
-    uncertainty = float(interpreter.eval("set ::setup_uncertainty"))
-    return delays, clock_ports, period, uncertainty
 
 
 def bus(port):
@@ -261,10 +194,13 @@ def read_port_clocks(checks, instances):
             raise HandoffError(f"port clock table missing: {table}")
         for line in table.read_text().splitlines():
             fields = line.split("\t")
-            if fields[0] == "nopath" and fields[1] in instances:
-                slack.setdefault(fields[2], {"max": [], "min": []})
-            elif fields[0] == "path" and fields[1] in instances:
-                slack.setdefault(fields[2], {"max": [], "min": []})[fields[4]].append(float(fields[6]))
+            if fields[0] not in ("path", "nopath") or fields[1] not in instances:
+                continue
+            entry = slack.setdefault(fields[2], {"max": [], "min": [], "notes": set()})
+            if fields[0] == "nopath":
+                entry["notes"].add("no path in func at the top")
+            else:
+                entry[fields[4]].append(float(fields[6]))
     return slack
 
 
@@ -278,10 +214,12 @@ def read_flat(flat, instances):
             for row in csv.DictReader(text, delimiter="\t"):
                 if row["instance"] not in instances:
                     continue
-                entry = slack.setdefault(row["port"], {"max": [], "min": []})
+                entry = slack.setdefault(row["port"], {"max": [], "min": [], "notes": set()})
                 for side, column in (("max", "setup_ps"), ("min", "hold_ps")):
                     if row[column] != "none":
                         entry[side].append(float(row[column]))
+                if row.get("note"):
+                    entry["notes"].add((row["note"], run))
     return slack
 
 
@@ -289,10 +227,38 @@ def figure(value):
     return "" if value is None else f"{value:.1f}"
 
 
-def port_table(level, lef_file, constraints, config_file, top_netlist, checks, flat):
+# Why a pin has no slack at the top or in flat timing, from the written
+# constraints and the notes of the measurements
+def reasons(row, modes):
+    common = []
+    if row["clock_source"]:
+        common.append(f"source of clock {row['clock_source']}")
+    constants = [f"{modes[mode]['constants'][row['first']]} in {mode}" for mode in MODES
+                 if row["first"] in modes[mode]["constants"]]
+    if constants:
+        common.append("constant under case analysis, " + " and ".join(constants))
+    false_modes = [mode for mode in MODES if row["first"] in modes[mode]["setup_false"]]
+    if false_modes:
+        common.append(f"setup false in {' and '.join(false_modes)}")
+    top = list(common)
+    if not row["top_seen"] and not row["clock_source"]:
+        top.append("the port clock check times data pins in func alone")
+    top += sorted(row["top_notes"])
+    flat = list(common)
+    runs = {}
+    for note, run in row["flat_notes"]:
+        runs.setdefault(note, []).append(run)
+    for note, found in sorted(runs.items()):
+        where = "every flat run" if len(found) == len(FLAT_RUNS) else \
+            "flat " + ", ".join(run.replace("_", " ") for run in FLAT_RUNS if run in found)
+        flat.append(f"{note} in {where}")
+    return top, flat
+
+
+def port_table(level, lef_file, sdc_dir, config_file, top_netlist, checks, flat):
     ports = lef_ports(lef_file, level)
-    delays, clock_ports, period, uncertainty = read_constraints(
-        (constraints / level / "func.sdc").resolve(), ports, constraints)
+    modes = {mode: read_constraints(sdc_dir / f"{mode}.sdc") for mode in MODES}
+    func = modes["func"]
     limits = port_limits(config_file)
     instances = instances_of(top_netlist, level)
     top = read_port_clocks(checks, instances)
@@ -306,63 +272,80 @@ def port_table(level, lef_file, constraints, config_file, top_netlist, checks, f
     for port, direction in ports.items():
         name = bus(port)
         row = rows.setdefault(name, {
-            "port": name, "direction": direction, "width": 0, "clock": "", "outside_ps": None,
-            "limit_pct": None, "top": {"max": [], "min": []}, "flat": {"max": [], "min": []}, "measured": False})
+            "port": name, "first": port, "direction": direction, "width": 0, "clock": "", "clock_source": "",
+            "outside_ps": None, "limit_pct": None, "top": {"max": [], "min": []}, "flat": {"max": [], "min": []},
+            "top_seen": False, "flat_seen": False, "top_notes": set(), "flat_notes": set()})
         row["width"] += 1
-        if port in clock_ports:
-            row["clock"] = f"{clock_ports[port]} (source)"
-            row["measured"] = True
+        if port in func["clock_ports"]:
+            row["clock_source"] = row["clock"] = func["clock_ports"][port]
         # The last delay of a pin holds, as in the timer; a bus takes its largest
         last = None
-        for delay_port, kind, side, clock, value in delays:
-            if delay_port == port and side in ("max", "both"):
-                last = (clock, float(value))
+        for delay_port, kind, side, clock, value in func["delays"]:
+            if delay_port == port and side == "max":
+                last = (clock, value)
         if last:
             row["clock"] = last[0]
             row["outside_ps"] = max(row["outside_ps"] or 0.0, last[1])
-        if port not in clock_ports:
+        elif not row["clock_source"]:
+            raise HandoffError(f"{level}/{port}: no input or output delay in the written func.sdc")
+        if not row["clock_source"]:
             row["limit_pct"] = limit_pct(limits, port, direction)
         for source, key in ((top, "top"), (flat_slack, "flat")):
             if port in source:
-                row["measured"] = True
+                row[f"{key}_seen"] = True
+                row[f"{key}_notes"] |= source[port]["notes"]
                 for side in ("max", "min"):
                     row[key][side] += source[port][side]
 
     table = []
     for row in rows.values():
-        if not row["measured"]:
-            raise HandoffError(f"{level}/{row['port']}: neither the port clock check nor flat timing reports it")
-        if row["outside_ps"] is None and not row["clock"]:
-            raise HandoffError(f"{level}/{row['port']}: no input or output delay in {level}/func.sdc")
         outside = row["outside_ps"]
-        table.append({
+        clock = row["clock"]
+        period = func["period"].get(clock)
+        uncertainty = func["setup_uncertainty"].get(clock, 0.0)
+        entry = {
             "port": row["port"] + (f"[{row['width'] - 1}:0]" if row["width"] > 1 else ""),
             "direction": row["direction"],
-            "clock": row["clock"],
-            "budget_inside_ps": figure(None if outside is None else period - uncertainty - outside),
+            "clock": clock + (" (source)" if row["clock_source"] else ""),
             "budget_outside_ps": figure(outside),
+            "budget_inside_ps": figure(None if outside is None or period is None else period - uncertainty - outside),
             "limit_outside_pct": "" if row["limit_pct"] is None else f"{row['limit_pct']:g}",
             "top_setup_ps": figure(worst(row["top"]["max"])),
             "top_hold_ps": figure(worst(row["top"]["min"])),
             "flat_setup_ps": figure(worst(row["flat"]["max"])),
             "flat_hold_ps": figure(worst(row["flat"]["min"])),
-        })
-    return table, period, uncertainty
+        }
+        if not row["clock_source"] and not row["flat_seen"]:
+            raise HandoffError(f"{level}/{row['port']}: flat timing does not report it")
+        if not row["clock_source"] and not row["top_seen"] and not any(
+                row["first"] in modes["func"][key] for key in ("constants", "setup_false")):
+            raise HandoffError(f"{level}/{row['port']}: the port clock check does not report it")
+        why = []
+        for source, found in zip(("top", "flat"), reasons(row, modes)):
+            if entry[f"{source}_setup_ps"] and entry[f"{source}_hold_ps"]:
+                continue
+            if not found:
+                raise HandoffError(f"{level}/{row['port']}: no {source} slack measured and no reason found")
+            why += [reason for reason in found if reason not in why]
+        entry["no_slack_because"] = "; ".join(why)
+        table.append(entry)
+    return table, func["period"], func["setup_uncertainty"]
 
 
 TABLE_NOTE = """\
 Port budgets of {level}
 {underline}
 
-Budgets are those of ``sdc/{level}/func.sdc`` at a period of {period:g} ps with {uncertainty:g} ps
-setup uncertainty: the outside budget is the port's input or output delay, counted from the
-mean clock arrival at the registers, and the inside budget is what is left of the period.
-Shift scales both with its period. ``limit_outside_pct`` is the sign-off bar on the outside
+Budgets are read from ``sdc/func.sdc`` of this level, as the timer wrote it, at a period of
+{period:g} ps with {uncertainty:g} ps setup uncertainty on ``clk``. The outside budget is the
+port's input or output delay, counted from the mean clock arrival at the registers (the
+reference pin of the delay), and the inside budget is what is left of the period. Shift
+scales both with its period. ``limit_outside_pct`` is the sign-off bar on the outside
 budget as a share of the period. Slack is the worst over every bit{instances}.
 ``top_*`` comes from the port clock check (the pool with the partitions' routed netlists,
-func mode, SS and FF, clock, scan and test-mode pins left out) and ``flat_*`` from the flat
-timing runs (func and shift, SS and FF). A slack of none means that no constrained path crosses
-the pin. The figures are those of the build that the manifest names.
+func mode, SS and FF, data pins only) and ``flat_*`` from the flat timing runs (func and
+shift, SS and FF). Where a slack is missing, ``no_slack_because`` gives the reason. The
+figures are those of the build that the manifest names.
 
 {table}
 """
@@ -374,15 +357,18 @@ def write_port_table(out_dir, level, table, period, uncertainty, instances):
         writer = csv.DictWriter(text, fieldnames=columns)
         writer.writeheader()
         writer.writerows(table)
-    widths = [max(len(column), *(len(row[column] or "none") for row in table)) for column in columns]
+    def cell(row, column):
+        return row[column] or ("" if column == "no_slack_because" else "none")
+
+    widths = [max(len(column), *(len(cell(row, column)) for row in table)) for column in columns]
     rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(column.ljust(width) for column, width in zip(columns, widths)), rule]
-    lines += ["  ".join((row[column] or "none").ljust(width) for column, width in zip(columns, widths)).rstrip()
+    lines = [rule, "  ".join(column.ljust(width) for column, width in zip(columns, widths)).rstrip(), rule]
+    lines += ["  ".join(cell(row, column).ljust(width) for column, width in zip(columns, widths)).rstrip()
               for row in table]
     lines.append(rule)
     title = f"Port budgets of {level}"
     text = TABLE_NOTE.format(
-        level=level, underline="=" * len(title), period=period, uncertainty=uncertainty,
+        level=level, underline="=" * len(title), period=period["clk"], uncertainty=uncertainty.get("clk", 0.0),
         instances=f" and over the instances {', '.join(instances)}" if len(instances) > 1 else "", table="@")
     paragraphs = [paragraph if paragraph.startswith(title) or paragraph == "@" else
                   textwrap.fill(" ".join(paragraph.split()), 92) for paragraph in text.split("\n\n")]
@@ -430,26 +416,22 @@ def main():
 
     root = Path(options.root)
     flow = root / options.flow
-    constraints = root / "constraints"
     out = root / options.out
     try:
         commit = commit_of(root)
         if out.exists():
             shutil.rmtree(out)
         made = []
-        external = set()
         for level in options.partitions + [options.top]:
             kinds = ("gds", "lef", "lib", "netlist", "spef") if level in options.partitions else ("gds", "netlist", "spef")
-            sdc_views, outside = constraint_views(level, constraints)
-            external.update(outside)
-            made += copy_views(out / level, flow_views(level, flow, kinds) + sdc_views)
+            made += copy_views(out / level, flow_views(level, flow, kinds) + sdc_views(level, flow))
         for macro in options.macros:
             made += copy_views(out / macro, macro_views(macro, root))
 
         for level in options.partitions:
             instances = instances_of(flow / options.top / "final/final.v", level)
             table, period, uncertainty = port_table(
-                level, flow / level / "abstract" / f"{level}.lef", constraints, root / "signoff" / f"{level}.toml",
+                level, flow / level / "abstract" / f"{level}.lef", flow / level / "sdc", root / "signoff" / f"{level}.toml",
                 flow / options.top / "final/final.v", root / options.checks, flow / "flat")
             write_port_table(out / level, level, table, period, uncertainty, instances)
             made += [(out / level / f"{level}_ports.csv", "handoff", "scripts/handoff.py"),
@@ -460,8 +442,6 @@ def main():
         return 1
 
     print(f"handoff: {len(made)} files in {out}, commit {commit}, manifest {manifest}")
-    for path in sorted(external):
-        print(f"note: the constraints source {path}, which the hand-off does not hold")
     return 0
 
 
