@@ -271,16 +271,121 @@ These figures come from the flow build of commit f49fcb8, whose GDS the release 
 of the banks rest on the kit's typical-only bank model, derated by 10% both ways, and are
 estimates.
 
+Port table
+~~~~~~~~~~
+
+The tables below give every partition port, with the budget as constrained and the worst
+slack through the port over all its bits and copies. Both budgets are read from the
+constraints that the timer wrote for the hand-off (``sdc/func.sdc`` of the partition, see
+Hand-off views), so they follow any change to the constraints. For example, when the output
+budget moves from 440 ps to the specification's 518.7 ps, the next ``make handoff`` shows
+518.7 / 200.0 on every output. "Top" is the port clock check (func at SS and FF, data pins
+only) and "flat" the flat timing runs (func and shift at SS and FF). In func both time the
+pool with the partitions' routed netlists, so their figures agree, and the flat runs add the
+scan paths of shift. A dash marks a slack that no run measured, and the last column says
+why. The hand-off's own tables (``LEVEL_ports.csv`` and ``LEVEL_ports.rst``) give the
+reasons in full, and ``make handoff`` fails on a port without a slack or a reason.
+
+The figures come from ``make handoff`` on a flow build of commit 5c6207c, whose flat timing
+matches the table above.
+
+``fec_decoder``:
+
+=====================  ===  =====================  =====================  ======================  ==========================================================================
+Port                   Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat setup / hold (ps)  No slack because
+=====================  ===  =====================  =====================  ======================  ==========================================================================
+``clk``                in   -- / --                -- / --                -- / --                 clock pin
+``rst_n``              in   320.0 / 398.7          264.3 / 57.0           264.3 / 57.0
+``scan_en``            in   320.0 / 398.7          -- / --                -- / --                 held by case analysis (0 in func, 1 in shift)
+``scan_in[15:0]``      in   320.0 / 398.7          -- / --                3287.0 / 60.4           top: setup is false in func, and the port clock check takes data pins only
+``scan_out[15:0]``     out  440.0 / 278.7          -- / --                2901.4 / 105.3          top: as ``scan_in``
+``sv_rd_data[255:0]``  in   320.0 / 398.7          86.1 / 55.1            86.1 / 55.1
+``sv_rd_last[1:0]``    in   320.0 / 398.7          154.4 / 78.0           154.4 / 78.0
+``sv_rd_scale[7:0]``   in   320.0 / 398.7          113.9 / 68.9           113.9 / 68.9
+``sv_rd_valid[1:0]``   in   320.0 / 398.7          104.0 / 92.6           104.0 / 92.6
+``sv_wb_data[255:0]``  out  440.0 / 278.7          72.7 / 90.0            72.7 / 90.0
+``sv_wb_last[1:0]``    out  440.0 / 278.7          -- / --                -- / --                 the window reads no bit of it, so no path ends beyond the pin
+``sv_wb_ready[1:0]``   in   320.0 / 398.7          75.3 / 82.6            75.3 / 82.6
+``sv_wb_valid[1:0]``   out  440.0 / 278.7          174.7 / 92.0           174.7 / 92.0
+``test_mode``          in   320.0 / 398.7          -- / --                -- / --                 held by case analysis, and no cell inside reads it
+=====================  ===  =====================  =====================  ======================  ==========================================================================
+
+``fec_window``:
+
+============================  ===  =====================  =====================  ======================  ==========================================================================
+Port                          Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat setup / hold (ps)  No slack because
+============================  ===  =====================  =====================  ======================  ==========================================================================
+``clk``                       in   -- / --                -- / --                -- / --                 clock pin
+``egr_data[31:0]``            out  440.0 / 278.7          407.7 / 61.9           407.7 / 61.9
+``egr_first``                 out  440.0 / 278.7          415.2 / 68.5           415.2 / 68.5
+``egr_valid``                 out  440.0 / 278.7          416.3 / 66.3           416.3 / 66.3
+``ing_data[127:0]``           in   320.0 / 398.7          283.7 / 90.0           283.7 / 90.0
+``ing_first``                 in   320.0 / 398.7          201.3 / 122.3          201.3 / 122.3
+``ing_valid``                 in   320.0 / 398.7          109.0 / 184.6          109.0 / 184.6
+``pass_done[7:0]``            out  440.0 / 278.7          141.7 / 78.7           141.7 / 78.7
+``pass_mode``                 in   320.0 / 398.7          205.6 / 148.6          205.6 / 148.6
+``pass_port[2:0]``            in   320.0 / 398.7          139.2 / 128.9          139.2 / 128.9
+``pass_row[3:0]``             in   320.0 / 398.7          207.4 / 124.6          207.4 / 124.6
+``pass_scale[3:0]``           in   320.0 / 398.7          195.5 / 133.0          195.5 / 133.0
+``pass_slot[2:0]``            in   320.0 / 398.7          197.5 / 136.6          197.5 / 136.6
+``pass_start[7:0]``           out  440.0 / 278.7          91.6 / 80.3            91.6 / 80.3
+``pass_valid``                in   320.0 / 398.7          177.3 / 143.9          177.3 / 143.9
+``rst_n``                     in   200.0 / 518.7          100.8 / 117.3          100.8 / 117.3
+``scan_en``                   in   320.0 / 398.7          -- / --                -- / --                 held by case analysis (0 in func, 1 in shift)
+``scan_in[11:0]``             in   320.0 / 398.7          -- / --                3484.1 / 72.3           top: setup is false in func, and the port clock check takes data pins only
+``scan_out[11:0]``            out  440.0 / 278.7          -- / --                3358.1 / 100.6          top: as ``scan_in``
+``status_late_writes[12:0]``  out  440.0 / 278.7          390.6 / 65.4           390.6 / 65.4
+``status_turnaround[7:0]``    out  440.0 / 278.7          407.5 / 66.5           407.5 / 66.5
+``sv_rd_data[1023:0]``        out  440.0 / 278.7          86.1 / 55.1            86.1 / 55.1
+``sv_rd_last[7:0]``           out  440.0 / 278.7          154.4 / 78.0           154.4 / 78.0
+``sv_rd_scale[31:0]``         out  440.0 / 278.7          113.9 / 68.9           113.9 / 68.9
+``sv_rd_valid[7:0]``          out  440.0 / 278.7          104.0 / 92.6           104.0 / 92.6
+``sv_wb_data[1023:0]``        in   320.0 / 398.7          72.7 / 90.0            72.7 / 90.0
+``sv_wb_last[7:0]``           in   320.0 / 398.7          -- / --                -- / --                 the window reads no bit of it, so no path ends beyond the pin
+``sv_wb_ready[7:0]``          out  440.0 / 278.7          75.3 / 82.6            75.3 / 82.6
+``sv_wb_valid[7:0]``          in   320.0 / 398.7          174.7 / 92.0           174.7 / 92.0
+``test_mode``                 in   320.0 / 398.7          -- / --                -- / --                 held by case analysis, and no cell inside reads it
+============================  ===  =====================  =====================  ======================  ==========================================================================
+
 Hand-off views
 --------------
 
 ``make handoff`` builds every level and copies its views into ``build/handoff/LEVEL/``: the
-GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SPEF and the SDC of
-both modes with the files they read. The target also writes a manifest of the files and a
-table of each partition's port budgets. The partitions' Liberty views are abstracts of
-their routed layouts, so timing of the top against them is an estimate, and flat timing is
-the figure that counts. The sensor's LEF and Liberty are the project's own views, written
-from its stated figures. ``make handoff`` on the build of commit 1222823 wrote 50 files
+GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of
+both modes (``sdc/func.sdc`` and ``sdc/shift.sdc``). The target also writes a manifest of the
+files and a table of each partition's port budgets. The partitions' Liberty views are
+abstracts of their routed layouts, so timing of the top against them is an estimate, and
+flat timing is the figure that counts. The sensor's LEF and Liberty are the project's own
+views, written from its stated figures.
+
+The SDC files are not the flow's constraints. The flow's constraints compute the port
+budgets' reference from the layout with a helper of the sign-off installation
+(``at_mean_arrival``), so the timer writes each mode out from the final database with the
+clock tree propagated, in a session of its own (``make sdc-LEVEL``). Every value is then
+resolved: each input and output delay names the register clock pin that stands for the
+mean arrival (``-reference_pin``), and no file sources another. A fresh session reads each
+file back on the same database, and the check fails if the file holds a ``source``, a path
+into the sign-off installation or ``at_mean_arrival``, or if the worst slack differs by more
+than 0.05 ps. On a flow build of commit 5c6207c every file read back to the
+same slack at SS and FF:
+
+================  ======  ===================  ===================
+Level             Mode    Setup WNS (ps)       Hold WNS (ps)
+================  ======  ===================  ===================
+``fec_decoder``   func    31.1301              11.6456
+``fec_decoder``   shift   3,556.2004           11.6456
+``fec_window``    func    7.0162               10.0643
+``fec_window``    shift   3,571.6648           10.0643
+``fec_pool``      func    13.4411              10.4609
+``fec_pool``      shift   2,904.2454           10.4609
+================  ======  ===================  ===================
+
+The check failed, as it must, on the flow's own ``clocks.sdc`` and ``ports.sdc`` of the
+decoder joined into one file (a ``source``, the installation's path and ``at_mean_arrival``)
+and on a copy of the decoder's written ``func.sdc`` without its ``set_propagated_clock``
+line, which read back to 39.7 ps setup and 5.7 ps hold. OpenSTA 3.1.0, outside the flow,
+read the window's ``func.sdc`` with its netlist and SS parasitics without a warning on the
+constraints (setup WNS 7.4 ps at SS alone). ``make handoff`` on that build wrote 38 files
 and the manifest.
 
 Open items
@@ -296,9 +401,7 @@ sign-off configuration:
   data inputs, worst 418.4 ps at ``u_window/sv_wb_data[308]``, ``make check-port-clocks``
   on the flow build of commit f49fcb8), although flat timing across both levels is met.
 
-The chain reports are not among the hand-off views. Every level's ``ports.sdc`` sources
-the sign-off command's SDC helper (``at_mean_arrival``) from its installation, which the
-hand-off does not hold, so a flow that reads these constraints elsewhere must provide it.
+The chain reports are not among the hand-off views.
 
 The sensor's timing views repeat its stated figures at every corner, so every path through
 the macro is an estimate until the analog team's views replace them.

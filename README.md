@@ -154,8 +154,9 @@ make ci
 This checks the lock, runs the model's and scripts' tests and the known misses, runs `signoff run --only
 lock,design,bench,mutants,coverage` at every level, takes every level through detailed routing at full size,
 proves each final netlist equal to the RTL, runs `signoff run --early` on each placed DEF,
-holds each placed level to the floorplan and scan targets, and fails on router violations,
-negative slack or unrouted nets that signoff/pending doesn't list. `.ci/run` installs what it
+writes the constraints of every level and mode for the hand-off and reads them back, holds
+each placed level to the floorplan and scan targets, and fails on router violations,
+negative slack or unrouted nets after the ECO stage that signoff/pending doesn't list. `.ci/run` installs what it
 needs and calls it (39 minutes on a clean clone of commit 6298d6e, with the top's whole sign-off run beside it). `make signoff` runs the whole
 sign-off of every level; `make handoff` collects the hand-off views.
 
@@ -170,24 +171,33 @@ in build/handoff/, a folder each:
 
 | Folder | Content |
 |---|---|
-| fec_decoder/, fec_window/ | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, SDC of the func and shift modes with the files they source, port budget table (CSV and RST) |
-| fec_pool/ | GDS, netlist, SPEF at SS, TT and FF, SDC of both modes with the files they source |
+| fec_decoder/, fec_window/ | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, SDC of the func and shift modes as the timer wrote them, port budget table (CSV and RST) |
+| fec_pool/ | GDS, netlist, SPEF at SS, TT and FF, SDC of both modes as the timer wrote them |
 | thermal_sensor/ | LEF, Liberty at SS, TT and FF, behavioural model |
 
 build/handoff/MANIFEST.csv lists every file with the make target that made it, its source,
 its SHA-256 and the commit it was built from, marked `dirty` when the working tree differs
-from that commit. `scripts/handoff.py` writes the folder, and a missing view, a port that no
-timing run reports or a missing commit fails the target.
+from that commit. `scripts/handoff.py` writes the folder, and a missing view, constraints
+that were not read back, a port that no timing run reports, a missing slack without a reason
+or a missing commit fails the target.
 
 The port table gives each partition port its clock, the budgets inside and outside the
-partition from its func.sdc, the sign-off bar on the outside share, and the worst setup and
-hold slack through the port at the top (the port clock check, func at SS and FF) and in
-flat timing (`make flat-timing`, both modes at SS and FF). Both time the pool with the
-partitions' routed netlists, so in func mode they agree, and the flat runs add shift.
+partition as the written func.sdc constrains them, the sign-off bar on the outside share,
+and the worst setup and hold slack through the port at the top (the port clock check, func
+at SS and FF) and in flat timing (`make flat-timing`, both modes at SS and FF). Both time
+the pool with the partitions' routed netlists, so in func mode they agree, and the flat runs
+add shift. Where a slack is missing, the table says why: a clock pin, a port held by case
+analysis, a scan port that the port clock check leaves out, or a pin beyond which no path
+ends (the window reads no bit of `sv_wb_last`).
+
+The flow's constraints place the port budgets on the layout's mean clock arrival with the
+sign-off installation's SDC helper (`at_mean_arrival`). The hand-off does not carry them.
+`make sdc-LEVEL` has the timer write each mode out from the final database with the clock
+tree propagated, every value resolved (each delay names the register clock pin that stands
+for the mean arrival), and reads the file back in a fresh session, which must find the same
+worst slack. The integration notes (section Hand-off views) give the figures.
 
 `flow/extract.tcl` extracts the SPEF once a corner. The kit's extraction rules describe a
 single process corner, so the three files carry the same parasitics (apart from coupling
 values that differ in the last digits between runs), and the corners differ in the cells'
-Liberty alone. Note that every level's ports.sdc sources the sign-off command's SDC helper
-(`at_mean_arrival`) from its installation. The hand-off does not hold that file, so a flow
-that reads these constraints elsewhere must provide it.
+Liberty alone.
