@@ -78,14 +78,15 @@ written-constraints: $(foreach l,$(LEVELS),sdc-$(l))
 # Final netlists of every level against the RTL
 equivalence: $(foreach l,$(LEVELS),equiv-$(l))
 
-# The test command, one timed step a line: the partitions are routed while
-# the benches and mutants run, and their proofs run beside the top's layout
+# The test command, one timed step a line. The partitions are routed, proved
+# and followed by the top's layout while the benches and mutants run, which
+# take the longest.
 ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(2) || exit 1; \
   echo "CI step $(1): $$(( $$(date +%s) - start )) s"
 ci:
 	@$(call ci_step,tests,lock model-test script-tests known-misses known-misses-selftest)
-	@$(call ci_step,benches and partitions,-j 5 JOBS=3 THREADS=4 quick-signoff partitions-routed)
-	@$(call ci_step,top and partition equivalence,-j 3 THREADS=8 EQUIV_THREADS=3 top-routed equiv-fec_decoder equiv-fec_window)
+	@$(call ci_step,benches and layouts,-j 5 JOBS=3 THREADS=4 EQUIV_THREADS=3 quick-signoff partitions-routed top-routed \
+	  equiv-fec_decoder equiv-fec_window)
 	@$(call ci_step,early sign-off and top equivalence,-j 5 JOBS=4 THREADS=4 EQUIV_THREADS=3 early equiv-fec_pool equiv-selftest \
 	  written-constraints)
 	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
