@@ -156,9 +156,12 @@ lock,design,bench,mutants,coverage` at every level, takes every level through de
 proves each final netlist equal to the RTL, runs `signoff run --early` on each placed DEF,
 writes the constraints of every level and mode for the hand-off and reads them back, holds
 each placed level to the floorplan and scan targets, and fails on router violations,
-negative slack or unrouted nets after the ECO stage that signoff/pending doesn't list. `.ci/run` installs what it
-needs and calls it (39 minutes on a clean clone of commit 6298d6e, with the top's whole sign-off run beside it). `make signoff` runs the whole
-sign-off of every level; `make handoff` collects the hand-off views.
+negative slack or unrouted nets after the ECO stage that signoff/pending doesn't list.
+`.ci/run` installs what it needs and calls it. From an empty build of commit d88f09e, on a
+machine shared with other layout runs, it passed in 1,846 s: tests 191 s, benches and
+layouts 1,226 s, early sign-off with the top's equivalence and the written constraints
+340 s, floorplan checks 81 s and route checks 6 s. `make signoff` runs the whole sign-off of
+every level; `make handoff` collects the hand-off views.
 
 Each layout stage, proof and flat-timing run keeps the hashes of its inputs beside its outputs
 (`STAGE.inputs.sha256`) and reruns only when one of them changes, so a fresh checkout over a
