@@ -294,6 +294,20 @@ each side of the die's center and covers more than a third of the width. The sen
 therefore moved from the middle row to the top band, which also holds top logic. The north
 decoders' buses cross the band straight, beside the sensor's keep-out, on M3 and M5.
 
+Top logic
+~~~~~~~~~
+
+The top's logic is placed by its data flow. The ingress with its bus stage, the
+configuration decoder, the reset synchronizers and the sensor interface are fenced into
+the middle row west of the window and the band west of the keep-out, where their ports and
+the window's ingress pins lie. The dispatcher and the egress stage are left free. The
+dispatcher then settles east of the keep-out by the hub, so only the ingress,
+configuration and pass-command nets cross the band beside the sensor (189 nets, 93 of them
+on M6 over it), and the top's global route ends with no overflow. Left unfenced, the
+dispatcher was split round the keep-out and 583 nets crossed there. The fence holds for
+global placement only, because the tree builder keeps its buffers out of it (run record
+Top level: global route overflow around the sensor).
+
 Window
 ~~~~~~
 

@@ -52,6 +52,8 @@ Record                                 Subject
 ``flow-pool-ir.rst``                   top static drop and its mesh
 ``flow-eco.rst``                       ECO stage after routing, unchanged and injected runs
 ``flow-pool-congestion.rst``           top global route overflow round the sensor's keep-out
+``flow-pool-congestion.png``           top congestion map with the dispatcher split round the keep-out
+``flow-pool-congestion-fenced.png``    top congestion map with the west logic fenced
 ``signoff.rst``                        whole sign-off runs of every level, open items and figures
 ``signoff-paths.rst``                  worst setup and hold path of every level, and what is next
 ``flow-window-congestion-78um.png``    window congestion map at 77.76 um, before the row grew

@@ -1,10 +1,12 @@
 Top level: global route overflow around the sensor
 ==================================================
 
-The top's global route ends with about 4,450 tracks over capacity, against 169 in the
-build before the pin fields lost their rows (see the top static drop record). The detailed
-router clears all of it, so this is a warning about the band around the sensor rather
-than a failure, but it hides any real congestion that a later change might add.
+The top's global route ended with 3,577 tracks over capacity (``make final-fec_pool`` on
+commit bd4b64e), against 169 in the build before the pin fields lost their rows (see the
+top static drop record). The detailed router cleared all of it, so this was a warning about
+the band around the sensor rather than a failure, but it hid any real congestion that a
+later change might add. With the west logic fenced by its data flow (commit 8220eee) the
+same global route ends with none.
 
 The top's horizontal wires have few ways across the die. The partitions block M1 to M6, so
 a wire between the top's logic west of the window and the logic over the window's middle
@@ -17,8 +19,8 @@ and one of 2.4 um north of it.
 Where the overflow lies
 -----------------------
 
-The router's own figures (``GRT-0096`` of ``groute.log``) for the build of the previous
-commit, ``make final-fec_pool`` in ``build/flow``::
+The router's own figures (``GRT-0096`` of ``groute.log``) for the build of commit
+bd4b64e, ``make final-fec_pool`` in ``build/flow``::
 
   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
   M2             1754933         39299            2.24%             3 /  0 / 314
@@ -89,16 +91,149 @@ of the 582 nets across the keep-out join those two groups (about 870 of their pi
 the band west of x = 172 um and 810 east of it). Their only short way is M6 over the
 keep-out.
 
-Fix tried: the sensor west of the window
+Why the logic split
+-------------------
+
+The top's registers keep their module's name in the flat netlist, so the placed cells can
+be counted by module. In the build of bd4b64e the ingress, configuration and sensor
+registers sit west of the window and the egress stage east of it, as the data flow asks.
+The dispatcher's 1,733 registers and clock gates do not. They lie in the band west of the
+keep-out (293), between the keep-out and decoder 0's field (265), in the center channel
+over the hub (358) and north of it (176), in the south channel (270), in the middle row
+west of the window (252) and elsewhere in the band (119). The dispatcher takes its beats
+from the ingress registers and drives the window's pass pins, both at the window's
+north-west corner, and it sends its counts (skipped, withheld and passes by port, about
+100 nets) to the egress stage in the east. The placer
+settles it between the two, and with the fields closed the nearest free rows lie on both
+sides of the keep-out.
+
+Fix: the west logic fenced
+--------------------------
+
+The floorplan now fences the logic that belongs west of the window into the middle row west
+of the window and the band west of the keep-out. That is the ingress with its bus stage,
+the configuration decoder, the reset synchronizers and both halves of the sensor interface.
+The dispatcher and the egress stage stay free. Only registers, clock gates and
+synchronizers keep their module's name, so each gate joins the side that reaches it first,
+breadth first from the registers of the west logic, the dispatcher and the egress stage at
+once. Nets of more than 32 pins (clock, resets, scan enable) are not followed. The floorplan
+log reads::
+
+  floorplan: fence west_logic holds 1386 cells; cells by side: west 1386, dispatcher 9094, egress 1764
+
+Two behaviours of the placer shaped this. A fence keeps every other cell out of its boxes in
+global placement, the gates that timing-driven placement adds or remaps included, so a
+fence must hold its logic whole, and a fence round the dispatcher failed (below). The tree
+builder keeps its buffers out of a fence as well. With the fence kept through the flow, the
+leaf buffers of the west registers stood outside it, their clock pins reached 81 ps of slew
+(``u_ingress.config_data[103]``, func TT) and route setup fell to 1.5 ps. So the placement
+stage removes every region and group before it writes its database. That is one line added
+to ``flow/place.tcl``, and the partitions have none, so it changes nothing there.
+
+The dispatcher now settles east of the keep-out, by the hub and in the center and south
+channels, and only the ingress, configuration and pass-command nets cross the band to it.
+
+Result
+------
+
+``make final-fec_pool`` on commit 8220eee in ``build/flow``, against ``build/flow`` of
+bd4b64e (rebuilt here to global route with the same figures as the run table, whose route
+and final rows are quoted). Both use the same partitions and top netlist::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+  M6             1003380         65700            6.55%             1 /  0 /  0
+  Total          9668176        501789            5.19%             0 /  0 /  0
+  [INFO GRT-9011] Tightest area (250.8, 101.5) (253.1, 103.7) um: 111% of what detailed routing can fill; 0.1% of the die is above 100%.
+  [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+
+==================================  ==========================  ==========================
+Item                                Before (bd4b64e)            After (8220eee)
+==================================  ==========================  ==========================
+global route, first routes          19,450 tracks               13,640 tracks
+global route, last iteration        3,577 tracks                2 tracks
+global route, final table           3,577 tracks (2,920 on M6)  0 tracks
+after repair (incremental)          4,222 tracks                16 tracks
+nets across x = 172 um in the band  583 (419 on M6)             189 (93 on M6)
+global route wire length            291,320 um                  313,058 um
+detailed route wire length          286,534 um                  314,536 um
+placed cells at global route        21,107                      23,512
+of them hold buffers                1,081                       2,126
+router violations                   0                           0
+flow setup (place)                  34.3 ps                     21.3 ps
+flow setup, hold (global route)     -4.9 ps, 10.6 ps            10.1 ps, 10.5 ps
+flow setup, hold (route)            13.4 ps, 10.2 ps            2.7 ps, 11.9 ps
+flow setup, hold (final)            13.4 ps, 10.5 ps            2.7 ps, 11.9 ps
+shift setup, hold (final)           2,904.2 ps, 10.5 ps         2,682.4 ps, 11.9 ps
+func TT setup, hold                 154.0 ps, 17.0 ps           150.1 ps, 18.7 ps
+floorplan check                     14 of 14                    14 of 14
+==================================  ==========================  ==========================
+
+The congestion report of the global route, summed by region with
+``scripts/congestion_regions.py``, and the placed cells at global route. The report of the
+new run lists 8 gcell edges over by one track each, where the last iteration counts 2
+tracks and the final table none:
+
+=================================  ============  ============  ============  ============
+Region                             Tracks over   Tracks over   Cells         Cells
+                                   before        after         before        after
+=================================  ============  ============  ============  ============
+over the sensor (M6 only)          1,072         1             0             0
+keep-out ring round it (M6 only)   1,649         1             0             0
+band strip south of the keep-out   412           5             208           275
+band strip north of the keep-out   439           0             263           249
+band west of the keep-out          0             0             1,972         568
+band east of the keep-out          5             1             11,052        12,548
+middle row west of the window      0             0             2,739         1,901
+south channel                      0             0             2,504         3,691
+middle row east of the window      0             0             1,009         422
+elsewhere                          0             0             1,360         3,858
+=================================  ============  ============  ============  ============
+
+.. figure:: flow-pool-congestion-fenced.png
+
+   The same map as above for the build of 8220eee. The red beside the keep-out's east edge
+   and in the center channel north of the band is the guides of dense cells, which the
+   router's report does not show as overflow.
+
+The cost is about 2,400 more cells, 1,045 of them hold buffers (1,713 of the 2,126 now
+stand between the west and east ends of the window, against 660), and 10% more wire. Route
+setup is 10.7 ps below the build before. Its worst path is the dispatcher's conflict check
+(``u_dispatcher.u_check.head_codeword[2]`` to ``head_conflict``), with the capture clock
+38 ps earlier than the launch clock. Setup at route is therefore still met
+but lower than before, and hold is better.
+
+Other tries
+-----------
+
+Each was built on the same netlist and partitions and judged at placement or global route.
+
+=======================================  ============  ==================================
+Try                                      Stage         Figure
+=======================================  ============  ==================================
+no rows in the band from the keep-out    placement     setup -70.8 ps, the dispatcher
+to the east end of decoder 1's field                   split west and east of the window
+no rows in the band from the keep-out    global route  0 tracks, setup -210.0 ps, the
+to the window's east end                               dispatcher in the center channels
+fences round the west logic with the     placement     setup -297.3 ps, the placer's own
+dispatcher, and round the egress stage                 timing gates 200 um outside
+the same, placed without timing drive    global route  stopped, 71% of the die over
+                                                       capacity
+the west fence kept through the flow     route         8 tracks (61 after repair), route
+                                                       setup 1.5 ps
+=======================================  ============  ==================================
+
+Not taken: the sensor west of the window
 ----------------------------------------
+
+The specification fixes the sensor at a third of the width in the band, so this try is
+not taken. It is kept for its figures.
 
 The keep-out need not sit on the way from the west to the window's middle. Placed with its
 center on the VDD bump column at x = 91.08 um (keep-out x = 73.1 to 109.1 um), the sensor
 stands west of the window, where the middle row below it is open, so the top's wires pass
 south of it. Its own bump moves to (91.08, 211.08) um and the VDD bump at (171.08, 203.08)
-um comes back. The change is a separate commit, because it moves the sensor of the frozen
-outline, and is built here as ``build/try_west`` (``make final-fec_pool`` steps on the
-same netlist and partitions). Before is ``build/flow`` of the previous commit.
+um comes back. It was built as ``build/try_west`` (``make final-fec_pool`` steps on the
+same netlist and partitions), against the build of bd4b64e.
 
 =============================  ============================  ============================
 Item                           Sensor at x = 172 um          Sensor at x = 91 um
@@ -115,11 +250,7 @@ func TT setup, hold            154.0 ps, 17.0 ps             159.4 ps, 18.3 ps
 floorplan check                14 of 14                      14 of 14
 =============================  ============================  ============================
 
-The static drop of the moved layout is measured with ``signoff run --only power,ir`` on a
-copy of the top's configuration that points at ``build/try_west`` and takes the new bump
-points, and is given with the commit that moves the sensor.
-
-Not checked: DRC and LVS of the moved layout, sign-off timing, and flat timing. The sensor's
-own supply straps and bump follow it in the grid script unchanged, and its crossings keep
-their synchronizers, but the sensor clock's wires from the west edge are now shorter, which
-only the sign-off timing run can confirm.
+Not checked: the static drop, DRC and LVS of the moved layout, sign-off timing, and flat
+timing. The sensor's own supply straps and bump follow it in the grid script unchanged,
+and its crossings keep their synchronizers, but the sensor clock's wires from the west edge
+are now shorter, which only the sign-off timing run can confirm.

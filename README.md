@@ -111,11 +111,11 @@ Open items, each listed in the pending list of the sign-off configuration:
   at `u_window/sv_wb_data[308]`, `make check-port-clocks` on the current layouts). Flat
   timing across both levels is met (func SS setup +7.4 ps, FF hold +10.0 ps).
 
-Also open, without a pending row: the top's global route ends with about 3,600 tracks of
-overflow, all of it in the band across the sensor's keep-out (Run records, top level global
-route overflow around the sensor); detailed routing is clean. Moving the sensor west of the
-window took it to 1 track in a trial layout that has not been signed off, and is not taken.
-There are no spare cells yet.
+Also open, without a pending row: the top's layout with the west logic fenced, whose global
+route ends with no overflow where the released one had about 3,600 tracks in the band
+across the sensor's keep-out (Run records, top level global route overflow around the
+sensor), has had no whole sign-off run yet. Its flow setup at route is 2.7 ps, against
+13.4 ps in the released layout. There are no spare cells yet.
 
 Known disagreements between the specification and the RTL: a block closed after exactly 5
 beats makes the status word at beat 3 of the block leaving during it carry the next block's
