@@ -202,6 +202,35 @@ setup is 10.7 ps below the build before. Its worst path is the dispatcher's conf
 38 ps earlier than the launch clock. Setup at route is therefore still met
 but lower than before, and hold is better.
 
+Static drop
+-----------
+
+``signoff run signoff/fec_pool.toml -j 4 --only power,ir`` on the build of 8220eee
+(``build/signoff/pool.pw``, 27 minutes) counted no power in the partitions, since their own
+runs here were ``--only power`` runs and not whole ones (23.158 mW a decoder and 52.623 mW
+for the window, as in the release runs). So it gives the drop of the top's own cells
+(9.03 mW, against 8.5 mW before) and the sensor's::
+
+  drop/VDD: 0.73686 % (at most 2), 5.16 mV at clkbuf_10_11__f_clk (251.802, 230.85)
+  drop/VSS: 0.64771 % (at most 2), 4.53 mV at load_slew14177 (251.289, 197.1)
+  drop/VDD_SENSOR: 0.275 % (at most 2), 1.92 mV at u_sensor (172.128, 216.096)
+
+With the partitions' powers given as ``power.macro_mw`` on a copy of the top's
+configuration (``build/signoff/pool_macro.toml``, run into ``build/signoff/pool.pwm``,
+25 minutes) the pool draws 155.33 mW, and every net stays within its limit::
+
+  drop/VDD: 1.0264 % (at most 2), 7.18 mV at load_slew14177 (251.289, 197.37)
+  drop/VSS: 1.282 % (at most 2), 8.97 mV at u_window (258.066, 148.101)
+  drop/VDD_SENSOR: 0.275 % (at most 2), 1.92 mV at u_sensor (172.128, 216.096)
+
+The release run read 1.012%, 1.279% and 0.275% (154.66 mW), with the worst points at the
+window's supply pins.
+
+Not run on this layout: the whole sign-off (sign-off timing, DRC, LVS, grid and routing
+checks), flat timing, the equivalence proof of the new top netlist and the partitions'
+whole runs. The fence's own guard (an error when no cell of the west logic is found) was
+seen to stop the floorplan on a copy of the script whose pattern matched nothing.
+
 Other tries
 -----------
 
