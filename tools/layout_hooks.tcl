@@ -19,6 +19,14 @@ proc tool_options {step} {
 # Steps of laypnr's own that a stage asks for by name
 proc tool_step {step} {
   switch $step {
+    pin_nets {
+      # Nets between partition pins keep close to their straight length,
+      # which the router and the repairs then hold to
+      upvar #0 pin_net_lengths lengths
+      foreach {name length} $lengths {
+        set_net_routing -max_length [expr {$length + 5.0}] [get_nets $name]
+      }
+    }
     routed_repair {
       # Setup and hold on the extracted wires; the nets that change are
       # routed again within the call
