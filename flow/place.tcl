@@ -28,6 +28,7 @@ estimate_parasitics -placement
 # left to the router.
 if {$level eq "fec_pool"} {
   set pin_nets 0
+  set ::pin_net_lengths {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
     set iterms [$net getITerms]
@@ -38,9 +39,13 @@ if {$level eq "fec_pool"} {
     }
     if {$blocks_only} {
       $net setDoNotTouch 1
+      set box [$net getTermBBox]
+      lappend ::pin_net_lengths [$net getName] \
+        [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
       incr pin_nets
     }
   }
+  tool_step pin_nets
   puts "place: $pin_nets nets between partition pins left to the router"
 }
 
