@@ -388,6 +388,17 @@ read the window's ``func.sdc`` with its netlist and SS parasitics without a warn
 constraints (setup WNS 7.4 ps at SS alone). ``make handoff`` on that build wrote 38 files
 and the manifest.
 
+Spare cells
+-----------
+
+Every level holds spare gates for metal-only changes: 104 clusters in each decoder
+partition, 57 in the window and 20 at the top, each of two NAND2, two NOR2, two inverters,
+a buffer and an AO22 with a tie cell that holds their inputs low. There are no spare flops.
+The cells are named ``spare_N_0`` to ``spare_N_7`` and ``spare_N_tie``, are fixed and
+dont_touch, and the placement stage lists them with their places in
+``build/flow/LEVEL/place/spares.tsv``. The specification (section Spare cells) gives the
+grid and how to take one into a change. The release 1.0 layouts predate them.
+
 Open items
 ----------
 

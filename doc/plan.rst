@@ -515,6 +515,65 @@ all. The simulation passes every chain with no wrong or unknown bit. The integra
 (Tevelar-FEC integration notes, section Scan) give the port order and the chains that
 invert.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare gates, so that a logic fix after release can be made in the metal
+layers alone. The placement stage adds them right after the scan chains are stitched
+(``flow/spares.tcl``), in clusters of nine R-flavour cells that abut in one row:
+
+===================  =====  ======================================
+Cell                 Count  Use in a change
+===================  =====  ======================================
+``NAND2x1``          2      any two-input function, with inverters
+``NOR2x1``           2      any two-input function, with inverters
+``INVx2``            2      inversion, or a small delay
+``BUFx2``            1      a buffer on a long or slow net
+``AO22x1``           1      a two-way select or an AND-OR term
+``TIELOx1``          1      holds the cluster's inputs low
+===================  =====  ======================================
+
+The tie cell sits in the middle of the cluster and drives every input of the other eight
+(15 pins). Their outputs are open, so the spares belong to no function, no scan chain and
+no timing path. A cluster is 2.646 um wide and 0.714 um2 in area. No flip-flop is spared:
+a dont_touch flop stops the clock tree builder, and a free one would be clocked, join a
+scan chain and enter the equivalence proof. A fix that needs a new register is therefore
+not a metal-only change.
+
+The goal at each level is 1% of the logic cells that global placement has placed, in
+clusters of eight gates. We spread the clusters on a regular grid over the core. The first
+pitch is the square root of the row area over the cluster count. Each grid point takes the
+nearest free stretch of row within a quarter of a step, clear of taps, macros and blockages.
+A point over a macro, a partition, the sensor's keep-out or a pin field finds no row there
+and is dropped, so the script tries pitches up to 20% finer and 40% coarser and keeps the
+first that lands within 5% of the goal (or else the closest). At the top the clusters land
+in the middle row west and east of the window, in the top band beside the keep-out and in
+the channels. The placement logs give these counts:
+
+=================  ===========  ========  ===========  ===================  ==========
+Level              Logic cells  Clusters  Spare gates  Grid (steps, um)     Area (um2)
+=================  ===========  ========  ===========  ===================  ==========
+``fec_decoder``    82,068       104       832 (1.01%)  18 x 6, 13.6 x 13.6  74.3
+``fec_window``     45,393       57        456 (1.00%)  13 x 5, 16.8 x 18.6  40.7
+``fec_pool``       15,347       20        160 (1.04%)  7 x 5, 73.4 x 64.6   14.3
+=================  ===========  ========  ===========  ===================  ==========
+
+The spares are FIRM in the database (FIXED in the DEF), so every later legalization moves
+other cells round them and never them. They and their tie nets are dont_touch, so repair
+neither uses, resizes or removes them nor buffers a tie net. Cells and nets are named by
+cluster: ``spare_N_0`` to ``spare_N_7`` in the order of the table above, ``spare_N_tie``
+and the net ``spare_N_low``. An ECO script finds them with ``get_cells spare_*``, and
+``build/flow/LEVEL/place/spares.tsv`` lists every one with its master and lower left
+corner in um. To use a spare, an ECO clears its dont_touch first (a dont_touch instance
+refuses a new connection), then moves its inputs from ``spare_N_low`` to the new nets
+and connects its output.
+
+The outlines are still sized from the synthesized area alone. The placed and routed
+utilization figures (the floorplan check and the run table) count every instance, so in a
+build with spares they include them. The spares are 0.37 points of a decoder partition's
+core and 0.20 points of the window's, and the floorplan check read 66.7% and 59.9% at
+placement, against 66.4% and 59.7% without them (run record Spare cells at every level).
+
 Sensor results
 ~~~~~~~~~~~~~~
 

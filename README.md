@@ -114,8 +114,9 @@ Open items, each listed in the pending list of the sign-off configuration:
 Also open, without a pending row: the top's layout with the west logic fenced, whose global
 route ends with no overflow where the released one had about 3,600 tracks in the band
 across the sensor's keep-out (Run records, top level global route overflow around the
-sensor), has had no whole sign-off run yet. Its flow setup at route is 2.7 ps, against
-13.4 ps in the released layout. There are no spare cells yet.
+sensor), has had no whole sign-off run yet. Spare gates for metal-only changes now go into
+every level at placement (specification, section Spare cells); the release layouts above
+have none (Run records, spare cells at every level).
 
 Known disagreements between the specification and the RTL: a block closed after exactly 5
 beats makes the status word at beat 3 of the block leaving during it carry the next block's
