@@ -82,17 +82,13 @@ Four-state, ``make check-four-state``      pass on the RTL and on the three fina
 Floorplan, ``make check-floorplan-LEVEL``  8, 8 and 14 passed, 0 failed (keep-out: 0 cells within
                                            6 um of the sensor)
 Sign-off, ``--only design,sdc,``           design, sdc, constrained, electrical and placement pass
-``constrained,electrical,placement``       on the decoder and the top (SIGNOFF PARTIAL, as ``--only``
-                                           gives). The window passes design, placement and
-                                           electrical, and its sdc and constrained checks had not
-                                           ended when this record was written.
+``constrained,electrical,placement``       at every level (SIGNOFF PARTIAL, as ``--only`` gives)
 =========================================  ==========================================================
 
 The sign-off runs were ``signoff run signoff/LEVEL.toml --only
 design,sdc,constrained,electrical,placement --out build/signoff/LEVEL.sp`` (the decoder
 with ``-j 4``, the window and the top with ``-j 2`` side by side). The decoder's took 22
-minutes and the top's 19, and the window's had run for 45 minutes, most of it in the audit
-of its constraints. The placement check reads ``check_placement: clean`` at every level,
+minutes, the top's 19 and the window's 62, most of it in the audit of its constraints. The placement check reads ``check_placement: clean`` at every level,
 and the electrical check finds no pin over its slew or load limit in either mode at any
 corner. The timing reports of these runs give the worst func setup at SS and hold at FF as
 +33.8 / +9.7 ps (decoder), +28.2 / +8.5 ps (window) and +4.2 / +10.5 ps (top, ``rst_n`` to
@@ -102,7 +98,6 @@ release run.
 Not run
 -------
 
-The window's sdc and constrained checks are unconfirmed (see above). No whole sign-off run
-was made with the spares, so the slack check's verdict, power, drop, DRC, LVS and the
+No whole sign-off run was made with the spares, so the slack check's verdict, power, drop, DRC, LVS and the
 structure check have not seen them. Flat timing, the port clock check and the SLVT check
 were not run either. No ECO was tried on a spare.
