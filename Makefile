@@ -92,10 +92,11 @@ ci:
 	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
 	@$(call ci_step,route checks,route-check)
 
-# Whole sign-off of every level from its GDS, partitions before the top and
-# one at a time, then the project's own checks. Everything runs, and any
-# failure fails the target. The loop stands in a target of its own because
-# make runs a line that names $(MAKE) even under -n.
+# Whole sign-off of every level from its GDS under the release bars (nothing
+# may stand open), partitions before the top and one at a time, then the
+# project's own checks. Everything runs, and any failure fails the target.
+# The loop stands in a target of its own because make runs a line that names
+# $(MAKE) even under -n.
 signoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),final-$(p) abstract-$(p))
 	$(MAKE) final-fec_pool
@@ -105,7 +106,7 @@ signoff:
 signoff-levels:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level.full || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$level.full || status=1; \
 	done; \
 	exit $$status
 
