@@ -94,7 +94,8 @@ $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan/floorpl
 	  || { grep -B2 -A2 -i error $$(@D)/floorplan.log | tail -20; exit 1; }
 	@cat $$(@D)/time.txt
 
-$(FLOW_BUILD)/$(1)/place/place.inputs.sha256: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/held_nets.tcl
+$(FLOW_BUILD)/$(1)/place/place.inputs.sha256: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/held_nets.tcl \
+    $(wildcard flow/$(1)/stages.tcl)
 $(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/place/place.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "placement of $(1), log in $$(@D)/place.log"
