@@ -43,6 +43,9 @@ file rename -force $out_dir/timing.txt $out_dir/timing_tree.txt
 
 # Setup at the slow corner, hold at both, to the level's margin
 source flow/$level/stages.tcl
+if {$level eq "fec_pool"} {
+  delay_window_clock
+}
 repair_design
 repair_held_nets -placement
 repair_timing -setup -setup_margin 0

@@ -31,7 +31,13 @@ file rename -force $out_dir/timing.txt $out_dir/timing_routed.txt
 global_route -start_incremental
 repair_design
 repair_held_nets -global_routing
+if {$level eq "fec_pool"} {
+  remove_pin_net_buffers
+}
 repair_timing -setup -setup_margin 0
+if {$level eq "fec_pool"} {
+  remove_pin_net_buffers
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt

@@ -58,6 +58,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 set_case_analysis 0 $held
+if {$level eq "fec_pool"} {
+  source flow/fec_pool/stages.tcl
+  remove_pin_net_buffers
+}
 
 # Repair must never take a port buffer out again or hang logic on a port
 # net, so the nets between the ports and their buffers are left alone from
@@ -80,6 +84,7 @@ estimate_parasitics -placement
 set place_setup_repair [dict get {fec_decoder 0 fec_window 0 fec_pool 1} $level]
 if {$place_setup_repair} {
   repair_timing -setup -setup_margin 0
+  remove_pin_net_buffers
   detailed_placement
   estimate_parasitics -placement
 }
