@@ -11,12 +11,13 @@ and the analog team's thermal sensor.
 ![Routed top level: four decoder partitions in the corners, the window in the middle row, the sensor in the top band](doc/images/fec_pool_routed.png)
 
 *The top level after routing, drawn by `make picture` from its final GDS and DEF (flow build
-of commit a7b5dcc). The decoder partitions (blue) and the window (green) are shaded where their
+of commit a11b535, the release build). The decoder partitions (blue) and the window (green) are shaded where their
 own cells stand, the 32 banks are orange, and the sensor is red inside its 6 um keep-out
 (hatched). The top's cells are dark grey, without fill and tap cells. Pins are drawn as ticks
 outside their edge, coloured and named by group, with their counts. The power mesh and the wires
 are not drawn. The empty stretches of the band between the north decoders and the window lie
-under the decoders' pin fields, which carry no top cells.*
+under the decoders' pin fields, which carry no top cells, and the small dashes spread over
+the die are the spare-gate clusters.*
 
 The specification is the [Tevelar-FEC specification](doc/plan.rst) with the
 [Tevelar-FEC interface](doc/interface.rst), and the chip integrator's page is the
