@@ -55,6 +55,7 @@ Record                                 Subject
 ``flow-pool-congestion.png``           top congestion map with the dispatcher split round the keep-out
 ``flow-pool-congestion-fenced.png``    top congestion map with the west logic fenced
 ``signoff.rst``                        whole sign-off runs of every level, open items and figures
+``flow-port-registers.rst``            port registers at the partition pins, the top's pin nets and the window's clock pin
 ``flow-spares.rst``                    spare cells at every level, timing and utilization before and after
 ``signoff-paths.rst``                  worst setup and hold path of every level, and what is next
 ``flow-window-congestion-78um.png``    window congestion map at 77.76 um, before the row grew

@@ -58,3 +58,52 @@ the dispatcher's flops 638 ps after the root (474.7 before) and its setup fell t
 detailed routing left -99 ps. So the band's congestion sets both the detours and the top's
 timing, and the next step is the top's floorplan (Top level global route overflow around
 the sensor).
+
+The top's route and clocks
+--------------------------
+
+With the west logic fenced (commit 2de30ff) the top's global route ended with 1 track of
+overflow and final setup +38.2 ps, but the port check still found 43 misses, worst 388.2 ps
+into ``u_decoder_0/sv_rd_scale[2]``. Read through, ``u_decoder_0/sv_rd_data[5]`` left the
+window's pin at 547.8 ps and reached the decoder's at 818.8 ps through seven top buffers
+placed 20 to 27 um west of the straight line, since the pin fields hold no rows. The
+router's repair adds them at global route to nets "into or over blocks that need sharper
+edges" (4,189 nets on one build), whatever dont_touch or a length limit on the net says;
+both were tried (commits 1435431 and bd42404) and the buffers stayed.
+
+Two changes followed (commit a11b535):
+
+- After each repair at placement and global route, the top takes every buffer chain that
+  runs from a partition's output pin to partition input pins alone off again (2,966
+  buffers on the release build). The partitions' output buffers drive these nets, which
+  run straight across the 41 um band or the 12 um channel.
+- The port check then found every partition input within its share (267.5 of 320 ps at
+  worst) but the clock pins 46 to 55 ps off their budgets (limit 37 ps). The decoders'
+  port registers sit 319 ps below their clock pin (SS) and the window's 218 ps, since the
+  window's lie in its hub beside its pin, while the tree builder balances the pins by their
+  views' mean insertion. After the tree, the window's pin now gets buffers until it trails
+  the decoders' by 95 ps (two buffers, 104.4 ps).
+
+Flow build of commit a11b535, with the spare cells (the release build):
+
+==========================================  ==============  ==============
+Figure                                      bd4b64e         a11b535
+==========================================  ==============  ==============
+Port check                                  123 misses      pass
+Worst outside share of an input             418.4 ps        267.5 ps
+Worst outside need of an output             415.4 ps        368.8 ps
+Clock pins off their budgets (worst)        27.5 ps         32.5 ps
+Skew at the port registers (worst)          44.5 ps         36.8 ps
+Top global route overflow                   3,577 tracks    1 track
+Top final setup / hold (SS, FF)             +13.4 / +10.5   +31.6 / +12.7
+Decoder final setup / hold                  +31.1 / +11.6   +2.4 / +10.0
+Window final setup / hold                   +7.5 / +10.1    +4.3 / +9.6
+Flat timing func, setup SS / hold FF        +7.4 / +10.0    +6.1 / +10.0
+Flat timing shift, setup SS / hold FF       +2,901.4 / +10  +2,888.9 / +10
+==========================================  ==============  ==============
+
+The decoders' flow setup margin fell from 31.1 to 2.4 ps, and their worst paths are now
+the write-back outputs themselves. On ``sv_wb_data[103]`` the port register is clocked at
+333.1 ps, 66 ps after the register that stands for the partition's mean (266.8 ps), and
+its clock-to-output, inverter and output buffer take 138.8 ps, which leaves 2.4 ps of the
+200 ps inside share. The clock pin offsets pass with 4.5 ps to spare at FF.
