@@ -11,11 +11,8 @@ budgets in the specification (Tevelar-FEC specification).
 
 Every figure below names its run. "Whole run" means the whole ``signoff run`` of a level
 under the release bars (``--release``), summarized in the run records (Whole sign-off
-runs): the decoder's on the sources of commit 1f0d8c6, the window's on those of f3d5ca8 and
-the top's on those of 6a6b07b, all three on the layouts of the flow build of commit
-f49fcb8. The partitions' layouts are byte for byte those of the previous whole runs, so
-their figures did not move. The floorplan check lines come from ``make floorplan-checks``
-on that build.
+runs), made at commit RELEASE_COMMIT on the flow build of commit a11b535 (release 1.1). The
+floorplan check lines come from ``make floorplan-checks`` on that build.
 
 Outline and placement
 ---------------------
@@ -245,31 +242,37 @@ Partitions and budgets
 Every partition port is registered beside its pin. The partitions are constrained with
 these budgets outside, as a share of the 740.7 ps period.
 
-=================  ===========================================  ==============  ==============
+=================  ===========================================  ==============  ================
 Partition          Ports                                        Input           Output
-=================  ===========================================  ==============  ==============
-``fec_decoder``    every port                                   320 ps (43.2%)  440 ps (59.4%)
+=================  ===========================================  ==============  ================
+``fec_decoder``    every port                                   320 ps (43.2%)  518.7 ps (70.0%)
 ``fec_window``     ``rst_n``                                    200 ps (27.0%)
-``fec_window``     every other port                             320 ps (43.2%)  440 ps (59.4%)
-=================  ===========================================  ==============  ==============
+``fec_window``     every other port                             320 ps (43.2%)  518.7 ps (70.0%)
+=================  ===========================================  ==============  ================
 
-The specification's output budget is 518.7 ps (section Timing budgets at the partition
-boundaries). Both partitions pass sign-off with the tighter 440 ps. Flat timing of the top
-with both partitions' netlists and parasitics (``make flat-timing``) meets every path
-across the boundaries:
+These are the specification's budgets (section Timing budgets at the partition boundaries).
+The port registers stand on the sites nearest their pins, the top's nets between facing
+partition pins carry no buffers, and the window's clock pin trails the decoders' by their
+difference in insertion (about 95 ps at SS). The project's port check (``make
+check-port-clocks``) passes on the release build: inputs use up to 267.5 ps of their 320 ps
+outside, outputs need up to 368.8 ps of their 518.7 ps, each partition's clock pin lies
+within 32.5 ps of the latency that its budgets assume (limit 37.0 ps) and the port
+registers of a partition within 36.8 ps of each other. Flat timing of the top with both
+partitions' netlists and parasitics (``make flat-timing``) meets every path across the
+boundaries:
 
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
-func     SS      7.4               20.5
-func     FF      147.1             10.0
-shift    SS      2,901.4           20.5
-shift    FF      3,451.4           10.0
+func     SS      6.1               22.5
+func     FF      168.7             10.0
+shift    SS      2,888.9           22.5
+shift    FF      3,432.2           10.0
 =======  ======  ================  ===============
 
-These figures come from the flow build of commit f49fcb8, whose GDS the release runs signed. Paths into and out
-of the banks rest on the kit's typical-only bank model, derated by 10% both ways, and are
-estimates.
+These figures come from the release build (flow build of commit a11b535). Paths into and
+out of the banks rest on the kit's typical-only bank model, derated by 10% both ways, and
+are estimates.
 
 Port table
 ~~~~~~~~~~
@@ -402,15 +405,7 @@ grid and how to take one into a change. The release 1.0 layouts predate them.
 Open items
 ----------
 
-Every level gives SIGNOFF PASS under the release bars (release 1.0, tag ``v1.0``). The one
-open item is the project's own port budget check, listed in the pending list of the
-sign-off configuration:
-
-- The partitions' outputs are constrained at 440 ps outside, where the specification gives
-  518.7 ps. At the top, 127 partition inputs take more than their 320 ps share outside at
-  SS (80 decoder inputs of the read port and write-back handshake and 47 window write-back
-  data inputs, worst 418.4 ps at ``u_window/sv_wb_data[308]``, ``make check-port-clocks``
-  on the flow build of commit f49fcb8), although flat timing across both levels is met.
+RELEASE_STATUS
 
 The chain reports are not among the hand-off views.
 

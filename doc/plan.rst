@@ -404,21 +404,36 @@ commands, which fan out to several banks or ports) keep their flip-flops where t
 puts them, since the 398.7 ps inside covers the spread. The decoder's 528 port registers
 stand a median 5.0 um from their pins and the window's 1,295 a median 2.5 um (farthest
 12.5 um), in the flow's table of port registers (``port_registers.tsv`` beside the placed
-database). The project's port check (``make check-port-clocks``) measures each port's share
-on the flat top, and flat timing across both levels checks the whole paths:
+database).
+
+At the top, the 120 ps of route needs the nets between facing partition pins to run
+straight across the band or the channel. The router's repair buffers nets into or over
+blocks, and with no rows in the pin fields its buffers stood beside them, off the line
+(eight buffers and 260 ps on one read-data net). The top therefore takes every buffer chain
+between partition pins off again after each repair, and the partitions' output buffers
+drive these nets alone. The clocks must also meet: the decoders' port registers lie about
+319 ps (SS) below their clock pin and the window's, in its hub beside its pin, about 218 ps,
+while the tree builder balances the partition pins by their views' mean insertion. After
+the tree, the window's clock pin gets buffers until it trails the decoders' pins by 95 ps.
+
+The project's port check (``make check-port-clocks``) measures each port's share on the
+flat top. On the release build (flow build of commit a11b535) it passes: inputs use up to
+267.5 ps of their 320 ps, outputs need up to 368.8 ps of their 518.7 ps, every partition's
+clock pin lies within 32.5 ps of the latency that its budgets assume (limit 37.0 ps, 5% of
+the period), and the port registers of one partition lie within 36.8 ps of each other. Flat
+timing across both levels checks the whole paths:
 
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
-func     SS      7.4               20.5
-func     FF      147.1             10.0
-shift    SS      2,901.4           20.5
-shift    FF      3,451.4           10.0
+func     SS      6.1               22.5
+func     FF      168.7             10.0
+shift    SS      2,888.9           22.5
+shift    FF      3,432.2           10.0
 =======  ======  ================  ===============
 
-The table is ``make flat-timing`` on the flow build whose GDS the release runs signed (built
-at commit f49fcb8). Paths through the banks rest on their typical-only model, derated by
-10% both ways, and are estimates.
+The table is ``make flat-timing`` on the same build. Paths through the banks rest on their
+typical-only model, derated by 10% both ways, and are estimates.
 
 Power
 ~~~~~
