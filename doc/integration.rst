@@ -11,7 +11,7 @@ budgets in the specification (Tevelar-FEC specification).
 
 Every figure below names its run. "Whole run" means the whole ``signoff run`` of a level
 under the release bars (``--release``), summarized in the run records (Whole sign-off
-runs), made at commit RELEASE_COMMIT on the flow build of commit a11b535 (release 1.1). The
+runs), made at commit 5ddf2e9 on the flow build of commit a11b535 (release 1.1). The
 floorplan check lines come from ``make floorplan-checks`` on that build.
 
 Outline and placement
@@ -280,17 +280,15 @@ Port table
 The tables below give every partition port, with the budget as constrained and the worst
 slack through the port over all its bits and copies. Both budgets are read from the
 constraints that the timer wrote for the hand-off (``sdc/func.sdc`` of the partition, see
-Hand-off views), so they follow any change to the constraints. For example, when the output
-budget moves from 440 ps to the specification's 518.7 ps, the next ``make handoff`` shows
-518.7 / 200.0 on every output. "Top" is the port clock check (func at SS and FF, data pins
+Hand-off views), so they follow any change to the constraints. "Top" is the port clock check (func at SS and FF, data pins
 only) and "flat" the flat timing runs (func and shift at SS and FF). In func both time the
 pool with the partitions' routed netlists, so their figures agree, and the flat runs add the
 scan paths of shift. A dash marks a slack that no run measured, and the last column says
 why. The hand-off's own tables (``LEVEL_ports.csv`` and ``LEVEL_ports.rst``) give the
 reasons in full, and ``make handoff`` fails on a port without a slack or a reason.
 
-The figures come from ``make handoff`` on a flow build of commit 5c6207c, whose flat timing
-matches the table above.
+The figures come from ``make handoff`` on the release build (flow build of commit a11b535),
+whose flat timing matches the table above.
 
 ``fec_decoder``:
 
@@ -298,18 +296,18 @@ matches the table above.
 Port                   Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat setup / hold (ps)  No slack because
 =====================  ===  =====================  =====================  ======================  ==========================================================================
 ``clk``                in   -- / --                -- / --                -- / --                 clock pin
-``rst_n``              in   320.0 / 398.7          264.3 / 57.0           264.3 / 57.0
+``rst_n``              in   320.0 / 398.7          144.5 / 104.2          144.5 / 104.2
 ``scan_en``            in   320.0 / 398.7          -- / --                -- / --                 held by case analysis (0 in func, 1 in shift)
-``scan_in[15:0]``      in   320.0 / 398.7          -- / --                3287.0 / 60.4           top: setup is false in func, and the port clock check takes data pins only
-``scan_out[15:0]``     out  440.0 / 278.7          -- / --                2901.4 / 105.3          top: as ``scan_in``
-``sv_rd_data[255:0]``  in   320.0 / 398.7          86.1 / 55.1            86.1 / 55.1
-``sv_rd_last[1:0]``    in   320.0 / 398.7          154.4 / 78.0           154.4 / 78.0
-``sv_rd_scale[7:0]``   in   320.0 / 398.7          113.9 / 68.9           113.9 / 68.9
-``sv_rd_valid[1:0]``   in   320.0 / 398.7          104.0 / 92.6           104.0 / 92.6
-``sv_wb_data[255:0]``  out  440.0 / 278.7          72.7 / 90.0            72.7 / 90.0
-``sv_wb_last[1:0]``    out  440.0 / 278.7          -- / --                -- / --                 the window reads no bit of it, so no path ends beyond the pin
-``sv_wb_ready[1:0]``   in   320.0 / 398.7          75.3 / 82.6            75.3 / 82.6
-``sv_wb_valid[1:0]``   out  440.0 / 278.7          174.7 / 92.0           174.7 / 92.0
+``scan_in[15:0]``      in   320.0 / 398.7          -- / --                2952.4 / 48.3           top: setup is false in func, and the port clock check takes data pins only
+``scan_out[15:0]``     out  518.7 / 200.0          -- / --                2888.9 / 137.1          top: as ``scan_in``
+``sv_rd_data[255:0]``  in   320.0 / 398.7          178.7 / 44.7           178.7 / 44.7
+``sv_rd_last[1:0]``    in   320.0 / 398.7          285.9 / 62.8           285.9 / 62.8
+``sv_rd_scale[7:0]``   in   320.0 / 398.7          134.1 / 59.3           134.1 / 59.3
+``sv_rd_valid[1:0]``   in   320.0 / 398.7          261.2 / 64.7           261.2 / 64.7
+``sv_wb_data[255:0]``  out  518.7 / 200.0          244.7 / 80.2           244.7 / 80.2
+``sv_wb_last[1:0]``    out  518.7 / 200.0          -- / --                -- / --                 the window reads no bit of it, so no path ends beyond the pin
+``sv_wb_ready[1:0]``   in   320.0 / 398.7          144.6 / 68.5           144.6 / 68.5
+``sv_wb_valid[1:0]``   out  518.7 / 200.0          274.1 / 84.5           274.1 / 84.5
 ``test_mode``          in   320.0 / 398.7          -- / --                -- / --                 held by case analysis, and no cell inside reads it
 =====================  ===  =====================  =====================  ======================  ==========================================================================
 
@@ -319,34 +317,34 @@ Port                   Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat s
 Port                          Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat setup / hold (ps)  No slack because
 ============================  ===  =====================  =====================  ======================  ==========================================================================
 ``clk``                       in   -- / --                -- / --                -- / --                 clock pin
-``egr_data[31:0]``            out  440.0 / 278.7          407.7 / 61.9           407.7 / 61.9
-``egr_first``                 out  440.0 / 278.7          415.2 / 68.5           415.2 / 68.5
-``egr_valid``                 out  440.0 / 278.7          416.3 / 66.3           416.3 / 66.3
-``ing_data[127:0]``           in   320.0 / 398.7          283.7 / 90.0           283.7 / 90.0
-``ing_first``                 in   320.0 / 398.7          201.3 / 122.3          201.3 / 122.3
-``ing_valid``                 in   320.0 / 398.7          109.0 / 184.6          109.0 / 184.6
-``pass_done[7:0]``            out  440.0 / 278.7          141.7 / 78.7           141.7 / 78.7
-``pass_mode``                 in   320.0 / 398.7          205.6 / 148.6          205.6 / 148.6
-``pass_port[2:0]``            in   320.0 / 398.7          139.2 / 128.9          139.2 / 128.9
-``pass_row[3:0]``             in   320.0 / 398.7          207.4 / 124.6          207.4 / 124.6
-``pass_scale[3:0]``           in   320.0 / 398.7          195.5 / 133.0          195.5 / 133.0
-``pass_slot[2:0]``            in   320.0 / 398.7          197.5 / 136.6          197.5 / 136.6
-``pass_start[7:0]``           out  440.0 / 278.7          91.6 / 80.3            91.6 / 80.3
-``pass_valid``                in   320.0 / 398.7          177.3 / 143.9          177.3 / 143.9
-``rst_n``                     in   200.0 / 518.7          100.8 / 117.3          100.8 / 117.3
+``egr_data[31:0]``            out  518.7 / 200.0          288.8 / 62.7           288.8 / 62.7
+``egr_first``                 out  518.7 / 200.0          381.3 / 79.7           381.3 / 79.7
+``egr_valid``                 out  518.7 / 200.0          297.4 / 100.0          297.4 / 100.0
+``ing_data[127:0]``           in   320.0 / 398.7          374.2 / 57.8           374.2 / 57.8
+``ing_first``                 in   320.0 / 398.7          269.0 / 94.1           269.0 / 94.1
+``ing_valid``                 in   320.0 / 398.7          167.5 / 149.1          167.5 / 149.1
+``pass_done[7:0]``            out  518.7 / 200.0          226.9 / 81.8           226.9 / 81.8
+``pass_mode``                 in   320.0 / 398.7          150.5 / 187.3          150.5 / 187.3
+``pass_port[2:0]``            in   320.0 / 398.7          131.7 / 127.5          131.7 / 127.5
+``pass_row[3:0]``             in   320.0 / 398.7          151.5 / 113.7          151.5 / 113.7
+``pass_scale[3:0]``           in   320.0 / 398.7          140.5 / 116.5          140.5 / 116.5
+``pass_slot[2:0]``            in   320.0 / 398.7          158.9 / 129.1          158.9 / 129.1
+``pass_start[7:0]``           out  518.7 / 200.0          226.5 / 79.7           226.5 / 79.7
+``pass_valid``                in   320.0 / 398.7          189.1 / 135.6          189.1 / 135.6
+``rst_n``                     in   200.0 / 518.7          138.2 / 98.9           138.2 / 98.9
 ``scan_en``                   in   320.0 / 398.7          -- / --                -- / --                 held by case analysis (0 in func, 1 in shift)
-``scan_in[11:0]``             in   320.0 / 398.7          -- / --                3484.1 / 72.3           top: setup is false in func, and the port clock check takes data pins only
-``scan_out[11:0]``            out  440.0 / 278.7          -- / --                3358.1 / 100.6          top: as ``scan_in``
-``status_late_writes[12:0]``  out  440.0 / 278.7          390.6 / 65.4           390.6 / 65.4
-``status_turnaround[7:0]``    out  440.0 / 278.7          407.5 / 66.5           407.5 / 66.5
-``sv_rd_data[1023:0]``        out  440.0 / 278.7          86.1 / 55.1            86.1 / 55.1
-``sv_rd_last[7:0]``           out  440.0 / 278.7          154.4 / 78.0           154.4 / 78.0
-``sv_rd_scale[31:0]``         out  440.0 / 278.7          113.9 / 68.9           113.9 / 68.9
-``sv_rd_valid[7:0]``          out  440.0 / 278.7          104.0 / 92.6           104.0 / 92.6
-``sv_wb_data[1023:0]``        in   320.0 / 398.7          72.7 / 90.0            72.7 / 90.0
+``scan_in[11:0]``             in   320.0 / 398.7          -- / --                3461.8 / 63.4           top: setup is false in func, and the port clock check takes data pins only
+``scan_out[11:0]``            out  518.7 / 200.0          -- / --                3280.7 / 124.9          top: as ``scan_in``
+``status_late_writes[12:0]``  out  518.7 / 200.0          399.8 / 65.1           399.8 / 65.1
+``status_turnaround[7:0]``    out  518.7 / 200.0          391.8 / 66.5           391.8 / 66.5
+``sv_rd_data[1023:0]``        out  518.7 / 200.0          178.7 / 44.7           178.7 / 44.7
+``sv_rd_last[7:0]``           out  518.7 / 200.0          285.9 / 62.8           285.9 / 62.8
+``sv_rd_scale[31:0]``         out  518.7 / 200.0          134.1 / 59.3           134.1 / 59.3
+``sv_rd_valid[7:0]``          out  518.7 / 200.0          261.2 / 64.7           261.2 / 64.7
+``sv_wb_data[1023:0]``        in   320.0 / 398.7          244.7 / 80.2           244.7 / 80.2
 ``sv_wb_last[7:0]``           in   320.0 / 398.7          -- / --                -- / --                 the window reads no bit of it, so no path ends beyond the pin
-``sv_wb_ready[7:0]``          out  440.0 / 278.7          75.3 / 82.6            75.3 / 82.6
-``sv_wb_valid[7:0]``          in   320.0 / 398.7          174.7 / 92.0           174.7 / 92.0
+``sv_wb_ready[7:0]``          out  518.7 / 200.0          144.6 / 68.5           144.6 / 68.5
+``sv_wb_valid[7:0]``          in   320.0 / 398.7          274.1 / 84.5           274.1 / 84.5
 ``test_mode``                 in   320.0 / 398.7          -- / --                -- / --                 held by case analysis, and no cell inside reads it
 ============================  ===  =====================  =====================  ======================  ==========================================================================
 
