@@ -398,7 +398,7 @@ a buffer and an AO22 with a tie cell that holds their inputs low. There are no s
 The cells are named ``spare_N_0`` to ``spare_N_7`` and ``spare_N_tie``, are fixed and
 dont_touch, and the placement stage lists them with their places in
 ``build/flow/LEVEL/place/spares.tsv``. The specification (section Spare cells) gives the
-grid and how to take one into a change. The release 1.0 layouts predate them.
+grid and how to take one into a change. Release 1.1 carries them at every level.
 
 Open items
 ----------

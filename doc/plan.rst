@@ -266,10 +266,10 @@ The origins are snapped so that partition pins fall on the top's tracks on every
 (x on a multiple of 0.144 um, y on a multiple of 0.192 um). So the channels are 11.93 um
 between the decoder columns and 11.87 um between the window and the south decoders, the
 nearest steps of the pin grid to 12 um. The floorplan check of the placed top (``make
-floorplan-checks`` on the flow build of commit f49fcb8) reads::
+floorplan-checks`` on the flow build of commit a11b535, the release build) reads::
 
   PASS channels: 5 partitions, channels u_decoder_0-u_decoder_1 11.93, u_decoder_2-u_decoder_3 11.93, u_decoder_2-u_window 11.87, u_decoder_3-u_window 11.87, over 12.0 um: 0
-  PASS straight_crossings: 1877 decoder-window nets cross straight, 0 do not
+  PASS straight_crossings: 2120 decoder-window nets cross straight, 0 do not
 
 The plan's first outline was 494 x 305 um with a window of 215 x 78 um. The window's first
 global route, at 77.76 um, found about 2,000 nets against 1,540 tracks beside the bank
@@ -335,7 +335,7 @@ South edge pins (two fields of 40.7 um)                           1,086       3,
 
 M6 also carries the partition's power straps, so the hub edge is the cut to watch. The
 window's global route ends with 213 tracks over capacity and detailed routing with no
-violation (run table, flow build of commit f49fcb8). The arbiters sit in the hub next to
+violation (run table, flow build of commit f49fcb8; 1 track on the release build). The arbiters sit in the hub next to
 the crossbars. Each grant register is built twice: one copy in the group channel drives
 the bank's enable and address, and one in the hub drives the crossbar selects, so neither
 copy fans out across the window.
@@ -353,15 +353,15 @@ Partition          Cells      Banks   Cells and  Outline     At outline     Plac
                    (synth.)           banks      (um)        (target)
                                       (um2)
 =================  =========  ======  =========  ==========  =============  ==========  ==========
-``fec_decoder``    77,517     4       12,770     247.104 x   64% (64%)      66.4%       69%
+``fec_decoder``    77,517     4       12,770     247.104 x   64% (64%)      66.8%       69%
                                                  83.7
-``fec_window``     40,156     16      11,378     221.184 x   56% (56%)      59.7%       64%
+``fec_window``     40,156     16      11,378     221.184 x   56% (56%)      60.2%       64%
                                                  95.04
 =================  =========  ======  =========  ==========  =============  ==========  ==========
 
 The cell counts are those of each partition's whole run, the areas those of the floorplan
 logs, the placed figures those of the floorplan check and the routed ones those of the run table
-(both on the flow build of commit f49fcb8).
+(both on the release build, flow build of commit a11b535, spare gates included).
 
 A decoder partition has 566 signal pins, 530 of them stream pins (two ports of ``sv_rd_``
 and ``sv_wb_``) and the rest clock, reset and scan. All lie on its window-facing edge in the
@@ -738,10 +738,9 @@ unit bench of the sensor crossing took the first reading 460 to 551 ns (23 to 27
 set to 25.
 
 The layout figures on this page name their runs. Most come from the whole sign-off runs
-of every level under the release bars (the decoder's on the sources of commit 1f0d8c6, the
-window's on those of f3d5ca8 and the top's on those of 6a6b07b), the floorplan check,
-``make flat-timing`` and the run table, all on the layouts of the flow build of commit
-f49fcb8. The cell counts of section Rates and sizing and the cuts of section
+of every level under the release bars (all three at commit 5ddf2e9, release 1.1), the
+floorplan check, ``make flat-timing`` and the run table, all on the layouts of the flow
+build of commit a11b535. The cell counts of section Rates and sizing and the cuts of section
 Window are estimates from the plan and the floorplan. Drops and power rest on the stated
 bank and sensor powers, and paths through the banks and the sensor on views with typical
 figures only, so these are estimates as well.
