@@ -6,23 +6,23 @@ Written by ``scripts/signoff_summary.py`` from each run's report.json.
 fec_decoder
 -----------
 
-Verdict: PASS, from ``build/signoff/fec_decoder.full``, a run on the sources of commit 1f0d8c6.
+Verdict: PASS, from ``build/signoff/fec_decoder.full``, a run on the sources of commit 5ddf2e9.
 
 No check failed or stayed open.
 
 =======================  ========
 Figure                   Value
 =======================  ========
-setup_slack_ns           0.036755
-hold_slack_ns            0.010836
-power_mw                 23.1578
-ir_drop_pct              0.474857
+setup_slack_ns           0.029266
+hold_slack_ns            0.008795
+power_mw                 23.5652
+ir_drop_pct              0.470571
 mutants_percent          90
 control_mutants_percent  90
 synth_cells              77517
-cell_area_um2            12736.2
+cell_area_um2            12871.1
 die_area_um2             20682.6
-wire_length_um           604382
+wire_length_um           637704
 bench_coded_gbps         43.202
 bench_turnaround_cycles  40
 all_levels_cells         77433
@@ -31,23 +31,23 @@ all_levels_cells         77433
 fec_window
 ----------
 
-Verdict: PASS, from ``build/signoff/fec_window.full``, a run on the sources of commit f3d5ca8.
+Verdict: PASS, from ``build/signoff/fec_window.full``, a run on the sources of commit 5ddf2e9.
 
 No check failed or stayed open.
 
 =======================  ========
 Figure                   Value
 =======================  ========
-setup_slack_ns           0.016619
-hold_slack_ns            0.008733
-power_mw                 52.6226
-ir_drop_pct              0.390714
+setup_slack_ns           0.027818
+hold_slack_ns            0.008193
+power_mw                 51.9971
+ir_drop_pct              0.352143
 mutants_percent          86.6667
 control_mutants_percent  95
 synth_cells              40156
-cell_area_um2            9219.43
+cell_area_um2            9152.33
 die_area_um2             21021.3
-wire_length_um           749944
+wire_length_um           761985
 bench_coded_gbps         43.202
 bench_turnaround_cycles  40
 all_levels_cells         40143
@@ -56,23 +56,23 @@ all_levels_cells         40143
 fec_pool
 --------
 
-Verdict: PASS, from ``build/signoff/fec_pool.full``, a run on the sources of commit 6a6b07b.
+Verdict: PASS, from ``build/signoff/fec_pool.full``, a run on the sources of commit 5ddf2e9.
 
 No check failed or stayed open.
 
 =======================  ========
 Figure                   Value
 =======================  ========
-setup_slack_ns           0.021874
-hold_slack_ns            0.010063
-power_mw                 154.655
-ir_drop_pct              1.28
+setup_slack_ns           0.039864
+hold_slack_ns            0.012395
+power_mw                 155.401
+ir_drop_pct              1.26471
 mutants_percent          90
 control_mutants_percent  85
 synth_cells              12258
-cell_area_um2            2809.89
+cell_area_um2            2728.08
 die_area_um2             167959
-wire_length_um           286534
+wire_length_um           274418
 bench_coded_gbps         43.202
 bench_turnaround_cycles  40
 all_levels_cells         362126

@@ -159,11 +159,13 @@ proves each final netlist equal to the RTL, runs `signoff run --early` on each p
 writes the constraints of every level and mode for the hand-off and reads them back, holds
 each placed level to the floorplan and scan targets, and fails on router violations,
 negative slack or unrouted nets after the ECO stage that signoff/pending doesn't list.
-`.ci/run` installs what it needs and calls it. From an empty build of commit d88f09e, on a
-machine shared with other layout runs, it passed in 1,846 s: tests 191 s, benches and
-layouts 1,226 s, early sign-off with the top's equivalence and the written constraints
-340 s, floorplan checks 81 s and route checks 6 s. `make signoff` runs the whole sign-off of
-every level; `make handoff` collects the hand-off views.
+`.ci/run` installs what it needs and calls it. On a clean clone of commit fb4f037 (the
+release build's sources), with an empty HOME and beside the record and release sign-off
+runs, it passed in 1,967 s: tests 206 s, benches and layouts 1,309 s, early sign-off with the
+top's equivalence and the written constraints 371 s, floorplan checks 74 s and route checks
+4 s. `make signoff` builds every level and runs each level's whole sign-off under the
+release bars (`--release`), then flat timing and the project's own checks; `make handoff`
+collects the hand-off views.
 
 Each layout stage, proof and flat-timing run keeps the hashes of its inputs beside its outputs
 (`STAGE.inputs.sha256`) and reruns only when one of them changes, so a fresh checkout over a
