@@ -68,15 +68,15 @@ Clocks
 Clock             Source and entry                       ``func``    ``shift``   Insertion, SS /
                                                                                  FF (ps)
 ================  =====================================  ==========  ==========  ================
-``clk``           the chip's core clock, north center    740.7 ps    10 ns       361.6 / 237.4
-``sensor_clk``    the chip clock generator, 50 MHz,      20 ns       10 ns       143.1 / 97.4
+``clk``           the chip's core clock, north center    740.7 ps    10 ns       368.1 / 238.6
+``sensor_clk``    the chip clock generator, 50 MHz,      20 ns       10 ns       93.1 / 64.2
                   asynchronous to ``clk``, west edge
 ================  =====================================  ==========  ==========  ================
 
 Both clocks are constrained with 22 ps setup and 8 ps hold uncertainty and 5% on-chip
 variation on cells and wires. The insertion column is the mean arrival at the registers from
-the clock pin in the top's whole run. Its skew over all ``clk`` registers is 44.1 ps, and
-the 166 port registers of ``clk`` lie within 14.2 ps of their mean at SS (limit 37.0 ps).
+the clock pin in the top's whole run. Its skew over all ``clk`` registers is 27.7 ps, and
+the 166 port registers of ``clk`` lie within 3.0 ps of their mean at SS (limit 37.0 ps).
 The chip's tree ends at the ``clk`` pin, and the chip must count the block's own insertion
 when it balances the pool against other blocks.
 
@@ -117,16 +117,16 @@ only. Scan and control ports take 60% of their clock's period on the outside.
 Ports                              Outside budget                Measured, top's whole run
 =================================  ============================  ==============================
 ``in_*``                           333 ps input delay            met at SS, TT and FF
-``out_*``                          296 ps output delay           129.6 ps setup slack at SS
-                                                                 (``out_data[11]``)
-``scan_in``, ``scan_en``,          6,000 ps (60% of 10 ns)       3,125.5 ps setup slack at SS
-``test_mode``, ``scan_out``                                      (``scan_out[12]`` in shift)
-``rst_n``, ``sensor_rst_n``        bound of 740.7 ps from the    127.3 ps slack at SS (``rst_n``
-                                   pin                           to ``u_egress.out_data[15]``)
+``out_*``                          296 ps output delay           met at SS, TT and FF
+``scan_in``, ``scan_en``,          6,000 ps (60% of 10 ns)       met in shift at SS, TT and FF
+``test_mode``, ``scan_out``                                      (setup slack over 2.5 ns)
+``rst_n``, ``sensor_rst_n``        bound of 740.7 ps from the    met at SS, TT and FF
+                                   pin
 =================================  ============================  ==============================
 
 Note that the budgets count from the mean clock arrival at the port registers (about
-361.6 ps after the ``clk`` pin at SS), not from the pin. Ingress is registered at the pins
+368.1 ps after the ``clk`` pin at SS), not from the pin. The whole run reports the worst
+slack over all paths (setup +39.9 ps at SS, hold +12.4 ps at FF), not each port's. Ingress is registered at the pins
 and egress leaves from registers beside them. A driver of ``BUFx4_ASAP7_75t_R`` and a
 load of 4 fF are assumed at every pin.
 
@@ -192,21 +192,21 @@ the levels, so each partition gets 1% and the top 2%.
 ==================  ==========  ==========================================================
 Net                 Limit       Measured (whole runs)
 ==================  ==========  ==========================================================
-``VDD``             3% in all   top 1.012% (7.09 mV at the window's pins), decoder 0.475%,
-                                window 0.391%, so 1.49% across the levels
-``VSS``             2% top,     top 1.279% (8.96 mV at the window's pins), each partition
+``VDD``             3% in all   top 1.001% (7 mV at the window's pins), decoder 0.471%,
+                                window 0.352%, so 1.47% across the levels
+``VSS``             2% top,     top 1.265% (8.85 mV at the window's pins), each partition
                     1% each     under 0.48% (the figure recorded for its worse net)
                     partition
 ``VDD_SENSOR``      2%          0.275% (1.92 mV at the sensor)
 ==================  ==========  ==========================================================
 
 The drop above the bumps (package and bump resistance) belongs to the chip. Of the
-specification's limits the levels use 1.49 of 3% on ``VDD`` and 0.28 of 2% on
-``VDD_SENSOR``, so up to 1.51% and 1.72% are left for the chip's share. These figures are
+specification's limits the levels use 1.47 of 3% on ``VDD`` and 0.28 of 2% on
+``VDD_SENSOR``, so up to 1.53% and 1.72% are left for the chip's share. These figures are
 estimates, because the banks' and the sensor's power are the stated figures, not models.
 
-The pool draws 154.8 mW at the workload at TT (top's whole run), of which each decoder
-partition draws 23.2 mW and the window 52.6 mW (their whole runs).
+The pool draws 155.4 mW at the workload at TT (top's whole run), of which each decoder
+partition draws 23.6 mW and the window 52.0 mW (their whole runs).
 
 Sensor
 ------
@@ -393,7 +393,7 @@ Spare cells
 -----------
 
 Every level holds spare gates for metal-only changes: 104 clusters in each decoder
-partition, 57 in the window and 20 at the top, each of two NAND2, two NOR2, two inverters,
+partition, 60 in the window and 20 at the top, each of two NAND2, two NOR2, two inverters,
 a buffer and an AO22 with a tie cell that holds their inputs low. There are no spare flops.
 The cells are named ``spare_N_0`` to ``spare_N_7`` and ``spare_N_tie``, are fixed and
 dont_touch, and the placement stage lists them with their places in
@@ -403,7 +403,11 @@ grid and how to take one into a change. Release 1.1 carries them at every level.
 Open items
 ----------
 
-RELEASE_STATUS
+Every level gives SIGNOFF PASS under the release bars at commit 5ddf2e9 (release 1.1), and
+every one of the project's own checks passes, the port budget check among them, so the
+design is signed off. The pending list of the sign-off configuration is empty. The
+disagreement between the specification and the RTL on 5-beat blocks (``short5``) stays a
+listed known miss, to be fixed as a functional change on this release's database.
 
 The chain reports are not among the hand-off views.
 

@@ -568,9 +568,9 @@ the channels. The placement logs give these counts:
 =================  ===========  ========  ===========  ===================  ==========
 Level              Logic cells  Clusters  Spare gates  Grid (steps, um)     Area (um2)
 =================  ===========  ========  ===========  ===================  ==========
-``fec_decoder``    82,068       104       832 (1.01%)  18 x 6, 13.6 x 13.6  74.3
-``fec_window``     45,393       57        456 (1.00%)  13 x 5, 16.8 x 18.6  40.7
-``fec_pool``       15,347       20        160 (1.04%)  7 x 5, 73.4 x 64.6   14.3
+``fec_decoder``    82,035       104       832 (1.01%)  18 x 6, 13.6 x 13.6  74.3
+``fec_window``     45,857       60        480 (1.05%)  14 x 6, 15.6 x 15.5  42.8
+``fec_pool``       16,098       20        160 (0.99%)  7 x 5, 73.4 x 64.6   14.3
 =================  ===========  ========  ===========  ===================  ==========
 
 The spares are FIRM in the database (FIXED in the DEF), so every later legalization moves
@@ -588,13 +588,15 @@ utilization figures (the floorplan check and the run table) count every instance
 build with spares they include them. The spares are 0.37 points of a decoder partition's
 core and 0.20 points of the window's, and the floorplan check read 66.7% and 59.9% at
 placement, against 66.4% and 59.7% without them (run record Spare cells at every level).
+The table above is the release build's (flow build of commit a11b535), whose floorplan
+check reads 66.8% and 60.2% with the port registers placed at their pins as well.
 
 Sensor results
 ~~~~~~~~~~~~~~
 
 The requirements ask for three results at the sensor. All three are met. The figures come
-from the top's whole run under the release bars (on the sources of commit 6a6b07b) and the
-floorplan check of the placed top, both on the flow build of commit f49fcb8.
+from the top's whole run under the release bars (at commit 5ddf2e9, release 1.1) and the
+floorplan check of the placed top, both on the flow build of commit a11b535.
 
 **Keep-out held in placement.** No cell lies within 6 um of the macro, and M1 to M5 are
 blocked over the macro and its halo. The floorplan check reads::
@@ -617,23 +619,22 @@ constraints derate the macro's arcs by 10% both ways, as for a typical-only view
 ======================================  ======  ============================================  ===========
 Check                                   Corner  Worst path                                    Slack (ns)
 ======================================  ======  ============================================  ===========
-Setup into the macro (2 ns)             SS      ``u_sensor_side.select_q[1]`` to              17.346
-                                                ``u_sensor/select[1]``
-Setup into the macro (2 ns)             FF      the same                                      17.665
-Setup from the macro (1.32 ns out)      SS      ``u_sensor/valid`` to                         18.205
-                                                ``u_sensor_side.reading_data[5]``
-Setup from the macro (1.32 ns out)      FF      the same                                      18.428
-Hold, ``sensor_clk``                    SS      ``u_reset.u_core_in_sensor.stage1`` to        0.055
-                                                ``stage2``
-Hold, ``sensor_clk``                    FF      ``u_sensor_side.reading_data[10]`` to         0.019
-                                                ``reading_data[8]`` (scan input)
+Setup into the macro (2 ns)             SS      ``u_sensor_side.sensor_enable`` to            17.835
+                                                ``u_sensor/enable``
+Setup into the macro (2 ns)             FF      the same                                      17.911
+Setup from the macro (1.32 ns out)      SS      ``u_sensor/valid`` to                         18.500
+                                                ``u_sensor_side.reading_data[3]``
+Setup from the macro (1.32 ns out)      FF      the same                                      18.575
+Hold, ``sensor_clk``                    SS      ``u_reset.u_core_in_sensor_cell.stage1`` to   0.044
+                                                ``u_reset.sensor_rst_q_n``
+Hold, ``sensor_clk``                    FF      the same                                      0.016
 ======================================  ======  ============================================  ===========
 
 The lines of the SS setup report that carry the macro's figures::
 
-  0.7814 v u_sensor/select[1] (thermal_sensor)
-  -2.0000   18.1272   library setup time
-  1.3200    1.4732 v u_sensor/valid (thermal_sensor)
+  0.2382 ^ u_sensor/enable (thermal_sensor)
+  -2.0000   18.0730   library setup time
+  1.3200    1.4193 v u_sensor/valid (thermal_sensor)
 
 The slack is large because the sensor's 20 ns period is far longer than its arcs. Sign-off
 marks every path through the macro as an estimate, because its views are typical only.

@@ -27,18 +27,18 @@ deciding run, the table of the layout stages and the summaries of the whole sign
 
 ## Status
 
-Every level is signed off. `signoff run --release` ends in SIGNOFF PASS with nothing open
-for `fec_decoder` (sources of commit 1f0d8c6), `fec_window` (sources of commit f3d5ca8) and
-`fec_pool` (sources of commit 6a6b07b), all on the layouts of the flow build of commit
-f49fcb8. The partitions' GDS are byte for byte those of their earlier whole runs, and their
-bench, mutants, coverage and gate-level checks were run again on the bench of commit
-b58a3e8 (which added the test-mode reset pulses, the contended turnaround bound and the
-arbitration probe) and pass. Flat timing closes in both modes at SS and FF. The project's
-own port budget check is the one item still open (below). The run summaries (Whole
-sign-off runs) hold each run's figures.
+The design is signed off. At commit 5ddf2e9 (release 1.1), `signoff run --release` ends in
+SIGNOFF PASS with nothing open at every level, `fec_decoder` and `fec_window` with 29
+checks each and `fec_pool` with 30, and every one of the project's own checks passes
+(below), the port budget check among them. Flat timing closes in both modes at SS and FF.
+The pending list of the sign-off configuration is empty. The one listed disagreement
+between the specification and the RTL (`short5`, at the end of this section) stands as a
+known miss. The run summaries (Whole sign-off runs) hold each run's figures.
 
-Release 1.0 is the commit tagged `v1.0` (6a6b07b), the sources of the top's release run; the
-figures of this README come from the runs named here.
+Release 1.1 is commit 5ddf2e9: the release runs of all three levels were made on that
+commit, on the flow build of commit a11b535 (the commits between the two change only
+documents and the recorded sign-off figures). The figures of this README come from the runs
+named here.
 
 | Level | Verdict | Open |
 |---|---|---|
@@ -46,84 +46,87 @@ figures of this README come from the runs named here.
 | fec_window | SIGNOFF PASS under the release bars (29 checks) | none |
 | fec_pool | SIGNOFF PASS under the release bars (30 checks) | none |
 
-The table gives every target of the requirements with its measured figure, the run that
-measured it and the commit of that run. Rows that cite the top's whole run of 4e00fc3 come
-from the layout before the rows were cut clear of the sensor keep-out; the release run on
-6a6b07b passes the same checks (for example `sensor_clk` setup into the macro +17.408 ns at
-SS, 150 crossings with none unlisted, `VDD_SENSOR` drop 0.275%). "Whole run" is the level's whole sign-off run named above. Figures
-marked (est.) rest on the banks' typical-only model or stated power, or on the sensor's
-views, which repeat its stated figures at every corner.
+The table gives every target of the requirements with its measured figure and the run that
+measured it. "Release run" is the level's whole sign-off run under the release bars named
+above, and "release build" the flow build of commit a11b535 that they signed. Figures marked
+(est.) rest on the banks' typical-only model or stated power, or on the sensor's views,
+which repeat its stated figures at every corner.
 
-| Target | Required | Measured | Run and commit | State |
+| Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Outline | rectangle about 1.6:1, long west to east, frozen at RTL freeze | 516.24 x 325.35 um, 1.59:1 | top's whole run, 4e00fc3 | closed |
-| Die area | at most the frozen outline | 167,959 um2 top, 20,683 um2 decoder, 21,021 um2 window | whole runs | closed |
-| Utilization, every instance over the core | 64% decoder, 56% window | sized at 64% and 56%, placed 66.4% and 59.7%, routed 69% and 64% | floorplan logs; floorplan check (`make floorplan-checks`), flow build of f49fcb8; run table, flow build of f49fcb8 | met at floorplan and placement, routing adds repair cells |
-| Channels | at most 12 um | 11.93 um (decoder columns), 11.87 um (window to south decoders) | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
-| Pin edges | ingress west, egress east, scan south, clock north center | 334 pins, 0 off their side, `clk` 0.0 um from the center | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
-| Ingress input delay | 333 ps | constrained in func, every input path met at SS, TT and FF | top's whole run, 4e00fc3 | closed |
-| Egress output delay | 296 ps | constrained in func, 129.6 ps slack at SS (`out_data[11]`) | top's whole run, 4e00fc3 | closed |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 signal nets above M7 and 0 supply nets above M9 at the top, 0 wires above M6 in the partitions | top's whole run; floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
-| SLVT share | at most 32% of cells | 6.2% decoder, 6.1% window, 18.3% top, 6.8% in all | `make check-slvt` on the flow build of f49fcb8 | closed |
-| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.475% decoder, 0.391% window, 1.013% top (release run, 6a6b07b), 1.49% across the levels (est.) | whole runs; drop split check of `make own-checks` | closed |
-| Drop, VSS | 1% a partition, 2% the top | under 0.48% in each partition, 1.28% top (est.) | whole runs, top's release run on 6a6b07b | closed |
-| Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% (est.), fed from its own bump, with no short to another net in the LVS check | top's whole run, 4e00fc3 | closed |
-| Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every whole run | closed |
-| Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every whole run | closed |
-| Port budgets of each partition | the specification's boundary budgets | Both partitions pass sign-off at 320 ps in and 440 ps out (window `rst_n` 200 ps in). The specification's 518.7 ps out is not yet constrained. At the top 127 partition inputs take more than 320 ps outside (worst 418.4 ps at `u_window/sv_wb_data[308]`). | whole runs; `make check-port-clocks`, flow build of f49fcb8 | open |
-| Flat timing, func | no negative slack across both levels | setup +7.4 ps (SS), hold +10.0 ps (FF) (est. on bank paths) | `make flat-timing`, flow build of f49fcb8 | closed |
-| Flat timing, shift | no negative slack across both levels | setup +2,901.4 ps (SS), hold +10.0 ps (FF) | `make flat-timing`, flow build of f49fcb8 | closed |
-| Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
-| Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.346 ns (SS) and +17.665 ns (FF) into the macro, +18.205 ns (SS) from it, hold +18.9 ps (FF) (est.) | top's whole run, 4e00fc3 | closed |
-| Sensor crossings | every crossing through synchronizers | 150 crossings, 0 unlisted. Toggles pass a `sync_cell`, data is qualified, resets pass a `reset_sync`. | top's whole run, 4e00fc3 | closed |
-| Cells | about 340,000 | 362,126 across the levels | top's whole run, 4e00fc3 | 6.5% over, accepted at first synthesis |
-| Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check (`make floorplan-checks`), flow build of f49fcb8 | closed |
-| Setup / hold of each level | no negative slack at SS and FF | decoder +36.8 / +10.8 ps, window +16.6 / +8.7 ps, top +16.1 / +9.7 ps | whole runs | closed |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19 (whole runs), top 27 / 17 (release run, 6a6b07b) | whole runs | closed |
-| Scan shift, four-state | every chain, no unknown control output | pass at every level, 81 chains at the top | `make own-checks` on the layouts of the whole runs | closed |
+| Outline | rectangle about 1.6:1, long west to east, frozen at RTL freeze | 516.24 x 325.35 um, 1.59:1 | top's release run | closed |
+| Die area | at most the frozen outline | 167,959 um2 top, 20,683 um2 decoder, 21,021 um2 window | release runs | closed |
+| Utilization, every instance over the core | 64% decoder, 56% window | sized at 64% and 56%, placed 66.8% and 60.2%, routed 69% and 64% (spare gates included) | floorplan check and run table, release build | met at floorplan and placement, routing adds repair cells |
+| Channels | at most 12 um | 11.93 um (decoder columns), 11.87 um (window to south decoders) | floorplan check, release build | closed |
+| Pin edges | ingress west, egress east, scan south, clock north center | 334 pins, 0 off their side, `clk` 0.0 um from the center | floorplan check, release build | closed |
+| Ingress input delay | 333 ps | constrained in func, every input path met at SS, TT and FF | top's release run | closed |
+| Egress output delay | 296 ps | constrained in func at 296 ps outside, every output path met at SS and FF (the top's worst setup +39.9 ps and hold +12.4 ps over all paths) | top's release run | closed |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 wires above their limit at every level | floorplan check, release build; release runs | closed |
+| Top global route | no overflow that detailed routing must resolve | 1 track over capacity (3,577 before the west logic was fenced), 0 router violations | run table, release build | closed |
+| SLVT share | at most 32% of cells | 9.1% decoder, 5.3% window, 17.7% top, 9.0% in all | `make check-slvt`, release build | closed |
+| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.471% decoder, 0.352% window, 1.001% top, 1.47% across the levels (est.) | release runs; `make check-ir-split` | closed |
+| Drop, VSS | 1% a partition, 2% the top | 1.265% top (est.), partitions within their 1% | release runs | closed |
+| Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% (est.), fed from its own bump, no short to another net in the LVS check | top's release run | closed |
+| Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every release run | closed |
+| Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every release run | closed |
+| Port budgets of each partition | the specification's boundary budgets: 320 ps in, 518.7 ps out (window `rst_n` 200 ps in) | constrained so in both partitions; at the top inputs use up to 267.5 ps and outputs need up to 368.8 ps; clock pins within 32.5 ps of their budgets, skew at the port registers up to 36.8 ps | release runs; `make check-port-clocks`, release build | closed |
+| Flat timing, func | no negative slack across both levels | setup +6.1 ps (SS), hold +10.0 ps (FF) (est. on bank paths) | `make flat-timing`, release build | closed |
+| Flat timing, shift | no negative slack across both levels | setup +2,888.9 ps (SS), hold +10.0 ps (FF) | `make flat-timing`, release build | closed |
+| Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check, release build; top's release run | closed |
+| Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.835 ns (SS) and +17.911 ns (FF) into the macro, +18.500 ns (SS) and +18.575 ns (FF) from it, hold +16.2 ps (FF) (est.) | top's release run | closed |
+| Sensor crossings | every crossing through synchronizers | 150 crossings, 0 unlisted. Toggles pass a synchronizer, data is qualified, resets pass a reset synchronizer, and 124 crossings of reset assertion and scan inputs are listed with a reason. | top's release run | closed |
+| Cells | about 340,000 | 362,126 across the levels | top's release run | 6.5% over, accepted at first synthesis |
+| Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check, release build | closed |
+| Spare cells | a metal-only fix after release | 832 gates in the decoder, 480 in the window and 160 at the top, about 1% of each level's cells (specification, section Spare cells) | release build | closed |
+| Setup / hold of each level | no negative slack at SS and FF | decoder +29.3 / +8.8 ps, window +27.8 / +8.2 ps, top +39.9 / +12.4 ps | release runs | closed |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 27 / 17 | release runs | closed |
+| Scan shift, four-state | every chain, no unknown control output | pass at every level, 16, 12 and 81 chains | `make own-checks`, release build | closed |
 
-The pool draws 154.8 mW at the workload (top's whole run), 23.2 mW in each decoder
-partition and 52.6 mW in the window (est.).
+The pool draws 155.4 mW at the workload (top's release run), 23.6 mW in each decoder
+partition and 52.0 mW in the window (est.).
 
-The three sensor results, from the reports:
+| Own check | Result on the release build |
+|---|---|
+| Port budgets and clocks (`make check-port-clocks`) | pass |
+| Flat timing (`make flat-timing`) | met in func and shift at SS and FF |
+| SLVT share (`make check-slvt`) | pass |
+| Drop across the levels (`make check-ir-split`) | pass: VDD 1.47% (top 1.00% + decoder 0.47%, limit 3%) |
+| Scan shift and four-state (`make check-scan-shift check-four-state`) | pass at every level, the four-state run on the RTL and all three netlists |
+| Floorplan and scan targets (`make floorplan-checks`) | pass at every level, with their self-tests |
+| Router violations, slack, unrouted nets (`make route-check`) | pass at every level, read after the ECO stage, which changed nothing |
+| Equivalence (`make equivalence`) | every level's final netlist equal to its RTL |
+
+The three sensor results, from the floorplan check of the release build and the top's release run:
 
 ```
 PASS keep_out_cells: 0 cells within 6 um of the sensor
 PASS keep_out_routing: routing blockages over the sensor and its halo, missing on:
-0.7814 v u_sensor/select[1] (thermal_sensor)
--2.0000   18.1272   library setup time
-17.3458   slack (MET)
-1.3200    1.4732 v u_sensor/valid (thermal_sensor)
+0.2382 ^ u_sensor/enable (thermal_sensor)
+-2.0000   18.0730   library setup time
+17.8348   slack (MET)
+1.3200    1.4193 v u_sensor/valid (thermal_sensor)
 PASS unlisted/func: 0 crossings with no [[crossing]] entry
 PASS synchroniser/u_sensor_core.request_toggle: 3 crossings
 PASS qualified/u_sensor_side.reading_data: 12 crossings
 ```
 
 The specification (Tevelar-FEC specification, section Sensor results) explains them, with
-the 10% derate that turns the 1.2 ns clock-to-out into 1.32 ns at SS and the 124 crossings
-of reset assertion and scan inputs that are listed with a written reason.
+the 10% derate that turns the 1.2 ns clock-to-out into 1.32 ns at SS and the crossings of
+reset assertion and scan inputs that are listed with a written reason.
 
-Open items, each listed in the pending list of the sign-off configuration:
-
-- The partitions' outputs are constrained at 440 ps outside, where the specification's
-  budget is 518.7 ps, and their port registers are not placed at the pins. At the top, 127
-  partition inputs take more than their 320 ps share outside at SS (80 decoder inputs of
-  the read port and write-back handshake, 47 window write-back data inputs, worst 418.4 ps
-  at `u_window/sv_wb_data[308]`, `make check-port-clocks` on the current layouts). Flat
-  timing across both levels is met (func SS setup +7.4 ps, FF hold +10.0 ps).
-
-Also open, without a pending row: the top's layout with the west logic fenced, whose global
-route ends with no overflow where the released one had about 3,600 tracks in the band
-across the sensor's keep-out (Run records, top level global route overflow around the
-sensor), has had no whole sign-off run yet. Spare gates for metal-only changes now go into
-every level at placement (specification, section Spare cells); the release layouts above
-have none (Run records, spare cells at every level).
+Nothing is open in the pending list. Left for later, and written down here: the functional
+fix of `short5` (below) as an ECO on this release's database; the ECO stage has not yet
+been tried on a spare gate; and the decoders' flow setup margin at their write-back outputs
+is thin (+2.4 ps at the flow's final stage, where sign-off reads the level's worst at
++29.3 ps), because their port registers are clocked 66 ps after the partition's mean (Run
+records, port registers at the partition pins).
 
 Known disagreements between the specification and the RTL: a block closed after exactly 5
 beats makes the status word at beat 3 of the block leaving during it carry the next block's
 sample (blocks of 6 beats or more agree). The case `short5` shows it, outside the design's
 twelve runs, and `make known-misses` (part of `make ci`) passes only while the bench fails
 there and nowhere else. The testbench's page (Top-level testbench, section Limits) describes it.
+It is to be fixed as a functional change on release 1.1's database.
 
 ## Layout of the repository
 
