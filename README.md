@@ -37,8 +37,11 @@ known miss. The run summaries (Whole sign-off runs) hold each run's figures.
 
 Release 1.1 is commit 5ddf2e9: the release runs of all three levels were made on that
 commit, on the flow build of commit a11b535 (the commits between the two change only
-documents and the recorded sign-off figures). The figures of this README come from the runs
-named here.
+documents and the recorded sign-off figures). The build was made on this machine from an
+empty build folder by the make targets that `make signoff` runs, step by step: the layout of
+every level, the record runs of the sign-off figures, the release runs (the two partitions
+side by side, then the top), flat timing and the own checks. `make signoff` was not run as
+one command. The figures of this README come from the runs named here.
 
 | Level | Verdict | Open |
 |---|---|---|
