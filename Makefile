@@ -44,6 +44,19 @@ known-misses:
 known-misses-selftest:
 	python3 -m pytest -q tests/test_known_misses.py
 
+# Functional changes after release 1.1: eco/series lists the patches, which
+# are applied to a copy of rtl/, tb/ and designs/ in $(ECO_SRC), whose design
+# descriptions name the patched files
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(shell sed 's/\#.*//' eco/series)
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/series.txt
+$(ECO_BUILD)/sources.inputs.sha256: scripts/eco_sources.py eco/series $(ECO_PATCHES) \
+  $(wildcard rtl/*.sv rtl/macro/* tb/* designs/*.json)
+$(ECO_SRC)/series.txt: $(ECO_BUILD)/sources.inputs.sha256
+	python3 scripts/eco_sources.py --series eco/series --out $(ECO_SRC)
+
 # Bench, design, mutant and coverage checks of every level, each in its own folder
 quick-signoff: $(foreach l,$(LEVELS),quick-signoff-$(l))
 quick-signoff-%:
