@@ -7,10 +7,13 @@ PARTITIONS := fec_decoder fec_window
 JOBS ?= 4
 SIGNOFF_JOBS ?= 4
 HANDOFF := build/handoff
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
 
 include scripts/stamps.mk
 include tools/flow.mk
 include tools/equiv.mk
+include tools/eco.mk
 -include scripts/checks.mk
 
 .PHONY: all ci model-test cases lock script-tests known-misses known-misses-selftest quick-signoff \
@@ -47,8 +50,6 @@ known-misses-selftest:
 # Functional changes after release 1.1: eco/series lists the patches, which
 # are applied to a copy of rtl/, tb/ and designs/ in $(ECO_SRC), whose design
 # descriptions name the patched files
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(shell sed 's/\#.*//' eco/series)
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/series.txt

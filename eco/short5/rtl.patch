@@ -1,6 +1,6 @@
 --- a/rtl/top_egress.sv
 +++ b/rtl/top_egress.sv
-@@ -87,13 +87,46 @@
+@@ -87,13 +87,48 @@
      .gated_clk   (status_clk)
    );
  
@@ -9,13 +9,14 @@
 +  // of 4 or 5 beats can be followed by one or two arrivals in the 5 cycles
 +  // between, whose samples replace its own before the copy below is taken, and
 +  // its status beat 3 carries word 0. A block that reaches a later status beat
-+  // has 8 beats or more, so words 1 to 7 are never replaced in time.
-+  logic [1:0][28:0] earlier_word0;
++  // has 8 beats or more, so words 1 to 7 are never replaced in time. Bits 9
++  // to 0 of word 0 are zero in every sample.
++  logic [1:0][28:10] earlier_word0;
 +
    always_ff @(posedge status_clk) begin
 -    status_words <= status_next;
 +    status_words  <= status_next;
-+    earlier_word0 <= {earlier_word0[0], status_words[0]};
++    earlier_word0 <= {earlier_word0[0], status_words[0][28:10]};
 +  end
 +
 +  // arrivals in the 5 cycles before this one
@@ -38,9 +39,10 @@
 +
 +  assign later_arrivals = |recent_first;
 +  assign two_arrivals   = |(recent_first & (recent_first - 5'd1));
-+  assign leaving_word0  = !later_arrivals ? status_words[0]
-+                        : !two_arrivals   ? earlier_word0[0]
-+                        :                   earlier_word0[1];
++  assign leaving_word0[9:0]   = status_words[0][9:0];
++  assign leaving_word0[28:10] = !later_arrivals ? status_words[0][28:10]
++                              : !two_arrivals   ? earlier_word0[0]
++                              :                   earlier_word0[1];
 +
    // An arriving block closed short just after a status beat takes the next sample
    // before that beat is out, so the leaving block reads a copy taken at its own
@@ -49,7 +51,7 @@
    logic [7:0][28:0] leaving_words;
    logic             leaving_clk;
  
-@@ -105,7 +138,7 @@
+@@ -105,7 +140,7 @@
    );
  
    always_ff @(posedge leaving_clk) begin
