@@ -699,16 +699,14 @@ def run_config():
 SHORT_RUN = (6, 13, 21, 29, 37, 9, 17, 25, 33, 6, 7)
 
 
-def run_short5(short_run=None):
-    """The short run of config with one block closed after exactly 5 beats. The pool
-    disagrees with the model there, so the run stays out of the design's bench."""
-    case = Case("short5", 112)
+def short_case(name, seed, short_run):
+    case = Case(name, seed)
     case.start()
     case.packet(passes=3, mode=mapping.STAIRCASE, scale=8)
     case.blocks(9)
 
     case.packet(passes=0)
-    for beats in short_run or SHORT5_RUN:
+    for beats in short_run:
         case.block(beats=beats)
     case.blocks(9)
     case.packet(passes=3)
@@ -716,8 +714,21 @@ def run_short5(short_run=None):
     return case
 
 
+def run_short5(short_run=None):
+    """The short run of config with one block closed after exactly 5 beats. Release 1.1
+    disagrees with the model there."""
+    return short_case("short5", 112, short_run or SHORT5_RUN)
+
+
+def run_short4(short_run=None):
+    """The same with two blocks closed after 4 beats, the second followed by a 1-beat
+    block, so that one and then two blocks arrive before the leaving block's copy."""
+    return short_case("short4", 113, short_run or SHORT4_RUN)
+
+
 # one 5-beat block between longer ones, so exactly one egress block stops at beat 5
 SHORT5_RUN = (6, 13, 5, 21, 29)
+SHORT4_RUN = (6, 13, 4, 21, 29, 4, 1, 21, 29, 4, 1, 1, 21, 29)
 
 
 def run_sensor():
@@ -1005,6 +1016,7 @@ RUNS = {
     "reset_min": run_reset_min,
     "reset_transfer": run_reset_transfer,
     "short5": run_short5,
+    "short4": run_short4,
 }
 
 
