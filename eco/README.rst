@@ -16,4 +16,6 @@ Patch                     Change
 ========================  ====================================================
 ``short5/rtl.patch``      status word 0 of a leaving block whose arriving
                           block was closed after 4 or 5 beats
+``short5/bench.patch``    bench runs ``short5`` and ``short4`` (4- and 5-beat
+                          blocks) added, and the testbench's page updated
 ========================  ====================================================
