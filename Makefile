@@ -38,11 +38,12 @@ script-tests:
 	python3 -m pytest -q $(SCRIPT_TESTS)
 	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks-selftest)
 
-# Runs where the RTL and the specification disagree. Each must fail in the
-# bench at its listed word and nowhere else, and the runner's test feeds it a
-# case without the disagreement, which must fail the runner.
-known-misses:
-	python3 scripts/known_misses.py --out build/known_misses
+# Runs where release 1.1's RTL and the specification disagree. Each must fail
+# in the bench at its listed words and nowhere else, and pass in the bench of
+# the ECO sources once the series fixes it. The runner's test feeds it cases
+# without the disagreement and ECO sources without the fix, which must fail it.
+known-misses: eco-sources
+	python3 scripts/known_misses.py --out build/known_misses --eco $(ECO_SRC)
 
 known-misses-selftest:
 	python3 -m pytest -q tests/test_known_misses.py
