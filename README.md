@@ -124,12 +124,15 @@ is thin (+2.4 ps at the flow's final stage, where sign-off reads the level's wor
 +29.3 ps), because their port registers are clocked 66 ps after the partition's mean (Run
 records, port registers at the partition pins).
 
-Known disagreements between the specification and the RTL: a block closed after exactly 5
-beats makes the status word at beat 3 of the block leaving during it carry the next block's
-sample (blocks of 6 beats or more agree). The case `short5` shows it, outside the design's
-twelve runs, and `make known-misses` (part of `make ci`) passes only while the bench fails
-there and nowhere else. The testbench's page (Top-level testbench, section Limits) describes it.
-It is to be fixed as a functional change on release 1.1's database.
+Known disagreements between the specification and the RTL: a block closed after exactly 4
+or 5 beats makes the status word at beat 3 of the block leaving during it carry the sample of
+a later arriving block, its number one or two too high (blocks of 6 beats or more agree). The
+cases `short5` and `short4` show it, outside release 1.1's twelve runs, and `make
+known-misses` (part of `make ci`) passes only while the bench fails there at the listed words
+and nowhere else, and while both runs pass in the bench of the ECO sources (eco/), whose RTL
+patch fixes it and whose bench patch adds them to the runs. The testbench's page
+(Top-level testbench, section Limits) describes it. The fix is still to be carried into
+release 1.1's database as a functional change.
 
 ## Layout of the repository
 
