@@ -61,4 +61,7 @@ $(ECO_FLOW)/fec_pool/route/route.odb: $(ECO_FLOW)/fec_pool/route/patch.inputs.sh
 # stages in the ECO build
 eco-layout: eco-patch
 	@$(ECO_MAKE) final-fec_pool
+	@python3 scripts/eco_except.py --start $(FLOW_BUILD)/fec_pool/final/final.def \
+	  --final $(ECO_FLOW)/fec_pool/final/final.def --record $(ECO_FLOW)/fec_pool/route/patch_record.tsv \
+	  --out $(ECO_FLOW)/fec_pool/final/frozen_except.toml
 endif
