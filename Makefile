@@ -59,6 +59,14 @@ $(ECO_BUILD)/sources.inputs.sha256: scripts/eco_sources.py eco/series $(ECO_PATC
 $(ECO_SRC)/series.txt: $(ECO_BUILD)/sources.inputs.sha256
 	python3 scripts/eco_sources.py --series eco/series --out $(ECO_SRC)
 
+# Release 1.2: the ECO of the top in $(ECO_BUILD), proved against the patched
+# RTL, and the project's own checks on it with the partitions of release 1.1
+.PHONY: eco-equivalence eco-checks
+eco-equivalence: eco-layout
+	@$(ECO_MAKE) equiv-fec_pool
+eco-checks: eco-layout
+	@$(ECO_MAKE) SIGNOFF_REPORT_fec_pool=build/signoff/fec_pool_eco.full/report.json -k flat-timing own-checks route-check
+
 # Bench, design, mutant and coverage checks of every level, each in its own folder
 quick-signoff: $(foreach l,$(LEVELS),quick-signoff-$(l))
 quick-signoff-%:

@@ -16,6 +16,9 @@ Patch                     Change
 ========================  ====================================================
 ``short5/rtl.patch``      status word 0 of a leaving block whose arriving
                           block was closed after 4 or 5 beats
-``short5/bench.patch``    bench runs ``short5`` and ``short4`` (4- and 5-beat
-                          blocks) added, and the testbench's page updated
+``short5/bench.patch``    bench run ``config_short`` (the case of ``config``
+                          followed by the 4- and 5-beat blocks of ``short4``
+                          and ``short5``) in place of ``config``, since the
+                          bench holds twelve runs at most, and the
+                          testbench's page updated
 ========================  ====================================================

@@ -731,6 +731,20 @@ SHORT5_RUN = (6, 13, 5, 21, 29)
 SHORT4_RUN = (6, 13, 4, 21, 29, 4, 1, 21, 29, 4, 1, 1, 21, 29)
 
 
+def run_config_short():
+    """config followed by the 4- and 5-beat runs of short4 and short5. It stands for config
+    in the bench of the patched sources, which holds twelve runs at most."""
+    case = run_config()
+    case.name = "config_short"
+    case.packet(passes=0)
+    for beats in SHORT4_RUN + SHORT5_RUN:
+        case.block(beats=beats)
+    case.blocks(9)
+    case.packet(passes=3)
+    case.blocks(4)
+    return case
+
+
 def run_sensor():
     case = Case("sensor", 106)
     case.start()
@@ -1016,6 +1030,7 @@ RUNS = {
     "reset_min": run_reset_min,
     "reset_transfer": run_reset_transfer,
     "short5": run_short5,
+    "config_short": run_config_short,
     "short4": run_short4,
 }
 

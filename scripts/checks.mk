@@ -6,7 +6,7 @@ BANK_LIB ?= build/views/fakeregfile_64x64.lib
 CHECKS_BUILD ?= build/checks
 CHECK_THREADS ?= 2
 SIGNOFF_SUFFIX ?= .full
-signoff_report = build/signoff/$(1)$(SIGNOFF_SUFFIX)/report.json
+signoff_report = $(or $(SIGNOFF_REPORT_$(1)),build/signoff/$(1)$(SIGNOFF_SUFFIX)/report.json)
 
 # Limits of the specification
 SLVT_LIMIT := 32
@@ -83,6 +83,6 @@ check-scan-shift:
 
 # No control output unknown after reset, on the RTL and on the final netlists
 check-four-state:
-	@python3 scripts/four_state.py --out $(CHECKS_BUILD)/four_state/rtl
+	@python3 scripts/four_state.py --out $(CHECKS_BUILD)/four_state/rtl $(if $(RTL_ROOT),--rtl-root $(RTL_ROOT))
 	@python3 scripts/four_state.py --out $(CHECKS_BUILD)/four_state/final \
 	  $(foreach level,fec_decoder fec_window fec_pool,--netlist $(level)=$(FLOW_BUILD)/$(level)/final/final.v)

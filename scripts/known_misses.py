@@ -28,12 +28,13 @@ SHORT_BEATS = (4, 5)
 # after 4 or 5 beats with the blocks that arrive before the copy of their leaving
 # block's status. That block must fail at status word 0 alone, its number too
 # high by those arrivals. The ECO series fixes the runs in RETIRED, which must
-# pass in the patched copy's bench.
+# pass in the patched copy's bench, and whose blocks the named bench run holds,
+# since the bench keeps twelve runs at most.
 MISSES = {
     'short5': [(5, 1)],
     'short4': [(4, 1), (4, 2), (4, 2)],
 }
-RETIRED = ['short5', 'short4']
+RETIRED = {'short5': 'config_short', 'short4': 'config_short'}
 
 # status word 0
 WORD_NUMBER = 0x7 << 29
@@ -131,6 +132,15 @@ def judge(log, ingress, expected):
             problems.append(f'{label}: the leaving block number reads {got_number}, not {arrivals} above '
                             f'{wanted_number}')
     return problems
+
+
+def contains_in_order(seen, wanted):
+    """Whether the listed blocks appear in the run in their order, others between them."""
+    position = 0
+    for block in seen:
+        if position < len(wanted) and block == tuple(wanted[position]):
+            position += 1
+    return position == len(wanted)
 
 
 def judge_retired(log, ingress, expected):
@@ -247,18 +257,34 @@ def main():
     for test in tests:
         if test not in RETIRED:
             continue
-        if test not in runs:
-            print(f'KNOWN MISS FAIL: {test} is not among the bench runs of {os.path.relpath(copy, ROOT)}')
+        run = RETIRED[test]
+        if run not in runs:
+            print(f'KNOWN MISS FAIL: {run}, which holds the blocks of {test}, is not among the bench runs of '
+                  f'{os.path.relpath(copy, ROOT)}')
             status = 1
             continue
-        log = simulate(args.simulate, files, patched['bench']['top'], test, args.cases, os.path.join(out, 'eco'))
-        problems = ['no verdict'] if log is None else judge_retired(log, ingress[test], MISSES[test])
-        for problem in problems:
-            print(f'KNOWN MISS FAIL: {test} retired: {problem}')
-        if problems:
+        run_path = os.path.join(args.cases, f'{run}.ingress.hex')
+        if not os.path.exists(run_path):
+            print(f'KNOWN MISS FAIL: {run_path} is missing')
             status = 1
-        else:
-            print(f'KNOWN MISS PASS: {test} retired, BENCH PASS on the patched sources')
+            continue
+        seen = [(beats, arrivals) for _, _, beats, arrivals in short_blocks(read_hex(run_path))]
+        if not contains_in_order(seen, MISSES[test]):
+            print(f'KNOWN MISS FAIL: {run} closes blocks of (beats, later arrivals) {seen}, which do not hold '
+                  f'those of {test} {MISSES[test]}')
+            status = 1
+            continue
+        for name in (test, run):
+            log = simulate(args.simulate, files, patched['bench']['top'], name, args.cases, os.path.join(out, 'eco'))
+            problems = ['no verdict'] if log is None else judge_retired(
+                log, ingress[test] if name == test else read_hex(run_path), MISSES[test] if name == test else
+                [block for block in seen])
+            for problem in problems:
+                print(f'KNOWN MISS FAIL: {test} retired: {name}: {problem}')
+            if problems:
+                status = 1
+            else:
+                print(f'KNOWN MISS PASS: {test} retired, {name} gives BENCH PASS on the patched sources')
     return status
 
 

@@ -59,7 +59,7 @@ def test_committed_cases_show_the_misses_and_pass_when_fixed(tmp_path):
     copy = eco_copy(tmp_path)
     code, output = run(tmp_path, '--eco', str(copy))
     assert code == 0, output
-    assert output.count('KNOWN MISS PASS') == 2 * len(MISSES)
+    assert output.count('KNOWN MISS PASS') == 3 * len(MISSES)
     assert 'KNOWN MISS FAIL' not in output
 
 
@@ -78,19 +78,20 @@ def test_missing_case_fails(tmp_path):
 
 
 def test_retired_case_fails_without_the_fix(tmp_path):
-    # the bench's runs name the retired cases, but the RTL is release 1.1's
+    # the bench's runs hold the retired cases' blocks, but the RTL is release 1.1's
     copy = eco_copy(tmp_path, ['eco/short5/bench.patch'])
     code, output = run(tmp_path, '--eco', str(copy), '--test', 'short5')
     assert code == 1
     assert 'KNOWN MISS PASS: short5 fails on release 1.1' in output
-    assert 'KNOWN MISS FAIL: short5 retired: the bench must pass' in output
+    assert 'KNOWN MISS FAIL: short5 retired: short5: the bench must pass' in output
+    assert 'KNOWN MISS FAIL: short5 retired: config_short: the bench must pass' in output
 
 
 def test_retired_case_outside_the_bench_runs_fails(tmp_path):
     copy = eco_copy(tmp_path, ['eco/short5/rtl.patch'])
     code, output = run(tmp_path, '--eco', str(copy), '--test', 'short4')
     assert code == 1
-    assert 'short4 is not among the bench runs' in output
+    assert 'config_short, which holds the blocks of short4, is not among the bench runs' in output
 
 
 def test_missing_patched_copy_fails(tmp_path):
@@ -145,3 +146,13 @@ def test_retired_judge_takes_a_pass_and_refuses_the_rest():
     assert judge_retired(log() + MISS + '\n', INGRESS, MISSES['short5'])
     assert judge_retired(log(), read_hex(Path(ROOT) / 'tests/cases/config.ingress.hex'), MISSES['short5'])
     assert judge_retired(log(), INGRESS, MISSES['short4'])
+
+
+def test_bench_run_without_the_short_blocks_fails(tmp_path):
+    cases = tmp_path / 'cases'
+    shutil.copytree(os.path.join(ROOT, 'tests/cases'), cases)
+    shutil.copy(cases / 'config.ingress.hex', cases / 'config_short.ingress.hex')
+    copy = eco_copy(tmp_path)
+    code, output = run(tmp_path, '--cases', str(cases), '--eco', str(copy), '--test', 'short5')
+    assert code == 1
+    assert 'config_short closes blocks of (beats, later arrivals) [], which do not hold those of short5' in output
