@@ -6,7 +6,8 @@ LEVELS := fec_decoder fec_window fec_pool
 PARTITIONS := fec_decoder fec_window
 JOBS ?= 4
 SIGNOFF_JOBS ?= 4
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+RELEASE ?= 1.1
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 
@@ -61,14 +62,19 @@ $(ECO_SRC)/series.txt: $(ECO_BUILD)/sources.inputs.sha256
 
 # Release 1.2: the ECO of the top in $(ECO_BUILD), proved against the patched
 # RTL, and the project's own checks on it with the partitions of release 1.1
-.PHONY: eco-equivalence eco-checks
+.PHONY: eco-equivalence eco-route-check eco-checks eco-handoff
 eco-equivalence: eco-layout
 	@$(ECO_MAKE) equiv-fec_pool
+eco-route-check: eco-layout
+	@$(ECO_MAKE) route-check
 eco-checks: eco-layout
 	@$(ECO_MAKE) SIGNOFF_REPORT_fec_pool=build/signoff/fec_pool_eco.full/report.json -k flat-timing own-checks route-check
+eco-handoff: eco-layout
+	@$(ECO_MAKE) HANDOFF=$(ECO_BUILD)/handoff RELEASE=1.2 handoff
 
 # Bench, design, mutant and coverage checks of every level, each in its own folder
-quick-signoff: $(foreach l,$(LEVELS),quick-signoff-$(l))
+quick-signoff: $(foreach l,$(LEVELS) fec_pool_eco,quick-signoff-$(l))
+quick-signoff-fec_pool_eco: eco-sources eco-layout
 quick-signoff-%:
 	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.quick
 
@@ -112,24 +118,33 @@ ci:
 	  equiv-fec_decoder equiv-fec_window)
 	@$(call ci_step,early sign-off and top equivalence,-j 5 JOBS=4 THREADS=4 EQUIV_THREADS=3 early equiv-fec_pool equiv-selftest \
 	  written-constraints)
+	@$(call ci_step,release 1.2 ECO,THREADS=4 EQUIV_THREADS=3 eco-equivalence)
 	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
-	@$(call ci_step,route checks,route-check)
+	@$(call ci_step,route checks,route-check eco-route-check)
 
 # Whole sign-off of every level from its GDS under the release bars (nothing
-# may stand open), partitions before the top and one at a time, then the
-# project's own checks. Everything runs, and any failure fails the target.
-# The loop stands in a target of its own because make runs a line that names
-# $(MAKE) even under -n.
+# may stand open): the partitions side by side, then release 1.1's top and
+# release 1.2's (the ECO) side by side, then the project's own checks on both
+# builds. Everything runs, and any failure fails the target. The loop stands
+# in a target of its own because make runs a line that names $(MAKE) even
+# under -n.
 signoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),final-$(p) abstract-$(p))
 	$(MAKE) final-fec_pool
-	$(MAKE) -k signoff-levels flat-timing own-checks
+	$(MAKE) eco-layout
+	$(MAKE) -k signoff-levels flat-timing own-checks eco-equivalence eco-checks
 
 .PHONY: signoff-levels
 signoff-levels:
-	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$level.full || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	for group in "$(PARTITIONS)" "fec_pool fec_pool_eco"; do \
+	  pids=""; \
+	  for config in $$group; do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$config.full \
+	      > build/signoff/$$config.full.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for config in $$group; do tail -1 build/signoff/$$config.full.log; done; \
 	done; \
 	exit $$status
 
@@ -140,7 +155,7 @@ handoff:
 	$(MAKE) final-fec_pool $(foreach l,$(LEVELS),parasitics-$(l) sdc-$(l)) flat-timing \
 	  $(CHECKS_BUILD)/port_clocks_ss.tsv $(CHECKS_BUILD)/port_clocks_ff.tsv
 	python3 scripts/handoff.py --flow $(FLOW_BUILD) --checks $(CHECKS_BUILD) --out $(HANDOFF) \
-	  --partitions $(PARTITIONS) --top fec_pool --macros thermal_sensor
+	  --partitions $(PARTITIONS) --top fec_pool --macros thermal_sensor --release $(RELEASE)
 
 # Layout picture of the top for the README. It is drawn from the final GDS
 # and DEF as they stand in the build, which it does not bring up to date

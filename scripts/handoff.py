@@ -388,7 +388,7 @@ def copy_views(out_dir, views):
     return made
 
 
-def write_manifest(out, made, commit, root):
+def write_manifest(out, made, commit, root, release):
     manifest = out / "MANIFEST.csv"
     listed = {path.resolve() for path, _, _ in made}
     stray = [path for path in out.rglob("*") if path.is_file() and path.resolve() not in listed and path != manifest]
@@ -396,10 +396,10 @@ def write_manifest(out, made, commit, root):
         raise HandoffError(f"files in {out} that nothing made: {', '.join(map(str, stray[:5]))}")
     with open(manifest, "w", newline="") as text:
         writer = csv.writer(text)
-        writer.writerow(["file", "target", "source", "sha256", "commit"])
+        writer.writerow(["file", "target", "source", "sha256", "commit", "release"])
         for path, target, source in sorted(made, key=lambda entry: str(entry[0])):
             source_name = os.path.relpath(os.path.abspath(source), os.path.abspath(root))
-            writer.writerow([path.relative_to(out).as_posix(), target, source_name, sha256(path), commit])
+            writer.writerow([path.relative_to(out).as_posix(), target, source_name, sha256(path), commit, release])
     return manifest
 
 
@@ -412,6 +412,7 @@ def main():
     parser.add_argument("--partitions", nargs="+", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--macros", nargs="*", default=[])
+    parser.add_argument("--release", required=True, help="release that the views belong to")
     options = parser.parse_args()
 
     root = Path(options.root)
@@ -436,12 +437,12 @@ def main():
             write_port_table(out / level, level, table, period, uncertainty, instances)
             made += [(out / level / f"{level}_ports.csv", "handoff", "scripts/handoff.py"),
                      (out / level / f"{level}_ports.rst", "handoff", "scripts/handoff.py")]
-        manifest = write_manifest(out, made, commit, root)
+        manifest = write_manifest(out, made, commit, root, options.release)
     except (HandoffError, OSError) as error:
         print(f"FAIL handoff: {error}")
         return 1
 
-    print(f"handoff: {len(made)} files in {out}, commit {commit}, manifest {manifest}")
+    print(f"handoff: release {options.release}, {len(made)} files in {out}, commit {commit}, manifest {manifest}")
     return 0
 
 
