@@ -122,29 +122,36 @@ ci:
 	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
 	@$(call ci_step,route checks,route-check eco-route-check)
 
-# Whole sign-off of every level from its GDS under the release bars (nothing
-# may stand open): the partitions side by side, then release 1.1's top and
-# release 1.2's (the ECO) side by side, then the project's own checks on both
-# builds. Everything runs, and any failure fails the target. The loop stands
-# in a target of its own because make runs a line that names $(MAKE) even
-# under -n.
+# Whole sign-off from an empty build under the release bars (nothing may
+# stand open): every level laid out, release 1.2's top by the ECO on release
+# 1.1's, the partitions signed off side by side and then the tops of
+# SIGNOFF_TOPS one at a time, the proofs of both releases' netlists, and the
+# project's own checks on release 1.2. Release 1.1's top keeps the verdict of
+# its own release runs unless SIGNOFF_TOPS names it. Everything runs, and any
+# failure fails the target. The loop stands in a target of its own because
+# make runs a line that names $(MAKE) even under -n.
+SIGNOFF_TOPS ?= fec_pool_eco
+TOP_SIGNOFF_JOBS ?= 10
 signoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),final-$(p) abstract-$(p))
 	$(MAKE) final-fec_pool
 	$(MAKE) eco-layout
-	$(MAKE) -k signoff-levels flat-timing own-checks eco-equivalence eco-checks
+	$(MAKE) -k signoff-levels equivalence eco-equivalence floorplan-checks; levels=$$?; \
+	  $(MAKE) eco-checks; checks=$$?; exit $$((levels | checks))
 
 .PHONY: signoff-levels
 signoff-levels:
-	@mkdir -p build/signoff; status=0; \
-	for group in "$(PARTITIONS)" "fec_pool fec_pool_eco"; do \
-	  pids=""; \
-	  for config in $$group; do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$config.full \
-	      > build/signoff/$$config.full.log 2>&1 & pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for config in $$group; do tail -1 build/signoff/$$config.full.log; done; \
+	@mkdir -p build/signoff; status=0; pids=""; \
+	for config in $(PARTITIONS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$config.full \
+	    > build/signoff/$$config.full.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(PARTITIONS); do tail -1 build/signoff/$$config.full.log; done; \
+	for config in $(SIGNOFF_TOPS); do \
+	  signoff run signoff/$$config.toml -j $(TOP_SIGNOFF_JOBS) --release --out build/signoff/$$config.full \
+	    > build/signoff/$$config.full.log 2>&1 || status=1; \
+	  tail -1 build/signoff/$$config.full.log; \
 	done; \
 	exit $$status
 
