@@ -133,7 +133,7 @@ def project(tmp_path):
 
 def run(root):
     return subprocess.run([sys.executable, SCRIPT, '--root', str(root), '--partitions', 'part', '--top', 'top',
-                           '--macros', 'sensor'], capture_output=True, text=True)
+                           '--macros', 'sensor', '--release', '1.2'], capture_output=True, text=True)
 
 
 def rows(path):
@@ -152,6 +152,7 @@ def test_complete_project(project):
     for row in manifest:
         assert row['sha256'] == hashlib.sha256((out / row['file']).read_bytes()).hexdigest()
         assert row['commit'] == head
+        assert row['release'] == '1.2'
     targets = {row['file']: row['target'] for row in manifest}
     assert targets['part/part_tt.spef'] == 'parasitics-part'
     assert targets['part/part_ff.lib'] == 'abstract-part'
