@@ -11,7 +11,7 @@ ECO_KEEP = $(foreach p,$(FLOW_PARTITIONS),-o $(ECO_FLOW)/$(p)/final/final.odb -o
   -o $(ECO_FLOW)/$(p)/abstract/$(p).lef) -o $(ECO_FLOW)/fec_pool/route/route.odb
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(ECO_BUILD)/checks RTL_ROOT=$(ECO_SRC)/ $(ECO_KEEP)
 
-.PHONY: eco-synth eco-links eco-patch eco-layout
+.PHONY: eco-synth eco-links eco-patch eco-layout eco-final
 eco-synth: $(ECO_FLOW)/fec_pool/synth/netlist.v
 eco-patch: $(ECO_FLOW)/fec_pool/route/route.odb
 ECO_PREFIX := eco_short5
@@ -57,11 +57,14 @@ $(ECO_FLOW)/fec_pool/route/route.odb: $(ECO_FLOW)/fec_pool/route/patch.inputs.sh
 	@cp $(@D)/chains.txt $(ECO_FLOW)/fec_pool/place/chains.txt
 	@grep "^eco patch" $(@D)/route.log; cat $(@D)/time.txt; head -1 $(@D)/timing.txt
 
-# Repair, final stage, timing sessions and GDS of the ECO, by the flow's own
-# stages in the ECO build
+# Repair, final stage and timing sessions of the ECO, by the flow's own
+# stages in the ECO build, then the [frozen] except list. The GDS needs the
+# partitions' GDS of the release 1.1 build.
 eco-layout: eco-patch
-	@$(ECO_MAKE) final-fec_pool
+	@$(ECO_MAKE) timing-fec_pool
 	@python3 scripts/eco_except.py --start $(FLOW_BUILD)/fec_pool/final/final.def \
 	  --final $(ECO_FLOW)/fec_pool/final/final.def --record $(ECO_FLOW)/fec_pool/route/patch_record.tsv \
 	  --out $(ECO_FLOW)/fec_pool/final/frozen_except.toml
+eco-final: eco-layout $(foreach p,$(FLOW_PARTITIONS),gds-$(p))
+	@$(ECO_MAKE) gds-fec_pool
 endif
