@@ -69,7 +69,7 @@ eco-route-check: eco-layout
 	@$(ECO_MAKE) route-check
 eco-checks: eco-layout
 	@$(ECO_MAKE) SIGNOFF_REPORT_fec_pool=build/signoff/fec_pool_eco.full/report.json -k flat-timing own-checks route-check
-eco-handoff: eco-layout
+eco-handoff: eco-final
 	@$(ECO_MAKE) HANDOFF=$(ECO_BUILD)/handoff RELEASE=1.2 handoff
 
 # Bench, design, mutant and coverage checks of every level, each in its own folder
@@ -135,7 +135,7 @@ TOP_SIGNOFF_JOBS ?= 10
 signoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),final-$(p) abstract-$(p))
 	$(MAKE) final-fec_pool
-	$(MAKE) eco-layout
+	$(MAKE) eco-final
 	$(MAKE) -k signoff-levels equivalence eco-equivalence floorplan-checks; levels=$$?; \
 	  $(MAKE) eco-checks; checks=$$?; exit $$((levels | checks))
 
