@@ -45,6 +45,7 @@ $(ECO_FLOW)/fec_pool/route/patch.inputs.sha256: $(ECO_FLOW)/fec_pool/route/patch
     $(FLOW_BUILD)/fec_pool/final/final.odb $(FLOW_BUILD)/fec_pool/place/spares.tsv $(FLOW_BUILD)/fec_pool/place/chains.txt \
     flow/eco_patch.tcl flow/common.tcl flow/report.tcl flow/fec_pool/stages.tcl $(LAYOUT_HOOKS) \
     $(wildcard constraints/*.sdc constraints/fec_pool/*.sdc)
+$(FLOW_BUILD)/fec_pool/place/spares.tsv $(FLOW_BUILD)/fec_pool/place/chains.txt: $(FLOW_BUILD)/fec_pool/place/place.odb ;
 $(ECO_FLOW)/fec_pool/route/route.odb: $(ECO_FLOW)/fec_pool/route/patch.inputs.sha256 | eco-links
 	@echo "functional ECO of fec_pool, log in $(@D)/route.log"
 	@$(call FLOW_ENV,fec_pool) FLOW_BUILD=$(ECO_FLOW) ECO_START=$(FLOW_BUILD)/fec_pool/final/final.odb \
