@@ -21,13 +21,15 @@ The fix
 -------
 
 The egress stage keeps word 0 of the two samples before the latest one, taken
-on the same gated clock as the samples, and a 5-cycle record of arriving first
-beats. At the copy, word 0 comes from the latest sample when no block arrived in
-the 5 cycles before, from the one before it after one arrival, and from the one
-before that after two. More than two arrivals in 5 cycles follow a block of 3
-beats or fewer, whose leaving block has no status beat.
+on the same gated clock as the samples, and a record of the arriving first beats
+of the last 5 cycles. At the copy, word 0 comes from the latest sample when no
+block arrived in the 5 cycles before, from the one before it after one arrival,
+and from the one before that after two. More than two arrivals in 5 cycles
+follow a block of 3 beats or fewer, whose leaving block has no status beat. The
+two select bits are registered, counted a cycle ahead from the record, so that
+the copy's select path starts at a register.
 
-This changes only the top level (``top_egress``), with 43 new registers: 38 for
-the two copies of word 0, whose bits 9 to 0 are constant zero, and 5 for the
-record of first beats. The partitions and the interface specification are
+This changes only the top level (``top_egress``), with 44 new registers: 38 for
+the two copies of word 0, whose bits 9 to 0 are constant zero, 4 for the record
+of first beats and 2 for the select. The partitions and the interface specification are
 unchanged.

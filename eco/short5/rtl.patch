@@ -1,6 +1,6 @@
 --- a/rtl/top_egress.sv
 +++ b/rtl/top_egress.sv
-@@ -87,13 +87,48 @@
+@@ -87,13 +87,54 @@
      .gated_clk   (status_clk)
    );
  
@@ -17,28 +17,34 @@
 -    status_words <= status_next;
 +    status_words  <= status_next;
 +    earlier_word0 <= {earlier_word0[0], status_words[0][28:10]};
-+  end
+   end
+ 
++  // Arrivals in the 5 cycles before this one, counted a cycle ahead so that
++  // the copy's select comes straight from registers
++  logic [3:0] recent_first;
++  logic [4:0] recent_next;
++  logic       later_arrivals;
++  logic       two_arrivals;
 +
-+  // arrivals in the 5 cycles before this one
-+  logic [4:0] recent_first;
++  assign recent_next = {recent_first, block_first};
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      recent_first <= '0;
++      recent_first   <= '0;
++      later_arrivals <= 1'b0;
++      two_arrivals   <= 1'b0;
 +    end else begin
-+      recent_first <= {recent_first[3:0], block_first};
++      recent_first   <= recent_next[3:0];
++      later_arrivals <= |recent_next;
++      two_arrivals   <= |(recent_next & (recent_next - 5'd1));
 +    end
-   end
- 
++  end
++
 +  // word 0 of the sample taken at the first beat of the block whose beat 0
 +  // is leaving now: the latest if no block arrived since, else the one before
 +  // each arrival
-+  logic        later_arrivals;
-+  logic        two_arrivals;
 +  logic [28:0] leaving_word0;
 +
-+  assign later_arrivals = |recent_first;
-+  assign two_arrivals   = |(recent_first & (recent_first - 5'd1));
 +  assign leaving_word0[9:0]   = status_words[0][9:0];
 +  assign leaving_word0[28:10] = !later_arrivals ? status_words[0][28:10]
 +                              : !two_arrivals   ? earlier_word0[0]
@@ -51,7 +57,7 @@
    logic [7:0][28:0] leaving_words;
    logic             leaving_clk;
  
-@@ -105,7 +140,7 @@
+@@ -105,7 +146,7 @@
    );
  
    always_ff @(posedge leaving_clk) begin
