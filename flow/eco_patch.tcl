@@ -160,8 +160,38 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Spare gates of the flow's table, by function, that lie within reach of a
 # gate's place. A spare further off would add more wire than a new cell
-# costs, so such gates get new cells.
+# costs, so such gates get new cells. Only a gate that drives nothing but D
+# pins of added registers takes a spare: its path runs from one register to
+# the next with a single gate, while on a deeper path the detour to a spare
+# cost the setup margin (run record of the status word 0 ECO).
 set spare_reach [expr {80 * $dbu}]
+set gate_output [dict create]
+set net_loads [dict create]
+foreach row $rows {
+  lassign $row kind name pin ref
+  switch $kind {
+    output {
+      dict set gate_output $name $ref
+    }
+    connect - reconnect {
+      dict lappend net_loads $ref [list $name $pin]
+    }
+  }
+}
+proc spare_fits {name} {
+  global gate_output net_loads new_cells
+  set ref [dict get $gate_output $name]
+  if {![dict exists $net_loads $ref]} {
+    return 0
+  }
+  foreach load [dict get $net_loads $ref] {
+    lassign $load load_name load_pin
+    if {$load_pin ne "D" || ![dict exists $new_cells $load_name] || [lindex [dict get $new_cells $load_name] 0] ne "register"} {
+      return 0
+    }
+  }
+  return 1
+}
 proc cell_function {master} {
   regsub {x[0-9p]+_ASAP7_75t_(R|L|SL)$} $master {} function
   return $function
@@ -224,7 +254,7 @@ dict for {name row} $new_cells {
   lassign $row kind name master source
   set place [dict get $places $name]
   set spare NULL
-  if {$kind eq "gate"} {
+  if {$kind eq "gate" && [spare_fits $name]} {
     set spare [take_spare [cell_function $master] $place]
   }
   if {$spare ne "NULL"} {
@@ -283,12 +313,14 @@ proc clock_leaves {root_net} {
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     set sinks 0
+    set places {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         incr sinks
+        lappend places [inst_center $inst]
       } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -298,7 +330,7 @@ proc clock_leaves {root_net} {
       }
     }
     if {$sinks > 0} {
-      lappend leaves [list $net $sinks]
+      lappend leaves [list $net $sinks $places]
     }
   }
   return $leaves
@@ -335,8 +367,10 @@ foreach row $rows {
     dict set leaf_cache $root [clock_leaves [patch_net $root]]
   }
 
-  # The nearest leaf that still has fewer sinks than the fullest leaf of
-  # its tree had, so that no leaf's slew grows past what the tree built
+  # The leaf with a sink nearest the new register, among those that still
+  # have fewer sinks than the fullest leaf of its tree had, so that the new
+  # sink joins a cluster of the tree and no leaf's slew grows past what the
+  # tree built
   set leaves [dict get $leaf_cache $root]
   set most 0
   foreach leaf $leaves {
@@ -345,9 +379,15 @@ foreach row $rows {
   set best ""
   set best_index -1
   for {set index 0} {$index < [llength $leaves]} {incr index} {
-    lassign [lindex $leaves $index] leaf sinks
+    lassign [lindex $leaves $index] leaf sinks sink_places
     if {$sinks >= $most} continue
-    set gap [distance [net_driver_place $leaf] $place]
+    set gap ""
+    foreach sink_place $sink_places {
+      set sink_gap [distance $sink_place $place]
+      if {$gap eq "" || $sink_gap < $gap} {
+        set gap $sink_gap
+      }
+    }
     if {$best eq "" || $gap < $best_gap} {
       set best $leaf
       set best_index $index
@@ -358,6 +398,7 @@ foreach row $rows {
     error "eco: every leaf of the clock root $root of $name is full"
   }
   lset leaves $best_index 1 [expr {[lindex $leaves $best_index 1] + 1}]
+  lset leaves $best_index 2 [concat [lindex $leaves $best_index 2] [list $place]]
   dict set leaf_cache $root $leaves
   [$inst findITerm CLK] connect $best
   set nearest ""
@@ -369,7 +410,7 @@ foreach row $rows {
     }
   }
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
-  puts $record "clocked\t$name\t[$best getName]\t[format %.1f [expr {double($best_gap) / $dbu}]] um"
+  puts $record "clocked\t$name\t[$best getName]\t[format %.1f [expr {double($best_gap) / $dbu}]] um from its nearest sink"
 }
 
 # The new registers join the chain of the nearest released flop, right after
