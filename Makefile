@@ -62,7 +62,7 @@ $(ECO_SRC)/series.txt: $(ECO_BUILD)/sources.inputs.sha256
 
 # Release 1.2: the ECO of the top in $(ECO_BUILD), proved against the patched
 # RTL, and the project's own checks on it with the partitions of release 1.1
-.PHONY: eco-equivalence eco-route-check eco-checks eco-handoff
+.PHONY: eco-equivalence eco-route-check eco-checks eco-handoff eco-picture
 eco-equivalence: eco-layout
 	@$(ECO_MAKE) equiv-fec_pool
 eco-route-check: eco-layout
@@ -71,6 +71,8 @@ eco-checks: eco-layout
 	@$(ECO_MAKE) SIGNOFF_REPORT_fec_pool=build/signoff/fec_pool_eco.full/report.json -k flat-timing own-checks route-check
 eco-handoff: eco-final
 	@$(ECO_MAKE) HANDOFF=$(ECO_BUILD)/handoff RELEASE=1.2 handoff
+eco-picture: eco-final
+	@$(ECO_MAKE) picture
 
 # Bench, design, mutant and coverage checks of every level, each in its own folder
 quick-signoff: $(foreach l,$(LEVELS) fec_pool_eco,quick-signoff-$(l))
