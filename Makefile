@@ -69,8 +69,16 @@ eco-route-check: eco-layout
 	@$(ECO_MAKE) route-check
 eco-checks: eco-layout
 	@$(ECO_MAKE) SIGNOFF_REPORT_fec_pool=build/signoff/fec_pool_eco.full/report.json -k flat-timing own-checks route-check
+# The partitions' views come from the release 1.1 build. make -o does not
+# reach a sub-make, so the hand-off of the ECO build names its steps here
+# rather than through the handoff target, whose sub-make would rebuild the
+# partitions through the links.
 eco-handoff: eco-final
-	@$(ECO_MAKE) HANDOFF=$(ECO_BUILD)/handoff RELEASE=1.2 handoff
+	@$(MAKE) $(foreach p,$(PARTITIONS),parasitics-$(p) sdc-$(p))
+	@$(ECO_MAKE) parasitics-fec_pool sdc-fec_pool flat-timing \
+	  $(ECO_BUILD)/checks/port_clocks_ss.tsv $(ECO_BUILD)/checks/port_clocks_ff.tsv
+	python3 scripts/handoff.py --flow $(ECO_FLOW) --checks $(ECO_BUILD)/checks --out $(ECO_BUILD)/handoff \
+	  --partitions $(PARTITIONS) --top fec_pool --macros thermal_sensor --release 1.2
 eco-picture: eco-final
 	@$(ECO_MAKE) picture
 
