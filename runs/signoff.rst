@@ -6,7 +6,7 @@ Written by ``scripts/signoff_summary.py`` from each run's report.json.
 fec_decoder
 -----------
 
-Verdict: PASS, from ``build/signoff/fec_decoder.full``, a run on the sources of commit 5ddf2e9.
+Verdict: PASS, from ``build/signoff/fec_decoder.full``, a run on the sources of commit ab287a3.
 
 No check failed or stayed open.
 
@@ -31,7 +31,7 @@ all_levels_cells         77433
 fec_window
 ----------
 
-Verdict: PASS, from ``build/signoff/fec_window.full``, a run on the sources of commit 5ddf2e9.
+Verdict: PASS, from ``build/signoff/fec_window.full``, a run on the sources of commit ab287a3.
 
 No check failed or stayed open.
 
@@ -56,24 +56,24 @@ all_levels_cells         40143
 fec_pool
 --------
 
-Verdict: PASS, from ``build/signoff/fec_pool.full``, a run on the sources of commit 5ddf2e9.
+Verdict: PASS, from ``build/signoff/fec_pool_eco.full``, a run on the sources of commit ab287a3.
 
 No check failed or stayed open.
 
 =======================  ========
 Figure                   Value
 =======================  ========
-setup_slack_ns           0.039864
-hold_slack_ns            0.012395
-power_mw                 155.401
-ir_drop_pct              1.26471
+setup_slack_ns           0.015602
+hold_slack_ns            0.007187
+power_mw                 155.613
+ir_drop_pct              1.26529
 mutants_percent          90
 control_mutants_percent  85
-synth_cells              12258
-cell_area_um2            2728.08
+synth_cells              12504
+cell_area_um2            2782.56
 die_area_um2             167959
-wire_length_um           274418
+wire_length_um           282964
 bench_coded_gbps         43.202
 bench_turnaround_cycles  40
-all_levels_cells         362126
+all_levels_cells         362372
 =======================  ========
