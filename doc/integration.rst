@@ -9,9 +9,12 @@ needs to place, power, clock, reset and test it. The behaviour at the ports is s
 the interface document (Tevelar-FEC interface), and the derivation of the floorplan and
 budgets in the specification (Tevelar-FEC specification).
 
-Every figure below names its run. "Whole run" means the whole ``signoff run`` of a level
-under the release bars (``--release``), summarized in the run records (Whole sign-off
-runs), made at commit 5ddf2e9 on the flow build of commit a11b535 (release 1.1). The
+This page describes release 1.2 (commit ab287a3), which is release 1.1 with the top's
+status word 0 fixed by a functional ECO (run records, Release 1.2). Every figure below names
+its run. "Whole run" means the whole ``signoff run`` of a level under the release bars
+(``--release``), summarized in the run records (Whole sign-off runs), made by ``make
+signoff`` at commit ab287a3 from an empty build folder, and "release build" the build that
+it made. The top's whole run is release 1.2's (``signoff/fec_pool_eco.toml``). The
 floorplan check lines come from ``make floorplan-checks`` on that build.
 
 Outline and placement
@@ -68,15 +71,16 @@ Clocks
 Clock             Source and entry                       ``func``    ``shift``   Insertion, SS /
                                                                                  FF (ps)
 ================  =====================================  ==========  ==========  ================
-``clk``           the chip's core clock, north center    740.7 ps    10 ns       368.1 / 238.6
-``sensor_clk``    the chip clock generator, 50 MHz,      20 ns       10 ns       93.1 / 64.2
+``clk``           the chip's core clock, north center    740.7 ps    10 ns       401.9 / 259.4
+``sensor_clk``    the chip clock generator, 50 MHz,      20 ns       10 ns       89.6 / 61.0
                   asynchronous to ``clk``, west edge
 ================  =====================================  ==========  ==========  ================
 
 Both clocks are constrained with 22 ps setup and 8 ps hold uncertainty and 5% on-chip
 variation on cells and wires. The insertion column is the mean arrival at the registers from
-the clock pin in the top's whole run. Its skew over all ``clk`` registers is 27.7 ps, and
-the 166 port registers of ``clk`` lie within 3.0 ps of their mean at SS (limit 37.0 ps).
+the clock pin in the top's whole run. Its skew over all ``clk`` registers is 40.2 ps, and
+the 166 port registers of ``clk`` lie within 11.7 ps of their mean at SS and 15.9 ps at FF
+(limit 37.0 ps).
 The chip's tree ends at the ``clk`` pin, and the chip must count the block's own insertion
 when it balances the pool against other blocks.
 
@@ -125,8 +129,9 @@ Ports                              Outside budget                Measured, top's
 =================================  ============================  ==============================
 
 Note that the budgets count from the mean clock arrival at the port registers (about
-368.1 ps after the ``clk`` pin at SS), not from the pin. The whole run reports the worst
-slack over all paths (setup +39.9 ps at SS, hold +12.4 ps at FF), not each port's. Ingress is registered at the pins
+401.9 ps after the ``clk`` pin at SS), not from the pin. The whole run reports the worst
+slack over all paths (setup +15.6 ps at SS, hold +7.2 ps at FF), and over the output paths
+setup +113.0 ps and hold +186.3 ps at SS. Ingress is registered at the pins
 and egress leaves from registers beside them. A driver of ``BUFx4_ASAP7_75t_R`` and a
 load of 4 fF are assumed at every pin.
 
@@ -192,20 +197,20 @@ the levels, so each partition gets 1% and the top 2%.
 ==================  ==========  ==========================================================
 Net                 Limit       Measured (whole runs)
 ==================  ==========  ==========================================================
-``VDD``             3% in all   top 1.001% (7 mV at the window's pins), decoder 0.471%,
-                                window 0.352%, so 1.47% across the levels
-``VSS``             2% top,     top 1.265% (8.85 mV at the window's pins), each partition
+``VDD``             3% in all   top 1.041% (7.29 mV, at a clock buffer beside the window),
+                                decoder 0.471%, window 0.352%, so 1.51% across the levels
+``VSS``             2% top,     top 1.265% (8.86 mV at the window's pins), each partition
                     1% each     under 0.48% (the figure recorded for its worse net)
                     partition
 ``VDD_SENSOR``      2%          0.275% (1.92 mV at the sensor)
 ==================  ==========  ==========================================================
 
 The drop above the bumps (package and bump resistance) belongs to the chip. Of the
-specification's limits the levels use 1.47 of 3% on ``VDD`` and 0.28 of 2% on
-``VDD_SENSOR``, so up to 1.53% and 1.72% are left for the chip's share. These figures are
+specification's limits the levels use 1.51 of 3% on ``VDD`` and 0.28 of 2% on
+``VDD_SENSOR``, so up to 1.49% and 1.72% are left for the chip's share. These figures are
 estimates, because the banks' and the sensor's power are the stated figures, not models.
 
-The pool draws 155.4 mW at the workload at TT (top's whole run), of which each decoder
+The pool draws 155.6 mW at the workload at TT (top's whole run), of which each decoder
 partition draws 23.6 mW and the window 52.0 mW (their whole runs).
 
 Sensor
@@ -254,10 +259,14 @@ These are the specification's budgets (section Timing budgets at the partition b
 The port registers stand on the sites nearest their pins, the top's nets between facing
 partition pins carry no buffers, and the window's clock pin trails the decoders' by their
 difference in insertion (about 95 ps at SS). The project's port check (``make
-check-port-clocks``) passes on the release build: inputs use up to 267.5 ps of their 320 ps
-outside, outputs need up to 368.8 ps of their 518.7 ps, each partition's clock pin lies
-within 32.5 ps of the latency that its budgets assume (limit 37.0 ps) and the port
-registers of a partition within 36.8 ps of each other. Flat timing of the top with both
+check-port-clocks``) fails on the release build at one input: ``u_window/pass_scale[0]``
+takes 328.1 ps of its 320 ps outside at SS, from ``u_dispatcher.command_scale[0]``, with
+112 ps of slack on the path (pending list). Every other input stays within 320 ps,
+outputs need up to 414.9 ps of their 518.7 ps, each partition's clock pin lies within
+17.9 ps of the latency that its budgets assume (limit 37.0 ps) and the port registers of a
+partition within 36.8 ps of each other. Release 1.1's top as rebuilt on the same build
+misses at the same input by the same 8.1 ps, while the build of a11b535 that release 1.1
+signed used up to 267.5 ps. Flat timing of the top with both
 partitions' netlists and parasitics (``make flat-timing``) meets every path across the
 boundaries:
 
@@ -265,12 +274,12 @@ boundaries:
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
 func     SS      6.1               22.5
-func     FF      168.7             10.0
-shift    SS      2,888.9           22.5
-shift    FF      3,432.2           10.0
+func     FF      168.7             8.5
+shift    SS      2,695.3           22.5
+shift    FF      3,346.1           8.5
 =======  ======  ================  ===============
 
-These figures come from the release build (flow build of commit a11b535). Paths into and
+These figures come from release 1.2 on the release build. Paths into and
 out of the banks rest on the kit's typical-only bank model, derated by 10% both ways, and
 are estimates.
 
@@ -287,8 +296,9 @@ scan paths of shift. A dash marks a slack that no run measured, and the last col
 why. The hand-off's own tables (``LEVEL_ports.csv`` and ``LEVEL_ports.rst``) give the
 reasons in full, and ``make handoff`` fails on a port without a slack or a reason.
 
-The figures come from ``make handoff`` on the release build (flow build of commit a11b535),
-whose flat timing matches the table above.
+The figures come from ``make eco-handoff`` on the release build, run from commit 61899bf,
+whose changes after ab287a3 touch no input of the build, and its flat timing matches the
+table above.
 
 ``fec_decoder``:
 
@@ -296,18 +306,18 @@ whose flat timing matches the table above.
 Port                   Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat setup / hold (ps)  No slack because
 =====================  ===  =====================  =====================  ======================  ==========================================================================
 ``clk``                in   -- / --                -- / --                -- / --                 clock pin
-``rst_n``              in   320.0 / 398.7          144.5 / 104.2          144.5 / 104.2
+``rst_n``              in   320.0 / 398.7          123.2 / 90.3           123.2 / 90.3
 ``scan_en``            in   320.0 / 398.7          -- / --                -- / --                 held by case analysis (0 in func, 1 in shift)
-``scan_in[15:0]``      in   320.0 / 398.7          -- / --                2952.4 / 48.3           top: setup is false in func, and the port clock check takes data pins only
-``scan_out[15:0]``     out  518.7 / 200.0          -- / --                2888.9 / 137.1          top: as ``scan_in``
-``sv_rd_data[255:0]``  in   320.0 / 398.7          178.7 / 44.7           178.7 / 44.7
-``sv_rd_last[1:0]``    in   320.0 / 398.7          285.9 / 62.8           285.9 / 62.8
-``sv_rd_scale[7:0]``   in   320.0 / 398.7          134.1 / 59.3           134.1 / 59.3
-``sv_rd_valid[1:0]``   in   320.0 / 398.7          261.2 / 64.7           261.2 / 64.7
-``sv_wb_data[255:0]``  out  518.7 / 200.0          244.7 / 80.2           244.7 / 80.2
+``scan_in[15:0]``      in   320.0 / 398.7          -- / --                2841.6 / 60.5           top: setup is false in func, and the port clock check takes data pins only
+``scan_out[15:0]``     out  518.7 / 200.0          -- / --                2695.3 / 134.3          top: as ``scan_in``
+``sv_rd_data[255:0]``  in   320.0 / 398.7          160.7 / 58.3           160.7 / 58.3
+``sv_rd_last[1:0]``    in   320.0 / 398.7          272.6 / 76.0           272.6 / 76.0
+``sv_rd_scale[7:0]``   in   320.0 / 398.7          168.8 / 72.7           168.8 / 72.7
+``sv_rd_valid[1:0]``   in   320.0 / 398.7          249.8 / 78.0           249.8 / 78.0
+``sv_wb_data[255:0]``  out  518.7 / 200.0          252.4 / 66.2           252.4 / 66.2
 ``sv_wb_last[1:0]``    out  518.7 / 200.0          -- / --                -- / --                 the window reads no bit of it, so no path ends beyond the pin
-``sv_wb_ready[1:0]``   in   320.0 / 398.7          144.6 / 68.5           144.6 / 68.5
-``sv_wb_valid[1:0]``   out  518.7 / 200.0          274.1 / 84.5           274.1 / 84.5
+``sv_wb_ready[1:0]``   in   320.0 / 398.7          139.4 / 81.7           139.4 / 81.7
+``sv_wb_valid[1:0]``   out  518.7 / 200.0          287.9 / 70.9           287.9 / 70.9
 ``test_mode``          in   320.0 / 398.7          -- / --                -- / --                 held by case analysis, and no cell inside reads it
 =====================  ===  =====================  =====================  ======================  ==========================================================================
 
@@ -317,44 +327,48 @@ Port                   Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat s
 Port                          Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat setup / hold (ps)  No slack because
 ============================  ===  =====================  =====================  ======================  ==========================================================================
 ``clk``                       in   -- / --                -- / --                -- / --                 clock pin
-``egr_data[31:0]``            out  518.7 / 200.0          288.8 / 62.7           288.8 / 62.7
-``egr_first``                 out  518.7 / 200.0          381.3 / 79.7           381.3 / 79.7
-``egr_valid``                 out  518.7 / 200.0          297.4 / 100.0          297.4 / 100.0
-``ing_data[127:0]``           in   320.0 / 398.7          374.2 / 57.8           374.2 / 57.8
-``ing_first``                 in   320.0 / 398.7          269.0 / 94.1           269.0 / 94.1
-``ing_valid``                 in   320.0 / 398.7          167.5 / 149.1          167.5 / 149.1
-``pass_done[7:0]``            out  518.7 / 200.0          226.9 / 81.8           226.9 / 81.8
-``pass_mode``                 in   320.0 / 398.7          150.5 / 187.3          150.5 / 187.3
-``pass_port[2:0]``            in   320.0 / 398.7          131.7 / 127.5          131.7 / 127.5
-``pass_row[3:0]``             in   320.0 / 398.7          151.5 / 113.7          151.5 / 113.7
-``pass_scale[3:0]``           in   320.0 / 398.7          140.5 / 116.5          140.5 / 116.5
-``pass_slot[2:0]``            in   320.0 / 398.7          158.9 / 129.1          158.9 / 129.1
-``pass_start[7:0]``           out  518.7 / 200.0          226.5 / 79.7           226.5 / 79.7
-``pass_valid``                in   320.0 / 398.7          189.1 / 135.6          189.1 / 135.6
-``rst_n``                     in   200.0 / 518.7          138.2 / 98.9           138.2 / 98.9
+``egr_data[31:0]``            out  518.7 / 200.0          385.2 / 56.3           385.2 / 56.3
+``egr_first``                 out  518.7 / 200.0          389.5 / 68.8           389.5 / 68.8
+``egr_valid``                 out  518.7 / 200.0          305.9 / 90.2           305.9 / 90.2
+``ing_data[127:0]``           in   320.0 / 398.7          405.3 / 46.4           405.3 / 46.4
+``ing_first``                 in   320.0 / 398.7          243.2 / 91.9           243.2 / 91.9
+``ing_valid``                 in   320.0 / 398.7          261.7 / 104.0          261.7 / 104.0
+``pass_done[7:0]``            out  518.7 / 200.0          115.2 / 85.6           115.2 / 85.6
+``pass_mode``                 in   320.0 / 398.7          163.2 / 175.0          163.2 / 175.0
+``pass_port[2:0]``            in   320.0 / 398.7          134.3 / 143.0          134.3 / 143.0
+``pass_row[3:0]``             in   320.0 / 398.7          96.6 / 152.0           96.6 / 152.0
+``pass_scale[3:0]``           in   320.0 / 398.7          112.0 / 141.2          112.0 / 141.2
+``pass_slot[2:0]``            in   320.0 / 398.7          103.0 / 186.0          103.0 / 186.0
+``pass_start[7:0]``           out  518.7 / 200.0          218.8 / 73.6           218.8 / 73.6
+``pass_valid``                in   320.0 / 398.7          190.1 / 135.4          190.1 / 135.4
+``rst_n``                     in   200.0 / 518.7          143.1 / 92.5           143.1 / 92.5
 ``scan_en``                   in   320.0 / 398.7          -- / --                -- / --                 held by case analysis (0 in func, 1 in shift)
-``scan_in[11:0]``             in   320.0 / 398.7          -- / --                3461.8 / 63.4           top: setup is false in func, and the port clock check takes data pins only
-``scan_out[11:0]``            out  518.7 / 200.0          -- / --                3280.7 / 124.9          top: as ``scan_in``
-``status_late_writes[12:0]``  out  518.7 / 200.0          399.8 / 65.1           399.8 / 65.1
-``status_turnaround[7:0]``    out  518.7 / 200.0          391.8 / 66.5           391.8 / 66.5
-``sv_rd_data[1023:0]``        out  518.7 / 200.0          178.7 / 44.7           178.7 / 44.7
-``sv_rd_last[7:0]``           out  518.7 / 200.0          285.9 / 62.8           285.9 / 62.8
-``sv_rd_scale[31:0]``         out  518.7 / 200.0          134.1 / 59.3           134.1 / 59.3
-``sv_rd_valid[7:0]``          out  518.7 / 200.0          261.2 / 64.7           261.2 / 64.7
-``sv_wb_data[1023:0]``        in   320.0 / 398.7          244.7 / 80.2           244.7 / 80.2
+``scan_in[11:0]``             in   320.0 / 398.7          -- / --                3457.2 / 53.0           top: setup is false in func, and the port clock check takes data pins only
+``scan_out[11:0]``            out  518.7 / 200.0          -- / --                3263.2 / 124.2          top: as ``scan_in``
+``status_late_writes[12:0]``  out  518.7 / 200.0          370.8 / 60.8           370.8 / 60.8
+``status_turnaround[7:0]``    out  518.7 / 200.0          373.4 / 64.8           373.4 / 64.8
+``sv_rd_data[1023:0]``        out  518.7 / 200.0          160.7 / 58.3           160.7 / 58.3
+``sv_rd_last[7:0]``           out  518.7 / 200.0          272.6 / 76.0           272.6 / 76.0
+``sv_rd_scale[31:0]``         out  518.7 / 200.0          168.8 / 72.7           168.8 / 72.7
+``sv_rd_valid[7:0]``          out  518.7 / 200.0          249.8 / 78.0           249.8 / 78.0
+``sv_wb_data[1023:0]``        in   320.0 / 398.7          252.4 / 66.2           252.4 / 66.2
 ``sv_wb_last[7:0]``           in   320.0 / 398.7          -- / --                -- / --                 the window reads no bit of it, so no path ends beyond the pin
-``sv_wb_ready[7:0]``          out  518.7 / 200.0          144.6 / 68.5           144.6 / 68.5
-``sv_wb_valid[7:0]``          in   320.0 / 398.7          274.1 / 84.5           274.1 / 84.5
+``sv_wb_ready[7:0]``          out  518.7 / 200.0          139.4 / 81.7           139.4 / 81.7
+``sv_wb_valid[7:0]``          in   320.0 / 398.7          287.9 / 70.9           287.9 / 70.9
 ``test_mode``                 in   320.0 / 398.7          -- / --                -- / --                 held by case analysis, and no cell inside reads it
 ============================  ===  =====================  =====================  ======================  ==========================================================================
 
 Hand-off views
 --------------
 
-``make handoff`` builds every level and copies its views into ``build/handoff/LEVEL/``: the
+``make eco-handoff`` collects release 1.2's views into ``build/eco/handoff/LEVEL/``, the
+top's from the ECO and the partitions' from the same build, and ``make handoff`` collects
+release 1.1's into ``build/handoff/LEVEL/``. Each holds the
 GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of
 both modes (``sdc/func.sdc`` and ``sdc/shift.sdc``). The target also writes a manifest of the
-files and a table of each partition's port budgets. The partitions' Liberty views are
+files, which names the commit and the release, and a table of each partition's port
+budgets. On the release build ``make eco-handoff`` wrote 38 files and the manifest of
+release 1.2. The partitions' Liberty views are
 abstracts of their routed layouts, so timing of the top against them is an estimate, and
 flat timing is the figure that counts. The sensor's LEF and Liberty are the project's own
 views, written from its stated figures.
@@ -398,16 +412,20 @@ a buffer and an AO22 with a tie cell that holds their inputs low. There are no s
 The cells are named ``spare_N_0`` to ``spare_N_7`` and ``spare_N_tie``, are fixed and
 dont_touch, and the placement stage lists them with their places in
 ``build/flow/LEVEL/place/spares.tsv``. The specification (section Spare cells) gives the
-grid and how to take one into a change. Release 1.1 carries them at every level.
+grid and how to take one into a change. Release 1.2's ECO used five inverters at the top
+(``spare_16_4``, ``spare_16_5``, ``spare_4_4``, ``spare_4_5`` and ``spare_5_4``), which
+now carry logic and are no longer spare, and added 44 scan flops and 88 gates as new cells.
 
 Open items
 ----------
 
-Every level gives SIGNOFF PASS under the release bars at commit 5ddf2e9 (release 1.1), and
-every one of the project's own checks passes, the port budget check among them, so the
-design is signed off. The pending list of the sign-off configuration is empty. The
-disagreement between the specification and the RTL on 5-beat blocks (``short5``) stays a
-listed known miss, to be fixed as a functional change on this release's database.
+Release 1.2 gives SIGNOFF PASS under the release bars at every level (the partitions with
+release 1.1's figures), its netlists are proved equal to their RTL, and every one of the
+project's own checks passes but the port budget check, which misses by 8.1 ps at
+``u_window/pass_scale[0]`` (Partitions and budgets) and stands in the pending list. So
+release 1.2 is not signed off. Release 1.1 stays signed off at commit 5ddf2e9 on the build
+of a11b535. The disagreement on 4- and 5-beat blocks that release 1.1 listed as a known
+miss is fixed in release 1.2.
 
 The chain reports are not among the hand-off views.
 

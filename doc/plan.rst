@@ -591,6 +591,29 @@ placement, against 66.4% and 59.7% without them (run record Spare cells at every
 The table above is the release build's (flow build of commit a11b535), whose floorplan
 check reads 66.8% and 60.2% with the port registers placed at their pins as well.
 
+Spare cells in release 1.2, and spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the first real use of the spares (run record Release 1.2). Its fix of status
+word 0 needed 44 new registers, so it could not be metal-only. Of its 93 gates, 63 are
+inverters, and 38 of those drive nothing but the D pins of the new copy registers. Those
+took spares where one lay within 80 um. The grid at the top has a pitch of about 70 um, so
+that came to 5 spares on the release build, and the other gates became new cells beside
+their logic. Gates on the copy's select path stay new cells, because the detour to a far
+spare cost that path 200 ps on a trial build. No other gate of the patch has a function
+that a cluster carries (OA332, AO32, AND5, MAJ).
+
+We therefore recommend that a later layout release of the top add spare scan flops, free of
+dont_touch so that the tree builder accepts them. Each would be clocked by the ``clk``
+tree and stitched into a chain with its D tied low. They would then enter the equivalence
+proof and the structure check as registers that nothing reads, which has not been tried.
+About 48 of them in the egress and status area, where the registers of a status fix sit,
+would have held the 44 registers of this change, and a few in each cluster elsewhere would
+serve smaller fixes. The clusters there would also want an AO22 or an
+OA22 more, and the partitions need none while no fix has reached them. Until then, a fix
+that needs registers is made as release 1.2's was, with new cells placed beside their
+logic.
+
 Sensor results
 ~~~~~~~~~~~~~~
 
