@@ -89,7 +89,7 @@
       "+test=workload",
       "+test=uncontended",
       "+test=modes",
-      "+test=config",
+      "+test=config_short",
       "+test=sensor",
       "+test=contention",
       "+test=reset_core",
