@@ -699,41 +699,16 @@ def run_config():
 SHORT_RUN = (6, 13, 21, 29, 37, 9, 17, 25, 33, 6, 7)
 
 
-def short_case(name, seed, short_run):
-    case = Case(name, seed)
-    case.start()
-    case.packet(passes=3, mode=mapping.STAIRCASE, scale=8)
-    case.blocks(9)
-
-    case.packet(passes=0)
-    for beats in short_run:
-        case.block(beats=beats)
-    case.blocks(9)
-    case.packet(passes=3)
-    case.blocks(4)
-    return case
-
-
-def run_short5(short_run=None):
-    """The short run of config with one block closed after exactly 5 beats. Release 1.1
-    disagrees with the model there."""
-    return short_case("short5", 112, short_run or SHORT5_RUN)
-
-
-def run_short4(short_run=None):
-    """The same with two blocks closed after 4 beats, the second followed by a 1-beat
-    block, so that one and then two blocks arrive before the leaving block's copy."""
-    return short_case("short4", 113, short_run or SHORT4_RUN)
-
-
-# one 5-beat block between longer ones, so exactly one egress block stops at beat 5
-SHORT5_RUN = (6, 13, 5, 21, 29)
+# After the first 4-beat block one block arrives before the status of the leaving block is
+# copied. The second and third are followed by one and two 1-beat blocks, so two arrive
+# there. The 5-beat block sits between longer ones, so one egress block stops at beat 5.
 SHORT4_RUN = (6, 13, 4, 21, 29, 4, 1, 21, 29, 4, 1, 1, 21, 29)
+SHORT5_RUN = (6, 13, 5, 21, 29)
 
 
 def run_config_short():
-    """config followed by the 4- and 5-beat runs of short4 and short5. It stands for config
-    in the bench of the patched sources, which holds twelve runs at most."""
+    """config followed by blocks closed after 4 and 5 beats. It stands for config in the
+    bench, which holds twelve runs at most."""
     case = run_config()
     case.name = "config_short"
     case.packet(passes=0)
@@ -1029,9 +1004,7 @@ RUNS = {
     "reset_both": run_reset_both,
     "reset_min": run_reset_min,
     "reset_transfer": run_reset_transfer,
-    "short5": run_short5,
     "config_short": run_config_short,
-    "short4": run_short4,
 }
 
 
