@@ -425,7 +425,7 @@ project's own checks passes but the port budget check, which misses by 8.1 ps at
 ``u_window/pass_scale[0]`` (Partitions and budgets) and stands in the pending list. So
 release 1.2 is not signed off. Release 1.1 stays signed off at commit 5ddf2e9 on the build
 of a11b535. The disagreement on 4- and 5-beat blocks that release 1.1 listed as a known
-miss is fixed in release 1.2.
+miss was fixed in release 1.2 as an ECO, and from release 1.3 the RTL carries the fix.
 
 The chain reports are not among the hand-off views.
 

@@ -725,9 +725,12 @@ Run                       What it shows
 ``test=modes``            Both modes, mode changes, pass counts 0 to 3 and scaling changes under
                           traffic, withheld counts, and three errors in one shared word, all
                           against the model.
-``test=config``           Malformed and rejected packets, packets inside blocks, and framing
+``test=config_short``     Malformed and rejected packets, packets inside blocks, and framing
                           errors (missing beats, extra beats, beats before the first
-                          ``in_first``), with exact status counts.
+                          ``in_first``), with exact status counts. Then blocks closed after 4
+                          and 5 beats. The block leaving during each of them carries in status
+                          word 0 the sample of the short block's first beat, also when one or
+                          two more blocks arrive before its status is copied.
 ``test=sensor``           Readings with their sequence numbers across a select change and an
                           enable off and on.
 ``test=contention``       Ingress gaps and configuration bursts near full rate, which move the
