@@ -8,6 +8,7 @@ JOBS ?= 4
 SIGNOFF_JOBS ?= 4
 HANDOFF ?= build/handoff
 RELEASE ?= 1.1
+BUDGET_TABLE := constraints/fec_pool/partition_budgets.tsv
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 

@@ -6,7 +6,10 @@ set_thread_count $::env(THREADS)
 # Corners of the session. A stage times the slow corner alone unless CORNER
 # names TT or FF, or the stage names the slow and fast corners in `corners`
 # before it sources this file (for hold). The banks have a typical view only,
-# which serves every corner.
+# which serves every corner. The top's layout stages set timing_views to
+# budget, so that they time each partition by its budget view, which holds
+# every partition pin to its outside budget. Reports and sign-off read the
+# real views.
 if {![info exists corners]} {
   set corners [list [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
 }
@@ -31,6 +34,12 @@ foreach view_corner $corners {
   if {$level eq "fec_pool"} {
     foreach partition $partitions {
       set view $build_dir/$partition/abstract/${partition}_$tag.lib
+      if {[info exists timing_views] && $timing_views eq "budget"} {
+        set view $build_dir/$partition/abstract/${partition}_${tag}_budget.lib
+        if {![file exists $view]} {
+          error "no budget view $view"
+        }
+      }
       if {[file exists $view]} {
         read_liberty {*}$scene $view
       }

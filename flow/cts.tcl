@@ -1,6 +1,7 @@
 # Clock tree stage: bank clocks off, tree, bank clocks on the register tree,
 # constraints again on the built tree, setup and hold repair, legal placement
 set corners {SS FF}
+set timing_views budget
 source flow/common.tcl
 source flow/report.tcl
 source flow/bank_clocks.tcl

@@ -1,5 +1,6 @@
 # ECO stage: repair of what routing left, with incremental placement and routing
 set corners {SS FF}
+set timing_views budget
 source flow/common.tcl
 source flow/report.tcl
 source flow/held_nets.tcl

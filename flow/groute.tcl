@@ -1,6 +1,7 @@
 # Global route stage: routes on gcells, repair on the routed wires, antenna
 # check, filler cells
 set corners {SS FF}
+set timing_views budget
 source flow/common.tcl
 source flow/report.tcl
 source flow/held_nets.tcl

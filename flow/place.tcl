@@ -1,4 +1,5 @@
 # Placement stage: global placement, port buffers, design repair, legal placement
+set timing_views budget
 source flow/common.tcl
 set out_dir $build_dir/$level/place
 file mkdir $out_dir

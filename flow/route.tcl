@@ -1,6 +1,7 @@
 # Detailed route stage: detailed routing on the global routes, repair on the
 # extracted wires, filler cells, checks, and timing on extracted wires
 set corners {SS FF}
+set timing_views budget
 source flow/common.tcl
 source flow/report.tcl
 source flow/$level/stages.tcl

@@ -5,10 +5,13 @@ Reads the tables that check_port_clocks.tcl writes, one a corner.
 """
 
 import argparse
+import fnmatch
 import math
 import statistics
 import sys
 from collections import defaultdict
+
+from partition_budgets import BudgetError, port_budget, read_budgets
 
 PATH_FIELDS = 16
 
@@ -67,7 +70,32 @@ def read_table(file_name):
     return table
 
 
-def judge_corner(table, limits):
+def pin_budgets(limits):
+    """The budget of one partition pin: from the budget table where one is
+    given, else the flat input and output budgets."""
+    if not limits.budgets:
+        return lambda instance, port, direction: (limits.input_budget if direction == "input"
+                                                   else limits.output_budget)
+    rows = read_budgets(limits.budgets)
+    partitions = []
+    for entry in limits.instance:
+        pattern, _, partition = entry.partition("=")
+        if not pattern or not partition:
+            raise CheckError(f"--instance {entry}: expected PATTERN=PARTITION")
+        partitions.append((pattern, partition))
+
+    def budget(instance, port, direction):
+        matches = [partition for pattern, partition in partitions if fnmatch.fnmatchcase(instance, pattern)]
+        if not matches:
+            raise CheckError(f"{instance}: no partition given for this instance")
+        value = port_budget(rows, matches[0], port, direction)
+        if value is None:
+            raise CheckError(f"{instance}/{port}: no {direction} budget in {limits.budgets}")
+        return value
+    return budget
+
+
+def judge_corner(table, limits, budget_of):
     """Rows of figures for every partition instance, and the misses."""
     period = table["period"]
     by_instance = defaultdict(list)
@@ -111,17 +139,20 @@ def judge_corner(table, limits):
         # registers' mean arrival in the flat design
         worst = {"input_max": -math.inf, "input_min": math.inf, "output_max": -math.inf, "output_min": -math.inf}
         crossings = 0
+        least_margin = (math.inf, "")
         for path in paths:
             if path["clocks"] != ("clk", "clk"):
                 crossings += 1
                 misses.append(f"{instance}/{path['port']}: launched by {path['clocks'][0]}, captured by {path['clocks'][1]}")
                 continue
             key = f"{path['direction']}_{path['check']}"
+            port_budget_ps = budget_of(instance, path["port"], path["direction"])
             if key == "input_max":
                 used = path["arrival"] - inside_late
                 worst[key] = max(worst[key], used)
-                if used > limits.input_budget:
-                    misses.append(f"{instance}/{path['port']} {table['corner']}: outside takes {used:.1f} ps of {limits.input_budget:g}")
+                least_margin = min(least_margin, (port_budget_ps - used, f"{instance}/{path['port']} {table['corner']}"))
+                if used > port_budget_ps:
+                    misses.append(f"{instance}/{path['port']} {table['corner']}: outside takes {used:.1f} ps of {port_budget_ps:g}")
             elif key == "input_min":
                 used = path["arrival"] - inside_early
                 worst[key] = min(worst[key], used)
@@ -131,8 +162,9 @@ def judge_corner(table, limits):
                 required = path["arrival"] + path["slack"]
                 used = inside_early + period - limits.setup_uncertainty - required
                 worst[key] = max(worst[key], used)
-                if used > limits.output_budget:
-                    misses.append(f"{instance}/{path['port']} {table['corner']}: outside needs {used:.1f} ps of {limits.output_budget:g}")
+                least_margin = min(least_margin, (port_budget_ps - used, f"{instance}/{path['port']} {table['corner']}"))
+                if used > port_budget_ps:
+                    misses.append(f"{instance}/{path['port']} {table['corner']}: outside needs {used:.1f} ps of {port_budget_ps:g}")
             else:
                 required = path["arrival"] - path["slack"]
                 demand = required - inside_late - limits.hold_uncertainty
@@ -144,6 +176,7 @@ def judge_corner(table, limits):
             "insertion": insertion, "offset": offset, "inside_registers": len(inside),
             "register_skew": register_skew, "register_offset": register_offset,
             "outside_registers": len(outside), "crossings": crossings, **worst,
+            "least_margin": least_margin,
         })
     return rows, misses
 
@@ -156,6 +189,9 @@ def main():
     parser.add_argument("--setup-uncertainty", type=float, default=22.0, help="ps")
     parser.add_argument("--hold-uncertainty", type=float, default=8.0, help="ps")
     parser.add_argument("--skew-pct", type=float, default=5.0, help="largest clock offset, percent of the period")
+    parser.add_argument("--budgets", help="budget table of the partition pins, which replaces the flat budgets")
+    parser.add_argument("--instance", action="append", default=[], metavar="PATTERN=PARTITION",
+                        help="partition of the instances that match PATTERN, for the budget table")
     parser.add_argument("--report", help="table of every partition instance and corner")
     limits = parser.parse_args()
 
@@ -163,9 +199,10 @@ def main():
     misses = []
     untimed = set()
     try:
+        budget_of = pin_budgets(limits)
         for file_name in limits.tables:
             table = read_table(file_name)
-            corner_rows, corner_misses = judge_corner(table, limits)
+            corner_rows, corner_misses = judge_corner(table, limits, budget_of)
             rows += corner_rows
             misses += corner_misses
             untimed.update(table["untimed"])
@@ -173,7 +210,7 @@ def main():
     except OSError as error:
         print(f"FAIL port_clocks: cannot read {error.filename} ({error.strerror})")
         return 1
-    except CheckError as error:
+    except (CheckError, BudgetError) as error:
         print(f"FAIL port_clocks: {error}")
         return 1
 
@@ -196,14 +233,15 @@ def main():
         return f"{max(values):.1f}" if values else "none"
 
     worst = max(rows, key=lambda row: abs(row["offset"]))
+    least = min(row["least_margin"] for row in rows)
     skewed = max(rows, key=lambda row: row["register_skew"])
     verdict = f"FAIL port_clocks: {len(misses)} misses, first {misses[0]};" if misses else "PASS port_clocks:"
     print(f"{verdict} clock pins within {abs(worst['offset']):.1f} ps of their budgets "
           f"(limit {limits.skew_pct / 100.0 * period:.1f}, worst {worst['instance']} {worst['corner']}); "
           f"skew at the port registers up to {skewed['register_skew']:.1f} ps ({skewed['instance']} {skewed['corner']}), "
           f"none farther than {max(row['register_offset'] for row in rows):.1f} ps from their mean; "
-          f"port budgets used up to {largest('input_max')} of {limits.input_budget:g} ps in and "
-          f"{largest('output_max')} of {limits.output_budget:g} ps out; "
+          f"port budgets used up to {largest('input_max')} ps in and {largest('output_max')} ps out, "
+          f"least margin {least[0]:.1f} ps at {least[1]}; "
           f"{sum(row['crossings'] for row in rows)} paths from another clock; {len(untimed)} ports untimed")
     return 1 if misses else 0
 

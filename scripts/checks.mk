@@ -10,8 +10,6 @@ signoff_report = $(or $(SIGNOFF_REPORT_$(1)),build/signoff/$(1)$(SIGNOFF_SUFFIX)
 
 # Limits of the specification
 SLVT_LIMIT := 32
-PORT_INPUT_BUDGET := 320
-PORT_OUTPUT_BUDGET := 518.7
 PORT_CLOCK_SKEW_PCT := 5
 VDD_DROP_LIMIT := 3.0
 
@@ -53,7 +51,8 @@ $(CHECKS_BUILD)/port_clocks_%.tsv: $(CHECKS_BUILD)/port_clocks_%.inputs.sha256
 	  || { echo "FAIL port_clocks: the timer stopped at corner $*, log in $(CHECKS_BUILD)/port_clocks_$*.log"; exit 1; }
 	@mv $@.part $@
 check-port-clocks: $(CHECKS_BUILD)/port_clocks_ss.tsv $(CHECKS_BUILD)/port_clocks_ff.tsv
-	@python3 scripts/check_port_clocks.py $^ --input-budget $(PORT_INPUT_BUDGET) --output-budget $(PORT_OUTPUT_BUDGET) \
+	@python3 scripts/check_port_clocks.py $^ --budgets $(BUDGET_TABLE) \
+	  --instance 'u_decoder_*=fec_decoder' --instance u_window=fec_window \
 	  --skew-pct $(PORT_CLOCK_SKEW_PCT) --report $(CHECKS_BUILD)/port_clocks.txt
 
 # Static drop summed over the top and its worst partition

@@ -203,6 +203,46 @@ def test_port_clocks_bad_table_fails(tmp_path, bad_line):
     assert status == 1 and line.startswith("FAIL port_clocks:"), line
 
 
+BUDGETS = """\
+# partition\tports\tdirection\tbudget_ps\tinterface
+part\treset\tinput\t200\treset
+part\tin\tinput\t320\tdata in
+part\tout\toutput\t518.7\tdata out
+"""
+
+
+def budget_clocks(tmp_path, changes=None, budgets=BUDGETS, instances=("u_*=part",)):
+    table = tmp_path / "budgets.tsv"
+    table.write_text(budgets)
+    args = [port_table(tmp_path, changes), "--budgets", table]
+    for entry in instances:
+        args += ["--instance", entry]
+    return port_clocks(*args)
+
+
+def test_port_clocks_budget_table_pass(tmp_path):
+    changes = {"reset": path_line("reset", "input", "max", 590.0, 100.0)}
+    status, line = budget_clocks(tmp_path, changes)
+    assert status == 0 and line.startswith("PASS port_clocks") and "least margin 10.0 ps at u_part/reset" in line, line
+
+
+@pytest.mark.parametrize("change, budgets, instances", [
+    # the reset takes 210 ps of its own 200-ps budget, within the 320 ps of other inputs
+    ({"reset": path_line("reset", "input", "max", 610.0, 100.0)}, BUDGETS, ("u_*=part",)),
+    # a pin that the table does not name
+    ({"extra": path_line("spare_in", "input", "max", 600.0, 100.0)}, BUDGETS, ("u_*=part",)),
+    # an instance of no named partition
+    ({}, BUDGETS, ("u_decoder_*=part",)),
+    # a table without the output row
+    ({}, BUDGETS.replace("part\tout\toutput\t518.7\tdata out\n", ""), ("u_*=part",)),
+    # a table line that does not parse
+    ({}, BUDGETS + "part\tin\tinput\n", ("u_*=part",)),
+])
+def test_port_clocks_budget_table_fails(tmp_path, change, budgets, instances):
+    status, line = budget_clocks(tmp_path, change, budgets, instances)
+    assert status == 1 and line.startswith("FAIL port_clocks"), line
+
+
 def test_port_clocks_missing_or_empty_table_fails(tmp_path):
     assert port_clocks(tmp_path / "none.tsv")[0] == 1
     empty = tmp_path / "empty.tsv"
