@@ -18,8 +18,17 @@ if {$level in {fec_decoder fec_window}} {
 }
 
 global_placement -timing_driven -density $density
-source flow/scan_stitch.tcl
-source flow/spares.tcl
+
+# Chains and spares. The top's spare flops join the chains, so they are
+# placed before the stitch.
+if {$level eq "fec_pool"} {
+  source flow/spares.tcl
+  source flow/spare_flops.tcl
+  source flow/scan_stitch.tcl
+} else {
+  source flow/scan_stitch.tcl
+  source flow/spares.tcl
+}
 estimate_parasitics -placement
 
 # At the top, a net that joins partition pins alone runs straight between
