@@ -355,7 +355,7 @@ proc clock_source {inst} {
 
 # The scan flop whose SI the net reaches, through buffers and inverters
 proc scan_successor {net depth} {
-  if {$depth > 16} { return "" }
+  if {$depth > 64} { return "" }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
