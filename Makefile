@@ -7,18 +7,15 @@ PARTITIONS := fec_decoder fec_window
 JOBS ?= 4
 SIGNOFF_JOBS ?= 4
 HANDOFF ?= build/handoff
-RELEASE ?= 1.1
+RELEASE ?= 1.3
 BUDGET_TABLE := constraints/fec_pool/partition_budgets.tsv
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
 
 include scripts/stamps.mk
 include tools/flow.mk
 include tools/equiv.mk
-include tools/eco.mk
 -include scripts/checks.mk
 
-.PHONY: all ci model-test cases lock script-tests known-misses known-misses-selftest quick-signoff \
+.PHONY: all ci model-test cases lock script-tests quick-signoff \
   partitions-placed partitions-routed top-routed early floorplan-checks route-check written-constraints equivalence \
   place-all signoff handoff picture clean
 
@@ -35,57 +32,13 @@ lock:
 	signoff lock
 
 # Tests of the project's own checks on made-up inputs
-SCRIPT_TESTS = $(filter-out tests/test_model.py tests/test_own_checks.py tests/test_known_misses.py,$(wildcard tests/test_*.py))
+SCRIPT_TESTS = $(filter-out tests/test_model.py tests/test_own_checks.py,$(wildcard tests/test_*.py))
 script-tests:
 	python3 -m pytest -q $(SCRIPT_TESTS)
 	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks-selftest)
 
-# Runs where release 1.1's RTL and the specification disagree. Each must fail
-# in the bench at its listed words and nowhere else, and pass in the bench of
-# the ECO sources once the series fixes it. The runner's test feeds it cases
-# without the disagreement and ECO sources without the fix, which must fail it.
-known-misses: eco-sources
-	python3 scripts/known_misses.py --out build/known_misses --eco $(ECO_SRC)
-
-known-misses-selftest:
-	python3 -m pytest -q tests/test_known_misses.py
-
-# Functional changes after release 1.1: eco/series lists the patches, which
-# are applied to a copy of rtl/, tb/ and designs/ in $(ECO_SRC), whose design
-# descriptions name the patched files
-ECO_PATCHES := $(shell sed 's/\#.*//' eco/series)
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/series.txt
-$(ECO_BUILD)/sources.inputs.sha256: scripts/eco_sources.py eco/series $(ECO_PATCHES) \
-  $(wildcard rtl/*.sv rtl/macro/* tb/* designs/*.json)
-$(ECO_SRC)/series.txt: $(ECO_BUILD)/sources.inputs.sha256
-	python3 scripts/eco_sources.py --series eco/series --out $(ECO_SRC)
-
-# Release 1.2: the ECO of the top in $(ECO_BUILD), proved against the patched
-# RTL, and the project's own checks on it with the partitions of release 1.1
-.PHONY: eco-equivalence eco-route-check eco-checks eco-handoff eco-picture
-eco-equivalence: eco-layout
-	@$(ECO_MAKE) equiv-fec_pool
-eco-route-check: eco-layout
-	@$(ECO_MAKE) route-check
-eco-checks: eco-layout
-	@$(ECO_MAKE) SIGNOFF_REPORT_fec_pool=build/signoff/fec_pool_eco.full/report.json -k flat-timing own-checks route-check
-# The partitions' views come from the release 1.1 build. make -o does not
-# reach a sub-make, so the hand-off of the ECO build names its steps here
-# rather than through the handoff target, whose sub-make would rebuild the
-# partitions through the links.
-eco-handoff: eco-final
-	@$(MAKE) $(foreach p,$(PARTITIONS),parasitics-$(p) sdc-$(p))
-	@$(ECO_MAKE) parasitics-fec_pool sdc-fec_pool flat-timing \
-	  $(ECO_BUILD)/checks/port_clocks_ss.tsv $(ECO_BUILD)/checks/port_clocks_ff.tsv
-	python3 scripts/handoff.py --flow $(ECO_FLOW) --checks $(ECO_BUILD)/checks --out $(ECO_BUILD)/handoff \
-	  --partitions $(PARTITIONS) --top fec_pool --macros thermal_sensor --release 1.2
-eco-picture: eco-final
-	@$(ECO_MAKE) picture
-
 # Bench, design, mutant and coverage checks of every level, each in its own folder
-quick-signoff: $(foreach l,$(LEVELS) fec_pool_eco,quick-signoff-$(l))
-quick-signoff-fec_pool_eco: eco-sources eco-layout
+quick-signoff: $(foreach l,$(LEVELS),quick-signoff-$(l))
 quick-signoff-%:
 	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.quick
 
@@ -124,31 +77,27 @@ equivalence: $(foreach l,$(LEVELS),equiv-$(l))
 ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(2) || exit 1; \
   echo "CI step $(1): $$(( $$(date +%s) - start )) s"
 ci:
-	@$(call ci_step,tests,lock model-test script-tests known-misses known-misses-selftest)
+	@$(call ci_step,tests,lock model-test script-tests)
 	@$(call ci_step,benches and layouts,-j 5 JOBS=3 THREADS=4 EQUIV_THREADS=3 quick-signoff partitions-routed top-routed \
 	  equiv-fec_decoder equiv-fec_window)
 	@$(call ci_step,early sign-off and top equivalence,-j 5 JOBS=4 THREADS=4 EQUIV_THREADS=3 early equiv-fec_pool equiv-selftest \
 	  written-constraints)
-	@$(call ci_step,release 1.2 ECO,THREADS=4 EQUIV_THREADS=3 eco-equivalence)
 	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
-	@$(call ci_step,route checks,route-check eco-route-check)
+	@$(call ci_step,route checks,route-check)
 
 # Whole sign-off from an empty build under the release bars (nothing may
-# stand open): every level laid out, release 1.2's top by the ECO on release
-# 1.1's, the partitions signed off side by side and then the tops of
-# SIGNOFF_TOPS one at a time, the proofs of both releases' netlists, and the
-# project's own checks on release 1.2. Release 1.1's top keeps the verdict of
-# its own release runs unless SIGNOFF_TOPS names it. Everything runs, and any
-# failure fails the target. The loop stands in a target of its own because
-# make runs a line that names $(MAKE) even under -n.
-SIGNOFF_TOPS ?= fec_pool_eco
+# stand open): every level laid out, the partitions signed off side by side
+# and then the top, the proofs of every level's netlist, the floorplan
+# checks, and the project's own checks on the same build. Everything runs,
+# and any failure fails the target. The loop stands in a target of its own
+# because make runs a line that names $(MAKE) even under -n.
+SIGNOFF_TOPS ?= fec_pool
 TOP_SIGNOFF_JOBS ?= 10
 signoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),final-$(p) abstract-$(p))
 	$(MAKE) final-fec_pool
-	$(MAKE) eco-final
-	$(MAKE) -k signoff-levels equivalence eco-equivalence floorplan-checks; levels=$$?; \
-	  $(MAKE) eco-checks; checks=$$?; exit $$((levels | checks))
+	$(MAKE) -k signoff-levels equivalence floorplan-checks; levels=$$?; \
+	  $(MAKE) -k flat-timing own-checks route-check; checks=$$?; exit $$((levels | checks))
 
 .PHONY: signoff-levels
 signoff-levels:
