@@ -2,7 +2,7 @@
 # for each level: make synth-fec_decoder, floorplan-fec_decoder, place-fec_decoder,
 # abstract-fec_decoder, and the same for fec_window and fec_pool.
 
-THREADS ?= 8
+THREADS ?= 4
 FLOW_BUILD ?= build/flow
 GATESYN ?= gatesyn
 OPENROAD_EXE ?= /usr/local/bin/laypnr
@@ -10,6 +10,9 @@ TIMED = /usr/bin/time -f '%e s, %M kB'
 
 FLOW_LEVELS := fec_decoder fec_window fec_pool
 FLOW_PARTITIONS := fec_decoder fec_window
+
+# Budget views of the partitions, which the top's layout stages read
+BUDGET_VIEWS := $(foreach p,$(FLOW_PARTITIONS),$(foreach c,ss ff,$(FLOW_BUILD)/$(p)/abstract/$(p)_$(c)_budget.lib))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -95,7 +98,7 @@ $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan/floorpl
 	@cat $$(@D)/time.txt
 
 $(FLOW_BUILD)/$(1)/place/place.inputs.sha256: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/held_nets.tcl \
-    $(wildcard flow/$(1)/stages.tcl)
+    $(wildcard flow/$(1)/stages.tcl) $(if $(filter fec_pool,$(1)),flow/spare_flops.tcl $(BUDGET_VIEWS))
 $(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/place/place.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "placement of $(1), log in $$(@D)/place.log"
@@ -115,7 +118,7 @@ define flow_stage
 $(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(2).odb
 $(FLOW_BUILD)/$(1)/$(2)/$(2).inputs.sha256: $(FLOW_BUILD)/$(1)/$(3)/$(3).odb flow/$(2).tcl flow/common.tcl flow/report.tcl \
     $(wildcard flow/bank_clocks.tcl flow/held_nets.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS) \
-    $(if $(filter fec_pool:final,$(1):$(2)),flow/bumps.tcl)
+    $(if $(filter fec_pool:final,$(1):$(2)),flow/bumps.tcl) $(if $(filter fec_pool,$(1)),$(if $(filter final,$(2)),,$(BUDGET_VIEWS)))
 $(FLOW_BUILD)/$(1)/$(2)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2)/$(2).inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "$(2) of $(1), log in $$(@D)/$(2).log"
@@ -182,6 +185,28 @@ $(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/abstract/abstract.input
 	done
 endef
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_abstract,$(partition))))
+
+# Budget views of the slow and fast corners for the top's layout stages: the
+# clock insertion at the port registers, each corner in a session of its
+# own, and the timing view with every pin held to its outside budget
+define flow_budget
+.PHONY: budget-views-$(1)
+budget-views-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1)_ss_budget.lib
+$(FLOW_BUILD)/$(1)/abstract/budget.inputs.sha256: $(FLOW_BUILD)/$(1)/abstract/$(1).lef flow/port_insertion.tcl \
+    scripts/budget_view.py scripts/partition_budgets.py $(BUDGET_TABLE)
+$(FLOW_BUILD)/$(1)/abstract/$(1)_ss_budget.lib: $(FLOW_BUILD)/$(1)/abstract/budget.inputs.sha256
+	@echo "budget views of $(1), log in $$(@D)/insertion_*.log"
+	@for corner in SS FF; do \
+	  tag=$$$$(echo $$$$corner | tr A-Z a-z); \
+	  $(call FLOW_ENV,$(1)) CORNER=$$$$corner $(OPENROAD_EXE) -exit -no_init \
+	    -threads $(THREADS) -log $$(@D)/insertion_$$$$corner.log flow/port_insertion.tcl > /dev/null \
+	  || { grep -B2 -A2 -i error $$(@D)/insertion_$$$$corner.log | tail -20; exit 1; }; \
+	  python3 scripts/budget_view.py --lib $$(@D)/$(1)_$$$$tag.lib --insertion $$(@D)/insertion_$$$$tag.tsv \
+	    --budgets $(BUDGET_TABLE) --partition $(1) --out $$(@D)/$(1)_$$$${tag}_budget.lib || exit 1; \
+	done
+$(FLOW_BUILD)/$(1)/abstract/$(1)_ff_budget.lib: $(FLOW_BUILD)/$(1)/abstract/$(1)_ss_budget.lib ;
+endef
+$(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_budget,$(partition))))
 
 # Floorplan and scan targets on a placed level, and the check's own self-test
 # on damaged copies of that placement
