@@ -79,20 +79,75 @@ proc net_driver {net} {
 # 100 ps (SS) nearer the root of its tree than the decoders' port registers
 # are in theirs, where the tree builder balances the partitions' clock pins
 # by the mean insertion of their views. After the tree the window's pin gets
-# buffers of its own until it trails the decoders' pins by that much, so
-# that the port registers on both sides of the boundary meet at one mean.
+# buffers of its own until it trails the decoders' pins, so that the port
+# registers on both sides of the boundary meet at one mean. The insertions
+# differ by 101 ps at SS and 81 ps at FF, while the trail of buffers at FF is
+# about 55% of its SS delay. A trail of 120 ps at SS splits that mismatch
+# between the corners (window port registers about 20 ps late at SS and
+# 15 ps early at FF), where 100 ps would meet at SS and leave them 25 ps
+# early at FF, close to the 37 ps limit of the port check.
 proc delay_window_clock {} {
-  set target 95.0
-  set window_pin [get_pins u_window/clk]
-  for {set count 0} {$count <= 8} {incr count} {
-    set window [get_property $window_pin arrival_max_rise]
-    set decoders [lmap pin [get_pins u_decoder_*/clk] {get_property $pin arrival_max_rise}]
-    set decoder [expr {[tcl::mathop::+ {*}$decoders] / [llength $decoders]}]
-    if {$window - $decoder >= $target || $count == 8} break
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $window_pin \
-      -buffer_name window_clock_delay -net_name window_clock_delay
-    estimate_parasitics -placement
+  set target 120.0
+  set cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+  set count 0
+  while {$count < 8} {
+    set gap [expr {$target - [window_trail]}]
+    if {$gap <= 0} break
+
+    # Each buffer of the trail is the one of the list that leaves the trail
+    # nearest its aim, so that the last one need not overshoot by a whole
+    # buffer's delay. A trial buffer is taken out again at once.
+    set best ""
+    set best_error [expr {abs($gap)}]
+    foreach cell $cells {
+      insert_window_buffer $cell
+      set error [expr {abs($target - [window_trail])}]
+      remove_window_buffer
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    if {$best eq ""} break
+    insert_window_buffer $best
+    incr count
   }
   puts [format "delay_window_clock: %d buffers, window clock pin %.1f ps after the decoders' (aim %.1f)" \
-    $count [expr {$window - $decoder}] $target]
+    $count [window_trail] $target]
+}
+
+# Late arrival at the window's clock pin less the mean of the decoders' pins
+proc window_trail {} {
+  set window [get_property [get_pins u_window/clk] arrival_max_rise]
+  set decoders [lmap pin [get_pins u_decoder_*/clk] {get_property $pin arrival_max_rise}]
+  expr {$window - [tcl::mathop::+ {*}$decoders] / [llength $decoders]}
+}
+
+proc insert_window_buffer {cell} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins u_window/clk] \
+    -buffer_name window_clock_delay -net_name window_clock_delay
+  estimate_parasitics -placement
+}
+
+# The buffer next to the window's clock pin comes out and the pin goes back
+# on that buffer's input net
+proc remove_window_buffer {} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst u_window] findITerm clk]
+  set out_net [$pin getNet]
+  set buffer ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "" || ![string match window_clock_delay* [$buffer getName]]} {
+    error "remove_window_buffer: the window's clock pin is not driven by a delay buffer"
+  }
+  set in_net [[$buffer findITerm A] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  $pin connect $in_net
+  if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+    odb::dbNet_destroy $out_net
+  }
+  estimate_parasitics -placement
 }
