@@ -31,19 +31,19 @@ fec_pool,bench_decoder_occupancy_pct_5,75
 fec_pool,bench_decoder_occupancy_pct_6,75
 fec_pool,bench_decoder_occupancy_pct_7,75
 fec_pool,bench_turnaround_cycles,40
-fec_pool,cell_area_um2,2782.56
+fec_pool,cell_area_um2,2779.17
 fec_pool,core_area_um2,166146
 fec_pool,die_area_um2,167959
 fec_pool,excepted_endpoints,490
 fec_pool,exceptions,12
-fec_pool,hold_slack_ns,0.007187
+fec_pool,hold_slack_ns,0.009214
 fec_pool,max_delays_ns,10.7407
 fec_pool,period_ns,0.7407
-fec_pool,power_mw,154.655
-fec_pool,setup_slack_ns,0.015602
+fec_pool,power_mw,155.577
+fec_pool,setup_slack_ns,0.016475
 fec_pool,synth_cells,12504
 fec_pool,timed_endpoints,16572
-fec_pool,wire_length_um,282964
+fec_pool,wire_length_um,281478
 fec_window,bench_coded_gbps,43.202
 fec_window,bench_decoder_occupancy_pct_0,75
 fec_window,bench_decoder_occupancy_pct_1,75
