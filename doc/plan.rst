@@ -412,24 +412,47 @@ blocks, and with no rows in the pin fields its buffers stood beside them, off th
 (eight buffers and 260 ps on one read-data net). The top therefore takes every buffer chain
 between partition pins off again after each repair, and the partitions' output buffers
 drive these nets alone. The clocks must also meet: the decoders' port registers lie about
-319 ps (SS) below their clock pin and the window's, in its hub beside its pin, about 218 ps,
+317 ps (SS) below their clock pin and the window's, in its hub beside its pin, about 220 ps,
 while the tree builder balances the partition pins by their views' mean insertion. After
-the tree, the window's clock pin gets buffers until it trails the decoders' pins by 95 ps.
+the tree, the window's clock pin gets buffers until it trails the decoders' pins by 120 ps
+at SS. The two insertions differ by 101 ps at SS and 81 ps at FF, and a buffer's delay at
+FF is only about 55% of its delay at SS, so no trail meets both corners. A trail of 101 ps
+would meet at SS and leave the window's port registers about 25 ps early at FF, close to
+the 37 ps limit below. 120 ps splits the mismatch, about 20 ps late at SS and 15 ps early
+at FF. Each buffer of the trail is the one of BUFx2, BUFx3 and BUFx4f that leaves the
+trail nearest its aim.
+
+The top's layout stages hold every partition pin to its budget. From placement to the ECO
+stage they time each partition by a budget view, a copy of its SS or FF timing view in
+which each budgeted input's setup time is raised to at least the period less the setup
+uncertainty, the pin's outside budget and the insertion at the port registers, and each
+budgeted output's late clock-to-output to at least the period less the uncertainty and the
+budget, plus the early insertion. Both keep 30 ps in hand for the spread of the top's clock
+at the pin and the partition's wire from its pin to the first cell. The insertion is the
+mean clock arrival at the port registers, measured in a session of its own for each corner
+(``flow/port_insertion.tcl``), and ``scripts/budget_view.py`` writes the copies. The budgets
+stand in ``constraints/fec_pool/partition_budgets.tsv`` by interface, the same figures as the
+partitions' own port constraints. Hold times and early delays stay the real view's, so
+nothing in a budget view is looser than the real one. The final stage, the port check and
+sign-off read the real views. Release 1.2's top, laid out on the real views alone, gave
+``u_window/pass_scale[0]`` 328.1 ps of its 320 ps, because repair hung six buffers on a
+path with 112 ps of slack (run record Port budgets in the top's layout).
 
 The project's port check (``make check-port-clocks``) measures each port's share on the
-flat top. On the release build (flow build of commit a11b535) it passes: inputs use up to
-267.5 ps of their 320 ps, outputs need up to 368.8 ps of their 518.7 ps, every partition's
-clock pin lies within 32.5 ps of the latency that its budgets assume (limit 37.0 ps, 5% of
-the period), and the port registers of one partition lie within 36.8 ps of each other. Flat
+flat top, each pin against its row of the same table. On the four-thread build of release
+1.3 it passes: inputs use up to 229.3 ps of their 320 ps (the window's ``rst_n`` up to
+its 200 ps), outputs need up to 342.0 ps of their 518.7 ps, every partition's clock pin
+lies within 24.2 ps of the latency that its budgets assume (limit 37.0 ps, 5% of the
+period), and the port registers of one partition lie within 36.8 ps of each other. Flat
 timing across both levels checks the whole paths:
 
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
 func     SS      6.1               22.5
-func     FF      168.7             10.0
-shift    SS      2,888.9           22.5
-shift    FF      3,432.2           10.0
+func     FF      168.6             10.0
+shift    SS      2,666.0           22.5
+shift    FF      3,331.3           10.0
 =======  ======  ================  ===============
 
 The table is ``make flat-timing`` on the same build. Paths through the banks rest on their
@@ -550,10 +573,8 @@ Cell                 Count  Use in a change
 
 The tie cell sits in the middle of the cluster and drives every input of the other eight
 (15 pins). Their outputs are open, so the spares belong to no function, no scan chain and
-no timing path. A cluster is 2.646 um wide and 0.714 um2 in area. No flip-flop is spared:
-a dont_touch flop stops the clock tree builder, and a free one would be clocked, join a
-scan chain and enter the equivalence proof. A fix that needs a new register is therefore
-not a metal-only change.
+no timing path. A cluster is 2.646 um wide and 0.714 um2 in area. The partitions spare no
+flip-flop. The top spares 48 from release 1.3 (below).
 
 The goal at each level is 1% of the logic cells that global placement has placed, in
 clusters of eight gates. We spread the clusters on a regular grid over the core. The first
@@ -591,28 +612,31 @@ placement, against 66.4% and 59.7% without them (run record Spare cells at every
 The table above is the release build's (flow build of commit a11b535), whose floorplan
 check reads 66.8% and 60.2% with the port registers placed at their pins as well.
 
-Spare cells in release 1.2, and spare flops
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare flops at the top
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is the first real use of the spares (run record Release 1.2). Its fix of status
-word 0 needed 44 new registers, so it could not be metal-only. Of its 93 gates, 63 are
-inverters, and 38 of those drive nothing but the D pins of the new copy registers. Those
-took spares where one lay within 80 um. The grid at the top has a pitch of about 70 um, so
-that came to 5 spares on the release build, and the other gates became new cells beside
-their logic. Gates on the copy's select path stay new cells, because the detour to a far
-spare cost that path 200 ps on a trial build. No other gate of the patch has a function
-that a cluster carries (OA332, AO32, AND5, MAJ).
+Release 1.2 was the first real use of the spares (run record Release 1.2). Its fix of
+status word 0 needed 44 new registers, so it could not be metal-only. Of its 93 gates, 63
+are inverters, and 38 of those drive nothing but the D pins of the new copy registers.
+Those took spares where one lay within 80 um, which came to 5, and the other gates became
+new cells beside their logic. A far spare on the copy's select path cost that path 200 ps
+on a trial build.
 
-We therefore recommend that a later layout release of the top add spare scan flops, free of
-dont_touch so that the tree builder accepts them. Each would be clocked by the ``clk``
-tree and stitched into a chain with its D tied low. They would then enter the equivalence
-proof and the structure check as registers that nothing reads, which has not been tried.
-About 48 of them in the egress and status area, where the registers of a status fix sit,
-would have held the 44 registers of this change, and a few in each cluster elsewhere would
-serve smaller fixes. The clusters there would also want an AO22 or an
-OA22 more, and the partitions need none while no fix has reached them. Until then, a fix
-that needs registers is made as release 1.2's was, with new cells placed beside their
-logic.
+From release 1.3 the top carries 48 spare scan flops (``flow/spare_flops.tcl``), enough for
+the registers of a fix of that size. They stand in six clusters of eight SDFHx1 cells with a
+TIELOx1 in the middle, over the status registers of the egress: the status registers are
+sorted west to east and cut into six equal groups, and each cluster takes the free stretch
+of row nearest its group's middle register. Each flop's D is tied low, its clock pin joins
+the core clock's net before the tree is built, so the tree reaches it like any register, and
+it is free of dont_touch, which the tree builder refuses on a sink. The flops are placed
+before the chains are stitched, take ``scan_en`` on SE and stand in the chains like any
+other flop. When an ECO gives one a function, it moves D to the new logic and adds loads to
+QN, and the clock tree, the chains and their lengths stay as they are, so the tester's
+patterns keep their shape. The tie cell and its net are dont_touch. Names follow the gates'
+(``spare_flop_N_0`` to ``spare_flop_N_7``, ``spare_flop_N_tie``, the net
+``spare_flop_N_low``), and ``spares.tsv`` lists them after the gates. The equivalence proof
+and sign-off's structure check take them as registers that nothing reads (scan held off);
+the scan shift check runs through them.
 
 Sensor results
 ~~~~~~~~~~~~~~

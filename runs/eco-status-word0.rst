@@ -1,6 +1,9 @@
 Release 1.2: status word 0 fixed by a functional ECO
 ====================================================
 
+The ECO's scripts, patches and sign-off configuration named below stand at release 1.2's
+commit ab287a3. From release 1.3 the fix is in the RTL and they are no longer in the tree.
+
 Release 1.1 gave the wrong status word 0 at beat 3 of a leaving block whose arriving
 block was closed after 4 or 5 beats: the copy for the leaving block was taken 6 cycles
 after the arriving block's first beat, when one or two later arrivals had already
