@@ -9,13 +9,14 @@ needs to place, power, clock, reset and test it. The behaviour at the ports is s
 the interface document (Tevelar-FEC interface), and the derivation of the floorplan and
 budgets in the specification (Tevelar-FEC specification).
 
-This page describes release 1.2 (commit ab287a3), which is release 1.1 with the top's
-status word 0 fixed by a functional ECO (run records, Release 1.2). Every figure below names
-its run. "Whole run" means the whole ``signoff run`` of a level under the release bars
-(``--release``), summarized in the run records (Whole sign-off runs), made by ``make
-signoff`` at commit ab287a3 from an empty build folder, and "release build" the build that
-it made. The top's whole run is release 1.2's (``signoff/fec_pool_eco.toml``). The
-floorplan check lines come from ``make floorplan-checks`` on that build.
+This page describes release 1.3 (commit 6c189f5). Its partitions are those of releases 1.1
+and 1.2, and its top is laid out again from the RTL, which now carries the status word 0
+fix of release 1.2, with every partition pin held to its budget (run records, Port budgets
+in the top's layout). Every figure below names its run. "Whole run" means the whole
+``signoff run`` of a level under the release bars (``--release``), summarized in the run
+records (Whole sign-off runs), made by ``make signoff`` at commit 6c189f5 from an empty
+build folder, and "release build" the build that it made. The floorplan check lines come
+from ``make floorplan-checks`` on that build.
 
 Outline and placement
 ---------------------
@@ -150,11 +151,11 @@ Scan ports     Chains in                            Chains  Flops a chain       
 32 to 47       ``u_decoder_2``                      16      848                 none
 48 to 63       ``u_decoder_3``                      16      848                 none
 64 to 75       ``u_window``                         12      1,077 or 1,078      64 and 70
-76 to 79       the top, ``clk``                     4       736 or 737          77 and 79
+76 to 79       the top, ``clk``                     4       759 or 760          76 and 78
 80             the top, ``sensor_clk``              1       28                  none
 =============  ===================================  ======  ==================  ==========
 
-Chains 64, 70, 77 and 79 deliver the complement of what was shifted in, because an odd number
+Chains 64, 70, 76 and 78 deliver the complement of what was shifted in, because an odd number
 of their hops run from an inverting output. The tester must allow for it. The chains are
 stitched by location after placement, so their order is that of the final netlist. The
 flow's chain report (``chains.txt`` of each level's placement stage) lists every flop in
@@ -164,9 +165,9 @@ The scan shift simulation (``make own-checks``) shifts a pseudo-random pattern t
 every chain of the final netlists, the top with its partitions' netlists, with every other
 input held at 0::
 
-  chain 79: length 737 inverted 1, 597 bits checked, 0 wrong, 0 unknown, arrives after 737
+  chain 79: length 760 inverted 0, 574 bits checked, 0 wrong, 0 unknown, arrives after 760
   chain 80: length 28 inverted 0, 1306 bits checked, 0 wrong, 0 unknown, arrives after 28
-  SCAN SHIFT PASS: 81 chains, 70180 flops
+  SCAN SHIFT PASS: 81 chains, 70272 flops
 
 Power
 -----
@@ -197,17 +198,17 @@ the levels, so each partition gets 1% and the top 2%.
 ==================  ==========  ==========================================================
 Net                 Limit       Measured (whole runs)
 ==================  ==========  ==========================================================
-``VDD``             3% in all   top 1.041% (7.29 mV, at a clock buffer beside the window),
-                                decoder 0.471%, window 0.352%, so 1.51% across the levels
-``VSS``             2% top,     top 1.265% (8.86 mV at the window's pins), each partition
+``VDD``             3% in all   top 1.000% (7.0 mV, at the window's pins), decoder
+                                0.471%, window 0.352%, so 1.47% across the levels
+``VSS``             2% top,     top 1.264% (8.85 mV at the window's pins), each partition
                     1% each     under 0.48% (the figure recorded for its worse net)
                     partition
 ``VDD_SENSOR``      2%          0.275% (1.92 mV at the sensor)
 ==================  ==========  ==========================================================
 
 The drop above the bumps (package and bump resistance) belongs to the chip. Of the
-specification's limits the levels use 1.51 of 3% on ``VDD`` and 0.28 of 2% on
-``VDD_SENSOR``, so up to 1.49% and 1.72% are left for the chip's share. These figures are
+specification's limits the levels use 1.47 of 3% on ``VDD`` and 0.28 of 2% on
+``VDD_SENSOR``, so up to 1.53% and 1.72% are left for the chip's share. These figures are
 estimates, because the banks' and the sensor's power are the stated figures, not models.
 
 The pool draws 155.6 mW at the workload at TT (top's whole run), of which each decoder
@@ -256,30 +257,27 @@ Partition          Ports                                        Input           
 =================  ===========================================  ==============  ================
 
 These are the specification's budgets (section Timing budgets at the partition boundaries).
-The port registers stand on the sites nearest their pins, the top's nets between facing
-partition pins carry no buffers, and the window's clock pin trails the decoders' by their
-difference in insertion (about 95 ps at SS). The project's port check (``make
-check-port-clocks``) fails on the release build at one input: ``u_window/pass_scale[0]``
-takes 328.1 ps of its 320 ps outside at SS, from ``u_dispatcher.command_scale[0]``, with
-112 ps of slack on the path (pending list). Every other input stays within 320 ps,
-outputs need up to 414.9 ps of their 518.7 ps, each partition's clock pin lies within
-17.9 ps of the latency that its budgets assume (limit 37.0 ps) and the port registers of a
-partition within 36.8 ps of each other. Release 1.1's top as rebuilt on the same build
-misses at the same input by the same 8.1 ps, while the build of a11b535 that release 1.1
-signed used up to 267.5 ps. Flat timing of the top with both
-partitions' netlists and parasitics (``make flat-timing``) meets every path across the
-boundaries:
+``constraints/fec_pool/partition_budgets.tsv`` gives them by interface, and the top's
+layout stages hold every pin to them through budget views of the partitions. The port
+registers stand on the sites nearest their pins, the top's nets between facing partition
+pins carry no buffers, and the window's clock pin trails the decoders' by 120 ps at SS. The
+project's port check (``make check-port-clocks``) passes on the release build: inputs take
+up to 229.3 ps of their 320 ps, the window's ``rst_n`` stays within its 200 ps, outputs
+need up to 342.0 ps of their 518.7 ps, each partition's clock pin lies within 24.2 ps of
+the latency that its budgets assume (limit 37.0 ps) and the port registers of a partition
+within 36.8 ps of each other. Flat timing of the top with both partitions' netlists and
+parasitics (``make flat-timing``) meets every path across the boundaries:
 
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
 func     SS      6.1               22.5
-func     FF      168.7             8.5
-shift    SS      2,695.3           22.5
-shift    FF      3,346.1           8.5
+func     FF      168.6             10.0
+shift    SS      2,666.0           22.5
+shift    FF      3,331.3           10.0
 =======  ======  ================  ===============
 
-These figures come from release 1.2 on the release build. Paths into and
+These figures come from the release build. Paths into and
 out of the banks rest on the kit's typical-only bank model, derated by 10% both ways, and
 are estimates.
 
@@ -296,79 +294,77 @@ scan paths of shift. A dash marks a slack that no run measured, and the last col
 why. The hand-off's own tables (``LEVEL_ports.csv`` and ``LEVEL_ports.rst``) give the
 reasons in full, and ``make handoff`` fails on a port without a slack or a reason.
 
-The figures come from ``make eco-handoff`` on the release build, run from commit 61899bf,
-whose changes after ab287a3 touch no input of the build, and its flat timing matches the
-table above.
+The figures come from ``make handoff`` on the four-thread build of release 1.3, whose
+final DEFs have the same SHA-256 as those of the release build, and its flat timing
+matches the table above.
 
 ``fec_decoder``:
 
-=====================  ===  =====================  =====================  ======================  ==========================================================================
-Port                   Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat setup / hold (ps)  No slack because
-=====================  ===  =====================  =====================  ======================  ==========================================================================
-``clk``                in   -- / --                -- / --                -- / --                 clock pin
-``rst_n``              in   320.0 / 398.7          123.2 / 90.3           123.2 / 90.3
-``scan_en``            in   320.0 / 398.7          -- / --                -- / --                 held by case analysis (0 in func, 1 in shift)
-``scan_in[15:0]``      in   320.0 / 398.7          -- / --                2841.6 / 60.5           top: setup is false in func, and the port clock check takes data pins only
-``scan_out[15:0]``     out  518.7 / 200.0          -- / --                2695.3 / 134.3          top: as ``scan_in``
-``sv_rd_data[255:0]``  in   320.0 / 398.7          160.7 / 58.3           160.7 / 58.3
-``sv_rd_last[1:0]``    in   320.0 / 398.7          272.6 / 76.0           272.6 / 76.0
-``sv_rd_scale[7:0]``   in   320.0 / 398.7          168.8 / 72.7           168.8 / 72.7
-``sv_rd_valid[1:0]``   in   320.0 / 398.7          249.8 / 78.0           249.8 / 78.0
-``sv_wb_data[255:0]``  out  518.7 / 200.0          252.4 / 66.2           252.4 / 66.2
-``sv_wb_last[1:0]``    out  518.7 / 200.0          -- / --                -- / --                 the window reads no bit of it, so no path ends beyond the pin
-``sv_wb_ready[1:0]``   in   320.0 / 398.7          139.4 / 81.7           139.4 / 81.7
-``sv_wb_valid[1:0]``   out  518.7 / 200.0          287.9 / 70.9           287.9 / 70.9
-``test_mode``          in   320.0 / 398.7          -- / --                -- / --                 held by case analysis, and no cell inside reads it
-=====================  ===  =====================  =====================  ======================  ==========================================================================
+=================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+port               direction  clock         budget_outside_ps  budget_inside_ps  limit_outside_pct  top_setup_ps  top_hold_ps  flat_setup_ps  flat_hold_ps  no_slack_because
+=================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+clk                input      clk (source)  none               none              none               none          none         none           none          source of clock clk
+rst_n              input      clk           320.0              398.7             43.2               183.4         88.7         183.4          88.7
+scan_en            input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; constant 0 in flat func ss, func ff; constant 1 in flat shift ss, shift ff
+scan_in[15:0]      input      clk           320.0              398.7             43.2               none          none         3086.6         58.6          setup false in func; the port clock check times data pins in func alone
+scan_out[15:0]     output     clk           518.7              200.0             70.02              none          none         2666.0         128.1         setup false in func; the port clock check times data pins in func alone
+sv_rd_data[255:0]  input      clk           320.0              398.7             43.2               208.5         52.7         208.5          52.7
+sv_rd_last[1:0]    input      clk           320.0              398.7             43.2               267.4         70.8         267.4          70.8
+sv_rd_scale[7:0]   input      clk           320.0              398.7             43.2               204.3         67.1         204.3          67.1
+sv_rd_valid[1:0]   input      clk           320.0              398.7             43.2               243.4         73.4         243.4          73.4
+sv_wb_data[255:0]  output     clk           518.7              200.0             70.02              257.6         68.4         257.6          68.4
+sv_wb_last[1:0]    output     clk           518.7              200.0             70.02              none          none         none           none          no path in func at the top; no endpoint in every flat run
+sv_wb_ready[1:0]   input      clk           320.0              398.7             43.2               161.6         76.5         161.6          76.5
+sv_wb_valid[1:0]   output     clk           518.7              200.0             70.02              286.7         73.7         286.7          73.7
+test_mode          input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; no endpoint in every flat run
+=================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
 
 ``fec_window``:
 
-============================  ===  =====================  =====================  ======================  ==========================================================================
-Port                          Dir  Outside / inside (ps)  Top setup / hold (ps)  Flat setup / hold (ps)  No slack because
-============================  ===  =====================  =====================  ======================  ==========================================================================
-``clk``                       in   -- / --                -- / --                -- / --                 clock pin
-``egr_data[31:0]``            out  518.7 / 200.0          385.2 / 56.3           385.2 / 56.3
-``egr_first``                 out  518.7 / 200.0          389.5 / 68.8           389.5 / 68.8
-``egr_valid``                 out  518.7 / 200.0          305.9 / 90.2           305.9 / 90.2
-``ing_data[127:0]``           in   320.0 / 398.7          405.3 / 46.4           405.3 / 46.4
-``ing_first``                 in   320.0 / 398.7          243.2 / 91.9           243.2 / 91.9
-``ing_valid``                 in   320.0 / 398.7          261.7 / 104.0          261.7 / 104.0
-``pass_done[7:0]``            out  518.7 / 200.0          115.2 / 85.6           115.2 / 85.6
-``pass_mode``                 in   320.0 / 398.7          163.2 / 175.0          163.2 / 175.0
-``pass_port[2:0]``            in   320.0 / 398.7          134.3 / 143.0          134.3 / 143.0
-``pass_row[3:0]``             in   320.0 / 398.7          96.6 / 152.0           96.6 / 152.0
-``pass_scale[3:0]``           in   320.0 / 398.7          112.0 / 141.2          112.0 / 141.2
-``pass_slot[2:0]``            in   320.0 / 398.7          103.0 / 186.0          103.0 / 186.0
-``pass_start[7:0]``           out  518.7 / 200.0          218.8 / 73.6           218.8 / 73.6
-``pass_valid``                in   320.0 / 398.7          190.1 / 135.4          190.1 / 135.4
-``rst_n``                     in   200.0 / 518.7          143.1 / 92.5           143.1 / 92.5
-``scan_en``                   in   320.0 / 398.7          -- / --                -- / --                 held by case analysis (0 in func, 1 in shift)
-``scan_in[11:0]``             in   320.0 / 398.7          -- / --                3457.2 / 53.0           top: setup is false in func, and the port clock check takes data pins only
-``scan_out[11:0]``            out  518.7 / 200.0          -- / --                3263.2 / 124.2          top: as ``scan_in``
-``status_late_writes[12:0]``  out  518.7 / 200.0          370.8 / 60.8           370.8 / 60.8
-``status_turnaround[7:0]``    out  518.7 / 200.0          373.4 / 64.8           373.4 / 64.8
-``sv_rd_data[1023:0]``        out  518.7 / 200.0          160.7 / 58.3           160.7 / 58.3
-``sv_rd_last[7:0]``           out  518.7 / 200.0          272.6 / 76.0           272.6 / 76.0
-``sv_rd_scale[31:0]``         out  518.7 / 200.0          168.8 / 72.7           168.8 / 72.7
-``sv_rd_valid[7:0]``          out  518.7 / 200.0          249.8 / 78.0           249.8 / 78.0
-``sv_wb_data[1023:0]``        in   320.0 / 398.7          252.4 / 66.2           252.4 / 66.2
-``sv_wb_last[7:0]``           in   320.0 / 398.7          -- / --                -- / --                 the window reads no bit of it, so no path ends beyond the pin
-``sv_wb_ready[7:0]``          out  518.7 / 200.0          139.4 / 81.7           139.4 / 81.7
-``sv_wb_valid[7:0]``          in   320.0 / 398.7          287.9 / 70.9           287.9 / 70.9
-``test_mode``                 in   320.0 / 398.7          -- / --                -- / --                 held by case analysis, and no cell inside reads it
-============================  ===  =====================  =====================  ======================  ==========================================================================
+========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+port                      direction  clock         budget_outside_ps  budget_inside_ps  limit_outside_pct  top_setup_ps  top_hold_ps  flat_setup_ps  flat_hold_ps  no_slack_because
+========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+clk                       input      clk (source)  none               none              none               none          none         none           none          source of clock clk
+egr_data[31:0]            output     clk           518.7              200.0             70.02              326.1         86.0         326.1          86.0
+egr_first                 output     clk           518.7              200.0             70.02              345.1         84.9         345.1          84.9
+egr_valid                 output     clk           518.7              200.0             70.02              286.8         87.4         286.8          87.4
+ing_data[127:0]           input      clk           320.0              398.7             43.2               360.0         69.0         360.0          69.0
+ing_first                 input      clk           320.0              398.7             43.2               226.9         116.6        226.9          116.6
+ing_valid                 input      clk           320.0              398.7             43.2               252.2         126.7        252.2          126.7
+pass_done[7:0]            output     clk           518.7              200.0             70.02              261.7         77.1         261.7          77.1
+pass_mode                 input      clk           320.0              398.7             43.2               216.8         164.7        216.8          164.7
+pass_port[2:0]            input      clk           320.0              398.7             43.2               146.3         146.4        146.3          146.4
+pass_row[3:0]             input      clk           320.0              398.7             43.2               190.2         130.0        190.2          130.0
+pass_scale[3:0]           input      clk           320.0              398.7             43.2               210.7         121.5        210.7          121.5
+pass_slot[2:0]            input      clk           320.0              398.7             43.2               186.5         154.9        186.5          154.9
+pass_start[7:0]           output     clk           518.7              200.0             70.02              226.7         82.1         226.7          82.1
+pass_valid                input      clk           320.0              398.7             43.2               190.2         146.5        190.2          146.5
+rst_n                     input      clk           200.0              518.7             27                 136.4         106.0        136.4          106.0
+scan_en                   input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; constant 0 in flat func ss, func ff; constant 1 in flat shift ss, shift ff
+scan_in[11:0]             input      clk           320.0              398.7             43.2               none          none         3475.5         57.6          setup false in func; the port clock check times data pins in func alone
+scan_out[11:0]            output     clk           518.7              200.0             70.02              none          none         3281.6         102.4         setup false in func; the port clock check times data pins in func alone
+status_late_writes[12:0]  output     clk           518.7              200.0             70.02              323.7         80.8         323.7          80.8
+status_turnaround[7:0]    output     clk           518.7              200.0             70.02              319.3         86.4         319.3          86.4
+sv_rd_data[1023:0]        output     clk           518.7              200.0             70.02              208.5         52.7         208.5          52.7
+sv_rd_last[7:0]           output     clk           518.7              200.0             70.02              267.4         70.8         267.4          70.8
+sv_rd_scale[31:0]         output     clk           518.7              200.0             70.02              204.3         67.1         204.3          67.1
+sv_rd_valid[7:0]          output     clk           518.7              200.0             70.02              243.4         73.4         243.4          73.4
+sv_wb_data[1023:0]        input      clk           320.0              398.7             43.2               257.6         68.4         257.6          68.4
+sv_wb_last[7:0]           input      clk           320.0              398.7             43.2               none          none         none           none          no path in func at the top; no endpoint in every flat run
+sv_wb_ready[7:0]          output     clk           518.7              200.0             70.02              161.6         76.5         161.6          76.5
+sv_wb_valid[7:0]          input      clk           320.0              398.7             43.2               286.7         73.7         286.7          73.7
+test_mode                 input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; no endpoint in every flat run
+========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
 
 Hand-off views
 --------------
 
-``make eco-handoff`` collects release 1.2's views into ``build/eco/handoff/LEVEL/``, the
-top's from the ECO and the partitions' from the same build, and ``make handoff`` collects
-release 1.1's into ``build/handoff/LEVEL/``. Each holds the
+``make handoff`` collects release 1.3's views into ``build/handoff/LEVEL/``. Each holds the
 GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of
 both modes (``sdc/func.sdc`` and ``sdc/shift.sdc``). The target also writes a manifest of the
 files, which names the commit and the release, and a table of each partition's port
-budgets. On the release build ``make eco-handoff`` wrote 38 files and the manifest of
-release 1.2. The partitions' Liberty views are
+budgets. On the release build ``make handoff`` wrote 38 files and the manifest of
+release 1.3. The partitions' Liberty views are
 abstracts of their routed layouts, so timing of the top against them is an estimate, and
 flat timing is the figure that counts. The sensor's LEF and Liberty are the project's own
 views, written from its stated figures.
@@ -408,24 +404,29 @@ Spare cells
 
 Every level holds spare gates for metal-only changes: 104 clusters in each decoder
 partition, 60 in the window and 20 at the top, each of two NAND2, two NOR2, two inverters,
-a buffer and an AO22 with a tie cell that holds their inputs low. There are no spare flops.
-The cells are named ``spare_N_0`` to ``spare_N_7`` and ``spare_N_tie``, are fixed and
-dont_touch, and the placement stage lists them with their places in
-``build/flow/LEVEL/place/spares.tsv``. The specification (section Spare cells) gives the
-grid and how to take one into a change. Release 1.2's ECO used five inverters at the top
-(``spare_16_4``, ``spare_16_5``, ``spare_4_4``, ``spare_4_5`` and ``spare_5_4``), which
-now carry logic and are no longer spare, and added 44 scan flops and 88 gates as new cells.
+a buffer and an AO22 with a tie cell that holds their inputs low. The cells are named
+``spare_N_0`` to ``spare_N_7`` and ``spare_N_tie``, are fixed and dont_touch, and the
+placement stage lists them with their places in ``build/flow/LEVEL/place/spares.tsv``. The
+specification (section Spare cells) gives the grid and how to take one into a change.
+
+The top also holds 48 spare scan flops (SDFHx1) in six clusters of eight over the status
+logic of the egress, named ``spare_flop_N_0`` to ``spare_flop_N_7`` with the tie cell
+``spare_flop_N_tie``. Their D pins are tied low, their clock pins are on the core clock's
+tree and they stand in the scan chains, so they count in the chain lengths below and in
+the tester's patterns. An ECO gives one a function by moving its D to the new logic and
+adding loads to its QN (specification, section Spare flops at the top).
 
 Open items
 ----------
 
-Release 1.2 gives SIGNOFF PASS under the release bars at every level (the partitions with
-release 1.1's figures), its netlists are proved equal to their RTL, and every one of the
-project's own checks passes but the port budget check, which misses by 8.1 ps at
-``u_window/pass_scale[0]`` (Partitions and budgets) and stands in the pending list. So
-release 1.2 is not signed off. Release 1.1 stays signed off at commit 5ddf2e9 on the build
-of a11b535. The disagreement on 4- and 5-beat blocks that release 1.1 listed as a known
-miss was fixed in release 1.2 as an ECO, and from release 1.3 the RTL carries the fix.
+Release 1.3 gives SIGNOFF PASS under the release bars at every level (the partitions with
+the figures of releases 1.1 and 1.2), every level's netlist is proved equal to the RTL, and
+every one of the project's own checks passes, with the pending list empty, so release 1.3
+is signed off. In its release run the ``lock`` check read N/A at every level, because the
+checkout stood apart from the locked limits. ``signoff run --only lock`` on the same
+configuration passed at every level from a checkout beside them. The status word 0 fault
+of release 1.1 was fixed in release 1.2 as an ECO, and from release 1.3 the RTL carries
+the fix.
 
 The chain reports are not among the hand-off views.
 

@@ -6,7 +6,7 @@ Written by ``scripts/signoff_summary.py`` from each run's report.json.
 fec_decoder
 -----------
 
-Verdict: PASS, from ``build/signoff/fec_decoder.full``, a run on the sources of commit ab287a3.
+Verdict: PASS, from ``build/signoff/fec_decoder.full``, a run on the sources of commit 6c189f5.
 
 No check failed or stayed open.
 
@@ -31,7 +31,7 @@ all_levels_cells         77433
 fec_window
 ----------
 
-Verdict: PASS, from ``build/signoff/fec_window.full``, a run on the sources of commit ab287a3.
+Verdict: PASS, from ``build/signoff/fec_window.full``, a run on the sources of commit 6c189f5.
 
 No check failed or stayed open.
 
@@ -56,23 +56,23 @@ all_levels_cells         40143
 fec_pool
 --------
 
-Verdict: PASS, from ``build/signoff/fec_pool_eco.full``, a run on the sources of commit ab287a3.
+Verdict: PASS, from ``build/signoff/fec_pool.full``, a run on the sources of commit 6c189f5.
 
 No check failed or stayed open.
 
 =======================  ========
 Figure                   Value
 =======================  ========
-setup_slack_ns           0.015602
-hold_slack_ns            0.007187
-power_mw                 155.613
-ir_drop_pct              1.26529
+setup_slack_ns           0.016475
+hold_slack_ns            0.009214
+power_mw                 155.577
+ir_drop_pct              1.26443
 mutants_percent          90
 control_mutants_percent  85
 synth_cells              12504
-cell_area_um2            2782.56
+cell_area_um2            2779.17
 die_area_um2             167959
-wire_length_um           282964
+wire_length_um           281478
 bench_coded_gbps         43.202
 bench_turnaround_cycles  40
 all_levels_cells         362372

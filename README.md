@@ -10,14 +10,14 @@ and the analog team's thermal sensor.
 
 ![Routed top level: four decoder partitions in the corners, the window in the middle row, the sensor in the top band](doc/images/fec_pool_routed.png)
 
-*Release 1.2's top level after routing, drawn by `make eco-picture` from the ECO's final GDS
-and DEF (the build of `make signoff` at commit ab287a3). The decoder partitions (blue) and the window (green) are shaded where their
-own cells stand, the 32 banks are orange, and the sensor is red inside its 6 um keep-out
-(hatched). The top's cells are dark grey, without fill and tap cells. Pins are drawn as ticks
-outside their edge, coloured and named by group, with their counts. The power mesh and the wires
-are not drawn. The empty stretches of the band between the north decoders and the window lie
-under the decoders' pin fields, which carry no top cells, and the small dashes spread over
-the die are the spare-gate clusters.*
+*Release 1.3's top level after routing, drawn by `make picture` from the final GDS and DEF
+of the build that `make signoff` made at commit 6c189f5. The decoder partitions (blue) and the
+window (green) are shaded where their own cells stand, the 32 banks are orange, and the
+sensor is red inside its 6 um keep-out (hatched). The top's cells are dark grey, without
+fill and tap cells. Pins are drawn as ticks outside their edge, coloured and named by group,
+with their counts. The power mesh and the wires are not drawn. The empty stretches of the
+band between the north decoders and the window lie under the decoders' pin fields, which
+carry no top cells, and the small dashes spread over the die are the spare clusters.*
 
 The specification is the [Tevelar-FEC specification](doc/plan.rst) with the
 [Tevelar-FEC interface](doc/interface.rst), and the chip integrator's page is the
@@ -27,43 +27,47 @@ deciding run, the table of the layout stages and the summaries of the whole sign
 
 ## Status
 
-Release 1.2 is commit ab287a3. It fixes status word 0 after blocks closed after 4 or 5
-beats, as a functional ECO on the top's final database (eco/, and the run record Release
-1.2). `make -j 3 signoff THREADS=4 SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10` ran as one command
-from a clean checkout of that commit with an empty build folder, in 7,037 s. It laid out
-every level, built release 1.2's top by the ECO on release 1.1's rebuilt top, ran
-`signoff run --release` on both partitions and on release 1.2's top, proved the netlists of
-both releases, ran the floorplan checks and the own checks on release 1.2. Every sign-off
-run ends in SIGNOFF PASS with nothing open, and every proof and own check passed but one:
-the port budget check (`port_clocks`) misses by 8.1 ps at one window input, so the command
-exited with an error. That miss stands in the pending list (below), so release 1.2 is not
-signed off. The figures of this README come from that run unless a row names another.
+Release 1.3 is commit 6c189f5, and it is signed off. `make -j 3 signoff SIGNOFF_JOBS=4
+TOP_SIGNOFF_JOBS=10` ran as one command from a clean checkout of that commit with an empty
+build folder and exited 0 after 8,641 s. It laid out every level at four threads, ran
+`signoff run --release` on both partitions side by side and then on the top, proved every
+level's final netlist equal to the RTL, ran the floorplan checks, flat timing, the project's
+own checks and the route check. Every sign-off run ends in SIGNOFF PASS with nothing open,
+every proof and own check passes, and the pending list is empty. The figures of this README
+come from that run unless a row names another.
+
+The checkout of that run stood apart from the locked copy of the limits, so its `lock`
+check read N/A (nothing was compared) at every level. `signoff run --only lock` on each level from a checkout beside the lock, with
+signoff/ as at 6c189f5, passed (2 of 2 items each), and so did `signoff lock`. A second
+`make signoff` from such a checkout, started to carry the lock comparison inside a release
+run, lost its decoder run to the kernel when memory ran out with both runs side by side
+(it had been given the lower priority), and was stopped.
 
 | Release | Commit | Change | fec_decoder | fec_window | fec_pool | Own checks |
 |---|---|---|---|---|---|---|
 | 1.1 | 5ddf2e9 | first signed-off release, runs on the flow build of commit a11b535 | PASS (29 checks) | PASS (29 checks) | PASS (30 checks) | all pass |
-| 1.2 | ab287a3 | status word 0 fix, an ECO of the top alone; partitions unchanged | PASS (29 checks), same figures as 1.1 | PASS (29 checks), same figures as 1.1 | PASS (31 checks, [frozen] on 1.1's database) | all pass but `port_clocks` |
+| 1.2 | ab287a3 | status word 0 fix, an ECO of the top alone; partitions unchanged | PASS (29 checks), same figures as 1.1 | PASS (29 checks), same figures as 1.1 | PASS (31 checks, [frozen] on 1.1's database) | all pass but `port_clocks` (8.1 ps over at one input) |
+| 1.3 | 6c189f5 | the top laid out again with every partition pin held to its budget, the status word 0 fix in the RTL, 48 spare scan flops at the top; partitions unchanged (the same final DEFs as 1.2's build) | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (29 checks, lock N/A) | all pass |
 
-In release 1.2 the partitions are release 1.1's, rebuilt from the same sources to the same
-final DEFs as the build of a11b535, and their release runs read release 1.1's figures
-(all but the simulation times). The top was rebuilt at four threads, as CI builds it, and that build differs from
-the one of a11b535, which was made at other thread counts and whose release run at
-5ddf2e9 stays release 1.1's verdict. Release 1.1's top was not signed off again on this
-build, and it is the database that release 1.2's ECO and its [frozen] check start from. On
-it, the port check finds the same 8.1 ps miss as on release 1.2, so the miss comes from the
-rebuild and not from the ECO.
+Each release is rebuilt from its own commit with `make signoff` (at 5ddf2e9 and ab287a3 with
+`THREADS=4` on the command line, which is the default from release 1.3). Release 1.1's
+verdict rests on the build of a11b535, made at other thread counts, whose top a four-thread
+rebuild does not reproduce. Release 1.2's top is an ECO of release 1.1's rebuilt top, and
+its ECO scripts, patches and sign-off configuration stand at ab287a3. From release 1.3 the
+fix is in the RTL and the top is laid out from it.
 
-The pending list holds one row: `port_clocks`, `u_window/pass_scale[0]` takes 328.1 ps of
-its 320 ps outside budget at SS (from `u_dispatcher.command_scale[0]`, with 112 ps of slack
-and flat timing met). The top's flow does not constrain the partitions' budgets at their
-pins, so nothing repaired that path. The known misses of release 1.1 (`short5`, `short4`)
-are fixed in release 1.2: `make known-misses` requires them to fail as listed on release
-1.1's sources and to pass on release 1.2's.
+In release 1.3 the partitions are release 1.1's and 1.2's: built from the same sources at
+four threads, their final DEF, netlist, SPEF and GDS have the same SHA-256 as those of
+release 1.2's `make signoff` build. The top is laid out again. Its layout stages time the
+partitions by budget views, copies of their timing views that hold every partition pin to
+its outside budget (specification, section Timing budgets at the partition boundaries, and
+the run record Port budgets in the top's layout). Release 1.2's port budget miss at
+`u_window/pass_scale[0]` (328.1 of 320 ps) is gone: the largest input takes 229.3 ps.
 
 The table gives every target of the requirements with its measured figure and the run that
 measured it. "Release run" is the level's whole sign-off run under the release bars in
-`make signoff` at commit ab287a3 (the top's is release 1.2's, `fec_pool_eco.full`), and
-"release build" the build that the same command made. Figures marked
+`make signoff` at commit 6c189f5, and "release build" the build that the same command
+made. Figures marked
 (est.) rest on the banks' typical-only model or stated power, or on the sensor's views,
 which repeat its stated figures at every corner.
 
@@ -75,51 +79,51 @@ which repeat its stated figures at every corner.
 | Channels | at most 12 um | 11.93 um (decoder columns), 11.87 um (window to south decoders) | floorplan check, release build | closed |
 | Pin edges | ingress west, egress east, scan south, clock north center | 334 pins, 0 off their side, `clk` 0.0 um from the center | floorplan check, release build | closed |
 | Ingress input delay | 333 ps | constrained in func, every input path met at SS, TT and FF | top's release run | closed |
-| Egress output delay | 296 ps | constrained in func at 296 ps outside, every output path met at SS and FF (output setup +113.0 ps, hold +186.3 ps at SS) | top's release run | closed |
+| Egress output delay | 296 ps | constrained in func at 296 ps outside, every output path met at SS and FF (output setup +96.3 ps, hold +171.4 ps at SS) | top's release run | closed |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 wires above their limit at every level | floorplan check, release build; release runs | closed |
-| Top global route | no overflow that detailed routing must resolve | 4 tracks over capacity on 4 gcell edges (3,577 before the west logic was fenced), 0 router violations | run table, release build | closed |
-| SLVT share | at most 32% of cells | 9.1% decoder, 5.3% window, 19.1% top, 9.1% in all | `make check-slvt`, release build | closed |
-| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.471% decoder, 0.352% window, 1.041% top, 1.51% across the levels (est.) | release runs; `make check-ir-split` | closed |
-| Drop, VSS | 1% a partition, 2% the top | 1.265% top (est.), partitions within their 1% | release runs | closed |
+| Top global route | no overflow that detailed routing must resolve | 1 track over capacity on 1 gcell edge (3,577 before the west logic was fenced, in an earlier release), 0 router violations | run table, release build | closed |
+| SLVT share | at most 32% of cells | 9.1% decoder, 5.3% window, 14.5% top, 8.9% in all | `make check-slvt`, release build | closed |
+| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.471% decoder, 0.352% window, 1.000% top, 1.47% across the levels (est.) | release runs; `make check-ir-split` | closed |
+| Drop, VSS | 1% a partition, 2% the top | 1.264% top (est.), partitions within their 1% | release runs | closed |
 | Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% (est.), fed from its own bump, no short to another net in the LVS check | top's release run | closed |
 | Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every release run | closed |
 | Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every release run | closed |
-| Port budgets of each partition | the specification's boundary budgets: 320 ps in, 518.7 ps out (window `rst_n` 200 ps in) | constrained so in both partitions; at the top one input, `u_window/pass_scale[0]`, takes 328.1 ps (the others within 320), outputs need up to 414.9 ps; clock pins within 17.9 ps of their budgets, skew at the port registers up to 36.8 ps | release runs; `make check-port-clocks`, release build | open: one input 8.1 ps over (pending list) |
-| Flat timing, func | no negative slack across both levels | setup +6.1 ps (SS), hold +8.5 ps (FF) (est. on bank paths) | `make flat-timing`, release build | closed |
-| Flat timing, shift | no negative slack across both levels | setup +2,695.3 ps (SS), hold +8.5 ps (FF) | `make flat-timing`, release build | closed |
+| Port budgets of each partition | the specification's boundary budgets: 320 ps in, 518.7 ps out (window `rst_n` 200 ps in) | constrained so in both partitions, and held so in the top's layout by budget views; at the top inputs take up to 229.3 ps, outputs need up to 342.0 ps; clock pins within 24.2 ps of their budgets (limit 37.0), skew at the port registers up to 36.8 ps | release runs; `make check-port-clocks`, release build | closed |
+| Flat timing, func | no negative slack across both levels | setup +6.1 ps (SS), hold +10.0 ps (FF) (est. on bank paths) | `make flat-timing`, release build | closed |
+| Flat timing, shift | no negative slack across both levels | setup +2,666.0 ps (SS), hold +10.0 ps (FF) | `make flat-timing`, release build | closed |
 | Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check, release build; top's release run | closed |
-| Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.819 ns (SS) and +17.903 ns (FF) into the macro, +18.481 ns (SS) and +18.566 ns (FF) from it, hold +18.4 ps (FF) (est.) | top's release run | closed |
+| Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.826 ns (SS) and +17.908 ns (FF) into the macro, +18.493 ns (SS) and +18.574 ns (FF) from it, hold +17.1 ps (FF) (est.) | top's release run | closed |
 | Sensor crossings | every crossing through synchronizers | 150 crossings, 0 unlisted. Toggles pass a synchronizer, data is qualified, resets pass a reset synchronizer, and 124 crossings of reset assertion and scan inputs are listed with a reason. | top's release run | closed |
 | Cells | about 340,000 | 362,372 across the levels | top's release run | 6.6% over, accepted at first synthesis |
 | Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check, release build | closed |
-| Spare cells | a metal-only fix after release | 832 gates in the decoder, 480 in the window and 160 at the top, about 1% of each level's cells; release 1.2's ECO used 5 at the top and needed 44 new registers, so it was not metal-only (specification, section Spare cells) | release build | closed |
-| Setup / hold of each level | no negative slack at SS and FF | decoder +29.3 / +8.8 ps, window +27.8 / +8.2 ps, top +15.6 / +7.2 ps | release runs | closed |
+| Spare cells | a metal-only fix after release | 832 gates in the decoder, 480 in the window and 160 at the top, about 1% of each level's cells, and 48 spare scan flops at the top over the status logic, clocked and in the chains (specification, sections Spare cells and Spare flops at the top) | release build | closed |
+| Setup / hold of each level | no negative slack at SS and FF | decoder +29.3 / +8.8 ps, window +27.8 / +8.2 ps, top +16.5 / +9.2 ps | release runs | closed |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 27 / 17 | release runs | closed |
-| Scan shift, four-state | every chain, no unknown control output | pass at every level, 16, 12 and 81 chains | `make own-checks`, release build | closed |
+| Scan shift, four-state | every chain, no unknown control output | pass at every level, 16, 12 and 81 chains (70,272 flops with the spare flops) | `make own-checks`, release build | closed |
 
 The pool draws 155.6 mW at the workload (top's release run), 23.6 mW in each decoder
 partition and 52.0 mW in the window (est.).
 
 | Own check | Result on the release build |
 |---|---|
-| Port budgets and clocks (`make check-port-clocks`) | FAIL: `u_window/pass_scale[0]` 328.1 of 320 ps outside at SS, in the pending list; clock pins and port register skew pass |
+| Port budgets and clocks (`make check-port-clocks`) | pass: inputs up to 229.3 ps of 320 (`rst_n` of the window within its 200), outputs up to 342.0 of 518.7 ps, clock pins within 24.2 ps of their budgets |
 | Flat timing (`make flat-timing`) | met in func and shift at SS and FF |
 | SLVT share (`make check-slvt`) | pass |
-| Drop across the levels (`make check-ir-split`) | pass: VDD 1.51% (top 1.04% + decoder 0.47%, limit 3%) |
+| Drop across the levels (`make check-ir-split`) | pass: VDD 1.47% (top 1.00% + decoder 0.47%, limit 3%) |
 | Scan shift and four-state (`make check-scan-shift check-four-state`) | pass at every level, the four-state run on the RTL and all three netlists |
 | Floorplan and scan targets (`make floorplan-checks`) | pass at every level, with their self-tests |
-| Router violations, slack, unrouted nets (`make route-check`) | pass at every level, read after the ECO stage; at the top on release 1.2's ECO build, 0 violations after 107 repair changes, setup +18.8 ps and hold +8.5 ps in the flow |
-| Equivalence (`make equivalence`, `make eco-equivalence`) | every level's release 1.1 netlist equal to release 1.1's RTL, and release 1.2's top netlist equal to the patched RTL |
+| Router violations, slack, unrouted nets (`make route-check`) | pass at every level, read after the ECO stage: 0 violations, flow setup and hold +2.4 / +10.0 ps decoder, +4.3 / +9.6 ps window, +10.3 / +10.1 ps top |
+| Equivalence (`make equivalence`) | every level's final netlist equal to the RTL of release 1.3 |
 
 The three sensor results, from the floorplan check of the release build and the top's release run:
 
 ```
 PASS keep_out_cells: 0 cells within 6 um of the sensor
 PASS keep_out_routing: routing blockages over the sensor and its halo, missing on:
-0.2498 ^ u_sensor/enable (thermal_sensor)
--2.0000   18.0691   library setup time
-17.8193   slack (MET)
-1.3200    1.4155 v u_sensor/valid (thermal_sensor)
+0.2481 ^ u_sensor/enable (thermal_sensor)
+-2.0000   18.0740   library setup time
+17.8259   slack (MET)
+1.3200    1.4196 v u_sensor/valid (thermal_sensor)
 PASS unlisted/func: 0 crossings with no [[crossing]] entry
 PASS synchroniser/u_sensor_core.request_toggle: 3 crossings
 PASS qualified/u_sensor_side.reading_data: 12 crossings
@@ -129,20 +133,21 @@ The specification (Tevelar-FEC specification, section Sensor results) explains t
 the 10% derate that turns the 1.2 ns clock-to-out into 1.32 ns at SS and the crossings of
 reset assertion and scan inputs that are listed with a written reason.
 
-Left for later, and written down here: the port budget miss above; spare scan flops, which
-release 1.2's ECO would have needed (specification, section Spare cells in release 1.2,
-and spare flops); and the decoders' flow setup margin at their write-back outputs, still
-+2.4 ps at the flow's final stage where sign-off reads the level's worst at +29.3 ps,
-because their port registers are clocked 66 ps after the partition's mean (Run records,
-port registers at the partition pins).
+Left for later, and written down here: the decoders' flow setup margin at their
+write-back outputs, still +2.4 ps at the flow's final stage where sign-off reads the
+level's worst at +29.3 ps, because their port registers are clocked 66 ps after the
+partition's mean (Run records, port registers at the partition pins). The window's clock
+pin is set by a trail of buffers chosen at SS, so its offsets from the budgets swing with
+the corner (+19.3 ps at SS, -17.6 ps at FF) and leave 13 to 18 ps of the 37 ps limit. The
+spare flops have not yet been used by an ECO, so the way into one (specification, section
+Spare flops at the top) has not been tried on a database.
 
-Release 1.1 gave the wrong status word 0 at beat 3 of a block leaving while a block closed
-after 4 or 5 beats arrives: the sample of a later arrival, its block number one or two too
-high. Release 1.2 fixes it. Release 1.1's sources are kept as released, with the cases
-`short5` and `short4` outside its twelve runs, and `make known-misses` (part of `make ci`)
-passes only while they fail there at the listed words and nowhere else and pass on release
-1.2's sources. Release 1.2's bench runs `config_short` (the case of `config` followed by the
-blocks of `short4` and `short5`) in place of `config`, since sign-off allows twelve runs.
+The status word 0 fault of release 1.1 (the sample of a later arrival at beat 3 of a block
+leaving while a block closed after 4 or 5 beats arrives) was fixed in release 1.2 as an ECO,
+and the RTL carries the fix from release 1.3. The bench runs `config_short`, the case of
+`config` followed by the blocks closed after 4 and 5 beats, in place of `config` at every
+level, since sign-off allows twelve runs. The runner of release 1.1's known misses is
+retired with them.
 
 ## Layout of the repository
 
@@ -151,9 +156,8 @@ blocks of `short4` and `short5`) in place of `config`, since sign-off allows twe
 | rtl/ | SystemVerilog RTL, one module per file; rtl/macro/ holds the models of the bank and the sensor |
 | model/ | bit-exact reference model in Python and the generator of tests/cases/ |
 | tb/ | self-checking top-level testbench, tested at every level where the unit stands |
-| eco/ | functional changes after release 1.1 as patches with their notes, applied to a copy of rtl/, tb/ and designs/ |
 | tests/ | model checks, generated bench cases, unit benches |
-| constraints/ | SDC by level, mode, clock and interface |
+| constraints/ | SDC by level, mode, clock and interface, and the partitions' boundary budgets by interface |
 | flow/ | floorplan, pins, power grid, scan and placement scripts (OpenROAD commands) |
 | views/ | the sensor's LEF and Liberty, written from its figures |
 | signoff/, designs/ | sign-off configuration of each level, the locked limits, and the pending list |
@@ -173,22 +177,24 @@ signed off.
 make ci
 ```
 
-This checks the lock, runs the model's and scripts' tests and the known misses, runs `signoff run --only
-lock,design,bench,mutants,coverage` at every level, takes every level through detailed routing at full size,
-proves each final netlist equal to the RTL, runs `signoff run --early` on each placed DEF,
-writes the constraints of every level and mode for the hand-off and reads them back, holds
-each placed level to the floorplan and scan targets, and fails on router violations,
-negative slack or unrouted nets after the ECO stage that signoff/pending doesn't list.
-`.ci/run` installs what it needs and calls it. The test command also builds release 1.2's
-top by the ECO, proves its netlist against the patched RTL, runs the quick sign-off of its
-configuration and the route check on it. On a clean clone of commit ab287a3, with an empty
-HOME and at lower priority beside the release runs of `make signoff`, it passed in 2,626 s:
-tests 174 s, benches and layouts 2,131 s, early sign-off with the top's equivalence and the
-written constraints 223 s, release 1.2's ECO 17 s, floorplan checks 62 s and route checks
-17 s. `make signoff` builds every level and release 1.2's ECO, runs the whole sign-off of the
-partitions and of release 1.2's top under the release bars (`--release`), the proofs, the
-floorplan checks, flat timing and the project's own checks; `make handoff` collects release
-1.1's hand-off views and `make eco-handoff` release 1.2's.
+This checks the lock, runs the model's and scripts' tests, runs `signoff run --only
+lock,design,bench,mutants,coverage` at every level, takes every level through detailed routing
+at full size, proves each final netlist equal to the RTL, runs `signoff run --early` on each
+placed DEF, writes the constraints of every level and mode for the hand-off and reads them
+back, holds each placed level to the floorplan and scan targets, and fails on router
+violations, negative slack or unrouted nets after the ECO stage that signoff/pending doesn't
+list. `.ci/run` installs what it needs and calls it. On a clean clone of commit 83da665, whose
+later changes up to release 1.3 touch only documents and the recorded figures, with an empty
+HOME and at lower priority beside the release run, it passed in 1,738 s: tests 188 s,
+benches and layouts 1,053 s, early sign-off with the top's equivalence and the written
+constraints 371 s, floorplan checks 118 s and route checks 6 s.
+
+`make signoff` builds every level, runs the whole sign-off of both partitions side by side
+and then of the top under the release bars (`--release`), the proofs, the floorplan checks,
+flat timing, the project's own checks and the route check, and fails if any of them fails.
+`make handoff` collects release 1.3's hand-off views. Every layout stage runs at four
+threads unless `THREADS` says otherwise, since the router's results repeat exactly at one
+thread count and differ between counts.
 
 Each layout stage, proof and flat-timing run keeps the hashes of its inputs beside its outputs
 (`STAGE.inputs.sha256`) and reruns only when one of them changes, so a fresh checkout over a
@@ -196,9 +202,8 @@ kept build/ reruns only what changed. tests/test_stamps.py checks this on a copy
 
 ## Hand-off
 
-`make handoff` brings the final databases up to date and collects release 1.1's views of
-every level in build/handoff/, a folder each. `make eco-handoff` collects release 1.2's in
-build/eco/handoff/, with the top from the ECO and the partitions from the same build:
+`make handoff` brings the final databases up to date and collects release 1.3's views of
+every level in build/handoff/, a folder each:
 
 | Folder | Content |
 |---|---|
@@ -208,7 +213,7 @@ build/eco/handoff/, with the top from the ECO and the partitions from the same b
 
 build/handoff/MANIFEST.csv lists every file with the make target that made it, its source,
 its SHA-256, the commit it was built from, marked `dirty` when the working tree differs
-from that commit, and the release (1.1 or 1.2). `scripts/handoff.py` writes the folder, and a missing view, constraints
+from that commit, and the release. `scripts/handoff.py` writes the folder, and a missing view, constraints
 that were not read back, a port that no timing run reports, a missing slack without a reason
 or a missing commit fails the target.
 
