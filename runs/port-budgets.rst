@@ -44,7 +44,7 @@ Change
   clock insertion at the port registers measured at that corner (decoder 312.9 ps at SS
   and 213.7 ps at FF, window 209.6 ps and 131.0 ps). The top's stages from placement to the
   ECO stage read the copies, the final stage and every check the real views. At
-  ``pass_scale[0]`` the setup rises from about 80 ps to 221.5 ps at SS.
+  ``pass_scale[0]`` the setup rises from about 80 ps to 219.1 ps at SS.
 - The port check judges each pin by its row of the same table, so the window's ``rst_n``
   is held to its 200 ps rather than the 320 ps of other inputs.
 - The window's clock pin trails the decoders' by 120 ps at SS, each buffer chosen from three
@@ -68,8 +68,8 @@ trail 120 ps, buffer size by need      PASS: one BUFx3, 119.1 ps; every pin with
 
 The first try also put the spare flops outside the chains, with SI and SE tied low. The
 scan shift check failed (``ERROR 48 scan flops on no chain``), and since a register out of
-the chains is untested we stitched them in. The floorplan check then reported the sensor
-chain as not stitched, because repair had hung 20 buffers on ``scan_in[80]`` between the
+the chains is untested we stitched them in. The same build's floorplan check reported the
+sensor chain as not stitched, because repair had hung 20 buffers on ``scan_in[80]`` between the
 south edge and the sensor side and the check followed at most 16. It now follows 64.
 
 Before and after
