@@ -226,6 +226,7 @@ module fec_window (
     ) u_sequencer (
       .clk               (clk),
       .rst_n             (rst_n),
+      .scan_en           (scan_en),
       .slot_generation   (slot_generation),
       .pass_valid        (pass_valid),
       .pass_port         (pass_port),
