@@ -146,6 +146,7 @@ module fec_window (
     ) u_arbiter (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .scan_en             (scan_en),
       .read_later_pairs    (read_later_pairs),
       .read_first_pairs    (read_first_pairs),
       .read_addr           (read_addr),
