@@ -278,6 +278,8 @@ module fec_window (
   window_status u_status (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .pass_done          (pass_done),
     .turnaround         (turnaround),
     .late_beat          (late_beat),
     .status_turnaround  (status_turnaround),

@@ -45,6 +45,9 @@ module window_ingress (
   logic                  beat_leaving_q;
   logic [127:0]          beat_data_q;
   logic                  word_gated_clk;
+  logic                  resetting;
+  logic                  first_clk;
+  logic                  beat_clk;
 
   // Everything that a first beat changes is prepared from registers, so that
   // the port's signals only choose between ready values on their way to flops.
@@ -56,26 +59,44 @@ module window_ingress (
   assign beat_leaving = ing_first ? open_leaving : leaving_valid;
   assign beat_word = fec_map_pkg::ingress_word(beat_index, 1'b0);
 
-  // block framing and slot valid bits
+  // block framing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_open <= 1'b0;
       slot <= 3'd7;
-      slot_hot <= 8'h80;
       next_beat <= 6'd0;
       leaving_valid <= 1'b0;
-      slot_valid <= 8'd0;
-      slot_generation <= 8'd0;
     end else if (accept) begin
       block_open <= ing_first | (next_beat != 6'd63);
       slot <= beat_slot;
       next_beat <= beat_index + 6'd1;
       leaving_valid <= beat_leaving;
-      if (ing_first) begin
-        slot_hot <= open_hot;
-        slot_valid <= slot_valid | open_hot;
-        slot_generation <= slot_generation ^ open_hot;
-      end
+    end
+  end
+
+  // Registered reset for the gate enables, since rst_n arrives too late for them.
+  // The slot bits are reset a cycle late only when no first beat comes.
+  always_ff @(posedge clk) begin
+    resetting <= !rst_n;
+  end
+
+  // slot valid bits, changed by first beats only
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      ((ing_valid & ing_first) | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    if (!rst_n) begin
+      slot_hot <= 8'h80;
+      slot_valid <= 8'd0;
+      slot_generation <= 8'd0;
+    end else if (accept & ing_first) begin
+      slot_hot <= open_hot;
+      slot_valid <= slot_valid | open_hot;
+      slot_generation <= slot_generation ^ open_hot;
     end
   end
 
@@ -92,14 +113,22 @@ module window_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data pins are taken with every valid beat, of which only accepted beats
+  // are used. The gate's enable comes straight from ing_valid without logic,
+  // because the gate's clock arrives ahead of the flops' clock.
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (ing_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (accept)
       ingress_addr <= {beat_slot, fec_map_pkg::word_offset(beat_word)};
   end
 
-  // The data pins are taken in every cycle and only accepted beats are used.
-  // A clock gate here would need its enable from the pins early in the cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     beat_data_q <= ing_data;
   end
 
