@@ -78,11 +78,18 @@ module chase_patterns (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (context_write || issue) begin
-      group_s1 <= next_s1;
-      group_s1_copy <= next_s1;
-    end
+  logic s1_clk;
+
+  clock_gate u_gate_s1 (
+    .clk         (clk),
+    .enable      (context_write || issue),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    group_s1 <= next_s1;
+    group_s1_copy <= next_s1;
   end
 
   // stage 1: s1^-3
