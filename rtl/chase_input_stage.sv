@@ -161,27 +161,41 @@ module chase_input_stage (
 
   assign parity_next = fold_first ? fold_parity : parity_sum ^ fold_parity;
 
-  always_ff @(posedge clk) begin
-    if (fold_valid) begin
-      sum1 <= fold_first ? fold_sum1 : gf_mul(sum1, ALPHA_STEP1) ^ fold_sum1;
-      sum3 <= fold_first ? fold_sum3 : gf_mul(sum3, ALPHA_STEP3) ^ fold_sum3;
-      parity_sum <= parity_next;
-    end
+  logic       sum_clk;
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (fold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum1 <= fold_first ? fold_sum1 : gf_mul(sum1, ALPHA_STEP1) ^ fold_sum1;
+    sum3 <= fold_first ? fold_sum3 : gf_mul(sum3, ALPHA_STEP3) ^ fold_sum3;
+    parity_sum <= parity_next;
   end
 
-  // syndrome context, held until the last beat of the next pass
+  // Syndrome context, held until the last beat of the next pass. The lookup bank below loads
+  // on the same clock.
   logic       first_parity;
   logic [2:0] first_parity_magnitude;
   logic [3:0] first_scale;
+  logic       last_clk;
 
-  always_ff @(posedge clk) begin
-    if (fold_valid && fold_last) begin
-      syndrome1 <= gf_mul(sum1, ALPHA_LAST1) ^ gf_mul(fold_sum1, ALPHA_BEAT1);
-      syndrome3 <= gf_mul(sum3, ALPHA_LAST3) ^ gf_mul(fold_sum3, ALPHA_BEAT3);
-      first_parity <= parity_next;
-      first_parity_magnitude <= fold_magnitude;
-      first_scale <= fold_scale;
-    end
+  clock_gate u_gate_last (
+    .clk         (clk),
+    .enable      (fold_valid && fold_last),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    syndrome1 <= gf_mul(sum1, ALPHA_LAST1) ^ gf_mul(fold_sum1, ALPHA_BEAT1);
+    syndrome3 <= gf_mul(sum3, ALPHA_LAST3) ^ gf_mul(fold_sum3, ALPHA_BEAT3);
+    first_parity <= parity_next;
+    first_parity_magnitude <= fold_magnitude;
+    first_scale <= fold_scale;
   end
 
   // Magnitude copy: the beats fill the write bank, which is copied whole into the lookup bank
@@ -208,16 +222,7 @@ module chase_input_stage (
     assign write_bank[beat] = stored;
   end
 
-  logic lookup_clk;
-
-  clock_gate u_gate_lookup (
-    .clk         (clk),
-    .enable      (fold_valid && fold_last),
-    .test_enable (scan_en),
-    .gated_clk   (lookup_clk)
-  );
-
-  always_ff @(posedge lookup_clk) begin
+  always_ff @(posedge last_clk) begin
     lookup_bank <= write_bank;
   end
 
