@@ -53,8 +53,6 @@ module chase_output_stage (
     logic [4:0]            default_weight;
     logic [15:1][4:0]      weight;
     logic [15:1]           candidate;
-    logic [15:0][7:0]      error1;
-    logic [15:0][7:0]      error2;
     logic [15:0]           valid1;
     logic [15:0]           valid2;
     logic [4:0][4:0]       special_weight;
@@ -163,11 +161,13 @@ module chase_output_stage (
   assign buffer_read = issue;
   assign buffer_address = {read_slot, issue_beat};
 
-  // Working copy of the current record, whose error elements step back one beat (times
-  // alpha^-32) on every issue, and the lane matches of the beat being issued.
+  // Working copy of the current record, loaded when a pass starts. Its error elements step back
+  // one beat (times alpha^-32) on every issue, and the lane matches of the beat being issued.
   record_t             next_record;
   working_t            started;
   working_t            current;
+  logic [15:0][7:0]    current_error1;
+  logic [15:0][7:0]    current_error2;
   logic [15:0][7:0]    next_error1;
   logic [15:0][7:0]    next_error2;
   logic [15:0]         next_valid1;
@@ -175,6 +175,7 @@ module chase_output_stage (
   logic [15:0][31:0]   next_hit;
   logic [15:0][31:0]   hit;
   logic                current_clk;
+  logic                record_clk;
 
   always_comb begin
     if (read_pointer == 2'd2)
@@ -188,8 +189,8 @@ module chase_output_stage (
   always_comb begin
     for (int r = 0; r < 16; r++) begin
       if (active_copy[r / 4]) begin
-        next_error1[r] = gf_mul(current.error1[r], ALPHA_BACK);
-        next_error2[r] = gf_mul(current.error2[r], ALPHA_BACK);
+        next_error1[r] = gf_mul(current_error1[r], ALPHA_BACK);
+        next_error2[r] = gf_mul(current_error2[r], ALPHA_BACK);
         next_valid1[r] = current.valid1[r];
         next_valid2[r] = current.valid2[r];
       end else begin
@@ -212,6 +213,13 @@ module chase_output_stage (
     .gated_clk   (current_clk)
   );
 
+  clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (issue && !active_copy[4]),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
   function automatic logic [4:0] scaled(logic [3:0] weight, logic [3:0] factor);
     return 5'((8'(weight) * 8'(factor)) >> 3);
   endfunction
@@ -221,8 +229,6 @@ module chase_output_stage (
     started.default_weight = scaled(4'd15, next_record.scale);
     started.weight = next_record.weight;
     started.candidate = next_record.candidate;
-    started.error1 = next_record.error1;
-    started.error2 = next_record.error2;
     started.valid1 = next_record.valid1;
     started.valid2 = next_record.valid2;
     for (int s = 0; s < 5; s++)
@@ -231,12 +237,33 @@ module chase_output_stage (
     started.special_position = next_record.special_position;
   end
 
+  always_ff @(posedge record_clk) begin
+    current <= started;
+  end
+
   always_ff @(posedge current_clk) begin
-    if (!active_copy[4])
-      current <= started;
-    current.error1 <= next_error1;
-    current.error2 <= next_error2;
-    hit <= next_hit;
+    current_error1 <= next_error1;
+    current_error2 <= next_error2;
+  end
+
+  // Lane matches by rank. A rank without a valid error element loads a row of zeros when its
+  // pass starts and keeps it to the end of the pass, so its row is clocked only at the start.
+  for (genvar r = 0; r < 16; r++) begin : g_hit
+    logic        row_clk;
+    logic [31:0] row;
+
+    clock_gate u_gate_row (
+      .clk         (clk),
+      .enable      (issue && (!active_copy[r / 4] || current.valid1[r] || current.valid2[r])),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= next_hit[r];
+    end
+
+    assign hit[r] = row;
   end
 
   // weight stage
@@ -251,11 +278,9 @@ module chase_output_stage (
       weigh_valid <= can_issue;
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      weigh_last <= issue_beat == 3'd7;
-      weigh_beat <= issue_beat;
-    end
+  always_ff @(posedge current_clk) begin
+    weigh_last <= issue_beat == 3'd7;
+    weigh_beat <= issue_beat;
   end
 
   // weight of the first later rank that differs, as a tree of pairs with the fallback last
