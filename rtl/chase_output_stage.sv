@@ -244,26 +244,7 @@ module chase_output_stage (
   always_ff @(posedge current_clk) begin
     current_error1 <= next_error1;
     current_error2 <= next_error2;
-  end
-
-  // Lane matches by rank. A rank without a valid error element loads a row of zeros when its
-  // pass starts and keeps it to the end of the pass, so its row is clocked only at the start.
-  for (genvar r = 0; r < 16; r++) begin : g_hit
-    logic        row_clk;
-    logic [31:0] row;
-
-    clock_gate u_gate_row (
-      .clk         (clk),
-      .enable      (issue && (!active_copy[r / 4] || current.valid1[r] || current.valid2[r])),
-      .test_enable (scan_en),
-      .gated_clk   (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row <= next_hit[r];
-    end
-
-    assign hit[r] = row;
+    hit <= next_hit;
   end
 
   // weight stage
