@@ -59,25 +59,36 @@ module top_dispatcher (
 
   assign arriving_slot = beat_first ? newest_slot + 3'd1 : newest_slot;
 
-  always_ff @(posedge clk) begin
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (beat_first | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
       slot_valid  <= '0;
       slot_mode   <= '0;
       slot_passes <= '0;
       slot_scale  <= '0;
       newest_slot <= 3'd7;
-      beat_count  <= '0;
-    end else begin
-      if (beat_first) begin
-        slot_valid[arriving_slot]  <= 1'b1;
-        slot_mode[arriving_slot]   <= setting_mode;
-        slot_passes[arriving_slot] <= setting_passes;
-        slot_scale[arriving_slot]  <= setting_scale;
-        newest_slot                <= arriving_slot;
-      end
-      if (beat_valid) begin
-        beat_count <= beat_count + 8'd1;
-      end
+    end else if (beat_first) begin
+      slot_valid[arriving_slot]  <= 1'b1;
+      slot_mode[arriving_slot]   <= setting_mode;
+      slot_passes[arriving_slot] <= setting_passes;
+      slot_scale[arriving_slot]  <= setting_scale;
+      newest_slot                <= arriving_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+    end else if (beat_valid) begin
+      beat_count <= beat_count + 8'd1;
     end
   end
 
@@ -305,6 +316,7 @@ module top_dispatcher (
   logic [7:0]          head_age;
   logic                head_expired;
   logic                port_available;
+  logic                head_ready;
   logic                issue;
   logic                skip;
   logic [127:0]        clear_mask;
@@ -328,6 +340,7 @@ module top_dispatcher (
     .head_tag             (head_tag),
     .head_expired         (head_expired),
     .port_available       (port_available),
+    .head_ready           (head_ready),
     .issue                (issue),
     .skip                 (skip),
     .clear_mask           (clear_mask)
@@ -339,7 +352,9 @@ module top_dispatcher (
   ) u_tracker (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .issue          (issue),
+    .head_ready     (head_ready),
     .issue_codeword (head_codeword),
     .pass_start     (pass_start),
     .pass_done      (pass_done),
@@ -402,12 +417,37 @@ module top_dispatcher (
   assign skipped_sum  = {1'b0, skipped_count} + 17'(skip_total);
   assign withheld_sum = {1'b0, withheld_count} + 17'(withheld_passes);
 
-  always_ff @(posedge clk) begin
+  // The withheld count can change only as a step begins, so its gate opens on
+  // every step and keeps the schedule compare off the enable.
+  logic skipped_clk;
+  logic withheld_clk;
+
+  clock_gate u_skipped_gate (
+    .clk         (clk),
+    .enable      ((skip_total != '0) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skipped_clk)
+  );
+
+  clock_gate u_withheld_gate (
+    .clk         (clk),
+    .enable      (step_begin | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (withheld_clk)
+  );
+
+  always_ff @(posedge skipped_clk) begin
     if (!rst_n) begin
-      skipped_count  <= '0;
+      skipped_count <= '0;
+    end else begin
+      skipped_count <= skipped_sum[16] ? 16'hFFFF : skipped_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge withheld_clk) begin
+    if (!rst_n) begin
       withheld_count <= '0;
     end else begin
-      skipped_count  <= skipped_sum[16] ? 16'hFFFF : skipped_sum[15:0];
       withheld_count <= withheld_sum[16] ? 16'hFFFF : withheld_sum[15:0];
     end
   end

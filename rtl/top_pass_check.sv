@@ -26,6 +26,7 @@ module top_pass_check #(
   output logic [TAG_BITS-1:0] head_tag,
   input  logic                head_expired,
   input  logic                port_available,
+  output logic                head_ready,
   output logic                issue,
   output logic                skip,
 
@@ -126,8 +127,9 @@ module top_pass_check #(
   end
 
   // issue or give up
-  assign issue = head_valid & ~head_expired & ~head_conflict & port_available;
-  assign skip  = head_valid & head_expired;
+  assign head_ready = head_valid & ~head_conflict;
+  assign issue      = head_ready & ~head_expired & port_available;
+  assign skip       = head_valid & head_expired;
 
   logic [127:0] busy;
   logic [127:0] set_mask;
@@ -137,11 +139,31 @@ module top_pass_check #(
     set_mask[head_codeword] = issue;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= '0;
-    end else begin
-      busy <= (busy | set_mask) & ~clear_mask;
+  // Busy bits in groups of eight codewords, each clocked when the head may set
+  // one of them or a completion clears one. The set side takes head_ready
+  // rather than issue, whose deadline compare and port choice come too late
+  // for a gate enable.
+  for (genvar group = 0; group < 16; group++) begin : g_busy
+    logic busy_load;
+    logic busy_clk;
+
+    assign busy_load = (head_ready & (head_codeword[6:3] == 4'(group)))
+                     | (clear_mask[8 * group +: 8] != '0)
+                     | ~rst_n;
+
+    clock_gate u_busy_gate (
+      .clk         (clk),
+      .enable      (busy_load),
+      .test_enable (scan_en),
+      .gated_clk   (busy_clk)
+    );
+
+    always_ff @(posedge busy_clk) begin
+      if (!rst_n) begin
+        busy[8 * group +: 8] <= '0;
+      end else begin
+        busy[8 * group +: 8] <= (busy[8 * group +: 8] | set_mask[8 * group +: 8]) & ~clear_mask[8 * group +: 8];
+      end
     end
   end
 

@@ -10,7 +10,9 @@ module top_port_tracker #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          issue,
+  input  logic                          head_ready,
   input  logic [6:0]                    issue_codeword,
   input  logic [PORTS-1:0]              pass_start,
   input  logic [PORTS-1:0]              pass_done,
@@ -30,7 +32,9 @@ module top_port_tracker #(
   logic [INDEX_BITS-1:0]    read_index [PORTS];
   logic [COUNT_BITS-1:0]    in_flight [PORTS];
   logic [6:0]               codeword [PORTS][DEPTH];
+  logic [6:0]               oldest [PORTS];
   logic [PORTS-1:0]         push;
+  logic [PORTS-1:0]         push_possible;
   logic [COUNT_BITS-1:0]    in_flight_next [PORTS];
   logic [PORT_BITS-1:0]     last_port;
 
@@ -61,8 +65,29 @@ module top_port_tracker #(
     assign in_flight_next[p] = in_flight[p] + COUNT_BITS'(push[p]) - COUNT_BITS'(pass_done[p]);
     assign port_free[p] = !queue_full[p] && (in_flight[p] != COUNT_BITS'(DEPTH));
 
+    // Issue waits on the head's deadline compare, too late for a gate enable,
+    // so the gates open for the chosen port whenever the head is ready.
+    assign push_possible[p] = head_ready && port_free[p] && (choice == PORT_BITS'(p));
+
+    logic state_clk;
+    logic list_clk;
+
+    clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (push_possible[p] | pass_start[p] | pass_done[p] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    clock_gate u_list_gate (
+      .clk         (clk),
+      .enable      (push_possible[p]),
+      .test_enable (scan_en),
+      .gated_clk   (list_clk)
+    );
+
     // queue copy, list pointers and the count of passes sent
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (!rst_n) begin
         queue_full[p]  <= 1'b0;
         write_index[p] <= '0;
@@ -83,24 +108,21 @@ module top_port_tracker #(
     end
 
     // codewords in flight, oldest at read_index
-    always_ff @(posedge clk) begin
+    always_ff @(posedge list_clk) begin
       if (push[p]) begin
         codeword[p][write_index[p]] <= issue_codeword;
       end
     end
-  end
 
-  // busy bits released by completions; each port's oldest codeword in flight
-  // is kept in a register, so that a completion clears its bit at once
-  logic [6:0]   oldest [PORTS];
-  logic [127:0] clear_next;
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_oldest
+    // Each port's oldest codeword in flight is kept in a register, so that a
+    // completion clears its busy bit at once. Between the port's pushes and
+    // completions the list entry at read_index already equals it, so the
+    // state gate serves it as well.
     logic [INDEX_BITS-1:0] next_read;
 
     assign next_read = read_index[p] + INDEX_BITS'(pass_done[p]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (push[p] && in_flight_next[p] == COUNT_BITS'(1)) begin
         oldest[p] <= issue_codeword;
       end else begin
@@ -108,6 +130,9 @@ module top_port_tracker #(
       end
     end
   end
+
+  // busy bits released by completions
+  logic [127:0] clear_next;
 
   always_comb begin
     clear_next = '0;
