@@ -45,16 +45,41 @@ module top_egress (
   // block numbers and cycles since reset
   logic [7:0]  arriving_number;
   logic [28:0] cycle_count;
+  logic [3:0]  cycle_low;
+  logic [28:4] cycle_high;
+  logic        cycle_carry;
+  logic        count_clk;
+
+  assign cycle_count = {cycle_high, cycle_low};
+  assign cycle_carry = cycle_low == 4'hF;
 
   // A beat accepted at the edge E after reset is captured here two edges later,
   // so the count starts at -2 to report E - 5, which is 0 for the first beat
   // that the ingress port can accept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arriving_number <= '0;
-      cycle_count     <= 29'h1FFFFFFE;
+      cycle_low <= 4'hE;
     end else begin
-      cycle_count <= cycle_count + 29'd1;
+      cycle_low <= cycle_low + 4'd1;
+    end
+  end
+
+  // the high bits of the count move only on a carry from the low four
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (cycle_carry | block_first | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      arriving_number <= '0;
+      cycle_high      <= '1;
+    end else begin
+      if (cycle_carry) begin
+        cycle_high <= cycle_high + 25'd1;
+      end
       if (block_first) begin
         arriving_number <= arriving_number + 8'd1;
       end
