@@ -57,6 +57,7 @@ module fec_pool (
   logic         config_valid;
   logic         config_first;
   logic [127:0] config_data;
+  logic         block_opening;
   logic         beat_valid;
   logic         beat_first;
   logic [5:0]   beat_index;
@@ -77,6 +78,7 @@ module fec_pool (
     .config_valid   (config_valid),
     .config_first   (config_first),
     .config_data    (config_data),
+    .block_opening  (block_opening),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
     .beat_index     (beat_index),
@@ -390,11 +392,21 @@ module fec_pool (
     .out_data    (egress_data)
   );
 
-  // window figures
+  // Window figures. Egress reads them only as it samples the status at a
+  // block's first beat, so they are taken only in the cycle before that, on
+  // the framing's opening beat, and hold in between.
   logic [7:0]  turnaround_q;
   logic [12:0] late_writes_q;
+  logic        figures_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_figures_gate (
+    .clk         (clk),
+    .enable      (block_opening),
+    .test_enable (scan_en),
+    .gated_clk   (figures_clk)
+  );
+
+  always_ff @(posedge figures_clk) begin
     turnaround_q  <= status_turnaround;
     late_writes_q <= status_late_writes;
   end

@@ -15,10 +15,11 @@ module top_ingress (
   input  logic         in_config,
   input  logic [127:0] in_data,
 
-  // configuration beats, from the pin register
+  // configuration beats, from the pin register, and a block's first beat a cycle ahead of beat_first
   output logic         config_valid,
   output logic         config_first,
   output logic [127:0] config_data,
+  output logic         block_opening,
 
   // accepted soft-value beats, one register later
   output logic         beat_valid,
@@ -76,6 +77,8 @@ module top_ingress (
   assign stray     = soft_beat & ~first_q & (count == 7'd64);
   assign cut_short = opens & (count != 7'd64);
 
+  assign block_opening = opens;
+
   // the count rests at 64 while no block is open, so a stray beat before the
   // first block after reset is counted like a beat past the end of a block
   always_ff @(posedge clk) begin
@@ -121,10 +124,18 @@ module top_ingress (
 
   // counted as the beats leave, so that a first beat never counts in its own status words
   logic [13:0] framing_sum;
+  logic        framing_clk;
 
   assign framing_sum = {1'b0, framing_errors} + {13'd0, stray_q} + {13'd0, block_short};
 
-  always_ff @(posedge clk) begin
+  clock_gate u_framing_gate (
+    .clk         (clk),
+    .enable      (stray_q | block_short | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (framing_clk)
+  );
+
+  always_ff @(posedge framing_clk) begin
     if (!rst_n) begin
       framing_errors <= '0;
     end else begin
