@@ -158,13 +158,17 @@ module top_pass_check #(
       .gated_clk   (busy_clk)
     );
 
+    logic [7:0] busy_q;
+
     always_ff @(posedge busy_clk) begin
       if (!rst_n) begin
-        busy[8 * group +: 8] <= '0;
+        busy_q <= '0;
       end else begin
-        busy[8 * group +: 8] <= (busy[8 * group +: 8] | set_mask[8 * group +: 8]) & ~clear_mask[8 * group +: 8];
+        busy_q <= (busy_q | set_mask[8 * group +: 8]) & ~clear_mask[8 * group +: 8];
       end
     end
+
+    assign busy[8 * group +: 8] = busy_q;
   end
 
 endmodule

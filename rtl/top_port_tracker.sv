@@ -26,16 +26,8 @@ module top_port_tracker #(
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [PORTS-1:0]         queue_full;
   logic [PORTS-1:0]         port_free;
-  logic [INDEX_BITS-1:0]    write_index [PORTS];
-  logic [INDEX_BITS-1:0]    read_index [PORTS];
-  logic [COUNT_BITS-1:0]    in_flight [PORTS];
-  logic [6:0]               codeword [PORTS][DEPTH];
   logic [6:0]               oldest [PORTS];
-  logic [PORTS-1:0]         push;
-  logic [PORTS-1:0]         push_possible;
-  logic [COUNT_BITS-1:0]    in_flight_next [PORTS];
   logic [PORT_BITS-1:0]     last_port;
 
   // next free port after the last one used
@@ -61,27 +53,36 @@ module top_port_tracker #(
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    assign push[p]           = issue && (choice == PORT_BITS'(p));
-    assign in_flight_next[p] = in_flight[p] + COUNT_BITS'(push[p]) - COUNT_BITS'(pass_done[p]);
-    assign port_free[p] = !queue_full[p] && (in_flight[p] != COUNT_BITS'(DEPTH));
+    logic                  queue_full;
+    logic [INDEX_BITS-1:0] write_index;
+    logic [INDEX_BITS-1:0] read_index;
+    logic [COUNT_BITS-1:0] in_flight;
+    logic [COUNT_BITS-1:0] in_flight_next;
+    logic [6:0]            passes;
+    logic                  push;
+    logic                  push_possible;
+
+    assign push           = issue && (choice == PORT_BITS'(p));
+    assign in_flight_next = in_flight + COUNT_BITS'(push) - COUNT_BITS'(pass_done[p]);
+    assign port_free[p]   = !queue_full && (in_flight != COUNT_BITS'(DEPTH));
 
     // Issue waits on the head's deadline compare, too late for a gate enable,
     // so the gates open for the chosen port whenever the head is ready.
-    assign push_possible[p] = head_ready && port_free[p] && (choice == PORT_BITS'(p));
+    assign push_possible = head_ready && port_free[p] && (choice == PORT_BITS'(p));
 
     logic state_clk;
     logic list_clk;
 
     clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (push_possible[p] | pass_start[p] | pass_done[p] | ~rst_n),
+      .enable      (push_possible | pass_start[p] | pass_done[p] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
 
     clock_gate u_list_gate (
       .clk         (clk),
-      .enable      (push_possible[p]),
+      .enable      (push_possible),
       .test_enable (scan_en),
       .gated_clk   (list_clk)
     );
@@ -89,28 +90,32 @@ module top_port_tracker #(
     // queue copy, list pointers and the count of passes sent
     always_ff @(posedge state_clk) begin
       if (!rst_n) begin
-        queue_full[p]  <= 1'b0;
-        write_index[p] <= '0;
-        read_index[p]  <= '0;
-        in_flight[p]   <= '0;
-        port_passes[p] <= '0;
+        queue_full  <= 1'b0;
+        write_index <= '0;
+        read_index  <= '0;
+        in_flight   <= '0;
+        passes      <= '0;
       end else begin
-        queue_full[p] <= push[p] | (queue_full[p] & ~pass_start[p]);
-        if (push[p]) begin
-          write_index[p] <= write_index[p] + 1'b1;
-          port_passes[p] <= port_passes[p] + 7'd1;
+        queue_full <= push | (queue_full & ~pass_start[p]);
+        if (push) begin
+          write_index <= write_index + 1'b1;
+          passes      <= passes + 7'd1;
         end
         if (pass_done[p]) begin
-          read_index[p] <= read_index[p] + 1'b1;
+          read_index <= read_index + 1'b1;
         end
-        in_flight[p] <= in_flight_next[p];
+        in_flight <= in_flight_next;
       end
     end
 
+    assign port_passes[p] = passes;
+
     // codewords in flight, oldest at read_index
+    logic [6:0] codeword [DEPTH];
+
     always_ff @(posedge list_clk) begin
-      if (push[p]) begin
-        codeword[p][write_index[p]] <= issue_codeword;
+      if (push) begin
+        codeword[write_index] <= issue_codeword;
       end
     end
 
@@ -119,16 +124,19 @@ module top_port_tracker #(
     // completions the list entry at read_index already equals it, so the
     // state gate serves it as well.
     logic [INDEX_BITS-1:0] next_read;
+    logic [6:0]            oldest_codeword;
 
-    assign next_read = read_index[p] + INDEX_BITS'(pass_done[p]);
+    assign next_read = read_index + INDEX_BITS'(pass_done[p]);
 
     always_ff @(posedge state_clk) begin
-      if (push[p] && in_flight_next[p] == COUNT_BITS'(1)) begin
-        oldest[p] <= issue_codeword;
+      if (push && in_flight_next == COUNT_BITS'(1)) begin
+        oldest_codeword <= issue_codeword;
       end else begin
-        oldest[p] <= codeword[p][next_read];
+        oldest_codeword <= codeword[next_read];
       end
     end
+
+    assign oldest[p] = oldest_codeword;
   end
 
   // busy bits released by completions
