@@ -5,13 +5,13 @@ set block [ord::get_db_block]
 source flow/fec_pool/outline.tcl
 source flow/pins.tcl
 
-# Outline. The width fills one column of the top on the 0.432 um grid of sites
-# and pin tracks, and the height follows from the cell area, scan flops in, at
-# the planned utilization.
-set utilization 0.64
+# Outline. The width fills one column of the top on the 0.432 um grid of
+# sites and pin tracks. The height was sized from the cell area of the first
+# synthesis, scan flops in, at 64% utilization, and is frozen since RTL
+# freeze, so later RTL changes move the utilization and not the outline.
 set die_width $decoder_width
+set die_height 83.7
 set margin 1.08
-set row_pair 0.54
 
 set cell_area 0.0
 set macro_area 0.0
@@ -24,10 +24,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_width [expr {$die_width - 2 * $margin}]
-set core_height [expr {ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_pair) * $row_pair}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, banks %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "floorplan: cells %.1f um2, banks %.1f um2, die %.3f x %.3f um, %.1f%% of the core" \
+  $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

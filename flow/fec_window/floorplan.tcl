@@ -5,13 +5,13 @@ set block [ord::get_db_block]
 source flow/fec_pool/outline.tcl
 source flow/pins.tcl
 
-# Outline. The height is one row of the top, and the width follows from the
-# cell area, scan flops in, at the planned utilization, on the 0.432 um grid
-# of sites and pin tracks.
-set utilization 0.56
+# Outline. The height is one row of the top. The width was sized from the
+# cell area of the first synthesis, scan flops in, at 56% utilization on the
+# 0.432 um grid of sites and pin tracks, and is frozen since RTL freeze, so
+# later RTL changes move the utilization and not the outline.
+set die_width 221.184
 set die_height $window_height
 set margin 1.08
-set grid 0.432
 
 set cell_area 0.0
 set macro_area 0.0
@@ -24,10 +24,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_height [expr {$die_height - 2 * $margin}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set die_width [expr {ceil(($core_width + 2 * $margin) / $grid) * $grid}]
-puts [format "floorplan: cells %.1f um2, banks %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "floorplan: cells %.1f um2, banks %.1f um2, die %.3f x %.3f um, %.1f%% of the core" \
+  $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
