@@ -78,11 +78,6 @@ module window_sequencer #(
   logic            resetting;
   logic            command_clk;
   logic            take_clk;
-  logic            read_clk;
-  logic            data_clk;
-  logic            cross_clk;
-  logic            pointer_clk;
-  logic            write_clk;
   logic            done_clk;
   logic            turnaround_clk;
 
@@ -151,7 +146,6 @@ module window_sequencer #(
   logic [RECORDS-1:0]      record_generation_own;
   logic [RECORDS-1:0]      record_generation_old;
   logic [RECORDS-1:0][7:0] record_age;
-  logic [RECORDS-1:0]      record_live;
   logic [2:0]              record_tail;
   logic [2:0]              load_record;
   logic [2:0]              done_record;
@@ -219,14 +213,6 @@ module window_sequencer #(
   assign finishing = advance & (read_beat == 3'd7);
   assign take = command_valid & (!reading | finishing) & credit;
 
-  // Gated registers with a reset take it through a registered copy of rst_n in
-  // their enables, because the pin itself arrives too late for a clock gate. In
-  // the first cycle of a reset such a gate may stay closed, and then its registers
-  // already hold their reset values or are reset in the cycle after.
-  always_ff @(posedge clk) begin
-    resetting <= !rst_n;
-  end
-
   // Read requests, one beat a cycle in codeword order. The requested pair is
   // registered apart for beat 0 and for the continuing beats, so that the
   // arbiters see both classes straight from flops.
@@ -261,34 +247,19 @@ module window_sequencer #(
     if (!rst_n) begin
       reading <= 1'b0;
       replay_wait <= 1'b0;
-    end else begin
-      reading <= reading_next;
-      replay_wait <= replay_wait_next;
-    end
-  end
-
-  // A grant comes only while requests are out, which needs reading, so the read
-  // registers move only while reading, with a command waiting or on an abort.
-  clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (reading | command_valid | cross_valid | resetting),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
       read_beat <= 3'd0;
       read_later_pairs <= 8'd0;
       read_first_pairs <= 8'd0;
     end else begin
+      reading <= reading_next;
+      replay_wait <= replay_wait_next;
       read_beat <= read_beat_next;
       read_later_pairs <= (read_request_next & (read_beat_next != 3'd0)) ? read_pair_next : 8'd0;
       read_first_pairs <= (read_request_next & (read_beat_next == 3'd0)) ? read_pair_next : 8'd0;
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     read_pair <= read_pair_next;
   end
 
@@ -324,36 +295,15 @@ module window_sequencer #(
     end
   end
 
-  // each stage's fields count only with its valid bit
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     bank_first <= read_beat == 3'd0;
     bank_last <= read_beat == 3'd7;
     bank_pair <= read_pair;
     bank_scale <= read_scale;
-  end
-
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (bank_valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
     data_first <= bank_first;
     data_last <= bank_last;
     data_pair <= bank_pair;
     data_scale <= bank_scale;
-  end
-
-  clock_gate u_cross_gate (
-    .clk         (clk),
-    .enable      (data_valid),
-    .test_enable (scan_en),
-    .gated_clk   (cross_clk)
-  );
-
-  always_ff @(posedge cross_clk) begin
     cross_first <= data_first;
     cross_last <= data_last;
     cross_pair <= data_pair;
@@ -410,32 +360,14 @@ module window_sequencer #(
       record_tail <= next_record(record_tail);
   end
 
-  // a record is live from its command until its last write grant
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RECORDS; r++) begin
-      if (!rst_n)
-        record_live[r] <= 1'b0;
-      else if (take & (record_tail == 3'(r)))
-        record_live[r] <= 1'b1;
-      else if (done & (done_record == 3'(r)))
-        record_live[r] <= 1'b0;
-    end
-  end
-
-  // Age of each pass from the grant of its beat 0 read, for the turnaround. It
-  // starts at 2 so that it reads the turnaround directly in the cycle of the last
-  // write grant, and stops at 255, which a pass that never ends also reports.
-  // The age of a record that is not live is never read, so it stops counting
-  // until the next command, whose beat 0 grant sets it again.
+  // record fields, gated by record
   for (genvar r = 0; r < RECORDS; r++) begin : g_record
     logic       field_clk;
-    logic       age_clk;
     logic [2:0] slot_q;
     logic [3:0] row_q;
     logic       mode_q;
     logic       generation_own_q;
     logic       generation_old_q;
-    logic [7:0] age_q;
 
     clock_gate u_field_gate (
       .clk         (clk),
@@ -454,26 +386,23 @@ module window_sequencer #(
       end
     end
 
-    clock_gate u_age_gate (
-      .clk         (clk),
-      .enable      (record_live[r]),
-      .test_enable (scan_en),
-      .gated_clk   (age_clk)
-    );
-
-    always_ff @(posedge age_clk) begin
-      if (advance & (read_beat == 3'd0) & (read_record == 3'(r)))
-        age_q <= 8'd2;
-      else if (age_q != 8'hff)
-        age_q <= age_q + 8'd1;
-    end
-
     assign record_slot[r] = slot_q;
     assign record_row[r] = row_q;
     assign record_mode[r] = mode_q;
     assign record_generation_own[r] = generation_own_q;
     assign record_generation_old[r] = generation_old_q;
-    assign record_age[r] = age_q;
+  end
+
+  // Age of each pass from the grant of its beat 0 read, for the turnaround. It
+  // starts at 2 so that it reads the turnaround directly in the cycle of the last
+  // write grant, and stops at 255, which a pass that never ends also reports.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RECORDS; r++) begin
+      if (advance & (read_beat == 3'd0) & (read_record == 3'(r)))
+        record_age[r] <= 8'd2;
+      else if (record_age[r] != 8'hff)
+        record_age[r] <= record_age[r] + 8'd1;
+    end
   end
 
   // Write-back buffer. The occupancy leaves out the beat accepted in the last
@@ -491,32 +420,19 @@ module window_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      capture_pointer <= 6'd1;
+      head_pointer <= 6'd1;
       occupancy <= 3'd0;
       head_free <= 1'b0;
       sv_wb_ready <= 1'b0;
-    end else begin
-      occupancy <= occupancy_next;
-      head_free <= free;
-      sv_wb_ready <= (occupancy_next + {2'd0, sv_wb_ready} < 3'(ENTRIES)) | free;
-    end
-  end
-
-  clock_gate u_pointer_gate (
-    .clk         (clk),
-    .enable      (sv_wb_valid | head_free | resetting),
-    .test_enable (scan_en),
-    .gated_clk   (pointer_clk)
-  );
-
-  always_ff @(posedge pointer_clk) begin
-    if (!rst_n) begin
-      capture_pointer <= 6'd1;
-      head_pointer <= 6'd1;
     end else begin
       if (accept)
         capture_pointer <= {capture_pointer[ENTRIES-2:0], capture_pointer[ENTRIES-1]};
       if (head_free)
         head_pointer <= {head_pointer[ENTRIES-2:0], head_pointer[ENTRIES-1]};
+      occupancy <= occupancy_next;
+      head_free <= free;
+      sv_wb_ready <= (occupancy_next + {2'd0, sv_wb_ready} < 3'(ENTRIES)) | free;
     end
   end
 
@@ -537,29 +453,14 @@ module window_sequencer #(
       arrival <= 3'd0;
       pending <= 3'd0;
       write_valid <= 1'b0;
-    end else begin
-      arrival <= {arrival[1:0], accepted};
-      pending <= load ? pending_less : pending_more;
-      write_valid <= load | (write_valid & !free);
-    end
-  end
-
-  // A write grant needs a request out, which write_valid marks, so these
-  // registers move only then or when a beat is ready to load.
-  clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (write_valid | (pending != 3'd0) | arrival[2] | resetting),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    if (!rst_n) begin
       write_later_pairs <= 8'd0;
       write_first_pairs <= 8'd0;
       load_beat <= 3'd0;
       load_record <= 3'd0;
     end else begin
+      arrival <= {arrival[1:0], accepted};
+      pending <= load ? pending_less : pending_more;
+      write_valid <= load | (write_valid & !free);
       if (load) begin
         write_later_pairs <= (load_beat != 3'd0) ? load_pair : 8'd0;
         write_first_pairs <= (load_beat == 3'd0) ? load_pair : 8'd0;
@@ -575,7 +476,7 @@ module window_sequencer #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge clk) begin
     if (load) begin
       write_beat <= load_beat;
       write_words[0] <= word_address(load_slot, load_row, load_mode, {load_beat, 1'b0});
@@ -617,6 +518,13 @@ module window_sequencer #(
       if (done)
         done_record <= next_record(done_record);
     end
+  end
+
+  // The turnaround is reset through a registered copy of rst_n in its gate's
+  // enable, because the pin arrives too late for a clock gate. If the gate stays
+  // closed in the first cycle of a reset, the register is reset a cycle later.
+  always_ff @(posedge clk) begin
+    resetting <= !rst_n;
   end
 
   clock_gate u_turnaround_gate (
