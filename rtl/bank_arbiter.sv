@@ -10,7 +10,6 @@ module bank_arbiter #(
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic                                 scan_en,
 
   // requests
   input  logic [fec_pkg::PORTS-1:0][7:0]       read_later_pairs,
@@ -66,9 +65,6 @@ module bank_arbiter #(
   logic             write_keep;
   logic             write_stale;
   logic             write_port_any;
-  logic             resetting;
-  logic             read_clk;
-  logic             write_clk;
 
   // Requests for this pair. The ports register beat 0 and the continuing beats
   // apart, so the class test needs no gate ahead of it.
@@ -88,30 +84,8 @@ module bank_arbiter #(
   assign read_candidates = (|read_later) ? read_later : read_first;
   assign write_candidates = (|write_later) ? write_later : write_first;
 
-  // Registered reset for the gate enables, since rst_n arrives too late for them.
-  // The pointers are reset a cycle late only when no request is out.
-  always_ff @(posedge clk) begin
-    resetting <= !rst_n;
-  end
-
-  // A grant needs a request from a port's flops, so the pointer and the address
-  // registers of each bank port move only while one is out or a grant is held.
-  clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      ((|read_later) | (|read_first) | egress_hit | read_port | resetting),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      ((|write_later) | (|write_first) | ingress_hit | write_port_any | write_ingress_grant | resetting),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
   bank_round_robin u_read_round_robin (
-    .clk     (read_clk),
+    .clk     (clk),
     .rst_n   (rst_n),
     .request (read_candidates),
     .blocked (egress_hit),
@@ -119,7 +93,7 @@ module bank_arbiter #(
   );
 
   bank_round_robin u_write_round_robin (
-    .clk     (write_clk),
+    .clk     (clk),
     .rst_n   (rst_n),
     .request (write_candidates),
     .blocked (ingress_hit),
@@ -144,34 +118,24 @@ module bank_arbiter #(
       ram_read_enable <= 1'b0;
       read_port <= 1'b0;
       read_loaded <= 1'b0;
+      write_port_grant <= '0;
+      write_ingress_grant <= 1'b0;
       ram_write_enable <= 1'b0;
       write_late <= 1'b0;
     end else begin
       ram_read_enable <= egress_hit | (|read_pick);
       read_port <= |read_pick;
       read_loaded <= read_port;
+      write_port_grant <= write_pick;
+      write_ingress_grant <= ingress_hit;
       ram_write_enable <= (write_ingress_grant | write_port_any) & write_keep;
       write_late <= write_port_any & write_stale;
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (!rst_n) begin
-      write_port_grant <= '0;
-      write_ingress_grant <= 1'b0;
-    end else begin
-      write_port_grant <= write_pick;
-      write_ingress_grant <= ingress_hit;
-    end
-  end
-
-  // addresses, used only with their grants
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     ram_read_addr <= egress_hit ? egress_addr : read_pick_addr;
     read_zero <= !slot_valid[ram_read_addr[5:3]];
-  end
-
-  always_ff @(posedge write_clk) begin
     write_grant_addr <= ingress_hit ? ingress_addr : write_pick_addr;
     write_grant_generation <= write_pick_generation;
     ram_write_addr <= write_grant_addr;

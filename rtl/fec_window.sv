@@ -146,7 +146,6 @@ module fec_window (
     ) u_arbiter (
       .clk                 (clk),
       .rst_n               (rst_n),
-      .scan_en             (scan_en),
       .read_later_pairs    (read_later_pairs),
       .read_first_pairs    (read_first_pairs),
       .read_addr           (read_addr),
@@ -278,8 +277,6 @@ module fec_window (
   window_status u_status (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .pass_done          (pass_done),
     .turnaround         (turnaround),
     .late_beat          (late_beat),
     .status_turnaround  (status_turnaround),

@@ -20,7 +20,6 @@ module window_egress (
   logic [7:0]      read_pair;
   logic [31:0]     sign_bits;
   logic            data_gated_clk;
-  logic            pair_gated_clk;
 
   // grant and bank read cycles
   always_ff @(posedge clk) begin
@@ -37,15 +36,7 @@ module window_egress (
     end
   end
 
-  // a pair counts only in the stage of its beat
-  clock_gate u_pair_gate (
-    .clk         (clk),
-    .enable      (egress_beat | beat_stage[0]),
-    .test_enable (scan_en),
-    .gated_clk   (pair_gated_clk)
-  );
-
-  always_ff @(posedge pair_gated_clk) begin
+  always_ff @(posedge clk) begin
     grant_pair <= egress_pair;
     read_pair <= grant_pair;
   end

@@ -47,7 +47,6 @@ module window_ingress (
   logic                  word_gated_clk;
   logic                  resetting;
   logic                  first_clk;
-  logic                  beat_clk;
 
   // Everything that a first beat changes is prepared from registers, so that
   // the port's signals only choose between ready values on their way to flops.
@@ -113,22 +112,14 @@ module window_ingress (
     end
   end
 
-  // The data pins are taken with every valid beat, of which only accepted beats
-  // are used. The gate's enable comes straight from ing_valid without logic,
-  // because the gate's clock arrives ahead of the flops' clock.
-  clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (ing_valid),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge clk) begin
     if (accept)
       ingress_addr <= {beat_slot, fec_map_pkg::word_offset(beat_word)};
   end
 
-  always_ff @(posedge beat_clk) begin
+  // The data pins are taken in every cycle and only accepted beats are used.
+  // A clock gate here would need its enable from the pins early in the cycle.
+  always_ff @(posedge clk) begin
     beat_data_q <= ing_data;
   end
 

@@ -2,9 +2,7 @@
 module window_status (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic                              scan_en,
 
-  input  logic [fec_pkg::PORTS-1:0]         pass_done,
   input  logic [fec_pkg::PORTS-1:0][7:0]    turnaround,
   input  logic [7:0]                        late_beat,
 
@@ -18,9 +16,6 @@ module window_status (
   logic [1:0][7:0]         turnaround_half;
   logic [3:0]              late_total;
   logic [13:0]             late_sum;
-  logic                    done_seen;
-  logic                    resetting;
-  logic                    pair_clk;
 
   function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
     return (a > b) ? a : b;
@@ -30,24 +25,7 @@ module window_status (
   // largest of the ports is the largest since reset. The comparison takes two
   // register stages, because the ports lie apart and the figure needs no
   // particular cycle.
-  //
-  // A port's turnaround moves only in the cycle after its pass_done, so the
-  // pair registers are clocked in the cycle after that. Their reset comes
-  // through a registered copy of rst_n, a cycle late at most, while
-  // status_turnaround stays on the plain clock and is reset at once.
   always_ff @(posedge clk) begin
-    resetting <= !rst_n;
-    done_seen <= |pass_done;
-  end
-
-  clock_gate u_pair_gate (
-    .clk         (clk),
-    .enable      (done_seen | resetting),
-    .test_enable (scan_en),
-    .gated_clk   (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
     if (!rst_n) begin
       turnaround_pair <= '0;
     end else begin
