@@ -20,13 +20,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Tree of SLVT buffers, which gives the least insertion delay and so the
-# least on-chip variation on the paths between the levels. Clusters of up to
-# 40 sinks over 60 um need fewer leaf buffers than 24 over 40 um, which cut
-# the clock network's workload power by a sixth in the decoder partition.
+# least on-chip variation on the paths between the levels
 set detached [detach_bank_clocks]
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_size 40 -sink_clustering_max_diameter 60 {*}[tool_options clock_tree]
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[tool_options clock_tree]
 set attached [attach_bank_clocks $detached BUFx12f_ASAP7_75t_SL]
 set listing [open $out_dir/bank_clocks.txt w]
 puts $listing [join $attached \n]
