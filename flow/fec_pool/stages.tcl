@@ -75,19 +75,18 @@ proc net_driver {net} {
   return ""
 }
 
-# The window's port registers sit in its hub beside its clock pin, about
-# 100 ps (SS) nearer the root of its tree than the decoders' port registers
-# are in theirs, where the tree builder balances the partitions' clock pins
-# by the mean insertion of their views. After the tree the window's pin gets
-# buffers of its own until it trails the decoders' pins, so that the port
-# registers on both sides of the boundary meet at one mean. The insertions
-# differ by 101 ps at SS and 81 ps at FF, while the trail of buffers at FF is
-# about 55% of its SS delay. A trail of 120 ps at SS splits that mismatch
-# between the corners (window port registers about 20 ps late at SS and
-# 15 ps early at FF), where 100 ps would meet at SS and leave them 25 ps
-# early at FF, close to the 37 ps limit of the port check.
+# The window's port registers sit in its hub beside its clock pin, nearer
+# the root of its tree than the decoders' port registers are in theirs, where
+# the tree builder balances the partitions' clock pins by the mean insertion
+# of their views. After the tree the window's pin gets buffers of its own
+# until it trails the decoders' pins, so that the port registers on both
+# sides of the boundary meet at one mean. The trail at FF is about 55% of its
+# SS delay, so one trail set at SS splits the mismatch between the corners.
+# With the clock gates of release 1.4 a trail of 120 ps left the window's
+# port registers 36 ps late at SS and 7 ps late at FF; 92 ps puts them about
+# 8 ps late at SS and 8 ps early at FF, well inside the port check's 37 ps.
 proc delay_window_clock {} {
-  set target 120.0
+  set target 92.0
   set cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
   set count 0
   while {$count < 8} {
