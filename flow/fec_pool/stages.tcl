@@ -4,8 +4,13 @@
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # Hold margin of the repairs, in ps. The partitions are timed by their views
-# here, and flat timing reads a few ps worse.
-set hold_margin 10
+# here, and flat timing reads a few ps worse inside them. The ports' delays
+# count from the register nearest the mean arrival, which flat timing takes
+# among the partitions' registers too, about 25 ps later at SS than among the
+# top's own. At FF the ingress pin registers need hold padding that then costs
+# setup in flat timing: with 10 ps, u_ingress.valid_q missed by 3.5 ps there,
+# and with 6 ps every flat check passes (setup +10.7 ps, hold +7.6 ps).
+set hold_margin 6
 
 # Buffers that repair hangs on the nets between partition pins. These pins
 # face each other across the band or the channel, and the pin fields hold no
