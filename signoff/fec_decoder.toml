@@ -53,3 +53,9 @@ reason = "no decoder logic depends on test mode: its clock gates are enabled in 
 top = "decoder_tb"
 files = ["tests/unit/decoder/decoder_tb.sv"]
 plusargs = ["+vectors=tests/cases/decoder/full_rate", "+vectors=tests/cases/decoder/stalls +gap=10 +pass_gap=30 +ready=70 +seed=3"]
+
+# Power at the workload (Tevelar-FEC specification, section Power budget): four decoder
+# partitions, the window and the top's own cells add up to the pool's 140.0 mW
+[[goal]]
+figure = "power_mw"
+max = 21.0

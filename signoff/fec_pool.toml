@@ -311,3 +311,10 @@ scheme = "other"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs reach only the partitions' first scan flops, whose scan input scan_en = 0 deselects in func; the top sees them as macro pins and cannot trace that mux"
+
+# Power at the workload, release 1.4 (Tevelar-FEC specification, section Power budget):
+# a tenth below release 1.3's 155.6 mW. The partitions' goals (21.0 mW a decoder
+# partition, 46.5 mW the window) leave 9.5 mW for the top's own cells and the sensor.
+[[goal]]
+figure = "power_mw"
+max = 140.0

@@ -85,3 +85,9 @@ reason = "no window logic depends on test mode: its clock gates are enabled in s
 what = "unread_input"
 names = ["sv_wb_last"]
 reason = "the write-back beats of a pass are counted in the sequencer, so the decoders' last flag is redundant here"
+
+# Power at the workload (Tevelar-FEC specification, section Power budget): four decoder
+# partitions, the window and the top's own cells add up to the pool's 140.0 mW
+[[goal]]
+figure = "power_mw"
+max = 46.5
