@@ -25,8 +25,8 @@ def test_removed_reset_fails(tmp_path):
     shutil.copytree(os.path.join(ROOT, 'rtl'), tmp_path / 'rtl')
     tracker = tmp_path / 'rtl/top_port_tracker.sv'
     text = tracker.read_text()
-    assert "        queue_full[p]  <= 1'b0;\n" in text
-    tracker.write_text(text.replace("        queue_full[p]  <= 1'b0;\n", '', 1))
+    assert "        queue_full  <= 1'b0;\n" in text
+    tracker.write_text(text.replace("        queue_full  <= 1'b0;\n", '', 1))
     code, output = run(tmp_path, '--rtl-root', str(tmp_path))
     assert code == 1
     assert 'dut.u_window.pass_valid is x' in output
