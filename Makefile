@@ -85,8 +85,8 @@ ci:
 	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
 	@$(call ci_step,route checks,route-check)
 
-# Whole sign-off from an empty build under the release bars (nothing may
-# stand open): every level laid out, the partitions signed off side by side
+# Whole sign-off from an empty build, under the release bars while nothing
+# stands open: every level laid out, the partitions signed off side by side
 # and then the top, the proofs of every level's netlist, the floorplan
 # checks, and the project's own checks on the same build. Everything runs,
 # and any failure fails the target. The loop stands in a target of its own
