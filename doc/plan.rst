@@ -412,15 +412,21 @@ blocks, and with no rows in the pin fields its buffers stood beside them, off th
 (eight buffers and 260 ps on one read-data net). The top therefore takes every buffer chain
 between partition pins off again after each repair, and the partitions' output buffers
 drive these nets alone. The clocks must also meet: the decoders' port registers lie about
-317 ps (SS) below their clock pin and the window's, in its hub beside its pin, about 220 ps,
+313 ps (SS) below their clock pin and the window's, in its hub beside its pin, about 230 ps,
 while the tree builder balances the partition pins by their views' mean insertion. After
-the tree, the window's clock pin gets buffers until it trails the decoders' pins by 120 ps
-at SS. The two insertions differ by 101 ps at SS and 81 ps at FF, and a buffer's delay at
-FF is only about 55% of its delay at SS, so no trail meets both corners. A trail of 101 ps
-would meet at SS and leave the window's port registers about 25 ps early at FF, close to
-the 37 ps limit below. 120 ps splits the mismatch, about 20 ps late at SS and 15 ps early
-at FF. Each buffer of the trail is the one of BUFx2, BUFx3 and BUFx4f that leaves the
-trail nearest its aim.
+the tree, the window's clock pin gets buffers until it trails the decoders' pins by 92 ps
+at SS. A buffer's delay at FF is only about 55% of its delay at SS, so no trail meets both
+corners, and the trail splits the mismatch: with the clock gates of release 1.4, 120 ps
+left the window's port registers 36 ps late at SS and 7 ps late at FF, close to the 37 ps
+limit below, and 92 ps leaves them about 8 ps late at SS and 8 ps early at FF. Each buffer
+of the trail is the one of BUFx2, BUFx3 and BUFx4f that leaves the trail nearest its aim
+(one BUFx2, 94.2 ps, on the release build).
+
+The top repairs hold to 6 ps, where the partitions repair to 10 ps. Flat timing takes the
+register nearest the mean clock arrival, which the ports' delays count from, among the
+partitions' registers as well, about 25 ps later at SS than among the top's own, so hold
+padding that the top's own session asks at FF on its ingress pin registers costs setup in
+flat timing. With 10 ps, ``u_ingress.valid_q`` missed setup by 3.5 ps there.
 
 The top's layout stages hold every partition pin to its budget. From placement to the ECO
 stage they time each partition by a budget view, a copy of its SS or FF timing view in
@@ -440,19 +446,21 @@ path with 112 ps of slack (run record Port budgets in the top's layout).
 
 The project's port check (``make check-port-clocks``) measures each port's share on the
 flat top, each pin against its row of the same table. On the four-thread build of release
-1.3 it passes: inputs use up to 229.3 ps of their 320 ps (the window's ``rst_n`` up to
-its 200 ps), outputs need up to 342.0 ps of their 518.7 ps, every partition's clock pin
-lies within 24.2 ps of the latency that its budgets assume (limit 37.0 ps, 5% of the
-period), and the port registers of one partition lie within 36.8 ps of each other. Flat
-timing across both levels checks the whole paths:
+1.4 it passes: inputs use up to 226.7 ps of their 320 ps (the window's ``rst_n`` within
+its 200 ps), outputs need up to 342.9 ps of their 518.7 ps, every partition's clock pin
+lies within 16.6 ps of the latency that its budgets assume (limit 37.0 ps, 5% of the
+period), and the port registers of one partition lie within 58.1 ps of each other, none
+farther than 30.8 ps from their mean. The window's port registers spread more than in
+release 1.3 (36.8 ps), since its new clock gates sit in the hub beside them. Flat timing
+across both levels checks the whole paths:
 
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
-func     SS      6.1               22.5
-func     FF      168.6             10.0
-shift    SS      2,666.0           22.5
-shift    FF      3,331.3           10.0
+func     SS      10.7              14.1
+func     FF      144.2             7.6
+shift    SS      2,780.8           14.1
+shift    FF      3,399.8           7.6
 =======  ======  ================  ===============
 
 The table is ``make flat-timing`` on the same build. Paths through the banks rest on their
@@ -520,6 +528,41 @@ supply pins::
 
 The partitions' run summaries record only the worse of their two nets, which the table
 gives for ``VSS`` as a bound.
+
+Power budget
+~~~~~~~~~~~~
+
+The pool must draw at most 140.0 mW at the workload (the bench's ``+test=workload``, timed by
+sign-off's power check at TT with that run's activity), a tenth below release 1.3's 155.6 mW.
+The 32 banks (1.1 mW each) and the sensor (1.05 mW) are 36.25 mW of it, as their views
+state, and no change in our logic reaches them. The rest is shared as below, and each share
+is a goal of its level's sign-off configuration.
+
+===============================  ======  ==========  =============  =============
+Share                            Copies  Budget mW   Release 1.3    Release 1.4
+===============================  ======  ==========  =============  =============
+``fec_decoder``                  4       21.0        23.57          22.25
+``fec_window``                   1       46.5        52.00          51.07
+top's own cells and the sensor   1       9.5         9.30           7.81
+pool                                     140.0       155.6          147.9
+===============================  ======  ==========  =============  =============
+
+Release 1.4 misses the budget (run record Release 1.4: power recovery). A sixth of the power
+is the clock network and a third the registers, so the registers that load in only some
+cycles sit behind a ``clock_gate`` whose enable is their load condition, taken from
+registers or a gate or two of logic. A gate pays only where it stays closed in most cycles
+over many bits, because the gate and the branch of the clock tree behind it toggle in every
+cycle: at the workload an ``ICGx1`` draws about 1.7 uW and its branch a few more, as much as
+one to three free-running flip-flops. Gates that were open in 46 to 84% of the workload's
+cycles (the window's read and write request stages, its arbiters and ingress beat register)
+cost more in clock buffers than their registers saved, and their registers stay on the
+plain clock with hold multiplexers.
+
+A gated register with a synchronous reset must still see the reset, so its gate also opens
+while a registered copy of the reset is low. That copy is one cycle late, which the reset's
+minimum length (108 ``clk`` cycles) covers many times over. Counters, pointers and valid
+flags that take the late ``rst_n`` port directly stay ungated, since the port arrives too
+late in the cycle for a gate's enable.
 
 Threshold flavours
 ~~~~~~~~~~~~~~~~~~

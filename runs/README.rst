@@ -60,6 +60,7 @@ Record                                 Subject
 ``signoff-paths.rst``                  worst setup and hold path of every level, and what is next
 ``eco-status-word0.rst``               release 1.2: the status word 0 fix as an ECO of the top
 ``port-budgets.rst``                   release 1.3: partition pins held to their budgets in the top's layout
+``power-recovery.rst``                 release 1.4: power by level and unit, the clock gates, the attempts and the scan_in[80] path
 ``flow-window-congestion-78um.png``    window congestion map at 77.76 um, before the row grew
 ``flow-window-congestion-95um.png``    window congestion map at 95.04 um
 =====================================  ==========================================================

@@ -9,18 +9,18 @@ fec_decoder,bench_decoder_occupancy_pct_5,75
 fec_decoder,bench_decoder_occupancy_pct_6,75
 fec_decoder,bench_decoder_occupancy_pct_7,75
 fec_decoder,bench_turnaround_cycles,40
-fec_decoder,cell_area_um2,12871.1
+fec_decoder,cell_area_um2,12751.4
 fec_decoder,core_area_um2,19972.7
 fec_decoder,die_area_um2,20682.6
 fec_decoder,excepted_endpoints,32
 fec_decoder,exceptions,6
-fec_decoder,hold_slack_ns,0.008795
+fec_decoder,hold_slack_ns,0.008788
 fec_decoder,period_ns,0.7407
-fec_decoder,power_mw,23.5652
-fec_decoder,setup_slack_ns,0.029266
-fec_decoder,synth_cells,77517
+fec_decoder,power_mw,22.245
+fec_decoder,setup_slack_ns,0.024434
+fec_decoder,synth_cells,76579
 fec_decoder,timed_endpoints,55400
-fec_decoder,wire_length_um,637704
+fec_decoder,wire_length_um,608128
 fec_pool,bench_coded_gbps,43.202
 fec_pool,bench_decoder_occupancy_pct_0,75
 fec_pool,bench_decoder_occupancy_pct_1,75
@@ -31,19 +31,19 @@ fec_pool,bench_decoder_occupancy_pct_5,75
 fec_pool,bench_decoder_occupancy_pct_6,75
 fec_pool,bench_decoder_occupancy_pct_7,75
 fec_pool,bench_turnaround_cycles,40
-fec_pool,cell_area_um2,2779.17
+fec_pool,cell_area_um2,2889.33
 fec_pool,core_area_um2,166146
 fec_pool,die_area_um2,167959
 fec_pool,excepted_endpoints,490
 fec_pool,exceptions,12
-fec_pool,hold_slack_ns,0.009214
+fec_pool,hold_slack_ns,0.007605
 fec_pool,max_delays_ns,10.7407
 fec_pool,period_ns,0.7407
-fec_pool,power_mw,155.577
-fec_pool,setup_slack_ns,0.016475
-fec_pool,synth_cells,12504
+fec_pool,power_mw,147.857
+fec_pool,setup_slack_ns,0.026916
+fec_pool,synth_cells,12464
 fec_pool,timed_endpoints,16572
-fec_pool,wire_length_um,281478
+fec_pool,wire_length_um,282748
 fec_window,bench_coded_gbps,43.202
 fec_window,bench_decoder_occupancy_pct_0,75
 fec_window,bench_decoder_occupancy_pct_1,75
@@ -54,15 +54,15 @@ fec_window,bench_decoder_occupancy_pct_5,75
 fec_window,bench_decoder_occupancy_pct_6,75
 fec_window,bench_decoder_occupancy_pct_7,75
 fec_window,bench_turnaround_cycles,40
-fec_window,cell_area_um2,9152.33
+fec_window,cell_area_um2,9293.69
 fec_window,core_area_um2,20342.9
 fec_window,die_area_um2,21021.3
 fec_window,excepted_endpoints,24
 fec_window,exceptions,6
-fec_window,hold_slack_ns,0.008193
+fec_window,hold_slack_ns,0.007618
 fec_window,period_ns,0.7407
-fec_window,power_mw,51.9971
-fec_window,setup_slack_ns,0.027818
-fec_window,synth_cells,40156
+fec_window,power_mw,51.0698
+fec_window,setup_slack_ns,0.027172
+fec_window,synth_cells,40019
 fec_window,timed_endpoints,56714
-fec_window,wire_length_um,761985
+fec_window,wire_length_um,762047
