@@ -42,7 +42,7 @@ fec_pool,period_ns,0.7407
 fec_pool,power_mw,147.857
 fec_pool,setup_slack_ns,0.026916
 fec_pool,synth_cells,12464
-fec_pool,timed_endpoints,16572
+fec_pool,timed_endpoints,16920
 fec_pool,wire_length_um,282748
 fec_window,bench_coded_gbps,43.202
 fec_window,bench_decoder_occupancy_pct_0,75
