@@ -9,14 +9,15 @@ needs to place, power, clock, reset and test it. The behaviour at the ports is s
 the interface document (Tevelar-FEC interface), and the derivation of the floorplan and
 budgets in the specification (Tevelar-FEC specification).
 
-This page describes release 1.3 (commit 6c189f5). Its partitions are those of releases 1.1
-and 1.2, and its top is laid out again from the RTL, which now carries the status word 0
-fix of release 1.2, with every partition pin held to its budget (run records, Port budgets
-in the top's layout). Every figure below names its run. "Whole run" means the whole
-``signoff run`` of a level under the release bars (``--release``), summarized in the run
-records (Whole sign-off runs), made by ``make signoff`` at commit 6c189f5 from an empty
-build folder, and "release build" the build that it made. The floorplan check lines come
-from ``make floorplan-checks`` on that build.
+This page describes release 1.4 (commit e8b43c1). Its RTL gates the clocks of registers that
+load in only some cycles, at every level, to recover power (run records, Release 1.4: power
+recovery), and every level is laid out again from it. Every figure below names its run.
+"Whole run" means the whole ``signoff run`` of a level in ``make signoff`` at commit
+e8b43c1 from an empty build folder, summarized in the run records (Whole sign-off runs), and
+"release build" the build that it made. Release 1.4 misses its power target (147.9 mW
+against 140.0 mW), so its runs end OPEN on that goal alone and ran without the release
+bars, which take no open item. The floorplan check lines come from ``make floorplan-checks``
+on that build.
 
 Outline and placement
 ---------------------
@@ -198,21 +199,24 @@ the levels, so each partition gets 1% and the top 2%.
 ==================  ==========  ==========================================================
 Net                 Limit       Measured (whole runs)
 ==================  ==========  ==========================================================
-``VDD``             3% in all   top 1.000% (7.0 mV, at the window's pins), decoder
-                                0.471%, window 0.352%, so 1.47% across the levels
-``VSS``             2% top,     top 1.264% (8.85 mV at the window's pins), each partition
-                    1% each     under 0.48% (the figure recorded for its worse net)
+``VDD``             3% in all   top 1.258% (8.81 mV at a clock buffer north of the
+                                window), decoder 0.462%, window 0.425%, so 1.72%
+                                across the levels
+``VSS``             2% top,     top 1.303% (9.12 mV, the same place), decoder 0.335%,
+                                window 0.515%
+                    1% each
                     partition
 ``VDD_SENSOR``      2%          0.275% (1.92 mV at the sensor)
 ==================  ==========  ==========================================================
 
 The drop above the bumps (package and bump resistance) belongs to the chip. Of the
-specification's limits the levels use 1.47 of 3% on ``VDD`` and 0.28 of 2% on
-``VDD_SENSOR``, so up to 1.53% and 1.72% are left for the chip's share. These figures are
+specification's limits the levels use 1.72 of 3% on ``VDD`` and 0.28 of 2% on
+``VDD_SENSOR``, so up to 1.28% and 1.72% are left for the chip's share. These figures are
 estimates, because the banks' and the sensor's power are the stated figures, not models.
 
-The pool draws 155.6 mW at the workload at TT (top's whole run), of which each decoder
-partition draws 23.6 mW and the window 52.0 mW (their whole runs).
+The pool draws 147.9 mW at the workload at TT (top's whole run), of which each decoder
+partition draws 22.2 mW and the window 51.1 mW (their whole runs). The specification's
+power budget of 140.0 mW is not met (section Open items).
 
 Sensor
 ------
@@ -260,21 +264,21 @@ These are the specification's budgets (section Timing budgets at the partition b
 ``constraints/fec_pool/partition_budgets.tsv`` gives them by interface, and the top's
 layout stages hold every pin to them through budget views of the partitions. The port
 registers stand on the sites nearest their pins, the top's nets between facing partition
-pins carry no buffers, and the window's clock pin trails the decoders' by 120 ps at SS. The
+pins carry no buffers, and the window's clock pin trails the decoders' by 92 ps at SS. The
 project's port check (``make check-port-clocks``) passes on the release build: inputs take
-up to 229.3 ps of their 320 ps, the window's ``rst_n`` stays within its 200 ps, outputs
-need up to 342.0 ps of their 518.7 ps, each partition's clock pin lies within 24.2 ps of
+up to 226.7 ps of their 320 ps, the window's ``rst_n`` stays within its 200 ps, outputs
+need up to 342.9 ps of their 518.7 ps, each partition's clock pin lies within 16.6 ps of
 the latency that its budgets assume (limit 37.0 ps) and the port registers of a partition
-within 36.8 ps of each other. Flat timing of the top with both partitions' netlists and
+within 58.1 ps of each other. Flat timing of the top with both partitions' netlists and
 parasitics (``make flat-timing``) meets every path across the boundaries:
 
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
-func     SS      6.1               22.5
-func     FF      168.6             10.0
-shift    SS      2,666.0           22.5
-shift    FF      3,331.3           10.0
+func     SS      10.7              14.1
+func     FF      144.2             7.6
+shift    SS      2,780.8           14.1
+shift    FF      3,399.8           7.6
 =======  ======  ================  ===============
 
 These figures come from the release build. Paths into and
@@ -294,9 +298,8 @@ scan paths of shift. A dash marks a slack that no run measured, and the last col
 why. The hand-off's own tables (``LEVEL_ports.csv`` and ``LEVEL_ports.rst``) give the
 reasons in full, and ``make handoff`` fails on a port without a slack or a reason.
 
-The figures come from ``make handoff`` on the four-thread build of release 1.3, whose
-final DEFs have the same SHA-256 as those of the release build, and its flat timing
-matches the table above.
+The figures come from ``make handoff`` on the release build of release 1.4, and its flat
+timing matches the table above.
 
 ``fec_decoder``:
 
@@ -304,18 +307,18 @@ matches the table above.
 port               direction  clock         budget_outside_ps  budget_inside_ps  limit_outside_pct  top_setup_ps  top_hold_ps  flat_setup_ps  flat_hold_ps  no_slack_because
 =================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
 clk                input      clk (source)  none               none              none               none          none         none           none          source of clock clk
-rst_n              input      clk           320.0              398.7             43.2               183.4         88.7         183.4          88.7
+rst_n              input      clk           320.0              398.7             43.2               170.1         86.3         170.1          86.3
 scan_en            input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; constant 0 in flat func ss, func ff; constant 1 in flat shift ss, shift ff
-scan_in[15:0]      input      clk           320.0              398.7             43.2               none          none         3086.6         58.6          setup false in func; the port clock check times data pins in func alone
-scan_out[15:0]     output     clk           518.7              200.0             70.02              none          none         2666.0         128.1         setup false in func; the port clock check times data pins in func alone
-sv_rd_data[255:0]  input      clk           320.0              398.7             43.2               208.5         52.7         208.5          52.7
-sv_rd_last[1:0]    input      clk           320.0              398.7             43.2               267.4         70.8         267.4          70.8
-sv_rd_scale[7:0]   input      clk           320.0              398.7             43.2               204.3         67.1         204.3          67.1
-sv_rd_valid[1:0]   input      clk           320.0              398.7             43.2               243.4         73.4         243.4          73.4
-sv_wb_data[255:0]  output     clk           518.7              200.0             70.02              257.6         68.4         257.6          68.4
+scan_in[15:0]      input      clk           320.0              398.7             43.2               none          none         3120.2         46.6          setup false in func; the port clock check times data pins in func alone
+scan_out[15:0]     output     clk           518.7              200.0             70.02              none          none         2780.8         107.2         setup false in func; the port clock check times data pins in func alone
+sv_rd_data[255:0]  input      clk           320.0              398.7             43.2               291.7         46.5         291.7          46.5
+sv_rd_last[1:0]    input      clk           320.0              398.7             43.2               312.9         59.1         312.9          59.1
+sv_rd_scale[7:0]   input      clk           320.0              398.7             43.2               295.8         59.4         295.8          59.4
+sv_rd_valid[1:0]   input      clk           320.0              398.7             43.2               293.9         71.7         293.9          71.7
+sv_wb_data[255:0]  output     clk           518.7              200.0             70.02              229.0         61.9         229.0          61.9
 sv_wb_last[1:0]    output     clk           518.7              200.0             70.02              none          none         none           none          no path in func at the top; no endpoint in every flat run
-sv_wb_ready[1:0]   input      clk           320.0              398.7             43.2               161.6         76.5         161.6          76.5
-sv_wb_valid[1:0]   output     clk           518.7              200.0             70.02              286.7         73.7         286.7          73.7
+sv_wb_ready[1:0]   input      clk           320.0              398.7             43.2               174.0         72.6         174.0          72.6
+sv_wb_valid[1:0]   output     clk           518.7              200.0             70.02              201.1         88.3         201.1          88.3
 test_mode          input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; no endpoint in every flat run
 =================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
 
@@ -325,46 +328,47 @@ test_mode          input      clk           320.0              398.7            
 port                      direction  clock         budget_outside_ps  budget_inside_ps  limit_outside_pct  top_setup_ps  top_hold_ps  flat_setup_ps  flat_hold_ps  no_slack_because
 ========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
 clk                       input      clk (source)  none               none              none               none          none         none           none          source of clock clk
-egr_data[31:0]            output     clk           518.7              200.0             70.02              326.1         86.0         326.1          86.0
-egr_first                 output     clk           518.7              200.0             70.02              345.1         84.9         345.1          84.9
-egr_valid                 output     clk           518.7              200.0             70.02              286.8         87.4         286.8          87.4
-ing_data[127:0]           input      clk           320.0              398.7             43.2               360.0         69.0         360.0          69.0
-ing_first                 input      clk           320.0              398.7             43.2               226.9         116.6        226.9          116.6
-ing_valid                 input      clk           320.0              398.7             43.2               252.2         126.7        252.2          126.7
-pass_done[7:0]            output     clk           518.7              200.0             70.02              261.7         77.1         261.7          77.1
-pass_mode                 input      clk           320.0              398.7             43.2               216.8         164.7        216.8          164.7
-pass_port[2:0]            input      clk           320.0              398.7             43.2               146.3         146.4        146.3          146.4
-pass_row[3:0]             input      clk           320.0              398.7             43.2               190.2         130.0        190.2          130.0
-pass_scale[3:0]           input      clk           320.0              398.7             43.2               210.7         121.5        210.7          121.5
-pass_slot[2:0]            input      clk           320.0              398.7             43.2               186.5         154.9        186.5          154.9
-pass_start[7:0]           output     clk           518.7              200.0             70.02              226.7         82.1         226.7          82.1
-pass_valid                input      clk           320.0              398.7             43.2               190.2         146.5        190.2          146.5
-rst_n                     input      clk           200.0              518.7             27                 136.4         106.0        136.4          106.0
+egr_data[31:0]            output     clk           518.7              200.0             70.02              405.0         62.3         405.0          62.3
+egr_first                 output     clk           518.7              200.0             70.02              398.8         69.8         398.8          69.8
+egr_valid                 output     clk           518.7              200.0             70.02              405.5         68.1         405.5          68.1
+ing_data[127:0]           input      clk           320.0              398.7             43.2               345.4         53.5         345.4          53.5
+ing_first                 input      clk           320.0              398.7             43.2               264.0         90.3         264.0          90.3
+ing_valid                 input      clk           320.0              398.7             43.2               190.9         136.3        190.9          136.3
+pass_done[7:0]            output     clk           518.7              200.0             70.02              200.4         111.2        200.4          111.2
+pass_mode                 input      clk           320.0              398.7             43.2               220.4         160.4        220.4          160.4
+pass_port[2:0]            input      clk           320.0              398.7             43.2               184.0         118.1        184.0          118.1
+pass_row[3:0]             input      clk           320.0              398.7             43.2               259.6         113.4        259.6          113.4
+pass_scale[3:0]           input      clk           320.0              398.7             43.2               219.9         101.9        219.9          101.9
+pass_slot[2:0]            input      clk           320.0              398.7             43.2               242.2         117.7        242.2          117.7
+pass_start[7:0]           output     clk           518.7              200.0             70.02              229.9         118.2        229.9          118.2
+pass_valid                input      clk           320.0              398.7             43.2               224.0         95.4         224.0          95.4
+rst_n                     input      clk           200.0              518.7             27                 174.7         92.3         174.7          92.3
 scan_en                   input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; constant 0 in flat func ss, func ff; constant 1 in flat shift ss, shift ff
-scan_in[11:0]             input      clk           320.0              398.7             43.2               none          none         3475.5         57.6          setup false in func; the port clock check times data pins in func alone
-scan_out[11:0]            output     clk           518.7              200.0             70.02              none          none         3281.6         102.4         setup false in func; the port clock check times data pins in func alone
-status_late_writes[12:0]  output     clk           518.7              200.0             70.02              323.7         80.8         323.7          80.8
-status_turnaround[7:0]    output     clk           518.7              200.0             70.02              319.3         86.4         319.3          86.4
-sv_rd_data[1023:0]        output     clk           518.7              200.0             70.02              208.5         52.7         208.5          52.7
-sv_rd_last[7:0]           output     clk           518.7              200.0             70.02              267.4         70.8         267.4          70.8
-sv_rd_scale[31:0]         output     clk           518.7              200.0             70.02              204.3         67.1         204.3          67.1
-sv_rd_valid[7:0]          output     clk           518.7              200.0             70.02              243.4         73.4         243.4          73.4
-sv_wb_data[1023:0]        input      clk           320.0              398.7             43.2               257.6         68.4         257.6          68.4
+scan_in[11:0]             input      clk           320.0              398.7             43.2               none          none         3436.3         61.8          setup false in func; the port clock check times data pins in func alone
+scan_out[11:0]            output     clk           518.7              200.0             70.02              none          none         3361.4         107.3         setup false in func; the port clock check times data pins in func alone
+status_late_writes[12:0]  output     clk           518.7              200.0             70.02              419.6         51.9         419.6          51.9
+status_turnaround[7:0]    output     clk           518.7              200.0             70.02              422.5         59.2         422.5          59.2
+sv_rd_data[1023:0]        output     clk           518.7              200.0             70.02              291.7         46.5         291.7          46.5
+sv_rd_last[7:0]           output     clk           518.7              200.0             70.02              312.9         59.1         312.9          59.1
+sv_rd_scale[31:0]         output     clk           518.7              200.0             70.02              295.8         59.4         295.8          59.4
+sv_rd_valid[7:0]          output     clk           518.7              200.0             70.02              293.9         71.7         293.9          71.7
+sv_wb_data[1023:0]        input      clk           320.0              398.7             43.2               229.0         61.9         229.0          61.9
 sv_wb_last[7:0]           input      clk           320.0              398.7             43.2               none          none         none           none          no path in func at the top; no endpoint in every flat run
-sv_wb_ready[7:0]          output     clk           518.7              200.0             70.02              161.6         76.5         161.6          76.5
-sv_wb_valid[7:0]          input      clk           320.0              398.7             43.2               286.7         73.7         286.7          73.7
+sv_wb_ready[7:0]          output     clk           518.7              200.0             70.02              174.0         72.6         174.0          72.6
+sv_wb_valid[7:0]          input      clk           320.0              398.7             43.2               201.1         88.3         201.1          88.3
 test_mode                 input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; no endpoint in every flat run
 ========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
 
 Hand-off views
 --------------
 
-``make handoff`` collects release 1.3's views into ``build/handoff/LEVEL/``. Each holds the
+``make handoff`` collects release 1.4's views into ``build/handoff/LEVEL/``. Each holds the
 GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of
 both modes (``sdc/func.sdc`` and ``sdc/shift.sdc``). The target also writes a manifest of the
 files, which names the commit and the release, and a table of each partition's port
 budgets. On the release build ``make handoff`` wrote 38 files and the manifest of
-release 1.3. The partitions' Liberty views are
+release 1.4 (commit 9b358d8, whose sources equal those of e8b43c1 but for one recorded
+figure). The partitions' Liberty views are
 abstracts of their routed layouts, so timing of the top against them is an estimate, and
 flat timing is the figure that counts. The sensor's LEF and Liberty are the project's own
 views, written from its stated figures.
@@ -419,14 +423,15 @@ adding loads to its QN (specification, section Spare flops at the top).
 Open items
 ----------
 
-Release 1.3 gives SIGNOFF PASS under the release bars at every level (the partitions with
-the figures of releases 1.1 and 1.2), every level's netlist is proved equal to the RTL, and
-every one of the project's own checks passes, with the pending list empty, so release 1.3
-is signed off. In its release run the ``lock`` check read N/A at every level, because the
-checkout stood apart from the locked limits. ``signoff run --only lock`` on the same
-configuration passed at every level from a checkout beside them. The status word 0 fault
-of release 1.1 was fixed in release 1.2 as an ECO, and from release 1.3 the RTL carries
-the fix.
+Release 1.4 is not signed off. It misses the specification's power budget: the pool draws
+147.9 mW at the workload against 140.0 mW (22.2 mW a decoder partition against 21.0 mW,
+51.1 mW the window against 46.5 mW), after three measured attempts (run records, Release
+1.4: power recovery). Each level's whole run ends OPEN with that goal as its only open
+check, and the top's also with the two partitions' runs, which are open on theirs; these
+rows stand in signoff/pending. Everything else passes: every other check of the whole
+runs, with ``lock`` compared against the locked limits and bench, every level's netlist
+proved equal to the RTL, and every one of the project's own checks. Release 1.3 (commit
+6c189f5) is signed off, draws 155.6 mW, and is rebuilt from its own commit.
 
 The chain reports are not among the hand-off views.
 

@@ -513,21 +513,18 @@ activity. The bank and sensor powers are the stated figures, so these drops are 
 =================  ==================  ==================  ==================
 Level              ``VDD``             ``VSS``             ``VDD_SENSOR``
 =================  ==================  ==================  ==================
-``fec_decoder``    0.475% (limit 1%)   under 0.48%
-``fec_window``     0.391% (limit 1%)   under 0.40%
-``fec_pool``       1.012% (limit 2%)   1.279% (limit 2%)   0.275% (limit 2%)
+``fec_decoder``    0.462% (limit 1%)   0.335% (limit 1%)
+``fec_window``     0.425% (limit 1%)   0.515% (limit 1%)
+``fec_pool``       1.258% (limit 2%)   1.303% (limit 2%)   0.275% (limit 2%)
 =================  ==================  ==================  ==================
 
-Summed over the top and its worse partition, ``VDD`` drops 1.49% of the 3% (the project's
-drop split check, ``make own-checks``). Both worst points of the top lie at the window's
-supply pins::
+These are release 1.4's whole runs. Summed over the top and its worse partition, ``VDD``
+drops 1.72% of the 3% (the project's drop split check, ``make own-checks``). Both worst
+points of the top lie at a clock buffer north of the window, beside its supply pins::
 
-  drop/VDD: 1.0124 % (at most 2), 7.09 mV at u_window (258.048, 148.485)
-  drop/VSS: 1.2793 % (at most 2), 8.96 mV at u_window (258.066, 148.101)
-  drop/VDD_SENSOR: 0.275 % (at most 2), 1.92 mV at u_sensor (172.128, 216.096)
-
-The partitions' run summaries record only the worse of their two nets, which the table
-gives for ``VSS`` as a bound.
+  drop/VDD 1.2584 % (at most 2), 8.81 mV at clkbuf_6_0_0_clk (252.612, 197.91)
+  drop/VSS 1.3026 % (at most 2), 9.12 mV at clkbuf_6_0_0_clk (252.612, 198.18)
+  drop/VDD_SENSOR 0.275 % (at most 2), 1.92 mV at u_sensor (172.128, 216.096)
 
 Power budget
 ~~~~~~~~~~~~
@@ -570,9 +567,9 @@ Threshold flavours
 Synthesis and repair may use RVT, LVT and SLVT cells. SLVT cells must be at most 32% of the
 cells of every level and of the whole pool, counted as instances (fill, decap and tap cells
 and macros left out), with the four decoder copies counted in the pool's share. The SLVT
-check (``make own-checks``, on the layouts of the whole runs) reads::
+check (``make own-checks``, on the layouts of release 1.4's whole runs) reads::
 
-  PASS slvt: SLVT share of cells fec_decoder 6.2%, fec_window 6.1%, fec_pool 18.3%, whole 6.8% (limit 32%, worst fec_pool); by area whole 5.0%
+  PASS slvt: SLVT share of cells fec_decoder 9.1%, fec_window 7.4%, fec_pool 17.5%, whole 9.3% (limit 32%, worst fec_pool); by area whole 7.1%
 
 Scan
 ~~~~

@@ -241,6 +241,87 @@ attempt 3 (LVT leaves) on the row above                  51.662
 attempt 1, window pruned (release 1.4)      22.245       51.070     6.757
 ==========================================  ===========  =========  ==============
 
+Release 1.4 against release 1.3
+-------------------------------
+
+Both columns are the levels' whole runs in ``make signoff`` (release 1.3 at 6c189f5,
+release 1.4 at e8b43c1, each from an empty build folder), the clock buffers and gates are
+counted in each final DEF, the SLVT share is ``make check-slvt`` and the flat timing
+``make flat-timing`` on the same builds. The top's power is the pool's, with each partition
+counted by its own run (four decoder partitions, the window and the sensor's 1.05 mW in
+"banks, sensor, partitions"). Setup and hold in shift equal func's hold at FF because the
+same registers hold the worst hold path in both modes.
+
+===========================  ===========  ===========  ==========  ==========  ========  ========
+Figure                       Decoder 1.3  Decoder 1.4  Window 1.3  Window 1.4  Top 1.3   Top 1.4
+===========================  ===========  ===========  ==========  ==========  ========  ========
+Power, mW                    23.565       22.245       51.997      51.070      155.577   147.857
+  clock network              4.056        3.599        7.164       7.082       2.356     2.141
+  registers                  7.639        7.148        14.052      12.895      3.704     2.434
+  logic                      7.295        6.936        12.454      12.744      2.209     2.182
+  banks, sensor, partitions  4.576        4.563        18.327      18.349      147.308   141.100
+Setup func SS, ps            +29.3        +24.4        +27.8       +27.2       +16.5     +26.9
+Hold func FF, ps             +8.8         +8.8         +8.2        +7.6        +9.2      +7.6
+Setup shift SS, ps           +5,095       +5,082       +5,288      +5,283      +3,080    +3,130
+Hold shift FF, ps            +8.8         +8.8         +8.2        +7.6        +9.2      +7.6
+Synthesized cells            77,517       76,579       40,156      40,019      12,504    12,464
+SLVT share of cells          9.1%         9.1%         5.3%        7.4%        14.5%     17.5%
+Clock buffers                1,002        987          1,073       1,208       307       415
+Clock gates                  64           70           90          171         13        51
+Cell area, um2               12,871       12,751       9,152       9,294       2,779     2,889
+Wire length, um              637,704      608,128      761,985     762,047     281,478   282,748
+Drop VDD                     0.471%       0.462%       0.339%      0.425%      1.000%    1.258%
+Drop VSS                     0.346%       0.335%       0.352%      0.515%      1.264%    1.303%
+Drop VDD_SENSOR                                                                0.275%    0.275%
+Mutants, all                 27 of 30     27 of 30     26 of 30    26 of 30    27 of 30  26 of 30
+Mutants, control             18 of 20     18 of 20     19 of 20    19 of 20    17 of 20  15 of 20
+===========================  ===========  ===========  ==========  ==========  ========  ========
+
+===============  ===========  ===========
+Flat timing      Release 1.3  Release 1.4
+===============  ===========  ===========
+func, setup SS   +6.1 ps      +10.7 ps
+func, hold FF    +10.0 ps     +7.6 ps
+shift, setup SS  +2,666.0 ps  +2,780.8 ps
+shift, hold FF   +10.0 ps     +7.6 ps
+===============  ===========  ===========
+
+The pool draws 7.72 mW (5.0%) less, 147.86 mW against the 140.0 mW target. The decoder
+partitions give 5.28 mW of it, the window 0.93 mW and the top's own cells 1.51 mW. In the
+window the registers fell by 1.16 mW, while the 81 new gates and their branches took some
+of it back and its logic rose by 0.29 mW with the new enable terms. The top's SLVT share
+rose to 17.5% (limit 32%), and its VDD drop to 1.258% with the window's supply pins as the
+worst point (limit 2%; 1.72% across the levels, limit 3%). The top's control mutants fell
+from 17 to 15 of 20 and all from 27 to 26 of 30, still above the bars of 14 and 26. The
+top's run lists its survivors: stuck values on the port tracker's in-flight count and
+queue flag (``rtl/top_port_tracker.sv`` line 91, whose registers are now behind the port's
+gate), the pass check's ``mask_valid`` and ``mask_hits_head``, the egress load term
+(``rtl/top_egress.sv`` line 297), a sequencer's ``take`` for its record fields and its
+``free`` for the write pairs, an arbiter's read enable, and one Chase selection branch. The
+bench is locked, so no test was added for them, and they stand as a weakness of this
+release.
+
+What the miss rests on: after the gates, the registers that stay clocked hold new data in
+most of their clock edges, so more gating buys little; the logic and buffers are data
+toggling in the crossbars, the Chase stages and the top's long nets; and the banks and the
+sensor are 36.25 mW of stated power that no change here reaches.
+
+Sign-off of release 1.4
+-----------------------
+
+``make -j 3 signoff SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10`` ran as one command from a clean
+clone of e8b43c1 beside the locked limits, with an empty build folder, for 6,414 s. Both
+partitions' runs ended OPEN with only their power goals open, the proofs, floorplan checks,
+flat timing, own checks and route check all passed, and the top's run ended FAIL on one
+item besides its listed power rows::
+
+  FAIL  record       24 of 25 items passed
+  record timed_endpoints fail 16920, recorded as 16572 (within 331)
+
+The recorded count came from the top's record run on a build without the partitions'
+whole runs, which times 348 endpoints fewer. Commit 9b358d8 records the whole run's count,
+and the top's whole run was repeated at that commit on the same build: its result follows below when it ends.
+
 The top's scan_in[80] path
 --------------------------
 

@@ -10,8 +10,8 @@ and the analog team's thermal sensor.
 
 ![Routed top level: four decoder partitions in the corners, the window in the middle row, the sensor in the top band](doc/images/fec_pool_routed.png)
 
-*Release 1.3's top level after routing, drawn by `make picture` from the final GDS and DEF
-of the build that `make signoff` made at commit 6c189f5. The decoder partitions (blue) and the
+*Release 1.4's top level after routing, drawn by `make picture` from the final GDS and DEF
+of the build that `make signoff` made at commit e8b43c1. The decoder partitions (blue) and the
 window (green) are shaded where their own cells stand, the 32 banks are orange, and the
 sensor is red inside its 6 um keep-out (hatched). The top's cells are dark grey, without
 fill and tap cells. Pins are drawn as ticks outside their edge, coloured and named by group,
@@ -27,47 +27,58 @@ deciding run, the table of the layout stages and the summaries of the whole sign
 
 ## Status
 
-Release 1.3 is commit 6c189f5, and it is signed off. `make -j 3 signoff SIGNOFF_JOBS=4
-TOP_SIGNOFF_JOBS=10` ran as one command from a clean checkout of that commit with an empty
-build folder and exited 0 after 8,641 s. It laid out every level at four threads, ran
-`signoff run --release` on both partitions side by side and then on the top, proved every
-level's final netlist equal to the RTL, ran the floorplan checks, flat timing, the project's
-own checks and the route check. Every sign-off run ends in SIGNOFF PASS with nothing open,
-every proof and own check passes, and the pending list is empty. The figures of this README
-come from that run unless a row names another.
+Release 1.4 is commit e8b43c1, and it is not signed off: it misses one target, the power.
+The pool draws 147.86 mW at the workload (top's release run), against at most 140.0 mW, after
+three measured attempts at recovering power (run record Release 1.4: power recovery).
+Everything else passes. `make -j 3 signoff SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10` ran as one
+command from a clean clone of that commit beside the locked limits, with an empty build
+folder, and exited 2 after 6,414 s, on one figure of the top's record check: the timed
+endpoints, 16,920 in the whole run against 16,572 recorded from a partial run on a build
+without the partitions' whole runs (2.1% apart, 2% allowed). Commit 9b358d8 records the
+whole run's count, and the top's whole run repeated at that commit on the same build
+was started to show the rest; its result is in the run record Release 1.4: power
+recovery. It laid out every level at four threads, ran `signoff
+run` on both partitions side by side and then on the top, proved every level's final
+netlist equal to the RTL, and ran the floorplan checks, flat timing, the project's own
+checks and the route check. Each sign-off run ends in SIGNOFF OPEN, with the power goal of
+its level as the only open check (and at the top the two partition runs that are open on
+theirs), all of which stand in signoff/pending. The `lock` check compared the project with
+the locked limits and bench at every level and passed. Every proof and own check passes.
+The figures of this README come from that run unless a row names another.
 
-The checkout of that run stood apart from the locked copy of the limits, so its `lock`
-check read N/A (nothing was compared) at every level. `signoff run --only lock` on each level from a checkout beside the lock, with
-signoff/ as at 6c189f5, passed (2 of 2 items each), and so did `signoff lock`. A second
-`make signoff` from such a checkout, started to carry the lock comparison inside a release
-run, lost its decoder run to the kernel when memory ran out with both runs side by side
-(it had been given the lower priority), and was stopped.
+The release bars of the sign-off command take no open item, so with the power rows on the
+pending list `make signoff` runs each level without them, and a run ends OPEN where a
+listed item fails. Every bar that the levels' runs report (mutants, coverage, slack, drop)
+is met by the figures below.
 
 | Release | Commit | Change | fec_decoder | fec_window | fec_pool | Own checks |
 |---|---|---|---|---|---|---|
 | 1.1 | 5ddf2e9 | first signed-off release, runs on the flow build of commit a11b535 | PASS (29 checks) | PASS (29 checks) | PASS (30 checks) | all pass |
 | 1.2 | ab287a3 | status word 0 fix, an ECO of the top alone; partitions unchanged | PASS (29 checks), same figures as 1.1 | PASS (29 checks), same figures as 1.1 | PASS (31 checks, [frozen] on 1.1's database) | all pass but `port_clocks` (8.1 ps over at one input) |
 | 1.3 | 6c189f5 | the top laid out again with every partition pin held to its budget, the status word 0 fix in the RTL, 48 spare scan flops at the top; partitions unchanged (the same final DEFs as 1.2's build) | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (29 checks, lock N/A) | all pass |
+| 1.4 | e8b43c1 (record fix 9b358d8) | clock gates in the RTL of every level for power (155.6 to 147.9 mW), outlines frozen in the floorplan scripts, window clock trail 92 ps, top hold margin 6 ps; every level laid out again | OPEN (28 passed, power goal open, lock passed) | OPEN (28 passed, power goal open, lock passed) | FAIL at e8b43c1 on one recorded figure (timed endpoints), power goal and levels open; repeated at 9b358d8 | all pass |
 
 Each release is rebuilt from its own commit with `make signoff` (at 5ddf2e9 and ab287a3 with
-`THREADS=4` on the command line, which is the default from release 1.3). Release 1.1's
+`THREADS=4` on the command line, which is the default from release 1.3). Release 1.3 is
+signed off at 6c189f5, and `make signoff` there rebuilds it with its own sources, limits
+and pending list. Release 1.1's
 verdict rests on the build of a11b535, made at other thread counts, whose top a four-thread
 rebuild does not reproduce. Release 1.2's top is an ECO of release 1.1's rebuilt top, and
 its ECO scripts, patches and sign-off configuration stand at ab287a3. From release 1.3 the
 fix is in the RTL and the top is laid out from it.
 
-In release 1.3 the partitions are release 1.1's and 1.2's: built from the same sources at
-four threads, their final DEF, netlist, SPEF and GDS have the same SHA-256 as those of
-release 1.2's `make signoff` build. The top is laid out again. Its layout stages time the
-partitions by budget views, copies of their timing views that hold every partition pin to
-its outside budget (specification, section Timing budgets at the partition boundaries, and
-the run record Port budgets in the top's layout). Release 1.2's port budget miss at
-`u_window/pass_scale[0]` (328.1 of 320 ps) is gone: the largest input takes 229.3 ps.
+In release 1.4 every level is laid out again from RTL whose registers that load in only some
+cycles sit behind clock gates (run record Release 1.4: power recovery). The partitions'
+outlines are now fixed in their floorplan scripts, as frozen at RTL freeze, since the gated
+window would otherwise have grown past its outline. The window's clock trail at the top is
+92 ps (120 ps in release 1.3) and the top repairs hold to 6 ps (10 ps), so that the port
+check and flat timing keep their margins (specification, section Timing budgets at the
+partition boundaries).
 
 The table gives every target of the requirements with its measured figure and the run that
-measured it. "Release run" is the level's whole sign-off run under the release bars in
-`make signoff` at commit 6c189f5, and "release build" the build that the same command
-made. Figures marked
+measured it. "Release run" is the level's whole sign-off run in `make signoff` at commit
+e8b43c1 (the top's run repeated at 9b358d8 on the same build, see above), and "release
+build" the build that the same command made. Figures marked
 (est.) rest on the banks' typical-only model or stated power, or on the sensor's views,
 which repeat its stated figures at every corner.
 
@@ -75,55 +86,57 @@ which repeat its stated figures at every corner.
 |---|---|---|---|---|
 | Outline | rectangle about 1.6:1, long west to east, frozen at RTL freeze | 516.24 x 325.35 um, 1.59:1 | top's release run | closed |
 | Die area | at most the frozen outline | 167,959 um2 top, 20,683 um2 decoder, 21,021 um2 window | release runs | closed |
-| Utilization, every instance over the core | 64% decoder, 56% window | sized at 64% and 56%, placed 66.8% and 60.2%, routed 69% and 64% (spare gates included) | floorplan check and run table, release build | met at floorplan and placement, routing adds repair cells |
+| Utilization, every instance over the core | 64% decoder, 56% window | outlines of 64% and 56% at first synthesis, placed 66.1% and 60.1%, routed 69% and 65% (spare gates included) | floorplan check and run table, release build | met at floorplan and placement, routing adds repair cells |
 | Channels | at most 12 um | 11.93 um (decoder columns), 11.87 um (window to south decoders) | floorplan check, release build | closed |
 | Pin edges | ingress west, egress east, scan south, clock north center | 334 pins, 0 off their side, `clk` 0.0 um from the center | floorplan check, release build | closed |
 | Ingress input delay | 333 ps | constrained in func, every input path met at SS, TT and FF | top's release run | closed |
-| Egress output delay | 296 ps | constrained in func at 296 ps outside, every output path met at SS and FF (output setup +96.3 ps, hold +171.4 ps at SS) | top's release run | closed |
+| Egress output delay | 296 ps | constrained in func at 296 ps outside, every output path met at SS and FF (output setup +113.8 ps, hold +190.5 ps at SS) | top's release run | closed |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 wires above their limit at every level | floorplan check, release build; release runs | closed |
-| Top global route | no overflow that detailed routing must resolve | 1 track over capacity on 1 gcell edge (3,577 before the west logic was fenced, in an earlier release), 0 router violations | run table, release build | closed |
-| SLVT share | at most 32% of cells | 9.1% decoder, 5.3% window, 14.5% top, 8.9% in all | `make check-slvt`, release build | closed |
-| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.471% decoder, 0.352% window, 1.000% top, 1.47% across the levels (est.) | release runs; `make check-ir-split` | closed |
-| Drop, VSS | 1% a partition, 2% the top | 1.264% top (est.), partitions within their 1% | release runs | closed |
+| Top global route | no overflow that detailed routing must resolve | 2 tracks over capacity (3,577 before the west logic was fenced, in an earlier release), 0 router violations | run table, release build | closed |
+| SLVT share | at most 32% of cells | 9.1% decoder, 7.4% window, 17.5% top, 9.3% in all | `make check-slvt`, release build | closed |
+| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.462% decoder, 0.425% window, 1.258% top, 1.72% across the levels (est.) | release runs; `make check-ir-split` | closed |
+| Drop, VSS | 1% a partition, 2% the top | 1.303% top, 0.335% decoder, 0.515% window (est.) | release runs | closed |
 | Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% (est.), fed from its own bump, no short to another net in the LVS check | top's release run | closed |
 | Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every release run | closed |
 | Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every release run | closed |
-| Port budgets of each partition | the specification's boundary budgets: 320 ps in, 518.7 ps out (window `rst_n` 200 ps in) | constrained so in both partitions, and held so in the top's layout by budget views; at the top inputs take up to 229.3 ps, outputs need up to 342.0 ps; clock pins within 24.2 ps of their budgets (limit 37.0), skew at the port registers up to 36.8 ps | release runs; `make check-port-clocks`, release build | closed |
-| Flat timing, func | no negative slack across both levels | setup +6.1 ps (SS), hold +10.0 ps (FF) (est. on bank paths) | `make flat-timing`, release build | closed |
-| Flat timing, shift | no negative slack across both levels | setup +2,666.0 ps (SS), hold +10.0 ps (FF) | `make flat-timing`, release build | closed |
+| Power at the workload | at most 140.0 mW in the pool (21.0 mW a decoder partition, 46.5 mW the window) | 147.86 mW: 22.25 mW each decoder partition, 51.07 mW the window, 6.76 mW the top's own cells, 1.05 mW the sensor (est.) | release runs | open (signoff/pending), 7.9 mW over after three attempts |
+| Port budgets of each partition | the specification's boundary budgets: 320 ps in, 518.7 ps out (window `rst_n` 200 ps in) | constrained so in both partitions, and held so in the top's layout by budget views; at the top inputs take up to 226.7 ps, outputs need up to 342.9 ps; clock pins within 16.6 ps of their budgets (limit 37.0), skew at the port registers up to 58.1 ps | release runs; `make check-port-clocks`, release build | closed |
+| Flat timing, func | no negative slack across both levels | setup +10.7 ps (SS), hold +7.6 ps (FF) (est. on bank paths) | `make flat-timing`, release build | closed |
+| Flat timing, shift | no negative slack across both levels | setup +2,780.8 ps (SS), hold +7.6 ps (FF) | `make flat-timing`, release build | closed |
 | Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check, release build; top's release run | closed |
-| Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.826 ns (SS) and +17.908 ns (FF) into the macro, +18.493 ns (SS) and +18.574 ns (FF) from it, hold +17.1 ps (FF) (est.) | top's release run | closed |
+| Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.811 ns (SS) and +17.901 ns (FF) into the macro, +18.490 ns (SS) and +18.572 ns (FF) from it, hold +14.1 ps (FF) (est.) | top's release run | closed |
 | Sensor crossings | every crossing through synchronizers | 150 crossings, 0 unlisted. Toggles pass a synchronizer, data is qualified, resets pass a reset synchronizer, and 124 crossings of reset assertion and scan inputs are listed with a reason. | top's release run | closed |
-| Cells | about 340,000 | 362,372 across the levels | top's release run | 6.6% over, accepted at first synthesis |
+| Cells | about 340,000 | 358,491 across the levels | top's release run | 5.4% over, accepted at first synthesis |
 | Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check, release build | closed |
 | Spare cells | a metal-only fix after release | 832 gates in the decoder, 480 in the window and 160 at the top, about 1% of each level's cells, and 48 spare scan flops at the top over the status logic, clocked and in the chains (specification, sections Spare cells and Spare flops at the top) | release build | closed |
-| Setup / hold of each level | no negative slack at SS and FF | decoder +29.3 / +8.8 ps, window +27.8 / +8.2 ps, top +16.5 / +9.2 ps | release runs | closed |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 27 / 17 | release runs | closed |
-| Scan shift, four-state | every chain, no unknown control output | pass at every level, 16, 12 and 81 chains (70,272 flops with the spare flops) | `make own-checks`, release build | closed |
+| Setup / hold of each level | no negative slack at SS and FF | decoder +24.4 / +8.8 ps, window +27.2 / +7.6 ps, top +26.9 / +7.6 ps | release runs | closed |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 26 / 15 | release runs | closed |
+| Scan shift, four-state | every chain, no unknown control output | pass at every level, 16, 12 and 81 chains (70,281 flops with the spare flops) | `make own-checks`, release build | closed |
 
-The pool draws 155.6 mW at the workload (top's release run), 23.6 mW in each decoder
-partition and 52.0 mW in the window (est.).
+The pool draws 147.86 mW at the workload (top's release run, est.), 5.0% below release
+1.3's 155.58 mW and 7.86 mW over the target. The specification (section Power budget) and
+the run record Release 1.4: power recovery give the breakdown, the changes and the attempts
+that were dropped.
 
 | Own check | Result on the release build |
 |---|---|
-| Port budgets and clocks (`make check-port-clocks`) | pass: inputs up to 229.3 ps of 320 (`rst_n` of the window within its 200), outputs up to 342.0 of 518.7 ps, clock pins within 24.2 ps of their budgets |
+| Port budgets and clocks (`make check-port-clocks`) | pass: inputs up to 226.7 ps of 320 (`rst_n` of the window within its 200), outputs up to 342.9 of 518.7 ps, clock pins within 16.6 ps of their budgets |
 | Flat timing (`make flat-timing`) | met in func and shift at SS and FF |
 | SLVT share (`make check-slvt`) | pass |
-| Drop across the levels (`make check-ir-split`) | pass: VDD 1.47% (top 1.00% + decoder 0.47%, limit 3%) |
+| Drop across the levels (`make check-ir-split`) | pass: VDD 1.72% (top 1.26% + decoder 0.46%, limit 3%) |
 | Scan shift and four-state (`make check-scan-shift check-four-state`) | pass at every level, the four-state run on the RTL and all three netlists |
 | Floorplan and scan targets (`make floorplan-checks`) | pass at every level, with their self-tests |
-| Router violations, slack, unrouted nets (`make route-check`) | pass at every level, read after the ECO stage: 0 violations, flow setup and hold +2.4 / +10.0 ps decoder, +4.3 / +9.6 ps window, +10.3 / +10.1 ps top |
-| Equivalence (`make equivalence`) | every level's final netlist equal to the RTL of release 1.3 |
+| Router violations, slack, unrouted nets (`make route-check`) | pass at every level, read after the ECO stage: 0 violations, flow setup and hold +15.9 / +10.0 ps decoder, +15.2 / +7.6 ps window, +19.9 / +7.6 ps top |
+| Equivalence (`make equivalence`) | every level's final netlist equal to the RTL of release 1.4 |
 
-The three sensor results, from the floorplan check of the release build and the top's release run:
+The three sensor results, from the floorplan check of the release build and the top's release
+run (its SS timing table and crossing check):
 
 ```
 PASS keep_out_cells: 0 cells within 6 um of the sensor
 PASS keep_out_routing: routing blockages over the sensor and its halo, missing on:
-0.2481 ^ u_sensor/enable (thermal_sensor)
--2.0000   18.0740   library setup time
-17.8259   slack (MET)
-1.3200    1.4196 v u_sensor/valid (thermal_sensor)
+slack	max	setup	0	17.810759	u_sensor/enable	u_sensor_side.sensor_enable$_SDFFE_PP0P_/QN
+slack	max	setup	0	18.489859	u_sensor_side.reading_data[9]$_SDFFE_PP0P_/D	u_sensor/valid
 PASS unlisted/func: 0 crossings with no [[crossing]] entry
 PASS synchroniser/u_sensor_core.request_toggle: 3 crossings
 PASS qualified/u_sensor_side.reading_data: 12 crossings
@@ -133,14 +146,13 @@ The specification (Tevelar-FEC specification, section Sensor results) explains t
 the 10% derate that turns the 1.2 ns clock-to-out into 1.32 ns at SS and the crossings of
 reset assertion and scan inputs that are listed with a written reason.
 
-Left for later, and written down here: the decoders' flow setup margin at their
-write-back outputs, still +2.4 ps at the flow's final stage where sign-off reads the
-level's worst at +29.3 ps, because their port registers are clocked 66 ps after the
-partition's mean (Run records, port registers at the partition pins). The window's clock
-pin is set by a trail of buffers chosen at SS, so its offsets from the budgets swing with
-the corner (+19.3 ps at SS, -17.6 ps at FF) and leave 13 to 18 ps of the 37 ps limit. The
-spare flops have not yet been used by an ECO, so the way into one (specification, section
-Spare flops at the top) has not been tried on a database.
+Left for later, and written down here: the power target (147.86 of 140.0 mW, in
+signoff/pending with its cause). The top's `scan_in[80]` path keeps its 22 repeaters, which
+follow from the pin plan and the sensor chain's place and carry shift data only (run record
+Release 1.4: power recovery). The top's mutants caught fell to 26 of 30 and 15 of 20, above
+their bars, and the locked bench takes no new test for the survivors. The spare flops have
+not yet been used by an ECO, so the way into one (specification, section Spare flops at the
+top) has not been tried on a database.
 
 The status word 0 fault of release 1.1 (the sample of a later arrival at beat 3 of a block
 leaving while a block closed after 4 or 5 beats arrives) was fixed in release 1.2 as an ECO,
