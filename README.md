@@ -27,24 +27,23 @@ deciding run, the table of the layout stages and the summaries of the whole sign
 
 ## Status
 
-Release 1.4 is commit e8b43c1, and it is not signed off: it misses one target, the power.
-The pool draws 147.86 mW at the workload (top's release run), against at most 140.0 mW, after
+Release 1.4 is commit e8b43c1, and it is not signed off. It misses one target, the power:
+the pool draws 147.86 mW at the workload (top's release run) against at most 140.0 mW, after
 three measured attempts at recovering power (run record Release 1.4: power recovery).
-Everything else passes. `make -j 3 signoff SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10` ran as one
-command from a clean clone of that commit beside the locked limits, with an empty build
-folder, and exited 2 after 6,414 s, on one figure of the top's record check: the timed
-endpoints, 16,920 in the whole run against 16,572 recorded from a partial run on a build
-without the partitions' whole runs (2.1% apart, 2% allowed). Commit 9b358d8 records the
-whole run's count, and the top's whole run repeated at that commit on the same build
-was started to show the rest; its result is in the run record Release 1.4: power
-recovery. It laid out every level at four threads, ran `signoff
-run` on both partitions side by side and then on the top, proved every level's final
-netlist equal to the RTL, and ran the floorplan checks, flat timing, the project's own
-checks and the route check. Each sign-off run ends in SIGNOFF OPEN, with the power goal of
-its level as the only open check (and at the top the two partition runs that are open on
-theirs), all of which stand in signoff/pending. The `lock` check compared the project with
-the locked limits and bench at every level and passed. Every proof and own check passes.
-The figures of this README come from that run unless a row names another.
+`make -j 3 signoff SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10` ran as one command from a clean
+clone of that commit beside the locked limits, with an empty build folder, for 6,414 s. It
+laid out every level at four threads, ran `signoff run` on both partitions side by side and
+then on the top, proved every level's final netlist equal to the RTL, and ran the floorplan
+checks, flat timing, the project's own checks and the route check. Both partitions' runs end
+in SIGNOFF OPEN with their power goal as the only open check, and every proof and own check
+passes. The `lock` check compared the project with the locked limits and bench at every
+level and passed. The top's run ended in SIGNOFF FAIL, so the command exited 2: besides its
+listed power goal and the two partition runs that are open on theirs, one figure of its
+record check failed, the timed endpoints (16,920 against 16,572 recorded from a partial run
+on a build without the partitions' whole runs, 2.1% apart where 2% is allowed). Commit
+9b358d8 records the whole run's count. The top's whole run was repeated at that commit on the same build; its result
+is in the run record Release 1.4: power recovery. The figures of this README come from
+the e8b43c1 run unless a row names another.
 
 The release bars of the sign-off command take no open item, so with the power rows on the
 pending list `make signoff` runs each level without them, and a run ends OPEN where a
