@@ -319,8 +319,12 @@ item besides its listed power rows::
   record timed_endpoints fail 16920, recorded as 16572 (within 331)
 
 The recorded count came from the top's record run on a build without the partitions'
-whole runs, which times 348 endpoints fewer. Commit 9b358d8 records the whole run's count,
-and the top's whole run was repeated at that commit on the same build: its result follows below when it ends.
+whole runs, which counted 348 endpoints fewer. Commit 9b358d8 records the whole run's
+count, and the top's whole run was repeated at that commit on the same build. It ended in
+SIGNOFF OPEN, 28 checks passed, with only the listed power goal and the two partitions'
+open runs open (run summaries in Whole sign-off runs). That run reads the layout built from
+e8b43c1, whose sources differ from 9b358d8's only in that figure. No single ``make
+signoff`` has yet run on one commit and exited 0.
 
 The top's scan_in[80] path
 --------------------------

@@ -41,8 +41,10 @@ level and passed. The top's run ended in SIGNOFF FAIL, so the command exited 2: 
 listed power goal and the two partition runs that are open on theirs, one figure of its
 record check failed, the timed endpoints (16,920 against 16,572 recorded from a partial run
 on a build without the partitions' whole runs, 2.1% apart where 2% is allowed). Commit
-9b358d8 records the whole run's count. The top's whole run was repeated at that commit on the same build; its result
-is in the run record Release 1.4: power recovery. The figures of this README come from
+9b358d8 records the whole run's count. The top's whole run, repeated at that commit on the same build, ends in SIGNOFF
+OPEN (28 checks passed), with only the power goal and the two partitions' open runs open,
+all of them listed in signoff/pending. No single `make signoff` has yet run on one commit
+and exited 0, since a second whole run did not fit in the time. The figures of this README come from
 the e8b43c1 run unless a row names another.
 
 The release bars of the sign-off command take no open item, so with the power rows on the
@@ -55,7 +57,7 @@ is met by the figures below.
 | 1.1 | 5ddf2e9 | first signed-off release, runs on the flow build of commit a11b535 | PASS (29 checks) | PASS (29 checks) | PASS (30 checks) | all pass |
 | 1.2 | ab287a3 | status word 0 fix, an ECO of the top alone; partitions unchanged | PASS (29 checks), same figures as 1.1 | PASS (29 checks), same figures as 1.1 | PASS (31 checks, [frozen] on 1.1's database) | all pass but `port_clocks` (8.1 ps over at one input) |
 | 1.3 | 6c189f5 | the top laid out again with every partition pin held to its budget, the status word 0 fix in the RTL, 48 spare scan flops at the top; partitions unchanged (the same final DEFs as 1.2's build) | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (29 checks, lock N/A) | all pass |
-| 1.4 | e8b43c1 (record fix 9b358d8) | clock gates in the RTL of every level for power (155.6 to 147.9 mW), outlines frozen in the floorplan scripts, window clock trail 92 ps, top hold margin 6 ps; every level laid out again | OPEN (28 passed, power goal open, lock passed) | OPEN (28 passed, power goal open, lock passed) | FAIL at e8b43c1 on one recorded figure (timed endpoints), power goal and levels open; repeated at 9b358d8 | all pass |
+| 1.4 | e8b43c1 (record fix 9b358d8) | clock gates in the RTL of every level for power (155.6 to 147.9 mW), outlines frozen in the floorplan scripts, window clock trail 92 ps, top hold margin 6 ps; every level laid out again | OPEN (28 passed, power goal open, lock passed) | OPEN (28 passed, power goal open, lock passed) | OPEN at 9b358d8 (28 passed, power goal and levels open; FAIL at e8b43c1 on one recorded figure) | all pass |
 
 Each release is rebuilt from its own commit with `make signoff` (at 5ddf2e9 and ab287a3 with
 `THREADS=4` on the command line, which is the default from release 1.3). Release 1.3 is
