@@ -71,8 +71,9 @@ Framing errors
 ~~~~~~~~~~~~~~
 
 The top counts the soft-value beats of each block. The table gives every departure from the
-normal framing. Each row adds one to the framing error count of status word 2 for each
-event named.
+normal framing. Each of the first three rows adds one to the framing error count of status
+word 2 for each event named. A configuration beat with ``in_first`` high counts as a
+malformed packet only.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +98,10 @@ event named.
 
 The short-block case is exact and needs no timing, so the reference model predicts it. A
 framing error can make some passes miss the cutoff of `Skip cutoff and late write-backs`_,
-and the skip and late counts after it are then not predicted exactly.
+and the skip and late counts after it are then not predicted exactly. The passes whose steps
+begin from 100 beats before the closing ``in_first`` to 256 beats after it may then be
+skipped or write back late, so the skipped and late counts and the words that those passes
+touch are not predicted exactly.
 
 Reset and the ingress port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,7 +186,9 @@ Status words
 All fields of the 8 status words of a block are sampled in one cycle, the cycle in which
 the first beat of the arriving block that drives this egress block is accepted, and every
 status beat of the leaving block carries that sample, also when the arriving block is
-closed short. An event counts if it happened at the pins in an earlier cycle. A withheld
+closed short. A pin event (packets, framing) counts if it happened at the pins in an earlier
+cycle. Word 1 shows the readings that the core has taken up to the edge after the sampling
+edge, so a reading appears in samples from the second ``clk`` edge after its capture. A withheld
 pass is an event of the cycle that accepts beat ``4s`` of its step, and the skipped passes
 of the steps that a short block never reached are events of the cycle that accepts the
 ``in_first`` closing it. Counts saturate at their largest value unless marked "wraps". Bits
@@ -211,6 +217,7 @@ Word  Bits           Field
 4     ``[28:21]``    largest codeword turnaround since the core reset, in cycles
 4     ``[20:5]``     withheld passes (codewords across a mode change)
 4     ``[4:0]``      zero
+5     ``[28]``       zero
 5     ``[27:21]``,   passes sent to ports 0, 1, 2 and 3, each wraps at 128
       ``[20:14]``,
       ``[13:7]``,
@@ -490,7 +497,9 @@ and at least 100 in OFEC. The dispatcher skips, and counts in status word 3, any
 has not been issued 32 beats after its step began, and it skips every entry of a step that a
 short block never reached. Of those entries, only the ones that pass all five tests of `Pass
 schedules`_ count as skipped, and they are judged in the 16 cycles after the closing
-``in_first`` against the window as it is then. The dispatcher holds the passes of at most 16
+``in_first`` against the window as it is then. The window then holds the closing block in
+its slot, so the block it replaces is gone. If another block starts within those 16 cycles,
+an entry whose named or older block it replaces may count or not. The dispatcher holds the passes of at most 16
 steps, and a step that finds them full has its passes skipped and counted, which cannot
 happen while the cutoff holds (at most 9 steps wait). A pass issued within the cutoff
 finishes in time if its command-to-last-write time is at most 68 cycles, since a beat never
@@ -601,7 +610,9 @@ Event                                  Effect on traffic in flight
 Both together                          As ``rst_n`` alone.
 =====================================  =========================================================
 
-No port accepts or shows a transfer while the logic behind it is in reset. The egress
+A reading is in transfer from the ``sensor_clk`` edge at which the macro raises ``valid``
+until the core takes it. No port accepts or shows a transfer while the logic behind it is in
+reset. The egress
 outputs are all zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low
 until the first block leaves after the reset, so a beat that is out at the edge before it
 is the last. The ingress port ignores beats as given in `Reset and the ingress port`_. The
@@ -618,7 +629,9 @@ carries no functional value and is not checked by the testbench.
 With ``test_mode`` high the four ``reset_sync`` cells pass their pin straight through, so scan
 controls the resets. A pin reset then acts at the next rising edge of each clock that samples
 it and ends at the first edge after the pin rises, and a pulse of either pin that holds no
-rising edge of ``clk`` or ``sensor_clk`` resets nothing. The pulse still clears the
+rising edge of ``clk`` or ``sensor_clk`` resets nothing. In test mode the ingress port accepts
+its first beat at the third rising edge of ``clk`` after ``rst_n`` rises, and word 7 reads
+``E - 3``. The pulse still clears the
 synchronizer flops, which refill after two edges of their own clock. ``test_mode`` must
 therefore stay high for three ``sensor_clk`` edges after the last such pulse, or its fall
 starts a functional reset.
@@ -655,4 +668,6 @@ So the core takes the first reading after the sensor is enabled more than 19 and
 that enables it, and the rising edge of the last ``rst_n`` or ``sensor_rst_n``. The longest
 case, about 28.3 cycles, is a sensor reset with the sensor enabled, whose re-sent request is
 still waiting for its acknowledge when packets disable and enable the sensor again. A
-first reading that comes later is an error, not a late reading.
+first reading that comes later is an error, not a late reading. The bounds apply to a packet
+that enables a stopped macro. A disable and an enable that collapse into one request never
+stop it, and its readings go on at their pace.
