@@ -26,10 +26,14 @@ else:
     stage = "synth"
 level = os.environ["LEVEL"]
 digest = hashlib.sha256(b"".join(p.read_bytes() for p in sorted(out.glob("*.inputs.sha256")))).hexdigest()
+if os.environ.get("SAME_OUTPUTS"):
+    digest = "same"
 with open(os.environ["STAGE_LOG"], "a") as log:
     log.write(f"{level}/{out.name}\\n")
 
-outputs = {"synth": ["netlist.v"], "timing": ["timing.txt"], "abstract": [f"{level}.lef"]}
+outputs = {"synth": ["netlist.v"], "timing": ["timing.txt"],
+           "final": ["final.odb", "final.def", "final.v", "final.spef", "timing.txt"],
+           "abstract": [f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in ("ss", "tt", "ff")]}
 for name in outputs.get(stage, [f"{stage}.odb", "timing.txt"]):
     (out / name).write_text(f"{stage} {digest}\\n")
 """
@@ -58,18 +62,20 @@ class Tree:
         self.stage_log = path / "stages.log"
         self.stage_log.touch()
 
-    def make(self, *options):
+    def make(self, *options, targets=TARGETS, same_outputs=False):
         command = ["make", "--no-print-directory", "-C", str(self.path), f"GATESYN={self.tool}",
-                   f"OPENROAD_EXE={self.tool}", "FLOW_BUILD=build/flow", *options, *TARGETS]
+                   f"OPENROAD_EXE={self.tool}", "FLOW_BUILD=build/flow", *options, *targets]
         environment = {name: value for name, value in os.environ.items()
-                       if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+                       if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "SAME_OUTPUTS")}
         environment["STAGE_LOG"] = str(self.stage_log)
+        if same_outputs:
+            environment["SAME_OUTPUTS"] = "1"
         return subprocess.run(command, capture_output=True, text=True, env=environment)
 
-    def run_stages(self):
+    def run_stages(self, same_outputs=False):
         """Runs make and returns the stages that it ran."""
         before = len(self.stage_log.read_text().splitlines())
-        result = self.make()
+        result = self.make(same_outputs=same_outputs)
         assert result.returncode == 0, result.stdout + result.stderr
         return set(self.stage_log.read_text().splitlines()[before:])
 
@@ -132,6 +138,78 @@ def content_misses(tree):
 
 def test_reruns_follow_content(tmp_path):
     assert content_misses(Tree(tmp_path)) == []
+
+
+# Stages that read each file, directly or through what they source. The tool
+# gives the same outputs whatever the inputs, as the layout does after a change
+# of a constraint that it does not act on, so only the stages whose stamps list
+# the file run again.
+AFTER_SYNTH = ALL_STAGES - {"fec_decoder/synth"}
+READERS = {
+    "constraints/fec_decoder/clocks.sdc": ALL_STAGES,
+    "constraints/fec_decoder/shift.sdc": ALL_STAGES,
+    "constraints/sram_derates.sdc": ALL_STAGES,
+    "constraints/derates.sdc": ALL_STAGES,
+    "flow/common.tcl": AFTER_SYNTH,
+    "flow/settings.tcl": AFTER_SYNTH,
+    "flow/lefs.tcl": AFTER_SYNTH,
+}
+
+
+def reader_misses(tree):
+    misses = []
+    ran = tree.run_stages(same_outputs=True)
+    if ran != ALL_STAGES:
+        return [f"first run ran {sorted(ran)}"]
+    for name, readers in READERS.items():
+        source = tree.path / name
+        source.write_bytes(source.read_bytes() + b"\n")
+        ran = tree.run_stages(same_outputs=True)
+        if ran != readers:
+            misses.append(f"after a change of {name}, make ran {sorted(ran)}, missing {sorted(readers - ran)}")
+    return misses
+
+
+def test_reruns_follow_what_stages_read(tmp_path):
+    assert reader_misses(Tree(tmp_path)) == []
+
+
+# Files that the scripts of flat timing and of the top's final timing read,
+# besides the tool's own views
+LEVELS = ["fec_decoder", "fec_window", "fec_pool"]
+TOP_CONSTRAINTS = [f"constraints/fec_pool/{name}.sdc" for name in ["func", "shift", "clocks", "ports", "crossings"]] + \
+    ["constraints/derates.sdc", "constraints/sram_derates.sdc"]
+FLAT_READS = ["scripts/flat_timing.tcl", "views/thermal_sensor.lef", "build/views/fakeregfile_64x64.lib"] + \
+    TOP_CONSTRAINTS + [f"build/flow/{level}/final/final.{kind}" for level in LEVELS for kind in ("v", "spef")]
+TOP_TIMING_READS = ["flow/timing.tcl", "flow/common.tcl", "flow/settings.tcl", "flow/lefs.tcl", "flow/report.tcl",
+                    "flow/held_nets.tcl", "build/flow/fec_pool/final/final.odb",
+                    "build/flow/fec_pool/final/final.spef"] + TOP_CONSTRAINTS + \
+    [f"build/flow/{partition}/abstract/{partition}_{corner}.lib"
+     for partition in ["fec_decoder", "fec_window"] for corner in ("ss", "tt", "ff")]
+STAMP_READS = {
+    **{f"build/flow/flat/{run}/flat.inputs.sha256": FLAT_READS
+       for run in ["func_ss", "func_ff", "shift_ss", "shift_ff"]},
+    **{f"build/flow/fec_pool/final/timing_{run}/timing.inputs.sha256": TOP_TIMING_READS
+       for run in ["shift_ss_ff", "func_tt"]},
+}
+
+
+def stamp_prerequisites(tree):
+    """The prerequisites of every explicit target, from make's database."""
+    result = tree.make("-pq", targets=["FORCE"])
+    prerequisites = {}
+    for line in result.stdout.splitlines():
+        target, colon, rest = line.partition(": ")
+        if colon and target.endswith(".inputs.sha256") and not line.startswith(("#", "%")):
+            prerequisites.setdefault(target, set()).update(rest.split())
+    return prerequisites
+
+
+def test_flat_and_top_timing_stamps_list_their_reads(tmp_path):
+    prerequisites = stamp_prerequisites(Tree(tmp_path))
+    misses = {stamp: sorted(set(reads) - prerequisites.get(stamp, set()))
+              for stamp, reads in STAMP_READS.items()}
+    assert {stamp: missing for stamp, missing in misses.items() if missing} == {}
 
 
 def damage_stamps(tree, old, new):
