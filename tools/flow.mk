@@ -56,6 +56,19 @@ synth_resets_fec_pool := rst_n sensor_rst_n
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 FLOW_ENV = LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) BANK_LIB=$(BANK_LIB) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
+# What a stage reads through flow/common.tcl: settings, hooks, views of the
+# banks and the sensor, and at the top the partitions' abstracts
+SENSOR_VIEWS := views/thermal_sensor.lef $(foreach c,ss tt ff,views/thermal_sensor_$(c).lib)
+partition_views = $(if $(filter fec_pool,$(1)),$(foreach p,$(FLOW_PARTITIONS),\
+  $(FLOW_BUILD)/$(p)/abstract/$(p).lef $(foreach c,ss tt ff,$(FLOW_BUILD)/$(p)/abstract/$(p)_$(c).lib)))
+flow_common = flow/common.tcl flow/settings.tcl flow/lefs.tcl $(LAYOUT_HOOKS) $(BANK_LIB) $(SENSOR_VIEWS) \
+  $(call partition_views,$(1))
+
+# A level's constraints with all that they source, the sign-off installation's
+# SDC procedures included
+SDC_HELPER := /opt/signoff/sdc.tcl
+level_constraints = $(wildcard constraints/*.sdc constraints/$(1)/*.sdc) $(SDC_HELPER)
+
 $(BANK_LIB): $(BANK_LIB:.lib=.inputs.sha256)
 	python3 scripts/strip_liberty_power.py --cell fakeregfile_64x64 $(LIB_DIR)/fakeregfile_64x64.lib $@
 $(BANK_LIB:.lib=.inputs.sha256): scripts/strip_liberty_power.py
@@ -73,8 +86,8 @@ floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb
 place-$(1): $(FLOW_BUILD)/$(1)/place/place.odb
 
 $(FLOW_BUILD)/$(1)/synth/synth.inputs.sha256: $(BANK_LIB) tools/synth.tcl $(wildcard $(call flow_rtl,$(1))) \
-    $(wildcard constraints/*.sdc constraints/$(1)/*.sdc) \
-    $(if $(filter fec_pool,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
+    $(call level_constraints,$(1)) $(filter views/%,$(synth_libs_$(1)) $(synth_lefs_$(1))) \
+    $(call partition_views,$(1))
 $(FLOW_BUILD)/$(1)/synth/netlist.v: $(FLOW_BUILD)/$(1)/synth/synth.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "synthesis of $(1), log in $$(@D)/synth.log"
@@ -87,8 +100,8 @@ $(FLOW_BUILD)/$(1)/synth/netlist.v: $(FLOW_BUILD)/$(1)/synth/synth.inputs.sha256
 	@grep -h "FLOW-040\|PROOF-001" $$(@D)/synth.log; cat $$(@D)/time.txt
 
 $(FLOW_BUILD)/$(1)/floorplan/floorplan.inputs.sha256: $(FLOW_BUILD)/$(1)/synth/netlist.v \
-    $(FLOORPLAN_SCRIPTS) $(floorplan_grid_$(1)) flow/$(1)/floorplan.tcl views/thermal_sensor.lef \
-    $(if $(filter fec_pool,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
+    $(FLOORPLAN_SCRIPTS) $(floorplan_grid_$(1)) flow/$(1)/floorplan.tcl $(call flow_common,$(1)) \
+    $(call level_constraints,$(1))
 $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan/floorplan.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "floorplan of $(1), log in $$(@D)/floorplan.log"
@@ -98,7 +111,8 @@ $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan/floorpl
 	@cat $$(@D)/time.txt
 
 $(FLOW_BUILD)/$(1)/place/place.inputs.sha256: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/held_nets.tcl \
-    $(wildcard flow/$(1)/stages.tcl) $(if $(filter fec_pool,$(1)),flow/spare_flops.tcl $(BUDGET_VIEWS))
+    $(wildcard flow/$(1)/stages.tcl) $(if $(filter fec_pool,$(1)),flow/spare_flops.tcl $(BUDGET_VIEWS)) \
+    $(call flow_common,$(1)) $(call level_constraints,$(1))
 $(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/place/place.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "placement of $(1), log in $$(@D)/place.log"
@@ -116,8 +130,8 @@ FLOW_STAGES := cts:place groute:cts route:groute eco:route final:eco
 define flow_stage
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(2).odb
-$(FLOW_BUILD)/$(1)/$(2)/$(2).inputs.sha256: $(FLOW_BUILD)/$(1)/$(3)/$(3).odb flow/$(2).tcl flow/common.tcl flow/report.tcl \
-    $(wildcard flow/bank_clocks.tcl flow/held_nets.tcl flow/$(1)/stages.tcl constraints/*.sdc constraints/$(1)/*.sdc) $(LAYOUT_HOOKS) \
+$(FLOW_BUILD)/$(1)/$(2)/$(2).inputs.sha256: $(FLOW_BUILD)/$(1)/$(3)/$(3).odb flow/$(2).tcl flow/report.tcl \
+    $(wildcard flow/bank_clocks.tcl flow/held_nets.tcl flow/$(1)/stages.tcl) $(call flow_common,$(1)) $(call level_constraints,$(1)) \
     $(if $(filter fec_pool:final,$(1):$(2)),flow/bumps.tcl) $(if $(filter fec_pool,$(1)),$(if $(filter final,$(2)),,$(BUDGET_VIEWS)))
 $(FLOW_BUILD)/$(1)/$(2)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2)/$(2).inputs.sha256
 	@mkdir -p $$(@D)
@@ -149,8 +163,11 @@ define flow_final
 final-$(1): timing-$(1) gds-$(1)
 timing-$(1): $(foreach run,$(TIMING_RUNS),$(FLOW_BUILD)/$(1)/final/timing_$(run)/timing.txt)
 gds-$(1): $(FLOW_BUILD)/$(1)/final/final.gds
+$(FLOW_BUILD)/$(1)/final/final.def $(FLOW_BUILD)/$(1)/final/final.v $(FLOW_BUILD)/$(1)/final/final.spef: \
+    $(FLOW_BUILD)/$(1)/final/final.odb ;
 $(foreach run,$(TIMING_RUNS),$(FLOW_BUILD)/$(1)/final/timing_$(run)/timing.inputs.sha256): \
-    $(FLOW_BUILD)/$(1)/final/final.odb flow/timing.tcl flow/held_nets.tcl
+    $(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.spef flow/timing.tcl flow/report.tcl \
+    flow/held_nets.tcl $(call flow_common,$(1)) $(call level_constraints,$(1))
 $(FLOW_BUILD)/$(1)/final/timing_%/timing.txt: $(FLOW_BUILD)/$(1)/final/timing_%/timing.inputs.sha256
 	@mkdir -p $$(@D)
 	@mode=$$$$(echo $$* | cut -d_ -f1); corners=$$$$(echo $$* | cut -d_ -f2- | tr a-z_ 'A-Z '); \
@@ -174,7 +191,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_final,$(level))))
 define flow_abstract
 .PHONY: abstract-$(1)
 abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1).lef
-$(FLOW_BUILD)/$(1)/abstract/abstract.inputs.sha256: $(FLOW_BUILD)/$(1)/final/final.odb flow/abstract.tcl
+$(FLOW_BUILD)/$(1)/abstract/abstract.inputs.sha256: $(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.spef \
+    flow/abstract.tcl $(call flow_common,$(1)) $(call level_constraints,$(1))
+$(foreach c,ss tt ff,$(FLOW_BUILD)/$(1)/abstract/$(1)_$(c).lib): $(FLOW_BUILD)/$(1)/abstract/$(1).lef ;
 $(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/abstract/abstract.inputs.sha256
 	@mkdir -p $$(@D)
 	@echo "abstract of $(1), log in $$(@D)/abstract_*.log"
@@ -193,7 +212,8 @@ define flow_budget
 .PHONY: budget-views-$(1)
 budget-views-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1)_ss_budget.lib
 $(FLOW_BUILD)/$(1)/abstract/budget.inputs.sha256: $(FLOW_BUILD)/$(1)/abstract/$(1).lef flow/port_insertion.tcl \
-    scripts/budget_view.py scripts/partition_budgets.py $(BUDGET_TABLE)
+    scripts/budget_view.py scripts/partition_budgets.py $(BUDGET_TABLE) $(FLOW_BUILD)/$(1)/final/final.odb \
+    $(FLOW_BUILD)/$(1)/final/final.spef $(call flow_common,$(1)) $(call level_constraints,$(1))
 $(FLOW_BUILD)/$(1)/abstract/$(1)_ss_budget.lib: $(FLOW_BUILD)/$(1)/abstract/budget.inputs.sha256
 	@echo "budget views of $(1), log in $$(@D)/insertion_*.log"
 	@for corner in SS FF; do \
@@ -226,7 +246,8 @@ FLAT_RUNS := func_ss func_ff shift_ss shift_ff
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLOW_BUILD)/flat/$(run)/summary.txt)
 	@cat $^
 $(foreach run,$(FLAT_RUNS),$(FLOW_BUILD)/flat/$(run)/flat.inputs.sha256): \
-    scripts/flat_timing.tcl $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/final.odb)
+    scripts/flat_timing.tcl $(BANK_LIB) $(SENSOR_VIEWS) $(call level_constraints,fec_pool) \
+    $(foreach level,$(FLOW_LEVELS),$(foreach kind,odb v spef,$(FLOW_BUILD)/$(level)/final/final.$(kind)))
 $(FLOW_BUILD)/flat/%/summary.txt: $(FLOW_BUILD)/flat/%/flat.inputs.sha256
 	@mkdir -p $(@D)
 	@FLOW_BUILD=$(FLOW_BUILD) BANK_LIB=$(BANK_LIB) THREADS=$(THREADS) OUT=$(@D) \
@@ -241,7 +262,7 @@ $(FLOW_BUILD)/flat/%/summary.txt: $(FLOW_BUILD)/flat/%/flat.inputs.sha256
 define flow_parasitics
 .PHONY: parasitics-$(1)
 parasitics-$(1): $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(1)/parasitics/$(1)_$(corner).spef)
-$(FLOW_BUILD)/$(1)/parasitics/$(1)_%.spef: $(FLOW_BUILD)/$(1)/final/final.odb flow/extract.tcl
+$(FLOW_BUILD)/$(1)/parasitics/$(1)_%.spef: $(FLOW_BUILD)/$(1)/final/final.odb flow/extract.tcl $(call flow_common,$(1))
 	@mkdir -p $$(@D)
 	@$(call FLOW_ENV,$(1)) CORNER=$$$$(echo $$* | tr a-z A-Z) $(TIMED) -o $$(@D)/time_$$*.txt $(OPENROAD_EXE) -exit -no_init \
 	  -threads $(THREADS) -log $$(@D)/extract_$$*.log flow/extract.tcl > /dev/null \
@@ -256,7 +277,7 @@ define flow_sdc
 .PHONY: sdc-$(1)
 sdc-$(1): $(foreach mode,$(SDC_MODES),$(FLOW_BUILD)/$(1)/sdc/$(mode).sdc $(FLOW_BUILD)/$(1)/sdc/$(mode).checked)
 $(foreach mode,$(SDC_MODES),$(FLOW_BUILD)/$(1)/sdc/$(mode).inputs.sha256): $(FLOW_BUILD)/$(1)/final/final.odb \
-    flow/sdc.tcl flow/common.tcl $(wildcard constraints/*.sdc constraints/$(1)/*.sdc)
+    $(FLOW_BUILD)/$(1)/final/final.spef flow/sdc.tcl $(call flow_common,$(1)) $(call level_constraints,$(1))
 $(FLOW_BUILD)/$(1)/sdc/%.sdc: $(FLOW_BUILD)/$(1)/sdc/%.inputs.sha256
 	@mkdir -p $$(@D)
 	@$(call FLOW_ENV,$(1)) MODE=$$* $(TIMED) -o $$(@D)/time_$$*_written.txt $(OPENROAD_EXE) -exit -no_init \
