@@ -41,7 +41,7 @@ check-slvt:
 # Clocks and budgets at the partition ports, flat, at the slow and fast corners
 FLAT_INPUTS = $(foreach level,fec_decoder fec_window fec_pool,$(FLOW_BUILD)/$(level)/final/final.v $(FLOW_BUILD)/$(level)/final/final.spef)
 $(foreach corner,ss ff,$(CHECKS_BUILD)/port_clocks_$(corner).inputs.sha256): \
-    scripts/check_port_clocks.tcl $(FLAT_INPUTS) $(wildcard constraints/fec_pool/*.sdc)
+    scripts/check_port_clocks.tcl $(FLAT_INPUTS) $(BANK_LIB) $(SENSOR_VIEWS) $(call level_constraints,fec_pool)
 $(CHECKS_BUILD)/port_clocks_%.tsv: $(CHECKS_BUILD)/port_clocks_%.inputs.sha256
 	@mkdir -p $(@D)
 	@rm -f $@.part
