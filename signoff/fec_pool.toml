@@ -303,8 +303,9 @@ reason = "the sensor pin reset clears the synchronizers of both clocks and is re
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "sensor_rst_n"]
+to = ["u_reset.core_stage_n", "u_reset.window_stage_n", "u_reset.decoder_stage_n*", "u_reset.sensor_rst_q_n", "u_reset.u_sensor_in_core_cell.stage1", "u_reset.u_core_in_sensor_cell.stage1"]
 modes = ["func"]
-reason = "reset assertion is asynchronous by design: a synchronizer's clear reaches the registered reset stages, the port registers' synchronous reset and the foreign-reset sync_cells within the cycle, and each of them is then held in reset for at least the minimum reset length, so a register that samples the edge late still resets a cycle later; release is synchronous. The bench's reset_min, reset_sweep and reset_transfer runs assert each reset in every phase"
+reason = "reset assertion: a pin reset clears its reset_sync flops at once, and their outputs are sampled only by the first of two registered reset stages in each domain and by the first flop of each foreign-reset sync_cell, so a clear that lands in a flop's setup window resolves there before the next stage samples it and the reset is taken at most one edge later; every other register takes the reset from those stages, and release is synchronous. The bench's reset_min, reset_sweep and reset_transfer runs assert each reset in every phase"
 
 [[crossing]]
 scheme = "other"
