@@ -178,5 +178,5 @@ have not been through a review yet: the OFEC mapping takes all older words from 
 to the window's write path, the decoder credit is forecast when the port takes a command
 and checked again at beat 0, and the floorplan moved the sensor to a top band and grew the
 die to 494 x 305 um. Later work added two more: a codeword that touches a block not in the
-window gets no pass, and the ingress and egress port registers are cleared by the reset
-synchronizer's output at the first edge of a core reset.
+window gets no pass, and the ingress and egress port registers take the core reset from
+its registered stages, so egress is zero from the third edge of a core reset.

@@ -94,9 +94,10 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a two-stage
-``reset_sync`` in each clock domain. Their pins are timed only by a bound of one core
-period (740.7 ps) from the pin, with no hold or removal check, so the chip may drive them
-from any glitch-free source.
+``reset_sync`` in each clock domain. Inside the pool each pin reaches only the flops of
+those synchronizers, and every other register takes the reset from registered stages
+behind them. Their pins are timed only by a bound of one core period (740.7 ps) from the
+pin, with no hold or removal check, so the chip may drive them from any glitch-free source.
 
 ==================  ============================================  ==========================
 Reset               Clears                                        Minimum length
@@ -109,9 +110,13 @@ Reset               Clears                                        Minimum length
 ==================  ============================================  ==========================
 
 After ``rst_n`` rises the ingress port takes its first beat at the fifth rising edge of
-``clk``. What each reset does to traffic in flight is given in the interface document
+``clk``. Once ``rst_n`` is low, a beat loaded at the first two rising edges still leaves
+whole, and egress is zero from the third edge until the first block leaves after the
+reset. What each reset does to traffic in flight is given in the interface document
 (section Resets). In test mode (``test_mode`` high) the synchronizers are bypassed and the
-pins reset the flops directly, so the tester controls reset during capture.
+pins drive the registered reset stages directly, so the tester controls reset during
+capture. The ingress port then takes its first beat at the third rising edge after
+``rst_n`` rises, and egress is zero from the third edge of a reset as in functional mode.
 
 Port timing
 -----------

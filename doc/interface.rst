@@ -612,10 +612,13 @@ Both together                          As ``rst_n`` alone.
 
 A reading is in transfer from the ``sensor_clk`` edge at which the macro raises ``valid``
 until the core takes it. No port accepts or shows a transfer while the logic behind it is in
-reset. The egress
-outputs are all zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low
-until the first block leaves after the reset, so a beat that is out at the edge before it
-is the last. The ingress port ignores beats as given in `Reset and the ingress port`_. The
+reset. The egress registers take the core reset after its two registered stages, as the
+logic that feeds them does. Counting edge 1 as the first rising edge of ``clk`` at which
+``rst_n`` is sampled low, a beat loaded at edge 1 or 2 still leaves whole, and from edge 3
+the egress outputs are all zero until the first block leaves after the reset. The same holds
+with ``test_mode`` high. Because the pin is asynchronous, a fall just before an edge may be
+sampled at the next edge instead. The ingress port ignores beats as given in `Reset and the
+ingress port`_. The
 macro pins hold ``enable`` low, and the request port of the sensor domain and the reading
 port of the core keep their synchronizers clear.
 
@@ -627,11 +630,11 @@ chains are stitched in layout. In the netlist it shows the last flop of each cha
 carries no functional value and is not checked by the testbench.
 
 With ``test_mode`` high the four ``reset_sync`` cells pass their pin straight through, so scan
-controls the resets. A pin reset then acts at the next rising edge of each clock that samples
-it and ends at the first edge after the pin rises, and a pulse of either pin that holds no
-rising edge of ``clk`` or ``sensor_clk`` resets nothing. In test mode the ingress port accepts
-its first beat at the third rising edge of ``clk`` after ``rst_n`` rises, and word 7 reads
-``E - 3``. The pulse still clears the
+controls the resets. A pin reset then reaches the registered stages behind each synchronizer
+at the next rising edge of their clock and ends there at the first edge after the pin rises,
+and a pulse of either pin that holds no rising edge of ``clk`` or ``sensor_clk`` resets
+nothing. In test mode the ingress port accepts its first beat at the third rising edge of
+``clk`` after ``rst_n`` rises, and word 7 reads ``E - 3``. The pulse still clears the
 synchronizer flops, which refill after two edges of their own clock. ``test_mode`` must
 therefore stay high for three ``sensor_clk`` edges after the last such pulse, or its fall
 starts a functional reset.

@@ -203,12 +203,23 @@ Clocks and resets
 ``clk`` runs at 740.7 ps in ``func`` and 10 ns in ``shift``, and ``sensor_clk`` at 20 ns
 (``func``, asynchronous) and 10 ns (``shift``). Each reset is asynchronous at its pin and
 released by a ``reset_sync`` after two edges of its own clock. The core reset reaches the
-partitions through two registered stages, so every core register acts from the fifth
-rising ``clk`` edge after ``rst_n`` rises, and the ingress port accepts its first beat
-there. The stages delay the reset's start as well, by two edges. So that no beat moves
-through a port whose logic is on its way into reset, the ingress pin registers and the
-egress output registers take the reset straight from the synchronizer, whose output falls
-with the pin, and are cleared at the first edge.
+top's logic and the partitions through two registered stages, so every core register acts
+from the fifth rising ``clk`` edge after ``rst_n`` rises, and the ingress port accepts its
+first beat there. The stages delay the reset's start as well, by two edges. Counting the
+first rising edge at which ``rst_n`` is sampled low as edge 1, every core register loads
+its reset value at edge 3, so egress is zero from edge 3 on and a beat loaded at edge 1 or
+2 still leaves whole.
+
+The ingress pin registers and the egress output registers take the reset from the stages
+like every other core register, never from the pin or the synchronizer's output, which
+falls with the pin. A reset edge at the data input of a register that drives a pin could
+resolve differently in each bit, and the deframer would then see a torn beat. So each pin
+reset reaches only the flops of its two ``reset_sync`` cells, whose outputs are sampled by
+registered stages alone.
+
+With ``test_mode`` high the synchronizers pass their pins through, so the stages alone set
+the timing. Egress is then zero from edge 3 of a reset as in ``func``, and the ingress port
+accepts its first beat at the third rising edge after ``rst_n`` rises.
 
 Each domain takes the other's reset through a ``reset_sync`` and a ``sync_cell``, which
 asserts it two edges of the receiving clock after the pin falls and clears the handshake

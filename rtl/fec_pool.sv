@@ -33,7 +33,6 @@ module fec_pool (
 
   // resets
   logic                    core_rst_n;
-  logic                    port_rst_n;
   logic                    window_rst_n;
   logic [PARTITIONS-1:0]   decoder_rst_n;
   logic                    core_handshake_rst_n;
@@ -46,7 +45,6 @@ module fec_pool (
     .sensor_rst_n           (sensor_rst_n),
     .test_mode              (test_mode),
     .core_rst_n             (core_rst_n),
-    .port_rst_n             (port_rst_n),
     .window_rst_n           (window_rst_n),
     .decoder_rst_n          (decoder_rst_n),
     .core_handshake_rst_n   (core_handshake_rst_n),
@@ -69,7 +67,6 @@ module fec_pool (
   top_ingress u_ingress (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_first       (in_first),
@@ -415,7 +412,6 @@ module fec_pool (
   top_egress u_egress (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .egress_valid      (egress_valid),
     .egress_first      (egress_first),

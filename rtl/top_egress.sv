@@ -9,7 +9,6 @@
 module top_egress (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              port_rst_n,
   input  logic              scan_en,
 
   // sign bits of the leaving block
@@ -278,12 +277,12 @@ module top_egress (
     held <= chunk_status ? joined[31:0] : joined[63:32];
   end
 
-  // output registers, all zero between beats and from the first edge of a reset
+  // output registers, all zero between beats and in reset
   logic out_clk;
   logic out_load;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
       out_valid  <= 1'b0;
       out_first  <= 1'b0;
       out_status <= 1'b0;
@@ -294,7 +293,7 @@ module top_egress (
     end
   end
 
-  assign out_load = chunk_valid | out_valid | ~port_rst_n;
+  assign out_load = chunk_valid | out_valid | ~rst_n;
 
   clock_gate u_out_gate (
     .clk         (clk),
@@ -304,7 +303,7 @@ module top_egress (
   );
 
   always_ff @(posedge out_clk) begin
-    if (!port_rst_n || !chunk_valid) begin
+    if (!rst_n || !chunk_valid) begin
       out_data <= '0;
     end else begin
       out_data <= chunk_status ? {chunk_word, leaving_words[chunk_word]} : joined[31:0];

@@ -8,7 +8,6 @@
 module top_ingress (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_first,
@@ -31,14 +30,14 @@ module top_ingress (
   output logic [12:0]  framing_errors
 );
 
-  // pin registers, closed from the first edge of a reset
+  // pin registers, closed in reset
   logic valid_q;
   logic first_q;
   logic config_q;
   logic pin_clk;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
       valid_q  <= 1'b0;
       first_q  <= 1'b0;
       config_q <= 1'b0;

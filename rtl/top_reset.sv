@@ -1,10 +1,8 @@
 // Reset synchronizers and the registered reset stages of both clock domains.
 // Each pin reset is released by its own reset_sync. The core reset then passes
-// two registered stages to the top logic and to every partition, so that all of
-// them leave reset on the same edge. The pin registers of ingress and egress
-// also take the synchronizer's output, which asserts at once, so that neither
-// port moves a beat while the stages behind it are still on their way into
-// reset. Each domain also takes the other domain's reset through a reset_sync
+// two registered stages to the top logic, the port registers included, and to
+// every partition, so that all of them enter and leave reset on the same edge.
+// Each domain also takes the other domain's reset through a reset_sync
 // and a sync_cell, and holds its end of the sensor handshakes in reset while
 // either reset is active.
 module top_reset (
@@ -14,7 +12,6 @@ module top_reset (
   input  logic       sensor_rst_n,
   input  logic       test_mode,
   output logic       core_rst_n,
-  output logic       port_rst_n,
   output logic       window_rst_n,
   output logic [3:0] decoder_rst_n,
   output logic       core_handshake_rst_n,
@@ -93,8 +90,6 @@ module top_reset (
     .async_in (foreign_core_sync_n),
     .sync_out (core_seen_n)
   );
-
-  assign port_rst_n = core_sync_n & core_rst_n;
 
   assign core_handshake_rst_n   = core_rst_n & sensor_seen_n;
   assign sensor_handshake_rst_n = sensor_rst_q_n & core_seen_n;
