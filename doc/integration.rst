@@ -129,8 +129,10 @@ Ports                              Outside budget                Measured, top's
 =================================  ============================  ==============================
 ``in_*``                           333 ps input delay            met at SS, TT and FF
 ``out_*``                          296 ps output delay           met at SS, TT and FF
-``scan_in``, ``scan_en``,          6,000 ps (60% of 10 ns)       met in shift at SS, TT and FF
-``test_mode``, ``scan_out``                                      (setup slack over 2.5 ns)
+``scan_in``, ``scan_out``          6,000 ps (60% of 10 ns)       met in shift at SS, TT and FF
+                                                                 (setup slack over 2.5 ns)
+``scan_en``, ``test_mode``         6,000 ps (60% of 10 ns),      not timed, held by case
+                                   start no path                 analysis in both modes
 ``rst_n``, ``sensor_rst_n``        bound of 740.7 ps from the    met at SS, TT and FF
                                    pin
 =================================  ============================  ==============================
@@ -141,6 +143,22 @@ slack over all paths (setup +15.6 ps at SS, hold +7.2 ps at FF), and over the ou
 setup +113.0 ps and hold +186.3 ps at SS. Ingress is registered at the pins
 and egress leaves from registers beside them. A driver of ``BUFx4_ASAP7_75t_R`` and a
 load of 4 fF are assumed at every pin.
+
+Every level holds ``scan_en`` and ``test_mode`` by case analysis, at 0 in ``func`` and 1
+in ``shift``, so their input delays start no path, and no timing run of the flow, of
+sign-off or of flat timing checks either pin. ``test_mode`` is static in test and needs
+no timing. ``scan_en`` is not timed, so its switch between shift and capture at the scan
+flops' SE pins and the clock gates' test enables is unchecked at every level. The tester
+must therefore change ``scan_en`` only while both clocks are stopped.
+
+``scan_en`` stays held because timing it needs a layout change that has not been made.
+Timed in ``shift`` without its case analysis, on the routed partitions of release 1.4's
+sources, it meets setup by more than 4 ns at SS and FF, and hold in the window (+19.1 ps
+at FF), but misses hold in the decoder partition by 16.5 ps at SS and 15.4 ps at FF. The
+failing endpoints are SE pins of port registers beside the pin, which the first buffer
+of the ``scan_en`` tree reaches in about 24 ps while their clock arrives about 29 ps
+after the mean arrival that the input delay counts from. The layout would have to repair
+that hold in its shift pass, and every level would then be laid out and signed off again.
 
 Scan
 ----

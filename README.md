@@ -155,6 +155,13 @@ their bars, and the locked bench takes no new test for the survivors. The spare 
 not yet been used by an ECO, so the way into one (specification, section Spare flops at the
 top) has not been tried on a database.
 
+`scan_en` is not timed. Every level holds it and `test_mode` by case analysis in both
+modes, so no run of the flow, of sign-off or of flat timing checks the switch from shift to
+capture at the SE pins and the clock gates' test enables, and the tester must change
+`scan_en` only with the clocks stopped. Timed without its case analysis in shift it misses
+hold in the decoder partition by up to 16.5 ps, which only a new layout can repair
+(integration notes, section Port timing).
+
 The status word 0 fault of release 1.1 (the sample of a later arrival at beat 3 of a block
 leaving while a block closed after 4 or 5 beats arrives) was fixed in release 1.2 as an ECO,
 and the RTL carries the fix from release 1.3. The bench runs `config_short`, the case of
