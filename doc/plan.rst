@@ -738,7 +738,7 @@ The slack is large because the sensor's 20 ns period is far longer than its arcs
 marks every path through the macro as an estimate, because its views are typical only.
 
 **Every crossing through synchronizers.** Sign-off's crossing check on the top passes with
-150 crossings and none unlisted::
+111 crossings and none unlisted::
 
   PASS unlisted/func: 0 crossings with no [[crossing]] entry
   PASS synchroniser/u_sensor_core.request_toggle: 3 crossings
@@ -746,14 +746,19 @@ marks every path through the macro as an estimate, because its views are typical
   PASS qualified/u_sensor_side.reading_data: 12 crossings
   PASS reset/rst_n: 4 crossings
   PASS reset/sensor_rst_n: 4 crossings
+  PASS other/rst_n: 9 crossings
 
 The three toggles of the handshake (request, acknowledge and reading) each enter a
 two-stage ``sync_cell`` of the receiving clock. The enable, select and the 12 reading bits
 are qualified data, held steady from their toggle's change until the other side has taken
 them. Each pin reset reaches the other domain through that domain's ``reset_sync``. Two
-groups are listed with a written reason, which the check does not verify: the asynchronous
-assertion of both resets (48 crossings), and the scan inputs, which reach only scan flops
-that ``scan_en`` deselects in ``func`` (76 crossings). The check is structural only. The
+groups are listed with a written reason, which the check does not verify. The first is the
+asynchronous assertion of both resets at the flops that sample a synchronizer's output
+(9 crossings): the first registered reset stage of each destination (``core_stage_n``,
+``window_stage_n``, the four ``decoder_stage_n`` and ``sensor_rst_q_n``) and the first flop
+of each foreign-reset ``sync_cell``. A pin reset reaching any other register fails the
+check. The second is the scan inputs, which reach only scan flops that ``scan_en``
+deselects in ``func`` (76 crossings). The check is structural only. The
 bench's ``reset_transfer`` run covers each reset in each cycle of a transfer between the
 clocks.
 
