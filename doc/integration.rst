@@ -157,8 +157,12 @@ sources, it meets setup by more than 4 ns at SS and FF, and hold in the window (
 at FF), but misses hold in the decoder partition by 16.5 ps at SS and 15.4 ps at FF. The
 failing endpoints are SE pins of port registers beside the pin, which the first buffer
 of the ``scan_en`` tree reaches in about 24 ps while their clock arrives about 29 ps
-after the mean arrival that the input delay counts from. The layout would have to repair
-that hold in its shift pass, and every level would then be laid out and signed off again.
+after the mean arrival that the input delay counts from. At the top it meets hold by
+31.1 ps at FF, and flat timing in ``shift`` with ``scan_en`` free passes at SS and FF
+(setup +1,444.0 ps at SS, hold +7.6 ps at FF), since the top's own tree delays the pin on
+its way to the partitions. The layout would have to repair the decoder's hold in its shift
+pass, or its constraints take that delay as a minimum input delay, and every level would
+then be laid out and signed off again.
 
 Scan
 ----
