@@ -3,7 +3,12 @@ package fec_pkg;
   // sizing
   localparam int DECODERS_PER_PARTITION = 2;
   localparam int PARTITIONS = 4;
-  localparam int PORTS = PARTITIONS * DECODERS_PER_PARTITION;
+
+  // The window has two ports a partition at either sizing. Partition k sits on
+  // ports 2k and 2k+1, and with one decoder only port 2k is connected.
+  localparam int PARTITION_PORTS = 2;
+  localparam int PORTS = PARTITIONS * PARTITION_PORTS;
+  localparam logic [PORTS-1:0] CONNECTED_PORTS = (DECODERS_PER_PARTITION == 2) ? 8'hFF : 8'h55;
 
   // soft values and words
   localparam int LLR_BITS = 4;

@@ -26,10 +26,11 @@ module fec_pool (
   output logic [80:0]  scan_out
 );
 
-  localparam int PORTS          = fec_pkg::PORTS;
-  localparam int PARTITIONS     = fec_pkg::PARTITIONS;
-  localparam int DECODERS       = fec_pkg::DECODERS_PER_PARTITION;
-  localparam int INGRESS_STAGES = 1;
+  localparam int PORTS           = fec_pkg::PORTS;
+  localparam int PARTITIONS      = fec_pkg::PARTITIONS;
+  localparam int DECODERS        = fec_pkg::DECODERS_PER_PARTITION;
+  localparam int PARTITION_PORTS = fec_pkg::PARTITION_PORTS;
+  localparam int INGRESS_STAGES  = 1;
 
   // resets
   logic                    core_rst_n;
@@ -253,14 +254,14 @@ module fec_pool (
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:0]),
     .scan_out    (scan_out[15:0]),
-    .sv_rd_valid (sv_rd_valid[0 * DECODERS +: DECODERS]),
-    .sv_rd_last  (sv_rd_last[0 * DECODERS +: DECODERS]),
-    .sv_rd_scale (sv_rd_scale[4 * 0 * DECODERS +: 4 * DECODERS]),
-    .sv_rd_data  (sv_rd_data[128 * 0 * DECODERS +: 128 * DECODERS]),
-    .sv_wb_valid (sv_wb_valid[0 * DECODERS +: DECODERS]),
-    .sv_wb_last  (sv_wb_last[0 * DECODERS +: DECODERS]),
-    .sv_wb_data  (sv_wb_data[128 * 0 * DECODERS +: 128 * DECODERS]),
-    .sv_wb_ready (sv_wb_ready[0 * DECODERS +: DECODERS])
+    .sv_rd_valid (sv_rd_valid[0 * PARTITION_PORTS +: DECODERS]),
+    .sv_rd_last  (sv_rd_last[0 * PARTITION_PORTS +: DECODERS]),
+    .sv_rd_scale (sv_rd_scale[4 * 0 * PARTITION_PORTS +: 4 * DECODERS]),
+    .sv_rd_data  (sv_rd_data[128 * 0 * PARTITION_PORTS +: 128 * DECODERS]),
+    .sv_wb_valid (sv_wb_valid[0 * PARTITION_PORTS +: DECODERS]),
+    .sv_wb_last  (sv_wb_last[0 * PARTITION_PORTS +: DECODERS]),
+    .sv_wb_data  (sv_wb_data[128 * 0 * PARTITION_PORTS +: 128 * DECODERS]),
+    .sv_wb_ready (sv_wb_ready[0 * PARTITION_PORTS +: DECODERS])
   );
 
   fec_decoder u_decoder_1 (
@@ -270,14 +271,14 @@ module fec_pool (
     .test_mode   (test_mode),
     .scan_in     (scan_in[31:16]),
     .scan_out    (scan_out[31:16]),
-    .sv_rd_valid (sv_rd_valid[1 * DECODERS +: DECODERS]),
-    .sv_rd_last  (sv_rd_last[1 * DECODERS +: DECODERS]),
-    .sv_rd_scale (sv_rd_scale[4 * 1 * DECODERS +: 4 * DECODERS]),
-    .sv_rd_data  (sv_rd_data[128 * 1 * DECODERS +: 128 * DECODERS]),
-    .sv_wb_valid (sv_wb_valid[1 * DECODERS +: DECODERS]),
-    .sv_wb_last  (sv_wb_last[1 * DECODERS +: DECODERS]),
-    .sv_wb_data  (sv_wb_data[128 * 1 * DECODERS +: 128 * DECODERS]),
-    .sv_wb_ready (sv_wb_ready[1 * DECODERS +: DECODERS])
+    .sv_rd_valid (sv_rd_valid[1 * PARTITION_PORTS +: DECODERS]),
+    .sv_rd_last  (sv_rd_last[1 * PARTITION_PORTS +: DECODERS]),
+    .sv_rd_scale (sv_rd_scale[4 * 1 * PARTITION_PORTS +: 4 * DECODERS]),
+    .sv_rd_data  (sv_rd_data[128 * 1 * PARTITION_PORTS +: 128 * DECODERS]),
+    .sv_wb_valid (sv_wb_valid[1 * PARTITION_PORTS +: DECODERS]),
+    .sv_wb_last  (sv_wb_last[1 * PARTITION_PORTS +: DECODERS]),
+    .sv_wb_data  (sv_wb_data[128 * 1 * PARTITION_PORTS +: 128 * DECODERS]),
+    .sv_wb_ready (sv_wb_ready[1 * PARTITION_PORTS +: DECODERS])
   );
 
   fec_decoder u_decoder_2 (
@@ -287,14 +288,14 @@ module fec_pool (
     .test_mode   (test_mode),
     .scan_in     (scan_in[47:32]),
     .scan_out    (scan_out[47:32]),
-    .sv_rd_valid (sv_rd_valid[2 * DECODERS +: DECODERS]),
-    .sv_rd_last  (sv_rd_last[2 * DECODERS +: DECODERS]),
-    .sv_rd_scale (sv_rd_scale[4 * 2 * DECODERS +: 4 * DECODERS]),
-    .sv_rd_data  (sv_rd_data[128 * 2 * DECODERS +: 128 * DECODERS]),
-    .sv_wb_valid (sv_wb_valid[2 * DECODERS +: DECODERS]),
-    .sv_wb_last  (sv_wb_last[2 * DECODERS +: DECODERS]),
-    .sv_wb_data  (sv_wb_data[128 * 2 * DECODERS +: 128 * DECODERS]),
-    .sv_wb_ready (sv_wb_ready[2 * DECODERS +: DECODERS])
+    .sv_rd_valid (sv_rd_valid[2 * PARTITION_PORTS +: DECODERS]),
+    .sv_rd_last  (sv_rd_last[2 * PARTITION_PORTS +: DECODERS]),
+    .sv_rd_scale (sv_rd_scale[4 * 2 * PARTITION_PORTS +: 4 * DECODERS]),
+    .sv_rd_data  (sv_rd_data[128 * 2 * PARTITION_PORTS +: 128 * DECODERS]),
+    .sv_wb_valid (sv_wb_valid[2 * PARTITION_PORTS +: DECODERS]),
+    .sv_wb_last  (sv_wb_last[2 * PARTITION_PORTS +: DECODERS]),
+    .sv_wb_data  (sv_wb_data[128 * 2 * PARTITION_PORTS +: 128 * DECODERS]),
+    .sv_wb_ready (sv_wb_ready[2 * PARTITION_PORTS +: DECODERS])
   );
 
   fec_decoder u_decoder_3 (
@@ -304,15 +305,24 @@ module fec_pool (
     .test_mode   (test_mode),
     .scan_in     (scan_in[63:48]),
     .scan_out    (scan_out[63:48]),
-    .sv_rd_valid (sv_rd_valid[3 * DECODERS +: DECODERS]),
-    .sv_rd_last  (sv_rd_last[3 * DECODERS +: DECODERS]),
-    .sv_rd_scale (sv_rd_scale[4 * 3 * DECODERS +: 4 * DECODERS]),
-    .sv_rd_data  (sv_rd_data[128 * 3 * DECODERS +: 128 * DECODERS]),
-    .sv_wb_valid (sv_wb_valid[3 * DECODERS +: DECODERS]),
-    .sv_wb_last  (sv_wb_last[3 * DECODERS +: DECODERS]),
-    .sv_wb_data  (sv_wb_data[128 * 3 * DECODERS +: 128 * DECODERS]),
-    .sv_wb_ready (sv_wb_ready[3 * DECODERS +: DECODERS])
+    .sv_rd_valid (sv_rd_valid[3 * PARTITION_PORTS +: DECODERS]),
+    .sv_rd_last  (sv_rd_last[3 * PARTITION_PORTS +: DECODERS]),
+    .sv_rd_scale (sv_rd_scale[4 * 3 * PARTITION_PORTS +: 4 * DECODERS]),
+    .sv_rd_data  (sv_rd_data[128 * 3 * PARTITION_PORTS +: 128 * DECODERS]),
+    .sv_wb_valid (sv_wb_valid[3 * PARTITION_PORTS +: DECODERS]),
+    .sv_wb_last  (sv_wb_last[3 * PARTITION_PORTS +: DECODERS]),
+    .sv_wb_data  (sv_wb_data[128 * 3 * PARTITION_PORTS +: 128 * DECODERS]),
+    .sv_wb_ready (sv_wb_ready[3 * PARTITION_PORTS +: DECODERS])
   );
+
+  // A port without a decoder sees no write-back beats and its read stream goes nowhere
+  for (genvar p = 0; p < PORTS; p++) begin : g_unconnected
+    if (!fec_pkg::CONNECTED_PORTS[p]) begin : g_tie
+      assign sv_wb_valid[p]             = 1'b0;
+      assign sv_wb_last[p]              = 1'b0;
+      assign sv_wb_data[128 * p +: 128] = '0;
+    end
+  end
 
   // sensor, core side
   logic        request_toggle;

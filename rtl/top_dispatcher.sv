@@ -347,8 +347,9 @@ module top_dispatcher (
   );
 
   top_port_tracker #(
-    .PORTS (8),
-    .DEPTH (8)
+    .PORTS     (8),
+    .DEPTH     (8),
+    .CONNECTED (fec_pkg::CONNECTED_PORTS)
   ) u_tracker (
     .clk            (clk),
     .rst_n          (rst_n),

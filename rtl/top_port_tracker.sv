@@ -1,12 +1,13 @@
 // Credits and in-flight passes of the eight window ports.
 // A copy of each port's one-deep command queue is set at issue and emptied by
-// pass_start, and a pass goes to the next port after the last one used whose
-// queue is empty. Every issued pass is also kept in a per-port list in issue
+// pass_start, and a pass goes to the next connected port after the last one used
+// whose queue is empty. Every issued pass is also kept in a per-port list in issue
 // order until its pass_done, which turns the codeword's busy bit off in the
 // same cycle.
 module top_port_tracker #(
-  parameter int PORTS = 8,
-  parameter int DEPTH = 8
+  parameter int               PORTS     = 8,
+  parameter int               DEPTH     = 8,
+  parameter logic [PORTS-1:0] CONNECTED = '1
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -27,8 +28,15 @@ module top_port_tracker #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [PORTS-1:0]         port_free;
+  logic [PORTS-1:0]         port_start;
+  logic [PORTS-1:0]         port_done;
   logic [6:0]               oldest [PORTS];
   logic [PORT_BITS-1:0]     last_port;
+
+  // Ports without a decoder are never chosen, and their completion inputs are
+  // ignored so that their state is constant.
+  assign port_start = pass_start & CONNECTED;
+  assign port_done  = pass_done & CONNECTED;
 
   // next free port after the last one used
   always_comb begin
@@ -63,8 +71,8 @@ module top_port_tracker #(
     logic                  push_possible;
 
     assign push           = issue && (choice == PORT_BITS'(p));
-    assign in_flight_next = in_flight + COUNT_BITS'(push) - COUNT_BITS'(pass_done[p]);
-    assign port_free[p]   = !queue_full && (in_flight != COUNT_BITS'(DEPTH));
+    assign in_flight_next = in_flight + COUNT_BITS'(push) - COUNT_BITS'(port_done[p]);
+    assign port_free[p]   = CONNECTED[p] && !queue_full && (in_flight != COUNT_BITS'(DEPTH));
 
     // Issue waits on the head's deadline compare, too late for a gate enable,
     // so the gates open for the chosen port whenever the head is ready.
@@ -75,7 +83,7 @@ module top_port_tracker #(
 
     clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (push_possible | pass_start[p] | pass_done[p] | ~rst_n),
+      .enable      (push_possible | port_start[p] | port_done[p] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
@@ -96,12 +104,12 @@ module top_port_tracker #(
         in_flight   <= '0;
         passes      <= '0;
       end else begin
-        queue_full <= push | (queue_full & ~pass_start[p]);
+        queue_full <= push | (queue_full & ~port_start[p]);
         if (push) begin
           write_index <= write_index + 1'b1;
           passes      <= passes + 7'd1;
         end
-        if (pass_done[p]) begin
+        if (port_done[p]) begin
           read_index <= read_index + 1'b1;
         end
         in_flight <= in_flight_next;
@@ -126,7 +134,7 @@ module top_port_tracker #(
     logic [INDEX_BITS-1:0] next_read;
     logic [6:0]            oldest_codeword;
 
-    assign next_read = read_index + INDEX_BITS'(pass_done[p]);
+    assign next_read = read_index + INDEX_BITS'(port_done[p]);
 
     always_ff @(posedge state_clk) begin
       if (push && in_flight_next == COUNT_BITS'(1)) begin
@@ -145,7 +153,7 @@ module top_port_tracker #(
   always_comb begin
     clear_next = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (pass_done[p]) begin
+      if (port_done[p]) begin
         clear_next[oldest[p]] = 1'b1;
       end
     end
