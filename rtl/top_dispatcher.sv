@@ -44,7 +44,6 @@ module top_dispatcher (
 );
 
   localparam int CUTOFF    = fec_map_pkg::SKIP_CUTOFF_BEATS;
-  localparam int STEPS     = fec_map_pkg::SCHEDULE_STEPS;
   localparam int RECORDS   = 16;
   localparam int TAG_BITS  = 13;
 
@@ -96,53 +95,103 @@ module top_dispatcher (
   assign leaving_passes = slot_passes[arriving_slot];
   assign leaving_scale  = slot_scale[arriving_slot];
 
-  // catching up on the steps that a short block never reached
-  logic       catch_active;
-  logic [2:0] catch_slot;
-  logic [3:0] catch_step;
-  logic       step_begin;
-  logic [2:0] judge_slot;
-  logic [3:0] judge_step;
-
-  assign step_begin = beat_valid & (beat_index[1:0] == 2'd0);
-  assign judge_slot = step_begin ? arriving_slot : catch_slot;
-  assign judge_step = step_begin ? beat_index[5:2] : catch_step;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      catch_active <= 1'b0;
-      catch_slot   <= '0;
-      catch_step   <= '0;
-    end else if (block_short && short_length <= 7'd60) begin
-      catch_active <= 1'b1;
-      catch_slot   <= newest_slot;
-      catch_step   <= 4'((short_length + 7'd3) >> 2);
-    end else if (catch_active && !step_begin) begin
-      catch_active <= catch_step != 4'(STEPS - 1);
-      catch_step   <= catch_step + 4'd1;
-    end
-  end
-
-  // the six entries of a step, staircase and OFEC alternating
-  logic [5:0] entry_pass;
-  logic [5:0] entry_withheld;
-
-  always_comb begin
-    logic       mode;
-    logic [1:0] entry;
+  // schedule entry tests against the latched settings, as {withheld, pass}
+  function automatic logic [1:0] judge_entry(
+    input logic [7:0]      valid,
+    input logic [7:0]      modes,
+    input logic [7:0][2:0] passes,
+    input logic [2:0]      block_slot,
+    input logic            mode,
+    input logic [3:0]      step,
+    input logic [1:0]      entry
+  );
     logic [2:0] slot;
     logic [2:0] older;
     logic       named;
+    slot  = block_slot - fec_map_pkg::schedule_age(mode, step, entry);
+    older = slot - 3'(fec_map_pkg::oldest_age(mode));
+    named = valid[slot] && (modes[slot] == mode)
+         && ({1'b0, fec_map_pkg::schedule_pass(mode, step, entry)} <= passes[slot]);
+    return {named & valid[older] & (modes[older] != mode),
+            named & valid[older] & (modes[older] == mode)};
+  endfunction
+
+  // the six entries of a step, staircase and OFEC alternating
+  logic       step_begin;
+  logic [5:0] entry_pass;
+  logic [5:0] entry_withheld;
+
+  assign step_begin = beat_valid & (beat_index[1:0] == 2'd0);
+
+  always_comb begin
     for (int index = 0; index < 6; index++) begin
-      mode  = index[0];
-      entry = 2'(index >> 1);
-      slot  = judge_slot - fec_map_pkg::schedule_age(mode, judge_step, entry);
-      older = slot - 3'(fec_map_pkg::oldest_age(mode));
-      named = slot_valid[slot] && (slot_mode[slot] == mode)
-           && ({1'b0, fec_map_pkg::schedule_pass(mode, judge_step, entry)} <= slot_passes[slot]);
-      entry_withheld[index] = named & slot_valid[older] & (slot_mode[older] != mode);
-      entry_pass[index]     = named & slot_valid[older] & (slot_mode[older] == mode);
+      {entry_withheld[index], entry_pass[index]} =
+        judge_entry(slot_valid, slot_mode, slot_passes, arriving_slot, index[0], beat_index[5:2], 2'(index >> 1));
     end
+  end
+
+  // Steps that a short block never reached. Only OFEC's entries depend on the
+  // step, and only on whether it is below 4, so the passes of the unreached steps
+  // are three classes of entries times their step counts. The classes are judged
+  // in the closing cycle, while every slot still holds the block that it held
+  // before the closing block took its own.
+  logic       close;
+  logic [3:0] close_first;
+  logic [2:0] close_early;
+  logic [1:0] staircase_entries;
+  logic [1:0] ofec_late_entries;
+  logic [1:0] ofec_early_entries;
+
+  assign close       = block_short & (short_length <= 7'd60);
+  assign close_first = 4'((short_length + 7'd3) >> 2);
+  assign close_early = (close_first < 4'd4) ? 3'(4'd4 - close_first) : 3'd0;
+
+  // a pass is {withheld, pass} = 2'b01
+  always_comb begin
+    staircase_entries  = '0;
+    ofec_late_entries  = '0;
+    ofec_early_entries = '0;
+    for (int entry = 0; entry < 3; entry++) begin
+      staircase_entries  = staircase_entries
+        + 2'(judge_entry(slot_valid, slot_mode, slot_passes, newest_slot, 1'b0, 4'd0, 2'(entry)) == 2'b01);
+      ofec_late_entries  = ofec_late_entries
+        + 2'(judge_entry(slot_valid, slot_mode, slot_passes, newest_slot, 1'b1, 4'd4, 2'(entry)) == 2'b01);
+      ofec_early_entries = ofec_early_entries
+        + 2'(judge_entry(slot_valid, slot_mode, slot_passes, newest_slot, 1'b1, 4'd0, 2'(entry)) == 2'b01);
+    end
+  end
+
+  logic       unreached_valid;
+  logic [1:0] unreached_staircase;
+  logic [1:0] unreached_ofec_late;
+  logic [1:0] unreached_ofec_early;
+  logic [3:0] unreached_steps;
+  logic [3:0] unreached_late_steps;
+  logic [2:0] unreached_early_steps;
+  logic       close_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unreached_valid <= 1'b0;
+    end else begin
+      unreached_valid <= close;
+    end
+  end
+
+  clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
+    unreached_staircase   <= staircase_entries;
+    unreached_ofec_late   <= ofec_late_entries;
+    unreached_ofec_early  <= ofec_early_entries;
+    unreached_steps       <= 4'd0 - close_first;
+    unreached_late_steps  <= 4'd0 - close_first - 4'(close_early);
+    unreached_early_steps <= close_early;
   end
 
   // records of the steps' passes
@@ -387,23 +436,27 @@ module top_dispatcher (
   // skipped and withheld passes, saturating
   logic       entry_skip;
   logic [2:0] lost_passes;
-  logic [2:0] caught_passes;
+  logic [6:0] unreached_passes;
   logic [2:0] withheld_passes;
 
   assign entry_skip = candidate_advance & entry_valid & entry_expired;
 
   always_comb begin
     lost_passes     = '0;
-    caught_passes   = '0;
     withheld_passes = '0;
     for (int index = 0; index < 6; index++) begin
       lost_passes     = lost_passes + {2'd0, record_lost & entry_pass[index]};
-      caught_passes   = caught_passes + {2'd0, catch_active & ~step_begin & entry_pass[index]};
       withheld_passes = withheld_passes + {2'd0, step_begin & entry_withheld[index]};
     end
   end
 
-  logic [4:0]  skip_total;
+  assign unreached_passes = unreached_valid
+                          ? {5'd0, unreached_staircase} * {3'd0, unreached_steps}
+                          + {5'd0, unreached_ofec_late} * {3'd0, unreached_late_steps}
+                          + {5'd0, unreached_ofec_early} * {4'd0, unreached_early_steps}
+                          : 7'd0;
+
+  logic [6:0]  skip_total;
   logic [16:0] skipped_sum;
   logic [16:0] withheld_sum;
 
@@ -411,7 +464,7 @@ module top_dispatcher (
     if (!rst_n) begin
       skip_total <= '0;
     end else begin
-      skip_total <= 5'(entry_skip) + 5'(skip) + 5'(lost_passes) + 5'(caught_passes);
+      skip_total <= 7'(entry_skip) + 7'(skip) + 7'(lost_passes) + unreached_passes;
     end
   end
 
