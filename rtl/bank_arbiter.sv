@@ -19,6 +19,7 @@ module bank_arbiter #(
   input  logic [fec_pkg::PORTS-1:0][7:0]       write_first_pairs,
   input  logic [fec_pkg::PORTS-1:0][1:0][5:0]  write_addr,
   input  logic [fec_pkg::PORTS-1:0]            write_generation,
+  input  logic [fec_pkg::PORTS-1:0]            write_reused,
   input  logic [7:0]                           egress_pair,
   input  logic [5:0]                           egress_addr,
   input  logic [7:0]                           ingress_pair,
@@ -59,9 +60,11 @@ module bank_arbiter #(
   logic [5:0]       read_pick_addr;
   logic [5:0]       write_pick_addr;
   logic             write_pick_generation;
+  logic             write_pick_reused;
   logic             read_port;
   logic [5:0]       write_grant_addr;
   logic             write_grant_generation;
+  logic             write_grant_reused;
   logic             write_keep;
   logic             write_stale;
   logic             write_port_any;
@@ -105,10 +108,12 @@ module bank_arbiter #(
     read_pick_addr = 6'd0;
     write_pick_addr = 6'd0;
     write_pick_generation = 1'b0;
+    write_pick_reused = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       read_pick_addr = read_pick_addr | (read_addr[p][HALF] & {6{read_pick[p]}});
       write_pick_addr = write_pick_addr | (write_addr[p][HALF] & {6{write_pick[p]}});
       write_pick_generation = write_pick_generation | (write_generation[p] & write_pick[p]);
+      write_pick_reused = write_pick_reused | (write_reused[p] & write_pick[p]);
     end
   end
 
@@ -138,16 +143,20 @@ module bank_arbiter #(
     read_zero <= !slot_valid[ram_read_addr[5:3]];
     write_grant_addr <= ingress_hit ? ingress_addr : write_pick_addr;
     write_grant_generation <= write_pick_generation;
+    write_grant_reused <= write_pick_reused;
     ram_write_addr <= write_grant_addr;
   end
 
   // A write-back is kept only while its slot holds a block of the generation that
-  // the pass read, so a late one never lands in a reused slot and one into a slot
-  // without a block is dropped. The ingress writer and the ports never hold the
+  // the pass read and its port has not marked the pass as reused, so a late one
+  // never lands in a reused slot and one into a slot without a block is dropped.
+  // The port's mark follows a change of generation by a cycle, and the slot cannot
+  // change twice in that time. The ingress writer and the ports never hold the
   // write grant together, so a port's grant is late exactly when its slot is valid
-  // and of another generation.
+  // and either test fails.
   assign write_port_any = |write_port_grant;
-  assign write_stale = slot_valid[write_grant_addr[5:3]] & (write_grant_generation != slot_generation[write_grant_addr[5:3]]);
+  assign write_stale = slot_valid[write_grant_addr[5:3]]
+                     & ((write_grant_generation != slot_generation[write_grant_addr[5:3]]) | write_grant_reused);
   assign write_keep = write_ingress_grant | (slot_valid[write_grant_addr[5:3]] & !write_stale);
 
 endmodule

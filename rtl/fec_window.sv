@@ -69,6 +69,7 @@ module fec_window (
   logic [PORTS-1:0][7:0]        write_first_pairs;
   logic [PORTS-1:0][1:0][5:0]   write_addr;
   logic [PORTS-1:0]             write_generation;
+  logic [PORTS-1:0]             write_reused;
   logic [PORTS-1:0]             write_granted;
   logic [PORTS-1:0][5:0]        write_capture;
   logic [PORTS-1:0][5:0]        write_head;
@@ -153,6 +154,7 @@ module fec_window (
       .write_first_pairs   (write_first_pairs),
       .write_addr          (write_addr),
       .write_generation    (write_generation),
+      .write_reused        (write_reused),
       .egress_pair         (egress_pair),
       .egress_addr         (egress_addr),
       .ingress_pair        (ingress_pair),
@@ -253,6 +255,7 @@ module fec_window (
       .write_first_pairs (write_first_pairs[p]),
       .write_addr        (write_addr[p]),
       .write_generation  (write_generation[p]),
+      .write_reused      (write_reused[p]),
       .write_granted     (write_granted[p]),
       .turnaround        (turnaround[p])
     );

@@ -7,8 +7,8 @@
 // read 128 values of magnitude zero and could spoil its own row. A walker takes the
 // passes from the records in schedule order into the conflict stage, which
 // issues each to the next free window port. A pass not issued 32 beats after its
-// step began is skipped and counted, as are the passes of steps that a short
-// block never reached.
+// step began, or whose slots took a new block since, is skipped and counted, as
+// are the passes of steps that a short block never reached.
 module top_dispatcher (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -94,6 +94,37 @@ module top_dispatcher (
   assign leaving_mode   = slot_mode[arriving_slot];
   assign leaving_passes = slot_passes[arriving_slot];
   assign leaving_scale  = slot_scale[arriving_slot];
+
+  // Beats since each slot took its block, saturating at 31. A pending pass whose
+  // slot took a block after the pass's step began is older than that slot.
+  logic [7:0][4:0] slot_age;
+  logic            taken_valid;
+  logic [2:0]      taken_slot;
+  logic            age_clk;
+
+  assign taken_valid = beat_first;
+  assign taken_slot  = arriving_slot;
+
+  clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (beat_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    if (!rst_n) begin
+      slot_age <= '1;
+    end else begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (taken_valid && taken_slot == 3'(slot)) begin
+          slot_age[slot] <= 5'd1;
+        end else if (slot_age[slot] != 5'd31) begin
+          slot_age[slot] <= slot_age[slot] + 5'd1;
+        end
+      end
+    end
+  end
 
   // schedule entry tests against the latched settings, as {withheld, pass}
   function automatic logic [1:0] judge_entry(
@@ -321,9 +352,20 @@ module top_dispatcher (
   assign entry_age     = beat_count - entry_start;
   assign entry_expired = entry_age >= 8'(CUTOFF);
 
+  // A slot younger than the entry took a new block after the step was judged.
+  // Blocks taken in this cycle are counted by the stage that the entry moves to.
+  logic [2:0] entry_older;
+  logic       entry_reused;
+
+  assign entry_older  = entry_slot - 3'(fec_map_pkg::oldest_age(entry_mode));
+  assign entry_reused = ({3'd0, slot_age[entry_slot]} < entry_age) | ({3'd0, slot_age[entry_older]} < entry_age);
+
   // candidate with the codewords that share a word with it
   logic [6:0]          candidate_codeword;
+  logic [2:0]          candidate_older;
   logic [TAG_BITS-1:0] candidate_tag;
+  logic                candidate_reused;
+  logic                candidate_reused_now;
   logic [15:0][6:0]    candidate_neighbours;
   logic [15:0][6:0]    neighbours_next;
   logic                candidate_load;
@@ -355,8 +397,23 @@ module top_dispatcher (
 
   always_ff @(posedge candidate_clk) begin
     candidate_codeword   <= {entry_slot, entry_row};
+    candidate_older      <= entry_older;
     candidate_tag        <= {entry_mode, slot_scale[entry_slot], entry_start};
     candidate_neighbours <= neighbours_next;
+  end
+
+  // slots of the candidate taken by a new block, this cycle's included
+  assign candidate_reused_now = candidate_reused
+                              | (taken_valid & ((taken_slot == candidate_codeword[6:4]) | (taken_slot == candidate_older)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_reused <= 1'b0;
+    end else if (candidate_advance) begin
+      candidate_reused <= entry_reused | (taken_valid & ((taken_slot == entry_slot) | (taken_slot == entry_older)));
+    end else begin
+      candidate_reused <= candidate_reused_now;
+    end
   end
 
   // conflict check and issue
@@ -384,7 +441,11 @@ module top_dispatcher (
     .candidate_codeword   (candidate_codeword),
     .candidate_neighbours (candidate_neighbours),
     .candidate_tag        (candidate_tag),
+    .candidate_older      (candidate_older),
+    .candidate_reused     (candidate_reused_now),
     .candidate_ready      (candidate_ready),
+    .taken_valid          (taken_valid),
+    .taken_slot           (taken_slot),
     .head_codeword        (head_codeword),
     .head_tag             (head_tag),
     .head_expired         (head_expired),

@@ -5,8 +5,9 @@
 // The head stage holds one candidate with a registered conflict flag, computed
 // from the busy bits a cycle ahead (with the pass issued in that cycle folded
 // in), and issues it to the chosen port when the flag is clear and the port has
-// room. Busy bits are set at issue and cleared by the tracker's clear mask,
-// which already counts in the cycle it arrives.
+// room. A candidate whose slot or older slot takes a new block on its way is
+// marked, and the head skips it. Busy bits are set at issue and cleared by the
+// tracker's clear mask, which already counts in the cycle it arrives.
 module top_pass_check #(
   parameter int TAG_BITS = 8
 ) (
@@ -19,7 +20,13 @@ module top_pass_check #(
   input  logic [6:0]          candidate_codeword,
   input  logic [15:0][6:0]    candidate_neighbours,
   input  logic [TAG_BITS-1:0] candidate_tag,
+  input  logic [2:0]          candidate_older,
+  input  logic                candidate_reused,
   output logic                candidate_ready,
+
+  // slot taken by an arriving block in this cycle
+  input  logic                taken_valid,
+  input  logic [2:0]          taken_slot,
 
   // head and its outcome
   output logic [6:0]          head_codeword,
@@ -37,7 +44,9 @@ module top_pass_check #(
   // mask stage
   logic                mask_valid;
   logic [6:0]          mask_codeword;
+  logic [2:0]          mask_older;
   logic [TAG_BITS-1:0] mask_tag;
+  logic                mask_reused;
   logic [127:0]        mask;
   logic                mask_advance;
   logic [127:0]        mask_next;
@@ -45,7 +54,9 @@ module top_pass_check #(
   // head stage
   logic                head_valid;
   logic [127:0]        head_mask;
+  logic [2:0]          head_older;
   logic                head_conflict;
+  logic                head_reused;
   logic                head_advance;
 
   always_comb begin
@@ -82,8 +93,36 @@ module top_pass_check #(
 
   always_ff @(posedge mask_clk) begin
     mask_codeword <= candidate_codeword;
+    mask_older    <= candidate_older;
     mask_tag      <= candidate_tag;
     mask          <= mask_next;
+  end
+
+  // slots taken since the step was judged
+  logic mask_taken;
+  logic head_taken;
+
+  assign mask_taken = taken_valid & ((taken_slot == mask_codeword[6:4]) | (taken_slot == mask_older));
+  assign head_taken = taken_valid & ((taken_slot == head_codeword[6:4]) | (taken_slot == head_older));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_reused <= 1'b0;
+    end else if (mask_advance) begin
+      mask_reused <= candidate_reused;
+    end else begin
+      mask_reused <= mask_reused | mask_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_reused <= 1'b0;
+    end else if (head_advance) begin
+      head_reused <= mask_reused | mask_taken;
+    end else begin
+      head_reused <= head_reused | head_taken;
+    end
   end
 
   // conflict of the candidate entering the head, and of a waiting head
@@ -122,14 +161,15 @@ module top_pass_check #(
 
   always_ff @(posedge head_clk) begin
     head_codeword <= mask_codeword;
+    head_older    <= mask_older;
     head_tag      <= mask_tag;
     head_mask     <= mask;
   end
 
   // issue or give up
   assign head_ready = head_valid & ~head_conflict;
-  assign issue      = head_ready & ~head_expired & port_available;
-  assign skip       = head_valid & head_expired;
+  assign issue      = head_ready & ~head_expired & ~head_reused & port_available;
+  assign skip       = head_valid & (head_expired | head_reused);
 
   logic [127:0] busy;
   logic [127:0] set_mask;

@@ -3,7 +3,8 @@
 // port then requests one bank pair a cycle in codeword order, repeating a beat that
 // loses, and each read word goes straight through the crossbar to the decoder.
 // Write-back beats wait in the port's buffer and are requested in order, one pair a
-// cycle, seven cycles after they arrive when nothing contends.
+// cycle, seven cycles after they arrive when nothing contends. A pass whose slots
+// take a new block after its command arrives has its write-backs dropped.
 module window_sequencer #(
   parameter int PORT = 0
 ) (
@@ -42,6 +43,7 @@ module window_sequencer #(
   output logic [7:0]            write_first_pairs,
   output logic [1:0][5:0]       write_addr,
   output logic                  write_generation,
+  output logic                  write_reused,
   input  logic                  write_granted,
 
   // largest turnaround of this port
@@ -89,6 +91,10 @@ module window_sequencer #(
   logic [3:0]      command_scale;
   logic            command_load;
   logic [2:0]      command_old_slot;
+  logic            command_generation_own;
+  logic            command_generation_old;
+  logic            command_changed;
+  logic            command_reused;
   logic            take;
   logic            credit;
 
@@ -145,6 +151,7 @@ module window_sequencer #(
   logic [RECORDS-1:0]      record_mode;
   logic [RECORDS-1:0]      record_generation_own;
   logic [RECORDS-1:0]      record_generation_old;
+  logic [RECORDS-1:0]      record_reused;
   logic [RECORDS-1:0][7:0] record_age;
   logic [2:0]              record_tail;
   logic [2:0]              load_record;
@@ -198,6 +205,24 @@ module window_sequencer #(
     command_row <= pass_row;
     command_mode <= pass_mode;
     command_scale <= pass_scale;
+    command_generation_own <= slot_generation[pass_slot];
+    command_generation_old <= slot_generation[pass_slot - {1'b0, fec_map_pkg::oldest_age(pass_mode)}];
+  end
+
+  // The generations are taken as the command arrives. The dispatcher skips a pass
+  // whose slots took a block up to the cycle before it issued the command, and the
+  // window sees such a block a cycle before the command arrives, so the taken
+  // generations already hold it and every later block changes them. A flag rather
+  // than the generation bit marks the pass, since a run of short blocks can take
+  // the same slot twice while a pass is queued or running.
+  assign command_changed = (slot_generation[command_slot] != command_generation_own)
+                         | (slot_generation[command_old_slot] != command_generation_old);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | command_load)
+      command_reused <= 1'b0;
+    else
+      command_reused <= command_reused | (command_valid & command_changed);
   end
 
   // The next pass is taken while fewer than four passes are expected inside the
@@ -381,9 +406,26 @@ module window_sequencer #(
         slot_q <= command_slot;
         row_q <= command_row;
         mode_q <= command_mode;
-        generation_own_q <= slot_generation[command_slot];
-        generation_old_q <= slot_generation[command_old_slot];
+        generation_own_q <= command_generation_own;
+        generation_old_q <= command_generation_old;
       end
+    end
+
+    logic [2:0] old_slot;
+    logic       changed;
+    logic       reused_q;
+
+    assign old_slot = slot_q - {1'b0, fec_map_pkg::oldest_age(mode_q)};
+    assign changed = (slot_generation[slot_q] != generation_own_q)
+                   | (slot_generation[old_slot] != generation_old_q);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        reused_q <= 1'b0;
+      else if (take & (record_tail == 3'(r)))
+        reused_q <= command_reused | command_changed;
+      else
+        reused_q <= reused_q | changed;
     end
 
     assign record_slot[r] = slot_q;
@@ -391,6 +433,7 @@ module window_sequencer #(
     assign record_mode[r] = mode_q;
     assign record_generation_own[r] = generation_own_q;
     assign record_generation_old[r] = generation_old_q;
+    assign record_reused[r] = reused_q;
   end
 
   // Age of each pass from the grant of its beat 0 read, for the turnaround. It
@@ -487,6 +530,9 @@ module window_sequencer #(
 
   assign write_addr = write_words;
   assign write_generation = write_word_generation;
+
+  // the beat waiting for its write grant belongs to the oldest unfinished pass
+  assign write_reused = record_reused[done_record];
 
   // Completion in pass order, and the largest turnaround of the port, from the
   // first bank read to the last bank write (the write lands two cycles after its
