@@ -184,9 +184,9 @@ the first beat of the arriving block that drives this egress block is accepted, 
 status beat of the leaving block carries that sample, also when the arriving block is
 closed short. An event counts if it happened at the pins in an earlier cycle. A withheld
 pass is an event of the cycle that accepts beat ``4s`` of its step, and the skipped passes
-of the steps that a short block never reached are events of the cycle that accepts the
-``in_first`` closing it. Counts saturate at their largest value unless marked "wraps". Bits
-``[31:29]`` hold the word number.
+of the steps that a short block never reached are events of the second cycle after the one
+that accepts the ``in_first`` closing it. Counts saturate at their largest value unless
+marked "wraps". Bits ``[31:29]`` hold the word number.
 
 ====  =============  =========================================================================
 Word  Bits           Field
@@ -487,22 +487,26 @@ Skip cutoff and late write-backs
 Every pass must finish before the egress reader reaches the first word that it touches in
 its oldest block. From its step, a pass has at least 116 beats until then in the staircase
 and at least 100 in OFEC. The dispatcher skips, and counts in status word 3, any pass that
-has not been issued 32 beats after its step began, and it skips every entry of a step that a
-short block never reached. Of those entries, only the ones that pass all five tests of `Pass
-schedules`_ count as skipped, and they are judged in the 16 cycles after the closing
-``in_first`` against the window as it is then. The dispatcher holds the passes of at most 16
-steps, and a step that finds them full has its passes skipped and counted, which cannot
-happen while the cutoff holds (at most 9 steps wait). A pass issued within the cutoff
-finishes in time if its command-to-last-write time is at most 68 cycles, since a beat never
-takes less than a cycle. The throughput study measured at most 49 cycles at full rate, and
-at most 84 cycles from its step (so at most 100 beats) with 10% gaps.
+has not been issued 32 beats after its step began, and any pass whose named or older block
+has been replaced since its step began (after short blocks a slot can be reused within the
+cutoff). It also skips every entry of a step that a short block never reached. Of those
+entries, only the ones that pass all five tests of `Pass schedules`_ count as skipped,
+judged against the blocks as they stood before the closing block took its slot. The
+dispatcher holds the passes of at most 16 steps, and a step that finds them full has its
+passes skipped and counted, which cannot happen while the cutoff holds (at most 9 steps
+wait). A pass issued within the cutoff finishes in time if its command-to-last-write time is
+at most 68 cycles, since a beat never takes less than a cycle. The throughput study measured
+at most 49 cycles at full rate, and at most 84 cycles from its step (so at most 100 beats)
+with 10% gaps.
 
-The window backs this up without relying on timing. Each port records, at the start of a
-pass, a generation bit of each slot that the pass touches (it flips when a new block
-starts in the slot). A write-back beat is dropped, and counted in the late write-back
-count, when its slot has changed generation or when the egress reader has already read
-that beat of the slot. So a late write-back can never land in a reused slot. In normal
-traffic the skipped and late counts stay 0.
+The window backs this up without relying on timing. Each port records, as a command
+arrives, a generation bit of each slot that the pass touches (it flips when a new block
+starts in the slot), and marks the pass for good once either bit changes, because a run of
+short blocks can start two blocks in one slot while a pass waits or runs. A write-back
+beat is dropped, and counted in the late write-back count, when its slot has changed
+generation, when its pass is marked, or when the egress reader has already read that beat
+of the slot. So a late write-back can never land in a reused slot. In normal traffic the
+skipped and late counts stay 0.
 
 Window ports to the top
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,8 +30,9 @@ Decoder load at full rate       75%                               100%
 Cells (estimate)                340,000                           about 210,000
 ==============================  ================================  ================================
 
-The window always has 8 ports. At one decoder a partition only ports 0, 2, 4 and 6 are
-connected, and the dispatcher uses only those.
+The window always has 8 ports, and decoder partition k sits on ports 2k and 2k+1. At one
+decoder a partition only ports 0, 2, 4 and 6 are connected, the write-back inputs of the
+others are tied low, and the dispatcher uses only the connected ports.
 
 Data flow
 ---------
@@ -145,8 +146,17 @@ interface document (sections Conflict rule and Skip cutoff and late write-backs)
 deadline of a pass is the egress read of the first word that it touches in its oldest
 block. From its step a pass has at least 116 beats in staircase and 100 beats in OFEC
 (``model/mapping.py``), so the cutoff leaves 68 cycles for a pass from command to last
-write, against 49 measured at full rate. The guard makes the design safe when even that
-is exceeded.
+write, against 49 measured at full rate.
+
+Those margins assume whole blocks. A run of short blocks can reuse a slot a few beats after
+a step was judged, and with one-beat blocks every 8 cycles. So we check the blocks twice
+more. The dispatcher keeps, for each slot, the beats since it took its block, and skips a
+pass whose slot or older slot is younger than the pass's step. Each window port marks a
+queued or running pass whose slots change generation after its command arrives and drops
+its write-backs. The dispatcher's check covers every block taken up to the cycle before
+the command leaves, which the window sees one cycle before the command arrives, so the two
+checks leave no gap between them. The generation guard then only has to cover the cycle
+before a port's mark is set.
 
 Throughput study
 ----------------
@@ -761,14 +771,13 @@ Level              Decoders each   Cells     Flip-flops  Area (um2)
 ``fec_window``     (8 ports)       39,955    12,934      10,343
 ``fec_pool``       (top only)      12,297    2,982       70,020
 ``fec_decoder``    1               38,583    6,784       5,871
-``fec_window``     (4 ports)       21,649    7,590       7,374
 =================  ==============  ========  ==========  ==========
 
-With two decoders a partition the pool has 4 x 77,521 + 39,955 + 12,297 = 362,336 cells,
-6.6% over the 340,000 of the requirements. With one it would have about 187,000 (the
-top's own logic was not synthesized for that case and is taken at about 11,000 cells),
-45% under. We therefore keep ``DECODERS_PER_PARTITION`` at 2, which also gives the three
-passes of the throughput study.
+The window keeps its 8 ports at both sizings, so its row holds for both. With two decoders a
+partition the pool has 4 x 77,521 + 39,955 + 12,297 = 362,336 cells, 6.6% over the 340,000
+of the requirements. With one it would have about 205,000 (the top's own logic was not
+synthesized for that case and is taken at about 11,000 cells), 40% under. We therefore keep
+``DECODERS_PER_PARTITION`` at 2, which also gives the three passes of the throughput study.
 
 Test plan
 ---------
