@@ -95,6 +95,7 @@ module window_sequencer #(
   logic            command_generation_old;
   logic            command_changed;
   logic            command_reused;
+  logic            taken_reused;
   logic            take;
   logic            credit;
 
@@ -223,6 +224,13 @@ module window_sequencer #(
       command_reused <= 1'b0;
     else
       command_reused <= command_reused | (command_valid & command_changed);
+  end
+
+  // The mark of a taken command reaches its record a cycle later, with pass_start,
+  // which keeps this cycle's grant off the record's mark. Nothing reads the mark
+  // of a pass that early.
+  always_ff @(posedge clk) begin
+    taken_reused <= command_reused | command_changed;
   end
 
   // The next pass is taken while fewer than four passes are expected inside the
@@ -422,8 +430,8 @@ module window_sequencer #(
     always_ff @(posedge clk) begin
       if (!rst_n)
         reused_q <= 1'b0;
-      else if (take & (record_tail == 3'(r)))
-        reused_q <= command_reused | command_changed;
+      else if (pass_start & (read_record == 3'(r)))
+        reused_q <= taken_reused | changed;
       else
         reused_q <= reused_q | changed;
     end
