@@ -38,6 +38,17 @@ LATE = (0, 13)
 TURNAROUND = (21, 8)
 WITHHELD = (5, 16)
 CYCLES = (0, 29)
+PORT_PASSES = (21, 14, 7, 0)
+PORT_PASS_WIDTH = 7
+
+# The unreached steps of a short block are judged in the cycles after its closing in_first
+# against the window as it is then, so an entry whose named or older block a later close
+# replaces within them may count or not.
+JUDGE_CYCLES = 16
+
+# window ports at each sizing: partition k sits on ports 2k and 2k+1, with only 2k
+# connected at one decoder a partition
+PORTS = 8
 
 
 def field_mask(place):
@@ -128,8 +139,15 @@ class Counters:
 
 
 class Pool:
-    def __init__(self, max_passes=3):
+    def __init__(self, max_passes=3, ports=tuple(range(PORTS))):
         self.max_passes = max_passes
+        self.ports = tuple(ports)
+
+        # A case may state that its traffic leaves every port queue empty when a command is
+        # sent, so that the round robin alone places the passes, or that no pass can miss
+        # its cutoff around its short blocks, so that the skipped count stays exact.
+        self.exact_ports = False
+        self.exact_skips = False
 
         # bank contents survive a reset, and None marks a word never written
         self.memory = [[None] * mapping.BLOCK_WORDS for _ in range(mapping.SLOTS)]
@@ -166,6 +184,9 @@ class Pool:
         self.counters = Counters()
         self.framing_seen = False
         self.sensor_used = False
+        self.skips_open = False
+        self.judged: list[tuple[int, list[tuple[int, int]]]] = []
+        self.next_port = 0
 
     # one clock cycle
 
@@ -242,25 +263,37 @@ class Pool:
             self.run_step(block.number, beat // 4, self.cycle)
 
     def start_block(self):
-        if self.current is not None and self.current.beats < BLOCK_BEATS:
+        closed = self.current if self.current is not None and self.current.beats < BLOCK_BEATS else None
+        if closed is not None:
             self.counters.add("framing", self.cycle)
             self.framing_seen = True
             staircase = all(b.mode == mapping.STAIRCASE for b in self.blocks if b is not None)
-            safe = staircase and self.current.beats >= SHORT_SAFE_BEATS
-            self.short_blocks.append((self.epoch, self.current.number, safe))
-            for step in range(mapping.SCHEDULE_STEPS):
-                if 4 * step >= self.current.beats:
-                    self.run_step(self.current.number, step, self.cycle, skip=True)
+            safe = staircase and closed.beats >= SHORT_SAFE_BEATS
+            self.short_blocks.append((self.epoch, closed.number, safe))
 
         number = self.next_number
         self.next_number += 1
         slot = number % mapping.SLOTS
-        old = self.blocks[slot]
-        self.leaving = self.leave(old) if old is not None else []
+        replaced = self.blocks[slot]
+        self.leaving = self.leave(replaced) if replaced is not None else []
 
         self.current = Block(number, slot, self.settings.mode, self.settings.passes, self.settings.scale)
         self.blocks[slot] = self.current
         self.history[(self.epoch, number)] = self.current
+
+        # entries judged in the last cycles that lose a block now may count or not
+        if replaced is not None:
+            for cycle, entries in self.judged:
+                if self.cycle - cycle <= JUDGE_CYCLES and any(replaced.number in pair for pair in entries):
+                    self.skips_open = True
+
+        # unreached steps of the closed block, judged with the new block in its slot
+        if closed is not None:
+            entries = []
+            for step in range(mapping.SCHEDULE_STEPS):
+                if 4 * step >= closed.beats:
+                    entries += self.run_step(closed.number, step, self.cycle, skip=True)
+            self.judged.append((self.cycle, entries))
 
     # pass schedule
 
@@ -271,6 +304,9 @@ class Pool:
         return found if found is not None and found.number == number else None
 
     def run_step(self, interval, step, cycle, skip=False):
+        """Passes of one step, or with skip the entries that count as skipped, returned as
+        the numbers of their named and older blocks."""
+        counted = []
         for entry in range(mapping.SCHEDULE_ENTRIES):
             for mode in (mapping.STAIRCASE, mapping.OFEC):
                 number, row, number_of_pass = mapping.schedule(mode, interval, step)[entry]
@@ -286,8 +322,10 @@ class Pool:
                     continue
                 if skip:
                     self.counters.add("skipped", cycle)
+                    counted.append((own.number, older.number))
                     continue
                 self.decode(own, row, mode, number_of_pass, interval)
+        return counted
 
     def decode(self, own: Block, row, mode, number_of_pass, interval):
         places = []
@@ -309,6 +347,8 @@ class Pool:
             self.memory[slot][word] = result[WORD_VALUES * k:WORD_VALUES * (k + 1)]
             self.writer[slot][word] = index
         self.counters.add("passes", self.cycle)
+        self.counters.add(f"port {self.ports[self.next_port]}", self.cycle)
+        self.next_port = (self.next_port + 1) % len(self.ports)
         self.pass_log.append((self.epoch, own.number, row, number_of_pass))
 
     # egress
@@ -390,18 +430,30 @@ class Pool:
             | put(FRAMING, count("framing", now))
         words.append((value, FULL_MASK))
 
-        # skips and late write-backs, not predicted after a framing error
+        # skips and late write-backs, not predicted after a framing error unless the case
+        # keeps every pass within its cutoff
         value = put(SKIPPED, count("skipped", now))
-        mask = FULL_MASK if not self.framing_seen else ~(field_mask(SKIPPED) | field_mask(LATE)) & FULL_MASK
+        mask = FULL_MASK
+        if self.framing_seen:
+            mask &= ~field_mask(LATE)
+            judging = any(0 < now - cycle <= JUDGE_CYCLES for cycle, _ in self.judged)
+            if not self.exact_skips or self.skips_open or judging:
+                mask &= ~field_mask(SKIPPED)
         words.append((value, mask))
 
         # turnaround (timing) and withheld passes
         value = put(WITHHELD, count("withheld", now))
         words.append((value, FULL_MASK & ~field_mask(TURNAROUND)))
 
-        # passes per port (timing)
-        words.append((0, field_mask(WORD_NUMBER) | (1 << 28)))
-        words.append((0, field_mask(WORD_NUMBER) | (1 << 28)))
+        # passes per port, placed by the round robin alone only where the case says so
+        for first in (0, 4):
+            value = 0
+            mask = field_mask(WORD_NUMBER) | (1 << 28)
+            if self.exact_ports:
+                for port, low in zip(range(first, first + 4), PORT_PASSES):
+                    value |= wrap((low, PORT_PASS_WIDTH), count(f"port {port}", now))
+                    mask |= field_mask((low, PORT_PASS_WIDTH))
+            words.append((value, mask))
 
         # cycles since the first edge that can take a beat
         words.append((wrap(CYCLES, self.edge - RESET_EDGES - 1), FULL_MASK))
