@@ -13,9 +13,10 @@ BUDGET_TABLE := constraints/fec_pool/partition_budgets.tsv
 include scripts/stamps.mk
 include tools/flow.mk
 include tools/equiv.mk
+include tools/bench.mk
 -include scripts/checks.mk
 
-.PHONY: all ci model-test cases lock script-tests quick-signoff \
+.PHONY: all ci model-test cases lock script-tests bench-cases quick-signoff \
   partitions-placed partitions-routed top-routed early floorplan-checks route-check written-constraints equivalence \
   place-all signoff handoff picture clean
 
@@ -30,6 +31,35 @@ cases:
 
 lock:
 	signoff lock
+
+# Bench cases outside the sign-off command's twelve runs. The one-decoder cases
+# run on the pool built with one decoder a partition, from a copy of the sizing
+# package. A case passes only on a log that closes with BENCH PASS, so a run
+# that does not build or does not finish fails.
+BENCH_CASES_1 := one_decoder
+BENCH_CASES_2 := ingress_gaps short_blocks
+BENCH_SOURCES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  designs/fec_pool.json) rtl/macro/fakeregfile_64x64.v rtl/macro/thermal_sensor.v \
+  tests/unit/top/ICGx1_ASAP7_75t_R.sv tb/fec_pool_tb.sv
+
+$(BENCH_BUILD)/decoders_2/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_SOURCES) > $@
+
+$(BENCH_BUILD)/decoders_1/fec_pkg.sv: rtl/fec_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/\(DECODERS_PER_PARTITION *= *\)2;/\11;/' $< > $@
+	@grep -q 'DECODERS_PER_PARTITION *= *1;' $@ || { echo "$@: no sizing of one decoder a partition"; rm $@; exit 1; }
+
+$(BENCH_BUILD)/decoders_1/files.f: $(BENCH_BUILD)/decoders_1/fec_pkg.sv FORCE
+	@printf '%s\n' $(patsubst rtl/fec_pkg.sv,$<,$(BENCH_SOURCES)) > $@
+
+bench-cases: $(call bench_logs,1) $(call bench_logs,2)
+	@status=0; for log in $^; do \
+	  result=$$(grep -h '^BENCH \(PASS\|FAIL\)' $$log | tail -1); \
+	  echo "$${result:-BENCH NO RESULT}  $$(basename $$(dirname $$log))/$$(basename $$log .log)"; \
+	  case "$$result" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
 
 # Tests of the project's own checks on made-up inputs
 SCRIPT_TESTS = $(filter-out tests/test_model.py tests/test_own_checks.py,$(wildcard tests/test_*.py))
@@ -79,7 +109,7 @@ ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(2) || exit 1; \
 ci:
 	@$(call ci_step,tests,lock model-test script-tests)
 	@$(call ci_step,benches and layouts,-j 5 JOBS=3 THREADS=4 EQUIV_THREADS=3 quick-signoff partitions-routed top-routed \
-	  equiv-fec_decoder equiv-fec_window)
+	  equiv-fec_decoder equiv-fec_window bench-cases)
 	@$(call ci_step,early sign-off and top equivalence,-j 5 JOBS=4 THREADS=4 EQUIV_THREADS=3 early equiv-fec_pool equiv-selftest \
 	  written-constraints)
 	@$(call ci_step,floorplan checks,THREADS=4 floorplan-checks)
