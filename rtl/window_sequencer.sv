@@ -3,7 +3,9 @@
 // port then requests one bank pair a cycle in codeword order, repeating a beat that
 // loses, and each read word goes straight through the crossbar to the decoder.
 // Write-back beats wait in the port's buffer and are requested in order, one pair a
-// cycle, seven cycles after they arrive when nothing contends.
+// cycle, seven cycles after they arrive when nothing contends. Beat 0 of a write-back
+// ranks as a continuing beat once it has lost a cycle, so that every write-back beat
+// is granted within a bounded wait.
 module window_sequencer #(
   parameter int PORT = 0
 ) (
@@ -466,6 +468,12 @@ module window_sequencer #(
         write_first_pairs <= (load_beat == 3'd0) ? load_pair : 8'd0;
       end else if (free) begin
         write_later_pairs <= 8'd0;
+        write_first_pairs <= 8'd0;
+      end else begin
+        // A beat 0 that loses asks again as a continuing beat. Beat 0 would
+        // otherwise lose to every continuing beat on its pair and could wait
+        // without bound while the buffer fills and stalls the decoder.
+        write_later_pairs <= write_later_pairs | write_first_pairs;
         write_first_pairs <= 8'd0;
       end
       if (load) begin
