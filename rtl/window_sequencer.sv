@@ -104,6 +104,10 @@ module window_sequencer #(
   logic [2:0]      read_beat_next;
   logic [7:0]      read_pair_next;
   logic            read_request_next;
+  logic [1:0]      first_losses;
+  logic            first_refused;
+  logic            first_promoted;
+  logic            first_promoted_next;
   logic [2:0]      read_slot;
   logic [3:0]      read_row;
   logic            read_mode;
@@ -245,6 +249,13 @@ module window_sequencer #(
 
   assign read_request_next = reading_next & !replay_wait_next;
 
+  // A beat 0 read that has lost in four cycles asks again as a continuing
+  // beat, so that its wait is bounded. Full-rate traffic never makes it wait
+  // that long, which keeps the lanes fixed there.
+  assign first_refused = (|read_first_pairs) & !advance;
+  assign first_promoted_next = read_request_next & (read_beat_next == 3'd0) & !take
+                             & (first_promoted | (first_refused & (first_losses == 2'd3)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
@@ -252,12 +263,16 @@ module window_sequencer #(
       read_beat <= 3'd0;
       read_later_pairs <= 8'd0;
       read_first_pairs <= 8'd0;
+      first_losses <= 2'd0;
+      first_promoted <= 1'b0;
     end else begin
       reading <= reading_next;
       replay_wait <= replay_wait_next;
       read_beat <= read_beat_next;
-      read_later_pairs <= (read_request_next & (read_beat_next != 3'd0)) ? read_pair_next : 8'd0;
-      read_first_pairs <= (read_request_next & (read_beat_next == 3'd0)) ? read_pair_next : 8'd0;
+      read_later_pairs <= (read_request_next & ((read_beat_next != 3'd0) | first_promoted_next)) ? read_pair_next : 8'd0;
+      read_first_pairs <= (read_request_next & (read_beat_next == 3'd0) & !first_promoted_next) ? read_pair_next : 8'd0;
+      first_losses <= first_refused ? first_losses + 2'd1 : 2'd0;
+      first_promoted <= first_promoted_next;
     end
   end
 
