@@ -109,8 +109,13 @@ ports, against the six needed on average.
 
 The arbiters give continuing beats (1 to 7) priority over the first beat of a pass, so a
 pass only starts in a lane that no other pass holds. From then on its reads and
-write-backs never lose at full rate. Gaps in ingress move the ingress and egress lanes,
-and a pass that meets them waits a cycle or two; the study below includes this case.
+write-backs never lose at full rate. Gaps in ingress move the ingress and egress lanes onto
+lanes that passes hold. A beat that loses moves its pass one lane lower, where it can meet
+another pass, and a beat 0 that ranked below every continuing beat could then wait for as
+long as the lanes stayed taken. So a beat 0 joins the continuing beats once it has waited:
+a write-back after one lost cycle and a read after four. At full rate a beat 0 read waits
+at most 3 cycles and a beat 0 write-back never waits, so the lanes stay fixed there. The
+bounds that this gives are derived under `Throughput study`_.
 
 The 33-cycle read-to-write distance is a design figure. The decoder takes 16 cycles from
 its last input beat to its first output beat at its ports, and the window's write path is
@@ -131,52 +136,101 @@ follow within 4 cycles unless the window stalls them. If the forecast fails, the
 beat 0 in the cycle before it would leave and reads the pass again, so the decoder never
 sees a fifth pass. The rule is given in the interface document (section Pass commands).
 
-The throughput study below still models the earlier port, which read ahead and checked the
-credit at beat 0. For the forecast we have the window's own unit bench, whose schedule run
-gives 0.750 passes a cycle in both modes with no skipped pass (and 0.701 with skipped passes
-when three credits are counted), and the top-level workload run, which shows 75% occupancy
-on every decoder and no skipped pass.
+The throughput study below follows this port, the forecast and the reread included. The
+window's own unit bench gives 0.750 passes a cycle in both modes in its schedule run with
+no skipped pass (and 0.701 with skipped passes when three credits are counted), and the
+top-level workload run shows 75% occupancy on every decoder and no skipped pass.
 
 Conflicts, cutoff and late write-backs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The conflict rule, the cutoff of 32 beats and the late write-back guard are specified in the
-interface document (sections Conflict rule and Skip cutoff and late write-backs). The
-deadline of a pass is the egress read of the first word that it touches in its oldest
-block. From its step a pass has at least 116 beats in staircase and 100 beats in OFEC
-(``model/mapping.py``), so the cutoff leaves 68 cycles for a pass from command to last
-write, against 49 measured at full rate. The guard makes the design safe when even that
-is exceeded.
+interface document (sections Conflict rule and Skip cutoff and late write-backs). Egress
+reads the first word that a pass touches in its oldest block at least 116 beats after the
+pass's step in staircase and 100 beats in OFEC (``model/mapping.py``). The guard acts
+earlier, though. It drops every write-back into a slot that has changed generation, so the
+write-backs of beats 0 to 3, which go to the oldest block, must be granted before the first
+beat of the block that takes its slot. That comes at least 68 beats after the step in
+staircase (entry 3 of step 15) and 52 beats in OFEC (entry 3 of step 3), and these entries
+are the last of their steps to be issued. At full rate their beat 3 write-backs are
+granted 21 cycles before that in staircase and 5 cycles before it in OFEC (column Margin
+under `Throughput study`_). A pass that loses more than that is counted late even though it
+was issued well within the cutoff, and its write-backs are dropped.
 
 Throughput study
 ----------------
 
-``python3 -m model.schedule_study`` runs the schedules against the arbiters, cycle by
-cycle, with the latencies of the interface document: 48 blocks, three passes, both
-modes. It fails when a full-rate run skips a pass, loses a continuing beat or lands a late
-write-back, or when any pass finishes more than 100 beats after its step. The last run
-ended ``STUDY PASS``.
+``python3 -m model.schedule_study`` runs the schedules through the dispatcher's issue stages
+and the eight window ports as built, cycle by cycle. It follows the port queues, the credit
+forecast with its reread of beat 0, the read and write requests in their two classes, the
+round robin of every bank pair, the write-back buffer with its registered ready, and a
+decoder output stage that stalls on ready as the RTL does. Gaps and configuration packets
+are both idle cycles at the window, so the study draws them alike. It was compared with
+runs of the pool testbench on eleven gap patterns of 40 to 48 blocks, seven in staircase
+and four in OFEC. Every beat 0 read grant and every write-back grant fell in the same cycle
+and on the same port, and the late write-back counts were equal.
 
-=============================================  ==========  ========  ======  ========  =========
-Case                                           Passes a    Skipped   Late    Turn-     Command
-                                               cycle                         around    to done
-=============================================  ==========  ========  ======  ========  =========
-Staircase, full rate                           0.750       0         0       40 to 41  49
-OFEC, full rate                                0.750       0         0       40 to 41  49
-Mode change every 6 blocks                     0.561       0         0       40 to 41  48
-Staircase, 10% gaps, 2% configuration beats    0.661       0         0       40 to 69  73
-OFEC, 10% gaps, 2% configuration beats         0.666       0         0       40 to 77  84
-Staircase, capacity (every pass eligible)      0.836       0         0       n/a       n/a
-OFEC, capacity (every pass eligible)           0.821       0         0       n/a       n/a
-=============================================  ==========  ========  ======  ========  =========
+Each run has 48 blocks of three passes. A row of several runs gives the lowest rate, the
+sums of skipped passes and late write-backs (with the number of runs that had any), and
+the worst of the other figures. Turnaround runs from the first bank read to the last bank
+write, and command to done from the command at the window to the last bank write. Margin
+is the least number of cycles from the grant of a pass's beat 3 write-back, its last one
+into the oldest block, to the first beat of the block that reuses that slot, so a negative
+margin is a late write-back. Write wait and read wait are the longest waits, in cycles, of
+a write-back beat and of a beat 0 read, and rereads are beat 0 reads dropped by the credit
+check. The study fails when a run other than a capacity run skips a pass, drops a late
+write-back or has a turnaround over 65 cycles. The last run ended ``STUDY FAIL`` on the two
+OFEC rows with late write-backs.
+
+=================================  ====  =======  =======  =======  ==========  =======  ======  =====  =====  =======
+Case                               Runs  Passes   Skipped  Late     Turnaround  Command  Margin  Write  Read   Rereads
+                                         a cycle                                to done          wait   wait
+=================================  ====  =======  =======  =======  ==========  =======  ======  =====  =====  =======
+Staircase, full rate               1     0.750    0        0        40 to 40    46       21      0      3      0
+OFEC, full rate                    1     0.750    0        0        40 to 40    46       5       0      3      0
+Mode change every 6 blocks         1     0.561    0        0        40 to 40    46       5       0      3      0
+Staircase, idle before beat 32k+j  32    0.727    0        0        40 to 48    52       20      5      3      0
+Staircase, idle every 9 to 65      6     0.675    0        0        40 to 50    54       19      6      3      0
+Staircase, 2% gaps and packets     10    0.733    0        0        40 to 54    60       11      7      6      5
+Staircase, 5% gaps and packets     10    0.706    0        0        40 to 57    61       15      7      5      7
+Staircase, 10% gaps, 2% packets    1     0.663    0        0        40 to 51    58       22      6      4      0
+OFEC, idle before beat 32k+j       32    0.727    0        0        40 to 48    52       3       5      3      0
+OFEC, idle every 9 to 65           6     0.675    0        8 in 1   40 to 54    63       -3      6      7      5
+OFEC, 2% gaps and packets          10    0.733    0        20 in 8  40 to 52    61       -3      6      6      7
+OFEC, 5% gaps and packets          10    0.706    0        0        40 to 54    58       1       6      5      1
+OFEC, 10% gaps, 2% packets         1     0.663    0        0        40 to 51    58       6       6      4      0
+Staircase, capacity                1     0.772    0        0        40 to 56    n/a      n/a     7      7      181
+OFEC, capacity                     1     0.771    0        0        40 to 55    n/a      n/a     8      8      192
+=================================  ====  =======  =======  =======  ==========  =======  ======  =====  =====  =======
+
+The idle cycle before beat 32k+j is run for every j from 0 to 31, and the idle cycles every
+9 to 65 beats at periods of 9, 12, 17, 25, 33 and 65 beats. The random rows draw gaps and
+packets at half the rate each, with ten seeds.
+
+Every request of a pass is granted within a bounded wait, wherever the gaps and packets
+fall. A request of the higher class (beats 1 to 7, or a beat 0 that has waited) is granted
+within 9 cycles. The round-robin pointer moves past each port that wins, so a port that
+has won cannot win again on that pair before a waiting port of the same class, and at
+most 7 ports stand ahead. The ingress writer or the egress reader takes a given pair once
+in 8 beats while blocks are whole, so at most twice in those 9 cycles. A beat 0 write-back
+spends at most 1 cycle in the lower class and a beat 0 read at most 4, so they are granted
+within 10 and 13 cycles. The longest waits in the table are 8 cycles. The bound is per
+request. The losses of one pass add up, and a write-back that waits fills the port's
+buffer of six beats and stalls the decoder, so the largest turnaround is a measured
+figure, 57 cycles against the limit of 65.
+
+The turnaround limit does not keep every write-back in time. In OFEC the first four
+write-backs of entry 3 of steps 0 to 3 have margins of only 17 to 5 cycles at full rate
+(see `Conflicts, cutoff and late write-backs`_), and a few cycles lost by such a pass make
+them late, which the 2% row shows in 8 of 10 runs. Staircase keeps a margin of 11 cycles or
+more in every run.
 
 At full rate both bank ports carry 0.75 passes a cycle in both modes, every port gets the
-same share (192 passes in 2,048 cycles), and the dispatcher falls at most 2 cycles behind
-its steps. The rate in the mode change case is lower only because codewords across a
-change are withheld (524 passes). With every pass eligible and no conflict rule, the
-banks and credits carry 0.82 to 0.84 passes a cycle, so the full-rate schedule has 9% to
-11% headroom at the bank ports. The one continuing read lost in each run happens in the
-cycle that egress first starts, after the eighth block, and is not counted as a failure.
+same share (192 passes in 2,048 cycles), and each pass is issued 5 to 7 cycles after its
+step begins. The rate in the mode change case is lower only because codewords across a
+change are withheld (524 passes). With every pass eligible and no conflict rule, the ports
+carry 0.77 passes a cycle, so the full-rate schedule has 3% headroom, and the credit check
+rereads beat 0 of about one pass in eleven there.
 
 Turnaround
 ----------

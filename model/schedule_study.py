@@ -1,379 +1,524 @@
-"""Cycle-level study of the pass schedules against the bank arbiters.
-
-Run as python3 -m model.schedule_study. Times are cycles at the window's ports.
-"""
+"""Cycle study of the pass schedules on the window ports as built."""
 
 import random
 import sys
 
 from model import mapping as M
 
-# window and decoder latencies (interface, section Window timing)
-INGRESS_TO_WRITE = 3
-EGRESS_AHEAD = 1
-READ_TO_DECODER = 3
-DECODER_LATENCY = 16
-WRITEBACK_TO_BANK = 7
-REQUEST_TO_ACCESS = 2
-CREDITS = 4
 PORTS = 8
+CREDITS = 4
+BUFFER_ENTRIES = 6
+DECODER_LATENCY = 16
 
-# True checks the credit when a port takes a command instead of when it sends beat 0
-CREDIT_AT_TAKE = False
+# The decoder's output stage takes a pass's record 12 cycles after the pass's
+# last input beat, three stages ahead of its output register.
+RECORD_LATENCY = DECODER_LATENCY - 4
+
+# dispatcher and window latencies
+ISSUE_TO_QUEUE = 2
+WINDOW_TO_DISPATCHER = 2
+DISPATCHER_TO_WINDOW = 1
+
+
+class RoundRobin:
+    """One bank port's pointer: the first requester at or after it wins."""
+
+    def __init__(self):
+        self.pointer = 0
+
+    def pick(self, requests):
+        if not requests:
+            return None
+        winner = min(requests, key=lambda port: (port - self.pointer) % PORTS)
+        self.pointer = (winner + 1) % PORTS
+        return winner
 
 
 class Pass:
-    def __init__(self, block, row, number, mode, step_beat, eligible):
+    def __init__(self, block, row, mode, start_beats, step_cycle):
         self.block = block
         self.row = row
-        self.number = number
         self.mode = mode
-        self.step_beat = step_beat
-        self.eligible = eligible
+        self.start_beats = start_beats
+        self.step_cycle = step_cycle
         self.issued = None
         self.port = None
-        self.started = None
-        self.reads = []
-        self.writes = []
-        self.sent = []
-        self.left = None
+        self.first_read = None
+        self.last_write = None
+        self.replays = 0
+        self.margin = None
 
-    def read_pair(self, beat):
-        return beat ^ (0 if self.row & 1 else 4)
+    def key(self):
+        return (self.block, self.row)
+
+    def first_pair(self):
+        return 0 if self.row & 1 else 4
+
+
+class Port:
+    """Registers of one window sequencer and the decoder behind it."""
+
+    def __init__(self, index):
+        self.index = index
+        # command queue and reads
+        self.command = None
+        self.command_at = None
+        self.reading = None
+        self.replay_wait = False
+        self.read_beat = 0
+        self.read_request = None
+        self.read_first = False
+        self.read_losses = 0
+        self.read_promoted = False
+        self.pipeline = [None, None, None]
+        # credits
+        self.taken = 0
+        self.inside = 0
+        self.returned = 0
+        self.accepted = False
+        # decoder: records of finished passes and its output stage
+        self.records_due = []
+        self.decoded = []
+        self.out_pending = 0
+        self.out_active = False
+        self.out_beat = 0
+        self.weigh_valid = False
+        self.sum_valid = False
+        self.wb_valid = False
+        self.skid_valid = False
+        self.out_accepted = 0
+        # write-back buffer and requests
+        self.records = []
+        self.occupancy = 0
+        self.head_free = False
+        self.ready = False
+        self.arrival = [False, False, False]
+        self.pending = 0
+        self.write_request = None
+        self.write_first = False
+        self.write_beat = 0
+        self.load_beat = 0
+        self.write_queue = []
 
 
 class Study:
-    def __init__(self, modes, passes, gap_chance=0.0, config_chance=0.0, seed=1, saturate=False):
-        self.lost_at = []
+    def __init__(self, modes, gap_chance=0.0, config_chance=0.0, period=None, phase=0, seed=1,
+                 saturate=False):
         self.modes = modes
-        self.passes = passes
-        self.rng = random.Random(seed)
+        self.blocks = len(modes)
         self.gap_chance = gap_chance
         self.config_chance = config_chance
+        self.period = period
+        self.phase = phase
+        self.rng = random.Random(seed)
         self.saturate = saturate
-        self.blocks = len(modes)
 
-    # ingress timing: window-port cycle of every soft-value beat
+    # ingress: the cycle in which the dispatcher sees each beat
     def make_ingress(self):
         times = []
-        t = 10
-        for block in range(self.blocks):
+        t = 0
+        number = 0
+        for _ in range(self.blocks):
             row = []
-            for beat in range(M.BLOCK_BEATS):
-                while self.rng.random() < self.gap_chance or self.rng.random() < self.config_chance:
-                    t += 1
+            for _ in range(M.BLOCK_BEATS):
+                if self.period is not None:
+                    if number % self.period == self.phase:
+                        t += 1
+                else:
+                    while self.rng.random() < self.gap_chance + self.config_chance:
+                        t += 1
                 row.append(t)
                 t += 1
+                number += 1
             times.append(row)
         return times
 
-    def touched_valid_modes(self, block, row, mode):
-        modes = set()
-        for k in range(16):
-            b = block - M.codeword_age(mode, row, k)
-            if b >= 0:
-                modes.add(self.modes[b])
-        return modes
-
     def make_entries(self, times):
+        """Passes of every step in the dispatcher's order, after the five tests."""
         entries = []
+        self.withheld = 0
         for interval in range(self.blocks):
             for step in range(M.SCHEDULE_STEPS):
-                eligible = times[interval][4 * step]
+                start = M.BLOCK_BEATS * interval + 4 * step
                 for e in range(M.SCHEDULE_ENTRIES):
                     for mode in (M.STAIRCASE, M.OFEC):
                         block = interval - M.schedule_age(mode, step, e)
-                        row = M.schedule_row(mode, step, e)
-                        number = M.schedule_pass(mode, step, e)
-                        if block < 0 or self.modes[block] != mode or number > self.passes[block]:
+                        older = block - M.oldest_age(mode)
+                        if block < 0 or self.modes[block] != mode or older < 0:
                             continue
-                        if self.touched_valid_modes(block, row, mode) != {mode}:
+                        if self.modes[older] != mode:
                             self.withheld += 1
                             continue
-                        entries.append(Pass(block, row, number, mode, 64 * interval + 4 * step, eligible))
-        if self.saturate:
-            for p in entries:
-                p.eligible = 0
+                        cycle = 0 if self.saturate else times[interval][4 * step]
+                        entries.append(Pass(block, M.schedule_row(mode, step, e), mode, start, cycle))
         return entries
 
-    def egress_read_cycle(self, times, block, beat):
-        later = block + M.SLOTS
-        if later >= self.blocks:
-            return None
-        return times[later][beat] + INGRESS_TO_WRITE - EGRESS_AHEAD
-
     def run(self):
-        self.withheld = 0
         times = self.make_ingress()
         entries = self.make_entries(times)
-        end = times[-1][-1] + 200
+        end = times[-1][-1] + 400
 
-        # fixed bank users by access cycle
+        # window-side users of each bank pair, by request cycle
         ingress_at = {}
         egress_at = {}
+        reuse = {}
         for block in range(self.blocks):
             for beat in range(M.BLOCK_BEATS):
-                ingress_at[times[block][beat] + INGRESS_TO_WRITE] = beat % 8
+                request = times[block][beat] + DISPATCHER_TO_WINDOW + 1
+                ingress_at[request] = beat % 8
                 if block >= M.SLOTS:
-                    egress_at[times[block][beat] + INGRESS_TO_WRITE - EGRESS_AHEAD] = beat % 8
+                    egress_at[request] = beat % 8
+            # a write-back into a reused slot is late from the grant in the
+            # cycle that the new block's first beat is accepted
+            reuse[block] = (times[block + M.SLOTS][0] + DISPATCHER_TO_WINDOW
+                            if block + M.SLOTS < self.blocks else None)
 
-        # beats accepted by each cycle, for the cutoff
-        beat_at = {}
-        flat = sorted(t for row in times for t in row)
+        beats_before = []
+        flat = [t for row in times for t in row]
         index = 0
         for t in range(end + 1):
-            while index < len(flat) and flat[index] <= t:
+            while index < len(flat) and flat[index] < t:
                 index += 1
-            beat_at[t] = index
+            beats_before.append(index)
 
-        busy = {}
+        ports = [Port(p) for p in range(PORTS)]
+        read_arbiters = [RoundRobin() for _ in range(8)]
+        write_arbiters = [RoundRobin() for _ in range(8)]
         queue_full = [False] * PORTS
-        queue = [None] * PORTS
-        reading = [None] * PORTS
-        read_beat = [0] * PORTS
-        sending = [[] for _ in range(PORTS)]
-        inside = [[] for _ in range(PORTS)]
-        writeback = [[] for _ in range(PORTS)]
-        output_free = [0] * PORTS
-        start_seen = []
-        done_seen = []
-        pointer_read = [0] * 8
-        pointer_write = [0] * 8
         last_port = PORTS - 1
-        head = 0
+        busy = {}
+        events = []
+        stages = [None, None, None, None]
+        head_conflict = False
+        walker = 0
         skipped = 0
-        issued = []
-        conflict_stall = 0
         late = 0
-        lost_mid_read = 0
-        lost_mid_write = 0
-        credit_wait = 0
+        issued = []
+        finished = []
+        write_waits = []
+        read_first_waits = []
+        conflict_cycles = 0
 
         def neighbours(p):
-            return [(b, r) for b, r in M.neighbours(p.mode, p.block, p.row)] + [(p.block, p.row)]
-
-        def start_ports(t):
-            for port in range(PORTS):
-                if queue[port] is None or reading[port] is not None:
-                    continue
-                p, arrive = queue[port]
-                if arrive > t:
-                    continue
-                if CREDIT_AT_TAKE:
-                    held = [q for q in inside[port] if q.left is None or q.left >= t]
-                    if len(held) + sum(1 for q in sending[port] if not q.sent) >= CREDITS:
-                        continue
-                queue[port] = None
-                p.started = t
-                start_seen.append((port, t + 2))
-                reading[port] = p
-                read_beat[port] = 0
-                sending[port].append(p)
+            return list(M.neighbours(p.mode, p.block, p.row)) + [p.key()]
 
         for t in range(end):
-            # dispatcher sees pass_start and pass_done one cycle after the window registers them
-            for port, when in start_seen:
-                if when == t:
+            # completions and starts as the dispatcher sees them
+            for when, kind, port, key in [e for e in events if e[0] == t]:
+                if kind == "start":
                     queue_full[port] = False
-            start_seen = [(q, w) for q, w in start_seen if w > t]
-            for key, when in done_seen:
-                if when == t:
+                else:
                     busy[key] -= 1
-            done_seen = [(k, w) for k, w in done_seen if w > t]
+            events = [e for e in events if e[0] > t]
 
-            # dispatcher, at most one command a cycle, in schedule order
-            while head < len(entries):
-                p = entries[head]
-                if p.eligible > t:
-                    break
-                beats_waited = beat_at[t] - beat_at.get(p.eligible, 0)
-                if beats_waited > M.SKIP_CUTOFF_BEATS and not self.saturate:
-                    skipped += 1
-                    head += 1
-                    continue
-                if not self.saturate and any(busy.get(key, 0) for key in neighbours(p)):
-                    conflict_stall += 1
-                    break
-                port = None
-                for k in range(1, PORTS + 1):
-                    candidate = (last_port + k) % PORTS
-                    if not queue_full[candidate]:
-                        port = candidate
-                        break
-                if port is None:
-                    break
+            # Dispatcher. A walker feeds the entries in order through the entry,
+            # candidate and mask stages to the head, which issues to the next
+            # port with an empty queue unless its conflict flag, registered a
+            # cycle earlier, is set. Entries past the cutoff are skipped at the
+            # entry stage and at the head.
+            def expired(p):
+                return not self.saturate and beats_before[t] - p.start_beats >= M.SKIP_CUTOFF_BEATS
+
+            def conflicting(p):
+                return not self.saturate and any(busy.get(key, 0) for key in neighbours(p))
+
+            entry, candidate, masked, waiting = stages
+            free = [(last_port + k) % PORTS for k in range(1, PORTS + 1)
+                    if not queue_full[(last_port + k) % PORTS]]
+            skip = waiting is not None and expired(waiting)
+            issue = waiting is not None and not head_conflict and not skip and bool(free)
+            if waiting is not None and head_conflict:
+                conflict_cycles += 1
+            head_advance = issue or skip or waiting is None
+            mask_advance = head_advance or masked is None
+            candidate_advance = candidate is None or mask_advance
+            entry_advance = entry is None or candidate_advance
+            walk = walker < len(entries) and entries[walker].step_cycle + 1 <= t and entry_advance
+
+            if skip:
+                skipped += 1
+            if issue:
+                p = waiting
+                port = free[0]
                 last_port = port
                 queue_full[port] = True
                 p.issued = t
                 p.port = port
-                queue[port] = (p, t + 1)
-                busy[(p.block, p.row)] = busy.get((p.block, p.row), 0) + 1
+                ports[port].command = p
+                ports[port].command_at = t + ISSUE_TO_QUEUE
                 issued.append(p)
-                head += 1
-                break
+            if head_advance:
+                head_conflict = masked is not None and (
+                    conflicting(masked) or (issue and waiting.key() in neighbours(masked)))
+                waiting = masked
+            else:
+                head_conflict = conflicting(waiting)
+            if issue:
+                busy[p.key()] = busy.get(p.key(), 0) + 1
+            if mask_advance:
+                masked = candidate
+            if candidate_advance:
+                candidate = entry if entry is not None and not expired(entry) else None
+                if entry is not None and candidate is None:
+                    skipped += 1
+            if entry_advance:
+                entry = entries[walker] if walk else None
+                walker += 1 if walk else 0
+            stages = [entry, candidate, masked, waiting]
 
-            # read arbitration, requests of cycle t access the bank in t + REQUEST_TO_ACCESS
-            access = t + REQUEST_TO_ACCESS
-            requests = {}
-            for port in range(PORTS):
-                p = reading[port]
-                if p is None or p.started >= t:
+            # read arbitration on the request registers of this cycle
+            read_grant = {}
+            by_pair = {}
+            for port in ports:
+                if port.read_request is not None:
+                    by_pair.setdefault(port.read_request, []).append(port)
+            for pair, group in by_pair.items():
+                if egress_at.get(t) == pair:
                     continue
-                requests.setdefault(p.read_pair(read_beat[port]), []).append(port)
-            for pair, ports in requests.items():
-                if egress_at.get(access) == pair:
-                    for port in ports:
-                        if read_beat[port] > 0:
-                            self.lost_at.append(access)
-                            if access > times[M.SLOTS][0] + INGRESS_TO_WRITE:
-                                lost_mid_read += 1
-                    continue
-                continuing = [q for q in ports if read_beat[q] > 0]
-                group = continuing if continuing else ports
-                if len(continuing) > 1:
-                    lost_mid_read += len(continuing) - 1
-                winner = min(group, key=lambda q: (q - pointer_read[pair]) % PORTS)
-                pointer_read[pair] = (winner + 1) % PORTS
-                p = reading[winner]
-                p.reads.append(access)
-                read_beat[winner] += 1
-                if read_beat[winner] == 8:
-                    reading[winner] = None
+                later = [q.index for q in group if not q.read_first]
+                first = [q.index for q in group if q.read_first]
+                winner = read_arbiters[pair].pick(later or first)
+                read_grant[winner] = True
 
-            # a port takes its next command once the previous pass has issued its reads
-            start_ports(t)
+            # write arbitration
+            write_grant = {}
+            by_pair = {}
+            for port in ports:
+                if port.write_request is not None:
+                    by_pair.setdefault(port.write_request, []).append(port)
+            for pair, group in by_pair.items():
+                if ingress_at.get(t) == pair:
+                    continue
+                later = [q.index for q in group if not q.write_first]
+                first = [q.index for q in group if q.write_first]
+                winner = write_arbiters[pair].pick(later or first)
+                write_grant[winner] = True
 
-            # beats to the decoder, beat 0 only while fewer than CREDITS passes are inside
-            for port in range(PORTS):
-                inside[port] = [q for q in inside[port] if q.left is None or q.left >= t]
-                if not sending[port]:
-                    continue
-                p = sending[port][0]
-                b = len(p.sent)
-                if b >= len(p.reads) or p.reads[b] + READ_TO_DECODER > t:
-                    continue
-                if p.sent and p.sent[-1] >= t:
-                    continue
-                if b == 0:
-                    if len(inside[port]) >= CREDITS:
-                        credit_wait += 1
-                        continue
-                    inside[port].append(p)
-                p.sent.append(t)
-                if b == 7:
-                    sending[port].pop(0)
-                    first_out = max(t + DECODER_LATENCY, output_free[port])
-                    output_free[port] = first_out + 8
-                    writeback[port].append([p, 0, first_out])
+            for port in ports:
+                late += self.step_port(port, t, read_grant.get(port.index, False),
+                                       write_grant.get(port.index, False), events, reuse,
+                                       finished, write_waits, read_first_waits)
 
-            # write arbitration, a port's write-backs in pass order
-            requests = {}
-            for port in range(PORTS):
-                if not writeback[port]:
-                    continue
-                p, beat, ready = writeback[port][0]
-                if ready + WRITEBACK_TO_BANK > access:
-                    continue
-                requests.setdefault(p.read_pair(beat), []).append(port)
-            for pair, ports in requests.items():
-                if ingress_at.get(access) == pair:
-                    for port in ports:
-                        if writeback[port][0][1] > 0:
-                            lost_mid_write += 1
-                    continue
-                continuing = [q for q in ports if writeback[q][0][1] > 0]
-                group = continuing if continuing else ports
-                if len(continuing) > 1:
-                    lost_mid_write += len(continuing) - 1
-                winner = min(group, key=lambda q: (q - pointer_write[pair]) % PORTS)
-                pointer_write[pair] = (winner + 1) % PORTS
-                item = writeback[winner][0]
-                p = item[0]
-                p.writes.append(access)
-                beat = item[1]
-                if beat < 4:
-                    age = M.oldest_age(p.mode)
-                    for k in (2 * beat, 2 * beat + 1):
-                        r = M.older_row(p.mode, p.row, k)
-                        egress = self.egress_read_cycle(times, p.block - age, 4 * r + k // 2 % 4)
-                        if egress is not None and access >= egress:
-                            late += 1
-                item[1] += 1
-                item[2] = max(item[2] + 1, access - WRITEBACK_TO_BANK + 1)
-                if item[1] == 8:
-                    writeback[winner].pop(0)
-                    p.left = access - WRITEBACK_TO_BANK
-                    done_seen.append(((p.block, p.row), access + 1))
-                    if writeback[winner]:
-                        nxt = writeback[winner][0]
-                        nxt[2] = max(nxt[2], access - WRITEBACK_TO_BANK + 1)
-                        output_free[winner] = max(output_free[winner], nxt[2] + 8)
-
-        done = [p for p in issued if len(p.writes) == 8]
-        first = times[M.SLOTS][0]
-        last = times[-M.SLOTS][0]
-        if self.saturate:
-            first = times[M.SLOTS][0]
-            last = first + 1024
-            steady = [p for p in done if first <= p.reads[0] < last]
-        else:
-            steady = [p for p in done if first <= p.issued < last]
-        cycles = last - first
-        result = {
-            "passes": len(done),
+        steady = [p for p in finished if times[M.SLOTS][0] <= p.issued < times[-M.SLOTS][0]]
+        cycles = times[-M.SLOTS][0] - times[M.SLOTS][0]
+        turnarounds = [p.last_write - p.first_read + 1 for p in finished]
+        return {
+            "passes": len(finished),
+            "issued": len(issued),
             "skipped": skipped,
-            "withheld": self.withheld,
             "late": late,
             "passes_per_cycle": len(steady) / cycles,
-            "turnaround_max": max(p.writes[-1] - p.reads[0] for p in done),
-            "turnaround_min": min(p.writes[-1] - p.reads[0] for p in done),
-            "command_to_done_max": max(p.writes[-1] - p.issued for p in done),
-            "eligible_to_done_max": max(p.writes[-1] - p.eligible for p in done),
-            "lag_max": max(p.issued - p.eligible for p in done),
-            "conflict_stalls": conflict_stall,
-            "credit_waits": credit_wait,
-            "lost_mid_read": lost_mid_read,
-            "lost_mid_write": lost_mid_write,
+            "turnaround_max": max(turnarounds),
+            "turnaround_min": min(turnarounds),
+            "command_to_done_max": max(p.last_write + 2 - (p.issued + 1) for p in finished),
+            "older_margin_min": min(p.margin for p in finished if p.margin is not None),
+            "write_wait_max": max(write_waits, default=0),
+            "read_first_wait_max": max(read_first_waits, default=0),
+            "replays": sum(p.replays for p in finished),
+            "conflict_cycles": conflict_cycles,
             "per_port": [sum(1 for p in steady if p.port == q) for q in range(PORTS)],
-            "steady_cycles": cycles,
-            "first_egress": times[M.SLOTS][0] + INGRESS_TO_WRITE - EGRESS_AHEAD,
-            "mid_read_losses_at": self.lost_at[:4],
         }
-        return result
+
+    def step_port(self, port, t, read_granted, write_granted, events, reuse, finished,
+                  write_waits, read_first_waits):
+        late = 0
+
+        # a beat leaving the crossbar stage reaches the decoder in the next
+        # cycle, and beat 0 is dropped there while the decoder holds 4 passes
+        cross = port.pipeline[2]
+        abort = cross is not None and cross[1] == 0 and port.inside == CREDITS
+        emit = cross is not None and not abort
+        if emit and cross[1] == 7:
+            port.records_due.append((t + 1 + RECORD_LATENCY, cross[0]))
+
+        # decoder output stage: beat issue, weight and sum stages, then the
+        # output register with a skid register behind it
+        record_valid = bool(port.records_due) and port.records_due[0][0] == t
+        if record_valid:
+            port.decoded.append(port.records_due.pop(0)[1])
+        accept = port.wb_valid and port.ready
+        if accept:
+            if port.out_accepted % 8 == 0:
+                port.write_queue.append(port.decoded.pop(0))
+            port.out_accepted += 1
+        advance = not port.skid_valid
+        can_issue = port.out_active or port.out_pending > 0
+        issue = advance and can_issue
+        issue_start = issue and not port.out_active
+        output_load = not port.wb_valid or port.ready
+        arrival = advance and port.sum_valid
+        port.out_pending += (1 if record_valid else 0) - (1 if issue_start else 0)
+        if issue:
+            beat = port.out_beat if port.out_active else 0
+            port.out_active = beat != 7
+            port.out_beat = beat + 1
+        if advance:
+            port.sum_valid = port.weigh_valid
+            port.weigh_valid = can_issue
+        skid = port.skid_valid
+        if output_load:
+            port.wb_valid = skid or arrival
+        port.skid_valid = (not output_load) if skid else (arrival and not output_load)
+        leave = port.accepted and port.returned == 7
+
+        # the next command is taken when the reads end and a credit is due
+        finishing = read_granted and port.read_beat == 7
+        credit = port.taken - (1 if port.returned >= 4 else 0) < CREDITS
+        command_valid = port.command is not None and port.command_at <= t
+        take = command_valid and (port.reading is None or finishing) and credit
+
+        if read_granted and port.read_beat == 0:
+            port.reading.first_read = t
+            read_first_waits.append(t - port.read_since)
+
+        reading = port.reading
+        read_beat = port.read_beat
+        replay_wait = port.replay_wait
+        if abort:
+            replay_wait = True
+            read_beat = 0
+            reading.replays += 1
+        elif take:
+            reading = port.command
+            read_beat = 0
+            port.command = None
+            events.append((t + 1 + WINDOW_TO_DISPATCHER, "start", port.index, None))
+        elif read_granted:
+            read_beat = (read_beat + 1) % 8
+            if read_beat == 0:
+                reading = None
+        elif port.inside != CREDITS:
+            replay_wait = False
+        if not abort and (take or read_granted or (port.replay_wait and not replay_wait)):
+            port.read_since = t + 1
+
+        # granted reads on their way to the crossbar stage
+        if abort:
+            port.pipeline = [None, None, None]
+        else:
+            granted = (port.reading, port.read_beat) if read_granted else None
+            port.pipeline = [granted] + port.pipeline[:2]
+
+        # credits, counted a cycle late
+        if emit and cross[1] == 0:
+            port.inside += 1
+        if leave:
+            port.inside -= 1
+        port.taken += (1 if take else 0) - (1 if leave else 0)
+        if port.accepted:
+            port.returned = (port.returned + 1) % 8
+
+        # buffer occupancy and the registered ready
+        free = write_granted
+        occupancy_next = port.occupancy + (1 if port.accepted else 0) - (1 if port.head_free else 0)
+        ready_next = (occupancy_next + (1 if port.ready else 0) < BUFFER_ENTRIES) or free
+
+        # a granted write-back beat, late once its slot holds a newer block
+        if free:
+            p = port.records[0]
+            write_waits.append(t - port.write_since)
+            block = p.block - M.oldest_age(p.mode) if port.write_beat < 4 else p.block
+            if reuse.get(block) is not None:
+                if t >= reuse[block]:
+                    late += 1
+                if port.write_beat == 3:
+                    p.margin = reuse[block] - t
+            if port.write_beat == 7:
+                p.last_write = t
+                port.records.pop(0)
+                finished.append(p)
+                events.append((t + WINDOW_TO_DISPATCHER, "done", port.index, p.key()))
+
+        # write-back requests, four cycles after a beat is counted
+        load = (port.write_request is None or free) and (port.pending > 0 or port.arrival[2])
+        pending = port.pending + (1 if port.arrival[2] else 0) - (1 if load else 0)
+        if load:
+            if port.load_beat == 0:
+                port.records.append(port.write_queue.pop(0))
+            p = port.records[-1]
+            port.write_request = (p.first_pair() + port.load_beat) % 8
+            port.write_first = port.load_beat == 0
+            port.write_beat = port.load_beat
+            port.load_beat = (port.load_beat + 1) % 8
+            port.write_since = t + 1
+        elif free:
+            port.write_request = None
+        elif port.write_request is not None:
+            port.write_first = False
+
+        # register updates
+        port.arrival = [port.accepted] + port.arrival[:2]
+        port.pending = pending
+        port.accepted = accept
+        port.occupancy = occupancy_next
+        port.head_free = free
+        port.ready = ready_next
+        port.reading = reading
+        port.replay_wait = replay_wait
+        port.read_beat = read_beat
+        refused = port.read_request is not None and port.read_first and not read_granted
+        request = reading is not None and not replay_wait
+        promoted = (request and read_beat == 0 and not take
+                    and (port.read_promoted or (refused and port.read_losses == 3)))
+        port.read_losses = (port.read_losses + 1) % 4 if refused else 0
+        port.read_promoted = promoted
+        if request:
+            port.read_request = (reading.first_pair() + read_beat) % 8
+            port.read_first = read_beat == 0 and not promoted
+        else:
+            port.read_request = None
+        return late
 
 
-def scenarios():
-    blocks = 48
-    yield "staircase, full rate", Study([0] * blocks, [3] * blocks)
-    yield "OFEC, full rate", Study([1] * blocks, [3] * blocks)
-    mixed = [(b // 6) % 2 for b in range(blocks)]
-    yield "mode change every 6 blocks", Study(mixed, [3] * blocks)
-    yield "staircase, 10% gaps and 2% configuration beats", Study([0] * blocks, [3] * blocks, 0.1, 0.02, seed=3)
-    yield "OFEC, 10% gaps and 2% configuration beats", Study([1] * blocks, [3] * blocks, 0.1, 0.02, seed=4)
-    yield "staircase, capacity (every pass eligible, no conflict rule)", Study([0] * blocks, [3] * blocks, saturate=True)
-    yield "OFEC, capacity (every pass eligible, no conflict rule)", Study([1] * blocks, [3] * blocks, saturate=True)
+BLOCKS = 48
+RANDOM_SEEDS = 10
+TURNAROUND_LIMIT = 65
+
+
+def cases():
+    """Rows of the table, each a list of runs whose worst figures it shows."""
+    staircase = [M.STAIRCASE] * BLOCKS
+    ofec = [M.OFEC] * BLOCKS
+    mixed = [(b // 6) % 2 for b in range(BLOCKS)]
+    yield "Staircase, full rate", [Study(staircase)]
+    yield "OFEC, full rate", [Study(ofec)]
+    yield "Mode change every 6 blocks", [Study(mixed)]
+    for name, modes in (("Staircase", staircase), ("OFEC", ofec)):
+        yield f"{name}, idle before beat 32k+j, every j", \
+            [Study(modes, period=32, phase=j) for j in range(32)]
+        yield f"{name}, idle every 9 to 65 beats", \
+            [Study(modes, period=period, phase=3) for period in (9, 12, 17, 25, 33, 65)]
+        for rate in (0.02, 0.05):
+            yield f"{name}, {100 * rate:.0f}% gaps and packets", \
+                [Study(modes, rate / 2, rate / 2, seed=seed) for seed in range(RANDOM_SEEDS)]
+        yield f"{name}, 10% gaps, 2% packets", [Study(modes, 0.1, 0.02, seed=3)]
+    yield "Staircase, capacity", [Study(staircase, saturate=True)]
+    yield "OFEC, capacity", [Study(ofec, saturate=True)]
 
 
 def main():
-    global CREDIT_AT_TAKE
     failed = False
-    for name, study in scenarios():
-        r = study.run()
-        print(f"{name}:")
-        for key, value in r.items():
-            print(f"  {key:22s} {value}")
-        if "capacity" not in name:
-            if r["skipped"] or r["late"] or r["lost_mid_read"] or r["lost_mid_write"]:
-                if "gaps" not in name:
-                    failed = True
-            if r["eligible_to_done_max"] > 100:
-                failed = True
-    CREDIT_AT_TAKE = True
-    for mode, name in ((M.STAIRCASE, "staircase"), (M.OFEC, "OFEC")):
-        r = Study([mode] * 48, [3] * 48).run()
-        print(f"{name}, full rate, credit checked when the command is taken: "
-              f"{r['passes_per_cycle']:.3f} passes a cycle, {r['skipped']} skipped")
-    CREDIT_AT_TAKE = False
+    header = ("Case", "Runs", "Passes a cycle", "Skipped", "Late", "Turnaround", "Command to done",
+              "Margin", "Write wait", "Read wait", "Rereads")
+    print(" | ".join(header))
+    for name, runs in cases():
+        results = [study.run() for study in runs]
+        capacity = runs[0].saturate
+        skipped = sum(r["skipped"] for r in results)
+        late = sum(r["late"] for r in results)
+        failing = sum(1 for r in results if r["skipped"] or r["late"])
+        turnaround = max(r["turnaround_max"] for r in results)
+        rate = min(r["passes_per_cycle"] for r in results)
+        row = (name, f"{len(runs)}", f"{rate:.3f}", f"{skipped}", f"{late}" + (f" in {failing}" if failing else ""),
+               f"{min(r['turnaround_min'] for r in results)} to {turnaround}",
+               "n/a" if capacity else f"{max(r['command_to_done_max'] for r in results)}",
+               "n/a" if capacity else f"{min(r['older_margin_min'] for r in results)}",
+               f"{max(r['write_wait_max'] for r in results)}",
+               f"{max(r['read_first_wait_max'] for r in results)}",
+               f"{sum(r['replays'] for r in results)}")
+        print(" | ".join(row), flush=True)
+        if not capacity and (skipped or late or turnaround > TURNAROUND_LIMIT):
+            failed = True
     print("STUDY FAIL" if failed else "STUDY PASS")
     return 1 if failed else 0
 
