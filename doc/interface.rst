@@ -326,12 +326,11 @@ back beats after the first and 7 from the port to the bank. Contention adds ever
 which an access of the pass loses. A read or write-back of beats 1 to 7 waits at most 9
 cycles: at most 7 ports stand ahead of it in the round robin, and the egress reader or
 ingress writer, which takes a pair at most once in 8 cycles, can take it twice in that
-time. Beat 0 of a write-back has no such bound, because it loses to every write-back of
-beats 1 to 7 on its pair, and while it waits the port's buffer fills and holds up the
-decoder's next pass. The passes of one step all begin on the same bank pair, so their beats
-0 queue there behind each other and behind the passes of the neighbouring steps. The
-arbitration therefore sets no worst case of its own, and the bound comes from the skip
-cutoff instead. A pass must reach its last bank write within 68 cycles of its command (see
+time. Beat 0 ranks below them only for a limited time (see `Arbitration`_), so a write-back
+of beat 0 waits at most 10 cycles and a read of beat 0 at most 13. These bounds hold for
+any pattern of gaps and configuration beats. They bound each access and not a pass, whose
+losses add up, and a write-back that waits can fill the port's buffer and hold up the
+decoder. A pass must reach its last bank write within 68 cycles of its command (see
 `Skip cutoff and late write-backs`_), and its first bank read comes at least 3 cycles after
 the command reaches the window, so no turnaround may exceed 65 cycles. The requirement's 44
 cycles apply to the uncontended case.
@@ -348,24 +347,30 @@ its request and tries again in the next cycle.
 ===========  =============================================================================
 Port         Priority, highest first
 ===========  =============================================================================
-write        ingress writer, then write-backs of beats 1 to 7, then write-backs of beat 0
-read         egress reader, then pass reads of beats 1 to 7, then pass reads of beat 0
+write        ingress writer, then write-backs of beats 1 to 7 and of a beat 0 that has lost
+             once, then write-backs of beat 0
+read         egress reader, then pass reads of beats 1 to 7 and of a beat 0 that has lost
+             in four cycles, then pass reads of beat 0
 ===========  =============================================================================
 
 Among ports of one class the first port at or after the arbiter's round-robin pointer
 wins, and after every port grant the pointer moves to the port after the winner. Both
 banks of a pair always see the same requests and hold the same pointer, so they grant
-the same requester and a port always gets both words of a beat in one cycle.
+the same requester and a port always gets both words of a beat in one cycle. A beat 0
+request that has lost the given number of cycles stays in the higher class until it is
+granted.
 
 The grant order is fixed, not free. Each bank port has its own pointer, which points at
 port 0 after the core reset, moves after a grant of either class and stays where it is in a
 cycle that the egress reader or ingress writer takes. For example, if ports 2, 5 and 6 ask
 for beats 1 to 7 of one pair in the same cycle and port 1 for beat 0, with the pointer at
 port 3, port 5 wins, then port 6, then port 2 (the pointer has wrapped past 7), and port 1
-only in the cycle after, if no other request has come. A port asks for its next beat in the
-cycle after a grant. Together with the dispatcher's round robin of ports (`Pass
-commands`_), this makes the turnaround of every pass, and so status word 4, a function of
-the inputs alone.
+only in the cycle after, if no other request has come. That is the order for reads. A
+write-back of beat 0 ranks with beats 1 to 7 from its second cycle on, so port 1 wins the
+write port in the third cycle, ahead of port 2, because the pointer stands at port 7 then.
+A port asks for its next beat in the cycle after a grant. Together with the dispatcher's
+round robin of ports (`Pass commands`_), this makes the turnaround of every pass, and so
+status word 4, a function of the inputs alone.
 
 At full rate this gives fixed lanes. A port reading a pass visits bank pairs in cyclic
 order, one a cycle, so it holds one lane (pair minus cycle, modulo 8) for 8 cycles. The
@@ -373,7 +378,9 @@ egress reader holds one read lane, and the ingress writer one write lane. Becaus
 write-back follows its read by 33 cycles (1 modulo 8) and egress reads one cycle ahead of
 ingress, the read lane that egress blocks maps onto the write lane that ingress blocks, and
 seven lanes remain for the eight ports. A pass that starts (beat 0) only wins a free
-lane, and pass reads and write-backs of beats 1 to 7 never lose at full rate.
+lane, and pass reads and write-backs of beats 1 to 7 never lose at full rate. At full rate a
+read of beat 0 waits at most 3 cycles and a write-back of beat 0 never waits, so neither
+reaches the higher class there.
 
 Requests that meet on one address or bank port:
 
@@ -494,8 +501,11 @@ schedules`_ count as skipped, and they are judged in the 16 cycles after the clo
 steps, and a step that finds them full has its passes skipped and counted, which cannot
 happen while the cutoff holds (at most 9 steps wait). A pass issued within the cutoff
 finishes in time if its command-to-last-write time is at most 68 cycles, since a beat never
-takes less than a cycle. The throughput study measured at most 49 cycles at full rate, and
-at most 84 cycles from its step (so at most 100 beats) with 10% gaps.
+takes less than a cycle. The throughput study measured at most 46 cycles at full rate and
+at most 63 with gaps and configuration packets. The guard below acts earlier on the
+write-backs of beats 0 to 3, which go to the oldest block. It drops them once the block
+that takes their slot has begun, at least 68 beats after the step in the staircase and 52
+in OFEC (entry 3 of step 3).
 
 The window backs this up without relying on timing. Each port records, at the start of a
 pass, a generation bit of each slot that the pass touches (it flips when a new block
