@@ -1,11 +1,11 @@
 // Read and write arbiters of one bank. Each port holds at most one read and one
 // write request, for one bank pair, in its own request registers. The egress reader
 // always wins the read port and the ingress writer the write port, then beats 1 to 7
-// win over beat 0, and one round-robin pointer per port shares the rest. A port's
-// beat 0 write-back that has lost once comes back as a continuing beat. Both banks
-// of a pair see the same requests and so grant alike. The grant is registered: a
-// read grant drives the bank's enable and address, a write grant the write crossbar
-// register, which writes the bank in the cycle after.
+// win over beat 0, and one round-robin pointer per port shares the rest. A port
+// sends a beat 0 that has waited (a read four cycles, a write-back one) as a
+// continuing beat. Both banks of a pair see the same requests and so grant alike.
+// The grant is registered: a read grant drives the bank's enable and address, a
+// write grant the write crossbar register, which writes the bank in the cycle after.
 module bank_arbiter #(
   parameter int BANK = 0
 ) (

@@ -3,9 +3,9 @@
 // port then requests one bank pair a cycle in codeword order, repeating a beat that
 // loses, and each read word goes straight through the crossbar to the decoder.
 // Write-back beats wait in the port's buffer and are requested in order, one pair a
-// cycle, seven cycles after they arrive when nothing contends. Beat 0 of a write-back
-// ranks as a continuing beat once it has lost a cycle, so that every write-back beat
-// is granted within a bounded wait.
+// cycle, seven cycles after they arrive when nothing contends. A beat 0 request moves
+// up to the continuing beats once it has lost in four cycles (read) or one (write-back),
+// so that every request is granted within a bounded wait.
 module window_sequencer #(
   parameter int PORT = 0
 ) (
@@ -485,9 +485,8 @@ module window_sequencer #(
         write_later_pairs <= 8'd0;
         write_first_pairs <= 8'd0;
       end else begin
-        // A beat 0 that loses asks again as a continuing beat. Beat 0 would
-        // otherwise lose to every continuing beat on its pair and could wait
-        // without bound while the buffer fills and stalls the decoder.
+        // A beat 0 that loses asks again as a continuing beat, so that its
+        // wait is bounded.
         write_later_pairs <= write_later_pairs | write_first_pairs;
         write_first_pairs <= 8'd0;
       end
