@@ -1184,6 +1184,26 @@ def run_short_blocks():
     return case
 
 
+# OFEC blocks closed after 1 and after 6 beats. Entry 3 of the unreached steps 1 to 3 (2
+# and 3) touches as its older block the OFEC block that the closing block replaces.
+OFEC_CLOSES = (1, 6)
+
+
+def run_ofec_close():
+    """Skipped counts of OFEC blocks closed short, judged with the closing block in the
+    slot of the block that it replaces."""
+    case = Case("ofec_close", 119)
+    case.start()
+    case.pool.exact_skips = True
+    case.packet(mode=mapping.OFEC)
+    for beats in OFEC_CLOSES:
+        case.blocks(14)
+        case.block(beats=beats)
+        case.idle(SETTLE_CYCLES)
+    case.blocks(10)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "uncontended": run_uncontended,
@@ -1200,6 +1220,7 @@ RUNS = {
     "one_decoder": run_one_decoder,
     "ingress_gaps": run_ingress_gaps,
     "short_blocks": run_short_blocks,
+    "ofec_close": run_ofec_close,
 }
 
 
