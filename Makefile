@@ -37,7 +37,7 @@ lock:
 # package. A case passes only on a log that closes with BENCH PASS, so a run
 # that does not build or does not finish fails.
 BENCH_CASES_1 := one_decoder
-BENCH_CASES_2 := ingress_gaps short_blocks ofec_close
+BENCH_CASES_2 := ingress_gaps short_blocks ofec_gaps ofec_close
 BENCH_SOURCES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   designs/fec_pool.json) rtl/macro/fakeregfile_64x64.v rtl/macro/thermal_sensor.v \
   tests/unit/top/ICGx1_ASAP7_75t_R.sv tb/fec_pool_tb.sv

@@ -1184,6 +1184,37 @@ def run_short_blocks():
     return case
 
 
+# OFEC blocks at full rate with single idle cycles before 2% of the beats, then the same
+# with one-beat configuration packets before a further 1%
+OFEC_GAP_RATE = 0.02
+OFEC_PACKET_RATE = 0.01
+OFEC_GAP_BLOCKS = 32
+
+
+def single_cycles(rng, rate):
+    return [1 if rng.random() < rate else 0 for _ in range(mapping.BLOCK_BEATS)]
+
+
+def run_ofec_gaps():
+    """OFEC traffic at full rate with seeded single-cycle gaps, in one epoch alone and in
+    one with accepted, rejected and malformed packets mixed in."""
+    case = Case("ofec_gaps", 118)
+    case.start()
+    rng = random.Random(218)
+    for packets in (False, True):
+        if packets:
+            epoch_after_reset(case)
+        case.packet(mode=mapping.OFEC)
+        for _ in range(OFEC_GAP_BLOCKS):
+            gaps = single_cycles(rng, OFEC_GAP_RATE)
+            inside = None
+            if packets:
+                inside = {beat: [random_packet(rng, case)]
+                          for beat, chosen in enumerate(single_cycles(rng, OFEC_PACKET_RATE)) if chosen}
+            case.block(gap=lambda beat: gaps[beat], inside=inside)
+    return case
+
+
 # OFEC blocks closed after 1 and after 6 beats. Entry 3 of the unreached steps 1 to 3 (2
 # and 3) touches as its older block the OFEC block that the closing block replaces.
 OFEC_CLOSES = (1, 6)
@@ -1220,6 +1251,7 @@ RUNS = {
     "one_decoder": run_one_decoder,
     "ingress_gaps": run_ingress_gaps,
     "short_blocks": run_short_blocks,
+    "ofec_gaps": run_ofec_gaps,
     "ofec_close": run_ofec_close,
 }
 
