@@ -164,9 +164,10 @@ module top_dispatcher (
   // Steps that a short block never reached. Only OFEC's entries depend on the
   // step, and only on whether it is below 4, so the passes of the unreached steps
   // are three classes of entries times their step counts. The classes are judged
-  // in the closing cycle, while every slot still holds the block that it held
-  // before the closing block took its own.
+  // in the closing cycle against the window with the closing block in its slot,
+  // so the block that it replaces counts as gone before the slot table shows it.
   logic       close;
+  logic [7:0] close_valid;
   logic [3:0] close_first;
   logic [2:0] close_early;
   logic [1:0] staircase_entries;
@@ -177,6 +178,8 @@ module top_dispatcher (
   assign close_first = 4'((short_length + 7'd3) >> 2);
   assign close_early = (close_first < 4'd4) ? 3'(4'd4 - close_first) : 3'd0;
 
+  assign close_valid = slot_valid & ~(8'd1 << arriving_slot);
+
   // a pass is {withheld, pass} = 2'b01
   always_comb begin
     staircase_entries  = '0;
@@ -184,11 +187,11 @@ module top_dispatcher (
     ofec_early_entries = '0;
     for (int entry = 0; entry < 3; entry++) begin
       staircase_entries  = staircase_entries
-        + 2'(judge_entry(slot_valid, slot_mode, slot_passes, newest_slot, 1'b0, 4'd0, 2'(entry)) == 2'b01);
+        + 2'(judge_entry(close_valid, slot_mode, slot_passes, newest_slot, 1'b0, 4'd0, 2'(entry)) == 2'b01);
       ofec_late_entries  = ofec_late_entries
-        + 2'(judge_entry(slot_valid, slot_mode, slot_passes, newest_slot, 1'b1, 4'd4, 2'(entry)) == 2'b01);
+        + 2'(judge_entry(close_valid, slot_mode, slot_passes, newest_slot, 1'b1, 4'd4, 2'(entry)) == 2'b01);
       ofec_early_entries = ofec_early_entries
-        + 2'(judge_entry(slot_valid, slot_mode, slot_passes, newest_slot, 1'b1, 4'd0, 2'(entry)) == 2'b01);
+        + 2'(judge_entry(close_valid, slot_mode, slot_passes, newest_slot, 1'b1, 4'd0, 2'(entry)) == 2'b01);
     end
   end
 
