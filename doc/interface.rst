@@ -188,11 +188,13 @@ the first beat of the arriving block that drives this egress block is accepted, 
 status beat of the leaving block carries that sample, also when the arriving block is
 closed short. A pin event (packets, framing) counts if it happened at the pins in an earlier
 cycle. Word 1 shows the readings that the core has taken up to the edge after the sampling
-edge, so a reading appears in samples from the second ``clk`` edge after its capture. A withheld
-pass is an event of the cycle that accepts beat ``4s`` of its step, and the skipped passes
-of the steps that a short block never reached are events of the second cycle after the one
-that accepts the ``in_first`` closing it. Counts saturate at their largest value unless
-marked "wraps". Bits ``[31:29]`` hold the word number.
+edge, so a reading appears in samples from the second ``clk`` edge after its capture. The
+withheld and skipped counts likewise take only events of earlier cycles. A withheld pass is
+an event of the cycle that accepts beat ``4s`` of its step. The skipped passes of the steps
+that a short block never reached are events of the second cycle after the one that accepts
+the ``in_first`` closing it, so they first appear in a sample taken three cycles after that
+``in_first``. Counts saturate at their largest value unless marked "wraps". Bits
+``[31:29]`` hold the word number.
 
 ====  =============  =========================================================================
 Word  Bits           Field
