@@ -9,9 +9,15 @@ set egress_budget [expr {0.6 * $clk_period}]
 
 source [file join [file dirname [info script]] clocks.sdc]
 
-# Shift holds the scan enable and test mode asserted
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is static in test and held. The scan enable stays free, so that
+# its paths to the scan flops and clock gates are timed for the switch
+# between shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
+
+# The scan enable also reaches the sensor chain's flops, whose hold the
+# crossing exceptions leave unchecked from clk
+set_input_delay {*}$sensor_outside -max $sensor_scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$sensor_outside -min 0 -add_delay [get_ports scan_en]
