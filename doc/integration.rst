@@ -131,8 +131,8 @@ Ports                              Outside budget                Measured, top's
 ``out_*``                          296 ps output delay           met at SS, TT and FF
 ``scan_in``, ``scan_out``          6,000 ps (60% of 10 ns)       met in shift at SS, TT and FF
                                                                  (setup slack over 2.5 ns)
-``scan_en``, ``test_mode``         6,000 ps (60% of 10 ns),      not timed, held by case
-                                   start no path                 analysis in both modes
+``scan_en``                        6,000 ps (60% of 10 ns)       met in shift at SS and FF
+``test_mode``                      none, static in test          held by case analysis
 ``rst_n``, ``sensor_rst_n``        bound of 740.7 ps from the    met at SS, TT and FF
                                    pin
 =================================  ============================  ==============================
@@ -144,32 +144,19 @@ setup +113.0 ps and hold +186.3 ps at SS. Ingress is registered at the pins
 and egress leaves from registers beside them. A driver of ``BUFx4_ASAP7_75t_R`` and a
 load of 4 fF are assumed at every pin.
 
-Every level holds ``scan_en`` and ``test_mode`` by case analysis, at 0 in ``func`` and 1
-in ``shift``, so their input delays start no path, and no timing run of the flow, of
-sign-off or of flat timing checks either pin. ``test_mode`` is static in test and needs
-no timing. ``scan_en`` is not timed, so its switch between shift and capture at the scan
-flops' SE pins and the clock gates' test enables is unchecked at every level. The tester
-must therefore change ``scan_en`` only while both clocks are stopped.
-
-``scan_en`` stays held because timing it needs a layout change that has not been made.
-Timed in ``shift`` without its case analysis, on the routed partitions of release 1.4's
-sources, it meets setup by more than 4 ns at SS and FF, and hold in the window (+19.1 ps
-at FF), but misses hold in the decoder partition by 16.5 ps at SS and 15.4 ps at FF. The
-failing endpoints are SE pins of port registers beside the pin, which the first buffer
-of the ``scan_en`` tree reaches in about 24 ps while their clock arrives about 29 ps
-after the mean arrival that the input delay counts from. At the top it meets hold by
-31.1 ps at FF, and flat timing in ``shift`` with ``scan_en`` free passes at SS and FF
-(setup +1,444.0 ps at SS, hold +7.6 ps at FF), since the top's own tree delays the pin on
-its way to the partitions. The layout would have to repair the decoder's hold in its shift
-pass, or its constraints take that delay as a minimum input delay, and every level would
-then be laid out and signed off again.
+``test_mode`` is static in test, so every level holds it by case analysis, at 0 in ``func``
+and 1 in ``shift``. ``scan_en`` is held at 0 in ``func`` and left free in ``shift``, so its
+paths to the scan flops' SE pins and the clock gates' test enables are timed at 10 ns at SS
+and FF at every level and in flat timing, and the layout repairs their hold in its shift
+pass. At the top it is also referenced to ``sensor_clk``, for the sensor chain's flops. The
+tester may switch ``scan_en`` between shift and capture with the clocks running, within the
+same 60% of the period as the other scan inputs.
 
 Scan
 ----
 
 Scan is full at every level. The top has 81 chains, none crossing a clock domain or a
-partition boundary, and shifts them at 10 ns on both clocks with ``scan_en`` and
-``test_mode`` held high.
+partition boundary, and shifts them at 10 ns on both clocks with ``test_mode`` held high.
 
 =============  ===================================  ======  ==================  ==========
 Scan ports     Chains in                            Chains  Flops a chain       Inverting
