@@ -241,10 +241,11 @@ module window_sequencer #(
 
   // The next pass is taken while fewer than four passes are expected inside the
   // decoder when its beat 0 arrives, five cycles later. A pass whose fourth
-  // write-back beat was accepted two cycles ago or earlier counts as gone, since its
+  // write-back beat was accepted in the last cycle or earlier counts as gone, since its
   // last beat follows within four cycles unless the buffer stalls it. Beat 0 is
-  // checked again below, against the passes known to be inside.
-  assign leaving_soon = returned_beats[2];
+  // checked again below, against the passes known to be inside, not counting a pass
+  // that leaves in the same cycle.
+  assign leaving_soon = returned_beats[2] | (accepted & (returned_beats == 3'd3));
   assign credit = (taken_count - {2'd0, leaving_soon}) < 3'd4;
   // A grant comes only for a pair that this port requests, so it stands for
   // the whole advance condition.
@@ -360,7 +361,7 @@ module window_sequencer #(
     cross_scale <= data_scale;
   end
 
-  assign abort = cross_valid & cross_first & (inside_count == 3'd4);
+  assign abort = cross_valid & cross_first & (inside_count == 3'd4) & !leave;
   assign read_emit = cross_valid & !abort;
   assign read_select = cross_pair;
 
