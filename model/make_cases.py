@@ -1049,11 +1049,61 @@ def epoch_after_reset(case):
     case.wait_reset()
 
 
+# OFEC epochs with the idle cycles of throughput study runs whose last write-backs into
+# the oldest block come after the next block's first beat: one before every beat 25k + 3,
+# and ones drawn before each beat at 2% by the study's generator with these seeds
+STUDY_PERIOD = 25
+STUDY_PHASE = 3
+STUDY_RATE = 0.02
+STUDY_SEEDS = (3, 8)
+STUDY_BLOCKS = 48
+
+
+def study_idle_cycles(seed):
+    """Idle cycles before each beat of a study run, drawn as the study draws them."""
+    rng = random.Random(seed)
+    cycles = []
+    for _ in range(STUDY_BLOCKS * 64):
+        count = 0
+        while rng.random() < STUDY_RATE:
+            count += 1
+        cycles.append(count)
+    return cycles
+
+
+def study_epochs(case):
+    """OFEC blocks at three passes with the study's idle cycles, each pattern after a core
+    reset. Half of the drawn idle cycles are packets, accepted, rejected or malformed."""
+    epoch_after_reset(case)
+    case.packet(mode=mapping.OFEC)
+    count = [0]
+
+    def periodic(beat):
+        count[0] += 1
+        return 1 if (count[0] - 1) % STUDY_PERIOD == STUDY_PHASE else 0
+
+    case.blocks(STUDY_BLOCKS, gap=periodic)
+    packets = random.Random(213)
+    for seed in STUDY_SEEDS:
+        epoch_after_reset(case)
+        case.packet(mode=mapping.OFEC)
+        idle = study_idle_cycles(seed)
+        for block in range(STUDY_BLOCKS):
+            gaps, inside = [0] * 64, {}
+            for beat in range(64):
+                for _ in range(idle[64 * block + beat]):
+                    if packets.random() < 0.5:
+                        gaps[beat] += 1
+                    else:
+                        inside.setdefault(beat, []).append(random_packet(packets, case))
+            case.block(gap=lambda beat: gaps[beat], inside=inside)
+
+
 def run_ingress_gaps():
     """Full-rate traffic at the reset settings with single idle cycles before every beat
     whose number since the reset is 32k + 7, then 32k + 1 (beats 7 and 39, then 1 and 33,
     of every block), then random gaps, then random gaps and configuration beats, each
-    epoch after a core reset."""
+    epoch after a core reset, then OFEC with the idle cycles of throughput study runs."""
     case = Case("ingress_gaps", 112)
     case.start()
     case.blocks(24, gap=lambda beat: 1 if beat % 32 == 7 else 0)
@@ -1078,6 +1128,7 @@ def run_ingress_gaps():
                     gaps = random_interruptions(rng, rate)
                     inside = None
                 case.block(gap=lambda beat: gaps[beat], inside=inside)
+    study_epochs(case)
     return case
 
 
