@@ -21,12 +21,15 @@ module bank_arbiter #(
   input  logic [fec_pkg::PORTS-1:0][1:0][5:0]  write_addr,
   input  logic [fec_pkg::PORTS-1:0]            write_generation,
   input  logic [fec_pkg::PORTS-1:0]            write_reused,
+  input  logic [fec_pkg::PORTS-1:0]            write_once,
   input  logic [7:0]                           egress_pair,
   input  logic [5:0]                           egress_addr,
   input  logic [7:0]                           ingress_pair,
   input  logic [5:0]                           ingress_addr,
   input  logic [7:0]                           slot_valid,
   input  logic [7:0]                           slot_generation,
+  input  logic [7:0]                           filling_slot,
+  input  logic [5:0]                           filling_beat,
 
   // winners of this cycle
   output logic [fec_pkg::PORTS-1:0]            read_pick,
@@ -62,10 +65,14 @@ module bank_arbiter #(
   logic [5:0]       write_pick_addr;
   logic             write_pick_generation;
   logic             write_pick_reused;
+  logic             write_pick_once;
   logic             read_port;
   logic [5:0]       write_grant_addr;
   logic             write_grant_generation;
   logic             write_grant_reused;
+  logic             write_grant_once;
+  logic [2:0]       write_slot;
+  logic             write_unread;
   logic             write_keep;
   logic             write_stale;
   logic             write_port_any;
@@ -110,11 +117,13 @@ module bank_arbiter #(
     write_pick_addr = 6'd0;
     write_pick_generation = 1'b0;
     write_pick_reused = 1'b0;
+    write_pick_once = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       read_pick_addr = read_pick_addr | (read_addr[p][HALF] & {6{read_pick[p]}});
       write_pick_addr = write_pick_addr | (write_addr[p][HALF] & {6{write_pick[p]}});
       write_pick_generation = write_pick_generation | (write_generation[p] & write_pick[p]);
       write_pick_reused = write_pick_reused | (write_reused[p] & write_pick[p]);
+      write_pick_once = write_pick_once | (write_once[p] & write_pick[p]);
     end
   end
 
@@ -145,19 +154,24 @@ module bank_arbiter #(
     write_grant_addr <= ingress_hit ? ingress_addr : write_pick_addr;
     write_grant_generation <= write_pick_generation;
     write_grant_reused <= write_pick_reused;
+    write_grant_once <= write_pick_once;
     ram_write_addr <= write_grant_addr;
   end
 
-  // A write-back is kept only while its slot holds a block of the generation that
-  // the pass read and its port has not marked the pass as reused, so a late one
-  // never lands in a reused slot and one into a slot without a block is dropped.
-  // The port's mark follows a change of generation by a cycle, and the slot cannot
-  // change twice in that time. The ingress writer and the ports never hold the
-  // write grant together, so a port's grant is late exactly when its slot is valid
-  // and either test fails.
+  // A write-back is dropped and counted late when its pass is marked, when its slot
+  // has taken two blocks since the command, or when it has taken one and egress has
+  // requested this beat of the leaving block (the bank write would come at or after
+  // the egress read). A write into a slot without a block is dropped uncounted. The
+  // port's counts lag the slot by up to two cycles, in which a slot takes at most one
+  // block, so the generation tells whether that block is counted: equal to the pass's
+  // generation means none or two, different means exactly one. The ingress writer
+  // and the ports never hold the write grant together.
+  assign write_slot = write_grant_addr[5:3];
+  assign write_unread = filling_slot[write_slot] & ({write_grant_addr[2:0], 3'(PAIR)} >= filling_beat);
   assign write_port_any = |write_port_grant;
-  assign write_stale = slot_valid[write_grant_addr[5:3]]
-                     & ((write_grant_generation != slot_generation[write_grant_addr[5:3]]) | write_grant_reused);
-  assign write_keep = write_ingress_grant | (slot_valid[write_grant_addr[5:3]] & !write_stale);
+  assign write_stale = slot_valid[write_slot]
+                     & (write_grant_reused
+                        | ((write_grant_generation == slot_generation[write_slot]) ? write_grant_once : !write_unread));
+  assign write_keep = write_ingress_grant | (slot_valid[write_slot] & !write_stale);
 
 endmodule

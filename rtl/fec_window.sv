@@ -56,6 +56,9 @@ module fec_window (
   logic                         egress_first;
   logic [7:0]                   slot_valid;
   logic [7:0]                   slot_generation;
+  logic [7:0]                   slot_opened;
+  logic [7:0]                   filling_slot;
+  logic [5:0]                   filling_beat;
 
   // port requests
   logic [PORTS-1:0][7:0]        read_later_pairs;
@@ -70,6 +73,7 @@ module fec_window (
   logic [PORTS-1:0][1:0][5:0]   write_addr;
   logic [PORTS-1:0]             write_generation;
   logic [PORTS-1:0]             write_reused;
+  logic [PORTS-1:0]             write_once;
   logic [PORTS-1:0]             write_granted;
   logic [PORTS-1:0][5:0]        write_capture;
   logic [PORTS-1:0][5:0]        write_head;
@@ -122,7 +126,10 @@ module fec_window (
     .egress_beat     (egress_beat),
     .egress_first    (egress_first),
     .slot_valid      (slot_valid),
-    .slot_generation (slot_generation)
+    .slot_generation (slot_generation),
+    .slot_opened     (slot_opened),
+    .filling_slot    (filling_slot),
+    .filling_beat    (filling_beat)
   );
 
   window_egress u_egress (
@@ -155,12 +162,15 @@ module fec_window (
       .write_addr          (write_addr),
       .write_generation    (write_generation),
       .write_reused        (write_reused),
+      .write_once          (write_once),
       .egress_pair         (egress_pair),
       .egress_addr         (egress_addr),
       .ingress_pair        (ingress_pair),
       .ingress_addr        (ingress_addr),
       .slot_valid          (slot_valid),
       .slot_generation     (slot_generation),
+      .filling_slot        (filling_slot),
+      .filling_beat        (filling_beat),
       .read_pick           (read_pick[bank]),
       .write_pick          (write_pick[bank]),
       .ram_read_enable     (ram_read_enable[bank]),
@@ -230,6 +240,7 @@ module fec_window (
       .rst_n             (rst_n),
       .scan_en           (scan_en),
       .slot_generation   (slot_generation),
+      .slot_opened       (slot_opened),
       .pass_valid        (pass_valid),
       .pass_port         (pass_port),
       .pass_slot         (pass_slot),
@@ -256,6 +267,7 @@ module fec_window (
       .write_addr        (write_addr[p]),
       .write_generation  (write_generation[p]),
       .write_reused      (write_reused[p]),
+      .write_once        (write_once[p]),
       .write_granted     (write_granted[p]),
       .turnaround        (turnaround[p])
     );

@@ -2,7 +2,8 @@
 // which request the write port of both banks, and the data waits one more register
 // for the write crossbar. A first beat opens the next slot, sets its valid bit, flips
 // its generation bit and notes whether the slot held a block, which then leaves
-// through the egress reader in the same cycles.
+// through the egress reader in the same cycles. The slot being filled and its next
+// beat tell the write-back guard which words of the leaving block egress has read.
 module window_ingress (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -24,7 +25,10 @@ module window_ingress (
   output logic                  egress_first,
 
   output logic [7:0]            slot_valid,
-  output logic [7:0]            slot_generation
+  output logic [7:0]            slot_generation,
+  output logic [7:0]            slot_opened,
+  output logic [7:0]            filling_slot,
+  output logic [5:0]            filling_beat
 );
 
   logic                  block_open;
@@ -141,5 +145,11 @@ module window_ingress (
   assign egress_addr = ingress_addr;
   assign egress_beat = beat_leaving_q;
   assign egress_first = beat_first_q & beat_leaving_q;
+
+  // Slot taken in this cycle, and the open slot with its next beat. Egress has
+  // requested beats 0 to filling_beat - 1 of the block leaving the open slot.
+  assign slot_opened = beat_first_q ? slot_hot : 8'd0;
+  assign filling_slot = block_open ? slot_hot : 8'd0;
+  assign filling_beat = next_beat;
 
 endmodule

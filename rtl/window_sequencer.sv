@@ -5,8 +5,9 @@
 // Write-back beats wait in the port's buffer and are requested in order, one pair a
 // cycle, seven cycles after they arrive when nothing contends. A beat 0 request moves
 // up to the continuing beats once it has lost in four cycles (read) or one (write-back),
-// so that every request is granted within a bounded wait. A pass whose slots take a new
-// block after its command arrives has its write-backs dropped.
+// so that every request is granted within a bounded wait. Each pass record counts the
+// blocks that its two slots take after the command arrives, and a slot taken before
+// the pass's reads were all granted drops every write-back of the pass.
 module window_sequencer #(
   parameter int PORT = 0
 ) (
@@ -16,6 +17,7 @@ module window_sequencer #(
 
   // commands
   input  logic [7:0]            slot_generation,
+  input  logic [7:0]            slot_opened,
   input  logic                  pass_valid,
   input  logic [2:0]            pass_port,
   input  logic [2:0]            pass_slot,
@@ -46,6 +48,7 @@ module window_sequencer #(
   output logic [1:0][5:0]       write_addr,
   output logic                  write_generation,
   output logic                  write_reused,
+  output logic                  write_once,
   input  logic                  write_granted,
 
   // largest turnaround of this port
@@ -98,6 +101,7 @@ module window_sequencer #(
   logic            command_changed;
   logic            command_reused;
   logic            taken_reused;
+  logic [7:0]      opened_before;
   logic            take;
   logic            credit;
 
@@ -159,6 +163,8 @@ module window_sequencer #(
   logic [RECORDS-1:0]      record_generation_own;
   logic [RECORDS-1:0]      record_generation_old;
   logic [RECORDS-1:0]      record_reused;
+  logic [RECORDS-1:0][1:0] record_taken_own;
+  logic [RECORDS-1:0][1:0] record_taken_old;
   logic [RECORDS-1:0][7:0] record_age;
   logic [2:0]              record_tail;
   logic [2:0]              load_record;
@@ -185,6 +191,7 @@ module window_sequencer #(
   logic [2:0]      write_beat;
   logic [1:0][5:0] write_words;
   logic            write_word_generation;
+  logic [1:0]      write_taken;
   logic            done;
   logic            done_last;
   logic [7:0]      done_age;
@@ -237,6 +244,7 @@ module window_sequencer #(
   // of a pass that early.
   always_ff @(posedge clk) begin
     taken_reused <= command_reused | command_changed;
+    opened_before <= slot_opened;
   end
 
   // The next pass is taken while fewer than four passes are expected inside the
@@ -437,20 +445,40 @@ module window_sequencer #(
     end
 
     logic [2:0] old_slot;
-    logic       changed;
+    logic       reading_q;
     logic       reused_q;
+    logic [1:0] taken_own_q;
+    logic [1:0] taken_old_q;
 
     assign old_slot = slot_q - {1'b0, fec_map_pkg::oldest_age(mode_q)};
-    assign changed = (slot_generation[slot_q] != generation_own_q)
-                   | (slot_generation[old_slot] != generation_old_q);
+    assign reading_q = reading & (read_record == 3'(r));
 
+    // A slot taken in cycle c is first written by ingress in cycle c + 2, so a read
+    // granted up to c stays in its block. The mark therefore looks at a take a
+    // cycle late and only while reads remain.
     always_ff @(posedge clk) begin
       if (!rst_n)
         reused_q <= 1'b0;
       else if (pass_start & (read_record == 3'(r)))
-        reused_q <= taken_reused | changed;
+        reused_q <= taken_reused;
       else
-        reused_q <= reused_q | changed;
+        reused_q <= reused_q | (reading_q & (opened_before[slot_q] | opened_before[old_slot]));
+    end
+
+    // blocks taken by each slot since the take, saturating at 2
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        taken_own_q <= 2'd0;
+        taken_old_q <= 2'd0;
+      end else if (pass_start & (read_record == 3'(r))) begin
+        taken_own_q <= {1'b0, slot_opened[slot_q]};
+        taken_old_q <= {1'b0, slot_opened[old_slot]};
+      end else begin
+        if (slot_opened[slot_q] & !taken_own_q[1])
+          taken_own_q <= taken_own_q + 2'd1;
+        if (slot_opened[old_slot] & !taken_old_q[1])
+          taken_old_q <= taken_old_q + 2'd1;
+      end
     end
 
     assign record_slot[r] = slot_q;
@@ -459,6 +487,8 @@ module window_sequencer #(
     assign record_generation_own[r] = generation_own_q;
     assign record_generation_old[r] = generation_old_q;
     assign record_reused[r] = reused_q;
+    assign record_taken_own[r] = taken_own_q;
+    assign record_taken_old[r] = taken_old_q;
   end
 
   // Age of each pass from the grant of its beat 0 read, for the turnaround. It
@@ -561,8 +591,11 @@ module window_sequencer #(
   assign write_addr = write_words;
   assign write_generation = write_word_generation;
 
-  // the beat waiting for its write grant belongs to the oldest unfinished pass
-  assign write_reused = record_reused[done_record];
+  // The beat waiting for its write grant belongs to the oldest unfinished pass.
+  // Beats 0 to 3 go to the older slot and beats 4 to 7 to the pass's own.
+  assign write_taken = write_beat[2] ? record_taken_own[done_record] : record_taken_old[done_record];
+  assign write_reused = record_reused[done_record] | write_taken[1];
+  assign write_once = write_taken[0];
 
   // Completion in pass order, and the largest turnaround of the port, from the
   // first bank read to the last bank write (the write lands two cycles after its
