@@ -44,6 +44,7 @@ class Pass:
         self.issued = None
         self.port = None
         self.first_read = None
+        self.last_read = None
         self.last_write = None
         self.replays = 0
         self.margin = None
@@ -53,6 +54,12 @@ class Pass:
 
     def first_pair(self):
         return 0 if self.row & 1 else 4
+
+    def write_words(self, beat):
+        """Block and block beat of the two words of a write-back beat."""
+        return [(self.block - M.codeword_age(self.mode, self.row, index),
+                 M.codeword_block_word(self.mode, self.row, index) // 2)
+                for index in (2 * beat, 2 * beat + 1)]
 
 
 class Port:
@@ -161,17 +168,28 @@ class Study:
         # window-side users of each bank pair, by request cycle
         ingress_at = {}
         egress_at = {}
-        reuse = {}
         for block in range(self.blocks):
             for beat in range(M.BLOCK_BEATS):
                 request = times[block][beat] + DISPATCHER_TO_WINDOW + 1
                 ingress_at[request] = beat % 8
                 if block >= M.SLOTS:
                     egress_at[request] = beat % 8
-            # a write-back into a reused slot is late from the grant in the
-            # cycle that the new block's first beat is accepted
-            reuse[block] = (times[block + M.SLOTS][0] + DISPATCHER_TO_WINDOW
-                            if block + M.SLOTS < self.blocks else None)
+
+        # The guard, for a write-back into block b: the last write grant that
+        # lands before egress reads beat j of b (the cycle before the window
+        # accepts beat j of block b + 8), and the first cycle in which a read of
+        # the pass is too late after b's slot was taken.
+        def deadline(block, beat):
+            if block + M.SLOTS >= self.blocks:
+                return None
+            return times[block + M.SLOTS][beat] + DISPATCHER_TO_WINDOW - 1
+
+        def taken_read(block):
+            if block + M.SLOTS >= self.blocks:
+                return None
+            return times[block + M.SLOTS][0] + DISPATCHER_TO_WINDOW + 2
+
+        guard = (deadline, taken_read)
 
         beats_before = []
         flat = [t for row in times for t in row]
@@ -296,7 +314,7 @@ class Study:
 
             for port in ports:
                 late += self.step_port(port, t, read_grant.get(port.index, False),
-                                       write_grant.get(port.index, False), events, reuse,
+                                       write_grant.get(port.index, False), events, guard,
                                        finished, write_waits, read_first_waits)
 
         steady = [p for p in finished if times[M.SLOTS][0] <= p.issued < times[-M.SLOTS][0]]
@@ -311,7 +329,7 @@ class Study:
             "turnaround_max": max(turnarounds),
             "turnaround_min": min(turnarounds),
             "command_to_done_max": max(p.last_write + 2 - (p.issued + 1) for p in finished),
-            "older_margin_min": min(p.margin for p in finished if p.margin is not None),
+            "margin_min": min(p.margin for p in finished if p.margin is not None),
             "write_wait_max": max(write_waits, default=0),
             "read_first_wait_max": max(read_first_waits, default=0),
             "replays": sum(p.replays for p in finished),
@@ -319,7 +337,7 @@ class Study:
             "per_port": [sum(1 for p in steady if p.port == q) for q in range(PORTS)],
         }
 
-    def step_port(self, port, t, read_granted, write_granted, events, reuse, finished,
+    def step_port(self, port, t, read_granted, write_granted, events, guard, finished,
                   write_waits, read_first_waits):
         late = 0
 
@@ -370,6 +388,8 @@ class Study:
         if read_granted and port.read_beat == 0:
             port.reading.first_read = t
             read_first_waits.append(t - port.read_since)
+        if read_granted:
+            port.reading.last_read = t
 
         reading = port.reading
         read_beat = port.read_beat
@@ -413,16 +433,21 @@ class Study:
         occupancy_next = port.occupancy + (1 if port.accepted else 0) - (1 if port.head_free else 0)
         ready_next = (occupancy_next + (1 if port.ready else 0) < BUFFER_ENTRIES) or free
 
-        # a granted write-back beat, late once its slot holds a newer block
+        # A granted write-back beat is late after egress has read one of its
+        # words, and every beat of a pass is late whose slot was taken while
+        # its reads went on.
         if free:
             p = port.records[0]
             write_waits.append(t - port.write_since)
-            block = p.block - M.oldest_age(p.mode) if port.write_beat < 4 else p.block
-            if reuse.get(block) is not None:
-                if t >= reuse[block]:
-                    late += 1
-                if port.write_beat == 3:
-                    p.margin = reuse[block] - t
+            deadline, taken_read = guard
+            marked = any(taken_read(block) is not None and p.last_read >= taken_read(block)
+                         for block in (p.block, p.block - M.oldest_age(p.mode)))
+            margins = [deadline(block, beat) - t for block, beat in p.write_words(port.write_beat)
+                       if deadline(block, beat) is not None]
+            if marked or (margins and min(margins) < 0):
+                late += 1
+            if margins:
+                p.margin = min(margins) if p.margin is None else min(p.margin, min(margins))
             if port.write_beat == 7:
                 p.last_write = t
                 port.records.pop(0)
@@ -512,7 +537,7 @@ def main():
         row = (name, f"{len(runs)}", f"{rate:.3f}", f"{skipped}", f"{late}" + (f" in {failing}" if failing else ""),
                f"{min(r['turnaround_min'] for r in results)} to {turnaround}",
                "n/a" if capacity else f"{max(r['command_to_done_max'] for r in results)}",
-               "n/a" if capacity else f"{min(r['older_margin_min'] for r in results)}",
+               "n/a" if capacity else f"{min(r['margin_min'] for r in results)}",
                f"{max(r['write_wait_max'] for r in results)}",
                f"{max(r['read_first_wait_max'] for r in results)}",
                f"{sum(r['replays'] for r in results)}")
