@@ -129,8 +129,8 @@ Second review
      - Held.
      - A pass not issued 32 beats after its step is skipped and counted. Passes have at
        least 100 beats to their deadline and take at most 49 cycles at full rate (68
-       allowed). The window drops and counts any write-back to a slot that has changed
-       generation or whose beat egress has read, so a late write never lands.
+       allowed). The window drops and counts any write-back whose word egress has read or
+       whose slot has taken two blocks since its command, so a late write never lands.
      - Throughput study (no late write, also with 10% gaps); ``test=contention`` and
        ``test=workload`` (skipped and late counts 0); ``test=config`` (exact skips after a
        short block).

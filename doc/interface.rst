@@ -513,18 +513,23 @@ that finds them full has its passes skipped and counted, which cannot happen whi
 cutoff holds (at most 9 steps wait). A pass issued within the cutoff finishes in time if its
 command-to-last-write time is at most 68 cycles, since a beat never takes less than a cycle.
 The throughput study measured at most 46 cycles at full rate and at most 63 with gaps and
-configuration packets. The guard below acts earlier on the write-backs of beats 0 to 3,
-which go to the oldest block. It drops them once the block that takes their slot has begun,
-at least 68 beats after the step in the staircase and 52 in OFEC (entry 3 of step 3).
+configuration packets.
 
 The window backs this up without relying on timing. Each port records, as a command
-arrives, a generation bit of each slot that the pass touches (it flips when a new block
-starts in the slot), and marks the pass for good once either bit changes, because a run of
-short blocks can start two blocks in one slot while a pass waits or runs. A write-back
-beat is dropped, and counted in the late write-back count, when its slot has changed
-generation, when its pass is marked, or when the egress reader has already read that beat
-of the slot. So a late write-back can never land in a reused slot. In normal traffic the
-skipped and late counts stay 0.
+arrives, the generation bit of each slot that the pass touches (it flips when a new block
+starts in the slot), and from then on counts the blocks that each of them takes, up to
+two. A write-back word is dropped, and its beat counted in the late write-back count, when:
+
+- a slot of its pass took a block while the pass was queued or before its reads were all
+  granted, since the reads may have seen the new block (every write-back of the pass is
+  dropped),
+- its slot has taken two blocks, or
+- its slot has taken one block and egress has read that word of the leaving block, or the
+  new block ended before reaching it.
+
+Ingress overwrites a word only after egress has read it, so a write-back that is kept
+lands in the block that its entry was judged against, and a late write-back can never land
+in a reused slot. In normal traffic the skipped and late counts stay 0.
 
 Window ports to the top
 ~~~~~~~~~~~~~~~~~~~~~~~

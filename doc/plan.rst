@@ -148,25 +148,25 @@ Conflicts, cutoff and late write-backs
 The conflict rule, the cutoff of 32 beats and the late write-back guard are specified in the
 interface document (sections Conflict rule and Skip cutoff and late write-backs). Egress
 reads the first word that a pass touches in its oldest block at least 116 beats after the
-pass's step in staircase and 100 beats in OFEC (``model/mapping.py``). The guard acts
-earlier, though. It drops every write-back into a slot that has changed generation, so the
-write-backs of beats 0 to 3, which go to the oldest block, must be granted before the first
-beat of the block that takes its slot. That comes at least 68 beats after the step in
-staircase (entry 3 of step 15) and 52 beats in OFEC (entry 3 of step 3), and these entries
-are the last of their steps to be issued. At full rate their beat 3 write-backs are
-granted 21 cycles before that in staircase and 5 cycles before it in OFEC (column Margin
-under `Throughput study`_). A pass that loses more than that is counted late even though it
-was issued well within the cutoff, and its write-backs are dropped.
+pass's step in staircase and 100 beats in OFEC (``model/mapping.py``), and that read is
+where the guard draws the line. The block that takes the oldest block's slot begins
+earlier, at least 68 beats after the step in staircase (entry 3 of step 15) and 52 beats
+in OFEC (entry 3 of step 3). That does not matter, because ingress writes beat k of the new
+block in the cycle after egress has read beat k of the leaving one, so until then the
+leaving block's word is still in the bank and a write-back into it is in time. At full rate
+every write-back could be granted 71 cycles later in staircase and 55 in OFEC and still be
+kept (column Margin under `Throughput study`_).
 
 Those margins assume whole blocks. A run of short blocks can reuse a slot a few beats after
 a step was judged, and with one-beat blocks every 8 cycles. So we check the blocks twice
 more. The dispatcher keeps, for each slot, the beats since it took its block, and skips a
-pass whose slot or older slot is younger than the pass's step. Each window port marks a
-queued or running pass whose slots change generation after its command arrives and drops
-its write-backs. The dispatcher's check covers every block taken up to the cycle before
-the command leaves, which the window sees one cycle before the command arrives, so the two
-checks leave no gap between them. The generation guard then only has to cover the cycle
-before a port's mark is set.
+pass whose slot or older slot is younger than the pass's step. The dispatcher's check
+covers every block taken up to the cycle before the command leaves, which the window sees
+one cycle before the command arrives. From there each window port counts the blocks that a
+pass's two slots take, up to two, and the bank arbiters apply the guard's rules to every
+write-back word. The counts reach an arbiter up to two cycles after a slot changes, and a
+slot takes at most one block in that time, so the arbiter compares the slot's generation
+bit with the one recorded at the command to tell whether the latest block is counted.
 
 Throughput study
 ----------------
@@ -185,31 +185,30 @@ Each run has 48 blocks of three passes. A row of several runs gives the lowest r
 sums of skipped passes and late write-backs (with the number of runs that had any), and
 the worst of the other figures. Turnaround runs from the first bank read to the last bank
 write, and command to done from the command at the window to the last bank write. Margin
-is the least number of cycles from the grant of a pass's beat 3 write-back, its last one
-into the oldest block, to the first beat of the block that reuses that slot, so a negative
+is the least number of cycles by which a write-back grant could have come later and still
+be kept, that is before egress reads the word in the block leaving that slot, so a negative
 margin is a late write-back. Write wait and read wait are the longest waits, in cycles, of
 a write-back beat and of a beat 0 read, and rereads are beat 0 reads dropped by the credit
 check. The study fails when a run other than a capacity run skips a pass, drops a late
-write-back or has a turnaround over 65 cycles. The last run ended ``STUDY FAIL`` on the two
-OFEC rows with late write-backs.
+write-back or has a turnaround over 65 cycles. The last run ended ``STUDY PASS``.
 
 =================================  ====  =======  =======  =======  ==========  =======  ======  =====  =====  =======
 Case                               Runs  Passes   Skipped  Late     Turnaround  Command  Margin  Write  Read   Rereads
                                          a cycle                                to done          wait   wait
 =================================  ====  =======  =======  =======  ==========  =======  ======  =====  =====  =======
-Staircase, full rate               1     0.750    0        0        40 to 40    46       21      0      3      0
-OFEC, full rate                    1     0.750    0        0        40 to 40    46       5       0      3      0
-Mode change every 6 blocks         1     0.561    0        0        40 to 40    46       5       0      3      0
-Staircase, idle before beat 32k+j  32    0.727    0        0        40 to 48    52       20      5      3      0
-Staircase, idle every 9 to 65      6     0.675    0        0        40 to 50    54       19      6      3      0
-Staircase, 2% gaps and packets     10    0.733    0        0        40 to 54    60       11      7      6      5
-Staircase, 5% gaps and packets     10    0.706    0        0        40 to 57    61       15      7      5      7
-Staircase, 10% gaps, 2% packets    1     0.663    0        0        40 to 51    58       22      6      4      0
-OFEC, idle before beat 32k+j       32    0.727    0        0        40 to 48    52       3       5      3      0
-OFEC, idle every 9 to 65           6     0.675    0        8 in 1   40 to 54    63       -3      6      7      5
-OFEC, 2% gaps and packets          10    0.733    0        20 in 8  40 to 52    61       -3      6      6      7
-OFEC, 5% gaps and packets          10    0.706    0        0        40 to 54    58       1       6      5      1
-OFEC, 10% gaps, 2% packets         1     0.663    0        0        40 to 51    58       6       6      4      0
+Staircase, full rate               1     0.750    0        0        40 to 40    46       71      0      3      0
+OFEC, full rate                    1     0.750    0        0        40 to 40    46       55      0      3      0
+Mode change every 6 blocks         1     0.561    0        0        40 to 40    46       55      0      3      0
+Staircase, idle before beat 32k+j  32    0.727    0        0        40 to 48    52       71      5      3      0
+Staircase, idle every 9 to 65      6     0.675    0        0        40 to 50    54       70      6      3      0
+Staircase, 2% gaps and packets     10    0.733    0        0        40 to 54    60       61      7      6      5
+Staircase, 5% gaps and packets     10    0.706    0        0        40 to 57    61       66      7      5      7
+Staircase, 10% gaps, 2% packets    1     0.663    0        0        40 to 51    58       77      6      4      0
+OFEC, idle before beat 32k+j       32    0.727    0        0        40 to 48    52       55      5      3      0
+OFEC, idle every 9 to 65           6     0.675    0        0        40 to 54    63       49      6      7      5
+OFEC, 2% gaps and packets          10    0.733    0        0        40 to 52    61       45      6      6      7
+OFEC, 5% gaps and packets          10    0.706    0        0        40 to 54    58       51      6      5      1
+OFEC, 10% gaps, 2% packets         1     0.663    0        0        40 to 51    58       59      6      4      0
 Staircase, capacity                1     0.772    0        0        40 to 56    n/a      n/a     7      7      181
 OFEC, capacity                     1     0.771    0        0        40 to 55    n/a      n/a     8      8      192
 =================================  ====  =======  =======  =======  ==========  =======  ======  =====  =====  =======
@@ -230,11 +229,8 @@ request. The losses of one pass add up, and a write-back that waits fills the po
 buffer of six beats and stalls the decoder, so the largest turnaround is a measured
 figure, 57 cycles against the limit of 65.
 
-The turnaround limit does not keep every write-back in time. In OFEC the first four
-write-backs of entry 3 of steps 0 to 3 have margins of only 17 to 5 cycles at full rate
-(see `Conflicts, cutoff and late write-backs`_), and a few cycles lost by such a pass make
-them late, which the 2% row shows in 8 of 10 runs. Staircase keeps a margin of 11 cycles or
-more in every run.
+Every run keeps a margin of at least 45 cycles (OFEC with 2% gaps and packets), so a pass
+there could lose that many more cycles before one of its write-backs came late.
 
 At full rate both bank ports carry 0.75 passes a cycle in both modes, every port gets the
 same share (192 passes in 2,048 cycles), and each pass is issued 5 to 7 cycles after its
