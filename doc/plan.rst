@@ -164,7 +164,7 @@ pass whose slot or older slot is younger than the pass's step. The dispatcher's 
 covers every block taken up to the cycle before the command leaves, which the window sees
 one cycle before the command arrives. From there each window port counts the blocks that a
 pass's two slots take, up to two, and the bank arbiters apply the guard's rules to every
-write-back word. The counts reach an arbiter up to two cycles after a slot changes, and a
+write-back word. The counts reach an arbiter up to three cycles after a slot changes, and a
 slot takes at most one block in that time, so the arbiter compares the slot's generation
 bit with the one recorded at the command to tell whether the latest block is counted.
 

@@ -162,10 +162,10 @@ module bank_arbiter #(
   // has taken two blocks since the command, or when it has taken one and egress has
   // requested this beat of the leaving block (the bank write would come at or after
   // the egress read). A write into a slot without a block is dropped uncounted. The
-  // port's counts lag the slot by up to two cycles, in which a slot takes at most one
-  // block, so the generation tells whether that block is counted: equal to the pass's
-  // generation means none or two, different means exactly one. The ingress writer
-  // and the ports never hold the write grant together.
+  // port's counts lag the slot by up to three cycles, in which a slot takes at most
+  // one block, so the generation tells whether that block is counted: equal to the
+  // pass's generation means none or two, different means exactly one. The ingress
+  // writer and the ports never hold the write grant together.
   assign write_slot = write_grant_addr[5:3];
   assign write_unread = filling_slot[write_slot] & ({write_grant_addr[2:0], 3'(PAIR)} >= filling_beat);
   assign write_port_any = |write_port_grant;

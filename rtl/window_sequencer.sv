@@ -101,7 +101,6 @@ module window_sequencer #(
   logic            command_changed;
   logic            command_reused;
   logic            taken_reused;
-  logic [7:0]      opened_before;
   logic            take;
   logic            credit;
 
@@ -191,7 +190,7 @@ module window_sequencer #(
   logic [2:0]      write_beat;
   logic [1:0][5:0] write_words;
   logic            write_word_generation;
-  logic [1:0]      write_taken;
+  logic [2:0]      write_record;
   logic            done;
   logic            done_last;
   logic [7:0]      done_age;
@@ -244,7 +243,6 @@ module window_sequencer #(
   // of a pass that early.
   always_ff @(posedge clk) begin
     taken_reused <= command_reused | command_changed;
-    opened_before <= slot_opened;
   end
 
   // The next pass is taken while fewer than four passes are expected inside the
@@ -446,6 +444,7 @@ module window_sequencer #(
 
     logic [2:0] old_slot;
     logic       reading_q;
+    logic       opened_q;
     logic       reused_q;
     logic [1:0] taken_own_q;
     logic [1:0] taken_old_q;
@@ -457,12 +456,16 @@ module window_sequencer #(
     // granted up to c stays in its block. The mark therefore looks at a take a
     // cycle late and only while reads remain.
     always_ff @(posedge clk) begin
+      opened_q <= slot_opened[slot_q] | slot_opened[old_slot];
+    end
+
+    always_ff @(posedge clk) begin
       if (!rst_n)
         reused_q <= 1'b0;
       else if (pass_start & (read_record == 3'(r)))
         reused_q <= taken_reused;
       else
-        reused_q <= reused_q | (reading_q & (opened_before[slot_q] | opened_before[old_slot]));
+        reused_q <= reused_q | (reading_q & opened_q);
     end
 
     // blocks taken by each slot since the take, saturating at 2
@@ -591,11 +594,22 @@ module window_sequencer #(
   assign write_addr = write_words;
   assign write_generation = write_word_generation;
 
-  // The beat waiting for its write grant belongs to the oldest unfinished pass.
-  // Beats 0 to 3 go to the older slot and beats 4 to 7 to the pass's own.
-  assign write_taken = write_beat[2] ? record_taken_own[done_record] : record_taken_old[done_record];
-  assign write_reused = record_reused[done_record] | write_taken[1];
-  assign write_once = write_taken[0];
+  // Guard flags of the waiting beat, from flops: the loaded beat's record and
+  // slot at a load, else the waiting beat's again. They lag the slot by a cycle
+  // more than the record's counts, which the arbiter allows for. Beats 0 to 3 go
+  // to the older slot and beats 4 to 7 to the pass's own.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      write_record <= load_record;
+      write_reused <= record_reused[load_record]
+                    | (load_beat[2] ? record_taken_own[load_record][1] : record_taken_old[load_record][1]);
+      write_once <= load_beat[2] ? record_taken_own[load_record][0] : record_taken_old[load_record][0];
+    end else begin
+      write_reused <= record_reused[write_record]
+                    | (write_beat[2] ? record_taken_own[write_record][1] : record_taken_old[write_record][1]);
+      write_once <= write_beat[2] ? record_taken_own[write_record][0] : record_taken_old[write_record][0];
+    end
+  end
 
   // Completion in pass order, and the largest turnaround of the port, from the
   // first bank read to the last bank write (the write lands two cycles after its
