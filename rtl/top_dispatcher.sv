@@ -520,15 +520,20 @@ module top_dispatcher (
                           + {5'd0, unreached_ofec_early} * {4'd0, unreached_early_steps}
                           : 7'd0;
 
+  // Passes lost to a full record table are counted a cycle late, which keeps
+  // the step's entry tests off the count's adder.
+  logic [2:0]  lost_total;
   logic [6:0]  skip_total;
   logic [16:0] skipped_sum;
   logic [16:0] withheld_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lost_total <= '0;
       skip_total <= '0;
     end else begin
-      skip_total <= 7'(entry_skip) + 7'(skip) + 7'(lost_passes) + unreached_passes;
+      lost_total <= lost_passes;
+      skip_total <= 7'(entry_skip) + 7'(skip) + 7'(lost_total) + unreached_passes;
     end
   end
 

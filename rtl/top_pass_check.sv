@@ -159,8 +159,13 @@ module top_pass_check #(
     .gated_clk   (head_clk)
   );
 
+  // The head's group of eight busy bits is decoded as the head loads, which
+  // keeps the codeword compare off the busy gates' enables.
+  logic [15:0] head_group;
+
   always_ff @(posedge head_clk) begin
     head_codeword <= mask_codeword;
+    head_group    <= 16'd1 << mask_codeword[6:3];
     head_older    <= mask_older;
     head_tag      <= mask_tag;
     head_mask     <= mask;
@@ -187,7 +192,7 @@ module top_pass_check #(
     logic busy_load;
     logic busy_clk;
 
-    assign busy_load = (head_ready & (head_codeword[6:3] == 4'(group)))
+    assign busy_load = (head_ready & head_group[group])
                      | (clear_mask[8 * group +: 8] != '0)
                      | ~rst_n;
 
