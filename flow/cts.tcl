@@ -49,7 +49,7 @@ if {$level eq "fec_pool"} {
 }
 repair_design
 repair_held_nets -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

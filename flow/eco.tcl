@@ -98,27 +98,40 @@ proc count_misses {} {
 set before [count_misses]
 puts "eco misses before: $before"
 
+# Setup margin that the repair reaches over the flow's own timing, in ps
+# (flow/LEVEL/stages.tcl). Below it, the few paths left are repaired here.
+set guard_short [expr {[sta::worst_slack -max] < $setup_margin}]
+puts "eco setup below the margin of $setup_margin ps: $guard_short"
+
 set changed {}
 set added {}
 set removed {}
-if {[tcl::mathop::+ {*}[dict values $before]] > 0 || $started} {
+if {[tcl::mathop::+ {*}[dict values $before]] > 0 || $started || $guard_short} {
   start_repair
 
   # Margins are small, so that the repair stays close to the misses
   if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
     repair_design -slew_margin 5 -cap_margin 5
   }
+  # The held nets take the stages' margin, since sign-off reads them in shift at
+  # FF with the routed wires (two pins of the window at 332.6 ps of 320 after a
+  # repair to 5 ps)
   if {[dict get $before held] > 0} {
     set held [get_ports $held_ports]
     unset_case_analysis $held
-    repair_design -slew_margin 5 -cap_margin 5
+    repair_design -slew_margin $held_margin -cap_margin $held_margin
     set_case_analysis 0 $held
   }
-  if {[dict get $before setup] > 0} {
-    repair_timing -setup -setup_margin 2
+  if {[dict get $before setup] > 0 || $guard_short} {
+    repair_timing -setup -setup_margin [expr {max(2, $setup_margin)}]
   }
   if {[dict get $before hold] > 0 || [sta::endpoint_violation_count min] > 0} {
     repair_timing -hold -hold_margin 2
+  }
+  # The repairs with the held nets' case lifted can leave a slew miss in func
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+      + [sta::max_fanout_violation_count] > 0} {
+    repair_design -slew_margin 5 -cap_margin 5
   }
 
   set current [cell_places]

@@ -35,7 +35,7 @@ repair_held_nets -global_routing
 if {$level eq "fec_pool"} {
   remove_pin_net_buffers
 }
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 if {$level eq "fec_pool"} {
   remove_pin_net_buffers
 }

@@ -10,3 +10,6 @@ set layer_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.2 M6 0.1}
 # corner, and flat timing reads hold inside a block a few ps worse than the
 # block alone.
 set hold_margin 10
+
+# Setup margin of the repairs, in ps
+set setup_margin 0

@@ -12,6 +12,9 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # and with 6 ps every flat check passes (setup +10.7 ps, hold +7.6 ps).
 set hold_margin 6
 
+# Setup margin of the repairs, in ps
+set setup_margin 0
+
 # Buffers that repair hangs on the nets between partition pins. These pins
 # face each other across the band or the channel, and the pin fields hold no
 # rows, so such a buffer can only stand off the straight line: on one build a
