@@ -828,22 +828,24 @@ First synthesis
 
 Every level was synthesized at the slow corner with the clock of 740.7 ps, scan flops not
 yet swapped in, and the partitions as black boxes at the top (``make synth-LEVEL``). The
-counts below are the synthesis log's own, from the tree of this document's commit. The top's
+counts below are the synthesis log's own, from the RTL of release 1.5 (the one-decoder row
+from a copy of it with ``DECODERS_PER_PARTITION`` set to 1, through ``RTL_ROOT``). The top's
 area includes the five partitions and the sensor as macros.
 
 =================  ==============  ========  ==========  ==========
 Level              Decoders each   Cells     Flip-flops  Area (um2)
 =================  ==============  ========  ==========  ==========
-``fec_decoder``    2               77,521    13,568      11,762
-``fec_window``     (8 ports)       39,955    12,934      10,343
-``fec_pool``       (top only)      12,297    2,982       70,020
-``fec_decoder``    1               38,583    6,784       5,871
+``fec_decoder``    2               76,583    13,568      11,632
+``fec_window``     (8 ports)       43,649    13,359      10,833
+``fec_pool``       (top only)      12,995    3,109       70,872
+``fec_decoder``    1               37,642    6,784       5,770
 =================  ==============  ========  ==========  ==========
 
-The window keeps its 8 ports at both sizings, so its row holds for both. With two decoders a
-partition the pool has 4 x 77,521 + 39,955 + 12,297 = 362,336 cells, 6.6% over the 340,000
-of the requirements. With one it would have about 205,000 (the top's own logic was not
-synthesized for that case and is taken at about 11,000 cells), 40% under. We therefore keep
+The window keeps its 8 ports at both sizings, and its synthesis at one decoder a partition
+gives the same count, so its row holds for both. With two decoders a partition the pool has
+4 x 76,583 + 43,649 + 12,995 = 362,976 cells, 6.8% over the 340,000 of the requirements.
+With one it would have about 207,000 (the top's own logic was not synthesized for that
+case and is taken at about 13,000 cells), 39% under. We therefore keep
 ``DECODERS_PER_PARTITION`` at 2, which also gives the three passes of the throughput study.
 
 Test plan

@@ -8,20 +8,8 @@ flow build folder, and its first line names the build and the commit.
 First synthesis
 ---------------
 
-=================  ==============  ========  ==========  ==========
-Level              Decoders each   Cells     Flip-flops  Area (um2)
-=================  ==============  ========  ==========  ==========
-``fec_decoder``    2               77,521    13,568      11,762
-``fec_window``     (8 ports)       39,955    12,934      10,343
-``fec_pool``       (top only)      12,297    2,982       70,020
-``fec_decoder``    1               38,583    6,784       5,871
-``fec_window``     (4 ports)       21,649    7,590       7,374
-=================  ==============  ========  ==========  ==========
-
-These are the synthesis logs' counts (``make synth-LEVEL``; the one-decoder case from a copy
-of the RTL with ``DECODERS_PER_PARTITION`` set to 1, through ``RTL_ROOT``). Two decoders a
-partition give 362,336 cells in the pool, the nearest to 340,000, and are kept (see the
-specification, section First synthesis).
+The synthesis counts of every level, at both sizings, stand in the specification (section
+First synthesis), from the RTL of the current release.
 
 Layout stages
 -------------
@@ -58,6 +46,7 @@ Record                                 Subject
 ``flow-port-registers.rst``            port registers at the partition pins, the top's pin nets and the window's clock pin
 ``flow-spares.rst``                    spare cells at every level, timing and utilization before and after
 ``signoff-paths.rst``                  worst setup and hold path of every level, and what is next
+``repairs-1.5.rst``                    release 1.5 repairs: one-decoder ports, gaps, reused slots, skip counts, port reset, scan enable, stamps
 ``eco-status-word0.rst``               release 1.2: the status word 0 fix as an ECO of the top
 ``port-budgets.rst``                   release 1.3: partition pins held to their budgets in the top's layout
 ``power-recovery.rst``                 release 1.4: power by level and unit, the clock gates, the attempts and the scan_in[80] path
