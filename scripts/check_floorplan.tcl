@@ -1,6 +1,9 @@
 # Holds a placed level to the floorplan and scan targets of the requirements.
 # Run from the project's root: LEVEL=fec_decoder DEF=.../place.def openroad -exit -no_init scripts/check_floorplan.tcl
-# It prints one line a check and ends with the counts; any failure exits 1.
+# It prints one line a check and ends with the counts; any failure exits 1. A
+# failing check that signoff/pending lists (floorplan/LEVEL:CHECK and a reason
+# of three words or more) is printed OPEN instead, and a row under which
+# nothing fails is a failure. PENDING names another list.
 
 set level $::env(LEVEL)
 set def_file $::env(DEF)
@@ -8,15 +11,41 @@ set require_chains [expr {[info exists ::env(REQUIRE_CHAINS)] && $::env(REQUIRE_
 
 set passed 0
 set failed 0
+set opened 0
 proc verdict {ok name text} {
   if {$ok} {
     incr ::passed
     puts "PASS $name: $text"
+  } elseif {[dict exists $::pending $name]} {
+    incr ::opened
+    dict set ::pending $name 1
+    puts "OPEN $name: $text (pending)"
   } else {
     incr ::failed
     puts "FAIL $name: $text"
   }
 }
+
+# Open items of this level
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set pending [dict create]
+set unreadable {}
+if {[file exists $pending_file]} {
+  set in [open $pending_file]
+  foreach line [split [read $in] \n] {
+    if {![string match floorplan/* $line]} continue
+    if {[regexp {^floorplan/([^:\s]+):(\S+)\s+\S+\s+\S+\s+\S+} $line -> row_level row_check]} {
+      if {$row_level eq $level} {
+        dict set pending $row_check 0
+      }
+    } else {
+      lappend unreadable [lindex $line 0]
+    }
+  }
+  close $in
+}
+verdict [expr {[llength $unreadable] == 0}] pending_list "[llength $unreadable] rows without a level, check and reason of three words [lrange $unreadable 0 2]"
+
 proc um {value} {
   ord::dbu_to_microns $value
 }
@@ -410,5 +439,12 @@ if {$stitched == 0 && !$require_chains} {
     "$stitched of $want chains stitched, lengths $lengths, at most $chain_limit: [lrange $bad 0 3]"
 }
 
-puts "$passed passed, $failed failed"
+dict for {name used} $pending {
+  if {!$used} {
+    incr failed
+    puts "FAIL pending_row: floorplan/$level:$name lists a check that does not fail, remove the row"
+  }
+}
+
+puts "$passed passed, $opened open, $failed failed"
 exit [expr {$failed > 0}]

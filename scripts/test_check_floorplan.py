@@ -12,8 +12,10 @@ import subprocess
 import sys
 
 
-def run_check(level, def_file):
+def run_check(level, def_file, pending=None):
     env = dict(os.environ, LEVEL=level, DEF=str(def_file))
+    if pending:
+        env["PENDING"] = str(pending)
     result = subprocess.run(["openroad", "-exit", "-no_init", "scripts/check_floorplan.tcl"],
                             env=env, capture_output=True, text=True)
     verdicts = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
@@ -91,7 +93,16 @@ def main():
               "; ".join(v for v in verdicts if v.startswith("FAIL")))
         failures += not ok
 
-    print(f"{len(cases) + 1 - failures} passed, {failures} failed")
+    # A pending row over a check that passes must fail
+    stale = work_dir / "stale_pending"
+    stale.write_text(f"floorplan/{level}:macro_orientation listed while it passes\n")
+    code, verdicts = run_check(level, def_file, stale)
+    ok = code == 1 and any(v.startswith("FAIL pending_row") for v in verdicts)
+    print(("PASS" if ok else "FAIL") + f" stale pending row is caught: exit {code}, " +
+          "; ".join(v for v in verdicts if v.startswith("FAIL")))
+    failures += not ok
+
+    print(f"{len(cases) + 2 - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 
