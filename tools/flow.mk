@@ -235,7 +235,7 @@ check-floorplan-%: $(FLOW_BUILD)/%/place/place.odb
 	@mkdir -p $(FLOW_BUILD)/$*/check
 	@$(call FLOW_ENV,$*) DEF=$(FLOW_BUILD)/$*/place/place.def openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/$*/check/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|NOTE|Error|[0-9]+ passed)' $(FLOW_BUILD)/$*/check/check_floorplan.log; exit $$status
+	  grep -E '^(PASS|FAIL|OPEN|NOTE|Error|[0-9]+ passed)' $(FLOW_BUILD)/$*/check/check_floorplan.log; exit $$status
 check-floorplan-selftest-%: $(FLOW_BUILD)/%/place/place.odb
 	$(call FLOW_ENV,$*) python3 scripts/test_check_floorplan.py $* $(FLOW_BUILD)/$*/place/place.def $(FLOW_BUILD)/$*/check
 
