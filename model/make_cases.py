@@ -619,6 +619,15 @@ def run_contention():
         gaps = {beat: rng.randint(1, 3) for beat in range(64) if rng.random() < 0.25}
         case.block(gap=lambda beat: gaps.get(beat, 0), sigma=HEAVY_SIGMA)
 
+    # Single idle cycles before beats 32k + 1, which move the ingress and egress lanes
+    # onto lanes that passes hold, then the short blocks after which passes are issued
+    # into reused slots, each after a core reset. The probe stays last, since the bench
+    # reads its turnaround from the last epoch.
+    epoch_after_reset(case)
+    case.blocks(24, gap=lambda beat: 1 if beat % 32 == 1 else 0)
+    epoch_after_reset(case)
+    reused_slot_write_back(case)
+
     turnaround_probe(case)
     return case
 
