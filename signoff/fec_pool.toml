@@ -309,6 +309,13 @@ reason = "reset assertion: a pin reset clears its reset_sync flops at once, and 
 
 [[crossing]]
 scheme = "other"
+from = ["rst_n", "sensor_rst_n"]
+to = ["u_reset.u_core_sync.stage*", "u_reset.u_core_in_sensor.stage*", "u_reset.u_sensor_sync.stage*", "u_reset.u_sensor_in_core.stage*", "u_reset.core_stage_n", "u_reset.window_stage_n", "u_reset.decoder_stage_n*", "u_reset.sensor_rst_q_n", "u_reset.u_sensor_in_core_cell.stage1", "u_reset.u_core_in_sensor_cell.stage1"]
+modes = ["shift"]
+reason = "test mode: with test_mode high the reset_sync cells pass the pins straight through, so scan controls the resets, and the tester drives rst_n and sensor_rst_n in step with the clocks (Tevelar-FEC interface, section Resets); their paths are bounded from the pins to one period like the functional crossings, and a pin reset acts at the next rising edge of each clock that samples it. With scan_en timed in shift these flops' data inputs are traced from the pins"
+
+[[crossing]]
+scheme = "other"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs reach only the partitions' first scan flops, whose scan input scan_en = 0 deselects in func; the top sees them as macro pins and cannot trace that mux"
