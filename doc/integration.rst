@@ -9,15 +9,14 @@ needs to place, power, clock, reset and test it. The behaviour at the ports is s
 the interface document (Tevelar-FEC interface), and the derivation of the floorplan and
 budgets in the specification (Tevelar-FEC specification).
 
-This page describes release 1.4 (commit e8b43c1). Its RTL gates the clocks of registers that
-load in only some cycles, at every level, to recover power (run records, Release 1.4: power
-recovery), and every level is laid out again from it. Every figure below names its run.
-"Whole run" means the whole ``signoff run`` of a level in ``make signoff`` at commit
-e8b43c1 from an empty build folder, summarized in the run records (Whole sign-off runs), and
-"release build" the build that it made. Release 1.4 misses its power target (147.9 mW
-against 140.0 mW), so its runs end OPEN on that goal alone and ran without the release
-bars, which take no open item. The floorplan check lines come from ``make floorplan-checks``
-on that build.
+This page describes release 1.5 (commit dffb598). It repairs seven faults of release 1.4's
+RTL, constraints and flow (run records, Release 1.5: repairs), and every level is laid out
+again from it. Release 1.5's figures come from that build and name it. The figures of the
+top's whole run and of ``make handoff`` (the port tables, the power and the top's drop) were
+not measured again and come from release 1.4 (commit e8b43c1), where ``make signoff`` ran
+from an empty build folder; "whole run" and "release build" below mean that run and build
+unless a figure names release 1.5. The floorplan check lines come from ``make
+floorplan-checks`` on release 1.4's build.
 
 Outline and placement
 ---------------------
@@ -437,15 +436,14 @@ adding loads to its QN (specification, section Spare flops at the top).
 Open items
 ----------
 
-Release 1.4 is not signed off. It misses the specification's power budget: the pool draws
-147.9 mW at the workload against 140.0 mW (22.2 mW a decoder partition against 21.0 mW,
-51.1 mW the window against 46.5 mW), after three measured attempts (run records, Release
-1.4: power recovery). Each level's whole run ends OPEN with that goal as its only open
-check, and the top's also with the two partitions' runs, which are open on theirs; these
-rows stand in signoff/pending. Everything else passes: every other check of the whole
-runs, with ``lock`` compared against the locked limits and bench, every level's netlist
-proved equal to the RTL, and every one of the project's own checks. Release 1.3 (commit
-6c189f5) is signed off, draws 155.6 mW, and is rebuilt from its own commit.
+Release 1.5 is not signed off (README, section Status). The rows of signoff/pending give
+each open item with its cause: the power budget (release 1.4 drew 147.9 mW at the workload
+against 140.0 mW, and release 1.5's top power was not measured), the slew of the window's
+scan enable tree at SS (7 pins up to 371 ps against 320 ps), the window's placed
+utilization (62.5% against 56% and 5 points for repair buffers), and the top's budget-view
+setup at the ECO stage (-25.8 ps on nets between partition pins, while the final stage and
+flat timing read +12.4 ps). The top had no whole sign-off run in release 1.5. Release 1.3
+(commit 6c189f5) is signed off and is rebuilt from its own commit.
 
 The chain reports are not among the hand-off views.
 

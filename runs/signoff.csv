@@ -9,18 +9,18 @@ fec_decoder,bench_decoder_occupancy_pct_5,75
 fec_decoder,bench_decoder_occupancy_pct_6,75
 fec_decoder,bench_decoder_occupancy_pct_7,75
 fec_decoder,bench_turnaround_cycles,40
-fec_decoder,cell_area_um2,12751.4
+fec_decoder,cell_area_um2,12833.6
 fec_decoder,core_area_um2,19972.7
 fec_decoder,die_area_um2,20682.6
 fec_decoder,excepted_endpoints,32
-fec_decoder,exceptions,6
-fec_decoder,hold_slack_ns,0.008788
+fec_decoder,exceptions,5
+fec_decoder,hold_slack_ns,0.00929
 fec_decoder,period_ns,0.7407
-fec_decoder,power_mw,22.245
-fec_decoder,setup_slack_ns,0.024434
+fec_decoder,power_mw,22.2661
+fec_decoder,setup_slack_ns,0.023968
 fec_decoder,synth_cells,76579
-fec_decoder,timed_endpoints,55400
-fec_decoder,wire_length_um,608128
+fec_decoder,timed_endpoints,69050
+fec_decoder,wire_length_um,609785
 fec_pool,bench_coded_gbps,43.202
 fec_pool,bench_decoder_occupancy_pct_0,75
 fec_pool,bench_decoder_occupancy_pct_1,75
@@ -54,15 +54,12 @@ fec_window,bench_decoder_occupancy_pct_5,75
 fec_window,bench_decoder_occupancy_pct_6,75
 fec_window,bench_decoder_occupancy_pct_7,75
 fec_window,bench_turnaround_cycles,40
-fec_window,cell_area_um2,9293.69
+fec_window,cell_area_um2,9826.5
 fec_window,core_area_um2,20342.9
 fec_window,die_area_um2,21021.3
-fec_window,excepted_endpoints,24
-fec_window,exceptions,6
-fec_window,hold_slack_ns,0.007618
+fec_window,hold_slack_ns,0.008084
 fec_window,period_ns,0.7407
-fec_window,power_mw,51.0698
-fec_window,setup_slack_ns,0.027172
-fec_window,synth_cells,40019
-fec_window,timed_endpoints,56714
-fec_window,wire_length_um,762047
+fec_window,power_mw,53.6758
+fec_window,setup_slack_ns,0.023173
+fec_window,synth_cells,43633
+fec_window,wire_length_um,799598

@@ -10,8 +10,8 @@ and the analog team's thermal sensor.
 
 ![Routed top level: four decoder partitions in the corners, the window in the middle row, the sensor in the top band](doc/images/fec_pool_routed.png)
 
-*Release 1.4's top level after routing, drawn by `make picture` from the final GDS and DEF
-of the build that `make signoff` made at commit e8b43c1. The decoder partitions (blue) and the
+*Release 1.5's top level after routing, drawn by `make picture` from the final GDS and DEF
+of the build that commit dffb598 laid out. The decoder partitions (blue) and the
 window (green) are shaded where their own cells stand, the 32 banks are orange, and the
 sensor is red inside its 6 um keep-out (hatched). The top's cells are dark grey, without
 fill and tap cells. Pins are drawn as ticks outside their edge, coloured and named by group,
@@ -27,30 +27,60 @@ deciding run, the table of the layout stages and the summaries of the whole sign
 
 ## Status
 
-Release 1.4 is commit e8b43c1, and it is not signed off. It misses one target, the power:
-the pool draws 147.86 mW at the workload (top's release run) against at most 140.0 mW, after
-three measured attempts at recovering power (run record Release 1.4: power recovery).
-`make -j 3 signoff SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10` ran as one command from a clean
-clone of that commit beside the locked limits, with an empty build folder, for 6,414 s. It
-laid out every level at four threads, ran `signoff run` on both partitions side by side and
-then on the top, proved every level's final netlist equal to the RTL, and ran the floorplan
-checks, flat timing, the project's own checks and the route check. Both partitions' runs end
-in SIGNOFF OPEN with their power goal as the only open check, and every proof and own check
-passes. The `lock` check compared the project with the locked limits and bench at every
-level and passed. The top's run ended in SIGNOFF FAIL, so the command exited 2: besides its
-listed power goal and the two partition runs that are open on theirs, one figure of its
-record check failed, the timed endpoints (16,920 against 16,572 recorded from a partial run
-on a build without the partitions' whole runs, 2.1% apart where 2% is allowed). Commit
-9b358d8 records the whole run's count. The top's whole run, repeated at that commit on the same build, ends in SIGNOFF
-OPEN (28 checks passed), with only the power goal and the two partitions' open runs open,
-all of them listed in signoff/pending. No single `make signoff` has yet run on one commit
-and exited 0, since a second whole run did not fit in the time. The figures of this README come from
-the e8b43c1 run unless a row names another.
+Release 1.5 was laid out from commit dffb598, whose RTL, constraints and flow the later
+commits keep. They add the contention run's new epochs, the top's crossing entry for the
+pin resets in `shift`, the pending rows, the records and the documents. Release 1.5 repairs
+seven faults of release 1.4 (run record Release 1.5: repairs): passes sent to ports without
+a decoder at one decoder a partition, skipped passes and late write-backs after
+single-cycle ingress gaps, passes into slots that short blocks had reused, skipped counts
+that lost a close, egress and ingress pin registers that took the pin reset through their
+data path, `scan_en` held untimed in every mode, and timing stamps that missed the
+constraints. Every repair has a bench case or check that failed before it, and `make
+bench-cases` runs the new cases. The scan enable is now timed in `shift` at every level.
 
-The release bars of the sign-off command take no open item, so with the power rows on the
-pending list `make signoff` runs each level without them, and a run ends OPEN where a
-listed item fails. Every bar that the levels' runs report (mutants, coverage, slack, drop)
-is met by the figures below.
+Release 1.5 is not signed off. Every level was laid out again at four threads in one build
+(`make final-LEVEL`), and on that build both partitions had their whole sign-off run
+(`signoff run signoff/LEVEL.toml -j 4 --record`):
+
+- The decoder partition's run ends in SIGNOFF OPEN with only its power goal open (27 checks
+  passed).
+- The window's run ends in SIGNOFF FAIL with 22 checks passed. `electrical` fails on the
+  listed slew of its scan enable tree. `sdc`, `clocks`, `constrained` and `exceptions` were
+  not judged, because their timer runs had not finished after 60 minutes while the machine
+  ran other jobs beside them. Its `mutants` figure is not valid, because the contention
+  case was regenerated while that check ran. Runs of `--only bench,mutants` on the same RTL
+  catch 23 of 30 (listed).
+- The top had no whole run in release 1.5, since it did not fit in the time. Its slack
+  (setup +22.0 ps at SS, hold +6.3 ps at FF, in both modes), electrical limits, size and
+  placement checks ran on that build (`--only`) and pass. Crossings passes with the entry
+  for the pin resets in `shift`, which timing `scan_en` there calls for (a run of its own,
+  `--only crossings`).
+
+`make signoff` as one command did not run on release 1.5. The proofs, the floorplan checks,
+flat timing and the project's own checks ran on the same build (`make equivalence
+floorplan-checks flat-timing own-checks route-check`). Every proof passes, flat timing
+passes in both modes, and the open items below are the only misses.
+
+Open, each in signoff/pending with its cause:
+
+- Power: the top's power was not measured in release 1.5. Release 1.4 drew 147.86 mW
+  against 140.0 mW. The decoder partition now draws 22.27 mW (22.25 mW in release 1.4) and
+  the window 53.68 mW (51.07 mW).
+- The window's mutants: 23 of 30 caught against 26, with the survivors listed.
+- The window's scan enable tree: 7 pins over the 320 ps slew limit at SS (up to 371 ps),
+  left by the ECO stage's repair of the held nets.
+- The window's placed utilization: 62.5% of its frozen outline against 56% (+5 for repair
+  buffers), since the repairs grew it from 40,035 to 43,649 cells.
+- The top's budget-view setup at the ECO stage: -25.8 ps on 33 nets between partition pins
+  that the ECO's slew repair buffered. The final stage with the partitions' routed views
+  reads +12.4 ps, and flat timing +12.4 ps.
+- The top's global route ends 463 tracks over the adjusted capacity (2 in release 1.4),
+  every edge with free tracks, and the router leaves 0 violations.
+- `make check-ir-split` needs the top's whole run and did not run.
+
+The release bars of the sign-off command take no open item, so with rows on the pending
+list `make signoff` runs each level without them, and a run ends OPEN where a listed item
+fails.
 
 | Release | Commit | Change | fec_decoder | fec_window | fec_pool | Own checks |
 |---|---|---|---|---|---|---|
@@ -58,6 +88,7 @@ is met by the figures below.
 | 1.2 | ab287a3 | status word 0 fix, an ECO of the top alone; partitions unchanged | PASS (29 checks), same figures as 1.1 | PASS (29 checks), same figures as 1.1 | PASS (31 checks, [frozen] on 1.1's database) | all pass but `port_clocks` (8.1 ps over at one input) |
 | 1.3 | 6c189f5 | the top laid out again with every partition pin held to its budget, the status word 0 fix in the RTL, 48 spare scan flops at the top; partitions unchanged (the same final DEFs as 1.2's build) | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (29 checks, lock N/A) | all pass |
 | 1.4 | e8b43c1 (record fix 9b358d8) | clock gates in the RTL of every level for power (155.6 to 147.9 mW), outlines frozen in the floorplan scripts, window clock trail 92 ps, top hold margin 6 ps; every level laid out again | OPEN (28 passed, power goal open, lock passed) | OPEN (28 passed, power goal open, lock passed) | OPEN at 9b358d8 (28 passed, power goal and levels open; FAIL at e8b43c1 on one recorded figure) | all pass |
+| 1.5 | dffb598 | seven repairs of RTL, constraints and flow (one-decoder ports, ingress gaps, reused slots, skip counts, port reset, scan enable timing, stamps); every level laid out again | OPEN (27 passed, power goal open, lock passed) | FAIL (22 passed; electrical listed; sdc, clocks, constrained and exceptions not finished in 60 minutes; mutants 23 of 30 in its own runs, listed) | no whole run; slack, electrical, size and placement pass, and crossings with its shift entry | all pass but the listed window utilization and top ECO-stage budget setup; `ir_split` not run |
 
 Each release is rebuilt from its own commit with `make signoff` (at 5ddf2e9 and ab287a3 with
 `THREADS=4` on the command line, which is the default from release 1.3). Release 1.3 is
@@ -68,6 +99,11 @@ rebuild does not reproduce. Release 1.2's top is an ECO of release 1.1's rebuilt
 its ECO scripts, patches and sign-off configuration stand at ab287a3. From release 1.3 the
 fix is in the RTL and the top is laid out from it.
 
+In release 1.5 the window grew by 9% in cells within its frozen outline, and its layout
+keeps a setup margin of 10 ps in the repairs after the clock tree and at global route, which
+the ECO stage then reaches (run record Release 1.5: repairs). The dispatcher's pass check
+decodes its busy-bit group as the head loads, to close the top's timing.
+
 In release 1.4 every level is laid out again from RTL whose registers that load in only some
 cycles sit behind clock gates (run record Release 1.4: power recovery). The partitions'
 outlines are now fixed in their floorplan scripts, as frozen at RTL freeze, since the gated
@@ -77,58 +113,59 @@ check and flat timing keep their margins (specification, section Timing budgets 
 partition boundaries).
 
 The table gives every target of the requirements with its measured figure and the run that
-measured it. "Release run" is the level's whole sign-off run in `make signoff` at commit
-e8b43c1 (the top's run repeated at 9b358d8 on the same build, see above), and "release
-build" the build that the same command made. Figures marked
-(est.) rest on the banks' typical-only model or stated power, or on the sensor's views,
-which repeat its stated figures at every corner.
+measured it. "1.5 build" is the build of commit dffb598 described above, and "1.5 runs"
+the partitions' whole runs on it. "Release 1.4's top run" and "release runs" are the whole
+runs in `make signoff` at commit e8b43c1, which release 1.5 did not repeat for the top, so
+rows that name them give release 1.4's figures. Figures marked (est.) rest on the banks'
+typical-only model or stated power, or on the sensor's views, which repeat its stated
+figures at every corner.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Outline | rectangle about 1.6:1, long west to east, frozen at RTL freeze | 516.24 x 325.35 um, 1.59:1 | top's release run | closed |
 | Die area | at most the frozen outline | 167,959 um2 top, 20,683 um2 decoder, 21,021 um2 window | release runs | closed |
-| Utilization, every instance over the core | 64% decoder, 56% window | outlines of 64% and 56% at first synthesis, placed 66.1% and 60.1%, routed 69% and 65% (spare gates included) | floorplan check and run table, release build | met at floorplan and placement, routing adds repair cells |
+| Utilization, every instance over the core | 64% decoder, 56% window | placed 66.1% decoder and 62.5% window (spare gates included) | floorplan check, 1.5 build | decoder closed; window open (signoff/pending), the repairs grew it 9% in cells inside its frozen outline |
 | Channels | at most 12 um | 11.93 um (decoder columns), 11.87 um (window to south decoders) | floorplan check, release build | closed |
 | Pin edges | ingress west, egress east, scan south, clock north center | 334 pins, 0 off their side, `clk` 0.0 um from the center | floorplan check, release build | closed |
 | Ingress input delay | 333 ps | constrained in func, every input path met at SS, TT and FF | top's release run | closed |
 | Egress output delay | 296 ps | constrained in func at 296 ps outside, every output path met at SS and FF (output setup +113.8 ps, hold +190.5 ps at SS) | top's release run | closed |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 wires above their limit at every level | floorplan check, release build; release runs | closed |
-| Top global route | no overflow that detailed routing must resolve | 2 tracks over capacity (3,577 before the west logic was fenced, in an earlier release), 0 router violations | run table, release build | closed |
-| SLVT share | at most 32% of cells | 9.1% decoder, 7.4% window, 17.5% top, 9.3% in all | `make check-slvt`, release build | closed |
-| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.462% decoder, 0.425% window, 1.258% top, 1.72% across the levels (est.) | release runs; `make check-ir-split` | closed |
+| Top global route | no overflow that detailed routing must resolve | 463 tracks over the adjusted capacity, every edge with free tracks (2 in release 1.4), 0 router violations | run table, 1.5 build | open |
+| SLVT share | at most 32% of cells | 9.0% decoder, 8.9% window, 14.9% top, 9.3% in all | `make check-slvt`, 1.5 build | closed |
+| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.463% decoder (1.5 run), 0.437% window (1.5 run); top 1.258% and 1.72% across the levels in release 1.4 (est.) | 1.5 partition runs; release 1.4's top run | partitions closed; the top not measured in 1.5 |
 | Drop, VSS | 1% a partition, 2% the top | 1.303% top, 0.335% decoder, 0.515% window (est.) | release runs | closed |
 | Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% (est.), fed from its own bump, no short to another net in the LVS check | top's release run | closed |
 | Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every release run | closed |
 | Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every release run | closed |
-| Power at the workload | at most 140.0 mW in the pool (21.0 mW a decoder partition, 46.5 mW the window) | 147.86 mW: 22.25 mW each decoder partition, 51.07 mW the window, 6.76 mW the top's own cells, 1.05 mW the sensor (est.) | release runs | open (signoff/pending), 7.9 mW over after three attempts |
-| Port budgets of each partition | the specification's boundary budgets: 320 ps in, 518.7 ps out (window `rst_n` 200 ps in) | constrained so in both partitions, and held so in the top's layout by budget views; at the top inputs take up to 226.7 ps, outputs need up to 342.9 ps; clock pins within 16.6 ps of their budgets (limit 37.0), skew at the port registers up to 58.1 ps | release runs; `make check-port-clocks`, release build | closed |
-| Flat timing, func | no negative slack across both levels | setup +10.7 ps (SS), hold +7.6 ps (FF) (est. on bank paths) | `make flat-timing`, release build | closed |
-| Flat timing, shift | no negative slack across both levels | setup +2,780.8 ps (SS), hold +7.6 ps (FF) | `make flat-timing`, release build | closed |
+| Power at the workload | at most 140.0 mW in the pool (21.0 mW a decoder partition, 46.5 mW the window) | 22.27 mW each decoder partition, 53.68 mW (51.07 mW in release 1.4) (1.5 runs); the pool drew 147.86 mW in release 1.4 and was not measured in 1.5 (est.) | 1.5 partition runs; release 1.4's top run | open (signoff/pending) |
+| Port budgets of each partition | the specification's boundary budgets: 320 ps in, 518.7 ps out (window `rst_n` 200 ps in) | constrained so in both partitions; at the top inputs take up to 251.9 ps, outputs need up to 349.6 ps (least margin 68.1 ps); clock pins within 17.1 ps of their budgets (limit 37.0), skew at the port registers up to 39.4 ps | `make check-port-clocks`, 1.5 build | closed |
+| Flat timing, func | no negative slack across both levels | setup +12.4 ps (SS), hold +6.8 ps (FF) (est. on bank paths) | `make flat-timing`, 1.5 build | closed |
+| Flat timing, shift | no negative slack across both levels | setup +1,565.7 ps (SS), hold +6.8 ps (FF), with `scan_en` timed | `make flat-timing`, 1.5 build | closed |
 | Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check, release build; top's release run | closed |
 | Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | `sensor_clk` setup +17.811 ns (SS) and +17.901 ns (FF) into the macro, +18.490 ns (SS) and +18.572 ns (FF) from it, hold +14.1 ps (FF) (est.) | top's release run | closed |
 | Sensor crossings | every crossing through synchronizers | 150 crossings, 0 unlisted. Toggles pass a synchronizer, data is qualified, resets pass a reset synchronizer, and 124 crossings of reset assertion and scan inputs are listed with a reason. | top's release run | closed |
 | Cells | about 340,000 | 358,491 across the levels | top's release run | 5.4% over, accepted at first synthesis |
 | Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check, release build | closed |
 | Spare cells | a metal-only fix after release | 832 gates in the decoder, 480 in the window and 160 at the top, about 1% of each level's cells, and 48 spare scan flops at the top over the status logic, clocked and in the chains (specification, sections Spare cells and Spare flops at the top) | release build | closed |
-| Setup / hold of each level | no negative slack at SS and FF | decoder +24.4 / +8.8 ps, window +27.2 / +7.6 ps, top +26.9 / +7.6 ps | release runs | closed |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 26 / 19, top 26 / 15 | release runs | closed |
-| Scan shift, four-state | every chain, no unknown control output | pass at every level, 16, 12 and 81 chains (70,281 flops with the spare flops) | `make own-checks`, release build | closed |
+| Setup / hold of each level | no negative slack at SS and FF | decoder +24.0 / +9.3 ps, window +23.2 / +8.1 ps (1.5 runs), top +22.0 / +6.3 ps | 1.5 runs; the top's slack check on the 1.5 build | closed |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18 (1.5 run), window 23 / 19 (`--only bench,mutants`, 1.5), top 26 / 15 (release 1.4) | 1.5 runs; release 1.4's top run | window open (signoff/pending), decoder closed |
+| Scan shift, four-state | every chain, no unknown control output | pass at every level, 16, 12 and 81 chains (70,780 flops with the spare flops) | `make own-checks`, 1.5 build | closed |
 
 The pool draws 147.86 mW at the workload (top's release run, est.), 5.0% below release
 1.3's 155.58 mW and 7.86 mW over the target. The specification (section Power budget) and
 the run record Release 1.4: power recovery give the breakdown, the changes and the attempts
 that were dropped.
 
-| Own check | Result on the release build |
+| Own check | Result on the 1.5 build |
 |---|---|
-| Port budgets and clocks (`make check-port-clocks`) | pass: inputs up to 226.7 ps of 320 (`rst_n` of the window within its 200), outputs up to 342.9 of 518.7 ps, clock pins within 16.6 ps of their budgets |
+| Port budgets and clocks (`make check-port-clocks`) | pass: inputs up to 251.9 ps of 320, outputs up to 349.6 of 518.7 ps, clock pins within 17.1 ps of their budgets, skew at the port registers up to 39.4 ps |
 | Flat timing (`make flat-timing`) | met in func and shift at SS and FF |
 | SLVT share (`make check-slvt`) | pass |
-| Drop across the levels (`make check-ir-split`) | pass: VDD 1.72% (top 1.26% + decoder 0.46%, limit 3%) |
+| Drop across the levels (`make check-ir-split`) | not run: it reads the top's whole run, which release 1.5 did not have (release 1.4: VDD 1.72%) |
 | Scan shift and four-state (`make check-scan-shift check-four-state`) | pass at every level, the four-state run on the RTL and all three netlists |
-| Floorplan and scan targets (`make floorplan-checks`) | pass at every level, with their self-tests |
-| Router violations, slack, unrouted nets (`make route-check`) | pass at every level, read after the ECO stage: 0 violations, flow setup and hold +15.9 / +10.0 ps decoder, +15.2 / +7.6 ps window, +19.9 / +7.6 ps top |
-| Equivalence (`make equivalence`) | every level's final netlist equal to the RTL of release 1.4 |
+| Floorplan and scan targets (`make floorplan-checks`) | pass at every level with their self-tests, but the window's utilization, which is OPEN as listed (62.5% against 56% + 5) |
+| Router violations, slack, unrouted nets (`make route-check`) | pass at every level, read after the ECO stage (0 violations; flow setup and hold +15.7 / +10.0 ps decoder, +17.3 / +8.1 ps window), but the top's setup at the ECO stage against the budget views, which is OPEN as listed (-25.8 ps; the final stage +12.4 / +6.8 ps) |
+| Equivalence (`make equivalence`) | every level's final netlist equal to the RTL of release 1.5 |
 
 The three sensor results, from the floorplan check of the release build and the top's release
 run (its SS timing table and crossing check):
@@ -154,13 +191,6 @@ Release 1.4: power recovery). The top's mutants caught fell to 26 of 30 and 15 o
 their bars, and the locked bench takes no new test for the survivors. The spare flops have
 not yet been used by an ECO, so the way into one (specification, section Spare flops at the
 top) has not been tried on a database.
-
-`scan_en` is not timed. Every level holds it and `test_mode` by case analysis in both
-modes, so no run of the flow, of sign-off or of flat timing checks the switch from shift to
-capture at the SE pins and the clock gates' test enables, and the tester must change
-`scan_en` only with the clocks stopped. Timed without its case analysis in shift it misses
-hold in the decoder partition by up to 16.5 ps, which only a new layout can repair
-(integration notes, section Port timing).
 
 The status word 0 fault of release 1.1 (the sample of a later arrival at beat 3 of a block
 leaving while a block closed after 4 or 5 beats arrives) was fixed in release 1.2 as an ECO,
@@ -198,7 +228,9 @@ make ci
 ```
 
 This checks the lock, runs the model's and scripts' tests, runs `signoff run --only
-lock,design,bench,mutants,coverage` at every level, takes every level through detailed routing
+lock,design,bench,mutants,coverage` at every level, runs the bench cases that the sign-off
+command does not run (`make bench-cases`, one of them on the pool built with one decoder a
+partition), takes every level through detailed routing
 at full size, proves each final netlist equal to the RTL, runs `signoff run --early` on each
 placed DEF, writes the constraints of every level and mode for the hand-off and reads them
 back, holds each placed level to the floorplan and scan targets, and fails on router
@@ -212,7 +244,7 @@ priority beside the release run, passed in 1,738 s.
 `make signoff` builds every level, runs the whole sign-off of both partitions side by side
 and then of the top under the release bars (`--release`), the proofs, the floorplan checks,
 flat timing, the project's own checks and the route check, and fails if any of them fails.
-`make handoff` collects release 1.3's hand-off views. Every layout stage runs at four
+`make handoff` collects the release's hand-off views. Every layout stage runs at four
 threads unless `THREADS` says otherwise, since the router's results repeat exactly at one
 thread count and differ between counts.
 
@@ -222,7 +254,7 @@ kept build/ reruns only what changed. tests/test_stamps.py checks this on a copy
 
 ## Hand-off
 
-`make handoff` brings the final databases up to date and collects release 1.3's views of
+`make handoff` brings the final databases up to date and collects the release's views of
 every level in build/handoff/, a folder each:
 
 | Folder | Content |
