@@ -235,11 +235,12 @@ at full size, proves each final netlist equal to the RTL, runs `signoff run --ea
 placed DEF, writes the constraints of every level and mode for the hand-off and reads them
 back, holds each placed level to the floorplan and scan targets, and fails on router
 violations, negative slack or unrouted nets after the ECO stage that signoff/pending doesn't
-list. `.ci/run` installs what it needs and calls it. On a clean clone of commit a66e337 (release 1.3
-and its documents) with an empty HOME it passed in 1,556 s: tests 170 s, benches and
-layouts 996 s, early sign-off with the top's equivalence and the written constraints 293 s,
-floorplan checks 88 s and route checks 7 s. An earlier trial on commit 83da665, at lower
-priority beside the release run, passed in 1,738 s.
+list. `.ci/run` installs what it needs and calls it. On a clean clone of commit da7c3b5 (release
+1.5's sources and pending list, before its documents) with an empty HOME it passed in
+2,669 s: tests 373 s, benches and layouts 1,464 s, early sign-off with the top's
+equivalence and the written constraints 579 s, floorplan checks 239 s and route checks
+11 s. It ends OPEN on the listed window mutants, the window's utilization and the top's
+budget-view setup at the ECO stage.
 
 `make signoff` builds every level, runs the whole sign-off of both partitions side by side
 and then of the top under the release bars (`--release`), the proofs, the floorplan checks,
