@@ -32,7 +32,10 @@ Cells (estimate)                340,000                           about 210,000
 
 The window always has 8 ports, and decoder partition k sits on ports 2k and 2k+1. At one
 decoder a partition only ports 0, 2, 4 and 6 are connected, the write-back inputs of the
-others are tied low, and the dispatcher uses only the connected ports.
+others are tied low, and the dispatcher uses only the connected ports. A port's write-back
+buffer holds 6 beats at two decoders a partition and 7 at one (``WRITE_BACK_ENTRIES``). At
+full load a decoder has no spare cycle, and with 6 beats a single lost write grant would
+stall its output, fail the port's credit forecast and replay a pass.
 
 Data flow
 ---------
@@ -841,10 +844,11 @@ Level              Decoders each   Cells     Flip-flops  Area (um2)
 ``fec_decoder``    1               37,642    6,784       5,770
 =================  ==============  ========  ==========  ==========
 
-The window keeps its 8 ports at both sizings, and its synthesis at one decoder a partition
-gives the same count, so its row holds for both. With two decoders a partition the pool has
+The window keeps its 8 ports at both sizings. At one decoder a partition its synthesis
+gives 45,795 cells (14,407 flip-flops, area 11,248 um2), since every port's write-back
+buffer has a seventh entry. With two decoders a partition the pool has
 4 x 76,583 + 43,649 + 12,995 = 362,976 cells, 6.8% over the 340,000 of the requirements.
-With one it would have about 207,000 (the top's own logic was not synthesized for that
+With one it would have about 209,000 (the top's own logic was not synthesized for that
 case and is taken at about 13,000 cells), 39% under. We therefore keep
 ``DECODERS_PER_PARTITION`` at 2, which also gives the three passes of the throughput study.
 

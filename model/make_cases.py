@@ -1022,7 +1022,48 @@ def run_one_decoder():
     case.wait_reset()
     case.pool.exact_ports = False
     case.blocks(20)
+    interrupted_epochs(case)
     return case
+
+
+# One decoder a partition at full rate with interruptions, after the two epochs above. Each
+# epoch follows a core reset and counts the soft-value beats from it: an idle cycle before every beat 32k + 1, 33k + 5
+# and 17k + 11, a packet that changes only the sensor select before every beat 33k + 20 and
+# 17k + 2, and such packets before 5% of the beats at random.
+PERIODIC_BLOCKS = 24
+PERIODIC_EPOCHS = ((32, 1, "idle"), (33, 5, "idle"), (17, 11, "idle"), (33, 20, "packet"),
+                   (17, 2, "packet"))
+RANDOM_PACKET_RATE = 0.05
+
+
+def interrupted_blocks(case, count, interrupt):
+    """Blocks at full rate with an idle cycle or a select packet wherever interrupt(number)
+    says so, for the soft-value beats numbered from the start of the epoch."""
+    number = [0]
+    for _ in range(count):
+        gaps, inside = [0] * 64, {}
+        for beat in range(64):
+            kind = interrupt(number[0])
+            number[0] += 1
+            if kind == "idle":
+                gaps[beat] = 1
+            elif kind == "packet":
+                select = (case.pool.sensor_select + 1 + beat % 3) % 4
+                inside[beat] = [config(case.pool.settings.passes, case.pool.settings.mode,
+                                       case.pool.settings.scale, enable=case.pool.sensor_enable,
+                                       select=select)]
+        case.block(gap=lambda beat: gaps[beat], inside=inside)
+
+
+def interrupted_epochs(case):
+    for period, phase, kind in PERIODIC_EPOCHS:
+        epoch_after_reset(case)
+        interrupted_blocks(case, PERIODIC_BLOCKS,
+                           lambda number: kind if number % period == phase else None)
+    epoch_after_reset(case)
+    rng = random.Random(220)
+    interrupted_blocks(case, PERIODIC_BLOCKS,
+                       lambda number: "packet" if rng.random() < RANDOM_PACKET_RATE else None)
 
 
 # Random interruptions of 1 to 3 cycles (never a multiple of 8) at 2% to 5% of the cycles

@@ -35,6 +35,13 @@ package fec_pkg;
   // decoder occupancy in passes, first sv_rd_ beat to last accepted sv_wb_ beat
   localparam int DECODER_CREDITS = 4;
 
+  // Write-back beats a window port holds. Six keep pace with a decoder that
+  // streams back one beat a cycle while every write is granted in time. One
+  // decoder a partition runs at full load, so there a single lost write grant
+  // would stall the decoder and cost a replayed pass, and the seventh entry
+  // takes that beat instead.
+  localparam int WRITE_BACK_ENTRIES = (DECODERS_PER_PARTITION == 2) ? 6 : 7;
+
   // scan chains per level
   localparam int DECODER_CHAINS = 16;
   localparam int WINDOW_CHAINS = 12;

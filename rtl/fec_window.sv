@@ -75,8 +75,8 @@ module fec_window (
   logic [PORTS-1:0]             write_reused;
   logic [PORTS-1:0]             write_once;
   logic [PORTS-1:0]             write_granted;
-  logic [PORTS-1:0][5:0]        write_capture;
-  logic [PORTS-1:0][5:0]        write_head;
+  logic [PORTS-1:0][fec_pkg::WRITE_BACK_ENTRIES-1:0] write_capture;
+  logic [PORTS-1:0][fec_pkg::WRITE_BACK_ENTRIES-1:0] write_head;
   logic [PORTS-1:0][127:0]      head_word;
 
   // banks

@@ -41,8 +41,8 @@ module window_sequencer #(
   // write-back
   input  logic                  sv_wb_valid,
   output logic                  sv_wb_ready,
-  output logic [5:0]            write_capture,
-  output logic [5:0]            write_head,
+  output logic [fec_pkg::WRITE_BACK_ENTRIES-1:0] write_capture,
+  output logic [fec_pkg::WRITE_BACK_ENTRIES-1:0] write_head,
   output logic [7:0]            write_later_pairs,
   output logic [7:0]            write_first_pairs,
   output logic [1:0][5:0]       write_addr,
@@ -56,7 +56,8 @@ module window_sequencer #(
 );
 
   localparam int RECORDS = 6;
-  localparam int ENTRIES = 6;
+  localparam int ENTRIES = fec_pkg::WRITE_BACK_ENTRIES;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 2);
 
   // bank address of word index of a codeword, as {slot, offset}
   function automatic logic [5:0] word_address(
@@ -170,10 +171,10 @@ module window_sequencer #(
   logic [2:0]              done_record;
 
   // write-back buffer and requests
-  logic [5:0]      capture_pointer;
-  logic [5:0]      head_pointer;
-  logic [2:0]      occupancy;
-  logic [2:0]      occupancy_next;
+  logic [ENTRIES-1:0] capture_pointer;
+  logic [ENTRIES-1:0] head_pointer;
+  logic [COUNT_BITS-1:0] occupancy;
+  logic [COUNT_BITS-1:0] occupancy_next;
   logic            free;
   logic            head_free;
   logic [2:0]      arrival;
@@ -512,19 +513,19 @@ module window_sequencer #(
   // free at the next edge, taking a beat as accepted whenever ready is high and
   // counting the entry that a grant of this cycle empties then.
   assign free = write_granted;
-  assign occupancy_next = occupancy + {2'd0, accepted} - {2'd0, head_free};
+  assign occupancy_next = occupancy + COUNT_BITS'(accepted) - COUNT_BITS'(head_free);
 
   // The next entry takes the data pins in every cycle in which ready is high,
   // whether a beat comes or not. That entry is free then, so nothing is lost,
   // and the entry clock gates are enabled from flops alone.
-  assign write_capture = sv_wb_ready ? capture_pointer : 6'd0;
+  assign write_capture = sv_wb_ready ? capture_pointer : '0;
   assign write_head = head_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_pointer <= 6'd1;
-      head_pointer <= 6'd1;
-      occupancy <= 3'd0;
+      capture_pointer <= ENTRIES'(1);
+      head_pointer <= ENTRIES'(1);
+      occupancy <= '0;
       head_free <= 1'b0;
       sv_wb_ready <= 1'b0;
     end else begin
@@ -534,7 +535,7 @@ module window_sequencer #(
         head_pointer <= {head_pointer[ENTRIES-2:0], head_pointer[ENTRIES-1]};
       occupancy <= occupancy_next;
       head_free <= free;
-      sv_wb_ready <= (occupancy_next + {2'd0, sv_wb_ready} < 3'(ENTRIES)) | free;
+      sv_wb_ready <= (occupancy_next + COUNT_BITS'(sv_wb_ready) < COUNT_BITS'(ENTRIES)) | free;
     end
   end
 
