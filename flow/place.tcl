@@ -17,7 +17,12 @@ if {$level in {fec_decoder fec_window}} {
   source flow/port_registers.tcl
 }
 
-global_placement -timing_driven -density $density
+# The window's timing-driven passes kept about 6,000 buffers from repairs
+# at high overflow (GPL-0107), 6% of its cell area and 4 mW, on paths that the
+# tree stage's repairs time with the real wires. There placement only weights
+# nets by slack.
+set keep_resize [dict get {fec_decoder 1 fec_window 0 fec_pool 1} $level]
+global_placement -timing_driven -density $density -keep_resize_below_overflow $keep_resize
 
 # Chains and spares. The top's spare flops join the chains, so they are
 # placed before the stitch.
