@@ -621,35 +621,39 @@ def run_contention():
 
     # Single idle cycles before beats 32k + 1, which move the ingress and egress lanes
     # onto lanes that passes hold, then the short blocks after which passes are issued
-    # into reused slots, each after a core reset. The probe stays last, since the bench
-    # reads its turnaround from the last epoch.
+    # into reused slots, then the turnaround pair, each after a core reset. The probe
+    # stays last, since the bench reads its turnaround from the last epoch.
     epoch_after_reset(case)
     case.blocks(24, gap=lambda beat: 1 if beat % 32 == 1 else 0)
     epoch_after_reset(case)
     reused_slot_write_back(case)
 
+    turnaround_pair(case)
     turnaround_probe(case)
     return case
 
 
 # Offset of the probe's first trio from beat 4s of its step, and the spacing of the steps.
-# The sweep runs from PROBE_OFFSET to PROBE_OFFSET + 7.
-PROBE_OFFSET = 40
+# The sweep runs from PROBE_OFFSET to PROBE_OFFSET + 7, and the simulator showed the lost
+# write grant at the last of the eight.
+PROBE_OFFSET = 36
 PROBE_STEP = 72
+PROBE_HIT = PROBE_OFFSET + 7
 
 
 def turnaround_probe(case):
-    """After a core reset, the 16 passes of one block run one at a time on ports 0 to 7
-    and again 0 to 7. On ports 0 to 3 beats 4s+1 to 4s+3 of the step follow beat 4s at
-    once, long before the write-back. On ports 4 to 7 they come as a trio whose writes
-    fall on the lane of write-back beats 5 to 7, at eight consecutive offsets, so exactly
-    one of those passes loses one write to the ingress writer."""
+    """After a core reset, the 32 passes of two blocks run on ports 0 to 7 four times. The
+    first 16 run at full rate. The other 16 run one at a time: on ports 0 to 3 beats 4s+1
+    to 4s+3 of the step follow beat 4s at once, long before the write-back, and on ports 4
+    to 7 they come as a trio whose writes fall on the lane of write-back beats 5 to 7, at
+    eight consecutive offsets. Exactly one of those passes, the fourth of port 7, loses one
+    write to the ingress writer."""
     case.core_reset(RESET_CYCLES)
     case.wait_reset()
     case.packet(passes=0, mode=mapping.STAIRCASE, scale=8)
     case.block()
     case.packet(passes=1)
-    case.block()
+    case.blocks(2)
     case.packet(passes=0)
     probes = iter(range(8))
 
@@ -666,6 +670,34 @@ def turnaround_probe(case):
     spent = [3] * 16
     case.block(gap=gap)
     case.blocks(8)
+
+
+# Beats of the short block of the turnaround pair (steps 0 to 6), and the idle cycles
+# after it, in which the pass of step 6 ends before the next block samples the status
+PAIR_BEATS = 28
+PAIR_IDLE = 20
+
+
+def turnaround_pair(case):
+    """After a core reset and eight blocks without passes, the passes of one block run on
+    ports 0 to 6 alone, in the steps of a block closed after step 6. Step 6 has the trio of
+    the probe at its hit, so port 6 reads 41 in the status of the next block while port 7
+    has no pass yet. Port 7 then ends its first pass at 40, and the largest turnaround of
+    the window must stay at 41."""
+    case.core_reset(RESET_CYCLES)
+    case.wait_reset()
+    case.packet(passes=0, mode=mapping.STAIRCASE, scale=8)
+    case.blocks(8)
+    case.packet(passes=1)
+    case.block()
+
+    def gap(beat):
+        return PROBE_HIT - 1 if beat == PAIR_BEATS - 3 else 0
+
+    case.block(beats=PAIR_BEATS, gap=gap)
+    case.packet(passes=0)
+    case.idle(PAIR_IDLE)
+    case.blocks(2)
 
 
 def run_config():
