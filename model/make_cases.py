@@ -620,13 +620,15 @@ def run_contention():
         case.block(gap=lambda beat: gaps.get(beat, 0), sigma=HEAVY_SIGMA)
 
     # Single idle cycles before beats 32k + 1, which move the ingress and egress lanes
-    # onto lanes that passes hold, then the short blocks after which passes are issued
-    # into reused slots, then the turnaround pair, each after a core reset. The probe
-    # stays last, since the bench reads its turnaround from the last epoch.
+    # onto lanes that passes hold, the short blocks after which passes are issued into
+    # reused slots, OFEC blocks in which port 7's credit forecast fails, and the
+    # turnaround pair, each after a core reset. The probe stays last, since the bench
+    # reads its turnaround from the last epoch.
     epoch_after_reset(case)
     case.blocks(24, gap=lambda beat: 1 if beat % 32 == 1 else 0)
     epoch_after_reset(case)
     reused_slot_write_back(case)
+    credit_miss(case)
 
     turnaround_pair(case)
     turnaround_probe(case)
@@ -1169,16 +1171,34 @@ def study_epochs(case):
     for seed in STUDY_SEEDS:
         epoch_after_reset(case)
         case.packet(mode=mapping.OFEC)
-        idle = study_idle_cycles(seed)
-        for block in range(STUDY_BLOCKS):
-            gaps, inside = [0] * 64, {}
-            for beat in range(64):
-                for _ in range(idle[64 * block + beat]):
-                    if packets.random() < 0.5:
-                        gaps[beat] += 1
-                    else:
-                        inside.setdefault(beat, []).append(random_packet(packets, case))
-            case.block(gap=lambda beat: gaps[beat], inside=inside)
+        study_blocks(case, study_idle_cycles(seed), packets, STUDY_BLOCKS)
+
+
+def study_blocks(case, idle, packets, count):
+    """Blocks with the given idle cycles before their beats, half of them sent as packets."""
+    for block in range(count):
+        gaps, inside = [0] * 64, {}
+        for beat in range(64):
+            for _ in range(idle[64 * block + beat]):
+                if packets.random() < 0.5:
+                    gaps[beat] += 1
+                else:
+                    inside.setdefault(beat, []).append(random_packet(packets, case))
+        case.block(gap=lambda beat: gaps[beat], inside=inside)
+
+
+# OFEC blocks with the idle cycles of a study run at seed 61, half of them as packets. In
+# block 9 port 7 holds four passes while the write-back of its oldest waits in a full
+# buffer, so the next pass reaches the decoder three cycles before the oldest leaves and
+# its beat 0 is dropped and read again.
+CREDIT_SEED = 61
+CREDIT_BLOCKS = 16
+
+
+def credit_miss(case):
+    epoch_after_reset(case)
+    case.packet(mode=mapping.OFEC)
+    study_blocks(case, study_idle_cycles(CREDIT_SEED), random.Random(213), CREDIT_BLOCKS)
 
 
 def run_ingress_gaps():
