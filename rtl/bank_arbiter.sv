@@ -3,7 +3,8 @@
 // always wins the read port and the ingress writer the write port, then beats 1 to 7
 // win over beat 0, and one round-robin pointer per port shares the rest. A port
 // sends a beat 0 that has waited (a read four cycles, a write-back one) as a
-// continuing beat. Both banks of a pair see the same requests and so grant alike.
+// continuing beat. Both banks of a pair see the same requests and grant alike, so
+// the odd bank takes the even bank's winners and grant registers.
 // The grant is registered: a read grant drives the bank's enable and address, a
 // write grant the write crossbar register, which writes the bank in the cycle after.
 module bank_arbiter #(
@@ -31,6 +32,15 @@ module bank_arbiter #(
   input  logic [7:0]                           filling_slot,
   input  logic [5:0]                           filling_beat,
 
+  // the even bank's winners and grants, for the odd bank
+  input  logic [fec_pkg::PORTS-1:0]            pair_read_pick,
+  input  logic [fec_pkg::PORTS-1:0]            pair_write_pick,
+  input  logic                                 pair_ram_read_enable,
+  input  logic                                 pair_read_loaded,
+  input  logic [fec_pkg::PORTS-1:0]            pair_write_port_grant,
+  input  logic                                 pair_write_ingress_grant,
+  input  logic [2:0]                           pair_write_flags,
+
   // winners of this cycle
   output logic [fec_pkg::PORTS-1:0]            read_pick,
   output logic [fec_pkg::PORTS-1:0]            write_pick,
@@ -46,7 +56,8 @@ module bank_arbiter #(
   output logic                                 write_ingress_grant,
   output logic                                 ram_write_enable,
   output logic [5:0]                           ram_write_addr,
-  output logic                                 write_late
+  output logic                                 write_late,
+  output logic [2:0]                           write_flags
 );
 
   localparam int PORTS = fec_pkg::PORTS;
@@ -95,21 +106,26 @@ module bank_arbiter #(
   assign read_candidates = (|read_later) ? read_later : read_first;
   assign write_candidates = (|write_later) ? write_later : write_first;
 
-  bank_round_robin u_read_round_robin (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (read_candidates),
-    .blocked (egress_hit),
-    .grant   (read_pick)
-  );
+  if (HALF == 0) begin : g_pick
+    bank_round_robin u_read_round_robin (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (read_candidates),
+      .blocked (egress_hit),
+      .grant   (read_pick)
+    );
 
-  bank_round_robin u_write_round_robin (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (write_candidates),
-    .blocked (ingress_hit),
-    .grant   (write_pick)
-  );
+    bank_round_robin u_write_round_robin (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (write_candidates),
+      .blocked (ingress_hit),
+      .grant   (write_pick)
+    );
+  end else begin : g_pair_pick
+    assign read_pick = pair_read_pick;
+    assign write_pick = pair_write_pick;
+  end
 
   // address of the winner
   always_comb begin
@@ -127,22 +143,45 @@ module bank_arbiter #(
     end
   end
 
-  // grant registers
+  // grant registers, shared by the pair
+  if (HALF == 0) begin : g_grant
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ram_read_enable <= 1'b0;
+        read_port <= 1'b0;
+        read_loaded <= 1'b0;
+        write_port_grant <= '0;
+        write_ingress_grant <= 1'b0;
+      end else begin
+        ram_read_enable <= egress_hit | (|read_pick);
+        read_port <= |read_pick;
+        read_loaded <= read_port;
+        write_port_grant <= write_pick;
+        write_ingress_grant <= ingress_hit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      write_grant_generation <= write_pick_generation;
+      write_grant_reused <= write_pick_reused;
+      write_grant_once <= write_pick_once;
+    end
+  end else begin : g_pair_grant
+    assign ram_read_enable = pair_ram_read_enable;
+    assign read_loaded = pair_read_loaded;
+    assign write_port_grant = pair_write_port_grant;
+    assign write_ingress_grant = pair_write_ingress_grant;
+    assign {write_grant_generation, write_grant_reused, write_grant_once} = pair_write_flags;
+  end
+
+  assign write_flags = {write_grant_generation, write_grant_reused, write_grant_once};
+
+  // bank write and the late count, this bank's own
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ram_read_enable <= 1'b0;
-      read_port <= 1'b0;
-      read_loaded <= 1'b0;
-      write_port_grant <= '0;
-      write_ingress_grant <= 1'b0;
       ram_write_enable <= 1'b0;
       write_late <= 1'b0;
     end else begin
-      ram_read_enable <= egress_hit | (|read_pick);
-      read_port <= |read_pick;
-      read_loaded <= read_port;
-      write_port_grant <= write_pick;
-      write_ingress_grant <= ingress_hit;
       ram_write_enable <= (write_ingress_grant | write_port_any) & write_keep;
       write_late <= write_port_any & write_stale;
     end
@@ -152,9 +191,6 @@ module bank_arbiter #(
     ram_read_addr <= egress_hit ? egress_addr : read_pick_addr;
     read_zero <= !slot_valid[ram_read_addr[5:3]];
     write_grant_addr <= ingress_hit ? ingress_addr : write_pick_addr;
-    write_grant_generation <= write_pick_generation;
-    write_grant_reused <= write_pick_reused;
-    write_grant_once <= write_pick_once;
     ram_write_addr <= write_grant_addr;
   end
 

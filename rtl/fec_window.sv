@@ -95,6 +95,7 @@ module fec_window (
   logic [BANKS-1:0][PORTS-1:0]  write_port_grant;
   logic [BANKS-1:0]             write_ingress_grant;
   logic [BANKS-1:0]             write_late;
+  logic [BANKS-1:0][2:0]        write_flags;
   logic [7:0]                   late_beat;
 
   // figures
@@ -148,6 +149,32 @@ module fec_window (
   // banks with their arbiters and write crossbars
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [PORTS-1:0][63:0] port_word;
+    logic [PORTS-1:0]       pair_read_pick;
+    logic [PORTS-1:0]       pair_write_pick;
+    logic                   pair_ram_read_enable;
+    logic                   pair_read_loaded;
+    logic [PORTS-1:0]       pair_write_port_grant;
+    logic                   pair_write_ingress_grant;
+    logic [2:0]             pair_write_flags;
+
+    // the odd bank of a pair follows the even one
+    if (bank % 2 == 1) begin : g_follow
+      assign pair_read_pick = read_pick[bank - 1];
+      assign pair_write_pick = write_pick[bank - 1];
+      assign pair_ram_read_enable = ram_read_enable[bank - 1];
+      assign pair_read_loaded = read_loaded[bank - 1];
+      assign pair_write_port_grant = write_port_grant[bank - 1];
+      assign pair_write_ingress_grant = write_ingress_grant[bank - 1];
+      assign pair_write_flags = write_flags[bank - 1];
+    end else begin : g_lead
+      assign pair_read_pick = '0;
+      assign pair_write_pick = '0;
+      assign pair_ram_read_enable = 1'b0;
+      assign pair_read_loaded = 1'b0;
+      assign pair_write_port_grant = '0;
+      assign pair_write_ingress_grant = 1'b0;
+      assign pair_write_flags = '0;
+    end
 
     bank_arbiter #(
       .BANK (bank)
@@ -171,6 +198,13 @@ module fec_window (
       .slot_generation     (slot_generation),
       .filling_slot        (filling_slot),
       .filling_beat        (filling_beat),
+      .pair_read_pick           (pair_read_pick),
+      .pair_write_pick          (pair_write_pick),
+      .pair_ram_read_enable     (pair_ram_read_enable),
+      .pair_read_loaded         (pair_read_loaded),
+      .pair_write_port_grant    (pair_write_port_grant),
+      .pair_write_ingress_grant (pair_write_ingress_grant),
+      .pair_write_flags         (pair_write_flags),
       .read_pick           (read_pick[bank]),
       .write_pick          (write_pick[bank]),
       .ram_read_enable     (ram_read_enable[bank]),
@@ -181,7 +215,8 @@ module fec_window (
       .write_ingress_grant (write_ingress_grant[bank]),
       .ram_write_enable    (ram_write_enable[bank]),
       .ram_write_addr      (ram_write_addr[bank]),
-      .write_late          (write_late[bank])
+      .write_late          (write_late[bank]),
+      .write_flags         (write_flags[bank])
     );
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port_word

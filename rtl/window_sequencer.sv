@@ -370,7 +370,9 @@ module window_sequencer #(
 
   assign abort = cross_valid & cross_first & (inside_count == 3'd4) & !leave;
   assign read_emit = cross_valid & !abort;
-  assign read_select = cross_pair;
+  // The select stays at zero between beats, so that the crossbar's multiplexers
+  // of an idle port do not follow the banks
+  assign read_select = cross_valid ? cross_pair : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
