@@ -17,11 +17,12 @@ if {$level in {fec_decoder fec_window}} {
   source flow/port_registers.tcl
 }
 
-# The window's timing-driven passes kept about 6,000 buffers from repairs
-# at high overflow (GPL-0107), 6% of its cell area and 4 mW, on paths that the
-# tree stage's repairs time with the real wires. There placement only weights
-# nets by slack.
-set keep_resize [dict get {fec_decoder 1 fec_window 0 fec_pool 1} $level]
+# Timing-driven passes at high overflow (GPL-0107) kept about 6,000 buffers in
+# the window and 3,100 at the top, on paths that the tree stage's repairs time
+# with the real wires, and they congested the global route of both. There
+# placement only weights nets by slack. The decoder keeps its repairs, which
+# drew 0.07 mW less than without.
+set keep_resize [dict get {fec_decoder 1 fec_window 0 fec_pool 0} $level]
 global_placement -timing_driven -density $density -keep_resize_below_overflow $keep_resize
 
 # Chains and spares. The top's spare flops join the chains, so they are
@@ -70,7 +71,13 @@ source flow/held_nets.tcl
 set held [get_ports $held_ports]
 unset_case_analysis $held
 estimate_parasitics -placement
-buffer_ports
+# The window's output registers sit at their pins and drive the short nets
+# to the decoders' pin fields, so its outputs take no port buffer
+if {$level eq "fec_window"} {
+  buffer_ports -inputs
+} else {
+  buffer_ports
+}
 repair_design
 set_case_analysis 0 $held
 if {$level eq "fec_pool"} {
