@@ -9,14 +9,13 @@ needs to place, power, clock, reset and test it. The behaviour at the ports is s
 the interface document (Tevelar-FEC interface), and the derivation of the floorplan and
 budgets in the specification (Tevelar-FEC specification).
 
-This page describes release 1.5 (commit dffb598). It repairs seven faults of release 1.4's
-RTL, constraints and flow (run records, Release 1.5: repairs), and every level is laid out
-again from it. Release 1.5's figures come from that build and name it. The figures of the
-top's whole run and of ``make handoff`` (the port tables, the power and the top's drop) were
-not measured again and come from release 1.4 (commit e8b43c1), where ``make signoff`` ran
-from an empty build folder; "whole run" and "release build" below mean that run and build
-unless a figure names release 1.5. The floorplan check lines come from ``make
-floorplan-checks`` on release 1.4's build.
+This page describes release 1.6 (commit f916215). It mends three items that release 1.5
+left (run records, Release 1.6), and every level is laid out again from it. Its figures come
+from ``make signoff`` run from an empty build folder of a clean clone of that commit (the
+release build and its whole runs), and the port tables and hand-off views from ``make
+handoff`` on the same build. The top's whole run had not ended when this page was last
+written, so the clock insertion, the top's port timing, the scan chain lengths and the
+supply and drop figures below are still those of release 1.4's top run (commit e8b43c1).
 
 Outline and placement
 ---------------------
@@ -227,8 +226,9 @@ specification's limits the levels use 1.72 of 3% on ``VDD`` and 0.28 of 2% on
 ``VDD_SENSOR``, so up to 1.28% and 1.72% are left for the chip's share. These figures are
 estimates, because the banks' and the sensor's power are the stated figures, not models.
 
-The pool draws 147.9 mW at the workload at TT (top's whole run), of which each decoder
-partition draws 22.2 mW and the window 51.1 mW (their whole runs). The specification's
+The pool draws about 148.4 mW at the workload at TT (est.), of which each decoder partition
+draws 22.27 mW and the window 50.98 mW (their whole runs) and the top's own cells 7.34 mW
+with the sensor's stated 1.05 mW besides (the top's power check). The specification's
 power budget of 140.0 mW is not met (section Open items).
 
 Sensor
@@ -279,19 +279,19 @@ layout stages hold every pin to them through budget views of the partitions. The
 registers stand on the sites nearest their pins, the top's nets between facing partition
 pins carry no buffers, and the window's clock pin trails the decoders' by 92 ps at SS. The
 project's port check (``make check-port-clocks``) passes on the release build: inputs take
-up to 226.7 ps of their 320 ps, the window's ``rst_n`` stays within its 200 ps, outputs
-need up to 342.9 ps of their 518.7 ps, each partition's clock pin lies within 16.6 ps of
-the latency that its budgets assume (limit 37.0 ps) and the port registers of a partition
-within 58.1 ps of each other. Flat timing of the top with both partitions' netlists and
+up to 221.2 ps of their budgets, with the least margin 98.8 ps (``u_window/pass_port[1]``
+at SS), outputs need up to 353.5 ps of their 518.7 ps, each partition's clock pin lies
+within 31.5 ps of the latency that its budgets assume (limit 37.0 ps) and the port
+registers of a partition within 31.8 ps of each other. Flat timing of the top with both partitions' netlists and
 parasitics (``make flat-timing``) meets every path across the boundaries:
 
 =======  ======  ================  ===============
 Mode     Corner  Setup WNS (ps)    Hold WNS (ps)
 =======  ======  ================  ===============
-func     SS      10.7              14.1
-func     FF      144.2             7.6
-shift    SS      2,780.8           14.1
-shift    FF      3,399.8           7.6
+func     SS      7.5               12.3
+func     FF      154.5             6.3
+shift    SS      1,968.0           12.3
+shift    FF      2,903.6           6.3
 =======  ======  ================  ===============
 
 These figures come from the release build. Paths into and
@@ -311,77 +311,78 @@ scan paths of shift. A dash marks a slack that no run measured, and the last col
 why. The hand-off's own tables (``LEVEL_ports.csv`` and ``LEVEL_ports.rst``) give the
 reasons in full, and ``make handoff`` fails on a port without a slack or a reason.
 
-The figures come from ``make handoff`` on the release build of release 1.4, and its flat
+The figures come from ``make handoff`` on the release build of release 1.6, and its flat
 timing matches the table above.
 
 ``fec_decoder``:
 
-=================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+=================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  =========================================================================================================================================
 port               direction  clock         budget_outside_ps  budget_inside_ps  limit_outside_pct  top_setup_ps  top_hold_ps  flat_setup_ps  flat_hold_ps  no_slack_because
-=================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+=================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  =========================================================================================================================================
 clk                input      clk (source)  none               none              none               none          none         none           none          source of clock clk
-rst_n              input      clk           320.0              398.7             43.2               170.1         86.3         170.1          86.3
-scan_en            input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; constant 0 in flat func ss, func ff; constant 1 in flat shift ss, shift ff
-scan_in[15:0]      input      clk           320.0              398.7             43.2               none          none         3120.2         46.6          setup false in func; the port clock check times data pins in func alone
-scan_out[15:0]     output     clk           518.7              200.0             70.02              none          none         2780.8         107.2         setup false in func; the port clock check times data pins in func alone
-sv_rd_data[255:0]  input      clk           320.0              398.7             43.2               291.7         46.5         291.7          46.5
-sv_rd_last[1:0]    input      clk           320.0              398.7             43.2               312.9         59.1         312.9          59.1
-sv_rd_scale[7:0]   input      clk           320.0              398.7             43.2               295.8         59.4         295.8          59.4
-sv_rd_valid[1:0]   input      clk           320.0              398.7             43.2               293.9         71.7         293.9          71.7
-sv_wb_data[255:0]  output     clk           518.7              200.0             70.02              229.0         61.9         229.0          61.9
+rst_n              input      clk           320.0              398.7             43.2               179.0         106.9        179.0          106.9
+scan_en            input      clk           320.0              398.7             43.2               none          none         1968.0         218.6         constant under case analysis, 0 in func; the port clock check times data pins in func alone
+scan_in[15:0]      input      clk           320.0              398.7             43.2               none          none         3176.3         79.6          setup false in func; the port clock check times data pins in func alone
+scan_out[15:0]     output     clk           518.7              200.0             70.02              none          none         3081.7         113.0         setup false in func; the port clock check times data pins in func alone
+sv_rd_data[255:0]  input      clk           320.0              398.7             43.2               251.0         34.7         251.0          34.7
+sv_rd_last[1:0]    input      clk           320.0              398.7             43.2               331.5         47.4         331.5          47.4
+sv_rd_scale[7:0]   input      clk           320.0              398.7             43.2               314.8         53.3         314.8          53.3
+sv_rd_valid[1:0]   input      clk           320.0              398.7             43.2               306.1         58.4         306.1          58.4
+sv_wb_data[255:0]  output     clk           518.7              200.0             70.02              242.4         72.5         242.4          72.5
 sv_wb_last[1:0]    output     clk           518.7              200.0             70.02              none          none         none           none          no path in func at the top; no endpoint in every flat run
-sv_wb_ready[1:0]   input      clk           320.0              398.7             43.2               174.0         72.6         174.0          72.6
-sv_wb_valid[1:0]   output     clk           518.7              200.0             70.02              201.1         88.3         201.1          88.3
+sv_wb_ready[1:0]   input      clk           320.0              398.7             43.2               206.9         65.9         206.9          65.9
+sv_wb_valid[1:0]   output     clk           518.7              200.0             70.02              222.9         87.2         222.9          87.2
 test_mode          input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; no endpoint in every flat run
-=================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+=================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  =========================================================================================================================================
 
 ``fec_window``:
 
-========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  =========================================================================================================================================
 port                      direction  clock         budget_outside_ps  budget_inside_ps  limit_outside_pct  top_setup_ps  top_hold_ps  flat_setup_ps  flat_hold_ps  no_slack_because
-========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  =========================================================================================================================================
 clk                       input      clk (source)  none               none              none               none          none         none           none          source of clock clk
-egr_data[31:0]            output     clk           518.7              200.0             70.02              405.0         62.3         405.0          62.3
-egr_first                 output     clk           518.7              200.0             70.02              398.8         69.8         398.8          69.8
-egr_valid                 output     clk           518.7              200.0             70.02              405.5         68.1         405.5          68.1
-ing_data[127:0]           input      clk           320.0              398.7             43.2               345.4         53.5         345.4          53.5
-ing_first                 input      clk           320.0              398.7             43.2               264.0         90.3         264.0          90.3
-ing_valid                 input      clk           320.0              398.7             43.2               190.9         136.3        190.9          136.3
-pass_done[7:0]            output     clk           518.7              200.0             70.02              200.4         111.2        200.4          111.2
-pass_mode                 input      clk           320.0              398.7             43.2               220.4         160.4        220.4          160.4
-pass_port[2:0]            input      clk           320.0              398.7             43.2               184.0         118.1        184.0          118.1
-pass_row[3:0]             input      clk           320.0              398.7             43.2               259.6         113.4        259.6          113.4
-pass_scale[3:0]           input      clk           320.0              398.7             43.2               219.9         101.9        219.9          101.9
-pass_slot[2:0]            input      clk           320.0              398.7             43.2               242.2         117.7        242.2          117.7
-pass_start[7:0]           output     clk           518.7              200.0             70.02              229.9         118.2        229.9          118.2
-pass_valid                input      clk           320.0              398.7             43.2               224.0         95.4         224.0          95.4
-rst_n                     input      clk           200.0              518.7             27                 174.7         92.3         174.7          92.3
-scan_en                   input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; constant 0 in flat func ss, func ff; constant 1 in flat shift ss, shift ff
-scan_in[11:0]             input      clk           320.0              398.7             43.2               none          none         3436.3         61.8          setup false in func; the port clock check times data pins in func alone
-scan_out[11:0]            output     clk           518.7              200.0             70.02              none          none         3361.4         107.3         setup false in func; the port clock check times data pins in func alone
-status_late_writes[12:0]  output     clk           518.7              200.0             70.02              419.6         51.9         419.6          51.9
-status_turnaround[7:0]    output     clk           518.7              200.0             70.02              422.5         59.2         422.5          59.2
-sv_rd_data[1023:0]        output     clk           518.7              200.0             70.02              291.7         46.5         291.7          46.5
-sv_rd_last[7:0]           output     clk           518.7              200.0             70.02              312.9         59.1         312.9          59.1
-sv_rd_scale[31:0]         output     clk           518.7              200.0             70.02              295.8         59.4         295.8          59.4
-sv_rd_valid[7:0]          output     clk           518.7              200.0             70.02              293.9         71.7         293.9          71.7
-sv_wb_data[1023:0]        input      clk           320.0              398.7             43.2               229.0         61.9         229.0          61.9
+egr_data[31:0]            output     clk           518.7              200.0             70.02              325.4         83.4         325.4          83.4
+egr_first                 output     clk           518.7              200.0             70.02              315.1         93.9         315.1          93.9
+egr_valid                 output     clk           518.7              200.0             70.02              314.1         72.4         314.1          72.4
+ing_data[127:0]           input      clk           320.0              398.7             43.2               321.1         78.5         321.1          78.5
+ing_first                 input      clk           320.0              398.7             43.2               194.3         95.0         194.3          95.0
+ing_valid                 input      clk           320.0              398.7             43.2               187.3         95.6         187.3          95.6
+pass_done[7:0]            output     clk           518.7              200.0             70.02              261.7         93.6         261.7          93.6
+pass_mode                 input      clk           320.0              398.7             43.2               268.8         101.1        268.8          101.1
+pass_port[2:0]            input      clk           320.0              398.7             43.2               122.1         140.0        122.1          140.0
+pass_row[3:0]             input      clk           320.0              398.7             43.2               212.9         111.8        212.9          111.8
+pass_scale[3:0]           input      clk           320.0              398.7             43.2               208.7         105.4        208.7          105.4
+pass_slot[2:0]            input      clk           320.0              398.7             43.2               171.3         100.4        171.3          100.4
+pass_start[7:0]           output     clk           518.7              200.0             70.02              198.9         85.0         198.9          85.0
+pass_valid                input      clk           320.0              398.7             43.2               134.5         134.7        134.5          134.7
+rst_n                     input      clk           200.0              518.7             27                 117.6         85.3         117.6          85.3
+scan_en                   input      clk           320.0              398.7             43.2               none          none         2596.6         196.8         constant under case analysis, 0 in func; the port clock check times data pins in func alone
+scan_in[11:0]             input      clk           320.0              398.7             43.2               none          none         3434.1         85.1          setup false in func; the port clock check times data pins in func alone
+scan_out[11:0]            output     clk           518.7              200.0             70.02              none          none         3298.3         153.5         setup false in func; the port clock check times data pins in func alone
+status_late_writes[12:0]  output     clk           518.7              200.0             70.02              302.3         90.4         302.3          90.4
+status_turnaround[7:0]    output     clk           518.7              200.0             70.02              309.0         91.0         309.0          91.0
+sv_rd_data[1023:0]        output     clk           518.7              200.0             70.02              251.0         34.7         251.0          34.7
+sv_rd_last[7:0]           output     clk           518.7              200.0             70.02              331.5         47.4         331.5          47.4
+sv_rd_scale[31:0]         output     clk           518.7              200.0             70.02              314.8         53.3         314.8          53.3
+sv_rd_valid[7:0]          output     clk           518.7              200.0             70.02              306.1         58.4         306.1          58.4
+sv_wb_data[1023:0]        input      clk           320.0              398.7             43.2               242.4         72.5         242.4          72.5
 sv_wb_last[7:0]           input      clk           320.0              398.7             43.2               none          none         none           none          no path in func at the top; no endpoint in every flat run
-sv_wb_ready[7:0]          output     clk           518.7              200.0             70.02              174.0         72.6         174.0          72.6
-sv_wb_valid[7:0]          input      clk           320.0              398.7             43.2               201.1         88.3         201.1          88.3
+sv_wb_ready[7:0]          output     clk           518.7              200.0             70.02              206.9         65.9         206.9          65.9
+sv_wb_valid[7:0]          input      clk           320.0              398.7             43.2               222.9         87.2         222.9          87.2
 test_mode                 input      clk           320.0              398.7             43.2               none          none         none           none          constant under case analysis, 0 in func and 1 in shift; the port clock check times data pins in func alone; no endpoint in every flat run
-========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  ======================================================================================================================================================================================
+========================  =========  ============  =================  ================  =================  ============  ===========  =============  ============  =========================================================================================================================================
 
 Hand-off views
 --------------
 
-``make handoff`` collects release 1.4's views into ``build/handoff/LEVEL/``. Each holds the
+``make handoff`` collects release 1.6's views into ``build/handoff/LEVEL/``. Each holds the
 GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of
 both modes (``sdc/func.sdc`` and ``sdc/shift.sdc``). The target also writes a manifest of the
 files, which names the commit and the release, and a table of each partition's port
 budgets. On the release build ``make handoff`` wrote 38 files and the manifest of
-release 1.4 (commit 9b358d8, whose sources equal those of e8b43c1 but for one recorded
-figure). The partitions' Liberty views are
+release 1.6. The manifest marks commit f916215 ``dirty``, since the whole runs of that
+build had written their figures into runs/signoff.csv of the clone, which is committed
+after the release commit. The partitions' Liberty views are
 abstracts of their routed layouts, so timing of the top against them is an estimate, and
 flat timing is the figure that counts. The sensor's LEF and Liberty are the project's own
 views, written from its stated figures.
@@ -436,13 +437,8 @@ adding loads to its QN (specification, section Spare flops at the top).
 Open items
 ----------
 
-Release 1.5 is not signed off (README, section Status). The rows of signoff/pending give
-each open item with its cause: the power budget (release 1.4 drew 147.9 mW at the workload
-against 140.0 mW, and release 1.5's top power was not measured), the slew of the window's
-scan enable tree at SS (7 pins up to 371 ps against 320 ps), the window's placed
-utilization (62.5% against 56% and 5 points for repair buffers), and the top's budget-view
-setup at the ECO stage (-25.8 ps on nets between partition pins, while the final stage and
-flat timing read +12.4 ps). The top had no whole sign-off run in release 1.5. Release 1.3
+Release 1.6 is not signed off (README, section Status): every level's whole run ends
+OPEN with only its power goal open, as signoff/pending lists. The pool draws about 148.4 mW at the workload (est.), of which each decoder partition draws 22.27 mW, the window 50.98 mW and the top's own cells 7.34 mW; the top's whole run had not ended at this commit. Release 1.3
 (commit 6c189f5) is signed off and is rebuilt from its own commit.
 
 The chain reports are not among the hand-off views.

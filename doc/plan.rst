@@ -438,6 +438,13 @@ The cell counts are those of each partition's whole run, the areas those of the 
 logs, the placed figures those of the floorplan check and the routed ones those of the run table
 (both on the release build, flow build of commit a11b535, spare gates included).
 
+The outlines have been frozen since then. In release 1.6 the floorplan check reads 66.1%
+for the decoder partition and 60.2% for the window on the release build. Placement keeps
+no buffers of its own timing-driven passes in the window and at the top, which had
+buffered thousands of nets at high overflow and congested both global routes, and the
+window's output registers, which sit at their pins, take no port buffer (run record
+Release 1.6).
+
 A decoder partition has 566 signal pins, 530 of them stream pins (two ports of ``sv_rd_``
 and ``sv_wb_``) and the rest clock, reset and scan. All lie on its window-facing edge in the
 40.7 um next to the center channel, on M3 and M5. The window's pins sit at the same x, so
@@ -485,8 +492,8 @@ At the top, the 120 ps of route needs the nets between facing partition pins to 
 straight across the band or the channel. The router's repair buffers nets into or over
 blocks, and with no rows in the pin fields its buffers stood beside them, off the line
 (eight buffers and 260 ps on one read-data net). The top therefore takes every buffer chain
-between partition pins off again after each repair, and the partitions' output buffers
-drive these nets alone. The clocks must also meet: the decoders' port registers lie about
+between partition pins off again after each repair, and the decoders' output buffers and
+the window's output registers, which take no port buffer, drive these nets alone. The clocks must also meet: the decoders' port registers lie about
 313 ps (SS) below their clock pin and the window's, in its hub beside its pin, about 230 ps,
 while the tree builder balances the partition pins by their views' mean insertion. After
 the tree, the window's clock pin gets buffers until it trails the decoders' pins by 92 ps
@@ -610,16 +617,17 @@ The 32 banks (1.1 mW each) and the sensor (1.05 mW) are 36.25 mW of it, as their
 state, and no change in our logic reaches them. The rest is shared as below, and each share
 is a goal of its level's sign-off configuration.
 
-===============================  ======  ==========  =============  =============
-Share                            Copies  Budget mW   Release 1.3    Release 1.4
-===============================  ======  ==========  =============  =============
-``fec_decoder``                  4       21.0        23.57          22.25
-``fec_window``                   1       46.5        52.00          51.07
-top's own cells and the sensor   1       9.5         9.30           7.81
-pool                                     140.0       155.6          147.9
-===============================  ======  ==========  =============  =============
+===============================  ======  ==========  =============  =============  =============
+Share                            Copies  Budget mW   Release 1.3    Release 1.4    Release 1.6
+===============================  ======  ==========  =============  =============  =============
+``fec_decoder``                  4       21.0        23.57          22.25          22.27
+``fec_window``                   1       46.5        52.00          51.07          50.98
+top's own cells and the sensor   1       9.5         9.30           7.81           8.39
+pool                                     140.0       155.6          147.9          148.4
+===============================  ======  ==========  =============  =============  =============
 
-Release 1.4 misses the budget (run record Release 1.4: power recovery). A sixth of the power
+Release 1.4 misses the budget (run record Release 1.4: power recovery), and so does release
+1.6, whose figures come from its release runs. The top's own cells draw 7.34 mW in 1.6's top power check, 0.58 mW more than in release 1.4, after release 1.5's repairs of the dispatcher. A sixth of the power
 is the clock network and a third the registers, so the registers that load in only some
 cycles sit behind a ``clock_gate`` whose enable is their load condition, taken from
 registers or a gate or two of logic. A gate pays only where it stays closed in most cycles
@@ -642,9 +650,9 @@ Threshold flavours
 Synthesis and repair may use RVT, LVT and SLVT cells. SLVT cells must be at most 32% of the
 cells of every level and of the whole pool, counted as instances (fill, decap and tap cells
 and macros left out), with the four decoder copies counted in the pool's share. The SLVT
-check (``make own-checks``, on the layouts of release 1.4's whole runs) reads::
+check (``make own-checks``, on the release build of release 1.6) reads::
 
-  PASS slvt: SLVT share of cells fec_decoder 9.1%, fec_window 7.4%, fec_pool 17.5%, whole 9.3% (limit 32%, worst fec_pool); by area whole 7.1%
+  PASS slvt: SLVT share of cells fec_decoder 9.0%, fec_window 9.1%, fec_pool 16.2%, whole 9.4% (limit 32%, worst fec_pool); by area whole 7.0%
 
 Scan
 ~~~~
@@ -831,7 +839,7 @@ First synthesis
 
 Every level was synthesized at the slow corner with the clock of 740.7 ps, scan flops not
 yet swapped in, and the partitions as black boxes at the top (``make synth-LEVEL``). The
-counts below are the synthesis log's own, from the RTL of release 1.5 (the one-decoder row
+counts below are the synthesis log's own, from the RTL of release 1.6 (the one-decoder row
 from a copy of it with ``DECODERS_PER_PARTITION`` set to 1, through ``RTL_ROOT``). The top's
 area includes the five partitions and the sensor as macros.
 
@@ -839,16 +847,16 @@ area includes the five partitions and the sensor as macros.
 Level              Decoders each   Cells     Flip-flops  Area (um2)
 =================  ==============  ========  ==========  ==========
 ``fec_decoder``    2               76,583    13,568      11,632
-``fec_window``     (8 ports)       43,649    13,359      10,833
-``fec_pool``       (top only)      12,995    3,109       70,872
+``fec_window``     (8 ports)       41,968    13,111      10,609
+``fec_pool``       (top only)      13,056    3,109       70,399
 ``fec_decoder``    1               37,642    6,784       5,770
 =================  ==============  ========  ==========  ==========
 
 The window keeps its 8 ports at both sizings. At one decoder a partition its synthesis
-gives 45,795 cells (14,407 flip-flops, area 11,248 um2), since every port's write-back
+gives 43,972 cells (14,159 flip-flops, area 11,000 um2), since every port's write-back
 buffer has a seventh entry. With two decoders a partition the pool has
-4 x 76,583 + 43,649 + 12,995 = 362,976 cells, 6.8% over the 340,000 of the requirements.
-With one it would have about 209,000 (the top's own logic was not synthesized for that
+4 x 76,583 + 41,968 + 13,056 = 361,356 cells, 6.3% over the 340,000 of the requirements.
+With one it would have about 207,000 (the top's own logic was not synthesized for that
 case and is taken at about 13,000 cells), 39% under. We therefore keep
 ``DECODERS_PER_PARTITION`` at 2, which also gives the three passes of the throughput study.
 

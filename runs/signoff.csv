@@ -54,12 +54,15 @@ fec_window,bench_decoder_occupancy_pct_5,75
 fec_window,bench_decoder_occupancy_pct_6,75
 fec_window,bench_decoder_occupancy_pct_7,75
 fec_window,bench_turnaround_cycles,40
-fec_window,cell_area_um2,9826.5
+fec_window,cell_area_um2,9290.45
 fec_window,core_area_um2,20342.9
 fec_window,die_area_um2,21021.3
-fec_window,hold_slack_ns,0.008084
+fec_window,excepted_endpoints,24
+fec_window,exceptions,5
+fec_window,hold_slack_ns,0.003859
 fec_window,period_ns,0.7407
-fec_window,power_mw,53.6758
-fec_window,setup_slack_ns,0.023173
-fec_window,synth_cells,43633
-fec_window,wire_length_um,799598
+fec_window,power_mw,50.9806
+fec_window,setup_slack_ns,0.008779
+fec_window,synth_cells,41952
+fec_window,timed_endpoints,70770
+fec_window,wire_length_um,763015
