@@ -31,19 +31,19 @@ fec_pool,bench_decoder_occupancy_pct_5,75
 fec_pool,bench_decoder_occupancy_pct_6,75
 fec_pool,bench_decoder_occupancy_pct_7,75
 fec_pool,bench_turnaround_cycles,40
-fec_pool,cell_area_um2,2889.33
+fec_pool,cell_area_um2,3009.12
 fec_pool,core_area_um2,166146
 fec_pool,die_area_um2,167959
-fec_pool,excepted_endpoints,490
-fec_pool,exceptions,12
-fec_pool,hold_slack_ns,0.007605
+fec_pool,excepted_endpoints,6738
+fec_pool,exceptions,11
+fec_pool,hold_slack_ns,0.006068
 fec_pool,max_delays_ns,10.7407
 fec_pool,period_ns,0.7407
-fec_pool,power_mw,147.857
-fec_pool,setup_slack_ns,0.026916
-fec_pool,synth_cells,12464
-fec_pool,timed_endpoints,16920
-fec_pool,wire_length_um,282748
+fec_pool,power_mw,148.436
+fec_pool,setup_slack_ns,0.028514
+fec_pool,synth_cells,13050
+fec_pool,timed_endpoints,20460
+fec_pool,wire_length_um,291338
 fec_window,bench_coded_gbps,43.202
 fec_window,bench_decoder_occupancy_pct_0,75
 fec_window,bench_decoder_occupancy_pct_1,75

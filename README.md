@@ -48,17 +48,19 @@ Release 1.6):
 `make signoff` ran as one command from an empty build folder of a clean clone of f916215
 beside the lock. The command was `make -j 3 signoff SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10
 SIGNOFF_BARS=--record`, so that each level's run wrote its figures to runs/signoff.csv,
-which is committed from that run. It had not ended when this commit was made: both partitions' runs had ended and every check of the top's run but `drc` and the final goals, levels and record had passed:
+which is committed from that run. The three whole runs ended OPEN on the listed items alone (the top's after 2 h 27 min); the project's scan shift, four-state and drop-split checks, which follow them in the target, had not ended when this commit was made:
 
 - fec_decoder: SIGNOFF OPEN, 27 checks passed, only its power goal open (22.27 mW against
   21.0 mW).
 - fec_window: SIGNOFF OPEN, 27 checks passed, only its power goal open (50.98 mW against
   46.5 mW).
-- fec_pool: the whole run had 26 checks passed and its `drc` check still running; its figures are not yet recorded, so runs/signoff.csv keeps the top's rows of release 1.4.
+- fec_pool: SIGNOFF OPEN, 27 checks passed, open only its power goal (148.44 mW against
+  140.0 mW) and the two levels items that follow from the partitions' power goals.
+  Setup +28.5 ps at SS, hold +6.1 ps at FF, VDD drop 1.238%, mutants 26 of 30 and 15 of 20.
 - Every proof, the floorplan checks with their self-tests, flat timing, the project's own
-  checks and the route check ran on the same build ahead of the top's run (`make flat-timing check-port-clocks check-slvt route-check`, the proofs and the floorplan checks inside `make signoff`) and pass. The scan shift, four-state and drop-split checks wait for the top's run.
+  checks and the route check ran on the same build ahead of the top's run (`make flat-timing check-port-clocks check-slvt route-check`, the proofs and the floorplan checks inside `make signoff`) and pass. The scan shift, four-state and drop-split checks had not run on this build.
 
-Open, each in signoff/pending with its cause: the power goals. The decoder partitions draw 22.27 mW each and the window 50.98 mW. The top's own cells draw 7.34 mW in its power check (6.76 mW in release 1.4), so the pool comes to about 148.4 mW with the sensor's 1.05 mW, over both the 140.0 mW target and release 1.4's 147.86 mW; the top's run had not written its figure.
+Open, each in signoff/pending with its cause: the power goals. The decoder partitions draw 22.27 mW each and the window 50.98 mW. The top's own cells draw 7.34 mW in its power check (6.76 mW in release 1.4), so the pool draws 148.44 mW (top's release run), over both the 140.0 mW target and release 1.4's 147.86 mW.
 
 The release bars of the sign-off command take no open item, so with rows on the pending
 list `make signoff` runs each level without them, and a run ends OPEN where a listed item
@@ -71,7 +73,7 @@ fails.
 | 1.3 | 6c189f5 | the top laid out again with every partition pin held to its budget, the status word 0 fix in the RTL, 48 spare scan flops at the top; partitions unchanged (the same final DEFs as 1.2's build) | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (28 checks, lock N/A), same figures as 1.1 and 1.2 | PASS (29 checks, lock N/A) | all pass |
 | 1.4 | e8b43c1 (record fix 9b358d8) | clock gates in the RTL of every level for power (155.6 to 147.9 mW), outlines frozen in the floorplan scripts, window clock trail 92 ps, top hold margin 6 ps; every level laid out again | OPEN (28 passed, power goal open, lock passed) | OPEN (28 passed, power goal open, lock passed) | OPEN at 9b358d8 (28 passed, power goal and levels open; FAIL at e8b43c1 on one recorded figure) | all pass |
 | 1.5 | dffb598 | seven repairs of RTL, constraints and flow (one-decoder ports, ingress gaps, reused slots, skip counts, port reset, scan enable timing, stamps); every level laid out again | OPEN (27 passed, power goal open, lock passed) | FAIL (22 passed; electrical listed; sdc, clocks, constrained and exceptions not finished in 60 minutes; mutants 23 of 30 in its own runs, listed) | no whole run; slack, electrical, size and placement pass, and crossings with its shift entry | all pass but the listed window utilization and top ECO-stage budget setup; `ir_split` not run |
-| 1.6 | f916215 | one decoder a partition under periodic gaps (write-back buffer of 7 beats at that sizing), the window's area and power (shared pair arbiters, no kept placement repairs, no output port buffers), the top without kept placement repairs; every level laid out again | OPEN (27 passed, power goal open, lock passed) | OPEN (27 passed, power goal open, lock passed) | run not ended at this commit (26 checks passed, `drc` running) | proofs, floorplan checks, flat timing, port clocks, SLVT and route check pass; scan shift, four-state and drop split not yet run |
+| 1.6 | f916215 | one decoder a partition under periodic gaps (write-back buffer of 7 beats at that sizing), the window's area and power (shared pair arbiters, no kept placement repairs, no output port buffers), the top without kept placement repairs; every level laid out again | OPEN (27 passed, power goal open, lock passed) | OPEN (27 passed, power goal open, lock passed) | OPEN (27 passed, power goal and levels open, lock passed) | proofs, floorplan checks, flat timing, port clocks, SLVT and route check pass; scan shift, four-state and drop split not run |
 
 Each release is rebuilt from its own commit with `make signoff` (at 5ddf2e9 and ab287a3 with
 `THREADS=4` on the command line, which is the default from release 1.3). Release 1.3 is
@@ -100,26 +102,26 @@ figures at every corner.
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | 0 wires above their limit at every level | floorplan check, release build; release runs | closed |
 | Top global route | no overflow that detailed routing must resolve | 8 tracks over capacity on 7 edges (463 in release 1.5), 0 router violations | run table, release build | closed |
 | SLVT share | at most 32% of cells | 9.0% decoder, 9.1% window, 16.2% top, 9.4% in all | `make check-slvt`, release build | closed |
-| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.463% decoder, 0.390% window, top not yet read (1.258% in release 1.4) (est.) | release runs, `make check-ir-split` | partitions closed; top pending its run |
+| Drop, VDD | 3% in all (1% a partition, 2% the top) | 0.463% decoder, 0.390% window, top 1.238% (top's release run); the sum across the levels not run (`make check-ir-split`) (est.) | release runs, `make check-ir-split` | closed by level; the sum not checked |
 | Drop, VSS | 1% a partition, 2% the top | decoder 0.335% and window 0.515% in release 1.4; not yet read for 1.6 (est.) | release runs | pending the top's run |
 | Drop, VDD_SENSOR | 2%, own bump, never joined to the core grid | 0.275% in release 1.4; not yet read for 1.6 (est.), fed from its own bump, no short to another net in the LVS check | top's release run | pending the top's run |
 | Turnaround, uncontended | at most 44 cycles | 40 cycles (`test=uncontended`) | every release run | closed |
 | Throughput | 43.2 Gb/s coded | 43.202 Gb/s, 75% occupancy on every decoder (`test=workload`) | every release run | closed |
-| Power at the workload | at most 140.0 mW in the pool (21.0 mW a decoder partition, 46.5 mW the window) | 22.27 mW each decoder partition, 50.98 mW the window, the pool about 148.4 mW (top's power check: its own cells 7.34 mW, with the sensor's stated 1.05 mW) (est.) | release runs | open (signoff/pending) |
+| Power at the workload | at most 140.0 mW in the pool (21.0 mW a decoder partition, 46.5 mW the window) | 22.27 mW each decoder partition, 50.98 mW the window, the pool 148.44 mW (the top's own cells 7.34 mW) (est.) | release runs | open (signoff/pending) |
 | Port budgets of each partition | the specification's boundary budgets: 320 ps in, 518.7 ps out (window `rst_n` 200 ps in) | constrained so in both partitions; at the top inputs take up to 221.2 ps (least margin 98.8 ps), outputs need up to 353.5 ps; clock pins within 31.5 ps of their budgets (limit 37.0), skew at the port registers up to 31.8 ps | `make check-port-clocks`, release build | closed |
 | Flat timing, func | no negative slack across both levels | setup +7.5 ps (SS), hold +6.3 ps (FF) (est. on bank paths) | `make flat-timing`, release build | closed |
 | Flat timing, shift | no negative slack across both levels | setup +1,968.0 ps (SS), hold +6.3 ps (FF), with `scan_en` timed | `make flat-timing`, release build | closed |
 | Sensor keep-out in placement | no cell within 6 um, M1 to M5 blocked | 0 cells within 6 um, placement and routing blockages over macro and halo | floorplan check, release build; top's release run | closed |
 | Sensor timing against our views | 2 ns setup, 1.2 ns clock-to-out | the top's slack check passes at SS and FF (est.) | top's release run | closed |
 | Sensor crossings | every crossing through synchronizers | the crossing check passes (12 of 12 items), 0 unlisted | top's release run | closed |
-| Cells | about 340,000 | about 361,000 at synthesis across the levels | top's release run | 6.3% over, accepted at first synthesis |
+| Cells | about 340,000 | 361,009 across the levels | top's release run | 6.3% over, accepted at first synthesis |
 | Macros | 33 | 32 banks (4 in each decoder partition, 16 in the window) and the sensor | floorplan check, release build | closed |
 | Spare cells | a metal-only fix after release | 832, 480 and 160 gates in the decoder, the window and the top, about 1% of each level's cells, and 48 spare scan flops at the top over the status logic, clocked and in the chains (specification, sections Spare cells and Spare flops at the top) | release build | closed |
-| Setup / hold of each level | no negative slack at SS and FF | decoder +24.0 / +9.3 ps, window +8.8 / +3.9 ps, top slack check passes (42 of 42 items) | release runs | closed |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 27 / 18, top above both bars (mutants check passes) | release runs | closed |
+| Setup / hold of each level | no negative slack at SS and FF | decoder +24.0 / +9.3 ps, window +8.8 / +3.9 ps, top +28.5 / +6.1 ps | release runs | closed |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | decoder 27 / 18, window 27 / 18, top 26 / 15 | release runs | closed |
 | Scan shift, four-state | every chain, no unknown control output | passed in release 1.5 on every level; not yet run on release 1.6's build | `make own-checks`, release build | closed |
 
-The pool draws about 148.4 mW at the workload (est.): 4 x 22.27 mW, 50.98 mW, the top's own cells at 7.34 mW in its power check and the sensor's stated 1.05 mW. That is over the 140.0 mW target and over release 1.4's 147.86 mW, because the top's own cells draw 0.58 mW more than in release 1.4 after release 1.5's dispatcher repairs. The specification (section Power budget) and the run records give the breakdown.
+The pool draws 148.44 mW at the workload (top's release run, est.): 4 x 22.27 mW, 50.98 mW, the top's own cells at 7.34 mW in its power check and the sensor's stated 1.05 mW. That is over the 140.0 mW target and over release 1.4's 147.86 mW, because the top's own cells draw 0.58 mW more than in release 1.4 after release 1.5's dispatcher repairs. The specification (section Power budget) and the run records give the breakdown.
 
 | Own check | Result on the release build |
 |---|---|
@@ -149,7 +151,7 @@ The specification (Tevelar-FEC specification, section Sensor results) explains t
 the 10% derate that turns the 1.2 ns clock-to-out into 1.32 ns at SS and the crossings of
 reset assertion and scan inputs that are listed with a written reason.
 
-Left for later, and written down here: the power target (about 148.4 of 140.0 mW, in signoff/pending
+Left for later, and written down here: the power target (148.44 of 140.0 mW, in signoff/pending
 with its cause). The top's `scan_in[80]` path keeps its 22 repeaters, which follow from the
 pin plan and the sensor chain's place and carry shift data only (run record Release 1.4:
 power recovery). The locked bench runs take 40 to 44 s together, over the 40 s that
