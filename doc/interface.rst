@@ -435,11 +435,13 @@ beat, and a decoder never holds more than 4. A port takes its queued command
 are expected inside when beat 0 of the new pass reaches the decoder, 5 cycles later. For
 this forecast a pass counts as gone once its 4th write-back beat was accepted 2 or more
 cycles earlier, because its last 4 beats follow within 4 cycles unless the window stalls
-them. The port then requests one bank pair a cycle in codeword order and repeats a beat
+them. At one decoder a partition it counts as gone only while ``sv_wb_ready`` is high and the
+port's write-back buffer has room for every beat that the pass still returns, so that ready
+stays high until the last one is accepted. The port then requests one bank pair a cycle in codeword order and repeats a beat
 that loses. In the cycle before beat 0 would leave, the port counts the passes that are
 still inside. If there are 4, it drops beat 0 and the beats behind it and reads the pass
 again from beat 0 once a pass has left, so ``sv_rd_`` beat 0 is never sent with 4 passes
-inside.
+inside. At one decoder a partition the forecast holds, so the port never drops a beat.
 
 The dispatcher sends each pass to the next port after the last one used, in round-robin
 order, whose queue is empty. After the core reset the first pass goes to port 0. Port

@@ -33,9 +33,13 @@ Cells (estimate)                340,000                           about 210,000
 The window always has 8 ports, and decoder partition k sits on ports 2k and 2k+1. At one
 decoder a partition only ports 0, 2, 4 and 6 are connected, the write-back inputs of the
 others are tied low, and the dispatcher uses only the connected ports. A port's write-back
-buffer holds 6 beats at two decoders a partition and 7 at one (``WRITE_BACK_ENTRIES``). At
-full load a decoder has no spare cycle, and with 6 beats a single lost write grant would
-stall its output, fail the port's credit forecast and replay a pass.
+buffer holds 6 beats at two decoders a partition and 10 at one (``WRITE_BACK_ENTRIES``). At
+full load a decoder has no spare cycle, so there a lost write grant can fill the buffer and
+stall the decoder's output. The port's credit forecast therefore counts a pass as leaving,
+at one decoder a partition, only while the buffer can take all the beats that the pass
+still returns without a write grant; beat 0 of the next pass then always finds a free credit
+and no pass is read twice. The buffer is the 6 beats of the write path at one beat a cycle
+plus the 4 beats that the forecast may have to hold.
 
 Data flow
 ---------
@@ -138,7 +142,9 @@ crossbar straight into the ``sv_rd_`` register. So the port decides when it take
 a pass as gone 2 cycles after its fourth write-back beat is accepted, because the other four
 follow within 4 cycles unless the window stalls them. If the forecast fails, the port drops
 beat 0 in the cycle before it would leave and reads the pass again, so the decoder never
-sees a fifth pass. The rule is given in the interface document (section Pass commands).
+sees a fifth pass. At one decoder a partition the decoder has no spare cycle to make up a
+reread, so there the forecast also asks for room in the write-back buffer (see Rates and sizing)
+and never fails. The rule is given in the interface document (section Pass commands).
 
 The throughput study below follows this port, the forecast and the reread included. The
 window's own unit bench gives 0.750 passes a cycle in both modes in its schedule run with
@@ -853,11 +859,11 @@ Level              Decoders each   Cells     Flip-flops  Area (um2)
 =================  ==============  ========  ==========  ==========
 
 The window keeps its 8 ports at both sizings. At one decoder a partition its synthesis
-gives 43,972 cells (14,159 flip-flops, area 11,000 um2), since every port's write-back
-buffer has a seventh entry. With two decoders a partition the pool has
+gives 51,218 cells (17,287 flip-flops, area 12,354 um2), since every port's write-back
+buffer has 10 entries. With two decoders a partition the pool has
 4 x 76,583 + 41,968 + 13,056 = 361,356 cells, 6.3% over the 340,000 of the requirements.
-With one it would have about 207,000 (the top's own logic was not synthesized for that
-case and is taken at about 13,000 cells), 39% under. We therefore keep
+With one it would have about 215,000 (the top's own logic was not synthesized for that
+case and is taken at about 13,000 cells), 37% under. We therefore keep
 ``DECODERS_PER_PARTITION`` at 2, which also gives the three passes of the throughput study.
 
 Test plan

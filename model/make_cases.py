@@ -1057,6 +1057,7 @@ def run_one_decoder():
     case.pool.exact_ports = False
     case.blocks(20)
     interrupted_epochs(case)
+    gap_epochs(case)
     return case
 
 
@@ -1097,6 +1098,45 @@ def interrupted_epochs(case):
     epoch_after_reset(case)
     rng = random.Random(220)
     interrupted_blocks(case, PERIODIC_BLOCKS,
+                       lambda number: "packet" if rng.random() < RANDOM_PACKET_RATE else None)
+
+
+# One decoder a partition with interruptions anywhere, after the epochs above, each after a
+# core reset. First
+# OFEC (a packet selecting it in the cycle before the first beat) with an idle cycle before
+# every beat 13k + 2, 13k + 3 and 17k + 6, and with a packet that changes only the sensor
+# select before every beat 13k + 4, 13k + 7, 14k + 4 and 17k, 30 blocks each. Then 40 blocks
+# with an idle cycle or such a packet before a random 3% to 5% of the beats, in the staircase
+# and in OFEC, and 40 staircase blocks with packets before 5% of the beats after a sensor
+# reset. The seeds of the random epochs are ones whose passes were skipped by the port
+# sequencer of release 1.6, whose credit forecast counted on write-back beats that a full
+# buffer then held back.
+GAPS_PERIODIC = ((13, 2, "idle"), (13, 3, "idle"), (17, 6, "idle"), (13, 4, "packet"),
+                 (13, 7, "packet"), (14, 4, "packet"), (17, 0, "packet"))
+GAPS_PERIODIC_BLOCKS = 30
+GAPS_RANDOM = ((mapping.STAIRCASE, 0.03, 7), (mapping.STAIRCASE, 0.04, 1), (mapping.STAIRCASE, 0.05, 2),
+               (mapping.OFEC, 0.03, 3), (mapping.OFEC, 0.04, 1), (mapping.OFEC, 0.05, 2))
+GAPS_SENSOR_SEED = 6
+GAPS_RANDOM_BLOCKS = 40
+
+
+def gap_epochs(case):
+    for period, phase, kind in GAPS_PERIODIC:
+        epoch_after_reset(case)
+        case.packet(mode=mapping.OFEC)
+        interrupted_blocks(case, GAPS_PERIODIC_BLOCKS,
+                           lambda number: kind if number % period == phase else None)
+    for mode, rate, seed in GAPS_RANDOM:
+        epoch_after_reset(case)
+        if mode != case.pool.settings.mode:
+            case.packet(mode=mode)
+        rng = random.Random(seed)
+        interrupted_blocks(case, GAPS_RANDOM_BLOCKS,
+                           lambda number: rng.choice(("idle", "packet")) if rng.random() < rate else None)
+    case.sensor_reset(RESET_CYCLES)
+    epoch_after_reset(case)
+    rng = random.Random(GAPS_SENSOR_SEED)
+    interrupted_blocks(case, GAPS_RANDOM_BLOCKS,
                        lambda number: "packet" if rng.random() < RANDOM_PACKET_RATE else None)
 
 

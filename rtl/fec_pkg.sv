@@ -37,10 +37,10 @@ package fec_pkg;
 
   // Write-back beats a window port holds. Six keep pace with a decoder that
   // streams back one beat a cycle while every write is granted in time. One
-  // decoder a partition runs at full load, so there a single lost write grant
-  // would stall the decoder and cost a replayed pass, and the seventh entry
-  // takes that beat instead.
-  localparam int WRITE_BACK_ENTRIES = (DECODERS_PER_PARTITION == 2) ? 6 : 7;
+  // decoder a partition runs at full load, and there the port's credit forecast
+  // counts a pass as leaving only while the buffer can take its last four beats
+  // without a write grant, so the depth is those six plus four.
+  localparam int WRITE_BACK_ENTRIES = (DECODERS_PER_PARTITION == 2) ? 6 : 6 + PASS_BEATS / 2;
 
   // scan chains per level
   localparam int DECODER_CHAINS = 16;

@@ -178,9 +178,9 @@ module window_sequencer #(
   logic            free;
   logic            head_free;
   logic [2:0]      arrival;
-  logic [2:0]      pending;
-  logic [2:0]      pending_more;
-  logic [2:0]      pending_less;
+  logic [COUNT_BITS-1:0] pending;
+  logic [COUNT_BITS-1:0] pending_more;
+  logic [COUNT_BITS-1:0] pending_less;
   logic            load;
   logic [2:0]      load_beat;
   logic [7:0]      load_pair;
@@ -252,7 +252,26 @@ module window_sequencer #(
   // last beat follows within four cycles unless the buffer stalls it. Beat 0 is
   // checked again below, against the passes known to be inside, not counting a pass
   // that leaves in the same cycle.
-  assign leaving_soon = returned_beats[2] | (accepted & (returned_beats == 3'd3));
+  //
+  // At one decoder a partition the decoder runs at full load, so it never idles to
+  // let the buffer catch up, and a beat 0 dropped on a stalled forecast costs a
+  // replayed pass. There the pass counts as gone only while ready is high and the
+  // buffer has room for all its remaining beats without a write grant: ready then
+  // stays high until the last of them is accepted, at the latest in the fourth
+  // cycle from now, and beat 0 always finds a free credit. The deeper buffer of that
+  // sizing keeps this room at full rate (see fec_pkg).
+  localparam bit SURE_FORECAST = fec_pkg::DECODERS_PER_PARTITION == 1;
+
+  logic [2:0]          remaining_after;
+  logic [COUNT_BITS:0] room_needed;
+  logic                room;
+
+  // Beats of the oldest pass still to come after the next one, while it does not
+  // leave in this cycle
+  assign remaining_after = 3'd7 - returned_beats - {2'd0, accepted};
+  assign room_needed = {1'b0, occupancy_next} + (COUNT_BITS + 1)'(remaining_after);
+  assign room = leave | (sv_wb_ready & (room_needed < (COUNT_BITS + 1)'(ENTRIES)));
+  assign leaving_soon = (returned_beats[2] | (accepted & (returned_beats == 3'd3))) & (!SURE_FORECAST | room);
   assign credit = (taken_count - {2'd0, leaving_soon}) < 3'd4;
   // A grant comes only for a pair that this port requests, so it stands for
   // the whole advance condition.
@@ -543,20 +562,20 @@ module window_sequencer #(
 
   // A beat may ask for its write four cycles after it arrives, which puts the
   // request, grant, crossbar register and bank write at the seventh cycle.
-  assign load = (!write_valid | free) & ((pending != 3'd0) | arrival[2]);
+  assign load = (!write_valid | free) & ((pending != '0) | arrival[2]);
   assign load_slot = record_slot[load_record];
   assign load_row = record_row[load_record];
   assign load_mode = record_mode[load_record];
   assign load_pair = 8'd1 << (load_beat ^ {!load_row[0], 2'b00});
 
   // load depends on this cycle's grant, so both outcomes are ready before it
-  assign pending_more = arrival[2] ? pending + 3'd1 : pending;
-  assign pending_less = arrival[2] ? pending : pending - 3'd1;
+  assign pending_more = arrival[2] ? pending + COUNT_BITS'(1) : pending;
+  assign pending_less = arrival[2] ? pending : pending - COUNT_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival <= 3'd0;
-      pending <= 3'd0;
+      pending <= '0;
       write_valid <= 1'b0;
       write_later_pairs <= 8'd0;
       write_first_pairs <= 8'd0;
