@@ -7,7 +7,7 @@ PARTITIONS := fec_decoder fec_window
 JOBS ?= 4
 SIGNOFF_JOBS ?= 4
 HANDOFF ?= build/handoff
-RELEASE ?= 1.6
+RELEASE ?= 1.7
 BUDGET_TABLE := constraints/fec_pool/partition_budgets.tsv
 
 include scripts/stamps.mk
