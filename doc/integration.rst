@@ -9,12 +9,14 @@ needs to place, power, clock, reset and test it. The behaviour at the ports is s
 the interface document (Tevelar-FEC interface), and the derivation of the floorplan and
 budgets in the specification (Tevelar-FEC specification).
 
-This page describes release 1.6 (commit f916215). It mends three items that release 1.5
-left (run records, Release 1.6), and every level is laid out again from it. Its figures come
-from ``make signoff`` run from an empty build folder of a clean clone of that commit (the
-release build and its whole runs), and the port tables and hand-off views from ``make
-handoff`` on the same build. The top's whole run ended after this page was written, so the clock insertion, the top's port timing, the scan chain lengths and the
-supply and drop figures below are still those of release 1.4's top run (commit e8b43c1).
+This page describes release 1.7 (commit d1bf874). It mends the ports of the one-decoder
+sizing (run records, Release 1.7) and leaves the netlists of the planned sizing as release
+1.6 laid them out. Its figures come from ``make signoff`` run from an empty build folder of
+a clean clone of that commit (the release build and its whole runs), and the port tables and
+hand-off views from ``make handoff`` on the same build. That build's final DEFs, netlists and top
+GDS are byte for byte release 1.6's. Its whole runs had not ended when this page was
+written, so the figures of the whole runs and of the project's own checks below are those of
+release 1.6's ``make signoff`` (commit f916215).
 
 Outline and placement
 ---------------------
@@ -70,15 +72,15 @@ Clocks
 Clock             Source and entry                       ``func``    ``shift``   Insertion, SS /
                                                                                  FF (ps)
 ================  =====================================  ==========  ==========  ================
-``clk``           the chip's core clock, north center    740.7 ps    10 ns       401.9 / 259.4
-``sensor_clk``    the chip clock generator, 50 MHz,      20 ns       10 ns       89.6 / 61.0
+``clk``           the chip's core clock, north center    740.7 ps    10 ns       417.1 / 268.8
+``sensor_clk``    the chip clock generator, 50 MHz,      20 ns       10 ns       126.6 / 81.6
                   asynchronous to ``clk``, west edge
 ================  =====================================  ==========  ==========  ================
 
 Both clocks are constrained with 22 ps setup and 8 ps hold uncertainty and 5% on-chip
 variation on cells and wires. The insertion column is the mean arrival at the registers from
-the clock pin in the top's whole run. Its skew over all ``clk`` registers is 40.2 ps, and
-the 166 port registers of ``clk`` lie within 11.7 ps of their mean at SS and 15.9 ps at FF
+the clock pin in the top's whole run. Its skew over all ``clk`` registers is 29.5 ps, and
+the 166 port registers of ``clk`` lie within 6.6 ps of their mean at SS and 11.6 ps at FF
 (limit 37.0 ps).
 The chip's tree ends at the ``clk`` pin, and the chip must count the block's own insertion
 when it balances the pool against other blocks.
@@ -135,9 +137,9 @@ Ports                              Outside budget                Measured, top's
 =================================  ============================  ==============================
 
 Note that the budgets count from the mean clock arrival at the port registers (about
-401.9 ps after the ``clk`` pin at SS), not from the pin. The whole run reports the worst
-slack over all paths (setup +15.6 ps at SS, hold +7.2 ps at FF), and over the output paths
-setup +113.0 ps and hold +186.3 ps at SS. Ingress is registered at the pins
+417.1 ps after the ``clk`` pin at SS), not from the pin. The whole run reports the worst
+slack over all paths (setup +28.5 ps at SS, hold +6.1 ps at FF), and over the output paths
+setup +111.4 ps and hold +180.7 ps at SS. Ingress is registered at the pins
 and egress leaves from registers beside them. A driver of ``BUFx4_ASAP7_75t_R`` and a
 load of 4 fF are assumed at every pin.
 
@@ -155,19 +157,20 @@ Scan
 Scan is full at every level. The top has 81 chains, none crossing a clock domain or a
 partition boundary, and shifts them at 10 ns on both clocks with ``test_mode`` held high.
 
-=============  ===================================  ======  ==================  ==========
+=============  ===================================  ======  ==================  ==============
 Scan ports     Chains in                            Chains  Flops a chain       Inverting
-=============  ===================================  ======  ==================  ==========
+=============  ===================================  ======  ==================  ==============
 0 to 15        ``u_decoder_0``                      16      848                 none
 16 to 31       ``u_decoder_1``                      16      848                 none
 32 to 47       ``u_decoder_2``                      16      848                 none
 48 to 63       ``u_decoder_3``                      16      848                 none
-64 to 75       ``u_window``                         12      1,077 or 1,078      64 and 70
-76 to 79       the top, ``clk``                     4       759 or 760          76 and 78
+64 to 75       ``u_window``                         12      1,092 or 1,093      65, 67, 69, 70,
+                                                                                72, 74, 75
+76 to 79       the top, ``clk``                     4       780 or 781          79
 80             the top, ``sensor_clk``              1       28                  none
-=============  ===================================  ======  ==================  ==========
+=============  ===================================  ======  ==================  ==============
 
-Chains 64, 70, 76 and 78 deliver the complement of what was shifted in, because an odd number
+Chains 65, 67, 69, 70, 72, 74, 75 and 79 deliver the complement of what was shifted in, because an odd number
 of their hops run from an inverting output. The tester must allow for it. The chains are
 stitched by location after placement, so their order is that of the final netlist. The
 flow's chain report (``chains.txt`` of each level's placement stage) lists every flop in
@@ -177,9 +180,9 @@ The scan shift simulation (``make own-checks``) shifts a pseudo-random pattern t
 every chain of the final netlists, the top with its partitions' netlists, with every other
 input held at 0::
 
-  chain 79: length 760 inverted 0, 574 bits checked, 0 wrong, 0 unknown, arrives after 760
-  chain 80: length 28 inverted 0, 1306 bits checked, 0 wrong, 0 unknown, arrives after 28
-  SCAN SHIFT PASS: 81 chains, 70272 flops
+  chain 79: length 781 inverted 1, 568 bits checked, 0 wrong, 0 unknown, arrives after 781
+  chain 80: length 28 inverted 0, 1321 bits checked, 0 wrong, 0 unknown, arrives after 28
+  SCAN SHIFT PASS: 81 chains, 70532 flops
 
 Power
 -----
@@ -210,19 +213,21 @@ the levels, so each partition gets 1% and the top 2%.
 ==================  ==========  ==========================================================
 Net                 Limit       Measured (whole runs)
 ==================  ==========  ==========================================================
-``VDD``             3% in all   top 1.258% (8.81 mV at a clock buffer north of the
-                                window), decoder 0.462%, window 0.425%, so 1.72%
-                                across the levels
-``VSS``             2% top,     top 1.303% (9.12 mV, the same place), decoder 0.335%,
-                                window 0.515%
+``VDD``             3% in all   top 0.980% (6.86 mV over the window), decoder 0.463%,
+                                window 0.378%, so 1.44% across the levels
+``VSS``             2% top,     top 1.238% (8.67 mV over the window), decoder 0.335%,
+                                window 0.390%
                     1% each
                     partition
 ``VDD_SENSOR``      2%          0.275% (1.92 mV at the sensor)
 ==================  ==========  ==========================================================
 
 The drop above the bumps (package and bump resistance) belongs to the chip. Of the
-specification's limits the levels use 1.72 of 3% on ``VDD`` and 0.28 of 2% on
-``VDD_SENSOR``, so up to 1.28% and 1.72% are left for the chip's share. These figures are
+specification's limits the levels use 1.44 of 3% on ``VDD`` and 0.28 of 2% on
+``VDD_SENSOR``, so up to 1.56% and 1.72% are left for the chip's share. The sum across the
+levels is the project's drop-split check (``make check-ir-split``), which adds the top's
+worst drop to the worst partition's, since a partition's cells see the top's drop at its
+supply pins on top of their own. These figures are
 estimates, because the banks' and the sensor's power are the stated figures, not models.
 
 The pool draws 148.44 mW at the workload at TT (top's whole run, est.), of which each decoder partition
@@ -310,7 +315,7 @@ scan paths of shift. A dash marks a slack that no run measured, and the last col
 why. The hand-off's own tables (``LEVEL_ports.csv`` and ``LEVEL_ports.rst``) give the
 reasons in full, and ``make handoff`` fails on a port without a slack or a reason.
 
-The figures come from ``make handoff`` on the release build of release 1.6, and its flat
+The figures come from ``make handoff`` on the release build of release 1.7, and its flat
 timing matches the table above.
 
 ``fec_decoder``:
@@ -374,7 +379,7 @@ test_mode                 input      clk           320.0              398.7     
 Hand-off views
 --------------
 
-``make handoff`` collects release 1.6's views into ``build/handoff/LEVEL/``. Each holds the
+``make handoff`` collects release 1.7's views into ``build/handoff/LEVEL/``. Each holds the
 GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of
 both modes (``sdc/func.sdc`` and ``sdc/shift.sdc``). The target also writes a manifest of the
 files, which names the commit and the release, and a table of each partition's port
@@ -394,27 +399,27 @@ resolved: each input and output delay names the register clock pin that stands f
 mean arrival (``-reference_pin``), and no file sources another. A fresh session reads each
 file back on the same database, and the check fails if the file holds a ``source``, a path
 into the sign-off installation or ``at_mean_arrival``, or if the worst slack differs by more
-than 0.05 ps. On a flow build of commit 5c6207c every file read back to the
-same slack at SS and FF:
+than 0.05 ps. In ``make ci`` on a clean clone of commit d1bf874 (release 1.7), whose
+layouts are those of the release build, every file read back to the same worst slack:
 
 ================  ======  ===================  ===================
 Level             Mode    Setup WNS (ps)       Hold WNS (ps)
 ================  ======  ===================  ===================
-``fec_decoder``   func    31.1301              11.6456
-``fec_decoder``   shift   3,556.2004           11.6456
-``fec_window``    func    7.0162               10.0643
-``fec_window``    shift   3,571.6648           10.0643
-``fec_pool``      func    13.4411              10.4609
-``fec_pool``      shift   2,904.2454           10.4609
+``fec_decoder``   func    15.6896              10.0005
+``fec_decoder``   shift   2,461.9705           10.0005
+``fec_window``    func    7.4876               6.0499
+``fec_window``    shift   2,610.5623           6.0499
+``fec_pool``      func    20.0952              6.2952
+``fec_pool``      shift   2,720.7451           6.2952
 ================  ======  ===================  ===================
 
-The check failed, as it must, on the flow's own ``clocks.sdc`` and ``ports.sdc`` of the
-decoder joined into one file (a ``source``, the installation's path and ``at_mean_arrival``)
-and on a copy of the decoder's written ``func.sdc`` without its ``set_propagated_clock``
-line, which read back to 39.7 ps setup and 5.7 ps hold. OpenSTA 3.1.0, outside the flow,
-read the window's ``func.sdc`` with its netlist and SS parasitics without a warning on the
-constraints (setup WNS 7.4 ps at SS alone). ``make handoff`` on that build wrote 38 files
-and the manifest.
+On a flow build of commit 5c6207c the check failed, as it must, on the flow's own
+``clocks.sdc`` and ``ports.sdc`` of the decoder joined into one file (a ``source``, the
+installation's path and ``at_mean_arrival``) and on a copy of the decoder's written
+``func.sdc`` without its ``set_propagated_clock`` line, which read back to 39.7 ps setup and
+5.7 ps hold. On that build OpenSTA 3.1.0, outside the flow, read the window's ``func.sdc``
+with its netlist and SS parasitics without a warning on the constraints (setup WNS 7.4 ps at
+SS alone).
 
 Spare cells
 -----------
@@ -436,7 +441,7 @@ adding loads to its QN (specification, section Spare flops at the top).
 Open items
 ----------
 
-Release 1.6 is not signed off (README, section Status): every level's whole run ends
+Release 1.7 is not signed off (README, section Status): every level's whole run ends
 OPEN with only its power goal open, as signoff/pending lists. The pool draws 148.44 mW at the workload (top's whole run, est.), of which each decoder partition draws 22.27 mW, the window 50.98 mW and the top's own cells 7.34 mW, and the top's run is OPEN on that goal and on the two levels items that follow from the partitions'. Release 1.3
 (commit 6c189f5) is signed off and is rebuilt from its own commit.
 

@@ -48,6 +48,7 @@ Record                                 Subject
 ``signoff-paths.rst``                  worst setup and hold path of every level, and what is next
 ``repairs-1.5.rst``                    release 1.5 repairs: one-decoder ports, gaps, reused slots, skip counts, port reset, scan enable, stamps
 ``repairs-1.6.rst``                    release 1.6: one decoder a partition under periodic gaps, the window's area and power, sign-off
+``repairs-1.7.rst``                    release 1.7: one decoder a partition with interruptions anywhere, the credit forecast, sign-off
 ``eco-status-word0.rst``               release 1.2: the status word 0 fix as an ECO of the top
 ``port-budgets.rst``                   release 1.3: partition pins held to their budgets in the top's layout
 ``power-recovery.rst``                 release 1.4: power by level and unit, the clock gates, the attempts and the scan_in[80] path
