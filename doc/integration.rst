@@ -13,10 +13,8 @@ This page describes release 1.7 (commit d1bf874). It mends the ports of the one-
 sizing (run records, Release 1.7) and leaves the netlists of the planned sizing as release
 1.6 laid them out. Its figures come from ``make signoff`` run from an empty build folder of
 a clean clone of that commit (the release build and its whole runs), and the port tables and
-hand-off views from ``make handoff`` on the same build. That build's final DEFs, netlists and top
-GDS are byte for byte release 1.6's. Its whole runs had not ended when this page was
-written, so the figures of the whole runs and of the project's own checks below are those of
-release 1.6's ``make signoff`` (commit f916215).
+hand-off views from ``make handoff`` on the same build. The release build's layouts and the
+figures of its whole runs repeat release 1.6's.
 
 Outline and placement
 ---------------------
@@ -383,10 +381,9 @@ Hand-off views
 GDS, the abstract LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of
 both modes (``sdc/func.sdc`` and ``sdc/shift.sdc``). The target also writes a manifest of the
 files, which names the commit and the release, and a table of each partition's port
-budgets. On the release build ``make handoff`` wrote 38 files and the manifest of
-release 1.6. The manifest marks commit f916215 ``dirty``, since the whole runs of that
-build had written their figures into runs/signoff.csv of the clone, which is committed
-after the release commit. The partitions' Liberty views are
+budgets. On the release build, after its ``make signoff``, ``make handoff`` wrote 38 files
+and the manifest of release 1.7 and commit d1bf874, with no file marked ``dirty``. The
+partitions' Liberty views are
 abstracts of their routed layouts, so timing of the top against them is an estimate, and
 flat timing is the figure that counts. The sensor's LEF and Liberty are the project's own
 views, written from its stated figures.
@@ -399,8 +396,9 @@ resolved: each input and output delay names the register clock pin that stands f
 mean arrival (``-reference_pin``), and no file sources another. A fresh session reads each
 file back on the same database, and the check fails if the file holds a ``source``, a path
 into the sign-off installation or ``at_mean_arrival``, or if the worst slack differs by more
-than 0.05 ps. In ``make ci`` on a clean clone of commit d1bf874 (release 1.7), whose
-layouts are those of the release build, every file read back to the same worst slack:
+than 0.05 ps. In ``make ci`` on a clean clone of commit d1bf874 (release 1.7), whose final
+netlists and DEFs are byte for byte those of the release build, every file read back to
+the same worst slack, and ``make handoff`` on the release build wrote the same figures:
 
 ================  ======  ===================  ===================
 Level             Mode    Setup WNS (ps)       Hold WNS (ps)

@@ -601,17 +601,18 @@ activity. The bank and sensor powers are the stated figures, so these drops are 
 =================  ==================  ==================  ==================
 Level              ``VDD``             ``VSS``             ``VDD_SENSOR``
 =================  ==================  ==================  ==================
-``fec_decoder``    0.462% (limit 1%)   0.335% (limit 1%)
-``fec_window``     0.425% (limit 1%)   0.515% (limit 1%)
-``fec_pool``       1.258% (limit 2%)   1.303% (limit 2%)   0.275% (limit 2%)
+``fec_decoder``    0.463% (limit 1%)   0.335% (limit 1%)
+``fec_window``     0.378% (limit 1%)   0.390% (limit 1%)
+``fec_pool``       0.980% (limit 2%)   1.238% (limit 2%)   0.275% (limit 2%)
 =================  ==================  ==================  ==================
 
-These are release 1.4's whole runs. Summed over the top and its worse partition, ``VDD``
-drops 1.72% of the 3% (the project's drop split check, ``make own-checks``). Both worst
-points of the top lie at a clock buffer north of the window, beside its supply pins::
+These are release 1.7's whole runs, whose layouts are release 1.6's. Summed over the top and
+its worse partition, ``VDD`` drops 1.44% of the 3% (the project's drop split check, ``make
+own-checks``). Both worst points of the top lie in the middle of the window partition, which
+draws a third of the pool's power under the centre of the mesh::
 
-  drop/VDD 1.2584 % (at most 2), 8.81 mV at clkbuf_6_0_0_clk (252.612, 197.91)
-  drop/VSS 1.3026 % (at most 2), 9.12 mV at clkbuf_6_0_0_clk (252.612, 198.18)
+  drop/VDD 0.97986 % (at most 2), 6.86 mV at u_window (258.048, 148.485)
+  drop/VSS 1.2381 % (at most 2), 8.67 mV at u_window (258.066, 148.101)
   drop/VDD_SENSOR 0.275 % (at most 2), 1.92 mV at u_sensor (172.128, 216.096)
 
 Power budget
@@ -624,7 +625,7 @@ state, and no change in our logic reaches them. The rest is shared as below, and
 is a goal of its level's sign-off configuration.
 
 ===============================  ======  ==========  =============  =============  =============
-Share                            Copies  Budget mW   Release 1.3    Release 1.4    Release 1.6
+Share                            Copies  Budget mW   Release 1.3    Release 1.4    Release 1.7
 ===============================  ======  ==========  =============  =============  =============
 ``fec_decoder``                  4       21.0        23.57          22.25          22.27
 ``fec_window``                   1       46.5        52.00          51.07          50.98
@@ -633,7 +634,8 @@ pool                                     140.0       155.6          147.9       
 ===============================  ======  ==========  =============  =============  =============
 
 Release 1.4 misses the budget (run record Release 1.4: power recovery), and so does release
-1.6, whose figures come from its release runs. The top's own cells draw 7.34 mW in 1.6's top power check, 0.58 mW more than in release 1.4, after release 1.5's repairs of the dispatcher. A sixth of the power
+1.7, whose figures come from its release runs and repeat release 1.6's, since its layouts
+are release 1.6's. The top's own cells draw 7.34 mW in the top's power check, 0.58 mW more than in release 1.4, after release 1.5's repairs of the dispatcher. A sixth of the power
 is the clock network and a third the registers, so the registers that load in only some
 cycles sit behind a ``clock_gate`` whose enable is their load condition, taken from
 registers or a gate or two of logic. A gate pays only where it stays closed in most cycles
@@ -656,7 +658,7 @@ Threshold flavours
 Synthesis and repair may use RVT, LVT and SLVT cells. SLVT cells must be at most 32% of the
 cells of every level and of the whole pool, counted as instances (fill, decap and tap cells
 and macros left out), with the four decoder copies counted in the pool's share. The SLVT
-check (``make own-checks``, on the release build of release 1.6) reads::
+check (``make own-checks``, on the release build of release 1.7) reads::
 
   PASS slvt: SLVT share of cells fec_decoder 9.0%, fec_window 9.1%, fec_pool 16.2%, whole 9.4% (limit 32%, worst fec_pool); by area whole 7.0%
 
@@ -672,13 +674,13 @@ netlists, as the scan shift simulation (``make own-checks``) traces them:
 Level                         Flip-flops  Chains  Flip-flops a chain  Scan ports
 ============================  ==========  ======  ==================  ===========
 ``fec_decoder``               13,568      16      848                 16
-``fec_window``                12,934      12      1,077 or 1,078      12
-``fec_pool``, ``clk``         2,946       4       736 or 737          4
+``fec_window``                13,111      12      1,092 or 1,093      12
+``fec_pool``, ``clk``         3,121       4       780 or 781          4
 ``fec_pool``, ``sensor_clk``  28          1       28                  1
 ============================  ==========  ======  ==================  ===========
 
-That gives the 81 scan ports of the top (4 x 16 + 12 + 4 + 1) and 70,180 scan flops in
-all. The simulation passes every chain with no wrong or unknown bit. The integration notes
+That gives the 81 scan ports of the top (4 x 16 + 12 + 4 + 1) and 70,532 scan flops in
+all, on the release build of release 1.7. The simulation passes every chain with no wrong or unknown bit. The integration notes
 (Tevelar-FEC integration notes, section Scan) give the port order and the chains that
 invert.
 

@@ -4,8 +4,8 @@ Release 1.7: one decoder a partition with interruptions anywhere
 Release 1.6 mended the periodic gaps of the one-decoder sizing with a seventh write-back
 entry, but OFEC traffic and random idle cycles or packets still made passes skip there.
 Release 1.7 mends the port's credit forecast at that sizing. The netlists of the planned
-sizing (two decoders a partition) do not change, and ``make signoff`` signs off every level
-again from an empty build.
+sizing (two decoders a partition) do not change, and ``make signoff`` runs the whole
+sign-off of every level again from an empty build.
 
 Cause
 -----
@@ -88,3 +88,65 @@ Over the 239 sweep runs and case ``one_decoder`` with its new epochs, release 1.
 beat 0 and skips no pass. The sweep runs themselves are not committed. The one-decoder throughput has
 no proof beyond these runs: the skipped count stays exact only while the interruptions
 leave the decoders enough idle cycles to make up their lost grants.
+
+Sign-off of the release
+-----------------------
+
+``make -j 3 signoff SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10 SIGNOFF_BARS=--record`` ran as one
+command in an empty build folder of a clean clone of commit d1bf874 beside the lock, on a
+machine of 15 cores, and exited 0 after 3 h 19 min. ``make ci`` (through ``.ci/run``, with an
+empty HOME) ran on another clean clone of the same commit at low priority beside it for its
+first 52 minutes, and passed in 3,108 s.
+
+The run's final netlists and DEFs are byte for byte those of the ``make ci`` build of the
+same commit on the same machine (SHA-256 of the final DEFs: decoder ``51d79a6c``, window
+``069cfdd0``, top ``28272840``). Its run table is the one committed from an earlier build of
+d1bf874, and its layout picture is byte for byte the one drawn from that build, whose final
+DEFs, netlists and top GDS were byte for byte release 1.6's. Every level's recorded figure
+repeats release 1.6's, so runs/signoff.csv is unchanged by the run. The summaries of the
+three whole runs are in ``signoff.rst``.
+
+The run's own lines, in the order they were written::
+
+  PASS equivalence fec_window: EQUIVALENT (exit 0, 18.94 s, 1302716 kB)
+  PASS equivalence fec_pool: EQUIVALENT (exit 0, 6.73 s, 405020 kB)
+  PASS equivalence fec_decoder: EQUIVALENT (exit 0, 44.75 s, 2547848 kB)
+  SIGNOFF OPEN fec_decoder (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN fec_window (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN fec_pool (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS fec_decoder drc: 0 violations, 0 uncounted by the router (routed again after 1245 ECO changes)
+  PASS fec_decoder slack: setup 15.7 ps, hold 10.0 ps over eco, final, shift_ss_ff, func_tt
+  PASS fec_window drc: 0 violations, 0 uncounted by the router (routed again after 100 ECO changes)
+  PASS fec_window slack: setup 7.5 ps, hold 6.0 ps over eco, final, shift_ss_ff, func_tt
+  PASS fec_pool drc: 0 violations, 0 uncounted by the router (no ECO changes, the routed reports)
+  PASS fec_pool slack: setup 20.1 ps, hold 6.3 ps over eco, final, shift_ss_ff, func_tt
+  PASS slvt: SLVT share of cells fec_decoder 9.0%, fec_window 9.1%, fec_pool 16.2%, whole 9.4% (limit 32%, worst fec_pool); by area whole 7.0%
+  flat func SS: setup WNS 7.5 ps, TNS 0.0 ps, 0 failing; hold WNS 12.3 ps, TNS 0.0 ps, 0 failing
+  flat func FF: setup WNS 154.5 ps, TNS 0.0 ps, 0 failing; hold WNS 6.3 ps, TNS 0.0 ps, 0 failing
+  flat shift SS: setup WNS 1968.0 ps, TNS 0.0 ps, 0 failing; hold WNS 12.3 ps, TNS 0.0 ps, 0 failing
+  flat shift FF: setup WNS 2903.6 ps, TNS 0.0 ps, 0 failing; hold WNS 6.3 ps, TNS 0.0 ps, 0 failing
+  PASS port_clocks: clock pins within 31.5 ps of their budgets (limit 37.0, worst u_decoder_3 SS); skew at the port registers up to 31.8 ps (u_window SS), none farther than 16.9 ps from their mean; port budgets used up to 221.2 ps in and 353.5 ps out, least margin 98.8 ps at u_window/pass_port[1] SS; 0 paths from another clock; 16 ports untimed
+  PASS ir_split: VDD 1.44% (top 0.98% + fec_decoder 0.46%, limit 3%); level checks: fec_pool pass, fec_decoder pass, fec_window pass
+  SCAN SHIFT PASS: 16 chains, 13568 flops
+  SCAN SHIFT PASS: 12 chains, 13111 flops
+  SCAN SHIFT PASS: 81 chains, 70532 flops
+  FOUR STATE PASS: 1200 cycles of workload after a 108-cycle reset (RTL only)
+  FOUR STATE PASS: 1200 cycles of workload after a 108-cycle reset (fec_decoder netlist, fec_window netlist, fec_pool netlist)
+
+The floorplan checks passed at every level, 9 checks each in the partitions and 15 at the
+top, 0 open, and so did their self-tests. Every check passed but the three power goals and the top's two levels items that
+follow from the partitions' goals, which signoff/pending lists. The whole runs' figures:
+
+===========  ==============  =============  ==========  ==========  ==================
+Level        Setup (ps)      Hold (ps)      Power (mW)  VDD / VSS   Mutants, all /
+                                                        drop (%)    control
+===========  ==============  =============  ==========  ==========  ==================
+decoder      +24.0           +9.3           22.27       0.463 /     27 of 30 /
+                                                        0.335       18 of 20
+window       +8.8            +3.9           50.98       0.378 /     27 of 30 /
+                                                        0.390       18 of 20
+top          +28.5           +6.1           148.44      0.980 /     26 of 30 /
+                                                        1.238       15 of 20
+===========  ==============  =============  ==========  ==========  ==================
+
+The top's ``VDD_SENSOR`` drop is 0.275% (1.92 mV at the sensor).

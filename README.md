@@ -40,13 +40,17 @@ netlists.
 
 `make signoff` ran as one command from an empty build folder of a clean clone of d1bf874
 beside the lock, as `make -j 3 signoff SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10
-SIGNOFF_BARS=--record`, so that each level's run wrote its figures to runs/signoff.csv,
-which is committed from that run. Its layout stages wrote final DEFs, netlists and a top
-GDS byte for byte equal to release 1.6's, its proofs and floorplan checks passed, and its
-whole runs had not ended when this commit was made. Until they end, the figures below are
-those of release 1.6's `make signoff` (commit f916215), whose every check, including the
-scan shift, four-state and drop-split checks that ended after 1.6's records, passed but the
-listed power goals and the levels items that follow from them.
+SIGNOFF_BARS=--record`, so that each level's run wrote its figures to runs/signoff.csv.
+It exited 0 after 3 h 19 min (run record Release 1.7, section Sign-off of the release).
+The whole runs of the decoder and the window ended OPEN on their power goals alone, and the
+top's on its power goal and the two levels items that follow from the partitions' goals.
+The proofs, the floorplan checks, flat timing, the route check and every own check (port
+clocks, SLVT, drop split, scan shift and four-state) passed. The run's layouts repeat
+release 1.6's: its layout picture is byte for byte the one drawn from an earlier build of
+the same commit, whose final DEFs, netlists and top GDS were byte for byte release 1.6's,
+and every figure that the runs wrote to runs/signoff.csv repeats release 1.6's, so the file
+came out unchanged. The figures below come from this run. `make ci` passed on the same
+commit (section Test command).
 
 Open, each in signoff/pending with its cause: the power goals. The decoder partitions draw
 22.27 mW each and the window 50.98 mW. The top's own cells draw 7.34 mW in its power check
@@ -65,7 +69,7 @@ fails.
 | 1.4 | e8b43c1 (record fix 9b358d8) | clock gates in the RTL of every level for power (155.6 to 147.9 mW), outlines frozen in the floorplan scripts, window clock trail 92 ps, top hold margin 6 ps; every level laid out again | OPEN (28 passed, power goal open, lock passed) | OPEN (28 passed, power goal open, lock passed) | OPEN at 9b358d8 (28 passed, power goal and levels open; FAIL at e8b43c1 on one recorded figure) | all pass |
 | 1.5 | dffb598 | seven repairs of RTL, constraints and flow (one-decoder ports, ingress gaps, reused slots, skip counts, port reset, scan enable timing, stamps); every level laid out again | OPEN (27 passed, power goal open, lock passed) | FAIL (22 passed; electrical listed; sdc, clocks, constrained and exceptions not finished in 60 minutes; mutants 23 of 30 in its own runs, listed) | no whole run; slack, electrical, size and placement pass, and crossings with its shift entry | all pass but the listed window utilization and top ECO-stage budget setup; `ir_split` not run |
 | 1.6 | f916215 | one decoder a partition under periodic gaps (write-back buffer of 7 beats at that sizing), the window's area and power (shared pair arbiters, no kept placement repairs, no output port buffers), the top without kept placement repairs; every level laid out again | OPEN (27 passed, power goal open, lock passed) | OPEN (27 passed, power goal open, lock passed) | OPEN (27 passed, power goal and levels open, lock passed) | all pass (scan shift, four-state and drop split ended after 1.6's records were committed) |
-| 1.7 | d1bf874 | one decoder a partition with interruptions anywhere (credit forecast with room, write-back buffer of 10 beats at that sizing); netlists of two decoders a partition unchanged | whole runs in progress | whole runs in progress | whole runs in progress | proofs and floorplan checks pass; `make ci` passes |
+| 1.7 | d1bf874 | one decoder a partition with interruptions anywhere (credit forecast with room, write-back buffer of 10 beats at that sizing); netlists of two decoders a partition unchanged, layouts repeat 1.6's | OPEN (27 passed, power goal open, lock passed) | OPEN (27 passed, power goal open, lock passed) | OPEN (27 passed, power goal and levels open, lock passed) | all pass |
 
 Each release is rebuilt from its own commit with `make signoff` (at 5ddf2e9 and ab287a3 with
 `THREADS=4` on the command line, which is the default from release 1.3). Release 1.3 is
@@ -77,7 +81,7 @@ its ECO scripts, patches and sign-off configuration stand at ab287a3. From relea
 fix is in the RTL and the top is laid out from it.
 
 The table gives every target of the requirements with its measured figure and the run that
-measured it. "Release build" is the build of `make signoff` at commit f916215 described
+measured it. "Release build" is the build of `make signoff` at commit d1bf874 described
 above, and "release runs" the whole runs in it. Figures marked (est.) rest on the banks'
 typical-only model or stated power, or on the sensor's views, which repeat its stated
 figures at every corner.
@@ -200,8 +204,8 @@ placed DEF, writes the constraints of every level and mode for the hand-off and 
 back, holds each placed level to the floorplan and scan targets, and fails on router
 violations, negative slack or unrouted nets after the ECO stage that signoff/pending doesn't
 list. `.ci/run` installs what it needs and calls it. On a clean clone of release 1.7's
-commit d1bf874, with an empty HOME, `.ci/run` passed in 3,327 s. It ran at low priority
-beside that commit's `make signoff`, which slowed it.
+commit d1bf874, with an empty HOME, `.ci/run` passed in 3,108 s, at low priority beside
+that commit's release `make signoff`, which slowed it.
 
 `make signoff` builds every level, runs the whole sign-off of both partitions side by side
 and then of the top under the release bars (`--release`), the proofs, the floorplan checks,
