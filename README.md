@@ -150,7 +150,7 @@ reset assertion and scan inputs that are listed with a written reason.
 Left for later, and written down here: the power target (148.44 of 140.0 mW, in signoff/pending
 with its cause). The top's `scan_in[80]` path keeps its 22 repeaters, which follow from the
 pin plan and the sensor chain's place and carry shift data only (run record Release 1.4:
-power recovery). The locked bench runs take 40 to 44 s together, over the 40 s that
+power recovery). The locked bench runs take 39.3 to 41.0 s together in the release runs, about the 40 s that
 sign-off advises for its gate-level and mutant repeats (a note, not a failure). The
 throughput study (specification, section Throughput study) covers two decoders a
 partition only, and the one-decoder sizing is held by the simulator's sweeps and the
